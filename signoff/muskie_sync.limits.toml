@@ -91,3 +91,9 @@ max = 13800
 [[goal]]
 figure = "bench_latency_cycles"    # data symbol's last sample to its first equalized subcarrier, no contention
 max = 330
+
+# Outline fixed at RTL freeze: 1.5:1 at 53% starting utilization of the trial netlist,
+# die 2,486.40 x 1,666.98 um (core 2,466.24 x 1,644.30 um).
+[[goal]]
+figure = "die_area_um2"
+max = 4144800
