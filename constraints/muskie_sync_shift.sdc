@@ -9,8 +9,11 @@ create_clock -name host_clk -period 40.0 [get_ports host_clk]
 set_clock_uncertainty -setup 0.6 [get_clocks host_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks host_clk]
 
-# The two clock ports may reach the block up to 1 ns apart in shift. The single core-to-host link
-# of the host chain is the only path between them, and it carries that much hold margin.
+# The two clock ports may reach the block up to 1 ns apart in shift, so every path between the
+# domains gets 1 ns of hold uncertainty. The core-to-host link of the host chain is the only scan
+# path between them, but the functional crossings (FIFO words, Gray pointers, status levels) are
+# timed too, at the scan flops' D pins, whose checks hold whatever scan_en selects. Their hold
+# buffers come from this uncertainty.
 set_clock_uncertainty -hold 1.0 -from [get_clocks core_clk] -to [get_clocks host_clk]
 set_clock_uncertainty -hold 1.0 -from [get_clocks host_clk] -to [get_clocks core_clk]
 

@@ -31,12 +31,18 @@ core_clk     8.695 ns     40 ns        all but the host side of the link
 host_clk     20 ns        40 ns        asynchronous to core_clk in func
 ============ ============ ============ =====================================
 
-In scan shift both clock ports must be driven from one tester clock. The
-only path between the domains in the chains is the link from the last core
-flop to the first host flop of the host chain, and it is timed in the shift
-constraints. The two clock ports may differ in phase by at most 1 ns in
-shift, and that link carries hold margin for it (an extra 1 ns of hold
-uncertainty between the clocks in the shift constraints).
+In scan shift both clock ports must be driven from one tester clock, and
+the two ports may differ in phase by at most 1 ns. The shift constraints
+give every path between the domains 1 ns of extra hold uncertainty for it.
+The only scan path between the domains is the link from the last core flop
+to the first host flop of the host chain. The functional crossings (FIFO
+words, Gray pointers into their synchronizers, status levels) are timed in
+shift as well, because a scan flop keeps its setup and hold checks at the
+functional data pin (D) while ``scan_en`` selects the scan data pin. Shift
+does not use those paths, but the layout repairs their hold like any other,
+and about 2,000 of the block's hold buffers sit on them (shift hold record
+in ``runs/``). An exception that takes them off would save that area, and it
+is left for a later release with its own reason and run.
 
 ``test_mode`` and ``scan_en`` are static: both 0 in operation, both 1 in
 shift. ``test_mode`` routes the raw reset ports to every reset pin.
