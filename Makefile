@@ -34,7 +34,7 @@ export REPORTS
 stamp = sha256sum $(filter-out FORCE,$^) > $@.next && \
 	if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
 
-.PHONY: all synth floorplan place congestion picture routed_picture cts route gds signoff views ci-flow equivalence early check-floorplan check-floorplan-bad unit function ci clean FORCE
+.PHONY: all synth floorplan power-sources check-power-sources check-power-sources-bad place congestion picture routed_picture cts route gds signoff views ci-flow equivalence early check-floorplan check-floorplan-bad unit function ci clean FORCE
 FORCE:
 
 all: place picture
@@ -58,6 +58,37 @@ $(STAMPS)/pdn: $(BUILD)/1_floorplan.odb flow/pdn.tcl $(SETTINGS) FORCE
 $(BUILD)/2_pdn.odb: $(STAMPS)/pdn
 	$(call pnr_run,flow/pdn.tcl,$(LOGS)/pdn.log)
 floorplan: $(BUILD)/2_pdn.odb
+
+# Feed points of the sign-off's IR drop, where the chip's assumed TopMetal2 rails cross the block's
+# TopMetal1 straps. power-sources renews the committed copy, and check-power-sources fails on a
+# stale one.
+POWER_TOML := signoff/$(TOP).power.toml
+COMMITTED_POWER_TOML ?= $(POWER_TOML)
+
+$(STAMPS)/power_sources: $(BUILD)/2_pdn.odb scripts/power_sources.tcl $(SETTINGS) FORCE
+	@$(stamp)
+$(BUILD)/$(TOP).power.toml: $(STAMPS)/power_sources
+	POWER_SOURCES=$@ $(call pnr_run,scripts/power_sources.tcl,$(LOGS)/power_sources.log)
+	@grep "^power_sources: " $(LOGS)/power_sources.log
+
+power-sources: $(BUILD)/$(TOP).power.toml
+	cp $< $(POWER_TOML)
+
+check-power-sources: $(BUILD)/$(TOP).power.toml
+	@if diff -u $(COMMITTED_POWER_TOML) $< > $(LOGS)/check_power_sources.diff; then \
+		echo "check-power-sources: $(COMMITTED_POWER_TOML) matches the power grid"; \
+	else cat $(LOGS)/check_power_sources.diff; \
+		echo "check-power-sources: $(COMMITTED_POWER_TOML) differs from the power grid (make power-sources renews it)"; \
+		exit 1; fi
+
+check-power-sources-bad: $(BUILD)/$(TOP).power.toml
+	@if $(MAKE) --no-print-directory check-power-sources COMMITTED_POWER_TOML=tests/cases/power_sources_bad.toml \
+		> $(LOGS)/check_power_sources_bad.log 2>&1; then \
+		echo "check-power-sources-bad: the stale copy passed"; exit 1; fi
+	@grep -q "differs from the power grid" $(LOGS)/check_power_sources_bad.log \
+		&& grep -qF '+    ["TopMetal1", 2425.1, 75.0],' $(LOGS)/check_power_sources_bad.log \
+		&& grep -qF '+    ["TopMetal1", 23.68, 1650.0],' $(LOGS)/check_power_sources_bad.log \
+		&& echo "check-power-sources-bad: failed as expected"
 
 # Scan flops, global placement, scan chains
 $(STAMPS)/scan_swap: $(BUILD)/2_pdn.odb flow/scan_swap.tcl $(SETTINGS) FORCE
@@ -229,8 +260,10 @@ unit:
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function -j $(THREADS)
 
-# CI: the function checks, the unit benches, the flow through placement and its checks
-ci: function unit ci-flow equivalence early check-floorplan check-floorplan-bad
+# CI: the function checks, the unit benches, the flow through placement and its checks, and the
+# feed points against the power grid
+ci: function unit ci-flow equivalence early check-floorplan check-floorplan-bad check-power-sources \
+	check-power-sources-bad
 
 clean:
 	rm -rf $(BUILD)

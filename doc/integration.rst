@@ -98,6 +98,13 @@ with the VDD and VSS straps 75 um apart (361 VDD and 363 VSS feed points).
 The block's share of the drop is at most 3% per rail; the chip's own grid
 above the block must be counted on top.
 
+The points are generated from the power grid by ``make power-sources``
+into ``signoff/muskie_sync.power.toml``, which the sign-off configuration
+includes. The assumed chip grid is set at the head of
+``scripts/power_sources.tcl``. Any change to the straps or to that grid
+needs the file generated again, and ``make check-power-sources`` fails
+until it is.
+
 ============================== ==========================================
 figure                         sign-off, functional workload
 ============================== ==========================================
