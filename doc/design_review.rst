@@ -5,7 +5,8 @@ The plan was reviewed before design work by working concrete cases through
 it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. A second pass on the plan and the requirements added the R2 rows,
-and the first integrated runs added the R3 rows.
+the first integrated runs added the R3 rows, and the review of the first
+full sign-off pass added the R4 rows.
 Each row gives the failing case, its severity, the fix now in the
 specification (or the reason for none) and the test or run that covers it.
 A bench run is named by its plusarg (``test=core_reset``); the bench is
@@ -186,6 +187,41 @@ described in the verification plan.
        synthesized to, so 31,000 placed cells cannot be reached at any
        LANES.
      - medium
-     - LANES = 4 and area work per unit; the remaining gap is listed as
-       open and the outline follows the synthesized area.
+     - LANES = 4 and area work per unit. The planned size is corrected to
+       the trial figures (about 60,500 synthesized and 74,300 placed
+       cells), and the outline follows the synthesized area.
      - first synthesis record; placement record
+   * - R4-1
+     - The plan puts a register after the selects, but the lanes fed the
+       selected products straight into the accumulators.
+     - medium
+     - The four selected products, their signs and valid are registered in
+       every lane, and the search pipeline is one cycle longer.
+     - search unit bench; test=workload (search and acquisition figures)
+   * - R4-2
+     - The kit's extra DRC rules and its density rules had never run on
+       the block, and IHP allows no waiver.
+     - high
+     - Both run once on the GDS of the closing layout, and the stricter
+       antenna deck for the RAM pins too.
+     - extra rules and density record
+   * - R4-3
+     - The IR-drop source points were typed by hand and would go stale
+       when the straps moved.
+     - low
+     - A script generates them from the power grid database, and CI fails
+       when the committed file differs.
+     - make check-power-sources
+   * - R4-4
+     - The shift constraints said the host chain's link was the only path
+       between the domains in shift, while the functional crossings are
+       timed there too and carry about 2,000 hold buffers.
+     - low
+     - The comment and the integration notes say what is timed in shift.
+       An exception to remove the buffers is left for a later release.
+     - shift hold record
+   * - R4-5
+     - CI took about 25 minutes against the 20 that the requirements aim at.
+     - low
+     - Independent parts of CI run side by side at a pinned thread count.
+     - CI time record

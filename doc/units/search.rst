@@ -87,10 +87,10 @@ bits   field    meaning
 ====== ======== ==================================================
 
 For example -12 is magnitude 12 = 3 << 2, so zero = 0, sign = 1, shift = 2
-and odd = 1. The lane takes multiple 3 from the bus, shifts it left by 2
-and adds it to its accumulator in the same cycle. The sign enters the
-accumulator as an inverted term plus a carry, so the selects need no
-negation. There is no register between the selects and the accumulators.
+and odd = 1. The lane takes multiple 3 from the bus and shifts it left by
+2. The selected product is registered with its sign, and the accumulator
+adds it in the next cycle. The sign enters the accumulator as an inverted
+term plus a carry, so the selects need no negation.
 
 A tap word in the delay line is 19 bits: active (the lane's tap index j is
 0 to 63), first in segment (j mod 8 = 0), last in segment (j mod 8 = 7),
@@ -104,7 +104,27 @@ with tap index j = m - base - l. Its tap register loads the tap register of
 lane l-1 whenever a sample is broadcast, so the reference table is read
 once per sample, for lane 0 (j0 = m - base), and lane l sees that tap l
 samples later. The tap register is cleared at the start of every round, so
-no stale tap of an earlier round can reach a lane.
+no stale tap of an earlier round can reach a lane. The clear also keeps the
+product register's valid bit low, and the accumulators ignore the product
+register during the clear cycle itself, so a product of an earlier round
+never reaches a segment sum of the new one.
+
+Each lane holds these registers:
+
+================= ==== =====================================================
+register          bits contents
+================= ==== =====================================================
+tap_out           19   the lane's tap word, one stage of the delay line
+product register  79   product_ii, product_qq, product_qi and product_iq
+                       (18 bits each), sign_i and sign_q, product_valid,
+                       and the tap's first and last in segment and first
+                       and last segment flags
+seg_re, seg_im    44   segment accumulators
+segment outputs   3    seg_done, seg_first and seg_last
+================= ==== =====================================================
+
+At LANES = 4 the product registers are 316 flip-flops, and the whole block
+synthesizes to 575 more cells with them than without.
 
 The lanes finish their segments on different samples, lane l one sample
 after lane l-1. With 8 or fewer lanes no two segment ends fall on the same
@@ -124,15 +144,16 @@ g+2     ref_index holds j0
 g+3     sample and ref_tap arrive; tap decoded
 g+4     bc_valid, bc_sample and the lane 0 tap word registered;
         multiples formed
-g+5     multiples registered, lane taps shifted; selects and accumulate
-g+6     segment sum and seg_done; magnitude unit picks the lane, forms
+g+5     multiples registered, lane taps shifted; selects
+g+6     products, signs and tap flags registered; accumulate
+g+7     segment sum and seg_done; magnitude unit picks the lane, forms
         abs re, abs im and max + 3/8 min
-g+7     segment part registered; score updated
-g+8     finished score registered; running peak updated
+g+8     segment part registered; score updated
+g+9     finished score registered; running peak updated
 ======= ==============================================================
 
-The running peak holds the result of the last sample from cycle g+9, so a
-round waits 8 cycles after its last read before its result is saved. The
+The running peak holds the result of the last sample from cycle g+10, so a
+round waits 9 cycles after its last read before its result is saved. The
 broadcast register at g+4 is there for the floorplan: the history read
 registers sit beside the RAMs on the west edge, and the wire from them to
 the shift-add block needs a cycle of its own.
@@ -291,21 +312,22 @@ until the stream is released. A second detection would replace the entry.
 Search time
 ...........
 
-Without read stalls a round takes 73 + n_r cycles: 63 + n_r reads, 8 to
+Without read stalls a round takes 74 + n_r cycles: 63 + n_r reads, 9 to
 drain, and one cycle each to choose and to clear the lanes. The timing
 stage also takes about 56 cycles for the CORDIC (18 cycles in the
-testbench), two passes of the head and the decision. The frequency stage
-takes the same per pass, plus 13 cycles from fft_done to the first read and
-for the decision.
+testbench), two passes of the head and the decision. A frequency pass
+takes 73 + n cycles, because the next pass follows without a choice, and
+the stage adds 13 cycles from fft_done to the first read and for the
+decision.
 
 ========= ============ =========== ============ =============== ==============
 LANES     cycles per   timing      timing stage frequency stage lone search
           round        rounds      (measured)   (measured)      (measured)
 ========= ============ =========== ============ =============== ==============
-4         77           8           671          162             833
-5         78, last 75  7           598 (est.)   90 (est.)       688 (est.)
-8         81           4           379 (est.)   90 (est.)       469 (est.)
-12        85, last 81  3           306 (est.)   90 (est.)       396 (est.)
+4         78           8           679          164             843
+5         79, last 76  7           605          91              696
+8         82           4           383          91              474
+12        86, last 82  3           309          91              400
 ========= ============ =========== ============ =============== ==============
 
 The lone search is counted from the detection to acq_valid, without the
@@ -313,16 +335,18 @@ wait for the second symbol and without the FFT. A history read that is not
 granted at once adds a cycle to the round.
 
 The history deadline sets the limit when 16 bursts start in one slot. At
-LANES = 4 the timing work is 16 * 8 * 77 = 9,856 cycles, about 54 sample
+LANES = 4 the timing work is 16 * 8 * 78 = 9,984 cycles, about 54 sample
 periods. Round r of every search must start before count passes
 c + 110 + 4r, and the detector fires near c + 64, so the rounds up to r
-have 46 + 4r sample periods for 6.6 (r + 1) sample periods of work. That
-holds for every r, with about 21 periods to spare at r = 7. In the unit
+have 46 + 4r sample periods for 6.8 (r + 1) sample periods of work. That
+holds for every r, with about 20 periods to spare at r = 7. In the unit
 test with 16 bursts whose counts advance one sample every 184 cycles, every
-burst is acquired at LANES = 4 and 8. With the testbench's 64-cycle FFT,
-the last acquisition comes 2,092 cycles (LANES = 4) after the last sample
-of its second symbol. The estimated rows of the table above add the
-broadcast register's cycle to figures measured before it was added.
+burst is acquired at LANES = 4, 5, 8 and 12. With the testbench's 64-cycle
+FFT, the worst acquisition at LANES = 4 comes 2,623 cycles after the last
+sample of its second symbol. The searches take the FFT slot one at a time,
+in the order in which their ready windows pass the head while the slot is
+free, so which burst waits longest depends on that order as much as on
+the length of a round.
 
 Ports of search_control
 .......................
