@@ -153,3 +153,33 @@ view-lib-bad:
 
 view-spef-bad:
 	$(call expect_failure,view-spef VIEW_SPEFS=tests/cases/view_bad.spef,$(OWN_CHECKS)/view_spef_bad.log,"routed nets without parasitics" "nets that the DEF doesn't route" "without capacitance")
+
+# Strict antenna deck: the kit's antenna deck with every diode credit taken out, so that a net that
+# only a higher metal joins to a driver is judged on its own. It shows long nets into the RAM pins
+# and the block's ports, which the kit's deck passes. About half an hour on the routed block. The
+# deck reads relative paths from its own folder, so it gets absolute ones.
+LAYOUT_GDS ?= $(BUILD)/final.gds
+KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+STRICT_ANTENNA := $(OWN_CHECKS)/antenna/strict.drc
+
+.PHONY: antenna-strict antenna-strict-bad
+$(STRICT_ANTENNA): $(KIT_DRC)/antenna.drc
+	@mkdir -p $(dir $@)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+		-e "s|^ *script_dir = .*|script_dir = '$(KIT_DRC)'|" $< > $@
+	@grep -q '"d" => diode, var =>' $@ && grep -q "put('has_diode', 0)" $@ \
+		|| { echo "antenna_strict: FAIL, the kit's deck no longer takes the edit"; rm -f $@; exit 1; }
+
+antenna-strict: $(STRICT_ANTENNA)
+	@[ -f $(LAYOUT_GDS) ] || { echo "antenna_strict: FAIL, no $(LAYOUT_GDS)"; exit 1; }
+	@rm -f $(OWN_CHECKS)/antenna/$(notdir $(LAYOUT_GDS)).lyrdb
+	@klayout -b -r $(STRICT_ANTENNA) -rd input=$(abspath $(LAYOUT_GDS)) -rd topcell=$(ANTENNA_TOP) \
+		-rd report=$(abspath $(OWN_CHECKS)/antenna/$(notdir $(LAYOUT_GDS)).lyrdb) -rd threads=$(THREADS) \
+		> $(OWN_CHECKS)/antenna/$(notdir $(LAYOUT_GDS)).log 2>&1 \
+		|| { tail -5 $(OWN_CHECKS)/antenna/$(notdir $(LAYOUT_GDS)).log; echo "antenna_strict: FAIL, the deck stopped"; exit 1; }
+	@python3 scripts/antenna_report.py $(OWN_CHECKS)/antenna/$(notdir $(LAYOUT_GDS)).lyrdb
+
+ANTENNA_TOP ?= $(TOP)
+antenna-strict-bad: $(STRICT_ANTENNA)
+	@$(PYTHON_EXE) tests/cases/antenna_bad.py $(OWN_CHECKS)/antenna/antenna_bad.gds
+	$(call expect_failure,antenna-strict LAYOUT_GDS=$(OWN_CHECKS)/antenna/antenna_bad.gds ANTENNA_TOP=antenna_bad,$(OWN_CHECKS)/antenna_bad.log,"Ant.b_Metal1 2 markers" "antenna_strict: FAIL")
