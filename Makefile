@@ -34,7 +34,7 @@ export REPORTS
 stamp = sha256sum $(filter-out FORCE,$^) > $@.next && \
 	if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
 
-.PHONY: all synth floorplan power-sources check-power-sources check-power-sources-bad place congestion picture routed_picture cts route gds signoff views ci-flow equivalence early check-floorplan check-floorplan-bad unit function ci clean FORCE
+.PHONY: all synth floorplan power-sources check-power-sources check-power-sources-bad place congestion picture routed_picture cts route gds signoff decks views ci-flow equivalence early check-floorplan check-floorplan-bad unit function ci ci-function ci-unit ci-layout clean FORCE
 FORCE:
 
 all: place picture
@@ -156,9 +156,17 @@ GDS_ARGS := $(shell echo 'source $(SETTINGS); puts "--tech $$platform_dir/sg13g2
 	--lef $$tech_lef $$cell_lef [join $$ram_lefs] --gds $$cell_gds [join $$ram_gds] --top $$design"' | tclsh)
 $(STAMPS)/gds: $(BUILD)/final.def flow/gds.py $(SETTINGS) FORCE
 	@$(stamp)
-$(BUILD)/final.gds: $(STAMPS)/gds
+$(BUILD)/10_unfilled.gds: $(STAMPS)/gds
 	$(PYTHON_EXE) flow/gds.py --def $(BUILD)/final.def $(GDS_ARGS) --banned-layer 134 -o $@ > $(LOGS)/gds.log 2>&1 \
 		|| { cat $(LOGS)/gds.log; exit 1; }
+
+# Floating metal and Activ fill in the top cell, for the kit's density rules
+$(STAMPS)/fill: $(BUILD)/10_unfilled.gds flow/fill.py FORCE
+	@$(stamp)
+$(BUILD)/final.gds: $(STAMPS)/fill
+	$(PYTHON_EXE) flow/fill.py --input $(BUILD)/10_unfilled.gds --output $@ --top $(TOP) --threads $(THREADS) \
+		> $(LOGS)/fill.log 2>&1 || { cat $(LOGS)/fill.log; exit 1; }
+	@grep "^fill: " $(LOGS)/fill.log
 gds: $(BUILD)/final.gds
 
 # Views for chip integration, from the routed database: abstract LEF, then at each corner the
@@ -202,6 +210,10 @@ signoff:
 	$(MAKE) BUILD=$(BUILD) THREADS=$(THREADS) gds
 	status=0; signoff run $(CONFIG) -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) BUILD=$(BUILD) own-checks || status=1; exit $$status
+
+# The kit's extra DRC rules and density rules on the routed block, over an hour
+decks:
+	signoff run signoff/$(TOP)_decks.toml --only drc -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff-decks
 
 # Layout pictures
 $(STAMPS)/picture: $(BUILD)/6_detail_place.def flow/picture.tcl $(SETTINGS) FORCE

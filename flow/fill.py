@@ -1,0 +1,125 @@
+# Metal and Activ fill for the block's GDS, as floating shapes on the kit's filler datatypes
+import argparse
+import multiprocessing
+import os
+import sys
+import tempfile
+import time
+
+import klayout.db as db
+
+FILL_DATATYPE = 22
+DRAWING = 0
+PIN = 2
+
+# Fill layers: drawn layer number, fill width range, keep-out from drawn shapes on the same layer,
+# grid pitch and gap. The gap cuts the free area into pieces no wider than pitch - gap, which keeps
+# the filler under its width limit and an empty 800 um window under the local maximum.
+LAYERS = {
+    "Activ": dict(layer=1, width=(1.0, 5.0), keepout=0.42, pitch=5.0, gap=1.6, macros=True),
+    "Metal1": dict(layer=8, width=(1.0, 5.0), keepout=0.6, pitch=5.0, gap=1.0, macros=True),
+    "Metal2": dict(layer=10, width=(1.0, 5.0), keepout=0.6, pitch=5.0, gap=1.0, macros=True),
+    "Metal3": dict(layer=30, width=(1.0, 5.0), keepout=0.6, pitch=5.0, gap=1.0, macros=True),
+    "Metal4": dict(layer=50, width=(1.0, 5.0), keepout=0.6, pitch=5.0, gap=1.0, macros=True),
+    "Metal5": dict(layer=67, width=(1.0, 5.0), keepout=0.6, pitch=5.0, gap=1.0, macros=False),
+    "TopMetal1": dict(layer=126, width=(5.0, 10.0), keepout=3.0, pitch=10.0, gap=3.0, macros=False),
+}
+
+# Activ filler keeps 1.1 um from Cont and GatPoly and 1.0 um from NWell. It never goes over a cell,
+# so every instance outline is kept out by the larger of the two.
+CELL_KEEPOUT = 1.1
+EDGE_KEEPOUT = 1.0
+
+
+def microns(value, dbu):
+    return int(round(value / dbu))
+
+
+def grid_lines(box, pitch, gap):
+    lines = db.Region()
+    x = box.left
+    while x < box.right:
+        lines.insert(db.Box(x, box.bottom, x + gap, box.top))
+        x += pitch
+    y = box.bottom
+    while y < box.top:
+        lines.insert(db.Box(box.left, y, box.right, y + gap))
+        y += pitch
+    return lines
+
+
+def fill_layer(arguments):
+    gds, top_name, name, output = arguments
+    settings = LAYERS[name]
+    start = time.time()
+    layout = db.Layout()
+    layout.read(gds)
+    top = layout.cell(top_name)
+    dbu = layout.dbu
+    die = top.bbox()
+    area = db.Region(die).sized(-microns(EDGE_KEEPOUT, dbu))
+
+    # Keep-out
+    blocked = db.Region()
+    for datatype in (DRAWING, PIN):
+        index = layout.find_layer(settings["layer"], datatype)
+        if index is not None:
+            blocked += db.Region(top.begin_shapes_rec(index))
+    blocked = blocked.sized(microns(settings["keepout"], dbu))
+    outlines = db.Region()
+    for instance in top.each_inst():
+        if name == "Activ" or (settings["macros"] and instance.cell.name.startswith("RM_IHPSG13")):
+            outlines.insert(instance.bbox())
+    if name == "Activ":
+        outlines = outlines.sized(microns(CELL_KEEPOUT, dbu))
+    free = area - blocked - outlines
+
+    # Pieces between the grid lines, without slivers under the minimum width
+    pitch = microns(settings["pitch"], dbu)
+    gap = microns(settings["gap"], dbu)
+    pieces = free - grid_lines(die, pitch, gap)
+    half_width = microns(settings["width"][0] / 2.0, dbu)
+    pieces = pieces.sized(-half_width).sized(half_width) & pieces
+    pieces.merge()
+
+    result = db.Layout()
+    result.dbu = dbu
+    cell = result.create_cell(top_name)
+    cell.shapes(result.layer(settings["layer"], FILL_DATATYPE)).insert(pieces)
+    result.write(output)
+    fraction = pieces.area() / db.Region(die).area()
+    return name, pieces.count(), fraction, time.time() - start
+
+
+def main():
+    parser = argparse.ArgumentParser(description="add floating fill to the top cell of a GDS")
+    parser.add_argument("--input", required=True)
+    parser.add_argument("--output", required=True)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--threads", type=int, default=4)
+    arguments = parser.parse_args()
+
+    with tempfile.TemporaryDirectory(dir=os.path.dirname(os.path.abspath(arguments.output))) as work:
+        jobs = [(arguments.input, arguments.top, name, os.path.join(work, name + ".gds")) for name in LAYERS]
+        with multiprocessing.Pool(arguments.threads) as pool:
+            results = pool.map(fill_layer, jobs)
+        for name, count, fraction, seconds in results:
+            print(f"fill: {name} {count} shapes, {100 * fraction:.1f}% of the die, {seconds:.0f} s")
+
+        layout = db.Layout()
+        layout.read(arguments.input)
+        top = layout.cell(arguments.top)
+        if top is None or len(layout.top_cells()) != 1:
+            sys.exit(f"fill: {arguments.input} has no single top cell {arguments.top}")
+        for job in jobs:
+            part = db.Layout()
+            part.read(job[3])
+            source = part.cell(arguments.top)
+            for index in part.layer_indexes():
+                info = part.get_info(index)
+                top.shapes(layout.layer(info.layer, info.datatype)).insert(source.shapes(index))
+        layout.write(arguments.output)
+
+
+if __name__ == "__main__":
+    main()
