@@ -272,10 +272,28 @@ unit:
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function -j $(THREADS)
 
-# CI: the function checks, the unit benches, the flow through placement and its checks, and the
-# feed points against the power grid
-ci: function unit ci-flow equivalence early check-floorplan check-floorplan-bad check-power-sources \
+# CI: the function checks, the unit benches, and the flow through placement with its checks and
+# the feed points against the power grid. The three groups run side by side, each at a pinned
+# thread count so that a run repeats exactly, and every group finishes even when another fails.
+CI_FUNCTION_THREADS := 6
+CI_LAYOUT_THREADS := 4
+CI_LAYOUT_TARGETS := ci-flow equivalence early check-floorplan check-floorplan-bad check-power-sources \
 	check-power-sources-bad
+
+ci:
+	$(MAKE) -k -j 3 --no-print-directory --output-sync=recurse ci-function ci-unit ci-layout
+
+ci-function:
+	@start=$$(date +%s); $(MAKE) --no-print-directory THREADS=$(CI_FUNCTION_THREADS) function; status=$$?; \
+	echo "ci-function: $$(( $$(date +%s) - start )) s"; exit $$status
+ci-unit:
+	@start=$$(date +%s); $(MAKE) --no-print-directory unit; status=$$?; \
+	echo "ci-unit: $$(( $$(date +%s) - start )) s"; exit $$status
+ci-layout:
+	@start=$$(date +%s); for target in $(CI_LAYOUT_TARGETS); do \
+	begin=$$(date +%s); $(MAKE) --no-print-directory THREADS=$(CI_LAYOUT_THREADS) $$target || exit 1; \
+	echo "ci-layout: $$target $$(( $$(date +%s) - begin )) s"; done; \
+	echo "ci-layout: $$(( $$(date +%s) - start )) s"
 
 clean:
 	rm -rf $(BUILD)
