@@ -1,0 +1,40 @@
+CI time
+=======
+
+CI ran its parts one after another and took about 25 minutes in the first
+full pass, against the 20 that the requirements aim at. We timed each part
+in a fresh clone of 19dcda8 at 4 threads, one after another, on the 15-core
+build machine while other layout and sign-off runs shared it (21 minutes in
+all). The mutant check inside
+``function`` is most of the time, and nothing else depends on it.
+
+The parts fall into three groups that share nothing but the checkout: the
+sign-off's function checks, the unit benches, and the layout chain
+(synthesis, floorplan and placement with their checks, the equivalence
+proof, the early sign-off check, the floorplan check and the IR feed point
+check). ``make ci`` now runs the three groups side by side with ``make -j 3``,
+the function checks at 6 threads and the layout chain at 4, fixed in the
+Makefile so that a run repeats exactly. Every part still runs, and a group
+that fails does not stop the others (``make -k``). Each group prints its
+own time.
+
+=============================== ============ =================================
+part                            19dcda8, s   63268ba, s (group)
+=============================== ============ =================================
+function (lock, design, bench,  828          675 (function, 6 threads; mutants
+coverage, mutants)                           alone 673)
+unit benches                    129          157 (unit)
+ci-flow (synthesis to scan      55           49 (layout, 4 threads)
+stitching, constraint checks)
+equivalence                     28           37
+early sign-off check            197          152
+check-floorplan and its bad     23           54
+case
+IR feed points and bad case     not in CI    5
+whole run                       1,260        676
+=============================== ============ =================================
+
+Both columns come from this machine under similar load, the second from
+``.ci/run`` in a fresh clone of 63268ba with an empty home folder. The run
+now ends with the function checks, about 11 minutes, and the layout group
+(about 5 minutes) and the unit benches (under 3) finish well inside it.
