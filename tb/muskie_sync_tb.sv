@@ -536,7 +536,10 @@ module muskie_sync_tb;
             tx_held_data = host_tx_tdata;
             tx_held_last = host_tx_tlast;
         end else begin
+            // The host reset clears the tx register, so a word that was on offer at a core reset
+            // in the same instant (power-on) is gone and need not be the first one taken.
             tx_held = 1'b0;
+            tx_reset_held = 1'b0;
             report_words = 0;
             if (host_tx_tvalid !== 1'b0)
                 fail("host_tx_tvalid is not low in host reset");
