@@ -183,3 +183,32 @@ ANTENNA_TOP ?= $(TOP)
 antenna-strict-bad: $(STRICT_ANTENNA)
 	@$(PYTHON_EXE) tests/cases/antenna_bad.py $(OWN_CHECKS)/antenna/antenna_bad.gds
 	$(call expect_failure,antenna-strict LAYOUT_GDS=$(OWN_CHECKS)/antenna/antenna_bad.gds ANTENNA_TOP=antenna_bad,$(OWN_CHECKS)/antenna_bad.log,"Ant.b_Metal1 2 markers" "antenna_strict: FAIL")
+
+# Timing with every extracted capacitance raised by FILL_FACTOR, for the fill that the extraction
+# does not see (it reads the DEF, and the fill is only in the GDS). It reads the SPEF of a sign-off
+# run and prints worst setup and hold per mode at the slow and fast corners, as extracted and
+# scaled; it fails on a negative slack or a figure that it cannot read.
+SIGNOFF_OUT ?= $(BUILD)/signoff
+FILL_FACTOR ?= 1.15
+.PHONY: fill-margin
+fill-margin:
+	@mkdir -p $(OWN_CHECKS)/fill_margin
+	@status=0; for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+		spef=$(SIGNOFF_OUT)/parasitics/$$corner.spef; \
+		[ -f $$spef ] || { echo "fill_margin: FAIL, no $$spef"; exit 1; }; \
+		python3 scripts/scale_spef.py $$spef $(OWN_CHECKS)/fill_margin/$$corner.spef $(FILL_FACTOR) || exit 1; \
+		for mode in func shift; do for factor in 1.00 $(FILL_FACTOR); do \
+			if [ $$factor = 1.00 ]; then used=$$spef; else used=$(OWN_CHECKS)/fill_margin/$$corner.spef; fi; \
+			log=$(OWN_CHECKS)/fill_margin/$${mode}_$${corner}_$$factor.log; \
+			CORNER=$${corner%%_*} MODE=$$mode FACTOR=$$factor NETLIST=$(LAYOUT_NETLIST) SPEF=$$used \
+				sta -no_splash -exit scripts/fill_margin.tcl > $$log 2>&1 || { echo "fill_margin: FAIL, see $$log"; exit 1; }; \
+			setup=$$(awk '/^worst slack max/ {print $$4}' $$log); hold=$$(awk '/^worst slack min/ {print $$4}' $$log); \
+			[ -n "$$setup" ] && [ -n "$$hold" ] || { echo "fill_margin: FAIL, no slack in $$log"; exit 1; }; \
+			echo "fill_margin: $$mode $$corner capacitance x$$factor setup $$setup ns hold $$hold ns"; \
+			awk -v s=$$setup -v h=$$hold 'BEGIN { exit !(s < 0 || h < 0) }' && status=1; \
+		done; done; done; \
+	if [ $$status -ne 0 ]; then echo "fill_margin: FAIL, negative slack"; exit 1; fi; echo "fill_margin: PASS"
+
+.PHONY: fill-margin-bad
+fill-margin-bad:
+	$(call expect_failure,fill-margin FILL_FACTOR=8,$(OWN_CHECKS)/fill_margin_bad.log,"capacitance x8" "negative slack")
