@@ -34,7 +34,7 @@ export REPORTS
 stamp = sha256sum $(filter-out FORCE,$^) > $@.next && \
 	if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
 
-.PHONY: all synth floorplan power-sources check-power-sources check-power-sources-bad place congestion picture routed_picture cts route gds signoff decks views ci-flow equivalence early check-floorplan check-floorplan-bad unit function ci ci-function ci-unit ci-layout clean FORCE
+.PHONY: all synth floorplan power-sources check-power-sources check-power-sources-bad place congestion picture routed_picture cts route gds signoff decks power-corners views ci-flow equivalence early check-floorplan check-floorplan-bad unit function ci ci-function ci-unit ci-layout clean FORCE
 FORCE:
 
 all: place picture
@@ -214,6 +214,11 @@ signoff:
 # The kit's extra DRC rules and density rules on the routed block, over an hour
 decks:
 	signoff run signoff/$(TOP)_decks.toml --only drc -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff-decks
+
+# Power of the functional workload at the slow and fast corners, for the integration notes
+power-corners:
+	for corner in slow fast; do signoff run signoff/$(TOP)_power_$$corner.toml --only power -D build=$(BUILD) \
+		-j $(THREADS) --out $(BUILD)/signoff-power-$$corner || exit 1; done
 
 # Layout pictures
 $(STAMPS)/picture: $(BUILD)/6_detail_place.def flow/picture.tcl $(SETTINGS) FORCE
