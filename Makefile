@@ -34,7 +34,7 @@ export REPORTS
 stamp = sha256sum $(filter-out FORCE,$^) > $@.next && \
 	if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
 
-.PHONY: all synth floorplan power-sources check-power-sources check-power-sources-bad place congestion picture routed_picture cts route gds signoff decks power-corners views ci-flow equivalence early check-floorplan check-floorplan-bad unit function ci ci-function ci-unit ci-layout clean FORCE
+.PHONY: all synth floorplan power-sources check-power-sources check-power-sources-bad place congestion picture routed_picture cts route gds signoff decks power-corners views ci-flow equivalence early check-floorplan check-floorplan-bad unit function ci ci-function ci-unit ci-layout ci-views clean FORCE
 FORCE:
 
 all: place picture
@@ -170,9 +170,14 @@ $(BUILD)/final.gds: $(STAMPS)/fill
 gds: $(BUILD)/final.gds
 
 # Views for chip integration, from the routed database: abstract LEF, then at each corner the
-# extracted SPEF and the Liberty model timed on it, each corner in a session of its own
+# extracted SPEF and the Liberty models of both modes timed on it, each corner in a session of its
+# own, and the constraints of each mode and corner with their port delays as numbers. The netlist
+# and the GDS are copies.
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_MODES := func shift
+SDC_func := $(SDC_FUNC)
+SDC_shift := $(SDC_SHIFT)
 
 $(STAMPS)/views_lef: $(BUILD)/9_route.odb flow/views_lef.tcl $(SETTINGS) FORCE
 	@$(stamp)
@@ -184,24 +189,35 @@ $(STAMPS)/views_spef_%: $(BUILD)/9_route.odb flow/views_spef.tcl $(SETTINGS) FOR
 $(VIEWS)/$(TOP)_%.spef: $(STAMPS)/views_spef_%
 	CORNER=$* $(call pnr_run,flow/views_spef.tcl,$(LOGS)/views_spef_$*.log)
 
-$(STAMPS)/views_lib_%: $(VIEWS)/$(TOP)_%.spef flow/views_lib.tcl $(SDC_FUNC) $(SETTINGS) FORCE
-	@$(stamp)
-$(VIEWS)/$(TOP)_%.lib: $(STAMPS)/views_lib_%
-	CORNER=$* $(call pnr_run,flow/views_lib.tcl,$(LOGS)/views_lib_$*.log)
+# Models and constraints by mode and corner. $(1) mode, $(2) corner
+define view_timing_rules
+$(STAMPS)/views_lib_$(1)_$(2): $(VIEWS)/$(TOP)_$(2).spef flow/views_lib.tcl $(SDC_$(1)) $(SETTINGS) FORCE
+	@$$(stamp)
+$(VIEWS)/$(TOP)_$(if $(filter func,$(1)),,$(1)_)$(2).lib: $(STAMPS)/views_lib_$(1)_$(2)
+	MODE=$(1) CORNER=$(2) $$(call pnr_run,flow/views_lib.tcl,$(LOGS)/views_lib_$(1)_$(2).log)
+
+$(STAMPS)/views_sdc_$(1)_$(2): $(VIEWS)/$(TOP)_$(2).spef flow/views_sdc.tcl $(SDC_$(1)) $(SETTINGS) FORCE
+	@$$(stamp)
+$(VIEWS)/$(TOP)_$(1)_$(2).sdc: $(STAMPS)/views_sdc_$(1)_$(2)
+	MODE=$(1) CORNER=$(2) $$(call pnr_run,flow/views_sdc.tcl,$(LOGS)/views_sdc_$(1)_$(2).log)
+	@grep "^views_sdc: .* registers" $(LOGS)/views_sdc_$(1)_$(2).log
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_timing_rules,$(mode),$(corner)))))
 
 $(VIEWS)/$(TOP).v: $(BUILD)/final.v
 	@mkdir -p $(VIEWS)
 	cp $< $@
-$(VIEWS)/%.sdc: constraints/%.sdc
+$(VIEWS)/$(TOP).gds: $(BUILD)/final.gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-VIEW_FILES := $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(notdir $(SDC_FUNC)) $(VIEWS)/$(notdir $(SDC_SHIFT)) \
-	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef $(VIEWS)/$(TOP)_$(corner).lib)
+VIEW_FILES := $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).gds \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef $(VIEWS)/$(TOP)_$(corner).lib \
+		$(VIEWS)/$(TOP)_shift_$(corner).lib $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(TOP)_$(mode)_$(corner).sdc))
 views: $(VIEW_FILES)
 
 # The stamps of the corners come from pattern rules, and make would delete them as intermediates.
-.PRECIOUS: $(STAMPS)/views_spef_% $(STAMPS)/views_lib_%
+.PRECIOUS: $(STAMPS)/views_spef_%
 
 # The whole sign-off on the routed block from a clean build, then the project's own checks.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
@@ -277,13 +293,16 @@ unit:
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function -j $(THREADS)
 
-# CI: the function checks, the unit benches, and the flow through placement with its checks and
-# the feed points against the power grid. The three groups run side by side, each at a pinned
+# CI: the function checks, the unit benches, and the flow through placement with its checks, the
+# feed points against the power grid, and the route to the bad cases of the view and antenna checks. The three groups run side by side, each at a pinned
 # thread count so that a run repeats exactly, and every group finishes even when another fails.
 CI_FUNCTION_THREADS := 6
 CI_LAYOUT_THREADS := 4
 CI_LAYOUT_TARGETS := ci-flow equivalence early check-floorplan check-floorplan-bad check-power-sources \
-	check-power-sources-bad
+	check-power-sources-bad ci-views view-checks-bad antenna-strict-bad
+
+# The bad cases of the view checks need the routed block and the slow corner's model and constraints.
+ci-views: $(BUILD)/final.def $(VIEWS)/$(TOP)_func_slow_1p08V_125C.sdc $(VIEWS)/$(TOP)_slow_1p08V_125C.lib
 
 ci:
 	$(MAKE) -k -j 3 --no-print-directory --output-sync=recurse ci-function ci-unit ci-layout

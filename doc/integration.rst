@@ -125,21 +125,24 @@ by don't-use: ``sg13g2_and4_*``, ``sg13g2_or4_*``, ``sg13g2_nand4_*``,
 Views
 -----
 
-The block is handed over as these files. ``make views`` writes all but
-the GDS into ``views/`` of the build folder from the routed database
-(``9_route.odb``), in about a minute.
+The block is handed over as these files. ``make views`` writes them into
+``views/`` of the build folder from the routed database (``9_route.odb``)
+and the GDS, in about a minute and a half at 4 threads.
 
-============================== ===============================================
-file                           contents
-============================== ===============================================
-``final.gds``                  layout, in the build folder itself
-``muskie_sync.lef``            abstract: outline, pins, obstructions
-``muskie_sync_CORNER.lib``     timing model of the functional mode
-``muskie_sync_CORNER.spef``    parasitics of every routed net
-``muskie_sync.v``              routed netlist (``final.v``, without fill)
-``muskie_sync_func.sdc``       functional constraints, as signed off
-``muskie_sync_shift.sdc``      scan shift constraints, as signed off
-============================== ===============================================
+================================== ===========================================
+file                               contents
+================================== ===========================================
+``muskie_sync.gds``                layout (``final.gds``)
+``muskie_sync.lef``                abstract: outline, pins, obstructions
+``muskie_sync.v``                  routed netlist (``final.v``, without fill)
+``muskie_sync_CORNER.spef``        parasitics of every routed net
+``muskie_sync_CORNER.lib``         timing model of the functional mode
+``muskie_sync_shift_CORNER.lib``   timing model of scan shift
+``muskie_sync_func_CORNER.sdc``    functional constraints, port delays as
+                                   numbers
+``muskie_sync_shift_CORNER.sdc``   scan shift constraints, port delays as
+                                   numbers
+================================== ===========================================
 
 ============================== ================ ================= ===========
 corner                         cell library     RAM library       capacitance
@@ -149,10 +152,29 @@ corner                         cell library     RAM library       capacitance
 ``fast_1p32V_m40C``            fast_1p32V_m40C  fast_1p32V_m55C   x 0.88
 ============================== ================ ================= ===========
 
+The figures in this section come from the routed block of commit 19dcda8,
+built by the flow and run through ``make views`` and ``make view-checks``
+at 4 threads.
+
+Layout and abstract
+~~~~~~~~~~~~~~~~~~~
+
+The GDS holds one top cell, ``muskie_sync``, whose bounding box is the die
+frozen at RTL freeze, 2,486.40 x 1,666.98 um with its origin at 0,0. It
+holds the kit's front-end layers, Metal1 to Metal5 with their pin, text
+and resistor marks, Via1 to TopVia1, TopMetal1 and the boundary, and
+nothing on TopMetal2. Metal fill is not in it yet. When it comes, it
+goes on the kit's fill datatype 22 of Activ, GatPoly, Metal1 to Metal5 and
+TopMetal1 to TopMetal2, which the check allows.
+
 The abstract is written with ``write_abstract_lef -bloat_occupied_layers``,
-so Metal1 to TopMetal1 are obstructed over the whole block. VDD and VSS
-are pins made of their TopMetal1 straps, and the chip joins them from
-TopMetal2 with vias alone. The signal pins keep their antenna figures.
+so Metal1 to TopMetal1 are obstructed over the whole block. Its ``SIZE``
+is the frozen die. VDD and VSS are pins made of their TopMetal1 straps,
+and the chip joins them from TopMetal2 with vias alone. The signal pins
+keep their antenna figures.
+
+Parasitics
+~~~~~~~~~~
 
 The platform has one set of extraction rules, at nominal. Each SPEF is
 extracted with it, and the capacitance is scaled for the corner by the
@@ -160,48 +182,198 @@ header's ``*C_UNIT`` (1.12 pF at slow, 0.88 pF at fast), because those are
 the RC corners of the sign-off timing. Resistance is not scaled. The 160
 nets with a single pin carry no wire and are not in the SPEF.
 
+Constraints
+~~~~~~~~~~~
+
+The constraints of ``constraints/`` count every port budget from the mean
+clock arrival at the registers. They get that arrival from a helper script
+of the sign-off installation, which a chip team does not have, so they
+are not part of the views. ``flow/views_sdc.tcl`` writes a copy of each
+mode for each corner in which the port delays are plain numbers. It times
+the routed block on the corner's SPEF with the sign-off constraints, takes
+the mean of the clock arrival over every register of each clock, late and
+early, and adds it to the budget. A ``-max`` delay counts from the late
+arrival and a ``-min`` delay from the early one, for inputs and outputs
+alike, which is how the sign-off's timer applies the helper. An output
+delay is the budget less the arrival. The copies also set the clocks
+propagated, as the helper does. Clocks, uncertainties, derates, case
+analysis, drivers, loads and exceptions are the lines of ``constraints/``
+unchanged.
+
+================ ============ ================ ================
+corner           clock        late arrival     early arrival
+================ ============ ================ ================
+slow_1p08V_125C  core_clk     1.9694 ns        1.7819 ns
+                 host_clk     2.1873 ns        1.9790 ns
+typ_1p20V_25C    core_clk     1.2475 ns        1.1287 ns
+                 host_clk     1.3618 ns        1.2321 ns
+fast_1p32V_m40C  core_clk     0.8334 ns        0.7540 ns
+                 host_clk     0.9226 ns        0.8347 ns
+================ ============ ================ ================
+
+Both modes give the same arrivals. The mean is taken, as in the sign-off,
+over every clock pin that the timer counts as a register: 12,471 on
+``core_clk`` (12,459 registers and 12 RAM clock pins) and 354 on
+``host_clk``. At the slow corner, for example, the channelizer's budget of
+5.65 ns becomes::
+
+  set_input_delay -clock core_clk -max 7.6194 $chan_inputs
+  set_input_delay -clock core_clk -min 1.7819 $chan_inputs
+  set_output_delay -clock core_clk -max 3.6806 [get_ports chan_ready]
+  set_output_delay -clock core_clk -min -1.7819 [get_ports chan_ready]
+
+These arrivals are those of the views. The sign-off extracts its own
+parasitics, so its figures under Clocks and modes need not be the same.
+
+Timing models
+~~~~~~~~~~~~~
+
 Each Liberty model is written in a session of its own with only that
 corner's libraries loaded, on that corner's SPEF. With several corners in
 one session the fast model would get the slow corner's clock-to-output,
 which hides hold misses at the chip. The models are timed with the
-functional constraints minus the ``set_driving_cell`` lines, because the
+constraints of their mode minus the ``set_driving_cell`` lines, because the
 model would count the clock ports' driver into every arc. The chip must
-therefore time its own drivers into the ports. Note what the functional
-mode leaves in the model:
+therefore time its own drivers into the ports.
+
+A model holds setup and hold tables over the clock slew and the data slew
+(9 by 9 points, 0 to 2.5 ns) and clock-to-output tables over the clock
+slew (7 points) and the load (4 points: the pin's own wire, 46.8, 360 and
+600 fF), with an early and a late group. The setup and hold values already
+hold the block's own 5% derates. The clock-to-output values are nominal
+(the early and late groups are at most 9 ps apart at the slow corner) and
+get their spread from the chip's derates. The chip must therefore time the
+models with the derates of the hand-off constraints (0.95 and 1.05 on cell
+and net delays) and no check derate. Timed without derates, the models
+gave clock-to-output delays 0.12 to 0.19 ns short for setup and as much
+long for hold at the slow corner.
+
+Note what the functional mode leaves in the model:
 
 * ``scan_en`` and ``test_mode`` have no arcs, since they are held at 0.
-* ``core_rst_n`` and ``host_rst_n`` have a setup arc to their clock (the
+* ``core_rst_n`` and ``host_rst_n`` have a setup arc to each clock (the
   one-period bound on their spread) and no hold arc.
 * ``scan_out`` has clock-to-output arcs although it is a false path in
   func, because ``write_timing_model`` leaves out exceptions with ``-to``.
   The model is tighter there than the sign-off.
 
-Scan shift has no model. The chip times it on the netlist, the SPEF and
-the shift constraints.
+Scan shift
+~~~~~~~~~~
 
-``make view-checks`` reads every view back. ``make view-checks-bad`` runs
-each check on a broken view from ``tests/cases/`` (``view_bad.lef``,
-``view_bad.lib``, ``view_bad.spef``), and each must fail.
+The shift models are written the same way with the shift constraints.
+``scan_in`` has setup and hold arcs to ``core_clk``, and ``scan_out`` has
+clock-to-output arcs from ``core_clk`` (``scan_out[5]``, which ends the
+host chain, from ``host_clk``). ``scan_en``, ``test_mode`` and both resets
+have no arcs, because the shift constraints hold them by case analysis, so
+the chip must keep them static while it shifts. The functional ports keep
+their arcs, on the tester clock. The chip times shift with these models
+and the clocks of the shift constraints: both clock ports on one tester
+clock of 40 ns.
+
+One path of shift stays inside the block and out of the model: the link
+from the last core flop to the first host flop of the host chain. It was
+signed off with 1 ns of hold uncertainty between the two clocks, so the
+chip must bring ``core_clk`` and ``host_clk`` to the block's ports within
+1 ns of each other in shift. The model cannot check this.
+
+Model accuracy
+~~~~~~~~~~~~~~
+
+``make view-checks`` times the netlist with its SPEF in the hand-off
+constraints of each mode and corner and compares every figure with the
+model timed alone in the same constraints: the setup and hold requirement
+of each input from each clock, data rising and falling, and the
+clock-to-output delay of each output, max and min. The figures are taken
+at the pins, with the drivers and loads of the constraints (``sg13g2_buf_2``
+on every input, 20 fF on every output). A pin or an arc missing on either
+side fails the check, and so does a figure more than 10 ps away.
+
+The 10 ps follow from how the tables are made. A table is exact at its
+points, and between them the chip's timer interpolates linearly, as the
+flat timing does inside each cell's own table. The model's slew points are
+the kit's with a point at 0 added (the clock-to-output tables drop 0.0186
+ns for it, and the check tables add 0.039 ns as well). Below 0.0966 ns the
+kit's tables are one straight segment, which the timer extends to 0, so
+the first stage of a path interpolates the same in both. What is left is
+of second order: the slew that one stage hands the next, the port's wire
+lumped into the pin's capacitance, the rounding to five digits and the two
+timers (the model is written by the router, the flat timing is OpenSTA's),
+which differ by 0.2 ps in the mean clock arrival. In the check the clock
+slews at the clock pins are 0.16 to 0.20 ns (``core_clk``, slow) and the
+data slews 0.035 to 0.10 ns, so the interpolation is tested inside the
+tables, not only at a point.
+
+The load of 20 fF plus the pin's own wire lies in the model's first load
+interval, which is inside the first interval of the output buffer's own
+table, so it interpolates exactly. A chip load between 46.8 and 360 fF
+falls where the model keeps no point and the output buffer
+(``sg13g2_buf_2`` at every output) has three. There the chord misses the
+buffer's delay by at most 1 ps for input slews up to 0.33 ns and 2 ps up
+to 0.64 ns, from the kit's tables at all three corners. The second-order
+terms come to under 6 ps in the check, so 10 ps covers both with 2 ps to
+spare:
+
+================ =========== =========== =================== ===================
+corner           setup       hold        clock-to-output max clock-to-output min
+================ =========== =========== =================== ===================
+slow_1p08V_125C  -3.0 ps     +5.4 ps     +5.7 ps             -3.5 ps
+typ_1p20V_25C    -2.6 ps     +2.9 ps     +4.4 ps             +2.9 ps
+fast_1p32V_m40C  -2.4 ps     +2.7 ps     +3.8 ps             +2.6 ps
+================ =========== =========== =================== ===================
+
+These are the model less the flat figure, in func, over 652 figures a
+corner. The shift models give the same worst differences within 0.1 ps
+over 648 figures (no reset arcs).
+
+Checks
+~~~~~~
+
+``make view-checks`` reads every view back, in 18 minutes at 4 threads.
+Its ``view-sdc`` also reads the sign-off constraints, so it needs the
+sign-off installation. ``make view-checks-bad`` runs each check on a
+broken view made from ``tests/cases/`` and each must fail, in 4 minutes.
 
 ============== ========================================== ======================
 check          compares                                   result on the block
 ============== ========================================== ======================
-``view-lef``   outline against the die; every DEF pin     2,486.40 x 1,666.98
-               present, on the same edge and layer;       um; 168 signal pins
-               VDD and VSS with every TopMetal1 strap of  (30 west, 88 north,
-               the DEF; obstructions on Metal1 to         50 east); 37 VDD and
-               Metal5; nothing on TopMetal2               33 VSS straps
+``view-lef``   outline against the die and the frozen     2,486.40 x 1,666.98
+               die; every DEF pin present, on the same    um; 168 signal pins
+               edge and layer; VDD and VSS with every     (30 west, 88 north,
+               TopMetal1 strap of the DEF; obstructions   50 east); 37 VDD and
+               on Metal1 to Metal5; nothing on TopMetal2  34 VSS straps
 ``view-lib``   every input other than the clocks and the  164 ports in each of
-               static pins has setup and hold arcs from   the three models
-               its clock of ``interface.rst`` (resets
+               static pins has setup and hold arcs from   the three functional
+               its clock of ``interface.rst`` (resets     models
                setup only), every output a clock-to-
                output arc; that arc of ``dm_valid``
                shorter at each faster corner              2.29, 1.43, 0.95 ns
 ``view-spef``  design name, capacitance unit, one net     74,690 nets at each
                for each routed net of the DEF, none       corner
                without capacitance
+``view-sdc``   each hand-off SDC on the netlist, SPEF     316 slacks (func) and
+               and kit libraries alone: no ``source``     326 (shift) at each
+               line, no query that matches nothing;       corner, at most
+               every port's setup and hold slack and the  0.20 ps apart
+               worst slacks equal to those of the sign-
+               off constraints on the same views, within
+               1 ps
+``view-model`` each model against flat timing, as above   within 5.7 ps
+``view-gds``   one top cell ``muskie_sync``, bounding     34 layers, no fill
+               box on the frozen die, its layers those
+               of the block with fill allowed
 ============== ========================================== ======================
 
-Not checked: the models' delays against flat timing of the netlist with
-the SPEF, the abstract's antenna figures, and the abstract against the
-GDS.
+The bad cases are ``view_bad.lef`` (one row too tall, pins lost),
+``view_bad.lib``, ``view_bad.spef`` and ``view_bad.sdc`` (a ``source`` line,
+a port and a clock that the block lacks), and three that scripts there
+write at run time. ``view_bad_offset.tcl`` copies the slow functional SDC
+with the channelizer inputs back at their bare budget,
+``view_bad_model.tcl`` copies the slow model without the hold arc of
+``chan_valid`` and the pin ``dm_ready`` and with ``dm_valid`` 50 ps late,
+and ``view_bad_gds.py`` draws a GDS one row too tall with a second top
+cell, a TopMetal2 shape and most layers missing.
+
+Not checked: the abstract's antenna figures, the abstract against the GDS,
+and the models at chip loads and slews other than those of the hand-off
+constraints, where the bound above is derived from the kit's tables and
+not measured.

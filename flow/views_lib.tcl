@@ -1,7 +1,8 @@
-# Liberty timing model of the routed block at one corner, functional mode
+# Liberty timing model of the routed block at one corner, in the functional or the shift mode
 source flow/settings.tcl
 set results $::env(RESULTS)
 set corner $::env(CORNER)
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set views $results/views
 
 # Only this corner is loaded. With several corners in one session the faster views get the slow
@@ -16,10 +17,10 @@ read_spef $views/${design}_$corner.spef
 
 # Constraints without the input drivers. The model would count the driver of the clock ports
 # into every arc, and the chip brings its own drivers anyway.
-set file [open $sdc_func r]
+set file [open [dict get [list func $sdc_func shift $sdc_shift] $mode] r]
 set lines [lsearch -all -inline -not -regexp [split [read $file] \n] {^\s*set_driving_cell\s}]
 close $file
-set model_sdc $results/model_$corner.sdc
+set model_sdc $results/model_${mode}_$corner.sdc
 set file [open $model_sdc w]
 puts $file [join $lines \n]
 close $file
@@ -27,4 +28,5 @@ close $file
 set ::clock_tree_built 1
 read_sdc $model_sdc
 
-write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+set name [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}]
+write_timing_model -library_name $name $views/$name.lib

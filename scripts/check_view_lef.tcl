@@ -41,12 +41,17 @@ proc side {box width height} {
 
 set faults {}
 
-# Outline
+# Outline, against the DEF and against the die frozen at RTL freeze (doc/plan.rst)
 set width [$die dx]
 set height [$die dy]
 if {[$master getWidth] != $width || [$master getHeight] != $height} {
     lappend faults "size [expr {[$master getWidth] / double($dbu)}] x [expr {[$master getHeight] / double($dbu)}] um,\
         the die is [expr {$width / double($dbu)}] x [expr {$height / double($dbu)}] um"
+}
+set frozen_die {2486.40 1666.98}
+if {[$master getWidth] != round([lindex $frozen_die 0] * $dbu) || [$master getHeight] != round([lindex $frozen_die 1] * $dbu)} {
+    lappend faults "SIZE [expr {[$master getWidth] / double($dbu)}] BY [expr {[$master getHeight] / double($dbu)}] um,\
+        not the frozen die of [join $frozen_die { x }] um"
 }
 
 # Pins of the DEF, shifted to the die's origin as in the abstract
@@ -147,6 +152,6 @@ foreach fault $faults { puts "view_lef: $fault" }
 if {[llength $faults]} {
     fail "[llength $faults] differences from the DEF"
 }
-puts "view_lef: PASS, [expr {$width / double($dbu)}] x [expr {$height / double($dbu)}] um,\
+puts "view_lef: PASS, [expr {$width / double($dbu)}] x [expr {$height / double($dbu)}] um as frozen,\
     $signal_count signal pins on their DEF edges and layers ([join [lmap {edge count} $edges { string cat "$count " $edge }] {, }]), $supply_count supply pins with their straps,\
     obstructions on [join [lsort -unique $closed] {, }]"

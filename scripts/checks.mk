@@ -110,17 +110,28 @@ VIEW_DIR ?= $(BUILD)/views
 VIEW_LEF ?= $(VIEW_DIR)/$(TOP).lef
 VIEW_LIBS ?= $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib)
 VIEW_SPEFS ?= $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).spef)
+VIEW_NETLIST ?= $(VIEW_DIR)/$(TOP).v
+VIEW_GDS ?= $(VIEW_DIR)/$(TOP).gds
 
-.PHONY: view-checks view-checks-bad view-lef view-lib view-spef view-lef-bad view-lib-bad view-spef-bad
+# Constraints and models as mode:corner:file. Each constraint file is read against the sign-off
+# constraints of its mode, and each model against flat timing in the hand-off SDC of its mode.
+VIEW_SDC_CASES ?= $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode):$(corner):$(VIEW_DIR)/$(TOP)_$(mode)_$(corner).sdc))
+VIEW_MODEL_CASES ?= $(foreach corner,$(VIEW_CORNERS),func:$(corner):$(VIEW_DIR)/$(TOP)_$(corner).lib \
+	shift:$(corner):$(VIEW_DIR)/$(TOP)_shift_$(corner).lib)
+
+VIEW_CHECKS := view-lef view-lib view-spef view-sdc view-model view-gds
+VIEW_BAD_CHECKS := view-lef-bad view-lib-bad view-spef-bad view-sdc-bad view-model-bad view-gds-bad
+
+.PHONY: view-checks view-checks-bad $(VIEW_CHECKS) $(VIEW_BAD_CHECKS)
 
 view-checks:
-	@failed=""; for check in view-lef view-lib view-spef; do \
+	@failed=""; for check in $(VIEW_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "view-checks: FAIL:$$failed"; exit 1; fi; \
 	echo "view-checks: PASS"
 
 view-checks-bad:
-	@failed=""; for check in view-lef-bad view-lib-bad view-spef-bad; do \
+	@failed=""; for check in $(VIEW_BAD_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "view-checks-bad: FAIL:$$failed"; exit 1; fi; \
 	echo "view-checks-bad: PASS, every bad view failed its check"
@@ -142,17 +153,82 @@ view-lib:
 
 # Each corner's SPEF is checked even when an earlier one fails
 view-spef:
+	@[ -n "$(strip $(VIEW_SPEFS))" ] || { echo "view_spef: FAIL, no SPEF named"; exit 1; }
 	@status=0; for spef in $(VIEW_SPEFS); do \
 		tclsh scripts/check_view_spef.tcl $$spef $(LAYOUT_DEF) || status=1; done; exit $$status
 
+# Each hand-off SDC is read on the views alone, and its port slacks must equal those of the sign-off
+# constraints on the same views. The two sessions of a case run side by side on half the threads.
+view-sdc:
+	@mkdir -p $(OWN_CHECKS)
+	@[ -n "$(strip $(VIEW_SDC_CASES))" ] || { echo "view_sdc: FAIL, no constraint files named"; exit 1; }
+	@status=0; for case in $(VIEW_SDC_CASES); do \
+		mode=$${case%%:*}; rest=$${case#*:}; corner=$${rest%%:*}; sdc=$${rest#*:}; \
+		prefix=$(OWN_CHECKS)/view_sdc_$$(basename $$sdc .sdc); rm -f $$prefix.slacks $$prefix.reference; \
+		export CORNER=$$corner NETLIST=$(VIEW_NETLIST) SPEF=$(VIEW_DIR)/$(TOP)_$$corner.spef WORK=$(OWN_CHECKS); \
+		SDC=$$sdc SLACKS=$$prefix.slacks sta -threads $$(( ($(THREADS) + 1) / 2 )) -no_splash -exit \
+			scripts/check_view_sdc.tcl > $$prefix.log 2>&1 & checked=$$!; \
+		SDC=constraints/$(TOP)_$$mode.sdc ORIGINAL=1 SLACKS=$$prefix.reference sta -threads $$(( $(THREADS) / 2 )) \
+			-no_splash -exit scripts/check_view_sdc.tcl > $$prefix.reference.log 2>&1 & reference=$$!; \
+		wait $$checked; checked=$$?; wait $$reference; reference=$$?; \
+		grep "^view_sdc: " $$prefix.log || { tail -5 $$prefix.log; \
+			echo "view_sdc: FAIL, $$sdc: the check ended without a verdict"; checked=1; }; \
+		if [ $$checked -ne 0 ] || ! grep -q "^view_sdc: PASS" $$prefix.log; then status=1; continue; fi; \
+		if [ $$reference -ne 0 ]; then tail -5 $$prefix.reference.log; \
+			echo "view_sdc: FAIL, $$sdc: the session of the sign-off constraints failed (log $$prefix.reference.log)"; \
+			status=1; continue; fi; \
+		tclsh scripts/check_view_sdc_slacks.tcl $$prefix.reference $$prefix.slacks $$(basename $$sdc) || status=1; \
+	done; exit $$status
+
+# Each model against the flat netlist with its SPEF, in the hand-off SDC of its mode and corner
+view-model:
+	@mkdir -p $(OWN_CHECKS)
+	@[ -n "$(strip $(VIEW_MODEL_CASES))" ] || { echo "view_model: FAIL, no models named"; exit 1; }
+	@status=0; for case in $(VIEW_MODEL_CASES); do \
+		mode=$${case%%:*}; rest=$${case#*:}; corner=$${rest%%:*}; lib=$${rest#*:}; \
+		prefix=$(OWN_CHECKS)/view_model_$$(basename $$lib .lib); rm -f $$prefix.flat; \
+		export CORNER=$$corner SDC=$(VIEW_DIR)/$(TOP)_$${mode}_$$corner.sdc FIGURES=$$prefix.flat; \
+		NETLIST=$(VIEW_NETLIST) SPEF=$(VIEW_DIR)/$(TOP)_$$corner.spef sta -threads $(THREADS) -no_splash -exit \
+			scripts/check_view_model.tcl > $$prefix.flat.log 2>&1; flat=$$?; \
+		if [ $$flat -ne 0 ]; then grep "^view_model: " $$prefix.flat.log || tail -5 $$prefix.flat.log; \
+			echo "view_model: FAIL, $$lib: the flat session failed (log $$prefix.flat.log)"; status=1; continue; fi; \
+		LIB=$$lib WORK=$(OWN_CHECKS) sta -no_splash -exit scripts/check_view_model.tcl > $$prefix.log 2>&1; checked=$$?; \
+		grep "^view_model: " $$prefix.log || { tail -5 $$prefix.log; \
+			echo "view_model: FAIL, $$lib: the check ended without a verdict"; checked=1; }; \
+		if [ $$checked -ne 0 ] || ! grep -q "^view_model: PASS" $$prefix.log; then status=1; fi; \
+	done; exit $$status
+
+view-gds:
+	@mkdir -p $(OWN_CHECKS)
+	@$(PYTHON_EXE) scripts/check_view_gds.py $(VIEW_GDS) > $(OWN_CHECKS)/view_gds.log 2>&1; status=$$?; \
+	grep "^view_gds: " $(OWN_CHECKS)/view_gds.log || { tail -5 $(OWN_CHECKS)/view_gds.log; \
+		echo "view_gds: FAIL, the check ended without a verdict"; }; \
+	[ $$status -eq 0 ] && grep -q "^view_gds: PASS" $(OWN_CHECKS)/view_gds.log
+
 view-lef-bad:
-	$(call expect_failure,view-lef VIEW_LEF=tests/cases/view_bad.lef,$(OWN_CHECKS)/view_lef_bad.log,"of the DEF is missing" "chan_valid is on Metal3 north" "shapes on TopMetal2" "supply pin VDD has 1")
+	$(call expect_failure,view-lef VIEW_LEF=tests/cases/view_bad.lef,$(OWN_CHECKS)/view_lef_bad.log,"of the DEF is missing" "chan_valid is on Metal3 north" "shapes on TopMetal2" "supply pin VDD has 1" "not the frozen die")
 
 view-lib-bad:
 	$(call expect_failure,view-lib VIEW_LIBS=tests/cases/view_bad.lib,$(OWN_CHECKS)/view_lib_bad.log,"chan_valid has no hold arc" "host_rx_tvalid has its setup arc from core_clk" "no port dm_data")
 
 view-spef-bad:
 	$(call expect_failure,view-spef VIEW_SPEFS=tests/cases/view_bad.spef,$(OWN_CHECKS)/view_spef_bad.log,"routed nets without parasitics" "nets that the DEF doesn't route" "without capacitance")
+
+# A broken SDC, and a hand-off SDC of the slow corner whose channelizer inputs lost their offset
+view-sdc-bad:
+	@mkdir -p $(OWN_CHECKS)
+	@tclsh tests/cases/view_bad_offset.tcl $(VIEW_DIR)/$(TOP)_func_slow_1p08V_125C.sdc $(OWN_CHECKS)/view_bad_offset.sdc
+	$(call expect_failure,view-sdc VIEW_SDC_CASES="func:slow_1p08V_125C:tests/cases/view_bad.sdc func:slow_1p08V_125C:$(OWN_CHECKS)/view_bad_offset.sdc",$(OWN_CHECKS)/view_sdc_bad.log,"line 5 sources a file" "get_ports dm_last matches nothing" "get_clocks dsp_clk matches nothing" "chan_strobe' not found" "chan_valid setup slack")
+
+view-model-bad:
+	@mkdir -p $(OWN_CHECKS)
+	@tclsh tests/cases/view_bad_model.tcl $(VIEW_DIR)/$(TOP)_slow_1p08V_125C.lib $(OWN_CHECKS)/view_bad_model.lib
+	$(call expect_failure,view-model VIEW_MODEL_CASES=func:slow_1p08V_125C:$(OWN_CHECKS)/view_bad_model.lib,$(OWN_CHECKS)/view_model_bad.log,"chan_valid has a hold path from core_clk in the netlist and no arc" "dm_valid c2q_max from core_clk" "port dm_ready is missing from the model")
+
+view-gds-bad:
+	@mkdir -p $(OWN_CHECKS)
+	@$(PYTHON_EXE) tests/cases/view_bad_gds.py $(OWN_CHECKS)/view_bad.gds
+	$(call expect_failure,view-gds VIEW_GDS=$(OWN_CHECKS)/view_bad.gds,$(OWN_CHECKS)/view_gds_bad.log,"muskie_sync alone is expected" "bounding box" "1/0 (Activ) is missing" "134/0 (not a layer of the block) is unexpected")
 
 # Strict antenna deck: the kit's antenna deck with every diode credit taken out, so that a net that
 # only a higher metal joins to a driver is judged on its own. It shows long nets into the RAM pins

@@ -1,4 +1,5 @@
-# Abstract of muskie_sync with most pins lost, chan_valid moved to the north edge, one VDD strap and a TopMetal2 shape
+# Abstract of muskie_sync one row too tall, with most pins lost, chan_valid moved to the north edge,
+# one VDD strap and a TopMetal2 shape
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
@@ -9,7 +10,7 @@ END UNITS
 MACRO muskie_sync
   FOREIGN muskie_sync 0 0 ;
   CLASS BLOCK ;
-  SIZE 2486.4 BY 1666.98 ;
+  SIZE 2486.4 BY 1670.76 ;
   PIN chan_data[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
