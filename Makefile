@@ -301,8 +301,10 @@ CI_LAYOUT_THREADS := 4
 CI_LAYOUT_TARGETS := ci-flow equivalence early check-floorplan check-floorplan-bad check-power-sources \
 	check-power-sources-bad ci-views view-checks-bad antenna-strict-bad
 
-# The bad cases of the view checks need the routed block and the slow corner's model and constraints.
-ci-views: $(BUILD)/final.def $(VIEWS)/$(TOP)_func_slow_1p08V_125C.sdc $(VIEWS)/$(TOP)_slow_1p08V_125C.lib
+# The bad cases of the view checks need the routed block, its netlist, and the slow corner's model
+# and constraints.
+ci-views: $(BUILD)/final.def $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_func_slow_1p08V_125C.sdc \
+	$(VIEWS)/$(TOP)_slow_1p08V_125C.lib
 
 ci:
 	$(MAKE) -k -j 3 --no-print-directory --output-sync=recurse ci-function ci-unit ci-layout
