@@ -118,7 +118,9 @@ def main():
             for index in part.layer_indexes():
                 info = part.get_info(index)
                 top.shapes(layout.layer(info.layer, info.datatype)).insert(source.shapes(index))
-        layout.write(arguments.output)
+        options = db.SaveLayoutOptions()
+        options.gds2_write_timestamps = False
+        layout.write(arguments.output, options)
 
 
 if __name__ == "__main__":

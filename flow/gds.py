@@ -58,5 +58,8 @@ for number in args.banned_layer:
         if info.layer == number and not result_top.begin_shapes_rec(index).at_end():
             sys.exit(f"gds: shapes on layer {info.layer}/{info.datatype}, which the block must leave free")
 
-result.write(args.output)
+# No timestamps, so that a rebuild gives the same file byte for byte
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+result.write(args.output, options)
 print(f"gds: {args.output} with {len(masters)} cell layouts from {len(args.gds)} files")
