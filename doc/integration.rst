@@ -19,7 +19,7 @@ north, east  core_clk, core_rst_n, test_mode, scan_en, scan_in, scan_out
 ============ ===============================================================
 
 Signal pins are on Metal3 (east and west edges) and Metal4 (north edge).
-The placement script gives the exact positions.
+The exact positions and shapes are those of the LEF abstract in the views.
 
 Clocks and modes
 ----------------
@@ -50,19 +50,20 @@ shift. ``test_mode`` routes the raw reset ports to every reset pin.
 The clock trees are built inside the block, with every net at fanout 8
 or less. The host tree starts with a chain of buffers at the ``host_clk``
 port that brings it to the latency of the core tree, because both ports
-are driven from one tester clock in shift. The mean arrival at the
-registers is from the sign-off timing on extracted parasitics:
+are driven from one tester clock in shift. A chip that balances its own
+tree against the block should take the mean arrival at the block's
+registers, from the sign-off timing on extracted parasitics (release run
+of the README):
 
-============ ============== ============== ====================
-clock        mean, slow     mean, fast     sinks
-============ ============== ============== ====================
-core_clk     1.95 ns        0.87 ns        12,459 registers
-host_clk     2.11 ns        0.91 ns        354 registers
-============ ============== ============== ====================
+============ ============ ============ ============ ====================
+clock        slow         typical      fast         sinks
+============ ============ ============ ============ ====================
+core_clk     1.86 ns      1.20 ns      0.81 ns      12,775 registers
+host_clk     1.92 ns      1.21 ns      0.83 ns      354 registers
+============ ============ ============ ============ ====================
 
-The core tree's registers lie within 0.14 ns of each other at the slow
-corner on placement estimates, and the sign-off measures 0.21 ns of
-clock skew over all paths.
+The sign-off measures 0.25 ns of clock skew over all paths and 0.10 ns
+between the registers at the ports.
 
 The RAM clock pins are not part of the register tree. They hang on their
 own chains of inverters from a buffer at the ``core_clk`` port, so every
@@ -94,9 +95,11 @@ Power
 The supply pins are the vertical TopMetal1 straps (VDD and VSS). Static IR
 drop was analysed with sources where the chip's TopMetal2 straps cross
 them. We assume horizontal TopMetal2 straps every 150 um for each rail,
-with the VDD and VSS straps 75 um apart (361 VDD and 363 VSS feed points).
-The block's share of the drop is at most 3% per rail; the chip's own grid
-above the block must be counted on top.
+with the VDD and VSS straps 75 um apart (361 VDD and 363 VSS feed points),
+each point held at the full supply. The block's own drop is 0.90 mV
+(0.075% of 1.2 V) on the worst rail, so of the 3% that the requirements
+allow per rail, 2.9% (about 35 mV) is left to the chip's grid from its
+pads down to these points.
 
 The points are generated from the power grid by ``make power-sources``
 into ``signoff/muskie_sync.power.toml``, which the sign-off configuration
@@ -105,12 +108,86 @@ includes. The assumed chip grid is set at the head of
 needs the file generated again, and ``make check-power-sources`` fails
 until it is.
 
-============================== ==========================================
-figure                         sign-off, functional workload
-============================== ==========================================
-power at typical corner        53.3 mW (13.6 mW of it in the clock trees)
-static IR drop, worst rail     0.76 mV, 0.063% of 1.2 V
-============================== ==========================================
+Power of the functional workload (16 bursts in one slot, 1.6 ms), from the
+sign-off's power analysis at each corner:
+
+============================== ============ ============ ============
+figure                         slow         typical      fast
+============================== ============ ============ ============
+total power                    44.6 mW      55.0 mW      67.3 mW
+clock trees                                 15.0 mW
+leakage                                     0.02 mW
+============================== ============ ============ ============
+
+The typical figures are from the regular sign-off run, the slow and fast
+totals from ``make power-corners``. The activity comes from a simulation
+without cell delays, so glitch power is not in them.
+
+Fill
+----
+
+The GDS carries floating fill in the block's top cell, on the kit's fill
+datatype (22) of Activ, Metal1 to Metal5 and TopMetal1, so that the kit's
+density rules pass for the block alone. ``flow/fill.py`` adds it after the
+GDS merge. It keeps 0.6 um from every drawn shape and pin of the same metal
+(3 um on TopMetal1), 1.1 um from every cell and RAM outline for Activ,
+1 um from the die edge, and stays out of the RAM outlines on Metal1 to
+Metal4. Pieces are cut by a grid (5 um pitch with 1 um gaps on the metals,
+10 um and 3 um on TopMetal1) and pieces under the minimum width are
+dropped. There is no fill on GatPoly (23.4% without it) and none on
+TopMetal2, which is the chip's. The chip must bring TopMetal2 to its
+density limit (25% at least) over the block with its own grid and fill.
+
+================ ============ ============ ============
+layer            density      minimum      maximum
+================ ============ ============ ============
+Activ            36.2%        35%          55%
+GatPoly          23.4%        15%
+Metal1           41.7%        35%          60%
+Metal2           38.9%        35%          60%
+Metal3           41.1%        35%          60%
+Metal4           46.3%        35%          60%
+Metal5           50.5%        35%          60%
+TopMetal1        39.3%        25%          70%
+TopMetal2        0%           25%          70%
+================ ============ ============ ============
+
+The extraction of the sign-off reads the DEF, which holds no fill, so the
+signed-off timing leaves the fill's capacitance out. ``make fill-margin``
+bounds it: it times the routed netlist on the sign-off's own SPEF with
+every capacitance raised by 15%, more than floating fill at these
+keep-outs adds. Worst slacks in ns (sign-off run r1):
+
+============ ================= =========== =========== =========== ===========
+mode         corner            setup       setup       hold        hold
+                               extracted   x 1.15      extracted   x 1.15
+============ ================= =========== =========== =========== ===========
+func         slow_1p08V_125C   1.158       1.015       0.313       0.310
+shift        slow_1p08V_125C   15.845      15.590      0.313       0.310
+func         fast_1p32V_m40C   2.248       2.225       0.067       0.066
+shift        fast_1p32V_m40C   20.398      20.319      0.067       0.066
+============ ================= =========== =========== =========== ===========
+
+A chip that extracts the filled GDS sees the fill directly. The views'
+SPEF, like the sign-off's, has no fill.
+
+Scan
+----
+
+The block has six scan chains on ``scan_in[5:0]`` and ``scan_out[5:0]``,
+stitched by location over the whole block. Chain 0 holds 2,189 flops and
+the other five 2,188 each (13,129 in all). Every chain is clocked by
+``core_clk`` except the end of chain 5, which holds the 354 ``host_clk``
+flops, so chain 5 crosses from ``core_clk`` to ``host_clk`` once and
+``scan_out[5]`` is launched by ``host_clk``. In shift both clock ports
+take the tester clock, ``scan_en`` and ``test_mode`` are held at 1, and
+both resets are held inactive. ``test_mode`` takes the raw reset ports to
+every reset pin, past the reset synchronizers, and ``scan_en`` opens the
+clock gates of the coarse detector. In operation ``scan_en`` and ``test_mode`` are held at 0.
+
+The RAMs' test and BIST ports are tied inactive in their wrappers, so the
+eight RAMs and the logic that only feeds their inputs are not tested by
+the block's scan. Memory test is the chip's task.
 
 Cell list
 ---------
