@@ -46,6 +46,7 @@ endef
 
 # A check must fail on its bad case and print the expected words. $(1) target, $(2) log, $(3) words
 define expect_failure
+	@mkdir -p $(OWN_CHECKS)
 	@if $(MAKE) --no-print-directory $(1) > $(2) 2>&1; then \
 		cat $(2); echo "$@: FAIL, the bad case passed"; exit 1; fi
 	@for word in $(3); do grep -q -- "$$word" $(2) || { cat $(2); echo "$@: FAIL, no '$$word' in the output"; exit 1; }; done
