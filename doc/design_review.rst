@@ -202,16 +202,18 @@ described in the verification plan.
      - The kit's extra DRC rules and its density rules had never run on
        the block, and IHP allows no waiver.
      - high
-     - Both run once on the GDS of the closing layout, and the stricter
-       antenna deck for the RAM pins too.
-     - extra rules and density record
+     - Floating fill in the top cell of the GDS. Both rule sets ran on the
+       closing layout, and the strict antenna deck too. TopMetal2 density
+       is the chip's and stays open.
+     - make decks (run decks-r1), make antenna-strict (antenna-r1), decks
+       record
    * - R4-3
      - The IR-drop source points were typed by hand and would go stale
        when the straps moved.
      - low
      - A script generates them from the power grid database, and CI fails
        when the committed file differs.
-     - make check-power-sources
+     - make check-power-sources, in CI
    * - R4-4
      - The shift constraints said the host chain's link was the only path
        between the domains in shift, while the functional crossings are
@@ -224,4 +226,4 @@ described in the verification plan.
      - CI took about 25 minutes against the 20 that the requirements aim at.
      - low
      - Independent parts of CI run side by side at a pinned thread count.
-     - CI time record
+     - CI time record (1,260 s to 676 s)
