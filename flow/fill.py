@@ -16,14 +16,15 @@ PIN = 2
 # grid pitch and gap. The gap cuts the free area into pieces no wider than pitch - gap, which keeps
 # the filler under its width limit and an empty 800 um window under the local maximum.
 LAYERS = {
-    "Activ": dict(layer=1, width=(1.0, 5.0), keepout=0.42, pitch=5.0, gap=1.6, macros=True),
-    "Metal1": dict(layer=8, width=(1.0, 5.0), keepout=0.6, pitch=5.0, gap=1.0, macros=True),
-    "Metal2": dict(layer=10, width=(1.0, 5.0), keepout=0.6, pitch=5.0, gap=1.0, macros=True),
-    "Metal3": dict(layer=30, width=(1.0, 5.0), keepout=0.6, pitch=5.0, gap=1.0, macros=True),
-    "Metal4": dict(layer=50, width=(1.0, 5.0), keepout=0.6, pitch=5.0, gap=1.0, macros=True),
-    "Metal5": dict(layer=67, width=(1.0, 5.0), keepout=0.6, pitch=5.0, gap=1.0, macros=False),
-    "TopMetal1": dict(layer=126, width=(5.0, 10.0), keepout=3.0, pitch=10.0, gap=3.0, macros=False),
+    "Activ": dict(layer=1, width=(1.0, 5.0), space=0.42, keepout=0.42, pitch=5.0, gap=1.6, macros=True),
+    "Metal1": dict(layer=8, width=(1.0, 5.0), space=0.42, keepout=0.6, pitch=5.0, gap=1.0, macros=True),
+    "Metal2": dict(layer=10, width=(1.0, 5.0), space=0.42, keepout=0.6, pitch=5.0, gap=1.0, macros=True),
+    "Metal3": dict(layer=30, width=(1.0, 5.0), space=0.42, keepout=0.6, pitch=5.0, gap=1.0, macros=True),
+    "Metal4": dict(layer=50, width=(1.0, 5.0), space=0.42, keepout=0.6, pitch=5.0, gap=1.0, macros=True),
+    "Metal5": dict(layer=67, width=(1.0, 5.0), space=0.42, keepout=0.6, pitch=5.0, gap=1.0, macros=False),
+    "TopMetal1": dict(layer=126, width=(5.0, 10.0), space=3.0, keepout=3.0, pitch=10.0, gap=3.0, macros=False),
 }
+CLEANUP_ROUNDS = 4
 
 # Activ filler keeps 1.1 um from Cont and GatPoly and 1.0 um from NWell. It never goes over a cell,
 # so every instance outline is kept out by the larger of the two.
@@ -81,6 +82,31 @@ def fill_layer(arguments):
     half_width = microns(settings["width"][0] / 2.0, dbu)
     pieces = pieces.sized(-half_width).sized(half_width) & pieces
     pieces.merge()
+
+    # The opening leaves steps and notches that the kit's fill rules measure corner to corner.
+    # Cut out every place that breaks the minimum width or space and open again. Pieces that
+    # still break a rule after the last round are dropped whole.
+    width = microns(settings["width"][0], dbu)
+    space = microns(settings["space"], dbu)
+
+    def faults_of(region):
+        found = region.width_check(width, False, db.Region.Euclidian)
+        found += region.space_check(space, False, db.Region.Euclidian)
+        return found
+
+    for attempt in range(CLEANUP_ROUNDS):
+        faults = faults_of(pieces)
+        if faults.is_empty():
+            break
+        pieces -= faults.polygons(microns(0.05, dbu)).sized(half_width)
+        pieces = pieces.sized(-half_width).sized(half_width) & pieces
+        pieces.merge()
+    faults = faults_of(pieces)
+    if not faults.is_empty():
+        pieces -= pieces.interacting(faults.polygons(microns(0.05, dbu)))
+        faults = faults_of(pieces)
+    if not faults.is_empty():
+        raise RuntimeError(f"fill: {name} still has {faults.count()} width or space faults")
 
     result = db.Layout()
     result.dbu = dbu
