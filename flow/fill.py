@@ -30,10 +30,20 @@ CLEANUP_ROUNDS = 4
 # so every instance outline is kept out by the larger of the two.
 CELL_KEEPOUT = 1.1
 EDGE_KEEPOUT = 1.0
+GRID = 0.005
 
 
 def microns(value, dbu):
     return int(round(value / dbu))
+
+
+def cut_boxes(faults, margin, grid):
+    boxes = db.Region()
+    for pair in faults.each():
+        box = pair.bbox().enlarged(margin, margin)
+        boxes.insert(db.Box(box.left // grid * grid, box.bottom // grid * grid,
+                            -(-box.right // grid) * grid, -(-box.top // grid) * grid))
+    return boxes
 
 
 def grid_lines(box, pitch, gap):
@@ -84,10 +94,11 @@ def fill_layer(arguments):
     pieces.merge()
 
     # The opening leaves steps and notches that the kit's fill rules measure corner to corner.
-    # Cut out every place that breaks the minimum width or space and open again. Pieces that
-    # still break a rule after the last round are dropped whole.
+    # Cut out a box on the drawing grid around every place that breaks the minimum width or space
+    # and open again. Pieces that still break a rule after the last round are dropped whole.
     width = microns(settings["width"][0], dbu)
     space = microns(settings["space"], dbu)
+    grid = microns(GRID, dbu)
 
     def faults_of(region):
         found = region.width_check(width, False, db.Region.Euclidian)
@@ -98,15 +109,18 @@ def fill_layer(arguments):
         faults = faults_of(pieces)
         if faults.is_empty():
             break
-        pieces -= faults.polygons(microns(0.05, dbu)).sized(half_width)
+        pieces -= cut_boxes(faults, half_width, grid)
         pieces = pieces.sized(-half_width).sized(half_width) & pieces
         pieces.merge()
     faults = faults_of(pieces)
     if not faults.is_empty():
-        pieces -= pieces.interacting(faults.polygons(microns(0.05, dbu)))
+        pieces -= pieces.interacting(cut_boxes(faults, 0, grid))
         faults = faults_of(pieces)
     if not faults.is_empty():
         raise RuntimeError(f"fill: {name} still has {faults.count()} width or space faults")
+    off_grid = pieces.grid_check(grid, grid)
+    if not off_grid.is_empty():
+        raise RuntimeError(f"fill: {name} has {off_grid.count()} vertices off the {GRID} um grid")
 
     result = db.Layout()
     result.dbu = dbu
