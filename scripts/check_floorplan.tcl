@@ -220,16 +220,37 @@ proc clock_port {iterm} {
     return ""
 }
 
-# Buffers may stand on a chain's wires, so the walk follows them.
-proc next_on_chain {net} {
+# Buffers and inverter pairs may stand on a chain's wires, since timing repair builds both, so
+# the walk follows them and notes a link that arrives inverted.
+set inverted_links {}
+proc chain_stage {inst} {
+    set master [[$inst getMaster] getName]
+    if {[string match {sg13g2_buf_*} $master]} {
+        return 0
+    }
+    if {[string match {sg13g2_inv_*} $master]} {
+        return 1
+    }
+    return -1
+}
+
+proc next_on_chain {net {inverted 0} {depth 0}} {
+    if {$net eq "NULL" || $depth > 256} {
+        return ""
+    }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         set pin [[$iterm getMTerm] getName]
         if {$pin eq "SCD"} {
+            if {$inverted} {
+                lappend ::inverted_links [$inst getName]
+            }
             return $inst
         }
-        if {[$iterm isInputSignal] && [string match {sg13g2_buf_*} [[$inst getMaster] getName]]} {
-            set found [next_on_chain [[$inst findITerm X] getNet]]
+        set stage [chain_stage $inst]
+        if {[$iterm isInputSignal] && $stage >= 0} {
+            set found [next_on_chain [[$inst findITerm [expr {$stage ? "Y" : "X"}]] getNet] \
+                [expr {$inverted ^ $stage}] [expr {$depth + 1}]]
             if {$found ne ""} {
                 return $found
             }
@@ -238,19 +259,21 @@ proc next_on_chain {net} {
     return ""
 }
 
-proc reaches_port {net port} {
-    if {$net eq "NULL"} {
+proc reaches_port {net port {inverted 0} {depth 0}} {
+    if {$net eq "NULL" || $depth > 256} {
         return 0
     }
     foreach bterm [$net getBTerms] {
         if {[$bterm getName] eq $port} {
-            return 1
+            return [expr {!$inverted}]
         }
     }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [string match {sg13g2_buf_*} [[$inst getMaster] getName]]} {
-            if {[reaches_port [[$inst findITerm X] getNet] $port]} {
+        set stage [chain_stage $inst]
+        if {[$iterm isInputSignal] && $stage >= 0} {
+            if {[reaches_port [[$inst findITerm [expr {$stage ? "Y" : "X"}]] getNet] $port \
+                    [expr {$inverted ^ $stage}] [expr {$depth + 1}]]} {
                 return 1
             }
         }
@@ -322,6 +345,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
     fault "chain lengths $lengths differ by more than one flop"
+}
+if {[llength $inverted_links] > 0} {
+    fault "[llength $inverted_links] chain links arrive inverted, first at [lindex $inverted_links 0]"
 }
 if {$host_chains > 1} {
     fault "host_clk flops lie in $host_chains chains"
