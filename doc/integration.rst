@@ -229,9 +229,8 @@ corner                         cell library     RAM library       capacitance
 ``fast_1p32V_m40C``            fast_1p32V_m40C  fast_1p32V_m55C   x 0.88
 ============================== ================ ================= ===========
 
-The figures in this section come from the routed block of commit 19dcda8,
-built by the flow and run through ``make views`` and ``make view-checks``
-at 4 threads.
+The figures in this section come from the release build (commit ddfe392),
+run through ``make views`` and ``make view-checks`` at 4 threads.
 
 Layout and abstract
 ~~~~~~~~~~~~~~~~~~~
@@ -239,10 +238,10 @@ Layout and abstract
 The GDS holds one top cell, ``muskie_sync``, whose bounding box is the die
 frozen at RTL freeze, 2,486.40 x 1,666.98 um with its origin at 0,0. It
 holds the kit's front-end layers, Metal1 to Metal5 with their pin, text
-and resistor marks, Via1 to TopVia1, TopMetal1 and the boundary, and
-nothing on TopMetal2. Metal fill is not in it yet. When it comes, it
-goes on the kit's fill datatype 22 of Activ, GatPoly, Metal1 to Metal5 and
-TopMetal1 to TopMetal2, which the check allows.
+and resistor marks, Via1 to TopVia1, TopMetal1 and the boundary, the
+fill on datatype 22 of Activ, Metal1 to Metal5 and TopMetal1 (see Fill),
+and nothing on TopMetal2. The check allows fill on GatPoly and TopMetal2
+as well but does not ask for it.
 
 The abstract is written with ``write_abstract_lef -bloat_occupied_layers``,
 so Metal1 to TopMetal1 are obstructed over the whole block. Its ``SIZE``
@@ -280,24 +279,24 @@ unchanged.
 ================ ============ ================ ================
 corner           clock        late arrival     early arrival
 ================ ============ ================ ================
-slow_1p08V_125C  core_clk     1.9694 ns        1.7819 ns
-                 host_clk     2.1873 ns        1.9790 ns
-typ_1p20V_25C    core_clk     1.2475 ns        1.1287 ns
-                 host_clk     1.3618 ns        1.2321 ns
-fast_1p32V_m40C  core_clk     0.8334 ns        0.7540 ns
-                 host_clk     0.9226 ns        0.8347 ns
+slow_1p08V_125C  core_clk     1.8819 ns        1.7027 ns
+                 host_clk     1.9844 ns        1.7954 ns
+typ_1p20V_25C    core_clk     1.1810 ns        1.0686 ns
+                 host_clk     1.2361 ns        1.1184 ns
+fast_1p32V_m40C  core_clk     0.7774 ns        0.7034 ns
+                 host_clk     0.8365 ns        0.7568 ns
 ================ ============ ================ ================
 
 Both modes give the same arrivals. The mean is taken, as in the sign-off,
-over every clock pin that the timer counts as a register: 12,471 on
-``core_clk`` (12,459 registers and 12 RAM clock pins) and 354 on
+over every clock pin that the timer counts as a register: 12,787 on
+``core_clk`` (12,775 registers and 12 RAM clock pins) and 354 on
 ``host_clk``. At the slow corner, for example, the channelizer's budget of
 5.65 ns becomes::
 
-  set_input_delay -clock core_clk -max 7.6194 $chan_inputs
-  set_input_delay -clock core_clk -min 1.7819 $chan_inputs
-  set_output_delay -clock core_clk -max 3.6806 [get_ports chan_ready]
-  set_output_delay -clock core_clk -min -1.7819 [get_ports chan_ready]
+  set_input_delay -clock core_clk -max 7.5319 $chan_inputs
+  set_input_delay -clock core_clk -min 1.7027 $chan_inputs
+  set_output_delay -clock core_clk -max 3.7681 [get_ports chan_ready]
+  set_output_delay -clock core_clk -min -1.7027 [get_ports chan_ready]
 
 These arrivals are those of the views. The sign-off extracts its own
 parasitics, so its figures under Clocks and modes need not be the same.
@@ -375,10 +374,10 @@ the first stage of a path interpolates the same in both. What is left is
 of second order: the slew that one stage hands the next, the port's wire
 lumped into the pin's capacitance, the rounding to five digits and the two
 timers (the model is written by the router, the flat timing is OpenSTA's),
-which differ by 0.2 ps in the mean clock arrival. In the check the clock
-slews at the clock pins are 0.16 to 0.20 ns (``core_clk``, slow) and the
-data slews 0.035 to 0.10 ns, so the interpolation is tested inside the
-tables, not only at a point.
+which differed by 0.2 ps in the mean clock arrival on the layout of
+19dcda8. In that check the clock slews at the clock pins were 0.16 to
+0.20 ns (``core_clk``, slow) and the data slews 0.035 to 0.10 ns, so the
+interpolation is tested inside the tables, not only at a point.
 
 The load of 20 fF plus the pin's own wire lies in the model's first load
 interval, which is inside the first interval of the output buffer's own
@@ -387,15 +386,15 @@ falls where the model keeps no point and the output buffer
 (``sg13g2_buf_2`` at every output) has three. There the chord misses the
 buffer's delay by at most 1 ps for input slews up to 0.33 ns and 2 ps up
 to 0.64 ns, from the kit's tables at all three corners. The second-order
-terms come to under 6 ps in the check, so 10 ps covers both with 2 ps to
-spare:
+terms come to at most 6.2 ps in the check, so 10 ps covers both with
+about 2 ps to spare:
 
 ================ =========== =========== =================== ===================
 corner           setup       hold        clock-to-output max clock-to-output min
 ================ =========== =========== =================== ===================
-slow_1p08V_125C  -3.0 ps     +5.4 ps     +5.7 ps             -3.5 ps
-typ_1p20V_25C    -2.6 ps     +2.9 ps     +4.4 ps             +2.9 ps
-fast_1p32V_m40C  -2.4 ps     +2.7 ps     +3.8 ps             +2.6 ps
+slow_1p08V_125C  +1.8 ps     +6.2 ps     +5.4 ps             -2.2 ps
+typ_1p20V_25C    +1.6 ps     +2.8 ps     +2.2 ps             +0.9 ps
+fast_1p32V_m40C  +0.9 ps     +1.4 ps     +2.0 ps             +1.0 ps
 ================ =========== =========== =================== ===================
 
 These are the model less the flat figure, in func, over 652 figures a
@@ -423,19 +422,19 @@ check          compares                                   result on the block
                its clock of ``interface.rst`` (resets     models
                setup only), every output a clock-to-
                output arc; that arc of ``dm_valid``
-               shorter at each faster corner              2.29, 1.43, 0.95 ns
-``view-spef``  design name, capacitance unit, one net     74,690 nets at each
+               shorter at each faster corner              2.29, 1.42, 0.93 ns
+``view-spef``  design name, capacitance unit, one net     75,504 nets at each
                for each routed net of the DEF, none       corner
                without capacitance
 ``view-sdc``   each hand-off SDC on the netlist, SPEF     316 slacks (func) and
                and kit libraries alone: no ``source``     326 (shift) at each
                line, no query that matches nothing;       corner, at most
-               every port's setup and hold slack and the  0.20 ps apart
+               every port's setup and hold slack and the  0.44 ps apart
                worst slacks equal to those of the sign-
                off constraints on the same views, within
                1 ps
-``view-model`` each model against flat timing, as above   within 5.7 ps
-``view-gds``   one top cell ``muskie_sync``, bounding     34 layers, no fill
+``view-model`` each model against flat timing, as above   within 6.2 ps
+``view-gds``   one top cell ``muskie_sync``, bounding     34 layers, fill on 7
                box on the frozen die, its layers those
                of the block with fill allowed
 ============== ========================================== ======================
