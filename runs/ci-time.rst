@@ -38,3 +38,10 @@ Both columns come from this machine under similar load, the second from
 ``.ci/run`` in a fresh clone of 63268ba with an empty home folder. The run
 now ends with the function checks, about 11 minutes, and the layout group
 (about 5 minutes) and the unit benches (under 3) finish well inside it.
+
+With the route and the bad cases of the view and antenna checks added to
+the layout chain, ``.ci/run`` on a fresh clone of f915a41 took 581 s: the
+function checks 538 s, the unit benches 120 s and the layout chain 581 s
+(``ci-views``, the route and the slow corner's views, 122 s, and
+``view-checks-bad`` 246 s).
+
