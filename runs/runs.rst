@@ -22,6 +22,22 @@ shift repair kept, +0.3 ns      timing       +0.289   0        +0.049   0       
 host tree delayed               timing       +1.183   0        +0.041   0          0     2,294,201     shift-hold
 make signoff, final             sign-off     +1.183   0        +0.041   0          0     2,294,201     signoff-routed
 make signoff, clean checkout    sign-off     +1.183   0        +0.041   0          0     2,294,201     signoff-routed
+19dcda8, before select register timing       +1.183   0        +0.041   0          0     n/a           select-register
+select register (0d4d1e4)       synthesis    +0.22 e  n/a      n/a      n/a        n/a   1,980,057     select-register
+density, 19dcda8, no fill       density      n/a      n/a      n/a      n/a        99    n/a           decks
+r1, select register and fill    sign-off     +1.158   0        +0.067   0          0     2,320,316     select-register
+r1 gate level, bench fixed      gatesim      n/a      n/a      n/a      n/a        n/a   n/a           select-register
+fill-margin on r1, C x 1.15     timing       +1.015   0        +0.066   n/a        n/a   n/a           decks
+decks-r1, extra and density     drc          n/a      n/a      n/a      n/a        1,640 n/a           decks
+antenna-r1, strict deck         antenna      n/a      n/a      n/a      n/a        0     n/a           decks
+fill cut at steps (3508a53)     sign-off     +1.158   0        +0.067   0          596   2,320,316     decks
+fill cuts on the grid (ddfe392) fill         n/a      n/a      n/a      n/a        n/a   n/a           decks
+CI in three groups (63268ba)    CI           n/a      n/a      n/a      n/a        n/a   n/a           ci-time
+release (ddfe392), clean       sign-off     +1.158   0        +0.067   0          0     2,320,316     release
+decks-rel, extra and density    drc          n/a      n/a      n/a      n/a        1     n/a           decks
+release --release, same build   sign-off     +1.158   0        +0.067   0          0     2,320,316     release
+clean checkout of 577b1a8       sign-off     +1.158   0        +0.067   0          0     2,320,316     release
+antenna-rel, strict deck        antenna      n/a      n/a      n/a      n/a        0     n/a           decks
 =============================== ============ ======== ======== ======== ========== ===== ============= =============================
 
 WNS marked e is the synthesis tool's own layout estimate, or the router's
@@ -31,4 +47,6 @@ area with the RAMs up to placement, and the router's design area (cells
 and RAMs) after it. Sign-off and timing rows are the sign-off command's
 figures on extracted parasitics, worst over modes and corners: a timing
 row is ``--only slack,clocks,electrical``. DRC for those rows is the
-router's own count.
+router's own count; for the density, drc and antenna rows it is the number
+of markers of the kit's decks (one in each decks run is TopMetal2 density,
+which is the chip's).

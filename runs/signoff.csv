@@ -1,18 +1,18 @@
 name,figure,value
-muskie_sync,bench_acq_cycles,6375
+muskie_sync,bench_acq_cycles,6444
 muskie_sync,bench_contended_latency_cycles,5808
 muskie_sync,bench_latency_cycles,269
-muskie_sync,bench_search_cycles,463
-muskie_sync,cell_area_um2,1.42659e+06
+muskie_sync,bench_search_cycles,465
+muskie_sync,cell_area_um2,1.45271e+06
 muskie_sync,core_area_um2,4.05524e+06
 muskie_sync,die_area_um2,4.14478e+06
 muskie_sync,excepted_endpoints,204
 muskie_sync,exceptions,12
-muskie_sync,hold_slack_ns,0.040936
+muskie_sync,hold_slack_ns,0.067467
 muskie_sync,max_delays_ns,8.695
 muskie_sync,period_ns,8.695
-muskie_sync,power_mw,53.2517
-muskie_sync,setup_slack_ns,1.18314
-muskie_sync,synth_cells,60494
-muskie_sync,timed_endpoints,65240
-muskie_sync,wire_length_um,3.87148e+06
+muskie_sync,power_mw,54.9822
+muskie_sync,setup_slack_ns,1.15783
+muskie_sync,synth_cells,61069
+muskie_sync,timed_endpoints,66820
+muskie_sync,wire_length_um,3.90038e+06

@@ -1,0 +1,113 @@
+Release 1.0
+===========
+
+Release 1.0 of ``muskie_sync`` is the routed block of commit 577b1a8 and
+its views for chip integration. ``make signoff`` from a clean checkout of
+ddfe392, the last commit that changes the RTL, constraints or flow, rebuilt
+it from the RTL to the filled GDS, and the sign-off command ended with
+``SIGNOFF PASS muskie_sync`` (28 checks passed, none open). On that build
+``signoff run --release`` ended with ``SIGNOFF PASS muskie_sync`` (29
+passed, the record check among them, with the extra rules and density left
+to ``make decks``), and ``make views``, ``make view-checks``, ``make
+decks``, ``make antenna-strict`` and ``make fill-margin`` ran. The
+project's own checks passed there with the floorplan check as corrected in
+577b1a8. A second clean checkout, of 577b1a8, rebuilt the same DEF, netlist
+and GDS byte for byte, and ``make signoff`` there ended with ``SIGNOFF PASS
+muskie_sync`` (28 passed) and ``own-checks: PASS``. The runs are
+``release``, ``decks-rel`` and ``antenna-rel`` in ``runs/runs.rst``.
+
+Views
+-----
+
+``make views`` writes these files into ``views/`` of the build folder. The
+integration notes describe each one and the checks that read it back.
+
+================================== ===========================================
+file                               contents
+================================== ===========================================
+``muskie_sync.gds``                layout with fill, top cell ``muskie_sync``
+``muskie_sync.lef``                abstract: outline, pins, obstructions
+``muskie_sync.v``                  routed netlist
+``muskie_sync_CORNER.spef``        parasitics of every routed net
+``muskie_sync_CORNER.lib``         timing model of the functional mode
+``muskie_sync_shift_CORNER.lib``   timing model of scan shift
+``muskie_sync_func_CORNER.sdc``    functional constraints, port delays as
+                                   numbers
+``muskie_sync_shift_CORNER.sdc``   scan shift constraints, port delays as
+                                   numbers
+================================== ===========================================
+
+CORNER is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or ``fast_1p32V_m40C``.
+
+Figures at hand-off
+-------------------
+
+Worst slack of the sign-off timing on extracted parasitics with 5% OCV, in
+ns:
+
+============ ================= ========= =========
+mode         corner            setup     hold
+============ ================= ========= =========
+func         slow_1p08V_125C   1.158     0.313
+func         typ_1p20V_25C     1.954     0.156
+func         fast_1p32V_m40C   2.247     0.067
+shift        slow_1p08V_125C   15.845    0.313
+shift        typ_1p20V_25C     18.793    0.156
+shift        fast_1p32V_m40C   20.398    0.067
+============ ================= ========= =========
+
+=============================== ==========================================
+figure                          result
+=============================== ==========================================
+static IR drop, worst rail      0.075% (0.90 mV), on the assumed chip grid
+cell list                       every instance on the approved list
+hold buffers                    2.04% of standard-cell area (2,458 buffers)
+placed cells                    75,092, against the corrected plan of
+                                about 74,300 (the requirements' estimate
+                                was about 31,000)
+synthesized cells               61,069 (size check at 62,000 planned)
+DRC, main rules                 0 markers, with fill
+DRC, extra rules                0 markers (decks-rel, same build)
+density                         every rule but TopMetal2's global minimum
+                                (decks-rel, same build)
+LVS                             clean, with fill
+antennas                        0 (sign-off), 0 markers in the strict deck
+                                (antenna-rel, same build)
+die                             2,486.40 x 1,666.98 um, 4,144,779 um2
+                                (goal at most 4,144,800)
+=============================== ==========================================
+
+Left out or open
+----------------
+
+* TopMetal2 density (TM2.c): 0% against a minimum of 25%. The
+  specification keeps TopMetal2 for the chip, so the block carries nothing
+  on it. The row stands in ``signoff/pending`` for the run of the extra and
+  density rules, and the chip must meet the rule with its own grid and fill.
+* The kit's extra DRC rules are not part of the regular or the release run
+  of the sign-off, which leaves them out over 10,000 cells. They ran in a
+  run of their own (``make decks``) on the same build.
+* The RAMs are the kit's black boxes to DRC and LVS, and their insides are
+  not checked. Their test and BIST ports are tied inactive, so they and
+  the logic that only feeds their inputs are not covered by the block's
+  scan. Memory test is the chip's.
+* The IR drop rests on an assumed chip grid (TopMetal2 rails every 150 um
+  for each net). The chip's own drop comes on top.
+* The extraction reads the DEF, so the fill's capacitance is not in the
+  signed-off timing. ``make fill-margin`` raised every capacitance by 15%
+  and kept every slack positive (integration notes, Fill).
+* The equivalence of the layout netlist with the RTL is a proof for all
+  but 321 of 41,776 compare points, which the sign-off checked over 20,000
+  random cycles instead.
+* Power comes from a simulation without cell delays, so glitch power is
+  not in it.
+* One mutant of all modules and four of the control logic survive the
+  bench, above the bars of 26 and 14. The verification plan gives the
+  reason for each.
+* The timing models were compared with flat timing at the loads and slews
+  of the hand-off constraints only. The abstract's antenna figures and
+  the abstract against the GDS are not checked.
+* About 2,000 hold buffers sit on functional crossing paths that the shift
+  constraints time. An exception that removes them is left for a later
+  release.
+* No fault coverage figure was computed for the scan chains.
