@@ -262,7 +262,7 @@ Constraints
 ~~~~~~~~~~~
 
 The constraints of ``constraints/`` count every port budget from the mean
-clock arrival at the registers. They get that arrival from a helper script
+clock arrival at the registers. They get that arrival from an SDC script
 of the sign-off installation, which a chip team does not have, so they
 are not part of the views. ``flow/views_sdc.tcl`` writes a copy of each
 mode for each corner in which the port delays are plain numbers. It times
@@ -270,9 +270,9 @@ the routed block on the corner's SPEF with the sign-off constraints, takes
 the mean of the clock arrival over every register of each clock, late and
 early, and adds it to the budget. A ``-max`` delay counts from the late
 arrival and a ``-min`` delay from the early one, for inputs and outputs
-alike, which is how the sign-off's timer applies the helper. An output
+alike, which is how the sign-off's timer applies that script. An output
 delay is the budget less the arrival. The copies also set the clocks
-propagated, as the helper does. Clocks, uncertainties, derates, case
+propagated, as that script does. Clocks, uncertainties, derates, case
 analysis, drivers, loads and exceptions are the lines of ``constraints/``
 unchanged.
 

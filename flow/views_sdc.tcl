@@ -87,7 +87,7 @@ foreach line $lines {
         if {![dict exists $sides $name] || ![string is double -strict $value]} {
             error "views_sdc: $source_sdc line $number is not a port delay on a known clock: $line"
         }
-        # The sign-off's timer takes the helper's reference at its late arrival for -max and at its
+        # The sign-off's timer takes the sign-off script's reference at its late arrival for -max and at its
         # early arrival for -min, on outputs too, so the numbers follow it.
         set clock [dict get $sides $name]
         lassign [dict get $arrivals $clock] late early
@@ -98,7 +98,7 @@ foreach line $lines {
         continue
     }
 
-    # Anything else that still leans on the helper is a line this script does not know
+    # Anything else that still leans on the sign-off script is a line this script does not know
     if {[regexp {at_mean_arrival|mean_clock_arrival} $line]
             || [llength [lmap name [dict keys $sides] { if {![string match "*\$$name*" $line]} continue; set name }]]} {
         error "views_sdc: $source_sdc line $number is not resolved: $line"

@@ -20,7 +20,7 @@ foreach file [list $sdc $::env(NETLIST) $::env(SPEF)] {
     }
 }
 
-# The constraints of constraints/ source the sign-off helper, and only the self-test reads them.
+# The constraints of constraints/ source the sign-off SDC script, and only the self-test reads them.
 set original [expr {[info exists ::env(ORIGINAL)] && $::env(ORIGINAL)}]
 
 set faults {}
@@ -40,7 +40,7 @@ foreach line $lines {
             continue
         }
         if {[regexp {at_mean_arrival|mean_clock_arrival|/opt/signoff} $line]} {
-            lappend faults "$name line $number needs the sign-off helper: [string trim $line]"
+            lappend faults "$name line $number needs the sign-off SDC script: [string trim $line]"
         }
     }
     lappend kept $line
@@ -69,7 +69,7 @@ if {[catch {read_spef $::env(SPEF)} message]} {
     fail "cannot read $::env(SPEF): $message"
 }
 
-# Every object query of the SDC must match something. The helper of the original constraints
+# Every object query of the SDC must match something. The sign-off SDC script of the original constraints
 # makes queries of its own, so those are read as they are.
 set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells all_inputs all_outputs}
 set empty {}

@@ -1,4 +1,4 @@
-# Hand-off constraints that lean on the sign-off helper and name what the block does not have
+# Hand-off constraints that lean on the sign-off SDC script and name what the block does not have
 create_clock -name core_clk -period 8.695 [get_ports core_clk]
 set_propagated_clock [all_clocks]
 set_load 0.020 [all_outputs]
