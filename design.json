@@ -4,6 +4,7 @@
     "rtl/sync_cell.v",
     "rtl/reset_sync.v",
     "rtl/clock_gate.v",
+    "rtl/revision_bit.v",
     "rtl/async_fifo.v",
     "rtl/history_ram.v",
     "rtl/fft_ram.v",

@@ -3,7 +3,14 @@
 // Table packets are taken only while searching is disabled and the block is drained.
 // A reference or pilot-map packet clears its table's valid bit at the header and sets it
 // again only when the whole packet has arrived and checked correctly. The decoder also
-// keeps the error counts and builds the status report.
+// keeps the error counts and builds the status report, whose word 1 carries the block's revision
+// from eight revision_bit wrappers.
+
+// Revision of the block, given in bits [23:16] of word 1 of the status report
+`ifndef MUSKIE_REVISION
+`define MUSKIE_REVISION 8'h11
+`endif
+
 module config_decoder (
     input  wire         clk,
     input  wire         rst_n,
@@ -474,6 +481,21 @@ module config_decoder (
         end
     end
 
+    // revision: each bit from a tie cell, so that a new value is a change of metal only
+    localparam [7:0] REVISION = `MUSKIE_REVISION;
+    wire [7:0] revision;
+
+    genvar revision_index;
+    generate
+        for (revision_index = 0; revision_index < 8; revision_index = revision_index + 1) begin : g_revision
+            revision_bit #(
+                .VALUE(REVISION[revision_index])
+            ) u_revision_bit (
+                .bit_out(revision[revision_index])
+            );
+        end
+    endgenerate
+
     // status report
     assign cfg_rep_len = 3'd4;
 
@@ -484,7 +506,8 @@ module config_decoder (
         end else if (status_request) begin
             cfg_rep_valid <= 1'b1;
             cfg_rep_words <= {32'h84000003,
-                              search_enable, drained, reference1_valid, reference2_valid, pilot_valid, 11'd0, rejected_packets,
+                              search_enable, drained, reference1_valid, reference2_valid, pilot_valid, 3'd0, revision,
+                              rejected_packets,
                               dropped_reports, dropped_symbols,
                               rejected_searches, evictions};
         end else if (cfg_rep_ready) begin
