@@ -24,6 +24,14 @@ read_sdc -read_dir /opt/signoff $sdc_func
 # The RTL's clock gates stay, even where an enable is constant
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sg13g2_*lgcp_*"]
 
+# Both tie cells of every revision bit stay, the unused one too, so that a new revision is a
+# change of metal only and the value never folds into the status logic
+set revision_ties [get_cells -hierarchical -filter "ref_name =~ sg13g2_tie*" *revision*]
+if {[llength $revision_ties] != 16} {
+    error "synthesis: [llength $revision_ties] revision tie cells found, 16 expected"
+}
+set_dont_touch $revision_ties
+
 synthesize -stages $::env(STAGES)
 report_results
 report_cell_usage > $::env(REPORTS)/synth_cells.rpt
