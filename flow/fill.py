@@ -27,8 +27,10 @@ LAYERS = {
 CLEANUP_ROUNDS = 4
 
 # Activ filler keeps 1.1 um from Cont and GatPoly and 1.0 um from NWell. It never goes over a cell,
-# so every instance outline is kept out by the larger of the two.
+# so every cell and RAM outline is kept out by the larger of the two. Via cells are not kept out:
+# the Activ fill then follows the placement alone, and a metal-only change leaves it as it was.
 CELL_KEEPOUT = 1.1
+CELL_PREFIXES = ("sg13g2_", "RM_IHPSG13")
 EDGE_KEEPOUT = 1.0
 GRID = 0.005
 
@@ -79,7 +81,8 @@ def fill_layer(arguments):
     blocked = blocked.sized(microns(settings["keepout"], dbu))
     outlines = db.Region()
     for instance in top.each_inst():
-        if name == "Activ" or (settings["macros"] and instance.cell.name.startswith("RM_IHPSG13")):
+        if (name == "Activ" and instance.cell.name.startswith(CELL_PREFIXES)) or \
+                (settings["macros"] and instance.cell.name.startswith("RM_IHPSG13")):
             outlines.insert(instance.bbox())
     if name == "Activ":
         outlines = outlines.sized(microns(CELL_KEEPOUT, dbu))
@@ -137,10 +140,11 @@ def main():
     parser.add_argument("--output", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--layers", nargs="+", choices=list(LAYERS), default=list(LAYERS))
     arguments = parser.parse_args()
 
     with tempfile.TemporaryDirectory(dir=os.path.dirname(os.path.abspath(arguments.output))) as work:
-        jobs = [(arguments.input, arguments.top, name, os.path.join(work, name + ".gds")) for name in LAYERS]
+        jobs = [(arguments.input, arguments.top, name, os.path.join(work, name + ".gds")) for name in arguments.layers]
         with multiprocessing.Pool(arguments.threads) as pool:
             results = pool.map(fill_layer, jobs)
         for name, count, fraction, seconds in results:
