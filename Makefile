@@ -90,7 +90,7 @@ check-power-sources-bad: $(BUILD)/$(TOP).power.toml
 		&& grep -qF '+    ["TopMetal1", 23.68, 1650.0],' $(LOGS)/check_power_sources_bad.log \
 		&& echo "check-power-sources-bad: failed as expected"
 
-# Scan flops, global placement, scan chains
+# Scan flops, global placement, spares, scan chains
 $(STAMPS)/scan_swap: $(BUILD)/2_pdn.odb flow/scan_swap.tcl $(SETTINGS) FORCE
 	@$(stamp)
 $(BUILD)/3_scan_swap.odb: $(STAMPS)/scan_swap
@@ -101,7 +101,14 @@ $(STAMPS)/global_place: $(BUILD)/3_scan_swap.odb flow/global_place.tcl $(SDC_FUN
 $(BUILD)/4_global_place.odb: $(STAMPS)/global_place
 	$(call pnr_run,flow/global_place.tcl,$(LOGS)/global_place.log)
 
-$(STAMPS)/scan_stitch: $(BUILD)/4_global_place.odb flow/scan_stitch.tcl $(SETTINGS) FORCE
+# Revision ties fixed beside the status register, and spare groups over the core
+$(STAMPS)/spares: $(BUILD)/4_global_place.odb flow/spares.tcl $(SETTINGS) FORCE
+	@$(stamp)
+$(BUILD)/4_spares.odb: $(STAMPS)/spares
+	$(call pnr_run,flow/spares.tcl,$(LOGS)/spares.log)
+	@grep "^spares: " $(LOGS)/spares.log
+
+$(STAMPS)/scan_stitch: $(BUILD)/4_spares.odb flow/scan_stitch.tcl $(SETTINGS) FORCE
 	@$(stamp)
 $(BUILD)/5_scan_stitch.odb $(BUILD)/5_scan_stitch.v &: $(STAMPS)/scan_stitch
 	$(call pnr_run,flow/scan_stitch.tcl,$(LOGS)/scan_stitch.log)
@@ -280,7 +287,9 @@ check-floorplan-bad: $(BUILD)/6_detail_place.def
 		openroad -threads $(THREADS) -exit scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_bad.log 2>&1; then \
 		echo "check-floorplan-bad: the bad floorplan passed"; exit 1; fi
 	@grep -q "orientation" $(LOGS)/check_floorplan_bad.log && grep -q "edge" $(LOGS)/check_floorplan_bad.log \
-		&& grep -q "chain" $(LOGS)/check_floorplan_bad.log && echo "check-floorplan-bad: failed as expected"
+		&& grep -q "chain" $(LOGS)/check_floorplan_bad.log \
+		&& grep -q "revision ties of bit 3 do not stand side by side" $(LOGS)/check_floorplan_bad.log \
+		&& echo "check-floorplan-bad: failed as expected"
 
 # Unit benches of the RTL units against their bit-accurate models
 unit:

@@ -5,7 +5,7 @@ set reports $::env(REPORTS)
 
 read_liberty $slow_cell_lib
 foreach lib $ram_slow_libs { read_liberty $lib }
-read_db $results/4_global_place.odb
+read_db $results/4_spares.odb
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -87,6 +87,24 @@ set scan_flops {
 set sync_first_stage {*stage1*}
 set scan_band_height 60.0
 
+# Revision ties beside the status register bits that take them
+set revision_register {u_config.cfg_rep_words\[8[0-7]\]*}
+
+# Spare groups on a grid of about 200 um, each two rows of gates with a tie cell, and a scan flop
+set spare_pitch 200.0
+# Liberty's fanout limit of 8 holds for tie cells too, so the 27 inputs of a group take four ties.
+set spare_row_first {
+    sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_and2_1 sg13g2_or2_1
+    sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_tielo sg13g2_tielo
+}
+set spare_row_second {
+    sg13g2_xor2_1 sg13g2_mux2_1 sg13g2_inv_2 sg13g2_inv_2 sg13g2_buf_4 sg13g2_antennanp sg13g2_antennanp
+    sg13g2_tielo sg13g2_tielo
+}
+set spare_tie_fanout 8
+set spare_flop sg13g2_sdfrbpq_1
+set spare_groups_min 60
+
 # Global placement
 set place_density 0.60
 set route_adjustment 0.30
