@@ -34,15 +34,22 @@ if {abs($aspect - $aspect_ratio) > 0.01 * $aspect_ratio} {
 }
 
 # Fill, decap and antenna cells of a routed block are left out, as they take no share of the
-# starting utilization.
+# starting utilization. Spare cells are counted apart from the function.
 set cell_area 0.0
 set ram_area 0.0
+set spare_area 0.0
+set spare_cells 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+        incr spare_cells
+        continue
+    }
     if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL}} {
         continue
     }
-    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     if {[$master isBlock]} {
         set ram_area [expr {$ram_area + $area}]
     } else {
@@ -50,7 +57,7 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {($cell_area + $ram_area) / ($core_width * $core_height)}]
-puts [format "utilization %.1f%% (cells %.0f um2, RAMs %.0f um2)" [expr {100 * $utilization}] $cell_area $ram_area]
+puts [format "utilization %.1f%% (cells %.0f um2, RAMs %.0f um2), spares apart" [expr {100 * $utilization}] $cell_area $ram_area]
 
 # Placement repairs add buffers to the starting figure, never take cells away.
 if {$utilization < $start_utilization - 0.01 || $utilization > $start_utilization + 0.07} {
@@ -116,6 +123,97 @@ foreach inst [$block getInsts] {
 }
 if {$intruders > 5} {
     fault "[expr {$intruders - 5}] more cells lie within RAM keep-outs"
+}
+
+# Revision ties: sixteen, fixed, in one row, the two ties of each bit side by side in bit order,
+# in the row of the status register bits or next to it
+set revision_tie_reach 30.0
+set ties {}
+set status_points {}
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^u_config\.g_revision\[([0-7])\]\.u_revision_bit\.u_(high|low)$} $name -> bit part]} {
+        dict set ties $bit $part $inst
+    } elseif {[string match $revision_register $name]} {
+        lappend status_points [$inst getLocation]
+    }
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set tie_rows {}
+set tie_left {}
+for {set bit 0} {$bit < 8} {incr bit} {
+    if {![dict exists $ties $bit high] || ![dict exists $ties $bit low]} {
+        fault "revision bit $bit lacks a tie cell"
+        continue
+    }
+    set high [dict get $ties $bit high]
+    set low [dict get $ties $bit low]
+    foreach inst [list $high $low] {
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+            fault "revision tie [$inst getName] is [$inst getPlacementStatus], not fixed"
+        }
+        dict set tie_rows [lindex [$inst getLocation] 1] 1
+    }
+    set high_box [$high getBBox]
+    set low_box [$low getBBox]
+    if {[$high_box xMax] != [$low_box xMin] || [$high_box yMin] != [$low_box yMin]} {
+        fault "revision ties of bit $bit do not stand side by side"
+    }
+    if {$tie_left ne "" && [$high_box xMin] <= $tie_left} {
+        fault "revision bit $bit stands left of bit [expr {$bit - 1}]"
+    }
+    set tie_left [$high_box xMin]
+    puts [format "revision bit %d: ties at (%.2f, %.2f) and (%.2f, %.2f) um" $bit \
+        [microns [$high_box xMin]] [microns [$high_box yMin]] [microns [$low_box xMin]] [microns [$low_box yMin]]]
+}
+if {[dict size $tie_rows] > 1} {
+    fault "revision ties stand in [dict size $tie_rows] rows"
+}
+if {[llength $status_points] != 8} {
+    fault "[llength $status_points] status register bits match $revision_register, 8 expected"
+} elseif {[dict size $tie_rows] == 1} {
+    set tie_y [lindex [dict keys $tie_rows] 0]
+    set tie_x [expr {([[[dict get $ties 0 high] getBBox] xMin] + [[[dict get $ties 7 low] getBBox] xMax]) / 2}]
+    set far 0
+    set sum_x 0
+    set sum_y 0
+    foreach point $status_points {
+        lassign $point x y
+        set far [expr {max($far, abs($x - $tie_x) + abs($y - $tie_y))}]
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set offset [expr {abs($sum_x / 8 - $tie_x) + abs($sum_y / 8 - $tie_y)}]
+    puts [format "revision ties: row at %.2f um, %.2f um from the centre of the status bits, the farthest bit %.2f um away" \
+        [microns $tie_y] [microns $offset] [microns $far]]
+    if {$offset > $revision_tie_reach * $::dbu} {
+        fault [format "revision ties stand %.2f um from the centre of the status bits" [microns $offset]]
+    }
+}
+
+# Spare groups: gates fixed, a flop in every group
+set groups {}
+foreach inst [$block getInsts] {
+    if {![regexp {^(spare_[0-9]+)_} [$inst getName] -> group]} {
+        continue
+    }
+    dict lappend groups $group $inst
+    if {[$inst findITerm SCD] eq "NULL" && [$inst getPlacementStatus] ni {FIRM LOCKED}} {
+        fault "spare [$inst getName] is [$inst getPlacementStatus], not fixed"
+    }
+}
+set spare_flops 0
+dict for {group members} $groups {
+    set flops [llength [lmap inst $members { expr {[$inst findITerm SCD] ne "NULL" ? $inst : [continue]} }]]
+    if {$flops != 1} {
+        fault "$group holds $flops flops"
+    }
+    incr spare_flops $flops
+}
+puts [format "spares: %d groups, %d cells, %d flops, %.0f um2 (%.2f%% of the function's cell area)" \
+    [dict size $groups] $spare_cells $spare_flops $spare_area [expr {$cell_area > 0 ? 100 * $spare_area / $cell_area : 0}]]
+if {[dict size $groups] < $spare_groups_min} {
+    fault "[dict size $groups] spare groups, fewer than $spare_groups_min"
 }
 
 # Pins: edge by interface, signal layers only

@@ -36,19 +36,38 @@ if {!$routed} {
 
 # The hold repair names its buffers hold<N>. An instance counts as a hold buffer when it has such a
 # name and a buffer or delay cell as master, since a later resize keeps the name but may change the
-# master. Fill, decap and antenna cells and the RAMs are not standard-cell area.
+# master. Fill, decap and antenna cells and the RAMs are not standard-cell area. Spare cells are
+# not the function's area either, but a spare buffer whose input has left its group's tie cells
+# has been put to use by a change and counts as a hold buffer, as it may stand on a hold path.
 set hold_name {^hold[0-9]+$}
 set hold_masters {sg13g2_buf_* sg13g2_dlygate4sd*}
 set cell_area 0.0
 set hold_area 0.0
 set hold_count {}
 set odd_names {}
+set spare_area 0.0
+set spare_cells 0
+set spares_used {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    if {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+        incr spare_cells
+        if {[string match sg13g2_buf_* [$master getName]]} {
+            set input [$inst findITerm A]
+            if {$input ne "NULL" && ([$input getNet] eq "NULL" || ![string match spare_*_tie* [[$input getNet] getName]])} {
+                lappend spares_used [$inst getName]
+                set hold_area [expr {$hold_area + $area}]
+                set cell_area [expr {$cell_area + $area}]
+                dict incr hold_count "[$master getName] (spare)"
+            }
+        }
+        continue
+    }
     if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_ANTENNACELL}} {
         continue
     }
-    set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
     set cell_area [expr {$cell_area + $area}]
     if {![regexp $hold_name [$inst getName]]} {
         continue
@@ -66,6 +85,8 @@ foreach inst [$block getInsts] {
         lappend odd_names "[$inst getName] ([$master getName])"
     }
 }
+puts [format "hold_buffers: spares %d cells, %.0f um2, apart from the function's area; %d spare buffers in use counted as hold buffers%s" \
+    $spare_cells $spare_area [llength $spares_used] [expr {[llength $spares_used] ? " ([join $spares_used {, }])" : ""}]]
 if {$cell_area == 0.0} {
     fail "no standard cells in $::env(DEF)"
 }

@@ -1,5 +1,5 @@
 # Bad placed block for the floorplan check: the output queue turned R90, dm_valid moved to the north
-# edge and chain 2 cut after its scan input. The check must report all three.
+# edge, chain 2 cut after its scan input and a revision tie moved. The check must report all four.
 set block [ord::get_db_block]
 
 foreach inst [$block getInsts] {
@@ -30,4 +30,14 @@ while {$net ne "NULL"} {
         }
     }
     set net $next
+}
+
+# Revision bit 3's tie-low moved one row up, away from its tie-high
+foreach inst [$block getInsts] {
+    if {[string map {\\ {}} [$inst getName]] eq {u_config.g_revision[3].u_revision_bit.u_low}} {
+        lassign [$inst getLocation] x y
+        $inst setPlacementStatus PLACED
+        $inst setLocation $x [expr {$y + [[[lindex [$block getRows] 0] getSite] getHeight]}]
+        $inst setPlacementStatus FIRM
+    }
 }
