@@ -1,4 +1,4 @@
-# Abstract LEF against the routed DEF: outline, pins, their edges and layers, supply straps
+# Abstract LEF against the routed DEF: outline, pins, their edges and layers, supply straps, antenna areas
 source flow/settings.tcl
 
 proc fail {text} {
@@ -130,6 +130,102 @@ if {[dict size $lef_pins] != [dict size $def_pins]} {
     lappend faults "[dict size $lef_pins] pins, the DEF has [dict size $def_pins]"
 }
 
+# Numeric antenna figures of the pins in LEF files, keyed by macro, pin and keyword. A pin that
+# lists a figure on several layers keeps the largest, since on the kit's RAM pins the figure of the
+# upper layer takes in the gates of the lower one.
+proc antenna_figures {files} {
+    set figures {}
+    foreach file $files {
+        if {[catch {open $file} channel]} {
+            fail "cannot read $file: $channel"
+        }
+        set macro ""
+        set pin ""
+        while {[gets $channel line] >= 0} {
+            set words [regexp -all -inline {\S+} $line]
+            switch -glob -- [lindex $words 0] {
+                MACRO { set macro [lindex $words 1] }
+                PIN { set pin [lindex $words 1] }
+                ANTENNAMODEL {}
+                ANTENNA* {
+                    set value [lindex $words 1]
+                    if {![string is double -strict $value]} {
+                        close $channel
+                        fail "$file: cannot read \"[string trim $line]\" of $macro $pin"
+                    }
+                    set key [list $macro $pin [lindex $words 0]]
+                    if {![dict exists $figures $key] || $value > [dict get $figures $key]} {
+                        dict set figures $key $value
+                    }
+                }
+            }
+        }
+        close $channel
+    }
+    return $figures
+}
+
+# Antenna figures of the signal pins against the netlist. The gate area of a pin is the sum over
+# the cell and RAM pins on its net, and so is its diffusion area, drivers and diodes alike.
+set kit_figures [antenna_figures [concat [list $cell_lef] $ram_lefs]]
+set lef_figures [antenna_figures [list $::env(LEF)]]
+# The abstract has six decimals and the kit's LEFs five at most, so only rounding is let through.
+set area_tolerance 0.0001
+set gate_areas {}
+set diffusion_areas {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND} || ![dict exists $lef_pins $name]} continue
+    set area(ANTENNAGATEAREA) 0.0
+    set area(ANTENNADIFFAREA) 0.0
+    set net [$bterm getNet]
+    set iterms [expr {$net eq "NULL" ? {} : [$net getITerms]}]
+    foreach iterm $iterms {
+        set cell [[$iterm getInst] getMaster]
+        set found 0
+        foreach kind {ANTENNAGATEAREA ANTENNADIFFAREA} {
+            set key [list [$cell getName] [[$iterm getMTerm] getName] $kind]
+            if {[dict exists $kit_figures $key]} {
+                set area($kind) [expr {$area($kind) + [dict get $kit_figures $key]}]
+                set found 1
+            }
+        }
+        if {!$found} {
+            lappend faults "pin $name reaches [[$iterm getInst] getName]/[[$iterm getMTerm] getName]\
+                ([$cell getName]), which has no antenna area in the kit's LEF"
+        }
+    }
+
+    foreach kind {ANTENNAGATEAREA ANTENNADIFFAREA} {
+        set key [list $design $name $kind]
+        set expected [format %.4f $area($kind)]
+        if {![dict exists $lef_figures $key]} {
+            if {$area($kind) > 0} {
+                lappend faults "pin $name has no $kind, the netlist gives $expected um2"
+            }
+        } elseif {abs([dict get $lef_figures $key] - $area($kind)) > $area_tolerance} {
+            lappend faults "pin $name has $kind [dict get $lef_figures $key], the netlist gives $expected um2"
+        }
+    }
+    switch [$bterm getIoType] {
+        INPUT {
+            if {$area(ANTENNAGATEAREA) == 0} {
+                lappend faults "input $name reaches no gate in the netlist"
+            }
+            if {![dict exists $lef_figures [list $design $name ANTENNAMAXAREACAR]]} {
+                lappend faults "input $name has no ANTENNAMAXAREACAR"
+            }
+            lappend gate_areas $area(ANTENNAGATEAREA)
+        }
+        OUTPUT {
+            if {$area(ANTENNADIFFAREA) == 0} {
+                lappend faults "output $name reaches no diffusion in the netlist"
+            }
+            lappend diffusion_areas $area(ANTENNADIFFAREA)
+        }
+    }
+}
+
 # Obstructions on every signal layer, and nothing on the chip's TopMetal2
 set closed {}
 foreach box [$master getObstructions] {
@@ -148,10 +244,20 @@ if {$top_layer_shapes} {
     lappend faults "$top_layer_shapes shapes on TopMetal2, which is the chip's"
 }
 
+proc area_range {areas} {
+    if {![llength $areas]} { return none }
+    set areas [lsort -real $areas]
+    set low [format %.4f [lindex $areas 0]]
+    set high [format %.4f [lindex $areas end]]
+    return [expr {$low eq $high ? $low : "$low to $high"}]
+}
+
 foreach fault $faults { puts "view_lef: $fault" }
 if {[llength $faults]} {
     fail "[llength $faults] differences from the DEF"
 }
 puts "view_lef: PASS, [expr {$width / double($dbu)}] x [expr {$height / double($dbu)}] um as frozen,\
     $signal_count signal pins on their DEF edges and layers ([join [lmap {edge count} $edges { string cat "$count " $edge }] {, }]), $supply_count supply pins with their straps,\
-    obstructions on [join [lsort -unique $closed] {, }]"
+    obstructions on [join [lsort -unique $closed] {, }];\
+    antenna areas as in the netlist on [llength $gate_areas] inputs (gate [area_range $gate_areas] um2)\
+    and [llength $diffusion_areas] outputs (diffusion [area_range $diffusion_areas] um2)"

@@ -1,5 +1,6 @@
 # Abstract of muskie_sync one row too tall, with most pins lost, chan_valid moved to the north edge,
-# one VDD strap and a TopMetal2 shape
+# one VDD strap and a TopMetal2 shape, the gate area of chan_data[0] doubled and dm_valid without
+# its diffusion area
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
@@ -14,6 +15,16 @@ MACRO muskie_sync
   PIN chan_data[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 4.342000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 19.719000 LAYER Metal4 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.426400 LAYER Metal4 ;
+    ANTENNAMAXAREACAR 33.724672 LAYER Metal4 ;
+    ANTENNAMAXSIDEAREACAR 154.038462 LAYER Metal4 ;
+    ANTENNAMAXCUTCAR 0.507974 LAYER Via4 ;
     PORT
       LAYER Metal3 ;
         RECT  0 968.42 0.72 968.62 ;
@@ -22,11 +33,40 @@ MACRO muskie_sync
   PIN chan_valid
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.396900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 11.194000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 1.962000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 50.553000 LAYER Metal5 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.314600 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 62.114432 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 281.312779 LAYER Metal5 ;
+    ANTENNAMAXCUTCAR 0.458996 LAYER TopVia1 ;
     PORT
       LAYER Metal3 ;
         RECT  982.44 1666.26 983.16 1666.98 ;
     END
   END chan_valid
+  PIN dm_valid
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 0.002900 LAYER Metal3 ;
+    ANTENNAPARTIALMETALAREA 0.144900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 55.930000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.531000 LAYER Metal3 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.828000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 251.865000 LAYER Metal5 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
+    PORT
+      LAYER Metal3 ;
+        RECT  2485.68 244.34 2486.4 244.54 ;
+    END
+  END dm_valid
   PIN VDD
     DIRECTION INOUT ;
     USE POWER ;
