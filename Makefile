@@ -34,7 +34,7 @@ export REPORTS
 stamp = sha256sum $(filter-out FORCE,$^) > $@.next && \
 	if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
 
-.PHONY: all synth floorplan power-sources check-power-sources check-power-sources-bad place congestion picture routed_picture cts route gds signoff decks power-corners views ci-flow equivalence early check-floorplan check-floorplan-bad unit function ci ci-function ci-unit ci-layout ci-views clean FORCE
+.PHONY: all synth floorplan power-sources check-power-sources check-power-sources-bad place congestion picture routed_picture cts route gds signoff decks power-corners views ci-flow equivalence early check-floorplan check-floorplan-bad unit unit-control bench-run unit-revision-bad bench-revision-bad revision-bad queue-full-bad function ci ci-function ci-unit ci-layout ci-views clean FORCE
 FORCE:
 
 all: place picture
@@ -298,6 +298,44 @@ unit:
 	sh tests/unit/datapath_test.sh
 	sh tests/unit/control_run.sh
 
+# Control unit benches alone. RTL_DEFINES names a file of defines read ahead of the decoder.
+unit-control:
+	RTL_DEFINES=$(RTL_DEFINES) sh tests/unit/control_run.sh
+
+# One run of the top testbench in the four-state simulator, from the sources in the order given.
+# The bench reads its case from tests/cases/ under BENCH_DIR.
+BENCH_TEST ?= reset_race
+BENCH_SOURCES ?= $(RTL_FILES) tb/muskie_sync_tb.sv
+BENCH_DIR ?= .
+BENCH_LOG = $(abspath $(OWN_CHECKS))/bench_$(BENCH_TEST).log
+
+bench-run:
+	@mkdir -p $(OWN_CHECKS)
+	@cd $(BENCH_DIR) && $(call sim_run,muskie_sync_tb,$(abspath $(BENCH_SOURCES)),$(SIM_MODELS),$(BENCH_LOG),+test=$(BENCH_TEST)); \
+	status=$$?; grep "^ERROR" $(BENCH_LOG) | head -5; \
+	last=$$(tail -1 $(BENCH_LOG)); echo "bench $(BENCH_TEST): $$last"; \
+	[ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]
+
+# Bad case of the revision checks: the RTL at 0x12 against the expected 0x11. The defines file
+# goes after the top bench, which then keeps its own default.
+unit-revision-bad:
+	$(call expect_failure,unit-control RTL_DEFINES=tests/cases/revision_bad.vh,$(OWN_CHECKS)/unit_revision_bad.log,"control_decoder_tb: FAIL" "got 840000034012" "expected 84000003 4011")
+
+bench-revision-bad:
+	$(call expect_failure,bench-run BENCH_SOURCES="tb/muskie_sync_tb.sv tests/cases/revision_bad.vh $(RTL_FILES)",$(OWN_CHECKS)/bench_revision_bad.log,"status word 1 4012" "expected revision 11" "BENCH FAIL")
+
+revision-bad: unit-revision-bad bench-revision-bad
+
+# Bad case of the queue_full run's own check: its case with the parameters of
+# tests/cases/queue_full_bad.hex, where dm_ready rises before the queue is full
+QUEUE_FULL_BAD := $(OWN_CHECKS)/queue_full_bad
+
+queue-full-bad:
+	@rm -rf $(QUEUE_FULL_BAD) && mkdir -p $(QUEUE_FULL_BAD)/tests/cases
+	@cp -r tests/cases/queue_full $(QUEUE_FULL_BAD)/tests/cases/
+	@cp tests/cases/queue_full_bad.hex $(QUEUE_FULL_BAD)/tests/cases/queue_full/params.hex
+	$(call expect_failure,bench-run BENCH_TEST=queue_full BENCH_DIR=$(QUEUE_FULL_BAD),$(OWN_CHECKS)/queue_full_bad.log,"burst 5 .stream 4.: 0 of 4 symbols reported lost" "burst 6 .stream 11.: 0 of 4 symbols reported lost" "BENCH FAIL")
+
 # Sign-off's checks of the function: lock, design, bench, coverage and mutants
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function -j $(THREADS)
@@ -321,8 +359,10 @@ ci:
 ci-function:
 	@start=$$(date +%s); $(MAKE) --no-print-directory THREADS=$(CI_FUNCTION_THREADS) function; status=$$?; \
 	echo "ci-function: $$(( $$(date +%s) - start )) s"; exit $$status
+# The unit benches and the decoder's bad case both write the control cases, so they run in turn.
 ci-unit:
-	@start=$$(date +%s); $(MAKE) --no-print-directory unit; status=$$?; \
+	@start=$$(date +%s); status=0; for target in unit revision-bad queue-full-bad; do \
+	$(MAKE) --no-print-directory $$target || status=1; done; \
 	echo "ci-unit: $$(( $$(date +%s) - start )) s"; exit $$status
 ci-layout:
 	@start=$$(date +%s); for target in $(CI_LAYOUT_TARGETS); do \

@@ -75,7 +75,8 @@
       "+test=backpressure",
       "+test=tables",
       "+test=fractional",
-      "+test=slotmap"
+      "+test=slotmap",
+      "+test=queue_full"
     ]
   },
   "spec": "doc/plan.rst",

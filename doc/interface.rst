@@ -159,11 +159,15 @@ type name         words payload
                         w2: refresh count [11:8], age [7:0]
 0x84 status       3     w1: search_enable [31], drained [30], reference 1 valid
                         [29], reference 2 valid [28], pilot map valid [27],
-                        rejected packets [15:0];
+                        zero [26:24], revision [23:16], rejected packets [15:0];
                         w2: dropped reports [31:16], dropped symbols [15:0];
                         w3: rejected searches [31:16], evictions [15:0]
 0x8f abort        0     header alone, with tlast
 ==== ============ ===== ========================================================
+
+The revision tells one release of the block from another. Release 1.1
+reads 0x11. The value is set by metal, one tie cell for each bit, and every
+release states its own.
 
 Counters saturate and are cleared by the core reset. A report is published
 to the tx FIFO only whole; when the FIFO has no room for all of it, the

@@ -19,6 +19,10 @@ LENGTHS = {TYPE_THRESHOLDS: 2, TYPE_CONTROL: 1, TYPE_REFERENCE1: 64, TYPE_REFERE
 DEFAULTS = dict(thr_coarse=128, thr_timing=48, thr_freq=48, backoff=2, plateau_min=8,
                 energy_floor=64, max_age=4, slot_shift=10, data_symbols=4)
 
+# Revision in bits [23:16] of status word 1, release 1.1. A decoder made with another
+# revision stands for a run of the RTL at that value.
+REVISION = 0x11
+
 
 def saturate(value, limit):
     return min(value, limit)
@@ -47,6 +51,7 @@ def symbol_words(mask):
 
 @dataclass
 class Decoder:
+    revision: int = REVISION
     search_enable: int = 0
     thresholds: dict = field(default_factory=lambda: dict(DEFAULTS))
     reference1: list = field(default_factory=lambda: [0] * 64)
@@ -78,7 +83,8 @@ class Decoder:
 
     def status_words(self, drained):
         w1 = (self.search_enable << 31 | drained << 30 | self.reference1_valid << 29
-              | self.reference2_valid << 28 | self.pilot_valid << 27 | self.rejected_packets)
+              | self.reference2_valid << 28 | self.pilot_valid << 27 | self.revision << 16
+              | self.rejected_packets)
         w2 = self.dropped_reports << 16 | self.dropped_symbols
         w3 = self.rejected_searches << 16 | self.evictions
         return [0x84000003, w1, w2, w3]

@@ -472,6 +472,25 @@ def stall():
     return case
 
 
+def queue_full():
+    case = Case("queue_full", 1010, 900, 4)
+    # Seven symbols of streams 8 and 9 leave 4 of the output queue's 256 words free (map B,
+    # 36 words a symbol) while dm_ready is low. The error words of the next four drops, the
+    # last symbol of stream 8 or 9 and symbol 0 of streams 1 to 3, fill it.
+    # Short start delays keep map B's interpolation inside the equalizer margin.
+    for s in (8, 9):
+        case.burst(s, 100, delay=round(0.1 * (s - 8), 1), pilots="B")
+    for s in (1, 2, 3):
+        case.burst(s, 340, delay=round(0.1 * s, 1), pilots="B")
+    # Streams 4 and 11 then lose every symbol with the queue full, and their drop records
+    # must keep symbol 0 while streams 1 to 3 open new ones at symbol 1.
+    for s in (4, 11):
+        case.burst(s, 360, delay=0.2, pilots="B")
+    # dm_ready rises at stream 0 position; streams lost whole (mask)
+    case.events = [870, (1 << 1) | (1 << 2) | (1 << 3) | (1 << 4) | (1 << 11)]
+    return case
+
+
 def backpressure():
     case = Case("backpressure", 606, 650, 4)
     for s in range(STREAMS):
@@ -536,7 +555,8 @@ def slotmap():
 
 RATIOS = []
 FREQUENCY_RATIOS = []
-RUNS = [workload, core_reset, host_reset, reset_race, stall, backpressure, tables, fractional, slotmap]
+RUNS = [workload, core_reset, host_reset, reset_race, stall, backpressure, tables, fractional, slotmap,
+        queue_full]
 
 
 def main():

@@ -14,6 +14,14 @@ module muskie_sync_tb;
     localparam integer SWEEP_CYCLES = 256;
     localparam integer REOPEN_CYCLES = 2000;
 
+    // Revision expected in status word 1. A run at another revision defines EXPECTED_REVISION
+    // for the bench beside MUSKIE_REVISION for the RTL, so the bench never takes the RTL's value.
+`ifdef EXPECTED_REVISION
+    localparam [7:0] REVISION = `EXPECTED_REVISION;
+`else
+    localparam [7:0] REVISION = 8'h11;
+`endif
+
     // burst record fields (bursts.hex, sixteen words each)
     localparam integer F_STREAM = 0;
     localparam integer F_START = 1;
@@ -197,6 +205,7 @@ module muskie_sync_tb;
     real    burst_report_time [0:MAX_BURSTS-1];
     integer burst_symbol [0:MAX_BURSTS-1];
     integer burst_word [0:MAX_BURSTS-1];
+    integer burst_lost [0:MAX_BURSTS-1];
     real    symbol_first_time [0:MAX_SYMBOLS-1];
     reg     symbol_uncontended [0:MAX_SYMBOLS-1];
     reg     symbol_measured [0:MAX_SYMBOLS-1];
@@ -471,6 +480,7 @@ module muskie_sync_tb;
                                word, s, burst_symbol[b], burst_word[b]));
             error_symbols = error_symbols + lost;
             for (n = 0; n < lost && b >= 0; n = n + 1) begin
+                burst_lost[b] = burst_lost[b] + 1;
                 finish_symbol(b);
                 b = current_burst(s);
             end
@@ -626,6 +636,9 @@ module muskie_sync_tb;
                                   report[1][31:28], report[1][27], report[1][23:0]));
             8'h83: evicted(report[1], report[2]);
             8'h84: begin
+                if (report[1][26:16] != {3'd0, REVISION})
+                    fail($sformatf("status word 1 %08h: bits [26:16] %03h, expected revision %02h",
+                                   report[1], report[1][26:16], REVISION));
                 status[1] = report[1];
                 status[2] = report[2];
                 status[3] = report[3];
@@ -1191,6 +1204,22 @@ module muskie_sync_tb;
         finish_run();
     endtask
 
+    // Error words of streams whose drop records wait behind a full output queue while other
+    // streams open records of their own
+    task automatic run_queue_full;
+        integer b;
+        drops_allowed = 1'b1;
+        dm_mode = 2;
+        configure(1);
+        wait_position(0, params[6]);
+        dm_mode = 0;
+        finish_run();
+        for (b = 0; b < burst_count; b = b + 1)
+            if (params[7][field(b, F_STREAM)] && burst_lost[b] != field(b, F_SYMBOLS))
+                fail($sformatf("burst %0d (stream %0d): %0d of %0d symbols reported lost, the queue was not full",
+                               b, field(b, F_STREAM), burst_lost[b], field(b, F_SYMBOLS)));
+    endtask
+
     task automatic run_backpressure;
         configure(0);
         dm_mode = 1;
@@ -1201,6 +1230,10 @@ module muskie_sync_tb;
     task automatic run_tables;
         integer index;
         reg [63:0] map_a;
+
+        // Map B with a sign at DC, where no pilot lies. The sign is ignored, and the map
+        // that follows is judged on its own words alone.
+        send_pilots({tables[133], tables[132]}, {tables[135] | 32'h1, tables[134]});
         configure(0);
         check_status(1'b1, 1'b1, 3'b111, 0, 0);
 
@@ -1387,6 +1420,7 @@ module muskie_sync_tb;
             burst_reported[b] = 1'b0;
             burst_symbol[b] = 0;
             burst_word[b] = 0;
+            burst_lost[b] = 0;
         end
         for (b = 0; b < MAX_SYMBOLS; b = b + 1) begin
             symbol_measured[b] = 1'b0;
@@ -1414,6 +1448,7 @@ module muskie_sync_tb;
             "reset_race": run_reset_race();
             "stall": run_stall();
             "backpressure": run_backpressure();
+            "queue_full": run_queue_full();
             "tables": run_tables();
             "fractional": run_fractional();
             "slotmap": run_slotmap();

@@ -2,6 +2,7 @@
 """Writes the control unit test cases and their expected results from model/control.py
 into tests/cases/control/."""
 
+import argparse
 import random
 import sys
 from pathlib import Path
@@ -35,8 +36,8 @@ def pilot_packet(positions, signs=0):
 class DecoderCase:
     """Input lines: pulses drained last word; a checkpoint follows every packet end."""
 
-    def __init__(self):
-        self.model = model.Decoder()
+    def __init__(self, revision):
+        self.model = model.Decoder(revision=revision)
         self.lines = []
         self.checks = []
 
@@ -87,9 +88,9 @@ class DecoderCase:
               f"{len(self.model.seeds)} seeds, {len(self.model.status_reports)} status reports")
 
 
-def decoder_case(seed):
+def decoder_case(seed, revision):
     rng = random.Random(seed)
-    case = DecoderCase()
+    case = DecoderCase(revision)
     thresholds = lambda w1, w2: [header(model.TYPE_THRESHOLDS, 2), w1, w2]
     control = lambda value: [header(model.TYPE_CONTROL, 1), value]
     pilots = list(range(7, 32, 4)) + [32 + 1] + list(range(37, 58, 4))
@@ -243,8 +244,12 @@ def tracker_case(seed):
 
 
 def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--revision", type=lambda text: int(text, 16), default=model.REVISION,
+                        help="revision in the status reports, hex (the model's release value by default)")
+    args = parser.parse_args()
     CASES.mkdir(parents=True, exist_ok=True)
-    decoder_case(1).write("decoder")
+    decoder_case(1, args.revision).write("decoder")
     tracker_case(2).write("tracker")
 
 

@@ -8,11 +8,28 @@ mkdir -p "$build"
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
-# Icarus cannot read the whole cell library, so the clock-gate cell is taken out of it
-# into the build folder.
+# Icarus cannot read the whole cell library, so the clock-gate and tie cells are taken out
+# of it into the build folder.
 awk '/^module sg13g2_slgcp_1 /,/^endmodule/' "$cells/sg13g2_stdcell.v" > "$build/clock_gate_cell.v"
+awk '/^module sg13g2_tie(hi|lo) /,/^endmodule/' "$cells/sg13g2_stdcell.v" > "$build/tie_cells.v"
+if [ "$(grep -c '^module sg13g2_tie' "$build/tie_cells.v")" -ne 2 ]; then
+    echo "tie cells not found in the cell library"
+    echo "0 passed, 1 failed"
+    exit 1
+fi
 
-python3 tests/unit/control_cases.py > "$build/cases.log" || { echo "case generation failed"; echo "0 passed, 1 failed"; exit 1; }
+# A run at another revision: REVISION=12 sh tests/unit/control_run.sh sets both the RTL and
+# the expected status words. RTL_DEFINES names a file of defines read ahead of the decoder's
+# RTL alone, which the bad case of the revision check uses.
+revision_define=""
+revision_option=""
+if [ -n "${REVISION:-}" ]; then
+    revision_define="-DMUSKIE_REVISION=8'h$REVISION"
+    revision_option="--revision $REVISION"
+fi
+rtl_defines=${RTL_DEFINES:-}
+
+python3 tests/unit/control_cases.py $revision_option > "$build/cases.log" || { echo "case generation failed"; echo "0 passed, 1 failed"; exit 1; }
 
 passed=0
 failed=0
@@ -20,7 +37,7 @@ failed=0
 run() {
     name=$1
     shift
-    if ! iverilog -g2005 -gno-specify -DFUNCTIONAL -o "$build/$name.vvp" "$@" > "$build/$name.compile.log" 2>&1; then
+    if ! iverilog -g2005 -gno-specify -DFUNCTIONAL $revision_define -o "$build/$name.vvp" "$@" > "$build/$name.compile.log" 2>&1; then
         echo "$name: does not compile"
         cat "$build/$name.compile.log"
         failed=$((failed + 1))
@@ -38,8 +55,8 @@ run() {
 }
 
 plusargs=""
-run control_decoder_tb tests/unit/control_decoder_tb.v rtl/config_decoder.v rtl/clock_gate.v \
-    "$build/clock_gate_cell.v" "$cells/sg13g2_udp.v"
+run control_decoder_tb tests/unit/control_decoder_tb.v $rtl_defines rtl/config_decoder.v rtl/revision_bit.v \
+    rtl/clock_gate.v "$build/clock_gate_cell.v" "$build/tie_cells.v" "$cells/sg13g2_udp.v"
 run control_tracker_tb tests/unit/control_tracker_tb.v rtl/slot_tracker.v rtl/slot_ram.v \
     "$srams/RM_IHPSG13_1P_256x64_c2_bm_bist.v" "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 run control_scheduler_tb tests/unit/control_scheduler_tb.v rtl/job_scheduler.v
