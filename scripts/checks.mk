@@ -103,7 +103,7 @@ check-floorplan-final:
 	@[ -f $(LAYOUT_DEF) ] || { echo "check_floorplan: FAIL, no $(LAYOUT_DEF)"; exit 1; }
 	@DEF=$(LAYOUT_DEF) openroad -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl \
 		> $(OWN_CHECKS)/check_floorplan_final.log 2>&1; status=$$?; \
-	grep "^utilization\|^chain\|^FAIL\|^check_floorplan" $(OWN_CHECKS)/check_floorplan_final.log; \
+	grep "^utilization\|^revision\|^spares\|^chain\|^FAIL\|^check_floorplan" $(OWN_CHECKS)/check_floorplan_final.log; \
 	[ $$status -eq 0 ] && grep -q "^check_floorplan: pass" $(OWN_CHECKS)/check_floorplan_final.log
 
 # Hand-off views against the routed block; make views builds them
