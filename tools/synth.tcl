@@ -18,7 +18,14 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-read_rtl -top $design {*}$rtl_files
+# Defines from the make call, NAME=VALUE words; a metal-only change gives its new revision here
+set define_args {}
+if {[info exists ::env(DEFINES)]} {
+    foreach define [string trim $::env(DEFINES)] {
+        lappend define_args -define $define
+    }
+}
+read_rtl -top $design {*}$define_args {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_func
 
 # The RTL's clock gates stay, even where an enable is constant

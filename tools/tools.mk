@@ -5,12 +5,13 @@ PNR := laypnr
 SIMULATOR := poppy
 EQUIV := eqcheck
 
-# Synthesis: $(1) netlist, $(2) stages folder for the equivalence check, $(3) reports, $(4) log
-synth_run = RTL_FILES="$(RTL_FILES)" NETLIST=$(1) STAGES=$(2) REPORTS=$(3) THREADS=$(THREADS) \
+# Synthesis, with the RTL defines of DEFINES: $(1) netlist, $(2) stages folder for the equivalence check, $(3) reports, $(4) log
+synth_run = RTL_FILES="$(RTL_FILES)" DEFINES="$(DEFINES)" NETLIST=$(1) STAGES=$(2) REPORTS=$(3) THREADS=$(THREADS) \
 	$(SYNTH) tools/synth.tcl > $(4) 2>&1
 
-# One layout stage: $(1) script, $(2) log
-pnr_run = $(PNR) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+# One layout stage: $(1) script, $(2) log. PNR_PROCS holds procedures for what the router does with
+# commands or options of its own.
+pnr_run = PNR_PROCS=tools/pnr_procs.tcl $(PNR) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 
 # Messages in a stage's log that fail the CI flow: a constraint that names or matches nothing
 pnr_log_faults := 'STA-[0-9]*\] .* not found\.\|does nothing: one of its lists is empty'
@@ -61,3 +62,7 @@ comma := ,
 # netlist simulates in zero delay. The exit status is 1 on $error.
 sim_run = $(SIMULATOR) sim +define+FUNCTIONAL -nospecify $(foreach model,$(3),-v $(model)) $(2) \
 	--top $(1) --seed 1 $(5) > $(4) 2>&1
+
+# Versions of synthesis and the router for the release record, with the tools' names left out
+synth_version = $(SYNTH) --version | head -1 | sed 's/^$(SYNTH) *//'
+pnr_version = $(PNR) -version | head -1 | sed 's/ *$(PNR) */ /'
