@@ -19,6 +19,7 @@ ROUTED_PICTURE := doc/layout_routed.png
 
 include tools/tools.mk
 include scripts/checks.mk
+include flow/eco.mk
 
 # build/ is a link to a cache folder on the team's machines and absent in a clean checkout
 $(shell if [ -L build ] && [ ! -d build/ ]; then mkdir -p "$$(readlink build)"; fi; \
@@ -39,8 +40,15 @@ FORCE:
 
 all: place picture
 
-# Synthesis
-$(STAMPS)/synth: $(RTL_FILES) $(SDC_FUNC) $(SETTINGS) tools/synth.tcl FORCE
+# Synthesis. DEFINES holds RTL defines as NAME=VALUE words (MUSKIE_REVISION=8'h12). Given, they
+# go into a stamp of their own, so that synthesis reruns when they change.
+DEFINES ?=
+ifneq ($(strip $(DEFINES)),)
+$(file >$(STAMPS)/defines.next,$(DEFINES))
+$(shell if cmp -s $(STAMPS)/defines.next $(STAMPS)/defines; then rm $(STAMPS)/defines.next; \
+	else mv $(STAMPS)/defines.next $(STAMPS)/defines; fi)
+endif
+$(STAMPS)/synth: $(RTL_FILES) $(SDC_FUNC) $(SETTINGS) tools/synth.tcl $(if $(strip $(DEFINES)),$(STAMPS)/defines) FORCE
 	@$(stamp)
 $(BUILD)/synth.v: $(STAMPS)/synth
 	rm -rf $(BUILD)/synth_stages
@@ -346,7 +354,7 @@ function:
 CI_FUNCTION_THREADS := 6
 CI_LAYOUT_THREADS := 4
 CI_LAYOUT_TARGETS := ci-flow equivalence early check-floorplan check-floorplan-bad check-power-sources \
-	check-power-sources-bad ci-views view-checks-bad antenna-strict-bad
+	check-power-sources-bad ci-views view-checks-bad antenna-strict-bad ci-base-layers
 
 # The bad cases of the view checks need the routed block, its netlist, and the slow corner's model
 # and constraints.

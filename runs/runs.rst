@@ -38,6 +38,8 @@ decks-rel, extra and density    drc          n/a      n/a      n/a      n/a     
 release --release, same build   sign-off     +1.158   0        +0.067   0          0     2,320,316     release
 clean checkout of 577b1a8       sign-off     +1.158   0        +0.067   0          0     2,320,316     release
 antenna-rel, strict deck        antenna      n/a      n/a      n/a      n/a        0     n/a           decks
+eco trial 1.0, net rerouted     eco          n/a      n/a      n/a      n/a        0     n/a           eco-release-1.0
+eco trial 1.0, pin moved        eco          n/a      n/a      n/a      n/a        0     n/a           eco-release-1.0
 =============================== ============ ======== ======== ======== ========== ===== ============= =============================
 
 WNS marked e is the synthesis tool's own layout estimate, or the router's

@@ -1,9 +1,11 @@
 # Settings of the block that every sign-off configuration of muskie_sync shares
-design = "design.json"
+design = "$design"
 
-# Build folder; -D build=build/NAME judges another build of the same flow
+# Build folder; -D build=build/NAME judges another build of the same flow. A functional change of
+# metal gives its own design file with -D design=..., whose defines set the new revision.
 [vars]
 build = "build/muskie_sync"
+design = "design.json"
 
 [files]
 synth = "$build/synth.v"

@@ -1,0 +1,188 @@
+# Metal-only change: edits and routing of the listed nets in a scratch session from the start DEF
+source flow/settings.tcl
+source $::env(PNR_PROCS)
+set start_def $::env(ECO_START_DEF)
+set scratch_def $::env(ECO_SCRATCH_DEF)
+set nets_file $::env(ECO_NETS_FILE)
+set reports $::env(REPORTS)
+source $::env(ECO_CHANGES_TCL)
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $ram_lefs { read_lef $lef }
+read_def $start_def
+set block [ord::get_db_block]
+
+# The DEF escapes brackets that belong to a name, and a change list may leave them bare
+proc find_object {kind name} {
+    set object [$::block find$kind $name]
+    if {$object eq "NULL"} {
+        set object [$::block find$kind [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$object eq "NULL"} {
+        error "eco route: no [string tolower $kind] $name in $::start_def"
+    }
+    return $object
+}
+
+proc find_pin {instance pin} {
+    set iterm [[find_object Inst $instance] findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "eco route: cell $instance has no pin $pin"
+    }
+    return $iterm
+}
+
+set rerouted {}
+proc reroute {net} {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        error "eco route: [$net getName] is a supply or special net, which a change list cannot touch"
+    }
+    dict set ::rerouted [$net getName] $net
+}
+
+# Spares are named in the change list, and a spare that is not listed is not touched
+set spares {}
+foreach spare $eco_spares {
+    set inst [find_object Inst $spare]
+    if {![string match *spare_* [$inst getName]]} {
+        error "eco route: $spare is no spare cell (spare_* groups)"
+    }
+    dict set spares [$inst getName] 1
+}
+foreach edit $eco_edits {
+    if {[lindex $edit 0] in {connect disconnect}} {
+        set inst [find_object Inst [lindex $edit 1]]
+        if {[string match *spare_* [$inst getName]] && ![dict exists $spares [$inst getName]]} {
+            error "eco route: [$inst getName] is a spare cell that no spare line names"
+        }
+    }
+}
+
+# A net written as @INST/PIN is the net of that pin in the start, before any edit
+set start_nets {}
+foreach edit $eco_edits {
+    set name [lindex $edit 3]
+    if {[lindex $edit 0] eq "connect" && [string index $name 0] eq "@"} {
+        set reference [string range $name 1 end]
+        set slash [string last / $reference]
+        set net [[find_pin [string range $reference 0 [expr {$slash - 1}]] [string range $reference [expr {$slash + 1}] end]] getNet]
+        if {$net eq "NULL"} {
+            error "eco route: $reference is on no net in $start_def"
+        }
+        dict set start_nets $name [$net getName]
+    }
+}
+
+# Edits, in the order of the change list
+foreach edit $eco_edits {
+    switch [lindex $edit 0] {
+        new_net {
+            set name [lindex $edit 1]
+            if {[$block findNet $name] ne "NULL"} {
+                error "eco route: new net $name is already in the design"
+            }
+            reroute [odb::dbNet_create $block $name]
+        }
+        disconnect {
+            lassign $edit - instance pin
+            set iterm [find_pin $instance $pin]
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                error "eco route: $instance/$pin is on no net"
+            }
+            reroute $net
+            $iterm disconnect
+            puts "eco route: $instance/$pin off [$net getName]"
+        }
+        connect {
+            lassign $edit - instance pin name
+            if {[dict exists $start_nets $name]} {
+                set name [dict get $start_nets $name]
+            }
+            set iterm [find_pin $instance $pin]
+            if {[$iterm getNet] ne "NULL"} {
+                error "eco route: $instance/$pin is still on [[$iterm getNet] getName]; disconnect it first"
+            }
+            set net [find_object Net $name]
+            reroute $net
+            $iterm connect $net
+            puts "eco route: $instance/$pin on [$net getName]"
+        }
+    }
+}
+foreach name $eco_nets {
+    reroute [find_object Net $name]
+}
+
+# Hold every other net: its wires become special wires, which the router neither moves nor
+# routes. Marking the nets as fixed or dont_touch does not stop the router from moving them.
+set wire_path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set held 0
+set held_shapes 0
+foreach net [$block getNets] {
+    if {[dict exists $rerouted [$net getName]] || [$net isSpecial]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        set swire [odb::dbSWire_create $net ROUTED]
+        set paths [odb::dbWirePathItr]
+        $paths begin $wire
+        while {[$paths getNextPath $wire_path]} {
+            while {[$paths getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                if {[$shape isVia]} {
+                    set point [$path_shape cget -point]
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$shape getVia]
+                    }
+                    odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+                } else {
+                    set box [$shape getBox]
+                    odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+                }
+                incr held_shapes
+            }
+        }
+        odb::dbWire_destroy $wire
+    }
+    $net setSpecial
+    incr held
+}
+puts "eco route: $held nets held with $held_shapes shapes"
+
+# The listed nets are routed anew, whole
+dict for {name net} $rerouted {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+set names [lsort [dict keys $rerouted]]
+puts "eco route: [llength $names] nets to route: [join $names { }]"
+
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
+global_route -guide_file $reports/eco_route.guide -verbose
+
+# Antenna faults are mended by bridges on upper metal alone: a new cell would change the base layers.
+route_without_cells -output_drc $reports/eco_route_drc.rpt -bottom_routing_layer $min_route_layer \
+    -top_routing_layer $max_route_layer -verbose 1
+
+# The held nets' special wires read as faults of their own in this session, so only those that
+# touch a rerouted net are counted here. The spliced DEF is checked whole.
+set file [open $reports/eco_route_drc.rpt]
+set report [read $file]
+close $file
+set touched 0
+foreach name $names {
+    incr touched [regexp -all -- "net:[string map {\\ \\\\ [ \\[ ] \\] $ \\$ . \\.} $name]\\y" $report]
+}
+puts "eco route: $touched routing violations on the rerouted nets"
+
+set file [open $nets_file w]
+puts $file [join $names "\n"]
+close $file
+write_def $scratch_def

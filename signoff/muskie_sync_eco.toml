@@ -1,0 +1,25 @@
+# Sign-off of the revision change 0x11 to 0x12 on the layout of release 1.1, by metal alone:
+# make eco-signoff ECO=eco/NAME.txt ECO_DEFINES="MUSKIE_REVISION=8'h12"
+name = "muskie_sync-eco"
+include = ["signoff/muskie_sync.limits.toml", "signoff/muskie_sync.block.toml", "signoff/muskie_sync.power.toml"]
+
+[decks]
+extra_rules = false
+
+# Only Metal1 to Metal5 and their vias may change. The layers listed here are the frozen ones, and
+# everything below Metal1 is held by base_layers.
+[frozen]
+start = "$build/start/final.def"
+keep = ["placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "a revision change of release 1.1 on metal only: two revision bits move between their tie cells and one goes through a spare buffer"
+
+# Bit 0 moves two nets (its own and the free output of its tielo), bit 1 three (its own, the free
+# output of its tiehi, and the tie net of the spare buffer's input)
+[[goal]]
+figure = "nets_rerouted"
+max = 5
+
+[[goal]]
+figure = "cells_added"
+max = 0
