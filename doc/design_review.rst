@@ -6,7 +6,8 @@ it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. A second pass on the plan and the requirements added the R2 rows,
 the first integrated runs added the R3 rows, and the review of the first
-full sign-off pass added the R4 rows.
+full sign-off pass added the R4 rows. The review of the late-change plan
+added the R5 rows, and the review of release 1.0 the R6 rows.
 Each row gives the failing case, its severity, the fix now in the
 specification (or the reason for none) and the test or run that covers it.
 A bench run is named by its plusarg (``test=core_reset``); the bench is
@@ -227,3 +228,108 @@ described in the verification plan.
      - low
      - Independent parts of CI run side by side at a pinned thread count.
      - CI time record (1,260 s to 676 s)
+   * - R5-1
+     - The Activ fill followed the routing, because it kept out of every
+       top-cell instance, via cells included. A rerouted via in a RAM halo
+       or the core margin would change the Activ mask while the frozen
+       check, which reads the DEF and sees no fill, passes.
+     - high
+     - Activ keeps out of cell and RAM outlines only. The metal-only change
+       keeps the released Activ fill, and a script compares every GDS layer
+       below Metal1, fill included, between the released and the changed
+       GDS.
+     - layer comparison on the 0x12 trial; its bad case (one Activ fill
+       piece moved), in CI
+   * - R5-2
+     - A metal-only change starts from the released layout rebuilt from
+       its commit, but the layout repeats byte for byte only at the same
+       thread count and tools. A start rebuilt otherwise places differently,
+       and the frozen check would compare with that new start and pass.
+     - high
+     - The release record keeps the thread count, the tool and kit versions
+       and the sha256 of ``final.def`` and ``final.gds``. The change stage
+       stops before any edit if the rebuilt start differs.
+     - digest check of the change stage. Rebuilds of release 1.0 at 4, 6
+       and 8 threads all gave the recorded digests, so a start at another
+       thread count went on; the stop was shown on a changed start and a
+       bad record (make eco-start-bad)
+   * - R5-3
+     - A spare scan flop with its clock tied stops the stitch, and one added
+       after stitching is counted outside the chains and, once used, needs
+       a clock-tree leaf.
+     - high
+     - The spare flops are created after global placement and before the
+       stitch, on their domain's clock, reset and scan enable, stitched like
+       any flop, D tied, left free for the tree builder.
+     - floorplan check (80 spare flops, chain lengths within one flop),
+       scan shift through all six chains
+   * - R5-4
+     - An incremental reroute of the routed database also moves neighbours
+       and clock trunks, and the flow's only repairs (hold buffers, antenna
+       diodes) add cells, which a metal-only change forbids. Nothing bounded
+       the number of rerouted nets.
+     - medium
+     - Every other net is held as special wiring in a scratch session, only
+       the listed nets are routed and spliced into the released DEF, and
+       antenna faults are mended by a layer jump or a spare diode. Goals
+       bound ``nets_rerouted`` and ``cells_added``.
+     - sign-off of the 0x12 trial (frozen, goals, slack, antenna, strict
+       antenna deck)
+   * - R5-5
+     - If only the eight driving revision ties were fixed, the idle ones
+       would land anywhere and a bit change would become a long route.
+     - low
+     - All sixteen ties stand in pairs side by side in one row beside the
+       status register bits, fixed by name after global placement.
+     - floorplan check (positions of the pairs); the 0x12 trial's rerouted
+       length
+   * - R5-6
+     - The sign-off's placed-cell and area figures and the project's
+       hold-share and utilization scripts counted spares with the function,
+       and a spare buffer put on a hold path would never count as a hold
+       buffer.
+     - low
+     - Spares are named ``spare_*``. The project's checks print them apart
+       and leave them out of the function's area and hold share, except a
+       spare buffer in use, which counts as a hold buffer. The README says
+       which figures include spares.
+     - own checks (spare line); README figures
+   * - R6-1
+     - The block had no metal-programmable revision and no spare cells, so
+       a late change needed new base-layer masks.
+     - high
+     - A revision field from tie cells in word 1 of the status report
+       (0x11), 80 spare groups, and a scripted metal-only change stage.
+     - test=workload and the control unit bench (revision in every status
+       report); the 0x12 trial
+   * - R6-2
+     - Mutants 102 (stream 11's first lost symbol) and 108 (pilot check walk
+       during the write) survived with a reason but no better test.
+     - medium
+     - Better tests, with the design and the draw unchanged: a run with
+       the output queue exactly full while streams drop (mutant 102 is
+       stream 4's first lost symbol, not stream 11's), and a pilot map with
+       a sign at DC ahead of a correct map, an order the interface
+       specification allows (108).
+     - test=queue_full and test=tables (mutants 18 of 20 in control logic)
+   * - R6-3
+     - The abstract was taken to carry no antenna figures on its pins, so
+       the chip's router could not check nets that cross the block's edge.
+     - medium
+     - The router writes ``ANTENNAGATEAREA`` on every input and
+       ``ANTENNADIFFAREA`` on every output from the routed wires; nothing
+       checked them. The LEF view check now recomputes both from the
+       netlist and the kit's LEFs, and the integration notes say how the
+       chip uses them.
+     - make view-lef and its bad case (one gate area doubled, one
+       diffusion area missing), in CI
+   * - R6-4
+     - The integration notes offered to remove the shift-only hold buffers
+       by an exception, while those crossings are also what a scan capture
+       across the domains needs.
+     - medium
+     - The notes give which capture paths each mode's timing covers:
+       capture across the domains is timed only by shift, so it is safe
+       with both clock ports pulsed together within 1 ns, and an exception
+       waits on the chip's test plan.
+     - integration notes, Scan (capture)

@@ -41,8 +41,8 @@ shift as well, because a scan flop keeps its setup and hold checks at the
 functional data pin (D) while ``scan_en`` selects the scan data pin. Shift
 does not use those paths, but the layout repairs their hold like any other,
 and about 2,000 of the block's hold buffers sit on them (shift hold record
-in ``runs/``). An exception that takes them off would save that area, and it
-is left for a later release with its own reason and run.
+in ``runs/``). They are also what a scan capture across the domains needs,
+so they stay (Scan, capture).
 
 ``test_mode`` and ``scan_en`` are static: both 0 in operation, both 1 in
 shift. ``test_mode`` routes the raw reset ports to every reset pin.
@@ -185,6 +185,32 @@ both resets are held inactive. ``test_mode`` takes the raw reset ports to
 every reset pin, past the reset synchronizers, and ``scan_en`` opens the
 clock gates of the coarse detector. In operation ``scan_en`` and ``test_mode`` are held at 0.
 
+*Capture.* In a capture cycle ``scan_en`` is 0, ``test_mode`` stays 1,
+both resets stay inactive, and the tester pulses both clock ports. The two
+modes' timing covers capture as follows:
+
+=============================== ==============================================
+capture path                    covered by
+=============================== ==============================================
+core_clk to core_clk            func: setup at 8.695 ns, hold on the same tree
+host_clk to host_clk            func: setup at 20 ns, hold on the same tree
+core_clk to host_clk and back   shift: setup at 40 ns and hold with 1 ns of
+                                skew between the clock ports, at the scan
+                                flops' D pins
+ports to registers              func and shift port budgets, on each clock
+=============================== ==============================================
+
+Capture across the domains is therefore safe when both clock ports are
+pulsed together from one tester clock, at 40 ns or more, and reach the
+block within 1 ns of each other. Func leaves the crossings asynchronous
+(a one-period bound and no hold check), so only the shift timing covers
+them. A capture with a shorter period between the launch and the capture
+edge across the domains (at-speed, launch-on-capture) is not covered. An
+exception that took the crossings off the shift timing would remove about
+2,000 hold buffers but leave this capture untimed, so any such exception
+waits until the chip's test plan settles whether capture pulses both
+domains together.
+
 The RAMs' test and BIST ports are tied inactive in their wrappers, so the
 eight RAMs and the logic that only feeds their inputs are not tested by
 the block's scan. Memory test is the chip's task.
@@ -247,7 +273,54 @@ The abstract is written with ``write_abstract_lef -bloat_occupied_layers``,
 so Metal1 to TopMetal1 are obstructed over the whole block. Its ``SIZE``
 is the frozen die. VDD and VSS are pins made of their TopMetal1 straps,
 and the chip joins them from TopMetal2 with vias alone. The signal pins
-keep their antenna figures.
+carry the antenna figures of their nets, as below.
+
+Antenna figures
+~~~~~~~~~~~~~~~
+
+The router writes the antenna figures of each signal pin with the
+abstract, from the routed wire of the pin's net inside the block. On the
+release 1.1 build (``make views`` and ``make view-checks`` at 4 threads,
+run views-11 of the README) they are:
+
+=========================== ======== ================================ =================
+figure                      pins     contents                         release 1.1
+=========================== ======== ================================ =================
+``ANTENNAGATEAREA``         inputs   gate area on the pin's net       0.2132 to 2.9016
+                                                                      um², 77 pins
+``ANTENNADIFFAREA``         outputs  diffusion area on the pin's net, 0.7068 um², 91
+                                     driver and diodes                pins
+``ANTENNAPARTIALMETALAREA`` all      the block's own metal from the   up to 28.0 um²
+                                     pin, per layer (side and cut
+                                     areas likewise)
+``ANTENNAMAXAREACAR``       inputs   largest cumulative area ratio    4.3 to 148.6
+                                     inside the block, per layer
+                                     (side and cut ratios likewise)
+=========================== ======== ================================ =================
+
+In this build the net of each input ends on port buffers alone (70
+inputs on one ``sg13g2_buf_2`` input of 0.2132 um², the others on larger
+buffers, and ``core_clk`` on two ``sg13g2_buf_16``), and each output is
+driven by an ``sg13g2_buf_2``. So the gate areas are those of the buffer inputs in
+the kit's cell LEF, and the diffusion area is that of the
+``sg13g2_buf_2`` output. No port net carries
+an antenna diode or reaches a RAM. A diode on a port net would add its
+diffusion to the pin's figure, on an input as well, and a RAM pin counts
+with the antenna figures of the kit's RAM LEF, which has them on every pin.
+
+The chip's router checks a net that crosses the edge as one net. On an
+input it adds its own metal to the block's partial areas, divides by the
+gate area and starts the cumulative ratio from ``ANTENNAMAXAREACAR``. The
+block has no diode on its inputs, so its side is safe on its own (the
+sign-off's antenna check and the strict antenna deck found nothing on the
+release build) but not together with the chip's wire. For example,
+``scan_in[5]`` already uses 148.6 of the kit's metal limit of 200, which
+leaves about 11.0 um² of chip metal on its 0.2132 um² of gate. Where the
+chip's wire needs more, its router must add a diode next to the pin or
+change to a higher layer close to it. On an output the 0.7068 um² of
+drain diffusion is a diode in the kit's rules, which raises the limit for
+the chip's gates on that net to about 14,000 once their wire reaches the
+pin, so the outputs need nothing from the chip.
 
 Parasitics
 ~~~~~~~~~~
@@ -416,7 +489,11 @@ check          compares                                   result on the block
                die; every DEF pin present, on the same    um; 168 signal pins
                edge and layer; VDD and VSS with every     (30 west, 88 north,
                TopMetal1 strap of the DEF; obstructions   50 east); 37 VDD and
-               on Metal1 to Metal5; nothing on TopMetal2  34 VSS straps
+               on Metal1 to Metal5; nothing on            34 VSS straps;
+               TopMetal2; antenna gate and diffusion      gate areas of 77
+               area of every signal pin against the       inputs and diffusion
+               netlist, as below                          areas of 91 outputs
+                                                          as in the netlist
 ``view-lib``   every input other than the clocks and the  164 ports in each of
                static pins has setup and hold arcs from   the three functional
                its clock of ``interface.rst`` (resets     models
@@ -439,17 +516,114 @@ check          compares                                   result on the block
                of the block with fill allowed
 ============== ========================================== ======================
 
-The bad cases are ``view_bad.lef`` (one row too tall, pins lost),
-``view_bad.lib``, ``view_bad.spef`` and ``view_bad.sdc`` (a ``source`` line,
-a port and a clock that the block lacks), and three that scripts there
-write at run time. ``view_bad_offset.tcl`` copies the slow functional SDC
+The antenna part of ``view-lef`` takes the netlist from the DEF and the
+kit's figures from the cell and RAM LEFs named in ``flow/settings.tcl``.
+For each signal pin it sums ``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA``
+over the cell and RAM pins on the pin's net (a kit pin that lists a figure
+on several layers counts with the largest) and compares the sums with the
+abstract, within 0.0001 um². It fails on a figure that is missing or off,
+on an input that reaches no gate, an output that reaches no diffusion, an
+input without ``ANTENNAMAXAREACAR``, and a cell pin on a port net that has
+no antenna figure in the kit. The router counts only the cell pins that
+the routed wire reaches, so a port wire that stops short of its buffer
+fails the check too.
+
+The bad cases are ``view_bad.lef`` (one row too tall, pins lost, the gate
+area of ``chan_data[0]`` doubled and ``dm_valid`` without its diffusion
+area), ``view_bad.lib``, ``view_bad.spef`` and ``view_bad.sdc`` (a
+``source`` line, a port and a clock that the block lacks), and three that
+scripts there write at run time. ``view_bad_offset.tcl`` copies the slow functional SDC
 with the channelizer inputs back at their bare budget,
 ``view_bad_model.tcl`` copies the slow model without the hold arc of
 ``chan_valid`` and the pin ``dm_ready`` and with ``dm_valid`` 50 ps late,
 and ``view_bad_gds.py`` draws a GDS one row too tall with a second top
 cell, a TopMetal2 shape and most layers missing.
 
-Not checked: the abstract's antenna figures, the abstract against the GDS,
-and the models at chip loads and slews other than those of the hand-off
-constraints, where the bound above is derived from the kit's tables and
-not measured.
+line                               meaning
+================================== ==========================================
+``net NAME``                       route NAME anew, connections unchanged
+``new net NAME``                   add a net, which gets its pins by
+                                   ``connect`` lines
+``disconnect INST/PIN``            take the pin off its net
+``connect INST/PIN NET``           put a free pin on NET
+``connect INST/PIN @INST2/PIN2``   put a free pin on the net that INST2/PIN2
+                                   has in the released layout
+``spare INST``                     a spare cell that the change uses
+================================== ==========================================
+
+Every net that a line names or leaves is routed anew, whole. The
+``@`` form saves looking up net names that synthesis made up. For
+example, bit 0 of the revision goes from 1 to 0 with::
+
+  disconnect u_config.g_revision[0].u_revision_bit.u_low/L_LO
+  connect u_config.g_revision[0].u_revision_bit.u_low/L_LO @u_config.g_revision[0].u_revision_bit.u_high/L_HI
+  disconnect u_config.g_revision[0].u_revision_bit.u_high/L_HI
+
+``make eco ECO=eco/NAME.txt`` builds ``build/muskie_sync_eco_NAME`` in
+these steps:
+
+``eco-start``
+  rebuilds the release from the commit of ``runs/release_record.toml`` at
+  its thread count, and stops before any edit unless ``final.def`` and
+  ``final.gds`` have the recorded digests. ``ECO_START=FOLDER`` takes a
+  start that is already built, and checks it the same way.
+  ``make release-record`` writes the record from a release build.
+``eco-route``
+  reads the released DEF in a scratch session, makes the edits, turns the
+  wires of every other net into special wires and routes the listed nets.
+  The router moves neighbouring wires and clock trunks when it reroutes a
+  routed design, and special wires are the only ones it leaves alone.
+  Antenna faults are cured by bridges on upper metal, never by a new
+  cell.
+``eco-splice``
+  puts the new wiring of the listed nets into a copy of the released DEF,
+  then reads it back, checks the antennas of the rerouted nets, the
+  routing rules and opens of the whole block, and writes the netlist. A
+  remaining antenna fault stops the stage. It is mended by a spare diode
+  that the change list connects (``spare`` and ``connect`` lines).
+``eco-gds``
+  merges the GDS, fills the metals anew and copies the Activ fill of the
+  released GDS, which the metals do not move.
+``check-base-layers``
+  compares every layer/datatype pair of the two GDS files that the kit's
+  layer properties do not name as a metal, via, top metal, pin, label or
+  text, fill included, and fails on any difference.
+
+A change of function also needs its own reference netlist and design file.
+``ECO_DEFINES`` gives the RTL defines of the change, so that synthesis
+makes the netlist that the equivalence check compares with::
+
+  make eco-signoff ECO=eco/NAME.txt ECO_DEFINES="MUSKIE_REVISION=8'h12"
+
+It runs the stage, synthesizes the RTL with the defines into the build
+folder and runs ``signoff/muskie_sync_eco.toml``, whose ``[frozen]``
+section keeps the placement, the base layers, the pins, the outline and
+the clock trees of the released DEF and freezes the layers above Metal5.
+Its goals allow the number of nets that the change list reroutes and no
+added cell. ``make eco-checks-bad`` runs the bad cases of the start, the
+antennas and the base layers.
+
+On release 1.0 the stage took 9 to 10 minutes at 4 threads for a change of
+one or two nets, most of it in the metal fill (run record "Metal-only
+change stage on release 1.0").
+=======
+Not checked: the abstract's partial areas and cumulative ratios, which
+are the router's own and are not recomputed from the wires, the abstract
+against the GDS, and the models at chip loads and slews other than those
+of the hand-off constraints, where the bound above is derived from the
+kit's tables and not measured.
+
+Metal-only changes
+------------------
+
+A late change is taken on Metal1 to Metal5 and their vias alone, on the
+released layout. The cells, their places, the pins, the clock trees and
+every layer below Metal1 stay as released, fill included. Release 1.1 has
+spare cells for this (groups ``spare_*``, inputs tied by a tie cell of the
+group, outputs open) and a revision field of tie cells, so that a new
+revision is a change of metal.
+
+A change is written as a change list under ``eco/``, one edit a line.
+Names are those of the DEF, and brackets in them may be written bare.
+
+================================== ===================================

@@ -293,6 +293,64 @@ edges north and south the core is 2,466.24 x 1,644.30 um (5,138 sites by
 435 rows) inside a die of 2,486.40 x 1,666.98 um. The outline is frozen at
 these figures, which the final RTL gives.
 
+Late changes
+------------
+
+From release 1.1 the block can take a late change on metal alone. The
+host reads which revision it talks to, spare cells stand over the whole
+core, and a scripted metal-only change writes a new layout from the
+released one.
+
+*Revision.* Word 1 of the status report carries the revision in bits
+[23:16] (0x11 for release 1.1). Each bit comes from a ``revision_bit``
+wrapper that holds one tie-high and one tie-low cell. Synthesis keeps both,
+and the bit's net is on the one the value selects, so the value never
+folds into the status logic and a new revision moves one net per changed
+bit. The sixteen ties stand in pairs, bit 0 first, in one row centred on
+the status register bits that take them (``cfg_rep_words[87:80]``), and
+the layout fixes them by name after global placement.
+
+*Spare groups.* A typical late fix inverts a signal, gates it with an
+enable, chooses between two values, corrects a compare, adds a register
+stage, or puts a buffer on a long or early path. A group holds what such a
+fix needs once or twice:
+
+=================== ===== ===========================================
+cell                count use
+=================== ===== ===========================================
+NAND2, NOR2         2, 2  enable and polarity fixes, with the inverters
+AND2, OR2           1, 1  gating without an inversion
+AOI21, OAI21        1, 1  a term added to an existing condition
+XOR2                1     a compare or a parity bit
+MUX2                1     a choice between two values
+INV (drive 2)       2     polarity
+BUF (drive 4)       1     a long route or a hold path
+antenna diode       2     antenna repair of new wiring, unconnected
+scan flop           1     a register stage, in a scan chain
+tie-low             4     the inputs, at most 8 on each tie
+=================== ===== ===========================================
+
+The gates are fixed and dont_touch, with their inputs on the group's tie
+cells and their outputs open. The flop is placed beside them and left
+free, with its clock, reset and scan enable on the nets of its domain (the
+domain of the nearest scan flop), so the stitch and the tree builder take
+it like any other flop and its D is the only tied pin.
+
+The groups stand on a grid of 2,466.24 / 12 = 205.5 um in both
+directions (12 columns by 8 lines), where two rows are free of RAMs and
+their halos near the grid point. A point of the logic is then at most
+about 145 um from a group, and 205 um of Metal2 to Metal5 adds about
+40 fF and under 0.1 ns at the slow corner, small against the 8.695 ns
+period and within the drive of the spare buffer. Of the 96 grid points,
+16 lie under RAMs or halos, which leaves 80 groups. A group is 230 um2,
+so the spares take 18,434 um2, 1.3% of the function's cell area.
+
+Spare names begin with ``spare_``. The sign-off's placed-cell and area
+figures include the spares. The project's own checks print them on a line
+of their own and leave them out of the function's area and hold-buffer
+share, except a spare buffer that a change has taken into use, which
+counts as a hold buffer.
+
 Units
 -----
 
