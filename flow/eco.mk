@@ -88,13 +88,15 @@ eco: eco-gds
 	@$(MAKE) --no-print-directory check-base-layers ECO=$(ECO) ECO_BUILD=$(ECO_BUILD) ECO_START=$(ECO_START)
 
 # A functional change: the RTL synthesized anew with the change's defines, as the reference of the
-# equivalence check, and a design file with the same defines
+# equivalence check, and a design file with the same defines and the bench's own (ECO_BENCH_DEFINES)
 ECO_DEFINES ?=
+ECO_BENCH_DEFINES ?=
 ECO_SIGNOFF_CONFIG ?= signoff/$(TOP)_eco.toml
 eco-synth: eco-changes-given
 	@[ -n "$(ECO_DEFINES)" ] || { echo "eco-synth: give the RTL defines of the change, ECO_DEFINES=NAME=VALUE"; exit 1; }
 	$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) DEFINES="$(ECO_DEFINES)"
-	$(PYTHON_EXE) flow/eco_design.py design.json $(foreach define,$(ECO_DEFINES),"$(define)") -o $(ECO_BUILD)/design.json
+	$(PYTHON_EXE) flow/eco_design.py design.json $(foreach define,$(ECO_DEFINES),"$(define)") \
+		$(foreach define,$(ECO_BENCH_DEFINES),--bench "$(define)") -o $(ECO_BUILD)/design.json
 
 # The whole stage and its sign-off; SIGNOFF_ONLY=frozen,routing narrows the run
 eco-signoff: eco $(if $(ECO_DEFINES),eco-synth)

@@ -14,11 +14,12 @@ keep = ["placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "a revision change of release 1.1 on metal only: two revision bits move between their tie cells and one goes through a spare buffer"
 
-# Bit 0 moves two nets (its own and the free output of its tielo), bit 1 three (its own, the free
-# output of its tiehi, and the tie net of the spare buffer's input)
+# The seven nets of the change list (eco/revision_0x12.txt): bit 0's net and the idle net of its
+# tie-low; bit 1's net, the idle net of its tie-high, the new net to the spare buffer and the tie
+# net that the buffer's input leaves; and the clock leaf net that ran over the tie-low's pin
 [[goal]]
 figure = "nets_rerouted"
-max = 5
+max = 7
 
 [[goal]]
 figure = "cells_added"
