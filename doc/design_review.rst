@@ -165,7 +165,7 @@ described in the verification plan.
        before the stream's next symbol once space is free.
      - test=stall
    * - R3-1
-     - The plain Schmidl-Cox ratio |P| / R, with R over the newer half,
+     - The plain Schmidl-Cox ratio ``|P| / R``, with R over the newer half,
        passed on the tail of a strong burst when strong samples sat 32
        back: after a core reset inside a burst the stream fired 27 samples
        early, and a second run put the search window 32 samples early,

@@ -539,6 +539,27 @@ with the channelizer inputs back at their bare budget,
 and ``view_bad_gds.py`` draws a GDS one row too tall with a second top
 cell, a TopMetal2 shape and most layers missing.
 
+Not checked: the abstract's partial areas and cumulative ratios, which
+are the router's own and are not recomputed from the wires, the abstract
+against the GDS, and the models at chip loads and slews other than those
+of the hand-off constraints, where the bound above is derived from the
+kit's tables and not measured.
+
+
+Metal-only changes
+------------------
+
+A late change is taken on Metal1 to Metal5 and their vias alone, on the
+released layout. The cells, their places, the pins, the clock trees and
+every layer below Metal1 stay as released, fill included. Release 1.1 has
+spare cells for this (groups ``spare_*``, inputs tied by a tie cell of the
+group, outputs open) and a revision field of tie cells, so that a new
+revision is a change of metal.
+
+A change is written as a change list under ``eco/``, one edit a line.
+Names are those of the DEF, and brackets in them may be written bare.
+
+================================== ==========================================
 line                               meaning
 ================================== ==========================================
 ``net NAME``                       route NAME anew, connections unchanged
@@ -593,7 +614,11 @@ A change of function also needs its own reference netlist and design file.
 ``ECO_DEFINES`` gives the RTL defines of the change, so that synthesis
 makes the netlist that the equivalence check compares with::
 
-  make eco-signoff ECO=eco/NAME.txt ECO_DEFINES="MUSKIE_REVISION=8'h12"
+  make eco-signoff ECO=eco/NAME.txt ECO_DEFINES="MUSKIE_REVISION=8'h12" \
+      ECO_BENCH_DEFINES="EXPECTED_REVISION=8'h12"
+
+``ECO_BENCH_DEFINES`` gives the bench its own expected revision, which it
+never takes from the RTL.
 
 It runs the stage, synthesizes the RTL with the defines into the build
 folder and runs ``signoff/muskie_sync_eco.toml``, whose ``[frozen]``
@@ -606,24 +631,3 @@ antennas and the base layers.
 On release 1.0 the stage took 9 to 10 minutes at 4 threads for a change of
 one or two nets, most of it in the metal fill (run record "Metal-only
 change stage on release 1.0").
-=======
-Not checked: the abstract's partial areas and cumulative ratios, which
-are the router's own and are not recomputed from the wires, the abstract
-against the GDS, and the models at chip loads and slews other than those
-of the hand-off constraints, where the bound above is derived from the
-kit's tables and not measured.
-
-Metal-only changes
-------------------
-
-A late change is taken on Metal1 to Metal5 and their vias alone, on the
-released layout. The cells, their places, the pins, the clock trees and
-every layer below Metal1 stay as released, fill included. Release 1.1 has
-spare cells for this (groups ``spare_*``, inputs tied by a tie cell of the
-group, outputs open) and a revision field of tie cells, so that a new
-revision is a change of metal.
-
-A change is written as a change list under ``eco/``, one edit a line.
-Names are those of the DEF, and brackets in them may be written bare.
-
-================================== ===================================

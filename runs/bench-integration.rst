@@ -32,11 +32,11 @@ of slack.
 *False detection.* The bit-accurate front model fired at the same samples
 as the RTL, so the detector followed its specification. At n = 213 to 229
 the newer half of the window held the next burst and the older half the
-strong tail of the burst cut by the reset, so |P|/R reached 0.9 to 1.2. A
+strong tail of the burst cut by the reset, so ``|P|/R`` reached 0.9 to 1.2. A
 second run then peaked on one strong old sample and put the search window
 32 samples early, where the first sync symbol's half-period alias passed.
 P is now compared with the larger of the two half energies, max(R, Q);
-|P| is at most sqrt(R Q), so the test passes only while both halves carry
+``|P|`` is at most sqrt(R Q), so the test passes only while both halves carry
 similar energy. On 60 random versions of the case the failures fell from
 28 to 1 at the closest spacing.
 

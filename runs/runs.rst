@@ -33,7 +33,7 @@ antenna-r1, strict deck         antenna      n/a      n/a      n/a      n/a     
 fill cut at steps (3508a53)     sign-off     +1.158   0        +0.067   0          596   2,320,316     decks
 fill cuts on the grid (ddfe392) fill         n/a      n/a      n/a      n/a        n/a   n/a           decks
 CI in three groups (63268ba)    CI           n/a      n/a      n/a      n/a        n/a   n/a           ci-time
-release (ddfe392), clean       sign-off     +1.158   0        +0.067   0          0     2,320,316     release
+release (ddfe392), clean        sign-off     +1.158   0        +0.067   0          0     2,320,316     release
 decks-rel, extra and density    drc          n/a      n/a      n/a      n/a        1     n/a           decks
 release --release, same build   sign-off     +1.158   0        +0.067   0          0     2,320,316     release
 clean checkout of 577b1a8       sign-off     +1.158   0        +0.067   0          0     2,320,316     release
