@@ -98,10 +98,11 @@ eco-synth: eco-changes-given
 	$(PYTHON_EXE) flow/eco_design.py design.json $(foreach define,$(ECO_DEFINES),"$(define)") \
 		$(foreach define,$(ECO_BENCH_DEFINES),--bench "$(define)") -o $(ECO_BUILD)/design.json
 
-# The whole stage and its sign-off; SIGNOFF_ONLY=frozen,routing narrows the run
+# The whole stage and its sign-off; SIGNOFF_ONLY=frozen,routing narrows the run, and
+# SIGNOFF_ARGS=--record writes the change's figures into runs/signoff.csv on its first run
 eco-signoff: eco $(if $(ECO_DEFINES),eco-synth)
 	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(ECO_BUILD) $(if $(ECO_DEFINES),-D design=$(ECO_BUILD)/design.json) \
-		$(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) -j $(THREADS) --out $(ECO_BUILD)/signoff
+		$(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) -j $(THREADS) --out $(ECO_BUILD)/signoff $(SIGNOFF_ARGS)
 
 # Layers below Metal1, fill included, of the start and the changed GDS
 BASE_LAYERS_START ?= $(ECO_START)/final.gds
