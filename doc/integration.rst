@@ -52,18 +52,19 @@ or less. The host tree starts with a chain of buffers at the ``host_clk``
 port that brings it to the latency of the core tree, because both ports
 are driven from one tester clock in shift. A chip that balances its own
 tree against the block should take the mean arrival at the block's
-registers, from the sign-off timing on extracted parasitics (release run
-of the README):
+registers, from the sign-off timing on extracted parasitics (run
+release-11 of the README):
 
 ============ ============ ============ ============ ====================
 clock        slow         typical      fast         sinks
 ============ ============ ============ ============ ====================
-core_clk     1.86 ns      1.20 ns      0.81 ns      12,775 registers
-host_clk     1.92 ns      1.21 ns      0.83 ns      354 registers
+core_clk     1.98 ns      1.26 ns      0.84 ns      12,852 registers
+host_clk     2.11 ns      1.33 ns      0.91 ns      357 registers
 ============ ============ ============ ============ ====================
 
-The sign-off measures 0.25 ns of clock skew over all paths and 0.10 ns
-between the registers at the ports.
+The registers include the 80 spare flops (77 on ``core_clk``, 3 on
+``host_clk``). The sign-off measures 0.19 ns of clock skew over all paths
+and 0.07 ns between the registers at the ports.
 
 The RAM clock pins are not part of the register tree. They hang on their
 own chains of inverters from a buffer at the ``core_clk`` port, so every
@@ -96,8 +97,8 @@ The supply pins are the vertical TopMetal1 straps (VDD and VSS). Static IR
 drop was analysed with sources where the chip's TopMetal2 straps cross
 them. We assume horizontal TopMetal2 straps every 150 um for each rail,
 with the VDD and VSS straps 75 um apart (361 VDD and 363 VSS feed points),
-each point held at the full supply. The block's own drop is 0.90 mV
-(0.075% of 1.2 V) on the worst rail, so of the 3% that the requirements
+each point held at the full supply. The block's own drop is 0.77 mV
+(0.064% of 1.2 V) on the worst rail (release-11), so of the 3% that the requirements
 allow per rail, 2.9% (about 35 mV) is left to the chip's grid from its
 pads down to these points.
 
@@ -114,13 +115,13 @@ sign-off's power analysis at each corner:
 ============================== ============ ============ ============
 figure                         slow         typical      fast
 ============================== ============ ============ ============
-total power                    44.6 mW      55.0 mW      67.3 mW
-clock trees                                 15.0 mW
+total power                    44.7 mW      55.1 mW      67.3 mW
+clock trees                                 14.8 mW
 leakage                                     0.02 mW
 ============================== ============ ============ ============
 
-The typical figures are from the regular sign-off run, the slow and fast
-totals from ``make power-corners``. The activity comes from a simulation
+The typical figures are from the sign-off run release-11, the slow and
+fast totals from ``make power-corners`` on its build. The activity comes from a simulation
 without cell delays, so glitch power is not in them.
 
 Fill
@@ -175,9 +176,10 @@ Scan
 ----
 
 The block has six scan chains on ``scan_in[5:0]`` and ``scan_out[5:0]``,
-stitched by location over the whole block. Chain 0 holds 2,189 flops and
-the other five 2,188 each (13,129 in all). Every chain is clocked by
-``core_clk`` except the end of chain 5, which holds the 354 ``host_clk``
+stitched by location over the whole block. Chains 0 to 2 hold 2,202 flops
+and chains 3 to 5 2,201 each (13,209 in all, the 80 spare flops among
+them). Every chain is clocked by
+``core_clk`` except the end of chain 5, which holds the 357 ``host_clk``
 flops, so chain 5 crosses from ``core_clk`` to ``host_clk`` once and
 ``scan_out[5]`` is launched by ``host_clk``. In shift both clock ports
 take the tester clock, ``scan_en`` and ``test_mode`` are held at 1, and
@@ -255,8 +257,9 @@ corner                         cell library     RAM library       capacitance
 ``fast_1p32V_m40C``            fast_1p32V_m40C  fast_1p32V_m55C   x 0.88
 ============================== ================ ================= ===========
 
-The figures in this section come from the release build (commit ddfe392),
-run through ``make views`` and ``make view-checks`` at 4 threads.
+The figures in this section come from the release 1.1 layout (commit
+96a0638), run through ``make views`` and ``make view-checks`` at 4 threads
+on a build equal to the release build byte for byte.
 
 Layout and abstract
 ~~~~~~~~~~~~~~~~~~~
@@ -352,24 +355,24 @@ unchanged.
 ================ ============ ================ ================
 corner           clock        late arrival     early arrival
 ================ ============ ================ ================
-slow_1p08V_125C  core_clk     1.8819 ns        1.7027 ns
-                 host_clk     1.9844 ns        1.7954 ns
-typ_1p20V_25C    core_clk     1.1810 ns        1.0686 ns
-                 host_clk     1.2361 ns        1.1184 ns
-fast_1p32V_m40C  core_clk     0.7774 ns        0.7034 ns
-                 host_clk     0.8365 ns        0.7568 ns
+slow_1p08V_125C  core_clk     2.0352 ns        1.8414 ns
+                 host_clk     2.1873 ns        1.9790 ns
+typ_1p20V_25C    core_clk     1.2685 ns        1.1477 ns
+                 host_clk     1.3624 ns        1.2326 ns
+fast_1p32V_m40C  core_clk     0.8254 ns        0.7468 ns
+                 host_clk     0.9231 ns        0.8352 ns
 ================ ============ ================ ================
 
 Both modes give the same arrivals. The mean is taken, as in the sign-off,
-over every clock pin that the timer counts as a register: 12,787 on
-``core_clk`` (12,775 registers and 12 RAM clock pins) and 354 on
+over every clock pin that the timer counts as a register: 12,864 on
+``core_clk`` (12,852 registers and 12 RAM clock pins) and 357 on
 ``host_clk``. At the slow corner, for example, the channelizer's budget of
 5.65 ns becomes::
 
-  set_input_delay -clock core_clk -max 7.5319 $chan_inputs
-  set_input_delay -clock core_clk -min 1.7027 $chan_inputs
-  set_output_delay -clock core_clk -max 3.7681 [get_ports chan_ready]
-  set_output_delay -clock core_clk -min -1.7027 [get_ports chan_ready]
+  set_input_delay -clock core_clk -max 7.6852 $chan_inputs
+  set_input_delay -clock core_clk -min 1.8414 $chan_inputs
+  set_output_delay -clock core_clk -max 3.6148 [get_ports chan_ready]
+  set_output_delay -clock core_clk -min -1.8414 [get_ports chan_ready]
 
 These arrivals are those of the views. The sign-off extracts its own
 parasitics, so its figures under Clocks and modes need not be the same.
@@ -459,15 +462,15 @@ falls where the model keeps no point and the output buffer
 (``sg13g2_buf_2`` at every output) has three. There the chord misses the
 buffer's delay by at most 1 ps for input slews up to 0.33 ns and 2 ps up
 to 0.64 ns, from the kit's tables at all three corners. The second-order
-terms come to at most 6.2 ps in the check, so 10 ps covers both with
+terms come to at most 6.0 ps in the check, so 10 ps covers both with
 about 2 ps to spare:
 
 ================ =========== =========== =================== ===================
 corner           setup       hold        clock-to-output max clock-to-output min
 ================ =========== =========== =================== ===================
-slow_1p08V_125C  +1.8 ps     +6.2 ps     +5.4 ps             -2.2 ps
-typ_1p20V_25C    +1.6 ps     +2.8 ps     +2.2 ps             +0.9 ps
-fast_1p32V_m40C  +0.9 ps     +1.4 ps     +2.0 ps             +1.0 ps
+slow_1p08V_125C  +1.5 ps     +5.4 ps     +6.0 ps             -3.5 ps
+typ_1p20V_25C    +1.3 ps     +2.7 ps     +2.9 ps             +1.4 ps
+fast_1p32V_m40C  -1.4 ps     +1.6 ps     +2.9 ps             +1.5 ps
 ================ =========== =========== =================== ===================
 
 These are the model less the flat figure, in func, over 652 figures a
