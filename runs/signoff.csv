@@ -16,3 +16,20 @@ muskie_sync,setup_slack_ns,1.23973
 muskie_sync,synth_cells,60689
 muskie_sync,timed_endpoints,67060
 muskie_sync,wire_length_um,3.87515e+06
+muskie_sync-eco,bench_acq_cycles,6444
+muskie_sync-eco,bench_contended_latency_cycles,5808
+muskie_sync-eco,bench_latency_cycles,269
+muskie_sync-eco,bench_search_cycles,465
+muskie_sync-eco,cell_area_um2,1.46705e+06
+muskie_sync-eco,core_area_um2,4.05524e+06
+muskie_sync-eco,die_area_um2,4.14478e+06
+muskie_sync-eco,excepted_endpoints,204
+muskie_sync-eco,exceptions,12
+muskie_sync-eco,hold_slack_ns,0.058062
+muskie_sync-eco,max_delays_ns,8.695
+muskie_sync-eco,period_ns,8.695
+muskie_sync-eco,power_mw,55.0589
+muskie_sync-eco,setup_slack_ns,1.23973
+muskie_sync-eco,synth_cells,60680
+muskie_sync-eco,timed_endpoints,67060
+muskie_sync-eco,wire_length_um,3.87529e+06
