@@ -250,9 +250,9 @@ described in the verification plan.
        and the sha256 of ``final.def`` and ``final.gds``. The change stage
        stops before any edit if the rebuilt start differs.
      - digest check of the change stage. Rebuilds of release 1.0 at 4, 6
-       and 8 threads all gave the recorded digests, so a start at another
-       thread count went on; the stop was shown on a changed start and a
-       bad record (make eco-start-bad)
+       and 8 threads, and of release 1.1 at 4 and 8, all gave the recorded
+       digests, so a start at another thread count went on; the stop was
+       shown on a changed start and a bad record (make eco-start-bad)
    * - R5-3
      - A spare scan flop with its clock tied stops the stitch, and one added
        after stitching is counted outside the chains and, once used, needs

@@ -1,5 +1,116 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 of ``muskie_sync`` is the routed block of commit 96a0638 and
+its views. It adds a revision field, spare cells and a metal-only change
+stage to release 1.0, and its one RTL change is the revision field.
+``make signoff`` from a clean checkout of 96a0638 beside the locked limits
+rebuilt it from the RTL to the filled GDS, and the sign-off command ended
+with ``SIGNOFF PASS muskie_sync`` (30 checks passed, none open) and
+``own-checks: PASS``. On that build ``signoff run --release`` ended with ``SIGNOFF PASS
+muskie_sync`` (30 passed, with the extra rules and density left to ``make
+decks``). ``make decks``, ``make
+antenna-strict``, ``make fill-margin``, ``make views`` and ``make
+view-checks`` ran on a build with the same DEF, netlist and GDS byte for
+byte. The runs are ``release-11``, ``decks-11`` and ``antenna-11`` in
+``runs/runs.rst``, and ``runs/release-1.1.rst`` compares the figures with
+release 1.0.
+
+What is new
+~~~~~~~~~~~
+
+* Word 1 of the status report carries the revision in bits [23:16], 0x11
+  for this release. Each bit is drawn from a tie-high and a tie-low cell,
+  so a new revision is a change of metal (interface specification, status
+  report; plan, Late changes).
+* 80 spare groups on a 205.5 um grid over the core, each with 19 fixed
+  gates (NAND2, NOR2, AND2, OR2, AOI21, OAI21, XOR2, MUX2, inverters, a
+  buffer of drive 4, two antenna diodes, four tie-lows) and a scan flop in
+  the chains. Their names begin with ``spare_``.
+* ``make eco`` takes a change list under ``eco/`` and writes a changed
+  DEF, netlist and filled GDS from the released layout, with only the
+  listed nets routed anew, and ``make eco-signoff`` signs it off with the
+  released layout frozen (integration notes, Metal-only changes). The
+  start is rebuilt from ``runs/release_record.toml`` and must match its
+  digests.
+* The abstract's antenna figures are checked against the netlist, the
+  integration notes say which capture paths each mode's timing covers,
+  and two mutants that survived in 1.0 are caught.
+
+Figures at hand-off
+~~~~~~~~~~~~~~~~~~~
+
+Worst slack of the sign-off timing on extracted parasitics with 5% OCV, in
+ns:
+
+============ ================= ========= =========
+mode         corner            setup     hold
+============ ================= ========= =========
+func         slow_1p08V_125C   1.240     0.272
+func         typ_1p20V_25C     1.905     0.163
+func         fast_1p32V_m40C   2.239     0.058
+shift        slow_1p08V_125C   15.813    0.272
+shift        typ_1p20V_25C     18.778    0.163
+shift        fast_1p32V_m40C   20.388    0.058
+============ ================= ========= =========
+
+=============================== ==========================================
+figure                          result
+=============================== ==========================================
+static IR drop, worst rail      0.064% (0.77 mV), on the assumed chip grid
+cell list                       every instance on the approved list
+hold buffers                    2.01% of the function's cell area (2,352
+                                buffers), spares left out
+placed cells                    76,091 with the spares, 74,491 without,
+                                against the corrected plan of about
+                                74,300
+spares                          80 groups, 1,600 cells, 18,434 um2 (1.3% of
+                                the function's cell area)
+synthesized cells               60,689 (size check at 62,000 planned)
+DRC, main rules                 0 markers, with fill
+DRC, extra rules                0 markers (decks-11)
+density                         every rule but TopMetal2's global minimum
+                                (decks-11)
+LVS                             clean, with fill
+antennas                        0 (sign-off), 0 markers in the strict deck
+                                (antenna-11)
+die                             2,486.40 x 1,666.98 um, 4,144,779 um2
+                                (goal at most 4,144,800)
+revision                        0x11
+=============================== ==========================================
+
+The views are those of release 1.0, written from this layout, and the
+integration notes give their figures for this release.
+
+Left out or open
+~~~~~~~~~~~~~~~~
+
+The items of release 1.0 below stand, with these changes:
+
+* The equivalence of the layout netlist with the RTL rests on random
+  cycles for 300 of 41,776 compare points.
+* One mutant of all modules and two of the control logic survive, above
+  the bars of 26 and 14, with their reasons in the verification plan.
+* The abstract's antenna gate and diffusion areas are now checked. Its
+  partial metal areas and cumulative ratios are the router's own and are
+  not recomputed.
+* The shift-only hold buffers stay, because scan capture across the
+  domains needs them (integration notes, Scan).
+* The metal-only change stage was tried once, on the revision change of
+  ``runs/eco-revision-0x12.rst``, which is not released. Its sign-off passed (``SIGNOFF PASS
+  muskie_sync-eco``), and it had to route a clock leaf net anew besides
+  the revision nets.
+* The layout repeats byte for byte at 4 and 8 threads on this machine, so
+  the start check's stop was shown only with a changed start and a record
+  whose digests differ, not with a start at another thread count.
+* An idle tie output has no net, so the released routing may run over its
+  pin. The trial had to route a clock leaf net anew for that reason.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of ``muskie_sync`` is the routed block of commit 577b1a8 and
 its views for chip integration. ``make signoff`` from a clean checkout of
@@ -17,7 +128,7 @@ muskie_sync`` (28 passed) and ``own-checks: PASS``. The runs are
 ``release``, ``decks-rel`` and ``antenna-rel`` in ``runs/runs.rst``.
 
 Views
------
+~~~~~
 
 ``make views`` writes these files into ``views/`` of the build folder. The
 integration notes describe each one and the checks that read it back.
@@ -40,7 +151,7 @@ file                               contents
 CORNER is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or ``fast_1p32V_m40C``.
 
 Figures at hand-off
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 Worst slack of the sign-off timing on extracted parasitics with 5% OCV, in
 ns:
@@ -78,7 +189,7 @@ die                             2,486.40 x 1,666.98 um, 4,144,779 um2
 =============================== ==========================================
 
 Left out or open
-----------------
+~~~~~~~~~~~~~~~~
 
 * TopMetal2 density (TM2.c): 0% against a minimum of 25%. The
   specification keeps TopMetal2 for the chip, so the block carries nothing

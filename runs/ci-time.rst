@@ -45,3 +45,13 @@ function checks 538 s, the unit benches 120 s and the layout chain 581 s
 (``ci-views``, the route and the slow corner's views, 122 s, and
 ``view-checks-bad`` 246 s).
 
+
+Release 1.1 added the bad cases of the revision checks and of the
+queue_full run to the unit group and the base-layer comparison of
+metal-only changes with its bad case (``ci-base-layers``) to the layout
+chain. ``.ci/run`` on a fresh clone of 592dcc5 with an empty home folder
+passed in 961 s: the function checks 539 s, the unit group 270 s and the
+layout chain 961 s, of which ``ci-base-layers`` took 269 s and
+``view-checks-bad`` 268 s. The run shared the machine with the strict
+antenna deck on the trial's GDS. The layout chain is now the longest group,
+at 16 minutes against the 20 that the requirements aim at.

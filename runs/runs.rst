@@ -40,6 +40,13 @@ clean checkout of 577b1a8       sign-off     +1.158   0        +0.067   0       
 antenna-rel, strict deck        antenna      n/a      n/a      n/a      n/a        0     n/a           decks
 eco trial 1.0, net rerouted     eco          n/a      n/a      n/a      n/a        0     n/a           eco-release-1.0
 eco trial 1.0, pin moved        eco          n/a      n/a      n/a      n/a        0     n/a           eco-release-1.0
+r11a, spares and revision ties  sign-off     +1.240   0        +0.058   0          0     2,334,657     release-1.1
+decks-11, extra and density     drc          n/a      n/a      n/a      n/a        1     n/a           release-1.1
+antenna-11, strict deck         antenna      n/a      n/a      n/a      n/a        0     n/a           release-1.1
+fill-margin on r11a, C x 1.15   timing       +1.121   0        +0.089   n/a        n/a   n/a           release-1.1
+release-11 (96a0638), clean     sign-off     +1.240   0        +0.058   0          0     2,334,657     release-1.1
+release-11 --release            sign-off     +1.240   0        +0.058   0          0     2,334,657     release-1.1
+eco-12, revision 0x12 trial     sign-off     +1.240   0        +0.058   0          0     2,334,657     eco-revision-0x12
 =============================== ============ ======== ======== ======== ========== ===== ============= =============================
 
 WNS marked e is the synthesis tool's own layout estimate, or the router's
