@@ -47,6 +47,7 @@ fill-margin on r11a, C x 1.15   timing       +1.121   0        +0.089   n/a     
 release-11 (96a0638), clean     sign-off     +1.240   0        +0.058   0          0     2,334,657     release-1.1
 release-11 --release            sign-off     +1.240   0        +0.058   0          0     2,334,657     release-1.1
 eco-12, revision 0x12 trial     sign-off     +1.240   0        +0.058   0          0     2,334,657     eco-revision-0x12
+eco-12, strict antenna deck     antenna      n/a      n/a      n/a      n/a        0     n/a           eco-revision-0x12
 =============================== ============ ======== ======== ======== ========== ===== ============= =============================
 
 WNS marked e is the synthesis tool's own layout estimate, or the router's
