@@ -12,10 +12,10 @@ rebuilt it from the RTL to the filled GDS, and the sign-off command ended
 with ``SIGNOFF PASS muskie_sync`` (30 checks passed, none open) and
 ``own-checks: PASS``. On that build ``signoff run --release`` ended with ``SIGNOFF PASS
 muskie_sync`` (30 passed, with the extra rules and density left to ``make
-decks``). ``make decks``, ``make
-antenna-strict``, ``make fill-margin``, ``make views`` and ``make
-view-checks`` ran on a build with the same DEF, netlist and GDS byte for
-byte. The runs are ``release-11``, ``decks-11`` and ``antenna-11`` in
+decks``). ``make views``, ``make
+view-checks``, ``make antenna-strict`` and ``make fill-margin`` passed on
+the same build, and ``make decks`` ran on a build with the same DEF,
+netlist and GDS byte for byte. The runs are ``release-11``, ``decks-11`` and ``antenna-11`` in
 ``runs/runs.rst``, and ``runs/release-1.1.rst`` compares the figures with
 release 1.0.
 

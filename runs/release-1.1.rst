@@ -52,6 +52,15 @@ passed; it leaves the extra rules and density to ``make decks``)::
   note: the kit's extra rules were not run: this is a release of over 10,000 cells
   note: density was not checked
 
+On the clean build itself, with the views written again (equal byte for
+byte to those of r11a)::
+
+  view-checks: PASS
+  antenna_strict: PASS, no marker in 31 rules
+  fill_margin: func slow_1p08V_125C capacitance x1.15 setup 1.121 ns hold 0.253 ns
+  fill_margin: func fast_1p32V_m40C capacitance x1.15 setup 2.201 ns hold 0.089 ns
+  fill_margin: PASS
+
 ``make power-corners`` on the same build gave 44.70 mW (slow) and 67.32 mW
 (fast), beside 55.06 mW (typical) of the sign-off.
 
