@@ -97,3 +97,8 @@ max = 330
 [[goal]]
 figure = "die_area_um2"
 max = 4144800
+
+# Power from release 1.2: typical corner, the whole workload run, 30% below release 1.1's 55.06 mW.
+[[goal]]
+figure = "power_mw"
+max = 38.5
