@@ -63,6 +63,11 @@ comma := ,
 sim_run = $(SIMULATOR) sim +define+FUNCTIONAL -nospecify $(foreach model,$(3),-v $(model)) $(2) \
 	--top $(1) --seed 1 $(5) > $(4) 2>&1
 
+# The same run with every register of the design dumped, arrays too, for the need shares of the
+# power table: $(6) the VCD file
+sim_dump_run = $(SIMULATOR) sim +define+FUNCTIONAL -nospecify $(foreach model,$(3),-v $(model)) $(2) \
+	--top $(1) --seed 1 $(5) -vcd $(6) +vcd_arrays > $(4) 2>&1
+
 # Versions of synthesis and the router for the release record, with the tools' names left out
 synth_version = $(SYNTH) --version | head -1 | sed 's/^$(SYNTH) *//'
 pnr_version = $(PNR) -version | head -1 | sed 's/ *$(PNR) */ /'
