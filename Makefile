@@ -251,6 +251,24 @@ power-corners:
 	for corner in slow fast; do signoff run signoff/$(TOP)_power_$$corner.toml --only power -D build=$(BUILD) \
 		-j $(THREADS) --out $(BUILD)/signoff-power-$$corner || exit 1; done
 
+# Power per unit and register bank of the workload run: the sign-off's power of a build
+# (POWER_RUN, a sign-off folder) with the share of cycles in which each register takes a new
+# value, from an RTL run of the workload with every register dumped
+POWER_RUN ?= $(BUILD)/signoff
+POWER_DIR := $(BUILD)/power-table
+POWER_TITLE ?= Workload power per unit and register bank
+$(POWER_DIR)/need.json: $(RTL_FILES) tb/muskie_sync_tb.sv scripts/power_need.py
+	@mkdir -p $(POWER_DIR)
+	$(call sim_dump_run,muskie_sync_tb,$(abspath $(BENCH_SOURCES)),$(SIM_MODELS),$(POWER_DIR)/workload.log,+test=workload,$(POWER_DIR)/workload.vcd)
+	@[ "$$(tail -1 $(POWER_DIR)/workload.log)" = "BENCH PASS" ] || { echo "power table: the workload run failed"; exit 1; }
+	$(PYTHON_EXE) scripts/power_need.py $(POWER_DIR)/workload.vcd --bench muskie_sync_tb --design dut \
+		--clock core_clk --clock host_clk --occupancy u_search.ring:93:91:2:16:core_clk -o $@
+	rm -f $(POWER_DIR)/workload.vcd
+
+power-table: $(POWER_DIR)/need.json
+	$(PYTHON_EXE) scripts/power_table.py --instances $(POWER_RUN)/power/instances.tsv --netlist $(BUILD)/final.v \
+		--need $(POWER_DIR)/need.json --title "$(POWER_TITLE)" -o $(POWER_DIR)/table.rst --json $(POWER_DIR)/table.json
+
 # Layout pictures
 $(STAMPS)/picture: $(BUILD)/6_detail_place.def flow/picture.tcl $(SETTINGS) FORCE
 	@$(stamp)
