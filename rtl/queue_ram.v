@@ -1,4 +1,6 @@
 // Single-port 256x48 RAM. Every input must come straight from a register in the caller.
+// A_REN is high for reads alone, one gate after the enable and write registers, because
+// a write with A_REN high is also charged as a read.
 module queue_ram (
     input  wire        clk,
     input  wire        enable,
@@ -12,7 +14,7 @@ module queue_ram (
         .A_CLK(clk),
         .A_MEN(enable),
         .A_WEN(write),
-        .A_REN(1'b1),
+        .A_REN(enable && !write),
         .A_ADDR(addr),
         .A_DIN(wr_data),
         .A_DLY(1'b1),
