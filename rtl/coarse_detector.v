@@ -91,6 +91,8 @@ module coarse_detector (
     reg [3:0]  mul_stream;
     reg [23:0] mul_index;
     reg [3:0]  phase;
+    reg [15:0] energy_x;
+    wire [15:0] energy;
 
     always @(posedge mul_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -99,12 +101,14 @@ module coarse_detector (
             mul_z <= 24'd0;
             mul_stream <= 4'd0;
             mul_index <= 24'd0;
+            energy_x <= 16'd0;
         end else begin
             mul_x <= load_sample;
             mul_y <= cd_rdata[23:0];
             mul_z <= cd_rdata[47:24];
             mul_stream <= load_stream;
             mul_index <= load_index;
+            energy_x <= energy;
         end
     end
 
@@ -161,13 +165,12 @@ module coarse_detector (
     wire [23:0]        square_sum;
     /* verilator lint_on UNUSEDSIGNAL */
     wire signed [16:0] cross_term = cross_sum[24:8];
-    wire [15:0]        energy = square_sum[23:8];
+    assign energy = square_sum[23:8];
 
     // The squarer takes x in cycles 3 and 4, counted from the grant, and y in phases 0 and 1.
     // Both energies are then ready in cycle 7, when the stream's R is read.
     reg  [1:0]  grant_delay;
     reg  [22:0] square_first;
-    reg  [15:0] energy_x;
     reg  [15:0] energy_y;
     wire [11:0] square_in = grant_delay[1] ? load_sample[23:12] :
                             cd_rvalid ? load_sample[11:0] :
@@ -186,7 +189,7 @@ module coarse_detector (
     wire [23:0] older_sum = older_first + older_square;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    // cross terms in a line that shifts every cycle
+    // cross terms in a three-stage line
     reg signed [16:0] term_0;
     reg signed [16:0] term_1;
     reg signed [16:0] term_2;
@@ -194,27 +197,118 @@ module coarse_detector (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             grant_delay <= 2'd0;
-            square_first <= 23'd0;
-            older_first <= 23'd0;
-            energy_x <= 16'd0;
-            energy_y <= 16'd0;
-            energy_z <= 16'd0;
-            term_0 <= 17'sd0;
-            term_1 <= 17'sd0;
-            term_2 <= 17'sd0;
         end else begin
             grant_delay <= {grant_delay[0], cd_req & cd_gnt};
+        end
+    end
+
+    // square of xI and of yI, read in the next cycle
+    wire square_first_clk;
+
+    clock_gate u_square_first_gate (
+        .clk(clk),
+        .enable(grant_delay[1] | phase[0]),
+        .scan_en(scan_en),
+        .gated_clk(square_first_clk)
+    );
+
+    always @(posedge square_first_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            square_first <= 23'd0;
+        end else begin
             square_first <= square;
+        end
+    end
+
+    // square of zI and the ring's stream, both in phase 0
+    reg  [3:0]  read_stream;
+    wire        older_first_clk;
+
+    clock_gate u_older_first_gate (
+        .clk(clk),
+        .enable(phase[0]),
+        .scan_en(scan_en),
+        .gated_clk(older_first_clk)
+    );
+
+    always @(posedge older_first_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            older_first <= 23'd0;
+            read_stream <= 4'd0;
+        end else begin
             older_first <= older_square;
-            if (cd_rvalid) begin
-                energy_x <= energy;
-            end
-            if (phase[1]) begin
-                energy_y <= energy;
-                energy_z <= older_sum[23:8];
-            end
+            read_stream <= mul_stream;
+        end
+    end
+
+    // e[n-32] and e[n-64], held until cycle 10
+    wire held_energy_clk;
+
+    clock_gate u_held_energy_gate (
+        .clk(clk),
+        .enable(phase[1]),
+        .scan_en(scan_en),
+        .gated_clk(held_energy_clk)
+    );
+
+    always @(posedge held_energy_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            energy_y <= 16'd0;
+            energy_z <= 16'd0;
+        end else begin
+            energy_y <= energy;
+            energy_z <= older_sum[23:8];
+        end
+    end
+
+    // term line
+    // Each stage loads only where the one behind it or the ring update reads it: term_0 in
+    // phases 0 to 3, term_1 in phases 1 and 2, term_2 in phases 2 and 3.
+    wire term_0_clk;
+    wire term_1_clk;
+    wire term_2_clk;
+
+    clock_gate u_term_0_gate (
+        .clk(clk),
+        .enable(|phase),
+        .scan_en(scan_en),
+        .gated_clk(term_0_clk)
+    );
+
+    clock_gate u_term_1_gate (
+        .clk(clk),
+        .enable(phase[1] | phase[2]),
+        .scan_en(scan_en),
+        .gated_clk(term_1_clk)
+    );
+
+    clock_gate u_term_2_gate (
+        .clk(clk),
+        .enable(phase[2] | phase[3]),
+        .scan_en(scan_en),
+        .gated_clk(term_2_clk)
+    );
+
+    always @(posedge term_0_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            term_0 <= 17'sd0;
+        end else begin
             term_0 <= cross_term;
+        end
+    end
+
+    always @(posedge term_1_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            term_1 <= 17'sd0;
+        end else begin
             term_1 <= term_0;
+        end
+    end
+
+    always @(posedge term_2_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            term_2 <= 17'sd0;
+        end else begin
             term_2 <= term_1;
         end
     end
@@ -230,23 +324,28 @@ module coarse_detector (
     // ring select
     // The stream and the shift enables are registered a cycle ahead, so neither the ring
     // gates nor the head read wait on a stream multiplexer.
-    reg  [3:0]  read_stream;
     reg  [15:0] ring_shift;
     wire        ring_busy = phase[2] | phase[3] | acc_valid;
 
-    always @(posedge clk or negedge rst_n) begin
+    // The clear loads only a word that is not zero yet, so the gate stays shut while the rings
+    // are at rest. Loading zero again would change nothing.
+    wire ring_shift_load = phase[1] | (~ring_busy & (|ring_shift));
+    wire ring_shift_clk;
+
+    clock_gate u_ring_shift_gate (
+        .clk(clk),
+        .enable(ring_shift_load),
+        .scan_en(scan_en),
+        .gated_clk(ring_shift_clk)
+    );
+
+    always @(posedge ring_shift_clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_stream <= 4'd0;
             ring_shift <= 16'd0;
+        end else if (phase[1]) begin
+            ring_shift <= 16'd1 << mul_stream;
         end else begin
-            if (phase[0]) begin
-                read_stream <= mul_stream;
-            end
-            if (phase[1]) begin
-                ring_shift <= 16'd1 << mul_stream;
-            end else if (!ring_busy) begin
-                ring_shift <= 16'd0;
-            end
+            ring_shift <= 16'd0;
         end
     end
 
@@ -257,8 +356,17 @@ module coarse_detector (
     wire [21:0] ring_head [0:15];
     wire [21:0] ring_next [0:15];
     reg  [21:0] head;
+    wire        head_clk;
 
-    always @(posedge clk or negedge rst_n) begin
+    // The ring update reads the head register in cycles 7 to 10 alone.
+    clock_gate u_head_gate (
+        .clk(clk),
+        .enable(phase[1] | ring_busy),
+        .scan_en(scan_en),
+        .gated_clk(head_clk)
+    );
+
+    always @(posedge head_clk or negedge rst_n) begin
         if (!rst_n) begin
             head <= 22'd0;
         end else begin
@@ -284,16 +392,6 @@ module coarse_detector (
                                                             : $signed(head[21:0]);
     wire signed [21:0] updated = head_value + addend - subtrahend;
     wire [21:0]        ring_in = phase[2] ? {take_sub, updated[20:0]} : updated;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            add_on <= 1'b0;
-            sub_on <= 1'b0;
-        end else if (phase[2]) begin
-            add_on <= take_add;
-            sub_on <= take_sub;
-        end
-    end
 
     genvar g;
     generate
@@ -393,7 +491,7 @@ module coarse_detector (
         end
     end
 
-    // R is ready in cycle 7 and is read until stage 1.
+    // R is ready in cycle 7 and is read until stage 1. The warm-up rules are kept with it.
     wire energy_clk;
 
     clock_gate u_energy_gate (
@@ -406,8 +504,12 @@ module coarse_detector (
     always @(posedge energy_clk or negedge rst_n) begin
         if (!rst_n) begin
             pl_r <= 21'd0;
+            add_on <= 1'b0;
+            sub_on <= 1'b0;
         end else begin
             pl_r <= updated[20:0];
+            add_on <= take_add;
+            sub_on <= take_sub;
         end
     end
 
@@ -472,8 +574,8 @@ module coarse_detector (
     wire [24:0] thr_partial = thr_digit * pl_energy;
     wire [28:0] thr_product = {thr_partial, 4'd0} + {4'd0, thr_low_product};
 
-    // Each of these registers is read only in the cycle after it is loaded, so it loads
-    // in every cycle and needs no enable.
+    // Above and the peak test are read in stage 3 alone, but load in every cycle, because a
+    // gate would cost as much as the two flops.
     reg [22:0] level_now;
     reg        floor_ok;
     reg        above;
@@ -482,26 +584,56 @@ module coarse_detector (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stage <= 4'd0;
-            mag_big <= 22'd0;
-            mag_small <= 22'd0;
-            level_now <= 23'd0;
-            thr_high <= 4'd0;
-            thr_low_product <= 25'd0;
-            floor_ok <= 1'b0;
             above <= 1'b0;
             new_peak <= 1'b0;
         end else begin
             stage <= {stage[2:0], acc_valid};
-            mag_big <= re_bigger ? abs_re : abs_im;
-            mag_small <= re_bigger ? abs_im : abs_re;
-            if (stage[1]) begin
-                thr_high <= thr_coarse[7:4];
-            end
-            thr_low_product <= thr_partial;
-            floor_ok <= pl_r >= {1'b0, energy_floor, 4'd0};
-            level_now <= level;
             above <= ({level_now, 8'd0} > {2'b00, thr_product}) & floor_ok;
             new_peak <= (stored_run == 4'd0) | (level_now > level);
+        end
+    end
+
+    // magnitude of P in stage 0 and of the peak in stage 1
+    wire magnitude_clk;
+
+    clock_gate u_magnitude_gate (
+        .clk(clk),
+        .enable(stage[0] | stage[1]),
+        .scan_en(scan_en),
+        .gated_clk(magnitude_clk)
+    );
+
+    always @(posedge magnitude_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mag_big <= 22'd0;
+            mag_small <= 22'd0;
+        end else begin
+            mag_big <= re_bigger ? abs_re : abs_im;
+            mag_small <= re_bigger ? abs_im : abs_re;
+        end
+    end
+
+    // level, threshold and floor, loaded in stage 1 for the test in stage 2
+    wire threshold_clk;
+
+    clock_gate u_threshold_gate (
+        .clk(clk),
+        .enable(stage[1]),
+        .scan_en(scan_en),
+        .gated_clk(threshold_clk)
+    );
+
+    always @(posedge threshold_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            level_now <= 23'd0;
+            thr_high <= 4'd0;
+            thr_low_product <= 25'd0;
+            floor_ok <= 1'b0;
+        end else begin
+            level_now <= level;
+            thr_high <= thr_coarse[7:4];
+            thr_low_product <= thr_partial;
+            floor_ok <= pl_r >= {1'b0, energy_floor, 4'd0};
         end
     end
 
@@ -565,7 +697,16 @@ module coarse_detector (
         end
     endgenerate
 
-    always @(posedge clk or negedge rst_n) begin
+    wire fired_clk;
+
+    clock_gate u_fired_gate (
+        .clk(clk),
+        .enable(fire | (|stream_release)),
+        .scan_en(scan_en),
+        .gated_clk(fired_clk)
+    );
+
+    always @(posedge fired_clk or negedge rst_n) begin
         if (!rst_n) begin
             fired <= 16'd0;
         end else begin

@@ -5,6 +5,7 @@
 module cordic_vectoring (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        cordic_start,
     input  wire [15:0] cordic_x,
     input  wire [15:0] cordic_y,
@@ -96,34 +97,67 @@ module cordic_vectoring (
     wire [18:0]        rounded = next_angle + 19'd4;
     /* verilator lint_on UNUSEDSIGNAL */
 
+    wire last_step = busy & (step == 4'd15);
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             busy <= 1'b0;
-            step <= 4'd0;
-            vec_x <= 20'sd0;
-            vec_y <= 20'sd0;
-            angle <= 19'd0;
             cordic_done <= 1'b0;
-            cordic_angle <= 16'd0;
         end else begin
             cordic_done <= 1'b0;
             if (cordic_start) begin
                 busy <= 1'b1;
-                step <= 4'd0;
-                vec_x <= turned_x;
-                vec_y <= turned_y;
-                angle <= turned_z;
-            end else if (busy) begin
-                vec_x <= next_x;
-                vec_y <= next_y;
-                angle <= next_angle;
-                step <= step + 4'd1;
-                if (step == 4'd15) begin
-                    busy <= 1'b0;
-                    cordic_done <= 1'b1;
-                    cordic_angle <= rounded[18:3];
-                end
+            end else if (last_step) begin
+                busy <= 1'b0;
+                cordic_done <= 1'b1;
             end
+        end
+    end
+
+    // vector, angle and step, clocked from the start to the last micro-rotation
+    wire vector_clk;
+
+    clock_gate u_vector_gate (
+        .clk(clk),
+        .enable(cordic_start | busy),
+        .scan_en(scan_en),
+        .gated_clk(vector_clk)
+    );
+
+    always @(posedge vector_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            step <= 4'd0;
+            vec_x <= 20'sd0;
+            vec_y <= 20'sd0;
+            angle <= 19'd0;
+        end else if (cordic_start) begin
+            step <= 4'd0;
+            vec_x <= turned_x;
+            vec_y <= turned_y;
+            angle <= turned_z;
+        end else begin
+            step <= step + 4'd1;
+            vec_x <= next_x;
+            vec_y <= next_y;
+            angle <= next_angle;
+        end
+    end
+
+    // result
+    wire result_clk;
+
+    clock_gate u_result_gate (
+        .clk(clk),
+        .enable(~cordic_start & last_step),
+        .scan_en(scan_en),
+        .gated_clk(result_clk)
+    );
+
+    always @(posedge result_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cordic_angle <= 16'd0;
+        end else begin
+            cordic_angle <= rounded[18:3];
         end
     end
 

@@ -79,6 +79,7 @@ module muskie_sync (
     sample_capture u_capture (
         .clk(core_clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .chan_data(chan_data),
         .chan_tag(chan_tag),
         .chan_valid(chan_valid),
@@ -94,6 +95,7 @@ module muskie_sync (
     sample_history u_history (
         .clk(core_clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .cap_valid(cap_valid),
         .cap_ready(cap_ready),
         .cap_stream(cap_stream),
@@ -185,6 +187,7 @@ module muskie_sync (
     cordic_vectoring u_cordic (
         .clk(core_clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .cordic_start(cordic_start),
         .cordic_x(cordic_x),
         .cordic_y(cordic_y),

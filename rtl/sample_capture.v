@@ -6,6 +6,7 @@
 module sample_capture (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
 
     input  wire [23:0]  chan_data,
     input  wire [3:0]   chan_tag,
@@ -38,7 +39,11 @@ module sample_capture (
     end
 
     // per-stream counters
+    // Every counter has a clock gate and an always block of its own, which Verilator reports
+    // as several drivers of one array.
+    /* verilator lint_off MULTIDRIVEN */
     reg [23:0] count [0:15];
+    /* verilator lint_on MULTIDRIVEN */
 
     // skid buffer, head and tail
     reg        head_valid;
@@ -60,56 +65,102 @@ module sample_capture (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             head_valid <= 1'b0;
-            head_stream <= 4'd0;
-            head_index <= 24'd0;
-            head_sample <= 24'd0;
             tail_valid <= 1'b0;
-            tail_stream <= 4'd0;
-            tail_index <= 24'd0;
-            tail_sample <= 24'd0;
         end else begin
             if (pop) begin
                 if (tail_valid) begin
-                    head_stream <= tail_stream;
-                    head_index <= tail_index;
-                    head_sample <= tail_sample;
                     tail_valid <= pin_valid;
-                    tail_stream <= pin_tag;
-                    tail_index <= pin_index;
-                    tail_sample <= pin_data;
                 end else begin
                     head_valid <= pin_valid;
-                    head_stream <= pin_tag;
-                    head_index <= pin_index;
-                    head_sample <= pin_data;
                 end
             end else if (pin_valid) begin
                 if (head_valid) begin
                     tail_valid <= 1'b1;
-                    tail_stream <= pin_tag;
-                    tail_index <= pin_index;
-                    tail_sample <= pin_data;
                 end else begin
                     head_valid <= 1'b1;
-                    head_stream <= pin_tag;
-                    head_index <= pin_index;
-                    head_sample <= pin_data;
                 end
             end
         end
     end
 
-    integer s;
+    // head entry
+    wire head_load = pop | (pin_valid & ~head_valid);
+    wire head_clk;
 
-    always @(posedge clk or negedge rst_n) begin
+    clock_gate u_head_gate (
+        .clk(clk),
+        .enable(head_load),
+        .scan_en(scan_en),
+        .gated_clk(head_clk)
+    );
+
+    always @(posedge head_clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (s = 0; s < 16; s = s + 1) begin
-                count[s] <= 24'd0;
-            end
-        end else if (pop) begin
-            count[head_stream] <= head_index + 24'd1;
+            head_stream <= 4'd0;
+            head_index <= 24'd0;
+            head_sample <= 24'd0;
+        end else if (pop & tail_valid) begin
+            head_stream <= tail_stream;
+            head_index <= tail_index;
+            head_sample <= tail_sample;
+        end else begin
+            head_stream <= pin_tag;
+            head_index <= pin_index;
+            head_sample <= pin_data;
         end
     end
+
+    // tail entry
+    wire tail_load = (pop & tail_valid) | (~pop & pin_valid & head_valid);
+    wire tail_clk;
+
+    clock_gate u_tail_gate (
+        .clk(clk),
+        .enable(tail_load),
+        .scan_en(scan_en),
+        .gated_clk(tail_clk)
+    );
+
+    always @(posedge tail_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tail_stream <= 4'd0;
+            tail_index <= 24'd0;
+            tail_sample <= 24'd0;
+        end else begin
+            tail_stream <= pin_tag;
+            tail_index <= pin_index;
+            tail_sample <= pin_data;
+        end
+    end
+
+    // counter update, one gate per stream
+    wire [23:0] count_next = head_index + 24'd1;
+
+    genvar g;
+    generate
+        for (g = 0; g < 16; g = g + 1) begin : g_count
+            localparam [3:0] STREAM = g;
+
+            wire count_clk;
+
+            clock_gate u_count_gate (
+                .clk(clk),
+                .enable(pop & (head_stream == STREAM)),
+                .scan_en(scan_en),
+                .gated_clk(count_clk)
+            );
+
+            always @(posedge count_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    count[g] <= 24'd0;
+                end else begin
+                    count[g] <= count_next;
+                end
+            end
+
+            assign stream_count[24*g +: 24] = count[g];
+        end
+    endgenerate
 
     // ready for the next cycle
     // Held places after this edge, counting a transfer in this cycle whenever chan_ready is
@@ -129,12 +180,5 @@ module sample_capture (
     assign cap_stream = head_stream;
     assign cap_index = head_index;
     assign cap_sample = head_sample;
-
-    genvar g;
-    generate
-        for (g = 0; g < 16; g = g + 1) begin : g_count
-            assign stream_count[24*g +: 24] = count[g];
-        end
-    endgenerate
 
 endmodule

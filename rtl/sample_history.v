@@ -6,6 +6,7 @@
 module sample_history (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     input  wire        cap_valid,
     input  wire        cap_ready,
@@ -64,6 +65,13 @@ module sample_history (
     wire [95:0] rd_data;
     wire [95:0] landed;
 
+    reg [2:0] cd_pending;
+    reg [2:0] ff_pending;
+    reg [2:0] sr_pending;
+    reg [1:0] cd_route [0:2];
+    reg [1:0] ff_route [0:2];
+    reg [1:0] sr_route [0:2];
+
     genvar b;
     generate
         for (b = 0; b < 4; b = b + 1) begin : g_bank
@@ -85,26 +93,79 @@ module sample_history (
             reg [8:0]  read_address;
             reg [23:0] read_data;
 
+            wire write_load = write & (write_bank == b[1:0]);
+            wire read_load = cd_hit | ff_hit | sr_hit;
+
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
                     write_enable <= 1'b0;
+                    read_enable <= 1'b0;
+                end else begin
+                    write_enable <= write_load;
+                    read_enable <= read_load;
+                end
+            end
+
+            // address and data registers, loaded with the RAM enable of the next cycle
+            wire write_clk;
+            wire read_clk;
+
+            clock_gate u_write_gate (
+                .clk(clk),
+                .enable(write_load),
+                .scan_en(scan_en),
+                .gated_clk(write_clk)
+            );
+
+            always @(posedge write_clk or negedge rst_n) begin
+                if (!rst_n) begin
                     write_address <= 9'd0;
                     write_data <= 24'd0;
-                    read_enable <= 1'b0;
-                    read_address <= 9'd0;
-                    read_data <= 24'd0;
                 end else begin
-                    write_enable <= write & (write_bank == b[1:0]);
                     write_address <= {cap_stream, cap_index[6], cap_index[4:1]};
                     write_data <= cap_sample;
-                    read_enable <= cd_hit | ff_hit | sr_hit;
-                    if (cd_hit) begin
-                        read_address <= cd_addr;
-                    end else if (ff_hit) begin
-                        read_address <= ff_addr;
-                    end else begin
-                        read_address <= sr_addr;
-                    end
+                end
+            end
+
+            clock_gate u_read_gate (
+                .clk(clk),
+                .enable(read_load),
+                .scan_en(scan_en),
+                .gated_clk(read_clk)
+            );
+
+            always @(posedge read_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    read_address <= 9'd0;
+                end else if (cd_hit) begin
+                    read_address <= cd_addr;
+                end else if (ff_hit) begin
+                    read_address <= ff_addr;
+                end else begin
+                    read_address <= sr_addr;
+                end
+            end
+
+            // landing register, loaded in the cycle after a read of its bank
+            // Stage 1 of the return path names the banks read at the last edge. The RAM output
+            // holds between reads, so the register shows the last word read, a cycle late, as
+            // it did when it loaded in every cycle.
+            wire landing_load = (cd_pending[1] & (cd_route[1][0] == ODD[0]))
+                              | (ff_pending[1] & (ff_route[1][0] == ODD[0]))
+                              | (sr_pending[1] & (sr_route[1] == b[1:0]));
+            wire landing_clk;
+
+            clock_gate u_landing_gate (
+                .clk(clk),
+                .enable(landing_load),
+                .scan_en(scan_en),
+                .gated_clk(landing_clk)
+            );
+
+            always @(posedge landing_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    read_data <= 24'd0;
+                end else begin
                     read_data <= rd_data[24*b +: 24];
                 end
             end
@@ -159,13 +220,6 @@ module sample_history (
     );
 
     // return path, three stages of valid and bank routing
-    reg [2:0] cd_pending;
-    reg [2:0] ff_pending;
-    reg [2:0] sr_pending;
-    reg [1:0] cd_route [0:2];
-    reg [1:0] ff_route [0:2];
-    reg [1:0] sr_route [0:2];
-
     integer k;
 
     always @(posedge clk or negedge rst_n) begin

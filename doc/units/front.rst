@@ -208,7 +208,7 @@ register        loaded in   use
 ``read_stream`` cycle 5     stream of the ring read in cycles 6 to 9
 ``ring_shift``  cycle 6     one bit per stream, enables the ring's clock gate in
                             cycles 7 to 10
-``head``        every cycle word read from the ring, updated in the next cycle
+``head``        cycles 6-9  word read from the ring, updated in the next cycle
 =============== =========== ===================================================
 
 In cycle 6 the stream's ring is normally at rest, and its head word goes into
@@ -345,6 +345,95 @@ and the output is ``cordic_angle = (z + 4) >> 3`` modulo 2^16.
 same cycle. Against atan2 the error was at most 1.41 LSB over 200,000 random
 nonzero inputs of every size. The angle of (0, 0) is 0x4707.
 
+Clock gates
+-----------
+
+Most registers of the front end hold their value far more often than they
+load, so we clock them through the ``clock_gate`` wrapper instead of a hold
+multiplexer. Each gate's enable is the load condition of its registers, and
+the always block behind it assigns them in every branch. Every gate passes
+the clock while ``scan_en`` is high, so ``sample_capture``,
+``sample_history`` and ``cordic_vectoring`` have a ``scan_en`` input like the
+detector. A gate in a generate loop is repeated for every stream or bank.
+Every enable comes from flops through a few levels of logic, because the
+gate's latch must settle well ahead of the clock edge. The deepest is
+``fire``, which already enabled the queue's entry gates. The front end has
+43 new gates over 1,106 flops.
+
+============= ============================ ===================== ======= =========================================
+instance      gate                         registers             flops   enable
+============= ============================ ===================== ======= =========================================
+``u_capture`` ``g_count[s].u_count_gate``  ``count[s]``          24 each ``pop & (head_stream == s)``
+``u_capture`` ``u_head_gate``              ``head_stream``,      52      ``pop | (pin_valid & ~head_valid)``
+                                           ``head_index``,
+                                           ``head_sample``
+``u_capture`` ``u_tail_gate``              ``tail_stream``,      52      ``(pop & tail_valid)
+                                           ``tail_index``,               | (~pop & pin_valid & head_valid)``
+                                           ``tail_sample``
+``u_history`` ``g_bank[b].u_write_gate``   ``write_address``,    33 each ``write & (write_bank == b)``
+                                           ``write_data``
+``u_history`` ``g_bank[b].u_read_gate``    ``read_address``      9 each  ``cd_hit | ff_hit | sr_hit``
+``u_history`` ``g_bank[b].u_landing_gate`` ``read_data``         24 each bank b read at the last edge, from
+                                                                         stage 1 of the return path
+``u_coarse``  ``u_square_first_gate``      ``square_first``      23      ``grant_delay[1] | phase[0]``
+``u_coarse``  ``u_older_first_gate``       ``older_first``,      27      ``phase[0]``
+                                           ``read_stream``
+``u_coarse``  ``u_held_energy_gate``       ``energy_y``,         32      ``phase[1]``
+                                           ``energy_z``
+``u_coarse``  ``u_term_0_gate``            ``term_0``            17      ``|phase``
+``u_coarse``  ``u_term_1_gate``            ``term_1``            17      ``phase[1] | phase[2]``
+``u_coarse``  ``u_term_2_gate``            ``term_2``            17      ``phase[2] | phase[3]``
+``u_coarse``  ``u_ring_shift_gate``        ``ring_shift``        16      ``phase[1] | (~ring_busy & |ring_shift)``
+``u_coarse``  ``u_head_gate``              ``head``              22      ``phase[1] | ring_busy``
+``u_coarse``  ``u_magnitude_gate``         ``mag_big``,          44      ``stage[0] | stage[1]``
+                                           ``mag_small``
+``u_coarse``  ``u_threshold_gate``         ``level_now``,        49      ``stage[1]``
+                                           ``thr_low_product``,
+                                           ``thr_high``,
+                                           ``floor_ok``
+``u_coarse``  ``u_fired_gate``             ``fired``             16      ``fire | (|stream_release)``
+``u_cordic``  ``u_vector_gate``            ``vec_x``, ``vec_y``, 63      ``cordic_start | busy``
+                                           ``angle``, ``step``
+``u_cordic``  ``u_result_gate``            ``cordic_angle``      11      ``~cordic_start & busy & (step == 15)``
+============= ============================ ===================== ======= =========================================
+
+The flop counts are those that synthesis keeps. It drops the four low bits of
+``thr_low_product``, which never reach the compare, and the five low bits of
+``cordic_angle``, which the search does not read. In the detector,
+``energy_x`` moved behind the existing ``u_mul_gate`` (``cd_rvalid``), and the
+warm-up bits ``add_on`` and ``sub_on`` behind ``u_energy_gate``
+(``phase[2]``), whose enables were already their load conditions.
+
+Several of these registers used to load in every cycle, although only some
+of their values were ever read. Their gates open only in the cycles whose new
+value is read later, so every value that is read stays the same:
+
+* the history's write and read registers reach the RAM only while its enable
+  is high, and they load exactly when ``write_enable`` or ``read_enable`` is
+  set;
+* the landing register loads in the cycle after a read of its bank, and since
+  the RAM output holds between reads it shows the same word as before in
+  every cycle;
+* in the detector, ``square_first`` is read with ``cd_rvalid`` and in phase 1,
+  ``older_first`` in phase 1, the term line by its next stage and by the ring
+  update in cycles 8 and 9, ``head`` in cycles 7 to 10, the magnitude in
+  stages 1 and 2, and the threshold registers in stage 2.
+
+``ring_shift`` used to load zero in every cycle with the rings at rest. Its
+clear now loads only while the word is not zero, which changes no value but
+keeps the gate shut when the detector idles. ``fired`` had no enable at all,
+and changes only on a detection or a release.
+
+The pin registers ``pin_valid``, ``pin_data`` and ``pin_tag`` stay on
+``core_clk``, because they load straight from the ``chan_*`` pins. So do
+the single flags with their own load conditions (``head_valid``,
+``tail_valid``, ``chan_ready``, ``write_enable``, ``read_enable``, ``busy``,
+``cordic_done``, ``above`` and ``new_peak``), and the short pipelines and
+counters that load in every cycle (``phase``, ``stage``, ``grant_delay``,
+the return path of the history, ``gap``, ``in_flight`` and the queue
+pointers). Each of them is under eight bits, where a gate costs about as much
+as it saves.
+
 Verification
 ------------
 
@@ -378,3 +467,15 @@ after each detection, which fills the detection queue, and the testbench
 fails if a detection ever finds the queue full. The test runs with
 ``tests/unit/front_run.sh`` from the repository root, which first lints the
 detector and checks that the committed vectors still match the model.
+
+A second testbench, ``tests/unit/gates_front_tb.v``, checks the gates of the
+table. It runs the four units as the top connects them through 400 idle
+cycles after the reset, then through saturated input on all 16 streams (40
+samples each), random loader and search reads, a release of every stream and
+one vectoring, and through 400 more idle cycles once the traffic has drained.
+Every enable must be 0 in each idle cycle and 1 in at least one cycle of
+traffic. It prints a PASS or FAIL line for every gate and runs in a few
+seconds with ``tests/unit/gates_front_run.sh``. ``tests/unit/gates_front_bad.sh``
+applies ``tests/cases/gates_front_bad.patch``, which ties the landing gates of
+the history open, to a copy of the RTL and passes only when the testbench
+then fails on those four gates.

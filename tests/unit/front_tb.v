@@ -35,6 +35,7 @@ module front_tb;
     sample_capture u_capture (
         .clk(clk),
         .rst_n(rst_n),
+        .scan_en(1'b0),
         .chan_data(chan_data),
         .chan_tag(chan_tag),
         .chan_valid(chan_valid),
@@ -70,6 +71,7 @@ module front_tb;
     sample_history u_history (
         .clk(clk),
         .rst_n(rst_n),
+        .scan_en(1'b0),
         .cap_valid(cap_valid),
         .cap_ready(cap_ready),
         .cap_stream(cap_stream),
@@ -142,6 +144,7 @@ module front_tb;
     cordic_vectoring u_cordic (
         .clk(clk),
         .rst_n(rst_n),
+        .scan_en(1'b0),
         .cordic_start(cordic_start),
         .cordic_x(cordic_x),
         .cordic_y(cordic_y),
