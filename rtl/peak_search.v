@@ -8,6 +8,7 @@ module peak_search #(
 ) (
     input  wire                clk,
     input  wire                rst_n,
+    input  wire                scan_en,
     input  wire [LANES-1:0]    seg_done,
     input  wire [LANES-1:0]    seg_first,
     input  wire [LANES-1:0]    seg_last,
@@ -36,6 +37,7 @@ module peak_search #(
     wire [16*UNITS-1:0] unit_event_score;
 
     genvar unit;
+    genvar score_lane;
     generate
         for (unit = 0; unit < UNITS; unit = unit + 1) begin : g_unit
             localparam FIRST_LANE = 8 * unit;
@@ -86,6 +88,7 @@ module peak_search #(
             reg        part_last;
             reg [2:0]  part_lane;
             reg [16:0] part;
+            wire       part_clk;
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
@@ -93,18 +96,33 @@ module peak_search #(
                     part_first <= 1'b0;
                     part_last <= 1'b0;
                     part_lane <= 3'd0;
-                    part <= 17'd0;
                 end else begin
                     part_valid <= pick_valid;
                     part_first <= pick_first;
                     part_last <= pick_last;
                     part_lane <= pick_lane;
-                    part <= mag[21:5];
                 end
             end
 
-            // one score per lane, saturating
+            // scores and the finished score read the part only behind part_valid
+            clock_gate u_part_gate (
+                .clk(clk),
+                .enable(pick_valid),
+                .scan_en(scan_en),
+                .gated_clk(part_clk)
+            );
+
+            always @(posedge part_clk or negedge rst_n) begin
+                if (!rst_n)
+                    part <= 17'd0;
+                else
+                    part <= mag[21:5];
+            end
+
+            // one score per lane, saturating, each written on the clock of its own gate
+            /* verilator lint_off MULTIDRIVEN */
             reg [15:0] score [0:UNIT_LANES-1];
+            /* verilator lint_on MULTIDRIVEN */
             reg [15:0] score_old;
             integer    slot;
 
@@ -119,15 +137,22 @@ module peak_search #(
             wire [17:0] score_sum = (part_first ? 18'd0 : {2'b00, score_old}) + {1'b0, part};
             wire [15:0] score_new = (score_sum[17:16] != 2'b00) ? 16'hFFFF : score_sum[15:0];
 
-            always @(posedge clk or negedge rst_n) begin
-                if (!rst_n) begin
-                    for (slot = 0; slot < UNIT_LANES; slot = slot + 1)
-                        score[slot] <= 16'd0;
-                end else if (part_valid) begin
-                    for (slot = 0; slot < UNIT_LANES; slot = slot + 1) begin
-                        if (part_lane == slot[2:0])
-                            score[slot] <= score_new;
-                    end
+            for (score_lane = 0; score_lane < UNIT_LANES; score_lane = score_lane + 1) begin : g_score
+                localparam [2:0] LANE_NUMBER = score_lane;
+                wire score_clk;
+
+                clock_gate u_score_gate (
+                    .clk(clk),
+                    .enable(part_valid && part_lane == LANE_NUMBER),
+                    .scan_en(scan_en),
+                    .gated_clk(score_clk)
+                );
+
+                always @(posedge score_clk or negedge rst_n) begin
+                    if (!rst_n)
+                        score[score_lane] <= 16'd0;
+                    else
+                        score[score_lane] <= score_new;
                 end
             end
 
@@ -135,14 +160,28 @@ module peak_search #(
             reg        final_valid;
             reg [4:0]  final_index;
             reg [15:0] final_score;
+            wire       final_clk;
 
             always @(posedge clk or negedge rst_n) begin
-                if (!rst_n) begin
+                if (!rst_n)
                     final_valid <= 1'b0;
+                else
+                    final_valid <= part_valid & part_last;
+            end
+
+            // index and score are read only behind final_valid
+            clock_gate u_final_gate (
+                .clk(clk),
+                .enable(part_valid & part_last),
+                .scan_en(scan_en),
+                .gated_clk(final_clk)
+            );
+
+            always @(posedge final_clk or negedge rst_n) begin
+                if (!rst_n) begin
                     final_index <= 5'd0;
                     final_score <= 16'd0;
                 end else begin
-                    final_valid <= part_valid & part_last;
                     final_index <= base_index + FIRST_LANE[4:0] + {2'b00, part_lane};
                     final_score <= score_new;
                 end
@@ -177,17 +216,18 @@ module peak_search #(
     wire [5:0] beyond_neighbour = {1'b0, peak_index} + 6'd2;
     wire       is_other = {1'b0, event_index} >= beyond_neighbour;
 
+    // The loads of peak and others wait on the score comparisons, so only prior is gated.
+    wire prior_clk;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             peak_index <= 5'd0;
             peak <= 16'd0;
             others <= 16'd0;
-            prior <= 16'd0;
         end else if (load) begin
             peak_index <= load_index;
             peak <= load_peak;
             others <= load_others;
-            prior <= load_prior;
         end else if (event_valid) begin
             if (take) begin
                 others <= prior;
@@ -196,25 +236,37 @@ module peak_search #(
             end else if (is_other && event_score > others) begin
                 others <= event_score;
             end
-            prior <= event_first ? 16'd0 : peak;
         end
+    end
+
+    clock_gate u_prior_gate (
+        .clk(clk),
+        .enable(load | event_valid),
+        .scan_en(scan_en),
+        .gated_clk(prior_clk)
+    );
+
+    always @(posedge prior_clk or negedge rst_n) begin
+        if (!rst_n)
+            prior <= 16'd0;
+        else if (load)
+            prior <= load_prior;
+        else
+            prior <= event_first ? 16'd0 : peak;
     end
 
     // 16 * peak > threshold * others, threshold taken one bit per cycle from the top
     reg [23:0] product;
     reg [7:0]  multiplier;
     reg [3:0]  steps;
+    wire       product_clk;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            product <= 24'd0;
-            multiplier <= 8'd0;
             steps <= 4'd0;
             decided <= 1'b0;
             pass <= 1'b0;
         end else if (decide) begin
-            product <= 24'd0;
-            multiplier <= threshold;
             steps <= 4'd9;
             decided <= 1'b0;
         end else if (steps == 4'd1) begin
@@ -222,9 +274,27 @@ module peak_search #(
             decided <= 1'b1;
             pass <= {4'd0, peak, 4'd0} > product;
         end else if (steps != 4'd0) begin
+            steps <= steps - 4'd1;
+        end
+    end
+
+    clock_gate u_product_gate (
+        .clk(clk),
+        .enable(decide || steps > 4'd1),
+        .scan_en(scan_en),
+        .gated_clk(product_clk)
+    );
+
+    always @(posedge product_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            product <= 24'd0;
+            multiplier <= 8'd0;
+        end else if (decide) begin
+            product <= 24'd0;
+            multiplier <= threshold;
+        end else begin
             product <= {product[22:0], 1'b0} + (multiplier[7] ? {8'd0, others} : 24'd0);
             multiplier <= {multiplier[6:0], 1'b0};
-            steps <= steps - 4'd1;
         end
     end
 

@@ -145,7 +145,10 @@ module search_control #(
     endfunction
 
     // state
+    // the ring's stage bits and each entry's payload are written on clocks of their own
+    /* verilator lint_off MULTIDRIVEN */
     reg [16*ENTRY-1:0] ring;
+    /* verilator lint_on MULTIDRIVEN */
     reg [3:0]          head_stream;
 
     reg [1:0]  intake_state;
@@ -311,15 +314,52 @@ module search_control #(
     end
 
     // ring rotation
+    wire [16*ENTRY-1:0] ring_next = {tail, ring[16*ENTRY-1:ENTRY]};
+    wire [15:0]         entry_full;
+    wire [15:0]         payload_load;
+
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            ring <= {16*ENTRY{1'b0}};
+        if (!rst_n)
             head_stream <= 4'd0;
-        end else begin
-            ring <= {tail, ring[16*ENTRY-1:ENTRY]};
+        else
             head_stream <= head_stream + 4'd1;
-        end
     end
+
+    // The stage bits turn every cycle, and an entry's payload is clocked only when a full entry
+    // moves into it. The gate of entry 15 looks at the head's stage and the intake rather than the
+    // tail's own stage, which waits on the deadline arithmetic. An entry that is emptied at the head
+    // therefore loads a payload, which nothing reads.
+    assign payload_load = {head_stage != EMPTY || head_is_intake, entry_full[15:1]};
+
+    genvar position;
+    generate
+        for (position = 0; position < 16; position = position + 1) begin : g_ring
+            wire payload_clk;
+
+            assign entry_full[position] = ring[ENTRY * position + 91 +: 2] != EMPTY;
+
+            clock_gate u_ring_gate (
+                .clk(clk),
+                .enable(payload_load[position]),
+                .scan_en(scan_en),
+                .gated_clk(payload_clk)
+            );
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    ring[ENTRY * position + 91 +: 2] <= EMPTY;
+                else
+                    ring[ENTRY * position + 91 +: 2] <= ring_next[ENTRY * position + 91 +: 2];
+            end
+
+            always @(posedge payload_clk or negedge rst_n) begin
+                if (!rst_n)
+                    ring[ENTRY * position +: 91] <= 91'd0;
+                else
+                    ring[ENTRY * position +: 91] <= ring_next[ENTRY * position +: 91];
+            end
+        end
+    endgenerate
 
     // detection intake
     assign det_ready = intake_state == I_IDLE;
@@ -329,35 +369,62 @@ module search_control #(
     wire [15:0] angle = cordic_angle;
     /* verilator lint_on UNUSEDSIGNAL */
 
+    wire det_take = intake_state == I_IDLE && det_valid;
+    wire angle_take = intake_state == I_WAIT && cordic_done;
+    wire intake_clk;
+    wire angle_clk;
+
+    clock_gate u_intake_gate (
+        .clk(clk),
+        .enable(det_take),
+        .scan_en(scan_en),
+        .gated_clk(intake_clk)
+    );
+
+    clock_gate u_angle_gate (
+        .clk(clk),
+        .enable(angle_take),
+        .scan_en(scan_en),
+        .gated_clk(angle_clk)
+    );
+
+    always @(posedge intake_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            intake_stream <= 4'd0;
+            intake_start <= 24'd0;
+            cordic_x <= 16'd0;
+            cordic_y <= 16'd0;
+        end else begin
+            intake_stream <= det_stream;
+            intake_start <= det_start;
+            cordic_x <= det_p[31:16];
+            cordic_y <= det_p[15:0];
+        end
+    end
+
+    always @(posedge angle_clk or negedge rst_n) begin
+        if (!rst_n)
+            intake_angle <= 11'd0;
+        else
+            intake_angle <= angle[15:5];
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             intake_state <= I_IDLE;
-            intake_stream <= 4'd0;
-            intake_start <= 24'd0;
-            intake_angle <= 11'd0;
             cordic_start <= 1'b0;
-            cordic_x <= 16'd0;
-            cordic_y <= 16'd0;
         end else begin
             cordic_start <= 1'b0;
             case (intake_state)
                 I_IDLE: begin
-                    if (det_valid) begin
-                        intake_stream <= det_stream;
-                        intake_start <= det_start;
-                        cordic_x <= det_p[31:16];
-                        cordic_y <= det_p[15:0];
-                        if (search_enable) begin
-                            cordic_start <= 1'b1;
-                            intake_state <= I_WAIT;
-                        end
+                    if (det_valid && search_enable) begin
+                        cordic_start <= 1'b1;
+                        intake_state <= I_WAIT;
                     end
                 end
                 I_WAIT: begin
-                    if (cordic_done) begin
-                        intake_angle <= angle[15:5];
+                    if (cordic_done)
                         intake_state <= I_WRITE;
-                    end
                 end
                 default: begin
                     if (intake_written)
@@ -412,9 +479,7 @@ module search_control #(
             lane_state <= L_IDLE;
             work_valid <= 1'b0;
             work_freq <= 1'b0;
-            work_stream <= 4'd0;
             work_round <= 3'd0;
-            work_start <= 8'd0;
             work_pass <= 3'd0;
             drain <= 4'd0;
             decide <= 1'b0;
@@ -423,11 +488,9 @@ module search_control #(
             wb_stream <= 4'd0;
             wb_kind <= WB_STATE;
             wb_round <= 3'd0;
-            wb_state <= 53'd0;
             acq_release <= 1'b0;
             read_freq <= 1'b0;
             read_left <= 7'd0;
-            read_position <= 8'd0;
             sr_req <= 1'b0;
             sr_stream <= 4'd0;
             sr_index <= 7'd0;
@@ -476,7 +539,6 @@ module search_control #(
                         wb_stream <= work_stream;
                         wb_kind <= WB_STATE;
                         wb_round <= work_round;
-                        wb_state <= {peak_index, peak, others, prior};
                         work_valid <= 1'b0;
                         lane_state <= L_IDLE;
                     end
@@ -484,9 +546,7 @@ module search_control #(
 
                 L_LOAD: begin
                     work_valid <= 1'b1;
-                    work_stream <= staged_stream;
                     work_round <= staged_round;
-                    work_start <= staged_start;
                     lane_state <= L_IDLE;
                 end
 
@@ -495,7 +555,6 @@ module search_control #(
                     ref_select <= work_freq;
                     if (work_freq) begin
                         read_left <= 7'd63 + {3'd0, pass_size};
-                        read_position <= pass_first;
                         bin_req <= !pass_first[7] && pass_first[6] == 1'b0;
                         bin_index <= pass_first[5:0];
                         lane_count <= pass_size;
@@ -512,7 +571,6 @@ module search_control #(
                 L_RUN: begin
                     if (issue) begin
                         read_left <= read_left - 7'd1;
-                        read_position <= next_position;
                         sr_index <= sr_index + 7'd1;
                         bin_index <= next_position[5:0];
                         bin_req <= read_freq && read_left != 7'd1 && !next_position[7] && !next_position[6];
@@ -554,7 +612,6 @@ module search_control #(
                             wb_valid <= 1'b1;
                             wb_stream <= work_stream;
                             wb_kind <= pass ? WB_PASS : WB_FAIL;
-                            wb_state <= {peak_index, peak, others, prior};
                             work_valid <= 1'b0;
                             lane_state <= L_IDLE;
                         end
@@ -562,6 +619,62 @@ module search_control #(
                 end
             endcase
         end
+    end
+
+    // work, write-back state and read position, each behind its own gate
+    wire work_load = lane_state == L_LOAD;
+    wire wb_state_load = !wb_valid && (lane_state == L_SAVE
+                         || (lane_state >= L_DECIDE && !decide && decided && !work_freq));
+    wire position_load = (lane_state == L_CLEAR && work_freq) || issue;
+    wire work_clk;
+    wire wb_state_clk;
+    wire position_clk;
+
+    clock_gate u_work_gate (
+        .clk(clk),
+        .enable(work_load),
+        .scan_en(scan_en),
+        .gated_clk(work_clk)
+    );
+
+    clock_gate u_wb_state_gate (
+        .clk(clk),
+        .enable(wb_state_load),
+        .scan_en(scan_en),
+        .gated_clk(wb_state_clk)
+    );
+
+    clock_gate u_position_gate (
+        .clk(clk),
+        .enable(position_load),
+        .scan_en(scan_en),
+        .gated_clk(position_clk)
+    );
+
+    always @(posedge work_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            work_stream <= 4'd0;
+            work_start <= 8'd0;
+        end else begin
+            work_stream <= staged_stream;
+            work_start <= staged_start;
+        end
+    end
+
+    always @(posedge wb_state_clk or negedge rst_n) begin
+        if (!rst_n)
+            wb_state <= 53'd0;
+        else
+            wb_state <= {peak_index, peak, others, prior};
+    end
+
+    always @(posedge position_clk or negedge rst_n) begin
+        if (!rst_n)
+            read_position <= 8'd0;
+        else if (lane_state == L_CLEAR)
+            read_position <= pass_first;
+        else
+            read_position <= next_position;
     end
 
     // reads and broadcast
@@ -605,13 +718,28 @@ module search_control #(
     reg  [31:0] bc_sample;
     reg  [18:0] bc_tap;
 
+    wire        broadcast_clk;
+
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             bc_valid <= 1'b0;
+        else
+            bc_valid <= sample_arrives;
+    end
+
+    // the lanes read the sample and the tap only behind bc_valid
+    clock_gate u_broadcast_gate (
+        .clk(clk),
+        .enable(sample_arrives),
+        .scan_en(scan_en),
+        .gated_clk(broadcast_clk)
+    );
+
+    always @(posedge broadcast_clk or negedge rst_n) begin
+        if (!rst_n) begin
             bc_sample <= 32'd0;
             bc_tap <= 19'd0;
         end else begin
-            bc_valid <= sample_arrives;
             bc_sample <= arriving_sample;
             bc_tap <= arriving_tap;
         end
@@ -625,6 +753,7 @@ module search_control #(
     shift_add u_shift_add (
         .clk(clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .bc_valid(bc_valid),
         .bc_sample(bc_sample),
         .mult_valid(mult_valid),
@@ -690,6 +819,7 @@ module search_control #(
     ) u_peak_search (
         .clk(clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .seg_done(seg_done),
         .seg_first(seg_first),
         .seg_last(seg_last),
@@ -765,14 +895,7 @@ module search_control #(
     end
 
     // results
-    reg ring_busy;
-    integer entry;
-
-    always @* begin
-        ring_busy = 1'b0;
-        for (entry = 0; entry < 16; entry = entry + 1)
-            ring_busy = ring_busy | (ring[ENTRY * entry + 91 +: 2] != EMPTY);
-    end
+    wire ring_busy = entry_full != 16'd0;
 
     wire [15:0] intake_drop = (intake_state == I_IDLE && det_valid && !search_enable) ? (16'd1 << det_stream) : 16'd0;
     wire [15:0] head_drop = head_release ? (16'd1 << head_stream) : 16'd0;

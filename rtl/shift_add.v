@@ -2,6 +2,7 @@
 module shift_add (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
     input  wire         bc_valid,
     input  wire [31:0]  bc_sample,
     output reg          mult_valid,
@@ -59,8 +60,24 @@ module shift_add (
     reg [17:0] reg_q15;
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             mult_valid <= 1'b0;
+        else
+            mult_valid <= bc_valid;
+    end
+
+    // the lanes take the multiples only behind mult_valid
+    wire multiple_clk;
+
+    clock_gate u_multiple_gate (
+        .clk(clk),
+        .enable(bc_valid),
+        .scan_en(scan_en),
+        .gated_clk(multiple_clk)
+    );
+
+    always @(posedge multiple_clk or negedge rst_n) begin
+        if (!rst_n) begin
             reg_i1 <= 14'd0;
             reg_i3 <= 16'd0;
             reg_i5 <= 17'd0;
@@ -78,7 +95,6 @@ module shift_add (
             reg_q13 <= 18'd0;
             reg_q15 <= 18'd0;
         end else begin
-            mult_valid <= bc_valid;
             reg_i1 <= in_i;
             reg_i3 <= i3;
             reg_i5 <= i5;

@@ -348,13 +348,83 @@ in the order in which their ready windows pass the head while the slot is
 free, so which burst waits longest depends on that order as much as on
 the length of a round.
 
+Clock gating
+............
+
+Most registers of the search unit hold their value in most cycles, so they
+are clocked through the ``clock_gate`` cell instead of through a hold
+multiplexer. A gate's enable is the load condition of its bank, and the
+gated block writes the bank in every branch, so a gate that is forced open
+changes what the bank holds. scan_en opens every gate during scan shift.
+The valid bits and counters beside a gated bank (bc_valid, mult_valid,
+part_valid, final_valid, steps, decided) stay on ``clk``, because they must
+change in cycles where their bank holds.
+
+===================================== ======================================== ===== ===================================================
+gate                                  bank                                     flops enable
+===================================== ======================================== ===== ===================================================
+``g_ring[k].u_ring_gate``             payload of ring entry k (bits 90:0)      91    entry k+1 is full, and for entry 15 the head is
+                                                                                     full or the intake writes the head
+``u_broadcast_gate``                  bc_sample, bc_tap                        51    sample_arrives (the next bc_valid)
+``u_shift_add.u_multiple_gate``       reg_i1 to reg_i15, reg_q1 to reg_q15     272   bc_valid (the next mult_valid)
+``u_intake_gate``                     intake_stream, intake_start, cordic_x,   60    intake idle and det_valid
+                                      cordic_y
+``u_angle_gate``                      intake_angle                             11    intake waiting and cordic_done
+``u_work_gate``                       work_stream, work_start                  12    lane_state is L_LOAD
+``u_wb_state_gate``                   wb_state                                 53    no write-back pending, and L_SAVE or a timing
+                                                                                     decision made in L_DECIDE
+``u_position_gate``                   read_position                            8     L_CLEAR of a frequency pass, or issue
+``g_unit[u].u_part_gate``             part                                     17    pick_valid (the next part_valid)
+``g_unit[u].g_score[l].u_score_gate`` score[l]                                 16    part_valid and part_lane = l
+``g_unit[u].u_final_gate``            final_index, final_score                 21    part_valid and part_last (the next final_valid)
+``u_prior_gate``                      prior                                    16    load or event_valid
+``u_product_gate``                    product, multiplier                      32    decide, or steps above 1
+===================================== ======================================== ===== ===================================================
+
+The gates in ``u_peak_search`` are listed by their names inside that
+module. The broadcast register, the multiples, part, final_index and
+final_score have no load condition of their own. Everything downstream
+reads them only behind their valid bits, so each is gated on the input of
+its valid bit and keeps the last sample's values in other cycles.
+
+The ring keeps the two stage bits of every entry on ``clk``, so the rotation
+and head_stream are as before. The payload of entry k is clocked only when a
+full entry moves into it. An empty entry's payload is therefore left behind
+in the positions it has passed, and it no longer matches what an ungated
+ring would hold. This is safe because an empty entry's payload is never
+read. At
+the head, the deadline checks, the staged refresh, the choice of a round and
+the FFT hand-off all act only on a full entry, and a staged stream whose
+entry is not in the timing stage is dropped whatever its fields say. The
+intake writes all 91 bits. A write-back keeps some of the head's fields
+(WB_STATE keeps c and the angle, WB_PASS also keeps the round and the
+running others and prior), and a failed search reports the head's c as
+rej_start. A write-back only ever meets a full entry, though. Its stream's
+entry is in the timing stage when its round is chosen, and from then until
+the write-back is applied the staged choice, the work and the pending
+write-back each keep the entry out of the branches that empty it. The
+detector also does not fire again for a stream until it is released.
+
+For entry 15 the exact enable would be the tail's own stage, but that waits
+on the deadline arithmetic. Instead we open that gate when the head is full
+or the intake writes the head. The wider enable only adds loads into an
+entry that is being emptied, and nothing reads those.
+
+Some banks keep their hold multiplexers (or, for stream_release, their
+clock in every cycle). staged_state, staged_start, slot_start, slot_timing,
+slot_frac, slot_score, acq_start, rej_start and stream_release load on
+conditions that pass through the stream_count selection and the deadline
+or window arithmetic at the head, and peak and others load on the 16-bit
+score comparisons. Those conditions are too deep to drive a gate's enable,
+which is timed to a clock edge that comes early.
+
 Ports of search_control
 .......................
 
 ============================================ ==== ========== ======================================
 port                                         dir  width      notes
 ============================================ ==== ========== ======================================
-clk, rst_n, scan_en                          in   1          scan_en drives the lanes' clock gates
+clk, rst_n, scan_en                          in   1          scan_en opens every clock gate
 search_enable, thr_timing, thr_freq, backoff in   1,8,8,2    from config_decoder
 stream_count                                 in   384        bits 24s+23:24s for stream s
 det_valid, det_stream, det_start, det_p      in   1,4,24,32
@@ -410,3 +480,22 @@ slot16       sixteen bursts in one slot, counts advancing every 184 cycles
 The generator also checks the model against the synthetic truth: every
 burst is found within half a sample of its start and with its integer
 offset.
+
+``tests/unit/gates_search_run.sh`` checks the clock gates at the lane
+counts given (4 by default). It builds ``tests/unit/gates_search_tb.v``,
+which runs the unit testbench with an idle stretch of 300 cycles after each
+case (its parameter IDLE) and reads the enables through hierarchical
+references. In every cycle in which the unit is
+idle (search_busy low one cycle later, and no det_valid), every enable in
+the table above must be low. Every gate must open at least once over the
+cases, and at least one idle stretch must last the full 300 cycles. A shadow
+of the ungated ring, in which every payload turns every cycle and the tail
+takes the fields that a write-back or the intake writes, must equal the
+gated ring in every full entry. The bench also fails if a write-back meets
+an empty entry, or if the tail is full while the gate of entry 15 is closed.
+The unit testbench's own checks of every result still apply.
+
+``tests/unit/gates_search_bad.sh`` applies
+``tests/cases/gates_search_bad.patch`` to a copy of the RTL, which ties the
+enable of ``u_wb_state_gate`` high, and passes only when the gate bench
+fails on that copy and names the gate.

@@ -4,6 +4,7 @@ module search_tb;
 
     parameter LANES = 8;
     parameter WATCHDOG = 60000;
+    parameter IDLE = 0;
 
     localparam DETECT = 1;
     localparam ACQUIRE = 2;
@@ -404,6 +405,7 @@ module search_tb;
                         outstanding = 1;
                 end
             end
+            repeat (IDLE) @(posedge clk);
             if (outstanding != 0) begin
                 $display("ERROR: case %0s still running after %0d cycles", name, cycle);
                 errors = errors + 1;
