@@ -1,12 +1,15 @@
 // Asynchronous FIFO in flops with Gray pointers and a synchronous clear on each side.
 // Incoming pointers pass a two-flop synchronizer and one more register, so that a
 // reset status synchronized with two flops is always seen no later than a pointer
-// that jumped when the other side was reset.
+// that jumped when the other side was reset. With GATED_STORAGE set, each storage word
+// has its own clock gate, opened by its write.
 module async_fifo #(
     parameter WIDTH = 33,
-    parameter ADDR_BITS = 4
+    parameter ADDR_BITS = 4,
+    parameter GATED_STORAGE = 0
 ) (
     input  wire                 write_clk,
+    input  wire                 scan_en,
     input  wire                 write_rst_n,
     input  wire                 write_clear,
     input  wire                 write_enable,
@@ -72,11 +75,34 @@ module async_fifo #(
     genvar entry;
     generate
         for (entry = 0; entry < DEPTH; entry = entry + 1) begin : storage
-            always @(posedge write_clk or negedge memory_rst_n) begin
-                if (!memory_rst_n) begin
-                    memory[entry*WIDTH +: WIDTH] <= {WIDTH{1'b0}};
-                end else if (write_accepted && write_binary[ADDR_BITS-1:0] == entry) begin
-                    memory[entry*WIDTH +: WIDTH] <= write_data;
+            wire entry_write;
+
+            assign entry_write = write_accepted & (write_binary[ADDR_BITS-1:0] == entry);
+
+            if (GATED_STORAGE) begin : gated
+                wire entry_clk;
+
+                clock_gate u_memory_gate (
+                    .clk(write_clk),
+                    .enable(entry_write),
+                    .scan_en(scan_en),
+                    .gated_clk(entry_clk)
+                );
+
+                always @(posedge entry_clk or negedge memory_rst_n) begin
+                    if (!memory_rst_n) begin
+                        memory[entry*WIDTH +: WIDTH] <= {WIDTH{1'b0}};
+                    end else begin
+                        memory[entry*WIDTH +: WIDTH] <= write_data;
+                    end
+                end
+            end else begin : plain
+                always @(posedge write_clk or negedge memory_rst_n) begin
+                    if (!memory_rst_n) begin
+                        memory[entry*WIDTH +: WIDTH] <= {WIDTH{1'b0}};
+                    end else if (entry_write) begin
+                        memory[entry*WIDTH +: WIDTH] <= write_data;
+                    end
                 end
             end
         end

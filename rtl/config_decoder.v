@@ -135,6 +135,8 @@ module config_decoder (
                        & (~header_table | table_allowed) & ~rx_last;
 
     // body checks
+    // Banks loaded through this 16-bit compare keep their hold multiplexers, because it is too deep
+    // for a clock gate enable (table_data, seed_index, seed_entry, the thresholds, rejected_packets).
     assign body_last_expected = (word_index == packet_length - 16'd1);
     assign body_early = rx_last & ~body_last_expected;
     assign body_missing_last = ~rx_last & body_last_expected;
@@ -157,18 +159,10 @@ module config_decoder (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= STATE_HEADER;
-            packet_type <= 8'd0;
-            packet_length <= 16'd0;
-            word_index <= 16'd0;
-            seed_phase <= 2'd0;
         end else begin
             case (state)
                 STATE_HEADER: begin
                     if (rx_take) begin
-                        packet_type <= header_type;
-                        packet_length <= header_length;
-                        word_index <= 16'd0;
-                        seed_phase <= 2'd0;
                         if (header_good) begin
                             state <= STATE_BODY;
                         end else if (!rx_last) begin
@@ -178,12 +172,6 @@ module config_decoder (
                 end
                 STATE_BODY: begin
                     if (rx_take) begin
-                        word_index <= word_index + 16'd1;
-                        if (seed_phase == 2'd2) begin
-                            seed_phase <= 2'd0;
-                        end else begin
-                            seed_phase <= seed_phase + 2'd1;
-                        end
                         if (rx_last) begin
                             if (body_complete && packet_type == TYPE_PILOT) begin
                                 state <= STATE_CHECK;
@@ -209,6 +197,56 @@ module config_decoder (
         end
     end
 
+    // header fields and word count
+    wire header_load;
+    wire index_load;
+    wire header_clk;
+    wire index_clk;
+
+    assign header_load = rx_take & (state == STATE_HEADER);
+    assign index_load = rx_take & ((state == STATE_HEADER) | (state == STATE_BODY));
+
+    clock_gate u_header_gate (
+        .clk(clk),
+        .enable(header_load),
+        .scan_en(scan_en),
+        .gated_clk(header_clk)
+    );
+
+    clock_gate u_index_gate (
+        .clk(clk),
+        .enable(index_load),
+        .scan_en(scan_en),
+        .gated_clk(index_clk)
+    );
+
+    always @(posedge header_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            packet_type <= 8'd0;
+            packet_length <= 16'd0;
+        end else begin
+            packet_type <= header_type;
+            packet_length <= header_length;
+        end
+    end
+
+    always @(posedge index_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            word_index <= 16'd0;
+            seed_phase <= 2'd0;
+        end else if (state == STATE_HEADER) begin
+            word_index <= 16'd0;
+            seed_phase <= 2'd0;
+        end else begin
+            word_index <= word_index + 16'd1;
+            if (seed_phase == 2'd2) begin
+                seed_phase <= 2'd0;
+            end else begin
+                seed_phase <= seed_phase + 2'd1;
+            end
+        end
+    end
+
     // thresholds and control
     wire threshold_apply;
     wire control_apply;
@@ -219,7 +257,6 @@ module config_decoder (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            threshold_word1 <= 30'd0;
             thr_coarse <= 8'd128;
             thr_timing <= 8'd48;
             thr_freq <= 8'd48;
@@ -233,9 +270,6 @@ module config_decoder (
             status_request <= 1'b0;
         end else begin
             status_request <= 1'b0;
-            if (rx_take && state == STATE_BODY && packet_type == TYPE_THRESHOLDS && word_index == 16'd0) begin
-                threshold_word1 <= {rx_data[31:8], rx_data[5:0]};
-            end
             if (threshold_apply) begin
                 thr_coarse <= threshold_word1[29:22];
                 thr_timing <= threshold_word1[21:14];
@@ -251,6 +285,27 @@ module config_decoder (
                 search_enable <= rx_data[0];
                 status_request <= rx_data[1];
             end
+        end
+    end
+
+    // first threshold word, staged
+    wire threshold_word_load;
+    wire threshold_word_clk;
+
+    assign threshold_word_load = rx_take & (state == STATE_BODY) & (packet_type == TYPE_THRESHOLDS) & (word_index == 16'd0);
+
+    clock_gate u_threshold_word_gate (
+        .clk(clk),
+        .enable(threshold_word_load),
+        .scan_en(scan_en),
+        .gated_clk(threshold_word_clk)
+    );
+
+    always @(posedge threshold_word_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            threshold_word1 <= 30'd0;
+        end else begin
+            threshold_word1 <= {rx_data[31:8], rx_data[5:0]};
         end
     end
 
@@ -458,26 +513,82 @@ module config_decoder (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             rejected_packets <= 16'd0;
+        end else if ((reject_now || check_failed) && rejected_packets != 16'hffff) begin
+            rejected_packets <= rejected_packets + 16'd1;
+        end
+    end
+
+    wire dropped_reports_load;
+    wire dropped_symbols_load;
+    wire rejected_searches_load;
+    wire evictions_load;
+    wire dropped_reports_clk;
+    wire dropped_symbols_clk;
+    wire rejected_searches_clk;
+    wire evictions_clk;
+
+    assign dropped_reports_load = report_dropped & (dropped_reports != 16'hffff);
+    assign dropped_symbols_load = symbol_dropped & (dropped_symbols != 16'hffff);
+    assign rejected_searches_load = rej_valid & (rejected_searches != 16'hffff);
+    assign evictions_load = entry_evicted & (evictions != 16'hffff);
+
+    clock_gate u_dropped_reports_gate (
+        .clk(clk),
+        .enable(dropped_reports_load),
+        .scan_en(scan_en),
+        .gated_clk(dropped_reports_clk)
+    );
+
+    clock_gate u_dropped_symbols_gate (
+        .clk(clk),
+        .enable(dropped_symbols_load),
+        .scan_en(scan_en),
+        .gated_clk(dropped_symbols_clk)
+    );
+
+    clock_gate u_rejected_searches_gate (
+        .clk(clk),
+        .enable(rejected_searches_load),
+        .scan_en(scan_en),
+        .gated_clk(rejected_searches_clk)
+    );
+
+    clock_gate u_evictions_gate (
+        .clk(clk),
+        .enable(evictions_load),
+        .scan_en(scan_en),
+        .gated_clk(evictions_clk)
+    );
+
+    always @(posedge dropped_reports_clk or negedge rst_n) begin
+        if (!rst_n) begin
             dropped_reports <= 16'd0;
+        end else begin
+            dropped_reports <= dropped_reports + 16'd1;
+        end
+    end
+
+    always @(posedge dropped_symbols_clk or negedge rst_n) begin
+        if (!rst_n) begin
             dropped_symbols <= 16'd0;
+        end else begin
+            dropped_symbols <= dropped_symbols + 16'd1;
+        end
+    end
+
+    always @(posedge rejected_searches_clk or negedge rst_n) begin
+        if (!rst_n) begin
             rejected_searches <= 16'd0;
+        end else begin
+            rejected_searches <= rejected_searches + 16'd1;
+        end
+    end
+
+    always @(posedge evictions_clk or negedge rst_n) begin
+        if (!rst_n) begin
             evictions <= 16'd0;
         end else begin
-            if ((reject_now || check_failed) && rejected_packets != 16'hffff) begin
-                rejected_packets <= rejected_packets + 16'd1;
-            end
-            if (report_dropped && dropped_reports != 16'hffff) begin
-                dropped_reports <= dropped_reports + 16'd1;
-            end
-            if (symbol_dropped && dropped_symbols != 16'hffff) begin
-                dropped_symbols <= dropped_symbols + 16'd1;
-            end
-            if (rej_valid && rejected_searches != 16'hffff) begin
-                rejected_searches <= rejected_searches + 16'd1;
-            end
-            if (entry_evicted && evictions != 16'hffff) begin
-                evictions <= evictions + 16'd1;
-            end
+            evictions <= evictions + 16'd1;
         end
     end
 
@@ -502,16 +613,31 @@ module config_decoder (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             cfg_rep_valid <= 1'b0;
-            cfg_rep_words <= 128'd0;
         end else if (status_request) begin
             cfg_rep_valid <= 1'b1;
+        end else if (cfg_rep_ready) begin
+            cfg_rep_valid <= 1'b0;
+        end
+    end
+
+    wire report_clk;
+
+    clock_gate u_report_gate (
+        .clk(clk),
+        .enable(status_request),
+        .scan_en(scan_en),
+        .gated_clk(report_clk)
+    );
+
+    always @(posedge report_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cfg_rep_words <= 128'd0;
+        end else begin
             cfg_rep_words <= {32'h84000003,
                               search_enable, drained, reference1_valid, reference2_valid, pilot_valid, 3'd0, revision,
                               rejected_packets,
                               dropped_reports, dropped_symbols,
                               rejected_searches, evictions};
-        end else if (cfg_rep_ready) begin
-            cfg_rep_valid <= 1'b0;
         end
     end
 

@@ -11,6 +11,7 @@ module host_link (
     input  wire        host_clk,
     input  wire        host_rst_n,
     input  wire        test_mode,
+    input  wire        scan_en,
     input  wire [31:0] host_rx_tdata,
     input  wire        host_rx_tvalid,
     input  wire        host_rx_tlast,
@@ -145,11 +146,14 @@ module host_link (
 
     assign core_clear = ~host_up;
 
+    // The rx storage is loaded straight from host_rx_tdata, so it stays on the ungated clock.
     async_fifo #(
         .WIDTH(33),
-        .ADDR_BITS(3)
+        .ADDR_BITS(3),
+        .GATED_STORAGE(0)
     ) u_rx_fifo (
         .write_clk(host_clk),
+        .scan_en(scan_en),
         .write_rst_n(host_reset_n),
         .write_clear(~link_up),
         .write_enable(rx_write_enable),
@@ -227,18 +231,32 @@ module host_link (
     always @(posedge core_clk or negedge rst_n) begin
         if (!rst_n) begin
             rx_valid_core <= 1'b0;
+        end else if (rx_load_fifo || rx_load_marker) begin
+            rx_valid_core <= 1'b1;
+        end else if (rx_ready) begin
+            rx_valid_core <= 1'b0;
+        end
+    end
+
+    wire rx_word_clk;
+
+    clock_gate u_rx_word_gate (
+        .clk(core_clk),
+        .enable(rx_load_fifo | rx_load_marker),
+        .scan_en(scan_en),
+        .gated_clk(rx_word_clk)
+    );
+
+    always @(posedge rx_word_clk or negedge rst_n) begin
+        if (!rst_n) begin
             rx_word_core <= 33'd0;
             rx_packet_open <= 1'b0;
         end else if (rx_load_fifo) begin
-            rx_valid_core <= 1'b1;
             rx_word_core <= rx_read_word;
             rx_packet_open <= ~rx_read_word[32];
-        end else if (rx_load_marker) begin
-            rx_valid_core <= 1'b1;
+        end else begin
             rx_word_core <= RX_MARKER;
             rx_packet_open <= 1'b0;
-        end else if (rx_ready) begin
-            rx_valid_core <= 1'b0;
         end
     end
 
@@ -260,9 +278,11 @@ module host_link (
 
     async_fifo #(
         .WIDTH(33),
-        .ADDR_BITS(3)
+        .ADDR_BITS(3),
+        .GATED_STORAGE(1)
     ) u_tx_fifo (
         .write_clk(core_clk),
+        .scan_en(scan_en),
         .write_rst_n(rst_n),
         .write_clear(core_clear),
         .write_enable(tx_valid & tx_open),

@@ -382,6 +382,7 @@ module muskie_sync (
     slot_tracker u_tracker (
         .clk(core_clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .acq_valid(acq_valid),
         .acq_stream(acq_stream),
         .acq_timing(acq_timing),
@@ -459,6 +460,7 @@ module muskie_sync (
         .host_clk(host_clk),
         .host_rst_n(host_rst_n),
         .test_mode(test_mode),
+        .scan_en(scan_en),
         .host_rx_tdata(host_rx_tdata),
         .host_rx_tvalid(host_rx_tvalid),
         .host_rx_tlast(host_rx_tlast),

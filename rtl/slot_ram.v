@@ -1,4 +1,5 @@
 // Single-port 256x64 RAM. Every input must come straight from a register in the caller.
+// A_REN is low on writes (through one inverter), so a write leaves the last read data on the output.
 module slot_ram (
     input  wire        clk,
     input  wire        enable,
@@ -12,7 +13,7 @@ module slot_ram (
         .A_CLK(clk),
         .A_MEN(enable),
         .A_WEN(write),
-        .A_REN(1'b1),
+        .A_REN(~write),
         .A_ADDR(addr),
         .A_DIN(wr_data),
         .A_DLY(1'b1),

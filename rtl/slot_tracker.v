@@ -6,6 +6,7 @@
 module slot_tracker (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
     input  wire         acq_valid,
     input  wire [3:0]   acq_stream,
     input  wire [23:0]  acq_timing,
@@ -72,7 +73,19 @@ module slot_tracker (
         .rd_data(ram_read_port)
     );
 
-    always @(posedge clk or negedge rst_n) begin
+    // The RAM output changes only at the edge that ends a read (A_REN is low on writes), and
+    // every read leaves from ACQ_READ or AGE_READ, so the capture opens in the WAIT2 states alone.
+    wire ram_read_clk;
+    wire ram_read_load;
+
+    clock_gate u_ram_read_gate (
+        .clk(clk),
+        .enable(ram_read_load),
+        .scan_en(scan_en),
+        .gated_clk(ram_read_clk)
+    );
+
+    always @(posedge ram_read_clk or negedge rst_n) begin
         if (!rst_n) begin
             ram_read_data <= 64'd0;
         end else begin
@@ -111,14 +124,10 @@ module slot_tracker (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (slot_number = 0; slot_number < 4; slot_number = slot_number + 1) begin
-                acq_queue[slot_number] <= 63'd0;
-            end
             acq_write_pointer <= 3'd0;
             acq_read_pointer <= 3'd0;
         end else begin
             if (acq_push) begin
-                acq_queue[acq_write_pointer[1:0]] <= {acq_stream, acq_timing, acq_frac, acq_int, acq_score};
                 acq_write_pointer <= acq_write_pointer + 3'd1;
             end
             if (acq_pop) begin
@@ -126,6 +135,32 @@ module slot_tracker (
             end
         end
     end
+
+    // one clock gate per queue entry
+    genvar entry;
+    generate
+        for (entry = 0; entry < 4; entry = entry + 1) begin : acq_entry
+            wire entry_clk;
+            wire entry_load;
+
+            assign entry_load = acq_push & (acq_write_pointer[1:0] == entry);
+
+            clock_gate u_acq_gate (
+                .clk(clk),
+                .enable(entry_load),
+                .scan_en(scan_en),
+                .gated_clk(entry_clk)
+            );
+
+            always @(posedge entry_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    acq_queue[entry] <= 63'd0;
+                end else begin
+                    acq_queue[entry] <= {acq_stream, acq_timing, acq_frac, acq_int, acq_score};
+                end
+            end
+        end
+    endgenerate
 
     // order of arrival: acquisition, ageing, seed when they meet in one cycle
     reg  [1:0] order_queue [0:7];
@@ -237,23 +272,11 @@ module slot_tracker (
         if (!rst_n) begin
             state <= STATE_SWEEP;
             return_state <= STATE_IDLE;
-            sweep_address <= 8'd0;
             sweep_done <= 1'b0;
-            age_index <= 8'd0;
             ram_enable <= 1'b0;
             ram_write <= 1'b0;
-            ram_address <= 8'd0;
-            ram_write_data <= 64'd0;
-            op_stream <= 4'd0;
-            op_timing <= 24'd0;
-            op_frac <= 16'd0;
-            op_int <= 3'd0;
-            op_score <= 16'd0;
-            op_slot <= 4'd0;
-            predicted_timing <= 24'd0;
             track_report_valid <= 1'b0;
             track_report_len <= 3'd0;
-            track_report_words <= 128'd0;
             seed_ready <= 1'b0;
             entry_evicted <= 1'b0;
             acq_pop <= 1'b0;
@@ -269,9 +292,6 @@ module slot_tracker (
                 STATE_SWEEP: begin
                     ram_enable <= 1'b1;
                     ram_write <= 1'b1;
-                    ram_address <= sweep_address;
-                    ram_write_data <= 64'd0;
-                    sweep_address <= sweep_address + 8'd1;
                     if (sweep_address == 8'd255) begin
                         state <= STATE_IDLE;
                     end
@@ -283,16 +303,9 @@ module slot_tracker (
                         case (order_head)
                             KIND_ACQUISITION: begin
                                 acq_pop <= 1'b1;
-                                op_stream <= acq_head[62:59];
-                                op_timing <= head_timing;
-                                op_frac <= acq_head[34:19];
-                                op_int <= acq_head[18:16];
-                                op_score <= acq_head[15:0];
-                                op_slot <= head_slot;
                                 state <= STATE_ACQ_READ;
                             end
                             KIND_AGEING: begin
-                                age_index <= 8'd0;
                                 state <= STATE_AGE_READ;
                             end
                             default: begin
@@ -303,7 +316,6 @@ module slot_tracker (
                 end
                 STATE_ACQ_READ: begin
                     ram_enable <= 1'b1;
-                    ram_address <= {op_stream, op_slot};
                     state <= STATE_ACQ_WAIT1;
                 end
                 STATE_ACQ_WAIT1: begin
@@ -313,28 +325,13 @@ module slot_tracker (
                     state <= STATE_ACQ_PREDICT;
                 end
                 STATE_ACQ_PREDICT: begin
-                    predicted_timing <= old_timing + (24'd1 << frame_bit_index);
                     state <= STATE_ACQ_WRITE;
                 end
                 STATE_ACQ_WRITE: begin
                     ram_enable <= 1'b1;
                     ram_write <= 1'b1;
-                    ram_address <= {op_stream, op_slot};
                     track_report_valid <= 1'b1;
                     track_report_len <= 3'd4;
-                    if (old_valid) begin
-                        ram_write_data <= {1'b1, op_stream, op_slot, op_timing, op_frac, op_int, 8'd0, new_count};
-                        track_report_words <= {32'h81000003,
-                                               op_stream, op_slot, op_timing,
-                                               op_frac, op_int, 1'b0, new_count, old_age,
-                                               drift, op_score};
-                    end else begin
-                        ram_write_data <= {1'b1, op_stream, op_slot, op_timing, op_frac, op_int, 8'd0, 4'd0};
-                        track_report_words <= {32'h81000003,
-                                               op_stream, op_slot, op_timing,
-                                               op_frac, op_int, 1'b1, 4'd0, 8'd0,
-                                               16'd0, op_score};
-                    end
                     return_state <= STATE_IDLE;
                     state <= STATE_REPORT;
                 end
@@ -347,14 +344,11 @@ module slot_tracker (
                 STATE_SEED: begin
                     ram_enable <= 1'b1;
                     ram_write <= 1'b1;
-                    ram_address <= seed_index;
-                    ram_write_data <= seed_entry;
                     seed_ready <= 1'b1;
                     state <= STATE_IDLE;
                 end
                 STATE_AGE_READ: begin
                     ram_enable <= 1'b1;
-                    ram_address <= age_index;
                     state <= STATE_AGE_WAIT1;
                 end
                 STATE_AGE_WAIT1: begin
@@ -364,7 +358,6 @@ module slot_tracker (
                     state <= STATE_AGE_UPDATE;
                 end
                 default: begin
-                    age_index <= age_index + 8'd1;
                     if (age_index == 8'd255) begin
                         return_state <= STATE_IDLE;
                     end else begin
@@ -373,17 +366,11 @@ module slot_tracker (
                     if (old_valid) begin
                         ram_enable <= 1'b1;
                         ram_write <= 1'b1;
-                        ram_address <= age_index;
-                        ram_write_data <= {~evict, ram_read_data[62:12], aged, old_count};
                     end
                     if (old_valid && evict) begin
                         entry_evicted <= 1'b1;
                         track_report_valid <= 1'b1;
                         track_report_len <= 3'd3;
-                        track_report_words <= {32'h83000002,
-                                               ram_read_data[62:31],
-                                               20'd0, old_count, aged,
-                                               32'd0};
                         state <= STATE_REPORT;
                     end else if (age_index == 8'd255) begin
                         state <= STATE_IDLE;
@@ -392,6 +379,192 @@ module slot_tracker (
                     end
                 end
             endcase
+        end
+    end
+
+    // load conditions of the gated banks
+    // age_update stands for the case default above: AGE_UPDATE and the unused codes 13 to 15.
+    wire idle_take;
+    wire age_update;
+    wire sweep_load;
+    wire age_index_load;
+    wire op_load;
+    wire predict_load;
+    wire ram_address_load;
+    wire ram_write_data_load;
+    wire track_report_load;
+
+    assign idle_take = (state == STATE_IDLE) & ~order_empty & ~order_pop;
+    assign age_update = (state > STATE_AGE_WAIT2);
+    assign sweep_load = (state == STATE_SWEEP);
+    assign age_index_load = (idle_take & (order_head == KIND_AGEING)) | age_update;
+    assign op_load = idle_take & (order_head == KIND_ACQUISITION);
+    assign predict_load = (state == STATE_ACQ_PREDICT);
+    assign ram_address_load = (state == STATE_SWEEP) | (state == STATE_ACQ_READ) | (state == STATE_ACQ_WRITE)
+                            | (state == STATE_SEED) | (state == STATE_AGE_READ) | (age_update & old_valid);
+    assign ram_write_data_load = (state == STATE_SWEEP) | (state == STATE_ACQ_WRITE) | (state == STATE_SEED)
+                               | (age_update & old_valid);
+    assign track_report_load = (state == STATE_ACQ_WRITE) | (age_update & old_valid & evict);
+    assign ram_read_load = (state == STATE_ACQ_WAIT2) | (state == STATE_AGE_WAIT2);
+
+    // clock gates
+    wire sweep_clk;
+    wire age_index_clk;
+    wire op_clk;
+    wire predict_clk;
+    wire ram_address_clk;
+    wire ram_write_data_clk;
+    wire track_report_clk;
+
+    clock_gate u_sweep_gate (
+        .clk(clk),
+        .enable(sweep_load),
+        .scan_en(scan_en),
+        .gated_clk(sweep_clk)
+    );
+
+    clock_gate u_age_index_gate (
+        .clk(clk),
+        .enable(age_index_load),
+        .scan_en(scan_en),
+        .gated_clk(age_index_clk)
+    );
+
+    clock_gate u_op_gate (
+        .clk(clk),
+        .enable(op_load),
+        .scan_en(scan_en),
+        .gated_clk(op_clk)
+    );
+
+    clock_gate u_predict_gate (
+        .clk(clk),
+        .enable(predict_load),
+        .scan_en(scan_en),
+        .gated_clk(predict_clk)
+    );
+
+    clock_gate u_ram_address_gate (
+        .clk(clk),
+        .enable(ram_address_load),
+        .scan_en(scan_en),
+        .gated_clk(ram_address_clk)
+    );
+
+    clock_gate u_ram_write_data_gate (
+        .clk(clk),
+        .enable(ram_write_data_load),
+        .scan_en(scan_en),
+        .gated_clk(ram_write_data_clk)
+    );
+
+    clock_gate u_track_report_gate (
+        .clk(clk),
+        .enable(track_report_load),
+        .scan_en(scan_en),
+        .gated_clk(track_report_clk)
+    );
+
+    // sweep and ageing counters
+    always @(posedge sweep_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sweep_address <= 8'd0;
+        end else begin
+            sweep_address <= sweep_address + 8'd1;
+        end
+    end
+
+    always @(posedge age_index_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            age_index <= 8'd0;
+        end else if (age_update) begin
+            age_index <= age_index + 8'd1;
+        end else begin
+            age_index <= 8'd0;
+        end
+    end
+
+    // operation taken from the acquisition queue
+    always @(posedge op_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            op_stream <= 4'd0;
+            op_timing <= 24'd0;
+            op_frac <= 16'd0;
+            op_int <= 3'd0;
+            op_score <= 16'd0;
+            op_slot <= 4'd0;
+        end else begin
+            op_stream <= acq_head[62:59];
+            op_timing <= head_timing;
+            op_frac <= acq_head[34:19];
+            op_int <= acq_head[18:16];
+            op_score <= acq_head[15:0];
+            op_slot <= head_slot;
+        end
+    end
+
+    always @(posedge predict_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            predicted_timing <= 24'd0;
+        end else begin
+            predicted_timing <= old_timing + (24'd1 << frame_bit_index);
+        end
+    end
+
+    // RAM address and write data
+    always @(posedge ram_address_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ram_address <= 8'd0;
+        end else if (state == STATE_SWEEP) begin
+            ram_address <= sweep_address;
+        end else if (state == STATE_SEED) begin
+            ram_address <= seed_index;
+        end else if (state == STATE_ACQ_READ || state == STATE_ACQ_WRITE) begin
+            ram_address <= {op_stream, op_slot};
+        end else begin
+            ram_address <= age_index;
+        end
+    end
+
+    always @(posedge ram_write_data_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ram_write_data <= 64'd0;
+        end else if (state == STATE_SWEEP) begin
+            ram_write_data <= 64'd0;
+        end else if (state == STATE_SEED) begin
+            ram_write_data <= seed_entry;
+        end else if (state == STATE_ACQ_WRITE) begin
+            if (old_valid) begin
+                ram_write_data <= {1'b1, op_stream, op_slot, op_timing, op_frac, op_int, 8'd0, new_count};
+            end else begin
+                ram_write_data <= {1'b1, op_stream, op_slot, op_timing, op_frac, op_int, 8'd0, 4'd0};
+            end
+        end else begin
+            ram_write_data <= {~evict, ram_read_data[62:12], aged, old_count};
+        end
+    end
+
+    // tracker report: acquired or evicted
+    always @(posedge track_report_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            track_report_words <= 128'd0;
+        end else if (state == STATE_ACQ_WRITE) begin
+            if (old_valid) begin
+                track_report_words <= {32'h81000003,
+                                       op_stream, op_slot, op_timing,
+                                       op_frac, op_int, 1'b0, new_count, old_age,
+                                       drift, op_score};
+            end else begin
+                track_report_words <= {32'h81000003,
+                                       op_stream, op_slot, op_timing,
+                                       op_frac, op_int, 1'b1, 4'd0, 8'd0,
+                                       16'd0, op_score};
+            end
+        end else begin
+            track_report_words <= {32'h83000002,
+                                   ram_read_data[62:31],
+                                   20'd0, old_count, aged,
+                                   32'd0};
         end
     end
 
@@ -461,19 +634,60 @@ module slot_tracker (
         end
     end
 
+    // rejected search word and the words being sent
+    wire reject_load;
+    wire send_load;
+    wire reject_clk;
+    wire send_clk;
+
+    assign reject_load = rej_valid & (~reject_valid | (deciding & choose_reject));
+    assign send_load = (deciding & chosen_fits) | (~deciding & sending & (send_count != 3'd1));
+
+    clock_gate u_reject_gate (
+        .clk(clk),
+        .enable(reject_load),
+        .scan_en(scan_en),
+        .gated_clk(reject_clk)
+    );
+
+    clock_gate u_send_gate (
+        .clk(clk),
+        .enable(send_load),
+        .scan_en(scan_en),
+        .gated_clk(send_clk)
+    );
+
+    always @(posedge reject_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reject_word <= 32'd0;
+        end else begin
+            reject_word <= {rej_stream, rej_stage, 3'd0, rej_start};
+        end
+    end
+
+    always @(posedge send_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            send_rest <= 96'd0;
+            tx_data <= 32'd0;
+        end else if (deciding) begin
+            send_rest <= chosen_words[95:0];
+            tx_data <= chosen_words[127:96];
+        end else begin
+            send_rest <= {send_rest[63:0], 32'd0};
+            tx_data <= send_rest[95:64];
+        end
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             reject_valid <= 1'b0;
-            reject_word <= 32'd0;
             wait_track <= 4'd0;
             wait_reject <= 4'd0;
             wait_config <= 4'd0;
             sending <= 1'b0;
             send_count <= 3'd0;
-            send_rest <= 96'd0;
             send_lost <= 1'b0;
             tx_valid <= 1'b0;
-            tx_data <= 32'd0;
             tx_last <= 1'b0;
             report_dropped <= 1'b0;
             config_seen <= 1'b0;
@@ -499,9 +713,8 @@ module slot_tracker (
             end
 
             // rejected searches
-            if (rej_valid && (!reject_valid || (deciding && choose_reject))) begin
+            if (reject_load) begin
                 reject_valid <= 1'b1;
-                reject_word <= {rej_stream, rej_stage, 3'd0, rej_start};
             end else if (deciding && choose_reject) begin
                 reject_valid <= 1'b0;
             end
@@ -511,10 +724,8 @@ module slot_tracker (
                 if (chosen_fits) begin
                     sending <= 1'b1;
                     send_count <= chosen_len;
-                    send_rest <= chosen_words[95:0];
                     send_lost <= 1'b0;
                     tx_valid <= 1'b1;
-                    tx_data <= chosen_words[127:96];
                     tx_last <= (chosen_len == 3'd1);
                 end
             end else if (sending) begin
@@ -524,8 +735,6 @@ module slot_tracker (
                     tx_last <= 1'b0;
                 end else begin
                     send_count <= send_count - 3'd1;
-                    send_rest <= {send_rest[63:0], 32'd0};
-                    tx_data <= send_rest[95:64];
                     tx_last <= (send_count == 3'd2);
                     if (lost_now) begin
                         send_lost <= 1'b1;

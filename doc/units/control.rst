@@ -130,7 +130,11 @@ ageing pass about 1,030.
 
 Every RAM input comes from a register, and the read data are registered at
 the macro pins. A read therefore takes three cycles from the state that
-issues it to the state that uses the data.
+issues it to the state that uses the data. ``A_REN`` is the inverse of the
+write strobe, so a write is not also charged as a read, and the RAM output
+keeps the last read data through a write. No state uses read data after a
+write, because every use comes two or three cycles after its own read with
+no RAM access in between.
 
 *Acquisition.* The slot is ``T[slot_shift+3 : slot_shift]`` and the entry
 index ``{stream, slot}``. The entry is read. A valid entry is refreshed
@@ -190,6 +194,45 @@ takes one 3-word report every 60 ns at best, so a pass that evicts many
 entries in a row fills the 8-word tx FIFO and some of its reports are
 dropped and counted. In the slotmap run of the testbench 188 evictions are
 reported; with a 16-word FIFO it was 228.
+
+Clock gates
+~~~~~~~~~~~
+
+Every bank of eight bits or more that holds its value in most cycles sits
+behind its own ``clock_gate``. The enable is the bank's load condition, so
+the gate takes the place of the hold multiplexer and the bank is assigned in
+every branch of its gated block.
+
+======================================= ============================= ===== ============================================
+gate                                    bank                          flops enable
+======================================= ============================= ===== ============================================
+``u_track_report_gate``                 ``track_report_words``        128   ACQ_WRITE, or AGE_UPDATE with ``old_valid``
+                                                                            and ``evict``
+``u_send_gate``                         ``send_rest``, ``tx_data``    128   ``deciding & chosen_fits``, or ``sending``
+                                                                            with ``send_count != 1``
+``acq_entry[0..3].u_acq_gate``          ``acq_queue[0..3]``           4x63  ``acq_push`` with the write pointer at the
+                                                                            entry
+``u_ram_read_gate``                     ``ram_read_data``             64    ACQ_WAIT2 or AGE_WAIT2
+``u_ram_write_data_gate``               ``ram_write_data``            64    SWEEP, ACQ_WRITE, SEED, or AGE_UPDATE with
+                                                                            ``old_valid``
+``u_op_gate``                           ``op_stream``, ``op_timing``, 67    IDLE takes an acquisition from the order
+                                        ``op_frac``, ``op_int``,            queue
+                                        ``op_score``, ``op_slot``
+``u_reject_gate``                       ``reject_word``               32    ``rej_valid`` while ``reject_valid`` is low
+                                                                            or the rejected report is taken
+``u_predict_gate``                      ``predicted_timing``          24    ACQ_PREDICT
+``u_ram_address_gate``                  ``ram_address``               8     SWEEP, ACQ_READ, ACQ_WRITE, SEED, AGE_READ,
+                                                                            or AGE_UPDATE with ``old_valid``
+``u_age_index_gate``                    ``age_index``                 8     IDLE takes an ageing pass, or AGE_UPDATE
+``u_sweep_gate``                        ``sweep_address``             8     SWEEP
+======================================= ============================= ===== ============================================
+
+``ram_read_data`` used to be loaded in every cycle. Since the RAM output
+changes only at the edge that ends a read, and every read leaves from
+ACQ_READ or AGE_READ, loading it in the WAIT2 states alone keeps it equal to
+the old register in every cycle after the first read. The other tracker
+registers are under eight bits, or are written in every cycle
+(``ram_enable``, ``ram_write`` and the one-cycle pulses).
 
 Configuration decoder
 ---------------------
@@ -277,6 +320,38 @@ evictions (``entry_evicted``). The status report is::
 
 While a status report waits, the rx port is held.
 
+Clock gates
+~~~~~~~~~~~
+
+Besides the three table gates, the decoder has a gate for each bank below.
+Each enable is the bank's load condition.
+
+============================== =============================== ===== =============================================
+gate                           bank                            flops enable
+============================== =============================== ===== =============================================
+``u_report_gate``              ``cfg_rep_words``               128   ``status_request``
+``u_threshold_word_gate``      ``threshold_word1``             30    first body word of a threshold packet taken
+``u_header_gate``              ``packet_type``,                24    header word taken
+                               ``packet_length``
+``u_index_gate``               ``word_index``, ``seed_phase``  18    word taken in *header* or *body*
+``u_evictions_gate``           ``evictions``                   16    ``entry_evicted`` below 0xffff
+``u_dropped_reports_gate``     ``dropped_reports``             16    ``report_dropped`` below 0xffff
+``u_dropped_symbols_gate``     ``dropped_symbols``             16    ``symbol_dropped`` below 0xffff
+``u_rejected_searches_gate``   ``rejected_searches``           16    ``rej_valid`` below 0xffff
+============================== =============================== ===== =============================================
+
+``table_data``, ``seed_index``, ``seed_entry``, the threshold outputs
+(``thr_*``, ``backoff``, ``plateau_min``, ``energy_floor``, ``max_age``,
+``slot_shift``, ``data_symbols``) and ``rejected_packets`` keep their hold
+multiplexers. Their load conditions pass the 16-bit compare of
+``word_index`` with ``packet_length - 1`` (and for ``rejected_packets`` also
+the modulo-3 check of a seed length). In the synthesized netlist the paths
+into these banks are 20 to 25 cells deep and arrive 3.6 to 4.0 ns after the
+clock at the slow corner with ideal clocks, against 3.0 ns at most for the
+enable of any new gate in the control units. That is too deep for a gate
+enable, and a registered enable would move the load by a cycle. ``ref_tap``
+is loaded in every cycle and has no hold multiplexer to replace.
+
 Host link
 ---------
 
@@ -297,6 +372,28 @@ word offered while ``tx_ready`` is low is discarded, and the arbiter counts
 its report as dropped. On the host side, ``host_rx_tready`` is a register,
 and ``host_tx_*`` come from one output register that holds its word until
 it is taken.
+
+Clock gates
+~~~~~~~~~~~
+
+The tx FIFO storage is written on ``core_clk`` from the tracker's registers,
+so each of its eight words has a gate opened by that word's write.
+``async_fifo`` builds these gates when its parameter ``GATED_STORAGE`` is
+set, which only the tx instance does. The rx FIFO storage is loaded from
+``host_rx_tdata`` and stays on ``host_clk`` with its hold multiplexers, like
+``tx_word_host``, the synchronizers and the reset synchronizers.
+
+================================================== =========================== ===== ==========================================
+gate                                               bank                        flops enable
+================================================== =========================== ===== ==========================================
+``u_tx_fifo.storage[0..7].gated.u_memory_gate``    ``u_tx_fifo.memory``, one   8x33  ``write_accepted`` with the write pointer
+                                                   word each                         at the word
+``u_rx_word_gate``                                 ``rx_word_core``,           34    ``rx_load_fifo | rx_load_marker``
+                                                   ``rx_packet_open``
+================================================== =========================== ===== ==========================================
+
+The other core-side registers of the link (FIFO pointers, ``write_free``,
+``core_open``, ``reopen_count``) are five bits or fewer.
 
 Host-domain flops
 ~~~~~~~~~~~~~~~~~
@@ -458,8 +555,9 @@ These signals differ from or add to the internal interfaces:
   must therefore not pulse ``acq_valid`` for one stream while it holds
   ``acq_req`` for another.
 * ``host_link`` also takes ``core_rst_n`` (raw), ``test_mode`` and the
-  synchronized ``rst_n``; ``config_decoder`` takes ``scan_en`` for its clock
-  gates.
+  synchronized ``rst_n``. ``slot_tracker``, ``config_decoder`` and
+  ``host_link`` take ``scan_en`` for their clock gates, which are all open
+  in scan shift.
 
 Verification
 ------------
@@ -468,26 +566,28 @@ Verification
 (``model/control.py``) into ``tests/cases/control/`` and runs four
 testbenches in Icarus Verilog, with the kit's RAM model (``-DFUNCTIONAL``)
 and clock-gate cell. The whole run takes about 75 seconds.
+``tests/unit/gates_control_run.sh`` runs ``gates_control_tb`` the same way
+in about a second.
 
-====================== ====================================================== ===========
-testbench              what it checks                                         result
-====================== ====================================================== ===========
-control_decoder_tb     2,886 input lines against the model at 156 checkpoints: pass
+====================== ======================================================== ===========
+testbench              what it checks                                            result
+====================== ======================================================== ===========
+control_decoder_tb     2,886 input lines against the model at 156 checkpoints:   pass
                        thresholds, control, valid bits, counts, pilot map,
                        15 seeds, 15 status reports, both reference tables;
                        includes a reference packet cut after word 20
-control_tracker_tb     72 events against the model: 88 reports word for word pass
+control_tracker_tb     72 events against the model: 88 reports word for word     pass
                        and the final slot map; sweep holds back an early
                        acquisition; a change of slot_shift starts no
                        ageing pass, the next multiple of the frame starts
                        one; arbiter order, whole-or-drop, a report cut by
                        a closed link
-control_scheduler_tb   nominal rate (no drops), 20,000-cycle demapper stalls, pass
+control_scheduler_tb   nominal rate (no drops), 20,000-cycle demapper stalls,    pass
                        four times the sample rate; job fields, deadlines,
                        earliest deadline first, admission, drop records and
                        error words, release, drained
-control_link_tb        8.695 and 20 ns clocks at a seed-dependent phase; 24  pass (seeds
-                       core resets at random phase (2 to 500 ns), a core     7, 11, 23)
+control_link_tb        8.695 and 20 ns clocks at a seed-dependent phase; 24      pass (seeds
+                       core resets at random phase (2 to 500 ns), a core         7, 11, 23)
                        reset in mid rx packet, in mid report and just
                        after a report was written with nothing on offer,
                        12 host resets, 6 of both; until the sweep has
@@ -495,7 +595,14 @@ control_link_tb        8.695 and 20 ns clocks at a seed-dependent phase; 24  pas
                        only the word on offer, then the abort word if its
                        report was open; every packet whole, a marker or
                        closed by an abort, no word withdrawn
-====================== ====================================================== ===========
+gates_control_tb       tracker, decoder and link joined as in the top; every     pass
+                       new clock gate's enable low in 1,500 idle core cycles
+                       after the sweep and 1,500 after the traffic; between
+                       them thresholds, a status request, a seed, six
+                       acquisitions (one dropped), a rejected search, a
+                       dropped symbol and an ageing pass that evicts, which
+                       open each of the 31 gates at least once
+====================== ======================================================== ===========
 
 Each testbench was seen to fail once with a fault put into the RTL: a pilot
 gap of 3 accepted, eviction at ``age >= max_age``, ``host_rx_tready`` not
@@ -503,5 +610,9 @@ cleared by a core reset, the cut-packet discard removed, and a data job
 dropped one write late. The link testbench also fails on a host link whose
 tx side waits for ``link_up`` to fall (words of the old epoch offered after
 the reset, 35 to 47 faults a seed), and the tracker testbench on a frame end
-taken from a change of bit ``slot_shift + 4``. The testbenches run in Icarus Verilog only; they
-have not been run in Verilator or on a netlist.
+taken from a change of bit ``slot_shift + 4``. The gates testbench fails on
+``tests/cases/gates_control_bad.patch``, which ties the enable of
+``u_report_gate`` to 1 in a copy of the RTL (``sh
+tests/unit/gates_control_run.sh bad`` applies it and expects that failure).
+The testbenches run in Icarus Verilog only; they have not been run in
+Verilator or on a netlist.

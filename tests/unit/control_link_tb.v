@@ -55,6 +55,7 @@ module control_link_tb;
         .host_clk(host_clk),
         .host_rst_n(host_rst_n),
         .test_mode(1'b0),
+        .scan_en(1'b0),
         .host_rx_tdata(host_rx_tdata),
         .host_rx_tvalid(host_rx_tvalid),
         .host_rx_tlast(host_rx_tlast),

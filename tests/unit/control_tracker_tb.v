@@ -40,6 +40,7 @@ module control_tracker_tb;
     slot_tracker dut (
         .clk(clk),
         .rst_n(rst_n),
+        .scan_en(1'b0),
         .acq_valid(acq_valid),
         .acq_stream(acq_stream),
         .acq_timing(acq_timing),
