@@ -4,10 +4,13 @@
 // when queued, so their queue order is their deadline order and only the head is
 // compared with a waiting acquisition job. A data job is admitted only when the output
 // queue can take the whole symbol; one whose window is about to be overwritten is
-// dropped and recorded per stream, and the record goes out as one error word.
+// dropped and recorded per stream, and the record goes out as one error word. The burst
+// records, the job queue and the drop records sit behind clock gates that open only in the
+// cycles that write them.
 module job_scheduler (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
     input  wire [383:0] stream_count,
     input  wire         acq_valid,
     input  wire [3:0]   acq_stream,
@@ -89,17 +92,22 @@ module job_scheduler (
         end
     end
 
-    // burst records; due holds the low byte of the count that ends the next symbol's window
+    // Burst records; due holds the low byte of the count that ends the next symbol's window.
+    // Each element of the arrays is written on its own gated clock, from its own block. The
+    // arrays stay whole so that the registers keep their names.
     reg  [15:0] active;
     reg  [15:0] queued;
     reg  [15:0] late;
+    /* verilator lint_off MULTIDRIVEN */
     reg  [7:0]  due [0:15];
     reg  [15:0] step [0:15];
     reg  [3:0]  left [0:15];
     reg  [2:0]  next_symbol [0:15];
-    reg  [15:0] drop_pending;
     reg  [2:0]  drop_first [0:15];
     reg  [10:0] drop_count [0:15];
+    reg  [3:0]  job_queue [0:15];
+    /* verilator lint_on MULTIDRIVEN */
+    reg  [15:0] drop_pending;
 
     // symbol ends: the stream's count reaches the sample after the symbol's last
     reg  [15:0] hit;
@@ -123,7 +131,6 @@ module job_scheduler (
     end
 
     // data job queue, at most one job per stream
-    reg  [3:0] job_queue [0:15];
     reg  [4:0] queue_write_pointer;
     reg  [4:0] queue_read_pointer;
     wire       queue_empty;
@@ -318,98 +325,264 @@ module job_scheduler (
     assign advanced_due = head_due + 8'd75;
     assign advance_late = (head_count[7:0] - advanced_due) < 8'h80;
 
+    // setup_valid stays on the free-running clock, so that it falls after a one-cycle acq_valid
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             setup_valid <= 1'b0;
+        end else begin
+            setup_valid <= acq_valid;
+        end
+    end
+
+    wire setup_clk;
+
+    clock_gate u_setup_gate (
+        .clk(clk),
+        .enable(acq_valid),
+        .scan_en(scan_en),
+        .gated_clk(setup_clk)
+    );
+
+    always @(posedge setup_clk or negedge rst_n) begin
+        if (!rst_n) begin
             setup_due <= 8'd0;
             setup_distance <= 24'd0;
             setup_step <= 16'd0;
             setup_stream <= 4'd0;
         end else begin
-            setup_valid <= acq_valid;
-            if (acq_valid) begin
-                setup_stream <= acq_stream;
-                // a window ends B samples before its symbol, so its job can start then
-                setup_due <= acq_timing[7:0] + 8'd214 - {6'd0, backoff};
-                setup_distance <= stream_count[acq_stream*24 +: 24] - acq_timing - 24'd214 + {22'd0, backoff};
-                setup_step <= acq_frac - {{3{acq_int[2]}}, acq_int, 10'd0};
-            end
+            setup_stream <= acq_stream;
+            // a window ends B samples before its symbol, so its job can start then
+            setup_due <= acq_timing[7:0] + 8'd214 - {6'd0, backoff};
+            setup_distance <= stream_count[acq_stream*24 +: 24] - acq_timing - 24'd214 + {22'd0, backoff};
+            setup_step <= acq_frac - {{3{acq_int[2]}}, acq_int, 10'd0};
         end
     end
 
-    integer index;
-
+    // queue pointers and the drop pulse
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            active <= 16'd0;
-            queued <= 16'd0;
-            late <= 16'd0;
-            drop_pending <= 16'd0;
-            stream_release <= 16'd0;
             symbol_dropped <= 1'b0;
             queue_write_pointer <= 5'd0;
             queue_read_pointer <= 5'd0;
-            for (index = 0; index < 16; index = index + 1) begin
-                due[index] <= 8'd0;
-                step[index] <= 16'd0;
-                left[index] <= 4'd0;
-                next_symbol[index] <= 3'd0;
-                drop_first[index] <= 3'd0;
-                drop_count[index] <= 11'd0;
-                job_queue[index] <= 4'd0;
-            end
         end else begin
-            stream_release <= 16'd0;
             symbol_dropped <= drop_now;
-
-            // new burst
-            if (setup_valid) begin
-                active[setup_stream] <= 1'b1;
-                queued[setup_stream] <= 1'b0;
-                late[setup_stream] <= setup_late;
-                due[setup_stream] <= setup_due;
-                step[setup_stream] <= setup_step;
-                left[setup_stream] <= data_symbols;
-                next_symbol[setup_stream] <= 3'd0;
-            end
-
-            // symbol end queues a job
             if (push) begin
-                queued[push_stream] <= 1'b1;
-                late[push_stream] <= 1'b0;
-                job_queue[queue_write_pointer[3:0]] <= push_stream;
                 queue_write_pointer <= queue_write_pointer + 5'd1;
             end
-
-            // head job issued or dropped; the head has not moved since the decision
             if (advance) begin
                 queue_read_pointer <= queue_read_pointer + 5'd1;
-                queued[head_stream] <= 1'b0;
-                due[head_stream] <= advanced_due;
-                next_symbol[head_stream] <= next_symbol[head_stream] + 3'd1;
-                left[head_stream] <= left[head_stream] - 4'd1;
-                late[head_stream] <= advance_late;
-                if (left[head_stream] == 4'd1) begin
-                    active[head_stream] <= 1'b0;
-                    stream_release[head_stream] <= 1'b1;
-                end
-            end
-
-            // drop record
-            if (drop_now) begin
-                if (!drop_pending[head_stream]) begin
-                    drop_pending[head_stream] <= 1'b1;
-                    drop_first[head_stream] <= next_symbol[head_stream];
-                    drop_count[head_stream] <= 11'd1;
-                end else if (drop_count[head_stream] != 11'd2047) begin
-                    drop_count[head_stream] <= drop_count[head_stream] + 11'd1;
-                end
-            end
-            if (error_clear) begin
-                drop_pending[error_clear_stream] <= 1'b0;
             end
         end
     end
+
+    // burst flags; the head has not moved since the advance was decided
+    wire release_now = advance & (left[head_stream] == 4'd1);
+    wire drop_set = drop_now & ~drop_pending[head_stream];
+    wire flag_clk;
+    wire active_clk;
+    wire release_clk;
+    wire pending_clk;
+
+    clock_gate u_flag_gate (
+        .clk(clk),
+        .enable(setup_valid | push | advance),
+        .scan_en(scan_en),
+        .gated_clk(flag_clk)
+    );
+
+    // A new burst, a symbol end and an advance can meet in one cycle on different
+    // streams. On the same stream the later of the three wins, as listed.
+    always @(posedge flag_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            queued <= 16'd0;
+            late <= 16'd0;
+        end else if (push || advance) begin
+            if (setup_valid) begin
+                queued[setup_stream] <= 1'b0;
+                late[setup_stream] <= setup_late;
+            end
+            if (push) begin
+                queued[push_stream] <= 1'b1;
+                late[push_stream] <= 1'b0;
+            end
+            if (advance) begin
+                queued[head_stream] <= 1'b0;
+                late[head_stream] <= advance_late;
+            end
+        end else begin
+            queued[setup_stream] <= 1'b0;
+            late[setup_stream] <= setup_late;
+        end
+    end
+
+    clock_gate u_active_gate (
+        .clk(clk),
+        .enable(setup_valid | release_now),
+        .scan_en(scan_en),
+        .gated_clk(active_clk)
+    );
+
+    always @(posedge active_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            active <= 16'd0;
+        end else if (release_now) begin
+            if (setup_valid) begin
+                active[setup_stream] <= 1'b1;
+            end
+            active[head_stream] <= 1'b0;
+        end else begin
+            active[setup_stream] <= 1'b1;
+        end
+    end
+
+    // The release gate opens in the cycle of a release and in the next one, which clears
+    // the pulse.
+    clock_gate u_release_gate (
+        .clk(clk),
+        .enable(release_now | (stream_release != 16'd0)),
+        .scan_en(scan_en),
+        .gated_clk(release_clk)
+    );
+
+    always @(posedge release_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stream_release <= 16'd0;
+        end else begin
+            stream_release <= {15'd0, release_now} << head_stream;
+        end
+    end
+
+    clock_gate u_pending_gate (
+        .clk(clk),
+        .enable(drop_set | error_clear),
+        .scan_en(scan_en),
+        .gated_clk(pending_clk)
+    );
+
+    // drop_now and error_clear never meet, as each is set on leaving its own state for
+    // STATE_SETTLE
+    always @(posedge pending_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            drop_pending <= 16'd0;
+        end else if (error_clear) begin
+            drop_pending[error_clear_stream] <= 1'b0;
+        end else begin
+            drop_pending[head_stream] <= 1'b1;
+        end
+    end
+
+    // job queue, one gate per entry
+    genvar g;
+
+    generate
+        for (g = 0; g < 16; g = g + 1) begin : g_entry
+            localparam [3:0] ENTRY = g;
+
+            wire entry_clk;
+
+            clock_gate u_entry_gate (
+                .clk(clk),
+                .enable(push & (queue_write_pointer[3:0] == ENTRY)),
+                .scan_en(scan_en),
+                .gated_clk(entry_clk)
+            );
+
+            always @(posedge entry_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    job_queue[g] <= 4'd0;
+                end else begin
+                    job_queue[g] <= push_stream;
+                end
+            end
+        end
+    endgenerate
+
+    // per-stream records, gated per stream
+    generate
+        for (g = 0; g < 16; g = g + 1) begin : g_stream
+            localparam [3:0] STREAM = g;
+
+            wire setup_here = setup_valid & (setup_stream == STREAM);
+            wire advance_here = advance & (head_stream == STREAM);
+            wire drop_here = drop_now & (head_stream == STREAM);
+            wire step_clk;
+            wire record_clk;
+            wire first_clk;
+            wire count_clk;
+
+            clock_gate u_step_gate (
+                .clk(clk),
+                .enable(setup_here),
+                .scan_en(scan_en),
+                .gated_clk(step_clk)
+            );
+
+            always @(posedge step_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    step[g] <= 16'd0;
+                end else begin
+                    step[g] <= setup_step;
+                end
+            end
+
+            clock_gate u_record_gate (
+                .clk(clk),
+                .enable(setup_here | advance_here),
+                .scan_en(scan_en),
+                .gated_clk(record_clk)
+            );
+
+            // an advance wins over a new burst of the same stream in the same cycle
+            always @(posedge record_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    due[g] <= 8'd0;
+                    left[g] <= 4'd0;
+                    next_symbol[g] <= 3'd0;
+                end else if (advance_here) begin
+                    due[g] <= advanced_due;
+                    left[g] <= left[g] - 4'd1;
+                    next_symbol[g] <= next_symbol[g] + 3'd1;
+                end else begin
+                    due[g] <= setup_due;
+                    left[g] <= data_symbols;
+                    next_symbol[g] <= 3'd0;
+                end
+            end
+
+            // drop record, first symbol and count
+            clock_gate u_first_gate (
+                .clk(clk),
+                .enable(drop_here & ~drop_pending[g]),
+                .scan_en(scan_en),
+                .gated_clk(first_clk)
+            );
+
+            always @(posedge first_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    drop_first[g] <= 3'd0;
+                end else begin
+                    drop_first[g] <= next_symbol[g];
+                end
+            end
+
+            clock_gate u_count_gate (
+                .clk(clk),
+                .enable(drop_here & (~drop_pending[g] | (drop_count[g] != 11'd2047))),
+                .scan_en(scan_en),
+                .gated_clk(count_clk)
+            );
+
+            always @(posedge count_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    drop_count[g] <= 11'd0;
+                end else if (!drop_pending[g]) begin
+                    drop_count[g] <= 11'd1;
+                end else begin
+                    drop_count[g] <= drop_count[g] + 11'd1;
+                end
+            end
+        end
+    endgenerate
 
     // drained: nothing searched, queued, running or left in any burst
     always @(posedge clk or negedge rst_n) begin

@@ -287,6 +287,7 @@ module muskie_sync (
     job_scheduler u_scheduler (
         .clk(core_clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .stream_count(stream_count),
         .acq_valid(acq_valid),
         .acq_stream(acq_stream),

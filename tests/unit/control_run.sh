@@ -59,7 +59,8 @@ run control_decoder_tb tests/unit/control_decoder_tb.v $rtl_defines rtl/config_d
     rtl/clock_gate.v "$build/clock_gate_cell.v" "$build/tie_cells.v" "$cells/sg13g2_udp.v"
 run control_tracker_tb tests/unit/control_tracker_tb.v rtl/slot_tracker.v rtl/slot_ram.v \
     "$srams/RM_IHPSG13_1P_256x64_c2_bm_bist.v" "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-run control_scheduler_tb tests/unit/control_scheduler_tb.v rtl/job_scheduler.v
+run control_scheduler_tb tests/unit/control_scheduler_tb.v rtl/job_scheduler.v rtl/clock_gate.v \
+    "$build/clock_gate_cell.v" "$cells/sg13g2_udp.v"
 for seed in 7 11 23; do
     plusargs="+seed=$seed"
     run control_link_tb tests/unit/control_link_tb.v rtl/host_link.v rtl/async_fifo.v rtl/sync_cell.v rtl/reset_sync.v

@@ -6,6 +6,7 @@ module control_scheduler_tb;
 
     reg clk = 1'b0;
     reg rst_n = 1'b0;
+    reg scan_en = 1'b0;
 
     always #4.3475 clk = ~clk;
 
@@ -49,6 +50,7 @@ module control_scheduler_tb;
     job_scheduler dut (
         .clk(clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .stream_count(stream_count),
         .acq_valid(acq_valid),
         .acq_stream(acq_stream),

@@ -1,0 +1,307 @@
+`timescale 1ns/1ps
+// Clock gates of job_scheduler, closed while no burst is open and opened by bursts and drops
+module gates_scheduler_tb;
+
+    localparam GATES = 85;
+
+    reg clk = 1'b0;
+    reg rst_n = 1'b0;
+    reg scan_en = 1'b0;
+
+    always #4.3475 clk = ~clk;
+
+    reg  [383:0] stream_count = 384'd0;
+    reg          acq_valid = 1'b0;
+    reg  [3:0]   acq_stream = 4'd0;
+    reg  [23:0]  acq_timing = 24'd0;
+    reg  [15:0]  acq_frac = 16'd0;
+    reg  [2:0]   acq_int = 3'd0;
+    reg          job_ready = 1'b0;
+    reg          fft_done = 1'b0;
+    reg  [8:0]   queue_free = 9'd256;
+    reg          err_ready = 1'b0;
+    reg  [1:0]   backoff = 2'd2;
+    reg  [3:0]   data_symbols = 4'd2;
+    wire         acq_gnt;
+    wire         job_valid;
+    wire [3:0]   job_stream;
+    wire [23:0]  job_start;
+    wire [15:0]  job_inc;
+    wire         job_data;
+    wire [2:0]   job_symbol;
+    wire         reserve_valid;
+    wire [6:0]   reserve_count;
+    wire         err_valid;
+    wire [47:0]  err_word;
+    wire         drained;
+    wire [15:0]  stream_release;
+    wire         symbol_dropped;
+
+    job_scheduler dut (
+        .clk(clk),
+        .rst_n(rst_n),
+        .scan_en(scan_en),
+        .stream_count(stream_count),
+        .acq_valid(acq_valid),
+        .acq_stream(acq_stream),
+        .acq_timing(acq_timing),
+        .acq_frac(acq_frac),
+        .acq_int(acq_int),
+        .acq_req(1'b0),
+        .acq_gnt(acq_gnt),
+        .acq_start(24'd0),
+        .acq_inc(16'd0),
+        .acq_release(1'b0),
+        .job_valid(job_valid),
+        .job_ready(job_ready),
+        .job_stream(job_stream),
+        .job_start(job_start),
+        .job_inc(job_inc),
+        .job_data(job_data),
+        .job_symbol(job_symbol),
+        .fft_done(fft_done),
+        .queue_free(queue_free),
+        .reserve_valid(reserve_valid),
+        .reserve_count(reserve_count),
+        .err_valid(err_valid),
+        .err_ready(err_ready),
+        .err_word(err_word),
+        .pilot_mask(64'd0),
+        .backoff(backoff),
+        .data_symbols(data_symbols),
+        .search_busy(1'b0),
+        .drained(drained),
+        .stream_release(stream_release),
+        .symbol_dropped(symbol_dropped)
+    );
+
+    // enables by index, flags and setup first, then the 16 queue entries and four gates per stream
+    wire [GATES-1:0] enable;
+
+    assign enable[0] = dut.u_setup_gate.enable;
+    assign enable[1] = dut.u_flag_gate.enable;
+    assign enable[2] = dut.u_active_gate.enable;
+    assign enable[3] = dut.u_release_gate.enable;
+    assign enable[4] = dut.u_pending_gate.enable;
+
+    genvar k;
+    generate
+        for (k = 0; k < 16; k = k + 1) begin : g_probe
+            assign enable[5 + k] = dut.g_entry[k].u_entry_gate.enable;
+            assign enable[21 + 4 * k] = dut.g_stream[k].u_step_gate.enable;
+            assign enable[22 + 4 * k] = dut.g_stream[k].u_record_gate.enable;
+            assign enable[23 + 4 * k] = dut.g_stream[k].u_first_gate.enable;
+            assign enable[24 + 4 * k] = dut.g_stream[k].u_count_gate.enable;
+        end
+    endgenerate
+
+    function [8*40-1:0] gate_name;
+        input integer index;
+        reg [8*40-1:0] text;
+        begin
+            case (index)
+                0: gate_name = "u_setup_gate";
+                1: gate_name = "u_flag_gate";
+                2: gate_name = "u_active_gate";
+                3: gate_name = "u_release_gate";
+                4: gate_name = "u_pending_gate";
+                default: begin
+                    if (index < 21) begin
+                        $sformat(text, "g_entry[%0d].u_entry_gate", index - 5);
+                    end else begin
+                        case ((index - 21) % 4)
+                            0: $sformat(text, "g_stream[%0d].u_step_gate", (index - 21) / 4);
+                            1: $sformat(text, "g_stream[%0d].u_record_gate", (index - 21) / 4);
+                            2: $sformat(text, "g_stream[%0d].u_first_gate", (index - 21) / 4);
+                            default: $sformat(text, "g_stream[%0d].u_count_gate", (index - 21) / 4);
+                        endcase
+                    end
+                    gate_name = text;
+                end
+            endcase
+        end
+    endfunction
+
+    // one sample per cycle, the streams in turn
+    integer cycle = 0;
+
+    always @(posedge clk) begin
+        cycle <= cycle + 1;
+        if (rst_n) begin
+            stream_count[(cycle % 16) * 24 +: 24] <= stream_count[(cycle % 16) * 24 +: 24] + 24'd1;
+        end
+    end
+
+    // FFT engine, 20 cycles a job, and error words taken at once
+    integer engine_left = 0;
+
+    always @(posedge clk) begin
+        fft_done <= 1'b0;
+        err_ready <= err_valid & ~err_ready;
+        if (job_valid && job_ready) begin
+            job_ready <= 1'b0;
+            engine_left = 20;
+        end else if (engine_left > 0) begin
+            engine_left = engine_left - 1;
+            if (engine_left == 0) begin
+                fft_done <= 1'b1;
+                job_ready <= 1'b1;
+            end
+        end else begin
+            job_ready <= 1'b1;
+        end
+    end
+
+    // idle checks and open counts
+    reg     idle = 1'b0;
+    integer errors = 0;
+    integer idle_cycles = 0;
+    integer active_cycles = 0;
+    integer opened [0:GATES-1];
+    integer first_open [0:GATES-1];
+    integer i;
+
+    initial begin
+        for (i = 0; i < GATES; i = i + 1) begin
+            opened[i] = 0;
+            first_open[i] = -1;
+        end
+    end
+
+    always @(negedge clk) begin
+        if (rst_n) begin
+            if (idle) begin
+                idle_cycles = idle_cycles + 1;
+            end else begin
+                active_cycles = active_cycles + 1;
+            end
+            for (i = 0; i < GATES; i = i + 1) begin
+                if (enable[i] !== 1'b0) begin
+                    if (idle) begin
+                        if (first_open[i] < 0) begin
+                            $display("FAIL %0s: enable %b in idle cycle %0d", gate_name(i), enable[i], cycle);
+                            first_open[i] = cycle;
+                            errors = errors + 1;
+                        end
+                    end else begin
+                        opened[i] = opened[i] + 1;
+                    end
+                end
+            end
+        end
+    end
+
+    // one acquisition per stream, its symbols due about 50 writes later
+    integer s;
+
+    task open_bursts;
+        begin
+            for (s = 0; s < 16; s = s + 1) begin
+                @(negedge clk);
+                acq_valid = 1'b1;
+                acq_stream = s;
+                acq_timing = stream_count[s * 24 +: 24] - 24'd160;
+                acq_frac = 16'h1234 + s;
+                acq_int = s;
+                @(negedge clk);
+                acq_valid = 1'b0;
+                repeat (5) @(negedge clk);
+            end
+        end
+    endtask
+
+    task wait_drained;
+        input integer limit;
+        integer waited;
+        begin
+            waited = 0;
+            @(negedge clk);
+            while (!(drained && dut.drop_pending == 16'd0) && waited < limit) begin
+                @(negedge clk);
+                waited = waited + 1;
+            end
+            if (waited >= limit) begin
+                $display("FAIL bursts not finished after %0d cycles", limit);
+                errors = errors + 1;
+            end
+        end
+    endtask
+
+    integer drops = 0;
+    integer releases = 0;
+    integer jobs = 0;
+
+    always @(posedge clk) begin
+        if (symbol_dropped) drops = drops + 1;
+        if (stream_release != 16'd0) releases = releases + 1;
+        if (job_valid && job_ready && job_data) jobs = jobs + 1;
+    end
+
+    integer busiest;
+    integer busiest_count;
+
+    initial begin
+        repeat (3) @(posedge clk);
+        #1 rst_n = 1'b1;
+
+        // idle after reset, samples running
+        idle = 1'b1;
+        repeat (3000) @(negedge clk);
+        idle = 1'b0;
+
+        // every stream with two symbols, all issued
+        open_bursts;
+        wait_drained(20000);
+        $display("bursts: %0d data jobs, %0d drops, %0d releases", jobs, drops, releases);
+
+        // two symbols a stream with no room in the output queue, all dropped and then reported
+        queue_free = 9'd0;
+        open_bursts;
+        repeat (3500) @(negedge clk);
+        queue_free = 9'd256;
+        wait_drained(20000);
+        $display("drops: %0d data jobs, %0d drops, %0d releases", jobs, drops, releases);
+        if (drops != 32 || releases != 32) begin
+            $display("FAIL expected 32 drops and 32 releases");
+            errors = errors + 1;
+        end
+
+        // idle again, with every record closed
+        repeat (10) @(negedge clk);
+        idle = 1'b1;
+        repeat (3000) @(negedge clk);
+
+        busiest = 0;
+        busiest_count = 0;
+        for (i = 0; i < GATES; i = i + 1) begin
+            if (opened[i] == 0) begin
+                $display("FAIL %0s: never opened", gate_name(i));
+                errors = errors + 1;
+            end else if (2 * opened[i] >= active_cycles) begin
+                $display("FAIL %0s: open in %0d of %0d active cycles", gate_name(i), opened[i], active_cycles);
+                errors = errors + 1;
+            end
+            if (opened[i] > busiest_count) begin
+                busiest = i;
+                busiest_count = opened[i];
+            end
+        end
+        $display("idle: %0d cycles, every enable low: %0s", idle_cycles, (errors == 0) ? "yes" : "no");
+        $display("activity: %0d cycles, most open %0s in %0d", active_cycles, gate_name(busiest), busiest_count);
+        if (errors == 0) begin
+            $display("PASS %0d gates closed in idle cycles and opened by bursts and drops", GATES);
+            $display("gates_scheduler_tb PASS");
+        end else begin
+            $display("gates_scheduler_tb FAIL: %0d errors", errors);
+        end
+        $finish;
+    end
+
+    initial begin
+        #2000000;
+        $display("FAIL watchdog");
+        $display("gates_scheduler_tb FAIL");
+        $finish;
+    end
+
+endmodule
