@@ -323,6 +323,20 @@ unit:
 	tests/unit/search_run.sh 4
 	sh tests/unit/datapath_test.sh
 	sh tests/unit/control_run.sh
+	tests/unit/gates_front_run.sh
+	tests/unit/gates_search_run.sh
+	sh tests/unit/gates_datapath_run.sh
+	sh tests/unit/gates_control_run.sh
+	sh tests/unit/gates_scheduler_run.sh
+
+# Bad cases of the clock-gate benches: one gate tied open in a copy of the RTL, which each bench
+# must fail
+gates-bad:
+	sh tests/unit/gates_front_bad.sh
+	sh tests/unit/gates_search_bad.sh
+	sh tests/unit/gates_datapath_run.sh --bad tests/cases/gates_datapath_bad.patch
+	sh tests/unit/gates_control_run.sh bad
+	sh tests/unit/gates_scheduler_bad.sh
 
 # Control unit benches alone. RTL_DEFINES names a file of defines read ahead of the decoder.
 unit-control:
@@ -387,7 +401,7 @@ ci-function:
 	echo "ci-function: $$(( $$(date +%s) - start )) s"; exit $$status
 # The unit benches and the decoder's bad case both write the control cases, so they run in turn.
 ci-unit:
-	@start=$$(date +%s); status=0; for target in unit revision-bad queue-full-bad; do \
+	@start=$$(date +%s); status=0; for target in unit gates-bad revision-bad queue-full-bad; do \
 	$(MAKE) --no-print-directory $$target || status=1; done; \
 	echo "ci-unit: $$(( $$(date +%s) - start )) s"; exit $$status
 ci-layout:

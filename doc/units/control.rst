@@ -113,6 +113,62 @@ word always leaves before its next symbol.
 record is open, the engine is free, the job queue is empty and no decision
 is under way.
 
+Clock gates
+~~~~~~~~~~~
+
+The burst records, the job queue and the drop records change only when a
+burst opens, a symbol ends or a job is issued or dropped, which for one
+stream is about once in 184 cycles. We clock them through 85 gates of the
+``clock_gate`` wrapper, each enabled in exactly the cycles that write its
+registers, so these registers need no hold multiplexer. Every stream has
+four gates and every queue entry one. All gates pass the clock while
+``scan_en`` is high.
+
+=============================== ========================= ===== =============================================
+gate                            registers                 flops enable
+=============================== ========================= ===== =============================================
+``g_stream[s].u_step_gate``     ``step[s]``               16    ``setup_valid`` for stream s
+``g_stream[s].u_record_gate``   ``due[s]``, ``left[s]``,  15    ``setup_valid`` for stream s, or ``advance``
+                                ``next_symbol[s]``              with s at the head
+``g_stream[s].u_count_gate``    ``drop_count[s]``         11    ``drop_now`` with s at the head, when s has
+                                                                no drop record or a count below 2047
+``g_stream[s].u_first_gate``    ``drop_first[s]``         3     ``drop_now`` with s at the head, when s has
+                                                                no drop record
+``g_entry[e].u_entry_gate``     ``job_queue[e]``          4     ``push`` with the write pointer at e
+``u_flag_gate``                 ``queued``, ``late``      32    ``setup_valid``, ``push`` or ``advance``
+``u_setup_gate``                ``setup_due``,            52    ``acq_valid``
+                                ``setup_distance``,
+                                ``setup_step``,
+                                ``setup_stream``
+``u_active_gate``               ``active``                16    ``setup_valid``, or ``advance`` of the head's
+                                                                last symbol
+``u_release_gate``              ``stream_release``        16    ``advance`` of the head's last symbol, or a
+                                                                ``stream_release`` pulse to clear
+``u_pending_gate``              ``drop_pending``          16    ``drop_now`` when the head has no drop
+                                                                record, or ``error_clear``
+=============================== ========================= ===== =============================================
+
+Here s is a stream and e a queue entry, 0 to 15, so the gates hold 916
+flops. The 16-bit flag vectors are gated as a whole, and within an open
+cycle each bit still takes its own stream's update. ``setup_valid`` and
+``symbol_dropped`` stay on ``core_clk``, because a closed gate would hold
+them high after a one-cycle pulse. ``drop_count`` has a gate of its own, so
+that a drop is counted once.
+
+The job fields (``job_stream``, ``job_start``, ``job_inc``, ``job_data``,
+``job_symbol``), ``err_word``, ``reserve_count`` and ``error_clear_stream``
+are not gated. They load on the decision of the cycle, which passes through
+the slack arithmetic, and that path is too long for a gate enable. The
+counts sampled every cycle (``head_count``, ``acq_count`` and their stream
+numbers), ``symbol_words``, the queue pointers and the one-bit control
+registers stay on ``core_clk`` as well.
+
+``tests/unit/gates_scheduler_run.sh`` holds every enable low through 3,000
+idle cycles after reset and 3,000 after the last record closes, with
+samples running, and sees each gate open while 16 bursts are issued and 16
+dropped. Its bad case ties ``u_release_gate`` open
+(``tests/unit/gates_scheduler_bad.sh``).
+
 Slot tracker
 ------------
 
@@ -555,8 +611,8 @@ These signals differ from or add to the internal interfaces:
   must therefore not pulse ``acq_valid`` for one stream while it holds
   ``acq_req`` for another.
 * ``host_link`` also takes ``core_rst_n`` (raw), ``test_mode`` and the
-  synchronized ``rst_n``. ``slot_tracker``, ``config_decoder`` and
-  ``host_link`` take ``scan_en`` for their clock gates, which are all open
+  synchronized ``rst_n``. ``job_scheduler``, ``slot_tracker``,
+  ``config_decoder`` and ``host_link`` take ``scan_en`` for their clock gates, which are all open
   in scan shift.
 
 Verification
