@@ -257,7 +257,7 @@ power-corners:
 POWER_RUN ?= $(BUILD)/signoff
 POWER_DIR := $(BUILD)/power-table
 POWER_TITLE ?= Workload power per unit and register bank
-$(POWER_DIR)/need.json: $(RTL_FILES) tb/muskie_sync_tb.sv scripts/power_need.py
+$(POWER_DIR)/need.json: $(RTL_FILES) tb/muskie_sync_tb.sv $(BENCH_DEFINES) scripts/power_need.py
 	@mkdir -p $(POWER_DIR)
 	$(call sim_dump_run,muskie_sync_tb,$(abspath $(BENCH_SOURCES)),$(SIM_MODELS),$(POWER_DIR)/workload.log,+test=workload,$(POWER_DIR)/workload.vcd)
 	@[ "$$(tail -1 $(POWER_DIR)/workload.log)" = "BENCH PASS" ] || { echo "power table: the workload run failed"; exit 1; }
@@ -344,25 +344,33 @@ unit-control:
 
 # One run of the top testbench in the four-state simulator, from the sources in the order given.
 # The bench reads its case from tests/cases/ under BENCH_DIR.
+# The bench's defines of the design description (its expected revision) are written into a file
+# read ahead of the bench.
 BENCH_TEST ?= reset_race
-BENCH_SOURCES ?= $(RTL_FILES) tb/muskie_sync_tb.sv
+BENCH_DEFINES := $(OWN_CHECKS)/bench_defines.vh
+BENCH_SOURCES ?= $(BENCH_DEFINES) $(RTL_FILES) tb/muskie_sync_tb.sv
 BENCH_DIR ?= .
 BENCH_LOG = $(abspath $(OWN_CHECKS))/bench_$(BENCH_TEST).log
 
-bench-run:
+$(BENCH_DEFINES): design.json
+	@mkdir -p $(OWN_CHECKS)
+	$(PYTHON_EXE) -c 'import json, sys; d = json.load(open("design.json"))["bench"].get("defines", {}); \
+		print("".join(f"`define {k} {v}\n" for k, v in d.items()), end="")' > $@
+
+bench-run: $(BENCH_DEFINES)
 	@mkdir -p $(OWN_CHECKS)
 	@cd $(BENCH_DIR) && $(call sim_run,muskie_sync_tb,$(abspath $(BENCH_SOURCES)),$(SIM_MODELS),$(BENCH_LOG),+test=$(BENCH_TEST)); \
 	status=$$?; grep "^ERROR" $(BENCH_LOG) | head -5; \
 	last=$$(tail -1 $(BENCH_LOG)); echo "bench $(BENCH_TEST): $$last"; \
 	[ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]
 
-# Bad case of the revision checks: the RTL at 0x12 against the expected 0x11. The defines file
-# goes after the top bench, which then keeps its own default.
+# Bad case of the revision checks: the RTL at 0x12 against the expected 0x20. The RTL's defines
+# file goes after the top bench, which then keeps the design description's revision.
 unit-revision-bad:
-	$(call expect_failure,unit-control RTL_DEFINES=tests/cases/revision_bad.vh,$(OWN_CHECKS)/unit_revision_bad.log,"control_decoder_tb: FAIL" "got 840000034012" "expected 84000003 4011")
+	$(call expect_failure,unit-control RTL_DEFINES=tests/cases/revision_bad.vh,$(OWN_CHECKS)/unit_revision_bad.log,"control_decoder_tb: FAIL" "got 840000034012" "expected 84000003 4020")
 
 bench-revision-bad:
-	$(call expect_failure,bench-run BENCH_SOURCES="tb/muskie_sync_tb.sv tests/cases/revision_bad.vh $(RTL_FILES)",$(OWN_CHECKS)/bench_revision_bad.log,"status word 1 4012" "expected revision 11" "BENCH FAIL")
+	$(call expect_failure,bench-run BENCH_SOURCES="$(BENCH_DEFINES) tb/muskie_sync_tb.sv tests/cases/revision_bad.vh $(RTL_FILES)",$(OWN_CHECKS)/bench_revision_bad.log,"status word 1 4012" "expected revision 20" "BENCH FAIL")
 
 revision-bad: unit-revision-bad bench-revision-bad
 

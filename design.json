@@ -77,7 +77,10 @@
       "+test=fractional",
       "+test=slotmap",
       "+test=queue_full"
-    ]
+    ],
+    "defines": {
+      "EXPECTED_REVISION": "8'h20"
+    }
   },
   "spec": "doc/plan.rst",
   "model": "model/receiver.py",
@@ -102,5 +105,8 @@
   "lineage": {
     "kind": "own",
     "documents": []
+  },
+  "defines": {
+    "MUSKIE_REVISION": "8'h20"
   }
 }

@@ -165,8 +165,8 @@ type name         words payload
 0x8f abort        0     header alone, with tlast
 ==== ============ ===== ========================================================
 
-The revision tells one release of the block from another. Release 1.1
-reads 0x11. The value is set by metal, one tie cell for each bit, and every
+The revision tells one release of the block from another. Release 1.2
+reads 0x20 (release 1.1 read 0x11). The value is set by metal, one tie cell for each bit, and every
 release states its own.
 
 Counters saturate and are cleared by the core reset. A report is published
