@@ -35,7 +35,7 @@ export REPORTS
 stamp = sha256sum $(filter-out FORCE,$^) > $@.next && \
 	if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
 
-.PHONY: all synth floorplan power-sources check-power-sources check-power-sources-bad place congestion picture routed_picture cts route gds signoff decks power-corners views ci-flow equivalence early check-floorplan check-floorplan-bad unit unit-control bench-run unit-revision-bad bench-revision-bad revision-bad queue-full-bad function ci ci-function ci-unit ci-layout ci-views clean FORCE
+.PHONY: all synth floorplan power-sources check-power-sources check-power-sources-bad place gate-latency-case gate-latency-bad congestion picture routed_picture cts route gds signoff decks power-corners views ci-flow equivalence early check-floorplan check-floorplan-bad unit unit-control bench-run unit-revision-bad bench-revision-bad revision-bad queue-full-bad function ci ci-function ci-unit ci-layout ci-views clean FORCE
 FORCE:
 
 all: place picture
@@ -104,13 +104,13 @@ $(STAMPS)/scan_swap: $(BUILD)/2_pdn.odb flow/scan_swap.tcl $(SETTINGS) FORCE
 $(BUILD)/3_scan_swap.odb: $(STAMPS)/scan_swap
 	$(call pnr_run,flow/scan_swap.tcl,$(LOGS)/scan_swap.log)
 
-$(STAMPS)/global_place: $(BUILD)/3_scan_swap.odb flow/global_place.tcl $(SDC_FUNC) $(SETTINGS) FORCE
+$(STAMPS)/global_place: $(BUILD)/3_scan_swap.odb flow/global_place.tcl flow/gate_latency.tcl $(SDC_FUNC) $(SETTINGS) FORCE
 	@$(stamp)
 $(BUILD)/4_global_place.odb: $(STAMPS)/global_place
 	$(call pnr_run,flow/global_place.tcl,$(LOGS)/global_place.log)
 
 # Revision ties fixed beside the status register, and spare groups over the core
-$(STAMPS)/spares: $(BUILD)/4_global_place.odb flow/spares.tcl $(SETTINGS) FORCE
+$(STAMPS)/spares: $(BUILD)/4_global_place.odb flow/spares.tcl flow/idle_outputs.tcl $(SETTINGS) FORCE
 	@$(stamp)
 $(BUILD)/4_spares.odb: $(STAMPS)/spares
 	$(call pnr_run,flow/spares.tcl,$(LOGS)/spares.log)
@@ -122,18 +122,29 @@ $(BUILD)/5_scan_stitch.odb $(BUILD)/5_scan_stitch.v &: $(STAMPS)/scan_stitch
 	$(call pnr_run,flow/scan_stitch.tcl,$(LOGS)/scan_stitch.log)
 
 # Detailed placement and its timing at the slow corner, both modes
-$(STAMPS)/detail_place: $(BUILD)/5_scan_stitch.odb flow/detail_place.tcl $(SDC_FUNC) $(SETTINGS) FORCE
+$(STAMPS)/detail_place: $(BUILD)/5_scan_stitch.odb flow/detail_place.tcl flow/gate_latency.tcl $(SDC_FUNC) \
+	$(SETTINGS) FORCE
 	@$(stamp)
 $(BUILD)/6_detail_place.odb $(BUILD)/6_detail_place.def $(BUILD)/6_detail_place.v &: $(STAMPS)/detail_place
 	$(call pnr_run,flow/detail_place.tcl,$(LOGS)/detail_place.log)
 
-$(STAMPS)/timing: $(BUILD)/6_detail_place.odb flow/timing.tcl $(SDC_FUNC) $(SDC_SHIFT) $(SETTINGS) FORCE
+$(STAMPS)/timing: $(BUILD)/6_detail_place.odb flow/timing.tcl flow/gate_latency.tcl flow/gate_enable.tcl $(SDC_FUNC) \
+	$(SDC_SHIFT) $(SETTINGS) FORCE
 	@$(stamp)
 $(REPORTS)/6_detail_place_func.setup.rpt $(REPORTS)/6_detail_place_shift.setup.rpt &: $(STAMPS)/timing
 	STAGE=6_detail_place MODE=func $(call pnr_run,flow/timing.tcl,$(LOGS)/timing_func.log)
 	STAGE=6_detail_place MODE=shift $(call pnr_run,flow/timing.tcl,$(LOGS)/timing_shift.log)
-	@grep -h "^wns\|^tns\|^worst slack" $(LOGS)/timing_func.log $(LOGS)/timing_shift.log
+	@grep -h "^wns\|^tns\|^worst slack\|^gate enable" $(LOGS)/timing_func.log $(LOGS)/timing_shift.log
 place: $(REPORTS)/6_detail_place_func.setup.rpt
+
+# Bad case of the clock gate latency and the gate enable report: the placed block with its clock
+# gates taken out
+gate-latency-case: $(BUILD)/6_detail_place.odb
+	$(call pnr_run,tests/cases/gate_latency_bad.tcl,$(LOGS)/gate_latency_case.log)
+
+gate-latency-bad:
+	$(call expect_failure,gate-latency-case,$(LOGS)/gate_latency_bad.log,"gate enable: no sg13g2_slgcp_1 in the design" \
+		"gate latency: no sg13g2_slgcp_1 in the design")
 
 # Global routing of the placed block, for the congestion that sets the channel widths
 $(STAMPS)/congestion: $(BUILD)/6_detail_place.odb flow/congestion.tcl $(SETTINGS) FORCE
@@ -143,27 +154,30 @@ $(REPORTS)/congestion.rpt: $(STAMPS)/congestion
 congestion: $(REPORTS)/congestion.rpt
 
 # Clock trees, RAM clock taps, and setup and hold repair at both corners
-$(STAMPS)/cts: $(BUILD)/6_detail_place.odb flow/cts.tcl flow/cts_shift.tcl $(SDC_FUNC) $(SDC_SHIFT) $(SETTINGS) FORCE
+$(STAMPS)/cts: $(BUILD)/6_detail_place.odb flow/cts.tcl flow/cts_shift.tcl flow/clock_report.tcl flow/gate_enable.tcl \
+	$(SDC_FUNC) $(SDC_SHIFT) $(SETTINGS) FORCE
 	@$(stamp)
 $(BUILD)/7_cts.odb: $(STAMPS)/cts
 	$(call pnr_run,flow/cts.tcl,$(LOGS)/cts.log)
 	$(call pnr_run,flow/cts_shift.tcl,$(LOGS)/cts_shift.log)
 	STAGE=7_cts $(call pnr_run,flow/clock_report.tcl,$(LOGS)/cts_clocks.log)
 	@grep "lead\|registers\|hold buffers" $(REPORTS)/7_cts_clocks.rpt
+	@grep "^gate enable" $(LOGS)/cts_clocks.log
 cts: $(BUILD)/7_cts.odb
 
 # Global route with repair, then fill, detailed route and the final DEF and netlist
-$(STAMPS)/global_route: $(BUILD)/7_cts.odb flow/global_route.tcl $(SDC_FUNC) $(SETTINGS) FORCE
+$(STAMPS)/global_route: $(BUILD)/7_cts.odb flow/global_route.tcl flow/gate_enable.tcl $(SDC_FUNC) $(SETTINGS) FORCE
 	@$(stamp)
 $(BUILD)/8_global_route.odb: $(STAMPS)/global_route
 	$(call pnr_run,flow/global_route.tcl,$(LOGS)/global_route.log)
-	@grep "^global route\|GRT-9010\|GRT-9011" $(LOGS)/global_route.log
+	@grep "^global route\|GRT-9010\|GRT-9011\|^gate enable" $(LOGS)/global_route.log
 
-$(STAMPS)/detail_route: $(BUILD)/8_global_route.odb flow/detail_route.tcl $(SDC_FUNC) $(SETTINGS) FORCE
+$(STAMPS)/detail_route: $(BUILD)/8_global_route.odb flow/detail_route.tcl flow/gate_enable.tcl $(SDC_FUNC) $(SETTINGS) FORCE
 	@$(stamp)
 $(BUILD)/9_route.odb $(BUILD)/final.def $(BUILD)/final.v &: $(STAMPS)/detail_route
 	$(call pnr_run,flow/detail_route.tcl,$(LOGS)/detail_route.log)
 	@grep "DRT-0199\|ANT-000" $(LOGS)/detail_route.log | tail -3
+	@grep "^gate enable" $(LOGS)/detail_route.log
 route: $(BUILD)/final.def
 
 # GDS: the final DEF with the kit's cell and RAM layouts. TopMetal2 (layer 134) is the chip's.
@@ -297,6 +311,9 @@ check-floorplan-bad: $(BUILD)/6_detail_place.def
 	@grep -q "orientation" $(LOGS)/check_floorplan_bad.log && grep -q "edge" $(LOGS)/check_floorplan_bad.log \
 		&& grep -q "chain" $(LOGS)/check_floorplan_bad.log \
 		&& grep -q "revision ties of bit 3 do not stand side by side" $(LOGS)/check_floorplan_bad.log \
+		&& grep -q "g_revision.5..u_revision_bit.u_[a-z]*/L_[HILO]* lacks its Metal2 keep-out" $(LOGS)/check_floorplan_bad.log \
+		&& grep -q "spare_0_nand2_1_0/Y lacks its Metal1 keep-out" $(LOGS)/check_floorplan_bad.log \
+		&& grep -q "7 idle revision tie outputs, 8 expected" $(LOGS)/check_floorplan_bad.log \
 		&& echo "check-floorplan-bad: failed as expected"
 
 # Unit benches of the RTL units against their bit-accurate models
@@ -349,12 +366,13 @@ function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function -j $(THREADS)
 
 # CI: the function checks, the unit benches, and the flow through placement with its checks, the
-# feed points against the power grid, and the route to the bad cases of the view and antenna checks. The three groups run side by side, each at a pinned
-# thread count so that a run repeats exactly, and every group finishes even when another fails.
+# feed points against the power grid, and the route to the idle output check and the bad cases of
+# the view and antenna checks. The three groups run side by side, each at a pinned thread count so
+# that a run repeats exactly, and every group finishes even when another fails.
 CI_FUNCTION_THREADS := 6
 CI_LAYOUT_THREADS := 4
-CI_LAYOUT_TARGETS := ci-flow equivalence early check-floorplan check-floorplan-bad check-power-sources \
-	check-power-sources-bad ci-views view-checks-bad antenna-strict-bad ci-base-layers
+CI_LAYOUT_TARGETS := ci-flow equivalence early check-floorplan check-floorplan-bad gate-latency-bad check-power-sources \
+	check-power-sources-bad ci-views idle-outputs idle-outputs-bad view-checks-bad antenna-strict-bad ci-base-layers
 
 # The bad cases of the view checks need the routed block, its netlist, and the slow corner's model
 # and constraints.

@@ -587,22 +587,31 @@ example, bit 0 of the revision goes from 1 to 0 with::
 these steps:
 
 ``eco-start``
-  rebuilds the release from the commit of ``runs/release_record.toml`` at
-  its thread count, and stops before any edit unless ``final.def`` and
-  ``final.gds`` have the recorded digests. ``ECO_START=FOLDER`` takes a
-  start that is already built, and checks it the same way.
+  rebuilds the release from the commit of its release record at the
+  record's thread count, and stops before any edit unless ``final.def``
+  and ``final.gds`` have the recorded digests. ``RELEASE_RECORD`` names
+  the record. It is ``runs/release_record.toml`` by default, the record of
+  the latest release, and each earlier release keeps its own as
+  ``runs/release_record_X.Y.toml``, so a change to release 1.1 gives
+  ``RELEASE_RECORD=runs/release_record_1.1.toml``. ``ECO_START=FOLDER``
+  takes a start that is already built, and checks it the same way.
   ``make release-record`` writes the record from a release build.
 ``eco-route``
   reads the released DEF in a scratch session, makes the edits, turns the
   wires of every other net into special wires and routes the listed nets.
+  The routing keep-outs over the idle outputs that the change connects are
+  taken away first, and no others, so the new wiring reaches those pins
+  and stays off the rest.
   The router moves neighbouring wires and clock trunks when it reroutes a
   routed design, and special wires are the only ones it leaves alone.
   Antenna faults are cured by bridges on upper metal, never by a new
   cell.
 ``eco-splice``
   puts the new wiring of the listed nets into a copy of the released DEF,
-  then reads it back, checks the antennas of the rerouted nets, the
-  routing rules and opens of the whole block, and writes the netlist. A
+  less the keep-outs that the routing took away and with every other one
+  as released, then reads it back, checks the antennas of the rerouted
+  nets, the routing rules and opens of the whole block, and writes the
+  netlist. A
   remaining antenna fault stops the stage. It is mended by a spare diode
   that the change list connects (``spare`` and ``connect`` lines).
 ``eco-gds``
@@ -629,7 +638,7 @@ section keeps the placement, the base layers, the pins, the outline and
 the clock trees of the released DEF and freezes the layers above Metal5.
 Its goals allow the number of nets that the change list reroutes and no
 added cell. ``make eco-checks-bad`` runs the bad cases of the start, the
-antennas and the base layers.
+antennas, the base layers and the keep-outs of the splice.
 
 On release 1.0 the stage took 9 to 10 minutes at 4 threads for a change of
 one or two nets, most of it in the metal fill (run record "Metal-only

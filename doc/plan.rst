@@ -236,6 +236,21 @@ registers (clock-tree record in ``runs/``); the FFT RAMs' 0.39 ns at the
 fast corner is below the planned 0.45 ns, and the hold buffers that cover
 it are counted in the 2.2% of cell area.
 
+*Clock gates.* A clock gate's clock pin sits near the root of the subtree
+that it drives, so once the tree is built the gate sees the clock earlier
+than its registers by the subtree's insertion delay, 0.4 to 0.8 ns at the
+slow corner, and its enable must settle before that early edge. While the
+clocks are ideal (global and detailed placement, their timing reports), the
+layout gives the clock pin of every ``sg13g2_slgcp_1`` a latency of
+-0.8 ns, so that the enable paths are timed and placed against the early
+edge, and its output a latency of 0, so that the gated registers keep the
+ideal clock. From the tree on the clocks are propagated and the latency is
+dropped. The enable paths, which end at the gates' GATE pins, form a path
+group of their own, reported at the slow corner after placement, after the
+tree, after global routing and on the extracted routed block
+(``reports/STAGE_gate_enable.rpt`` and a ``gate enable worst slack`` line
+in the stage's log).
+
 *Latency.* A data job waits for the last sample of its window,
 T+213+75j-B. Its stream count changes two cycles after the sample is taken
 at chan_*, the scheduler raises job_valid three cycles later, and the FFT
@@ -344,6 +359,37 @@ about 145 um from a group, and 205 um of Metal2 to Metal5 adds about
 period and within the drive of the spare buffer. Of the 96 grid points,
 16 lie under RAMs or halos, which leaves 80 groups. A group is 230 um2,
 so the spares take 18,434 um2, 1.3% of the function's cell area.
+
+*Idle outputs.* Every spare gate's output and the tie of each revision
+pair that does not drive its bit drive nothing, so the router may run
+other nets over them, as a clock leaf wire did over a tie-low in release
+1.1. A change that later takes such an output would then have to reroute
+that net as well. From release 1.2 each idle output has routing keep-outs,
+made where the ties and spares are placed and kept through routing:
+
+======== ================================================== ========
+layer    keep-out                                            margin
+======== ================================================== ========
+Metal1   each shape of the pin and a margin where the cell   0.2 um
+         has no other metal
+Metal2   the pin and a margin, with room for a Via1 landing  0.1 um
+         (0.2 x 0.29 um)
+======== ================================================== ========
+
+Their margins stop 0.3 um short of the cell's other signal pins, whose
+tie nets reach them by vias. On Metal2 the keep-out, the pin included,
+also stops 0.45 um further along the layer, because a landing there is
+drawn out to the layer's minimum area (0.144 um2, 0.72 um long at
+0.2 um), so a part of a pin next to another pin may stay open on Metal2.
+The spare flops are left out, since their outputs join the scan chains.
+That makes 1,048 idle outputs (13 in each of the 80 groups and 8 ties)
+under 8,660 keep-outs. Global routing leaves them out, since it would
+charge each as a whole track of its gcell, and detailed routing goes
+round them. The floorplan check lists them and fails on a missing
+keep-out, and ``make idle-outputs`` fails on the routed DEF when a wire or
+via of another net lies on an idle pin or in its keep-out. A metal-only
+change takes away the keep-outs of the pins that it connects and no
+others.
 
 Spare names begin with ``spare_``. The sign-off's placed-cell and area
 figures include the spares. The project's own checks print them on a line

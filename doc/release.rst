@@ -34,8 +34,10 @@ What is new
   DEF, netlist and filled GDS from the released layout, with only the
   listed nets routed anew, and ``make eco-signoff`` signs it off with the
   released layout frozen (integration notes, Metal-only changes). The
-  start is rebuilt from ``runs/release_record.toml`` and must match its
-  digests.
+  start is rebuilt from the release record and must match its digests.
+  This release's record is ``runs/release_record_1.1.toml``, so a change
+  to release 1.1 is made with ``RELEASE_RECORD=runs/release_record_1.1.toml``
+  also after a later release has taken ``runs/release_record.toml``.
 * The abstract's antenna figures are checked against the netlist, the
   integration notes say which capture paths each mode's timing covers,
   and two mutants that survived in 1.0 are caught.

@@ -118,3 +118,6 @@ puts $out [format "hold buffers: %d, %.0f um2, %.2f%% of %.0f um2 of cells" \
     $hold_count $hold_area [expr {100.0 * $hold_area / $cell_area}] $cell_area]
 close $out
 puts [read [open $reports/${stage}_clocks.rpt]]
+
+set gate_enable_corner slow
+source flow/gate_enable.tcl

@@ -7,6 +7,7 @@ read_liberty $slow_cell_lib
 foreach lib $ram_slow_libs { read_liberty $lib }
 read_db $results/5_scan_stitch.odb
 read_sdc $sdc_func
+source flow/gate_latency.tcl
 source $rc_file
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_route_layer-$max_route_layer

@@ -27,3 +27,12 @@ check_antennas -report_file $reports/detail_route_antennas.rpt
 write_db $results/9_route.odb
 write_def $results/final.def
 write_verilog -remove_cells $fill_cells $results/final.v
+
+# Gate enable timing on the extracted wiring. The platform's RC rules are nominal, so the slow
+# corner's figure reads a little optimistic against the sign-off's.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results/9_route.spef
+read_spef $results/9_route.spef
+set stage 9_route
+set gate_enable_corner slow
+source flow/gate_enable.tcl

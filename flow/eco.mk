@@ -1,6 +1,8 @@
 # Metal-only changes on the released layout, included by the Makefile.
 # make eco ECO=eco/NAME.txt builds build/muskie_sync_eco_NAME from the start named by the release record.
 
+# Record of the release that the change starts from. runs/release_record.toml is the latest release's,
+# and each earlier release keeps its own, such as runs/release_record_1.1.toml.
 RELEASE_RECORD ?= runs/release_record.toml
 ECO_NAME = $(basename $(notdir $(ECO)))
 ECO_BUILD ?= build/$(TOP)_eco_$(ECO_NAME)
@@ -22,7 +24,8 @@ KIT_FILES := $(shell echo 'source $(SETTINGS); puts [concat $$tech_lef $$cell_le
 timed = start=$$(date +%s); $(2) || exit 1; echo "$(1): $$(( $$(date +%s) - start )) s"
 
 .PHONY: eco-changes-given eco eco-start eco-route eco-splice eco-gds check-base-layers check-base-layers-bad eco-start-bad \
-	eco-antenna-bad eco-netlist-only eco-synth eco-signoff release-record eco-checks-bad ci-base-layers
+	eco-antenna-bad eco-netlist-only eco-synth eco-signoff release-record eco-checks-bad ci-base-layers \
+	eco-splice-only eco-keepouts-bad
 
 eco-changes-given:
 	@[ -n "$(ECO)" ] && [ -f "$(ECO)" ] || { echo "eco: give the change list, ECO=eco/NAME.txt"; exit 1; }
@@ -61,14 +64,16 @@ endif
 eco-route: eco-start
 	$(PYTHON_EXE) flow/eco_changes.py $(ECO) --tcl $(ECO_BUILD)/changes.tcl
 	@$(call timed,eco-route,ECO_START_DEF=$(ECO_START)/final.def ECO_CHANGES_TCL=$(ECO_BUILD)/changes.tcl \
-		ECO_SCRATCH_DEF=$(ECO_BUILD)/scratch.def ECO_NETS_FILE=$(ECO_BUILD)/nets.txt REPORTS=$(ECO_REPORTS) \
+		ECO_SCRATCH_DEF=$(ECO_BUILD)/scratch.def ECO_NETS_FILE=$(ECO_BUILD)/nets.txt \
+		ECO_KEEPOUTS_FILE=$(ECO_BUILD)/keepouts.txt REPORTS=$(ECO_REPORTS) \
 		$(call pnr_run,flow/eco_route.tcl,$(ECO_LOGS)/eco_route.log))
 	@grep "^eco route: " $(ECO_LOGS)/eco_route.log
 
 # The new wiring in a copy of the start DEF, its checks and its netlist
 eco-splice: eco-route
 	@$(call timed,eco-splice,$(PYTHON_EXE) flow/eco_splice.py --start $(ECO_START)/final.def \
-		--scratch $(ECO_BUILD)/scratch.def --nets $(ECO_BUILD)/nets.txt -o $(ECO_BUILD)/final.def)
+		--scratch $(ECO_BUILD)/scratch.def --nets $(ECO_BUILD)/nets.txt --keepouts $(ECO_BUILD)/keepouts.txt \
+		-o $(ECO_BUILD)/final.def)
 	@$(call timed,eco-netlist,ECO_DEF=$(ECO_BUILD)/final.def ECO_NETS_FILE=$(ECO_BUILD)/nets.txt \
 		ECO_NETLIST=$(ECO_BUILD)/final.v REPORTS=$(ECO_REPORTS) \
 		$(call pnr_run,flow/eco_netlist.tcl,$(ECO_LOGS)/eco_netlist.log))
@@ -156,4 +161,16 @@ eco-netlist-only:
 	ECO_DEF=$(ECO_DEF) ECO_NETS_FILE=$(ECO_BUILD)/nets.txt ECO_NETLIST=$(ECO_BUILD)/netlist_only.v \
 		REPORTS=$(ECO_REPORTS) $(call pnr_run,flow/eco_netlist.tcl,$(ECO_LOGS)/eco_netlist_only.log)
 
-eco-checks-bad: eco-start-bad check-base-layers-bad eco-antenna-bad
+# A keep-out that the routing did not take away must stop the splice. The splice runs alone on the
+# scratch DEF of the stage's last routing.
+ECO_REMOVED_KEEPOUTS ?= $(ECO_BUILD)/keepouts.txt
+eco-splice-only:
+	$(PYTHON_EXE) flow/eco_splice.py --start $(ECO_START)/final.def --scratch $(ECO_BUILD)/scratch.def \
+		--nets $(ECO_BUILD)/nets.txt --keepouts $(ECO_REMOVED_KEEPOUTS) -o $(ECO_BUILD)/splice_only.def
+
+eco-keepouts-bad:
+	@mkdir -p $(ECO_LOGS)
+	$(call expect_failure,eco-splice-only ECO_BUILD=$(ECO_BUILD) ECO_START=$(ECO_START) \
+		ECO_REMOVED_KEEPOUTS=tests/cases/eco_keepouts_bad.txt,$(ECO_LOGS)/eco_keepouts_bad.log,"is not in the start DEF")
+
+eco-checks-bad: eco-start-bad check-base-layers-bad eco-antenna-bad eco-keepouts-bad

@@ -1,9 +1,11 @@
 # Metal-only change: edits and routing of the listed nets in a scratch session from the start DEF
 source flow/settings.tcl
+source flow/idle_outputs.tcl
 source $::env(PNR_PROCS)
 set start_def $::env(ECO_START_DEF)
 set scratch_def $::env(ECO_SCRATCH_DEF)
 set nets_file $::env(ECO_NETS_FILE)
+set keepouts_file $::env(ECO_KEEPOUTS_FILE)
 set reports $::env(REPORTS)
 source $::env(ECO_CHANGES_TCL)
 
@@ -114,6 +116,34 @@ foreach edit $eco_edits {
 foreach name $eco_nets {
     reroute [find_object Net $name]
 }
+
+# Keep-outs of the pins that the change connects are taken away, and no others. A keep-out belongs
+# to the pin that it lies on or beside, within the margin, inside the cell.
+set margin [expr {round(max($idle_metal1_margin, $idle_metal2_margin) * [$block getDbUnitsPerMicron])}]
+set removed {}
+foreach edit $eco_edits {
+    if {[lindex $edit 0] ne "connect"} {
+        continue
+    }
+    lassign $edit - instance pin
+    set iterm [find_pin $instance $pin]
+    set shapes [lindex [idle_cell_metal $iterm] 0]
+    foreach obstruction [idle_obstructions_in $block [idle_rect [[$iterm getInst] getBBox]]] {
+        set box [$obstruction getBBox]
+        set rect [idle_rect $box]
+        foreach shape $shapes {
+            if {[rects_overlap [rect_grow $shape $margin] $rect]} {
+                lappend removed "[[$box getTechLayer] getName] [join $rect] $instance/$pin"
+                odb::dbObstruction_destroy $obstruction
+                break
+            }
+        }
+    }
+}
+set file [open $keepouts_file w]
+puts -nonewline $file [join [lmap line $removed { string cat $line "\n" }] ""]
+close $file
+puts "eco route: [llength $removed] keep-outs taken away from the connected pins"
 
 # Hold every other net: its wires become special wires, which the router neither moves nor
 # routes. Marking the nets as fixed or dont_touch does not stop the router from moving them.

@@ -4,7 +4,7 @@ import argparse
 import re
 import sys
 
-SECTIONS = ("VIAS", "NONDEFAULTRULES", "COMPONENTS", "PINS", "SPECIALNETS", "NETS")
+SECTIONS = ("VIAS", "NONDEFAULTRULES", "COMPONENTS", "PINS", "BLOCKAGES", "SPECIALNETS", "NETS")
 ENTRY = re.compile(r"^\s*- (\S+)")
 VIA_AT = re.compile(r"\)\s+([^\s()*]+)\s*;?\s*$")
 
@@ -57,11 +57,39 @@ def block(lines, span):
     return lines[span[0] + 1:span[1]] if span else []
 
 
+def blockages(lines, span):
+    """Entries of a BLOCKAGES section in order, each as its lines and its words."""
+    found = []
+    if not span:
+        return found
+    index = span[0] + 1
+    while index < span[1]:
+        first = index
+        while not lines[index].rstrip().endswith(";"):
+            index += 1
+            if index >= span[1]:
+                raise SpliceError(f"line {first + 1}: blockage does not end")
+        text = lines[first:index + 1]
+        found.append((text, " ".join("".join(text).split())))
+        index += 1
+    return found
+
+
+def keepout_words(line):
+    """A line of the removed keep-outs, LAYER XMIN YMIN XMAX YMAX PIN, as the words of its DEF entry."""
+    words = line.split()
+    if len(words) != 6:
+        raise SpliceError(f"cannot read the removed keep-out '{line.strip()}'")
+    layer, x1, y1, x2, y2 = words[:5]
+    return f"- LAYER {layer} RECT ( {x1} {y1} ) ( {x2} {y2} ) ;"
+
+
 def main():
     parser = argparse.ArgumentParser(description="splice rerouted nets into a copy of a DEF")
     parser.add_argument("--start", required=True, help="released DEF")
     parser.add_argument("--scratch", required=True, help="DEF of the routing session")
     parser.add_argument("--nets", required=True, help="file of the rerouted nets, one a line")
+    parser.add_argument("--keepouts", required=True, help="file of the keep-outs that the routing session took away")
     parser.add_argument("-o", "--output", required=True)
     arguments = parser.parse_args()
 
@@ -77,6 +105,26 @@ def main():
         for name in ("COMPONENTS", "PINS"):
             if block(start, start_spans[name]) != block(scratch, scratch_spans[name]):
                 raise SpliceError(f"{name} of the scratch DEF differ from the start")
+
+        # The routing session takes away the keep-outs of the connected pins and no others
+        with open(arguments.keepouts) as handle:
+            removed = [keepout_words(line) for line in handle if line.strip() and not line.startswith("#")]
+        start_blockages = blockages(start, start_spans.get("BLOCKAGES"))
+        scratch_blockages = blockages(scratch, scratch_spans.get("BLOCKAGES"))
+        kept = [words for _, words in start_blockages]
+        for words in removed:
+            if words not in kept:
+                raise SpliceError(f"the removed keep-out '{words}' is not in the start DEF")
+            kept.remove(words)
+        if kept != [words for _, words in scratch_blockages]:
+            raise SpliceError("the keep-outs of the scratch DEF are not those of the start less the removed ones")
+        dropped = list(removed)
+        blockages_kept = []
+        for text, words in start_blockages:
+            if words in dropped:
+                dropped.remove(words)
+            else:
+                blockages_kept.append(text)
 
         start_nets = entries(start, start_spans["NETS"])
         scratch_nets = entries(scratch, scratch_spans["NETS"])
@@ -117,9 +165,17 @@ def main():
         index = 0
         nets_start, nets_end = start_spans["NETS"]
         vias_end = start_spans["VIAS"][1] if "VIAS" in start_spans else None
+        blockages_span = start_spans.get("BLOCKAGES")
         while index < len(start):
             line = start[index]
-            if index == nets_start:
+            if blockages_span and index == blockages_span[0]:
+                if blockages_kept:
+                    output.append(f"BLOCKAGES {len(blockages_kept)} ;\n")
+                    for text in blockages_kept:
+                        output.extend(text)
+                    output.append(start[blockages_span[1]])
+                index = blockages_span[1]
+            elif index == nets_start:
                 output.append(f"NETS {len(start_nets) + len(added)} ;\n")
             elif vias_end is not None and index == start_spans["VIAS"][0]:
                 output.append(f"VIAS {len(start_vias) + len(new_vias)} ;\n")
@@ -146,7 +202,8 @@ def main():
     with open(arguments.output, "w") as handle:
         handle.writelines(output)
     print(f"eco splice: {len(replaced)} nets rewired, {len(added)} added, {len(new_vias)} vias added, "
-          f"{len(start_nets) - len(replaced)} nets as released")
+          f"{len(start_nets) - len(replaced)} nets as released, {len(removed)} keep-outs taken away, "
+          f"{len(blockages_kept)} kept")
 
 
 if __name__ == "__main__":

@@ -22,6 +22,19 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Keep-outs of the idle outputs are lifted for global routing and put back before the database is
+# written. The global router takes a whole track out of a gcell edge for a keep-out of a few um,
+# about 20 of the 36 Metal2 tracks of an edge over a spare group, where detailed routing only goes
+# round them.
+set keepouts {}
+foreach obstruction [[ord::get_db_block] getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] in {Metal1 Metal2}} {
+        lappend keepouts [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        odb::dbObstruction_destroy $obstruction
+    }
+}
+
 # Total overflow of a route, from its congestion table; the table is printed as well
 proc route_overflow {} {
     with_output_to_variable text {
@@ -66,4 +79,13 @@ foreach corner {slow fast} {
         tns [format %.3f [total_negative_slack -max -corner $corner]]"
 }
 report_design_area
+foreach keepout $keepouts {
+    odb::dbObstruction_create [ord::get_db_block] {*}$keepout
+}
+puts "global route: [llength $keepouts] keep-outs of idle outputs put back"
+
+set stage 8_global_route
+set gate_enable_corner slow
+source flow/gate_enable.tcl
+
 write_db $results/8_global_route.odb

@@ -105,6 +105,23 @@ set spare_tie_fanout 8
 set spare_flop sg13g2_sdfrbpq_1
 set spare_groups_min 60
 
+# Clock gates
+# A gate's clock pin sits near the root of its subtree, so once the tree is built it sees the clock
+# earlier than its registers by the subtree's insertion delay (plan, Budgets). While the clocks
+# are ideal, the gates' clock pins are timed that much early.
+set clock_gate_master sg13g2_slgcp_1
+set clock_gate_lead 0.8
+
+# Idle outputs
+# Outputs of the revision ties and spare gates that drive nothing are kept free of other wiring,
+# so that a metal-only change reaches them without rerouting a net that it does not list (plan,
+# Late changes). Margins stop at the clearance round the cell's other signal pins, whose vias need
+# it, and on Metal2 also at the reach of a landing drawn out along the layer to its minimum area.
+set idle_metal1_margin 0.2
+set idle_metal2_margin 0.1
+set idle_pin_clearance 0.3
+set idle_metal2_reach 0.45
+
 # Global placement
 set place_density 0.60
 set route_adjustment 0.30

@@ -371,4 +371,18 @@ if {$groups < $spare_groups_min} {
     error "spares: $groups groups placed, fewer than $spare_groups_min"
 }
 
+# Keep-outs over the idle outputs, kept through routing
+source flow/idle_outputs.tcl
+set idle [idle_outputs $block]
+set idle_ties [llength [lsearch -all -not [lmap iterm $idle { [$iterm getInst] getName }] spare_*]]
+set keepouts 0
+foreach iterm $idle {
+    foreach keepout [idle_keepouts $iterm] {
+        lassign $keepout layer rect
+        odb::dbObstruction_create $block [[$db getTech] findLayer $layer] {*}$rect
+        incr keepouts
+    }
+}
+puts "spares: [llength $idle] idle outputs ($idle_ties revision ties) under $keepouts keep-outs on Metal1 and Metal2"
+
 write_db $results/4_spares.odb

@@ -9,6 +9,7 @@ read_liberty $slow_cell_lib
 foreach lib $ram_slow_libs { read_liberty $lib }
 read_db $results/$stage.odb
 read_sdc [dict get [list func $sdc_func shift $sdc_shift] $mode]
+source flow/gate_latency.tcl
 source $rc_file
 estimate_parasitics -placement
 
@@ -28,3 +29,7 @@ report_wns -digits 3
 report_tns -digits 3
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+
+if {$mode eq "func"} {
+    source flow/gate_enable.tcl
+}

@@ -216,6 +216,87 @@ if {[dict size $groups] < $spare_groups_min} {
     fault "[dict size $groups] spare groups, fewer than $spare_groups_min"
 }
 
+# Idle outputs: each pin shape under a keep-out on Metal1, and a Metal2 keep-out over the pin with
+# room for a Via1, whose 0.19 um cut with its Metal1 enclosure of 0.01 and 0.05 um takes 0.21 x
+# 0.29 um of the pin
+source flow/idle_outputs.tcl
+set via_room [list [expr {round(0.21 * $dbu)}] [expr {round(0.29 * $dbu)}]]
+set keepout_index [idle_keepout_index $block]
+proc covers {outer inner} {
+    expr {[rect_clip $inner $outer] eq $inner}
+}
+
+set idle [idle_outputs $block]
+set idle_faults 0
+set listed {}
+foreach iterm $idle {
+    set inst [$iterm getInst]
+    set name [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]
+    if {[regexp {^(spare_[0-9]+)_(.*)$} $name -> group pin]} {
+        dict lappend listed "idle outputs of $group:" $pin
+    } else {
+        dict lappend listed "idle output" $name
+    }
+    set found [idle_keepouts_in $keepout_index [idle_rect [$inst getBBox]]]
+    lassign [idle_cell_metal $iterm] shapes
+    set lacking {}
+    set metal1 {}
+    set metal2 {}
+    foreach keepout $found {
+        lappend [string tolower [lindex $keepout 0]] [lindex $keepout 1]
+    }
+    foreach shape $shapes {
+        if {![llength [lmap rect $metal1 { expr {[covers $rect $shape] ? 1 : [continue]} }]]} {
+            set lacking Metal1
+        }
+    }
+    if {![llength $metal2]} {
+        lappend lacking Metal2
+    }
+    set room 0
+    foreach shape $shapes {
+        foreach rect $metal2 {
+            if {![rects_overlap $shape $rect]} {
+                continue
+            }
+            lassign [rect_clip $shape $rect] x1 y1 x2 y2
+            set short [expr {min($x2 - $x1, $y2 - $y1)}]
+            set long [expr {max($x2 - $x1, $y2 - $y1)}]
+            if {$short >= [lindex $via_room 0] && $long >= [lindex $via_room 1]} {
+                set room 1
+            }
+        }
+    }
+    if {[llength $lacking] || !$room} {
+        incr idle_faults
+        if {$idle_faults <= 5} {
+            if {[llength $lacking]} {
+                fault "idle output $name lacks its [join $lacking { and }] keep-out"
+            } else {
+                fault "idle output $name has no room for a Via1 under its Metal2 keep-out"
+            }
+        }
+    }
+}
+if {$idle_faults > 5} {
+    fault "[expr {$idle_faults - 5}] more idle outputs lack their keep-outs"
+}
+dict for {heading pins} $listed {
+    if {$heading eq "idle output"} {
+        foreach pin $pins {
+            puts "idle output $pin"
+        }
+    } else {
+        puts "$heading [join $pins]"
+    }
+}
+set idle_ties [llength [lsearch -all -not [lmap iterm $idle { [$iterm getInst] getName }] spare_*]]
+puts "idle outputs: [llength $idle], $idle_ties of them revision ties, under [dict get $keepout_index count] keep-outs\
+    on Metal1 and Metal2"
+if {$idle_ties != 8} {
+    fault "$idle_ties idle revision tie outputs, 8 expected"
+}
+
 # Pins: edge by interface, signal layers only
 set edges {
     chan_* left

@@ -16,8 +16,8 @@ SIM_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(foreach ram,$(RAM_MASTERS) RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal, \
 		$(KIT_REF)/sg13g2_sram/verilog/$(ram).v)
 
-OWN_CHECK_TARGETS := scan-shift four-state hold-buffers cell-list check-floorplan-final
-OWN_BAD_TARGETS := scan-shift-bad four-state-bad hold-buffers-bad cell-list-bad
+OWN_CHECK_TARGETS := scan-shift four-state hold-buffers cell-list check-floorplan-final idle-outputs
+OWN_BAD_TARGETS := scan-shift-bad four-state-bad hold-buffers-bad cell-list-bad idle-outputs-bad
 
 .PHONY: own-checks own-checks-bad $(OWN_CHECK_TARGETS) $(OWN_BAD_TARGETS) four-state-rtl four-state-netlist
 
@@ -105,6 +105,20 @@ check-floorplan-final:
 		> $(OWN_CHECKS)/check_floorplan_final.log 2>&1; status=$$?; \
 	grep "^utilization\|^revision\|^spares\|^chain\|^FAIL\|^check_floorplan" $(OWN_CHECKS)/check_floorplan_final.log; \
 	[ $$status -eq 0 ] && grep -q "^check_floorplan: pass" $(OWN_CHECKS)/check_floorplan_final.log
+
+# Idle outputs of the revision ties and spare gates, free of the wires and vias of other nets
+idle-outputs:
+	@mkdir -p $(OWN_CHECKS)
+	@[ -f $(LAYOUT_DEF) ] || { echo "idle_outputs: FAIL, no $(LAYOUT_DEF)"; exit 1; }
+	@DEF=$(LAYOUT_DEF) $(if $(IDLE_OUTPUTS_CASE),IDLE_OUTPUTS_CASE=$(IDLE_OUTPUTS_CASE)) openroad -threads $(THREADS) \
+		-no_splash -exit scripts/check_idle_outputs.tcl > $(OWN_CHECKS)/idle_outputs.log 2>&1; status=$$?; \
+	grep "^idle_outputs: " $(OWN_CHECKS)/idle_outputs.log || { tail -5 $(OWN_CHECKS)/idle_outputs.log; \
+		echo "idle_outputs: FAIL, the check ended without a verdict"; }; \
+	[ $$status -eq 0 ] && grep -q "^idle_outputs: PASS" $(OWN_CHECKS)/idle_outputs.log
+
+idle-outputs-bad:
+	$(call expect_failure,idle-outputs IDLE_OUTPUTS_CASE=tests/cases/idle_outputs_bad.tcl,$(OWN_CHECKS)/idle_outputs_bad.log,"idle_bad has a Metal1 wire at .* over the pin of spare_0_nand2_1_0/Y" \
+		"idle_bad has a Metal2 wire at .* over the keep-out of u_config.g_revision.5." "over the pin of spare_1_inv_2_12/Y")
 
 # Hand-off views against the routed block; make views builds them
 VIEW_DIR ?= $(BUILD)/views

@@ -1,5 +1,7 @@
 # Bad placed block for the floorplan check: the output queue turned R90, dm_valid moved to the north
-# edge, chain 2 cut after its scan input and a revision tie moved. The check must report all four.
+# edge, chain 2 cut after its scan input, a revision tie moved, the Metal2 keep-out of revision bit
+# 5's idle tie and the Metal1 keep-outs of a spare NAND2's output taken away, and the idle tie of
+# bit 6 put on a spare input. The check must report all seven.
 set block [ord::get_db_block]
 
 foreach inst [$block getInsts] {
@@ -39,5 +41,41 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus PLACED
         $inst setLocation $x [expr {$y + [[[lindex [$block getRows] 0] getSite] getHeight]}]
         $inst setPlacementStatus FIRM
+    }
+}
+
+# Keep-outs taken away: Metal2 over both ties of bit 5, Metal1 over spare_0_nand2_1_0
+proc drop_keepouts {inst layer} {
+    set cell [$inst getBBox]
+    foreach obstruction [[ord::get_db_block] getObstructions] {
+        set box [$obstruction getBBox]
+        if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne $layer} {
+            continue
+        }
+        if {[$box xMin] >= [$cell xMin] && [$box xMax] <= [$cell xMax]
+            && [$box yMin] >= [$cell yMin] && [$box yMax] <= [$cell yMax]} {
+            odb::dbObstruction_destroy $obstruction
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {[string match {u_config.g_revision?5?.u_revision_bit.u_*} [string map {\\ {}} [$inst getName]]]} {
+        drop_keepouts $inst Metal2
+    }
+}
+drop_keepouts [$block findInst spare_0_nand2_1_0] Metal1
+
+# Bit 6's idle tie drives a spare input, which leaves seven idle revision ties
+foreach inst [$block getInsts] {
+    if {[string match {u_config.g_revision?6?.u_revision_bit.u_*} [string map {\\ {}} [$inst getName]]]} {
+        set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+        if {[$output getNet] eq "NULL" || [llength [[$output getNet] getITerms]] == 1} {
+            set load [[$block findInst spare_1_nand2_1_0] findITerm A]
+            $load disconnect
+            if {[$output getNet] eq "NULL"} {
+                $output connect [odb::dbNet_create $block floorplan_bad_tie]
+            }
+            $load connect [$output getNet]
+        }
     }
 }
