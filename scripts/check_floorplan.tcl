@@ -535,6 +535,9 @@ if {[dict size $visited] != $scan_total} {
     fault "chains hold [dict size $visited] of $scan_total scan flops"
 }
 
+# Port registers on the ungated clocks
+source scripts/port_registers.tcl
+
 if {[llength $faults]} {
     puts "check_floorplan: [llength $faults] faults"
     exit 1

@@ -79,3 +79,20 @@ foreach inst [$block getInsts] {
         }
     }
 }
+
+# The rx FIFO's first storage bit clocked from a clock gate's output
+set gated_clock NULL
+foreach inst [$block getInsts] {
+    if {[string match {sg13g2_slgcp_*} [[$inst getMaster] getName]]} {
+        set gated_clock [[$inst findITerm GCLK] getNet]
+        break
+    }
+}
+foreach inst [$block getInsts] {
+    if {[string match {u_host_link.u_rx_fifo.memory?0?*} [string map {\\ {}} [$inst getName]]]} {
+        set clock [$inst findITerm CLK]
+        $clock disconnect
+        $clock connect $gated_clock
+        break
+    }
+}
