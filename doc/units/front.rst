@@ -479,3 +479,15 @@ seconds with ``tests/unit/gates_front_run.sh``. ``tests/unit/gates_front_bad.sh`
 applies ``tests/cases/gates_front_bad.patch``, which ties the landing gates of
 the history open, to a copy of the RTL and passes only when the testbench
 then fails on those four gates.
+
+The same testbench also checks the reset of the CORDIC. After the last idle
+stretch it runs one more vectoring, (-5000, 9000), resets the core and then
+holds the CORDIC's ``scan_en`` high for one cycle. Both CORDIC gates pass
+that clock, so ``cordic_angle`` takes ``(angle + A[0] + 4) >> 3`` from the
+freshly reset registers and must read 0x2000. In functional mode the reset
+of ``angle`` cannot be seen at any port, because every start loads
+``angle`` before the result register can take it, and the functional
+testbench passes without it. ``tests/unit/mutant_cordic_bad.sh`` removes that
+reset in a copy of the RTL (``tests/cases/mutant_cordic_angle_reset.patch``)
+and passes only when the testbench then reads 0x74A9, the angle of the
+vectoring before the reset plus A[0].

@@ -1,4 +1,5 @@
-// Clock gates of the front end: shut in idle cycles, open at least once under traffic
+// Clock gates of the front end: shut in idle cycles, open at least once under traffic, and
+// the CORDIC's reset state read through its open gates
 `timescale 1ns/1ps
 
 module gates_front_tb;
@@ -135,13 +136,14 @@ module gates_front_tb;
     reg         cordic_start = 1'b0;
     reg  [15:0] cordic_x = 16'd0;
     reg  [15:0] cordic_y = 16'd0;
+    reg         cordic_scan_en = 1'b0;
     wire        cordic_done;
     wire [15:0] cordic_angle;
 
     cordic_vectoring u_cordic (
         .clk(clk),
         .rst_n(rst_n),
-        .scan_en(1'b0),
+        .scan_en(cordic_scan_en),
         .cordic_start(cordic_start),
         .cordic_x(cordic_x),
         .cordic_y(cordic_y),
@@ -300,6 +302,50 @@ module gates_front_tb;
         end
     endtask
 
+    // CORDIC reset state
+    // With scan_en high both CORDIC gates pass every clock, so the result register takes
+    // (angle + A[step] + 4) >> 3 from the vector registers in the first cycle. After a reset
+    // that is 0x2000, while a register that kept its value from the vectoring before shows up
+    // as another angle.
+    localparam [15:0] RESET_ANGLE = 16'h2000;
+
+    reg [15:0] reset_angle;
+    reg        reset_vectoring_done = 1'b0;
+    integer    wait_cycles;
+
+    task cordic_reset_check;
+        begin
+            cordic_x = -16'd5000;
+            cordic_y = 16'd9000;
+            cordic_start = 1'b1;
+            @(posedge clk);
+            #1;
+            cordic_start = 1'b0;
+            wait_cycles = 0;
+            while (!cordic_done && wait_cycles < 40) begin
+                @(posedge clk);
+                #1;
+                wait_cycles = wait_cycles + 1;
+            end
+            reset_vectoring_done = cordic_done;
+
+            core_rst_n = 1'b0;
+            repeat (4) @(posedge clk);
+            #1;
+            core_rst_n = 1'b1;
+            while (rst_n !== 1'b1) begin
+                @(posedge clk);
+                #1;
+            end
+
+            cordic_scan_en = 1'b1;
+            @(posedge clk);
+            #1;
+            cordic_scan_en = 1'b0;
+            reset_angle = cordic_angle;
+        end
+    endtask
+
     initial begin
         #20;
         core_rst_n = 1'b1;
@@ -341,6 +387,8 @@ module gates_front_tb;
         #1;
         idle_stretch;
 
+        cordic_reset_check;
+
         report;
         $finish;
     end
@@ -370,10 +418,20 @@ module gates_front_tb;
                              gate_name[k], idle_cycles, traffic_open[k], traffic_cycles);
                 end
             end
+            if (!reset_vectoring_done) begin
+                $display("gates_front_tb: FAIL u_cordic no cordic_done in 40 cycles before the reset");
+                failures = failures + 1;
+            end else if (reset_angle !== RESET_ANGLE) begin
+                $display("gates_front_tb: FAIL u_cordic angle %h after a reset with scan_en high, want %h",
+                         reset_angle, RESET_ANGLE);
+                failures = failures + 1;
+            end else begin
+                $display("gates_front_tb: PASS u_cordic angle %h after a reset with scan_en high", reset_angle);
+            end
             if (failures == 0) begin
                 $display("gates_front_tb PASS");
             end else begin
-                $display("gates_front_tb FAIL (%0d gates)", failures);
+                $display("gates_front_tb FAIL (%0d failed)", failures);
             end
         end
     endtask
