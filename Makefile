@@ -346,13 +346,14 @@ unit:
 	sh tests/unit/gates_control_run.sh
 	sh tests/unit/gates_scheduler_run.sh
 
-# Bad cases of the clock-gate benches: one gate tied open in a copy of the RTL, which each bench
-# must fail
+# Bad cases of the clock-gate benches (one gate tied open in a copy of the RTL) and of the unit
+# checks of surviving mutants (the mutant as a patch): each bench must fail
 gates-bad:
 	sh tests/unit/gates_front_bad.sh
 	sh tests/unit/gates_search_bad.sh
 	sh tests/unit/gates_control_run.sh bad
 	sh tests/unit/gates_scheduler_bad.sh
+	sh tests/unit/mutant_cordic_bad.sh
 
 # Control unit benches alone. RTL_DEFINES names a file of defines read ahead of the decoder.
 unit-control:
