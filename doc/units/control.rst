@@ -166,8 +166,13 @@ registers stay on ``core_clk`` as well.
 ``tests/unit/gates_scheduler_run.sh`` holds every enable low through 3,000
 idle cycles after reset and 3,000 after the last record closes, with
 samples running, and sees each gate open while 16 bursts are issued and 16
-dropped. Its bad case ties ``u_release_gate`` open
-(``tests/unit/gates_scheduler_bad.sh``).
+dropped. Every drop must also reach its stream's error word. In a last
+phase streams 1 and 14 lose five bursts of eight symbols each to a full
+output queue, so their counts pass 32 and the carry into bit 5 is checked
+(the other streams take no samples then, which keeps the phase to about
+6,500 cycles). Its bad cases tie ``u_release_gate`` open
+(``tests/unit/gates_scheduler_bad.sh``) and read bit 5 of stream 1's count
+as 0 in its increment (``tests/unit/mutant_drop_count_bad.sh``).
 
 Slot tracker
 ------------

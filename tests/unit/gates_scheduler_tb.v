@@ -1,5 +1,6 @@
 `timescale 1ns/1ps
-// Clock gates of job_scheduler, closed while no burst is open and opened by bursts and drops
+// Clock gates of job_scheduler, closed while no burst is open and opened by bursts and drops,
+// with every drop counted in its stream's error word
 module gates_scheduler_tb;
 
     localparam GATES = 85;
@@ -122,13 +123,16 @@ module gates_scheduler_tb;
         end
     endfunction
 
-    // one sample per cycle, the streams in turn
+    // one sample per cycle, the streams in turn, or streams 1 and 14 alone in the long drop runs
     integer cycle = 0;
+    integer sampled;
+    reg     long_runs = 1'b0;
 
     always @(posedge clk) begin
         cycle <= cycle + 1;
+        sampled = long_runs ? ((cycle % 2) ? 14 : 1) : cycle % 16;
         if (rst_n) begin
-            stream_count[(cycle % 16) * 24 +: 24] <= stream_count[(cycle % 16) * 24 +: 24] + 24'd1;
+            stream_count[sampled * 24 +: 24] <= stream_count[sampled * 24 +: 24] + 24'd1;
         end
     end
 
@@ -155,6 +159,7 @@ module gates_scheduler_tb;
     // idle checks and open counts
     reg     idle = 1'b0;
     integer errors = 0;
+    integer idle_opened = 0;
     integer idle_cycles = 0;
     integer active_cycles = 0;
     integer opened [0:GATES-1];
@@ -181,6 +186,7 @@ module gates_scheduler_tb;
                         if (first_open[i] < 0) begin
                             $display("FAIL %0s: enable %b in idle cycle %0d", gate_name(i), enable[i], cycle);
                             first_open[i] = cycle;
+                            idle_opened = idle_opened + 1;
                             errors = errors + 1;
                         end
                     end else begin
@@ -191,20 +197,31 @@ module gates_scheduler_tb;
         end
     end
 
-    // one acquisition per stream, its symbols due about 50 writes later
+    // one acquisition, its first symbol due about 50 writes later
+    integer lost [0:15];
     integer s;
+
+    task open_burst;
+        input integer stream;
+        begin
+            @(negedge clk);
+            acq_valid = 1'b1;
+            acq_stream = stream;
+            acq_timing = stream_count[stream * 24 +: 24] - 24'd160;
+            acq_frac = 16'h1234 + stream;
+            acq_int = stream;
+            if (queue_free == 9'd0) begin
+                lost[stream] = lost[stream] + data_symbols;
+            end
+            @(negedge clk);
+            acq_valid = 1'b0;
+        end
+    endtask
 
     task open_bursts;
         begin
             for (s = 0; s < 16; s = s + 1) begin
-                @(negedge clk);
-                acq_valid = 1'b1;
-                acq_stream = s;
-                acq_timing = stream_count[s * 24 +: 24] - 24'd160;
-                acq_frac = 16'h1234 + s;
-                acq_int = s;
-                @(negedge clk);
-                acq_valid = 1'b0;
+                open_burst(s);
                 repeat (5) @(negedge clk);
             end
         end
@@ -230,17 +247,62 @@ module gates_scheduler_tb;
     integer drops = 0;
     integer releases = 0;
     integer jobs = 0;
+    reg [15:0] released = 16'd0;
 
     always @(posedge clk) begin
         if (symbol_dropped) drops = drops + 1;
         if (stream_release != 16'd0) releases = releases + 1;
+        released = released | stream_release;
         if (job_valid && job_ready && job_data) jobs = jobs + 1;
     end
+
+    // Error words. Every symbol of a burst opened while the output queue is full is lost, and
+    // its stream's next word must count all of them from symbol 0.
+    integer words = 0;
+    integer reported = 0;
+    integer word_stream;
+
+    always @(posedge clk) begin
+        if (err_valid && err_ready) begin
+            word_stream = err_word[15:12];
+            words = words + 1;
+            reported = reported + err_word[46:36];
+            if (err_word[47] || err_word[46:36] != lost[word_stream] || err_word[35:16] != 20'd0
+                || err_word[11:6] != 6'd0 || err_word[5:3] != 3'd0 || err_word[2:0] != 3'b111) begin
+                $display("FAIL error word %h: stream %0d lost %0d from symbol %0d, expected %0d from symbol 0",
+                         err_word, word_stream, err_word[46:36], err_word[5:3], lost[word_stream]);
+                errors = errors + 1;
+            end
+            lost[word_stream] = 0;
+        end
+    end
+
+    task check_reported;
+        begin
+            for (s = 0; s < 16; s = s + 1) begin
+                if (lost[s] != 0) begin
+                    $display("FAIL stream %0d: %0d lost symbols without an error word", s, lost[s]);
+                    errors = errors + 1;
+                    lost[s] = 0;
+                end
+            end
+            if (reported != drops) begin
+                $display("FAIL %0d drops, %0d counted in error words", drops, reported);
+                errors = errors + 1;
+            end
+        end
+    endtask
+
+    integer run;
+    integer waited;
 
     integer busiest;
     integer busiest_count;
 
     initial begin
+        for (s = 0; s < 16; s = s + 1) begin
+            lost[s] = 0;
+        end
         repeat (3) @(posedge clk);
         #1 rst_n = 1'b1;
 
@@ -265,6 +327,38 @@ module gates_scheduler_tb;
             $display("FAIL expected 32 drops and 32 releases");
             errors = errors + 1;
         end
+        check_reported;
+
+        // Long drop runs: five bursts of eight symbols on streams 1 and 14 with the queue full,
+        // so that both drop counts pass 32 and carry through bit 5. Only these two streams take
+        // samples, one every other cycle, which keeps the 80 drops to about 6,500 cycles.
+        data_symbols = 4'd8;
+        long_runs = 1'b1;
+        queue_free = 9'd0;
+        for (run = 0; run < 5; run = run + 1) begin
+            released = 16'd0;
+            open_burst(1);
+            repeat (5) @(negedge clk);
+            open_burst(14);
+            waited = 0;
+            while (!(released[1] && released[14]) && waited < 4000) begin
+                @(negedge clk);
+                waited = waited + 1;
+            end
+            if (waited >= 4000) begin
+                $display("FAIL long run %0d: streams 1 and 14 not released after 4000 cycles", run);
+                errors = errors + 1;
+            end
+        end
+        queue_free = 9'd256;
+        wait_drained(20000);
+        long_runs = 1'b0;
+        $display("long drops: %0d drops, %0d releases, %0d error words", drops, releases, words);
+        if (drops != 112 || releases != 42) begin
+            $display("FAIL expected 112 drops and 42 releases");
+            errors = errors + 1;
+        end
+        check_reported;
 
         // idle again, with every record closed
         repeat (10) @(negedge clk);
@@ -286,10 +380,10 @@ module gates_scheduler_tb;
                 busiest_count = opened[i];
             end
         end
-        $display("idle: %0d cycles, every enable low: %0s", idle_cycles, (errors == 0) ? "yes" : "no");
+        $display("idle: %0d cycles, every enable low: %0s", idle_cycles, (idle_opened == 0) ? "yes" : "no");
         $display("activity: %0d cycles, most open %0s in %0d", active_cycles, gate_name(busiest), busiest_count);
         if (errors == 0) begin
-            $display("PASS %0d gates closed in idle cycles and opened by bursts and drops", GATES);
+            $display("PASS %0d gates closed in idle cycles and opened by bursts and drops, %0d drops counted", GATES, drops);
             $display("gates_scheduler_tb PASS");
         end else begin
             $display("gates_scheduler_tb FAIL: %0d errors", errors);
