@@ -332,7 +332,7 @@ check-floorplan-bad: $(BUILD)/6_detail_place.def
 		&& grep -q "g_revision.5..u_revision_bit.u_[a-z]*/L_[HILO]* lacks its Metal2 keep-out" $(LOGS)/check_floorplan_bad.log \
 		&& grep -q "spare_0_nand2_1_0/Y lacks its Metal1 keep-out" $(LOGS)/check_floorplan_bad.log \
 		&& grep -q "7 idle revision tie outputs, 8 expected" $(LOGS)/check_floorplan_bad.log \
-		&& grep -q "port register u_host_link.u_rx_fifo.memory.0.* sits behind a clock gate" $(LOGS)/check_floorplan_bad.log \
+		&& grep -q "port register u_host_link.u_rx_fifo.memory.*0.* sits behind a clock gate" $(LOGS)/check_floorplan_bad.log \
 		&& echo "check-floorplan-bad: failed as expected"
 
 # Unit benches of the RTL units against their bit-accurate models
