@@ -650,7 +650,10 @@ control_link_tb        8.695 and 20 ns clocks at a seed-dependent phase; 24     
                        reached host_clk no rx handshake, and on host_tx
                        only the word on offer, then the abort word if its
                        report was open; every packet whole, a marker or
-                       closed by an abort, no word withdrawn
+                       closed by an abort, no word withdrawn; a consumer
+                       that raises rx_ready only after rx_valid, with
+                       every word on rx_valid within 16 core cycles of
+                       its write (at most 4 at seeds 7, 11 and 23)
 gates_control_tb       tracker, decoder and link joined as in the top; every     pass
                        new clock gate's enable low in 1,500 idle core cycles
                        after the sweep and 1,500 after the traffic; between
@@ -666,7 +669,12 @@ cleared by a core reset, the cut-packet discard removed, and a data job
 dropped one write late. The link testbench also fails on a host link whose
 tx side waits for ``link_up`` to fall (words of the old epoch offered after
 the reset, 35 to 47 faults a seed), and the tracker testbench on a frame end
-taken from a change of bit ``slot_shift + 4``. The gates testbench fails on
+taken from a change of bit ``slot_shift + 4``. The link testbench fails on
+``tests/cases/mutant_rx_slot_free.patch`` as well, where the rx output
+register counts as free only while ``rx_ready`` is high, so an empty register
+waits for ``rx_ready`` before it loads (``sh
+tests/unit/mutant_rx_slot_free_bad.sh`` applies it and expects the failure
+``rx_valid waits for rx_ready`` at all three seeds). The gates testbench fails on
 ``tests/cases/gates_control_bad.patch``, which ties the enable of
 ``u_report_gate`` to 1 in a copy of the RTL (``sh
 tests/unit/gates_control_run.sh bad`` applies it and expects that failure).

@@ -210,14 +210,21 @@ module control_link_tb;
     integer     markers_alone = 0;
     integer     markers_closing = 0;
     reg         host_reset_recent = 1'b0;
+    reg         rx_ready_after_valid = 1'b0;
+    integer     rx_taken = 0;
 
     always @(posedge core_clk or negedge rst_n) begin
         if (!rst_n) begin
             rx_ready <= 1'b0;
             core_position <= 4'd0;
         end else begin
-            rx_ready <= ($random(seed) & 3) != 0;
+            if (rx_ready_after_valid) begin
+                rx_ready <= rx_valid & ~rx_ready & (($random(seed) & 1) != 0);
+            end else begin
+                rx_ready <= ($random(seed) & 3) != 0;
+            end
             if (rx_valid && rx_ready) begin
+                rx_taken = rx_taken + 1;
                 if (rx_data == 32'd0 && rx_last) begin
                     if (core_position == 4'd0) begin
                         markers_alone = markers_alone + 1;
@@ -262,6 +269,28 @@ module control_link_tb;
                     end
                 end
             end
+        end
+    end
+
+    // A consumer may hold rx_ready low until it sees rx_valid, so a word that the host has
+    // handed over must reach rx_valid while rx_ready is low. The count of words in flight is
+    // exact only between resets, so it is taken from a quiet link at the start of the phase.
+    localparam RX_WAIT_LIMIT = 16;
+    integer rx_in_flight_base = 0;
+    integer rx_wait = 0;
+    integer worst_rx_wait = 0;
+
+    always @(posedge core_clk) begin
+        if (rx_ready_after_valid && !rx_valid && rx_handshakes - rx_taken > rx_in_flight_base) begin
+            rx_wait = rx_wait + 1;
+        end else begin
+            rx_wait = 0;
+        end
+        if (rx_wait > worst_rx_wait) begin
+            worst_rx_wait = rx_wait;
+        end
+        if (rx_wait == RX_WAIT_LIMIT) begin
+            fail("rx_valid waits for rx_ready");
         end
     end
 
@@ -449,6 +478,7 @@ module control_link_tb;
     real    width;
     integer reopen;
     integer worst_reopen = 0;
+    integer packets_before;
 
     initial begin
         #100;
@@ -542,6 +572,19 @@ module control_link_tb;
             join
         end
         settle;
+
+        // consumer that raises rx_ready only while rx_valid is high
+        rx_in_flight_base = rx_handshakes - rx_taken;
+        packets_before = packets_received;
+        rx_ready_after_valid = 1'b1;
+        #20000;
+        settle;
+        rx_ready_after_valid = 1'b0;
+        $display("rx_ready after rx_valid: %0d rx packets, rx_valid at most %0d core cycles after a word was due",
+                 packets_received - packets_before, worst_rx_wait);
+        if (packets_received - packets_before < 50) begin
+            fail("too little traffic with rx_ready after rx_valid");
+        end
 
         $display("link: %0d core resets (%0d cut an rx packet, %0d with a report on its way), %0d aborts, %0d lone markers, %0d markers after host resets",
                  core_resets, core_cuts, quiet_resets, aborts, markers_alone, markers_closing);

@@ -3,7 +3,12 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-build=build/control/sim
+# RTL_DIR and BUILD_DIR name another copy of the RTL and another build folder, and an argument
+# runs that testbench alone, as a bad case does:
+# RTL_DIR=COPY BUILD_DIR=FOLDER sh tests/unit/control_run.sh control_link_tb
+rtl=${RTL_DIR:-rtl}
+build=${BUILD_DIR:-build/control/sim}
+only=${1:-}
 mkdir -p "$build"
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -37,6 +42,9 @@ failed=0
 run() {
     name=$1
     shift
+    if [ -n "$only" ] && [ "$only" != "$name" ]; then
+        return
+    fi
     if ! iverilog -g2005 -gno-specify -DFUNCTIONAL $revision_define -o "$build/$name.vvp" "$@" > "$build/$name.compile.log" 2>&1; then
         echo "$name: does not compile"
         cat "$build/$name.compile.log"
@@ -55,18 +63,22 @@ run() {
 }
 
 plusargs=""
-run control_decoder_tb tests/unit/control_decoder_tb.v $rtl_defines rtl/config_decoder.v rtl/revision_bit.v \
-    rtl/clock_gate.v "$build/clock_gate_cell.v" "$build/tie_cells.v" "$cells/sg13g2_udp.v"
-run control_tracker_tb tests/unit/control_tracker_tb.v rtl/slot_tracker.v rtl/slot_ram.v \
+run control_decoder_tb tests/unit/control_decoder_tb.v $rtl_defines "$rtl/config_decoder.v" "$rtl/revision_bit.v" \
+    "$rtl/clock_gate.v" "$build/clock_gate_cell.v" "$build/tie_cells.v" "$cells/sg13g2_udp.v"
+run control_tracker_tb tests/unit/control_tracker_tb.v "$rtl/slot_tracker.v" "$rtl/slot_ram.v" \
     "$srams/RM_IHPSG13_1P_256x64_c2_bm_bist.v" "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-    rtl/clock_gate.v "$build/clock_gate_cell.v" "$cells/sg13g2_udp.v"
-run control_scheduler_tb tests/unit/control_scheduler_tb.v rtl/job_scheduler.v rtl/clock_gate.v \
+    "$rtl/clock_gate.v" "$build/clock_gate_cell.v" "$cells/sg13g2_udp.v"
+run control_scheduler_tb tests/unit/control_scheduler_tb.v "$rtl/job_scheduler.v" "$rtl/clock_gate.v" \
     "$build/clock_gate_cell.v" "$cells/sg13g2_udp.v"
 for seed in 7 11 23; do
     plusargs="+seed=$seed"
-    run control_link_tb tests/unit/control_link_tb.v rtl/host_link.v rtl/async_fifo.v rtl/sync_cell.v rtl/reset_sync.v \
-        rtl/clock_gate.v "$build/clock_gate_cell.v" "$cells/sg13g2_udp.v"
+    run control_link_tb tests/unit/control_link_tb.v "$rtl/host_link.v" "$rtl/async_fifo.v" "$rtl/sync_cell.v" "$rtl/reset_sync.v" \
+        "$rtl/clock_gate.v" "$build/clock_gate_cell.v" "$cells/sg13g2_udp.v"
 done
 
+if [ $((passed + failed)) -eq 0 ]; then
+    echo "no testbench named $only"
+    failed=1
+fi
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
