@@ -173,6 +173,17 @@ foreach inst $rams {
 # Keep-outs around the RAMs
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# Soft blockage at the east mouth of the FFT channel
+# F1's read data leave the channel eastward round F1's corner, and with the clock gates global
+# routing overflowed there by one to three tracks in every run. Global placement keeps its cells
+# out of the corner, so its tracks are left to those wires; repairs may still place buffers there.
+set f1_box [[$block findInst [lindex $fft 1]] getBBox]
+set mouth_x0 [expr {[$f1_box xMax] - round($fft_mouth_width / 2.0 * $dbu)}]
+set mouth_y1 [expr {[$f1_box yMin] - round($macro_halo * $dbu)}]
+set mouth [odb::dbBlockage_create $block $mouth_x0 [expr {$mouth_y1 - round($fft_mouth_height * $dbu)}] \
+    [expr {$mouth_x0 + round($fft_mouth_width * $dbu)}] $mouth_y1]
+$mouth setSoft
+
 # West pins: the channelizer, at mid-height of the history stack
 set history_bottom [[[$block findInst [lindex $history 0]] getBBox] yMin]
 set history_top [[[$block findInst [lindex $history 3]] getBBox] yMax]

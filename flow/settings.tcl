@@ -51,6 +51,9 @@ set macro_halo 10.0
 set history_setback 60.0
 set fft_channel 150.0
 set read_channel 80.0
+# Soft placement blockage at the east mouth of the FFT channel, below F1's corner
+set fft_mouth_width 60.0
+set fft_mouth_height 60.0
 set back_gap 8.0
 
 # North edge: host pins, then the slot map, then clock, reset, test and scan pins
@@ -132,7 +135,8 @@ set max_displacement {500 100}
 
 # Clock trees
 # Liberty's fanout limit of 8 binds the tree too, so leaf clusters hold at most 8 registers.
-set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# With most leaves behind clock gates, buf_2 serves many leaf clusters and draws less than buf_4.
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
 set clock_max_skew 0.15
