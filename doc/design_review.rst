@@ -333,3 +333,70 @@ described in the verification plan.
        with both clock ports pulsed together within 1 ns, and an exception
        waits on the chip's test plan.
      - integration notes, Scan (capture)
+   * - R7-1
+     - Ranking banks by their enable's duty misses the largest idle bank:
+       the 16-entry search queue ring (1,488 flops) loads every cycle with
+       no enable while its entries are empty in most cycles, and the
+       broadcast and shift-add registers are left out the same way, while
+       the lanes, phase accumulators and RAM selects are gated already.
+     - high
+     - Banks are ranked by the share of cycles in which their new value is
+       needed (measured from an RTL run of the workload); the ring's
+       payload is gated per entry by need, the broadcast and shift-add
+       registers by the sample's arrival; the RAMs' read enables and the
+       clock tree are worked as well.
+     - make power-table: the table per unit and bank of release 1.1 and of
+       release 1.2 (runs/power-table-1.1.rst, runs/power-table-1.2.rst);
+       the ring's gates in ``gates_search_tb``
+   * - R7-2
+     - A gate with an inner qualifier behind it lets a forced-open mutant
+       survive, an enable widened for timing corrupts state, and the locked
+       testbench cannot be extended, so survivors can push control mutants
+       under their bar.
+     - high
+     - Each new gate's enable is its bank's load condition and the bank is
+       assigned in every branch behind it; valid flags and counters keep
+       exact enables of their own; the mutant draw ran as soon as the RTL
+       passed the bench; each survivor has a unit check or a reason.
+     - signoff-function on the gated RTL before layout (29 of 30, 17 of
+       20) and the release run; make gates-bad (each gate bench fails with
+       one gate tied open, and three survivors fail a unit check)
+   * - R7-3
+     - The rx FIFO storage takes ``host_rx_tdata`` straight from the pins,
+       so gating it would put gate subtrees on port paths held to a narrow
+       window.
+     - medium
+     - The rx storage stays ungated with the other port registers; only
+       the tx FIFO storage, written on ``core_clk`` from registers, is
+       gated, per word.
+     - floorplan check (port registers listed, none behind a gate, with a
+       bad case); sign-off port skew
+   * - R7-4
+     - With ideal clocks until the tree is built, a gate's early clock is
+       invisible at placement and global routing.
+     - medium
+     - While clocks are ideal every gate's clock pin has a latency of -0.8
+       ns (its output 0), removed when the tree is built; the gate-enable
+       paths are a timing group of their own at every stage.
+     - reports ``*_gate_enable.rpt`` of placement, tree, global route and
+       routing, with their worst slack in the power run record; make
+       gate-latency-bad
+   * - R7-5
+     - An idle tie output has no net, so the released routing of release
+       1.1 ran a clock leaf over bit 0's tie-low, and the revision trial had
+       to reroute that clock net as well.
+     - medium
+     - Keep-outs on Metal1 and Metal2 over every idle output of the
+       revision ties and spare gates, from the spares stage to the released
+       DEF; the change stage frees only those of the pins it connects.
+     - floorplan check and make idle-outputs on the routed DEF, each with
+       a bad case; the 0x21 trial on release 1.2 routes only its own nets
+   * - R7-6
+     - Revision 0x20 changes bits [23:16] of every status report, and the
+       locked bench expects 0x11 unless its define is set.
+     - low
+     - The revision is the one stated change at the ports; the design
+       description gives the bench its ``EXPECTED_REVISION`` beside the
+       RTL's revision.
+     - all ten runs of the locked bench at 0x20 (sign-off bench check),
+       make revision-bad
