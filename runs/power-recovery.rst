@@ -131,7 +131,7 @@ clock                    14.83 mW     8.40 mW
 sequential               36.73 mW     12.24 mW
 combinational            2.26 mW      2.11 mW
 macro                    1.23 mW      0.36 mW
-workload energy          88.4 uJ      37.1 uJ
+workload energy          88.35 uJ     37.10 uJ
 ======================== ============ ============ ============
 
 The steps, each from the sign-off's power check on a routed build: the
