@@ -53,22 +53,31 @@ port that brings it to the latency of the core tree, because both ports
 are driven from one tester clock in shift. A chip that balances its own
 tree against the block should take the mean arrival at the block's
 registers, from the sign-off timing on extracted parasitics (run
-release-11 of the README):
+release-12 of the README):
 
 ============ ============ ============ ============ ====================
 clock        slow         typical      fast         sinks
 ============ ============ ============ ============ ====================
-core_clk     1.98 ns      1.26 ns      0.84 ns      12,852 registers
-host_clk     2.11 ns      1.33 ns      0.91 ns      357 registers
+core_clk     1.83 ns      1.19 ns      0.81 ns      12,852 registers
+host_clk     1.84 ns      1.16 ns      0.79 ns      357 registers
 ============ ============ ============ ============ ====================
 
 The registers include the 80 spare flops (77 on ``core_clk``, 3 on
 ``host_clk``). The sign-off measures 0.19 ns of clock skew over all paths
-and 0.07 ns between the registers at the ports.
+and 0.10 ns between the registers at the ports.
+
+Release 1.2 clocks 11,396 of the 13,129 function registers through 240
+clock gates (``sg13g2_slgcp_1``) inside the block. The trees are built
+through the gates, so the arrivals above are those at the registers behind
+them. Every gate passes the clock while ``scan_en`` is high, so scan
+shift sees the whole tree. The port registers, the synchronizers and the
+spare flops are not behind a gate. A gate's clock pin sees the clock 0.5
+to 1.0 ns (slow) before its registers, and its enable is timed to that
+earlier edge inside the block; nothing of it reaches the ports.
 
 The RAM clock pins are not part of the register tree. They hang on their
 own chains of inverters from a buffer at the ``core_clk`` port, so every
-RAM is clocked at least 0.9 ns (slow) and 0.38 ns (fast) before the
+RAM is clocked at least 0.84 ns (slow) and 0.30 ns (fast) before the
 registers that drive its inputs. A chip that builds its own clock to the
 ports sees only their loads.
 
@@ -97,10 +106,11 @@ The supply pins are the vertical TopMetal1 straps (VDD and VSS). Static IR
 drop was analysed with sources where the chip's TopMetal2 straps cross
 them. We assume horizontal TopMetal2 straps every 150 um for each rail,
 with the VDD and VSS straps 75 um apart (361 VDD and 363 VSS feed points),
-each point held at the full supply. The block's own drop is 0.77 mV
-(0.064% of 1.2 V) on the worst rail (release-11), so of the 3% that the requirements
+each point held at the full supply. The block's own drop is 1.21 mV
+(0.10% of 1.2 V) on the worst rail (release-12), so of the 3% that the requirements
 allow per rail, 2.9% (about 35 mV) is left to the chip's grid from its
-pads down to these points.
+pads down to these points. Release 1.1 read 0.77 mV at more than twice
+the power; the rise was not traced further.
 
 The points are generated from the power grid by ``make power-sources``
 into ``signoff/muskie_sync.power.toml``, which the sign-off configuration

@@ -1,6 +1,91 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 of ``muskie_sync`` is the routed block of commit a0cfaba and
+its views. It cuts the power of the workload run from 55.06 mW to 23.12 mW
+at the typical corner with clock gates, on the frozen outline and with the
+function unchanged cycle for cycle at the ports but for the revision
+(0x20). ``make signoff`` from a clean checkout of a0cfaba beside the locked
+limits and testbench rebuilt it from the RTL to the filled GDS (run
+``release-12``), and its DEF, netlist and GDS are equal byte for byte to
+those of the build on which the record was written. The results of the
+runs on that build are in ``runs/release-1.2.rst``, and
+``runs/power-recovery.rst`` gives the power work.
+
+What is new
+~~~~~~~~~~~
+
+* 190 clock gates in the RTL, 240 in all, each on the load condition of
+  the bank it clocks, with 86.8% of the function's registers behind a gate
+  (plan, Power recovery; the units' documents list every gate). The
+  search queue ring's payload is gated per entry by whether the entry
+  moving in is in use.
+* The single-port RAMs read only on reads.
+* While clocks are ideal the gates' clock pins are timed 0.8 ns early, and
+  the gate-enable paths are reported as a group of their own at every
+  stage.
+* The idle outputs of the revision ties and spare gates lie under
+  keep-outs on Metal1 and Metal2 in the released routing, and a metal-only
+  change frees only those of the pins it connects.
+* The revision is 0x20. The design description gives the testbench its
+  expected revision, and the testbench is unchanged.
+* ``make power-table`` gives the power per unit and register bank of the
+  workload run.
+* Release 1.1's record is ``runs/release_record_1.1.toml``; the record of
+  this release is ``runs/release_record.toml``.
+
+Figures at hand-off
+~~~~~~~~~~~~~~~~~~~
+
+Worst slack of the sign-off timing on extracted parasitics with 5% OCV, in
+ns:
+
+============ ================= ========= =========
+mode         corner            setup     hold
+============ ================= ========= =========
+func         slow_1p08V_125C   1.021     0.252
+func         typ_1p20V_25C     1.936     0.142
+func         fast_1p32V_m40C   2.236     0.071
+shift        slow_1p08V_125C   16.429    0.252
+shift        typ_1p20V_25C     19.116    0.142
+shift        fast_1p32V_m40C   20.595    0.071
+============ ================= ========= =========
+
+=============================== ==========================================
+figure                          result
+=============================== ==========================================
+power, workload run, typical    23.12 mW (goal at most 38.5 mW)
+clock gates                     240, with 11,396 of 13,129 function
+                                registers behind them
+static IR drop, worst rail      0.10% (1.21 mV), on the assumed chip grid
+hold buffers                    2.22% of the function's cell area (2,615
+                                buffers), spares left out
+placed cells                    72,154 with the spares
+synthesized cells               55,997
+clock skew, port skew           0.19 ns, 0.10 ns
+die                             2,486.40 x 1,666.98 um, as release 1.1
+revision                        0x20
+=============================== ==========================================
+
+Left out or open
+~~~~~~~~~~~~~~~~
+
+The items of release 1.1 stand, with these changes:
+
+* Glitch power is not in the power figures, and nothing is claimed for it.
+* Gates on the output queue's registers failed the sign-off's simulator
+  and were taken out; the cause was not found.
+* Some banks of the search unit, the configuration decoder and the job
+  scheduler stay ungated because their load conditions pass long
+  arithmetic; the units' documents name them.
+* Three survivors of the mutant draw are caught by unit checks, which the
+  sign-off does not count; one more survives with its reason.
+* An idle output no longer carries other wiring, so the 1.1 item on idle
+  tie pins is closed for this release.
+
 Release 1.1
 -----------
 
