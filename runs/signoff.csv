@@ -33,3 +33,20 @@ muskie_sync-eco,setup_slack_ns,1.23973
 muskie_sync-eco,synth_cells,60680
 muskie_sync-eco,timed_endpoints,67060
 muskie_sync-eco,wire_length_um,3.87529e+06
+muskie_sync-eco12,bench_acq_cycles,6444
+muskie_sync-eco12,bench_contended_latency_cycles,5808
+muskie_sync-eco12,bench_latency_cycles,269
+muskie_sync-eco12,bench_search_cycles,465
+muskie_sync-eco12,cell_area_um2,1.43835e+06
+muskie_sync-eco12,core_area_um2,4.05524e+06
+muskie_sync-eco12,die_area_um2,4.14478e+06
+muskie_sync-eco12,excepted_endpoints,204
+muskie_sync-eco12,exceptions,12
+muskie_sync-eco12,hold_slack_ns,0.07115
+muskie_sync-eco12,max_delays_ns,8.695
+muskie_sync-eco12,period_ns,8.695
+muskie_sync-eco12,power_mw,23.1197
+muskie_sync-eco12,setup_slack_ns,1.0213
+muskie_sync-eco12,synth_cells,55997
+muskie_sync-eco12,timed_endpoints,67296
+muskie_sync-eco12,wire_length_um,3.9393e+06
