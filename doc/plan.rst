@@ -274,6 +274,50 @@ rounds up to r have; the search section gives the full argument. The
 workload measures 6,444 cycles for the worst of 16 bursts in one slot,
 against 13,800.
 
+Power
+-----
+
+The workload run (16 bursts in one slot, 1.6 ms) sets the power target:
+at most 38.5 mW at the typical corner from release 1.2, 30% below the
+55.06 mW of release 1.1. Almost all of release 1.1's power followed the
+clock. A flop that is clocked every cycle draws about 4.9 uW from its
+clock pin and about 1.7 uW of leaf-net power, whether or not it loads,
+while a flop behind a closed gate draws about 0.15 uW. So the power is
+taken out where registers are clocked without need.
+
+*What is gated.* A bank of eight or more flops whose new value is needed
+in under about half the cycles of the workload gets a gate through the
+``clock_gate`` wrapper (an ``sg13g2_slgcp_1`` whose test pin takes
+``scan_en``). Need is measured from an RTL run of the workload, not read
+from the RTL's enables, because a bank can load in every cycle with
+nothing to hold: the search queue ring turns every cycle, yet on average
+only 1.9 of its 16 entries are in use. Its stage bits keep turning, and
+each entry's payload is gated on whether the entry moving in is in use.
+
+*Enables.* A gate's enable is the bank's load condition, the select of
+the hold multiplexer that it replaces, and the bank is assigned in every
+branch behind the gate, so that a gate held open changes the stored value.
+A valid flag or a counter that must not repeat a pulse keeps an exact
+enable of its own. A bank whose load condition passes long arithmetic (the
+scheduler's decision, the search's deadline tests, the decoder's packet
+length compare) stays ungated, because its enable would have to settle
+0.8 ns before its registers' edge (Budgets, Clock gates).
+
+*What is not gated.* Port registers (loaded from input pins or driving
+output pins), synchronizers, reset synchronizers and spare flops stay on
+the free clocks, so that no gate subtree sits on a port path and no
+crossing depends on a gate. The floorplan check lists the port registers
+and fails if one sits behind a gate.
+
+*RAMs and tree.* The single-port RAMs read only on reads, since a write
+with the read enable high is charged as a read too. ``sg13g2_buf_2`` is
+among the tree's buffers, since most leaves now sit behind gates.
+
+Release 1.2 measures 23.12 mW with 240 gates and 86.8% of the function's
+registers behind one. The units' documents list every gate with its bank
+and enable, and the power record in ``runs/`` gives the table per unit
+before and after.
+
 Sizing
 ------
 

@@ -64,21 +64,20 @@ floorplan check lists 381 port-register flops in 13 banks and finds none
 behind a gate. The units' documents give each gate with its bank and
 enable.
 
-=================== ======= ======= ==============================================
-unit                gates   flops   banks
-=================== ======= ======= ==============================================
-u_search            31      2,073   ring payload per entry (1,456 flops, enable:
-                                    the entry moving in is in use), shift-add
-                                    outputs, broadcast sample, intake,
-                                    write-back, peak search
-u_scheduler         85      916     per-stream records, drop records, job queue
-                                    entries, flag vectors
-u_tracker, u_config 31      1,345   acquisition queue, report words, RAM data
-u_host_link                         registers, counters, tx FIFO storage per word
-u_capture,          43      1,106   per-stream counts, history RAM registers,
-u_history, u_coarse,                detector pipeline, CORDIC
-u_cordic
-=================== ======= ======= ==============================================
+===================== ======= ======= ==============================================
+unit                  gates   flops   banks
+===================== ======= ======= ==============================================
+u_search              31      2,073   ring payload per entry (1,456 flops, enable:
+                                      the entry moving in is in use), shift-add
+                                      outputs, broadcast sample, intake,
+                                      write-back, peak search
+u_scheduler           85      916     per-stream records, drop records, job queue
+                                      entries, flag vectors
+u_tracker, u_config,  31      1,345   acquisition queue, report words, RAM data
+u_host_link                           registers, counters, tx FIFO storage per word
+u_capture, u_history, 43      1,106   per-stream counts, history RAM registers,
+u_coarse, u_cordic                    detector pipeline, CORDIC
+===================== ======= ======= ==============================================
 
 With the 50 gates of release 1.1 the block has 240 gates, and 11,396 of
 its 13,129 function flops (86.8%) sit behind one, against 5,965 (45.4%).

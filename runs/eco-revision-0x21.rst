@@ -1,0 +1,93 @@
+Metal-only change trial: revision 0x21 on release 1.2
+=====================================================
+
+The metal-only change stage was tried once on release 1.2, as on release
+1.1. The change moves the revision from 0x20 to 0x21, with bit 0 routed
+through the buffer of the nearest spare group. It is judged against the
+RTL at 0x21 and is not released.
+
+Change list
+-----------
+
+``eco/revision_0x21.txt``:
+
+============================== ==============================================
+bit                            edit
+============================== ==============================================
+0 (0 to 1)                     the tie-high drives a new net
+                               ``eco_revision_0`` to the input of
+                               ``spare_68_buf_4_14``, whose output drives the
+                               bit's net ``_002239_``; the tie-low takes the
+                               tie-high's idle net ``_007438_``, and the
+                               buffer's input leaves its tie net
+                               ``spare_68_tie3``
+============================== ==============================================
+
+In release 1.1 a clock leaf wire ran over bit 0's idle tie-low, and that
+trial had to route the clock net anew as well (review finding R7-5). In
+release 1.2 every idle output of the revision ties and spare gates lies
+under keep-outs on Metal1 and Metal2, and the stage took away exactly the
+14 keep-outs of the three pins that the change connects. The list names
+no net beyond the change's own four.
+
+Run
+---
+
+::
+
+  make eco-signoff ECO=eco/revision_0x21.txt ECO_START=build/eco21/start ECO_BUILD=build/eco21 \
+      ECO_DEFINES="MUSKIE_REVISION=8'h21" ECO_BENCH_DEFINES="EXPECTED_REVISION=8'h21" \
+      ECO_SIGNOFF_CONFIG=signoff/muskie_sync_eco12.toml SIGNOFF_ARGS=--record THREADS=4
+
+The start was a copy of the build of 88e6133, whose DEF, netlist and GDS
+equal those of the clean release build of a0cfaba, and the stage went on
+because its digests matched ``runs/release_record.toml``::
+
+  eco start: build/eco21/start matches release 1.2 (a0cfaba, 8 threads)
+  eco route: 14 keep-outs taken away from the connected pins
+  eco route: 71521 nets held with 1087451 shapes
+  eco route: 4 nets to route: _002239_ _007438_ eco_revision_0 spare_68_tie3
+  eco route: 0 routing violations on the rerouted nets
+  eco splice: 3 nets rewired, 1 added, 0 vias added, 71521 nets as released, 14 keep-outs taken away, 8645 kept
+  eco netlist: 0 of 4 rerouted nets with antenna faults
+  eco netlist: 0 routing violations, 0 opens or dead ends in the block
+  check_base_layers: PASS, 10 layers below Metal1 equal, fill included (77 s)
+
+================================= ============
+step                              seconds
+================================= ============
+route in the scratch session      14
+splice and netlist                8
+GDS merge                         15
+metal fill                        276
+Activ fill copy                   12
+base-layer comparison             77
+whole eco-signoff target at 4     4,264
+threads, beside the release run
+================================= ============
+
+Sign-off
+--------
+
+``signoff/muskie_sync_eco12.toml`` freezes the released layout and bounds
+the rerouted nets at the change's four. It ran with ``--record`` at once,
+so that its figures went into ``runs/signoff.csv`` (rows
+``muskie_sync-eco12``)::
+
+  SIGNOFF PASS muskie_sync-eco12: 30 passed; not applicable: rebuilt, levels, faults, record
+
+============================ ==============================================
+check                        result
+============================ ==============================================
+frozen                       placement, base layers, pins, pin order,
+                             outline, clock trees, TopVia1 to TopMetal2:
+                             0 changes each
+goals                        ``nets_rerouted`` 3 (at most 4), ``cells_added``
+                             0, ``power_mw`` 23.12
+bench                        all ten runs at the expected revision 0x21
+slack                        setup +1.021 ns, hold +0.071 ns, equal to the
+                             release's
+============================ ==============================================
+
+Three of the four listed nets carry changed wiring; the tie-high's idle
+net has none. The strict antenna deck was not run on the trial's GDS.
