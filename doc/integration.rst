@@ -125,14 +125,19 @@ sign-off's power analysis at each corner:
 ============================== ============ ============ ============
 figure                         slow         typical      fast
 ============================== ============ ============ ============
-total power                    44.7 mW      55.1 mW      67.3 mW
-clock trees                                 14.8 mW
-leakage                                     0.02 mW
+total power                    19.0 mW      23.1 mW      28.2 mW
+clock trees and gates          6.8 mW       8.4 mW       10.3 mW
+leakage                        0.10 mW      0.02 mW      0.05 mW
 ============================== ============ ============ ============
 
-The typical figures are from the sign-off run release-11, the slow and
-fast totals from ``make power-corners`` on its build. The activity comes from a simulation
-without cell delays, so glitch power is not in them.
+The typical figures are from the sign-off run release-12, the slow and
+fast ones from ``make power-corners`` on its build. Release 1.1 drew 44.7,
+55.1 and 67.3 mW. The activity comes from a simulation without cell
+delays, so glitch power is not in them. Most registers sit behind clock
+gates, so the figures follow the workload's activity more closely than
+release 1.1's did. A workload that keeps more units busy draws more than
+this run; with every gate open the block would draw about what release
+1.1 drew, which was not measured.
 
 Fill
 ----
