@@ -55,3 +55,13 @@ layout chain 961 s, of which ``ci-base-layers`` took 269 s and
 ``view-checks-bad`` 268 s. The run shared the machine with the strict
 antenna deck on the trial's GDS. The layout chain is now the longest group,
 at 16 minutes against the 20 that the requirements aim at.
+
+Release 1.2 added the clock-gate benches, their bad cases and the unit
+checks of three mutants to the unit group (``make gates-bad``), and the
+gate latency's bad case, the idle-output check and its bad case to the
+layout chain. ``.ci/run`` on a fresh clone of 97579a6 with an empty home
+folder passed in 900 s: the function checks 641 s, the unit group 379 s
+and the layout chain 900 s, of which ``view-checks-bad`` took 201 s,
+``ci-base-layers`` 189 s, ``ci-views`` 161 s and the idle outputs with
+their bad case 121 s. The run shared the machine with the release run's
+``--release`` sign-off, the view checks and the deck run.
