@@ -48,6 +48,17 @@ release-11 (96a0638), clean     sign-off     +1.240   0        +0.058   0       
 release-11 --release            sign-off     +1.240   0        +0.058   0          0     2,334,657     release-1.1
 eco-12, revision 0x12 trial     sign-off     +1.240   0        +0.058   0          0     2,334,657     eco-revision-0x12
 eco-12, strict antenna deck     antenna      n/a      n/a      n/a      n/a        0     n/a           eco-revision-0x12
+power-a, gates of 3 units       power        n/a      n/a      n/a      n/a        n/a   n/a           power-recovery
+so-d, all gates (99f7820 flow)  sign-off     +1.176   0        +0.068   0          0     2,307,693     power-recovery
+FFT channel blockage alone      power        n/a      n/a      n/a      0          0     n/a           power-recovery
+blockage and buf_2 in the tree  timing       +1.021   0        +0.071   0          0     n/a           power-recovery
+record run on 88e6133 (rc1)     sign-off     +1.021   0        +0.071   0          0     2,305,956     power-recovery
+decks-12, extra and density     drc          n/a      n/a      n/a      n/a        1     n/a           release-1.2
+release-12 (a0cfaba), clean     sign-off     +1.021   0        +0.071   0          0     2,305,956     release-1.2
+release-12 --release            sign-off     +1.021   0        +0.071   0          0     2,305,956     release-1.2
+antenna-12, strict deck         antenna      n/a      n/a      n/a      n/a        0     n/a           release-1.2
+fill-margin, release-12         timing       +0.759   0        +0.074   n/a        n/a   n/a           release-1.2
+eco-21, revision 0x21 trial     sign-off     +1.021   0        +0.071   0          0     2,305,956     eco-revision-0x21
 =============================== ============ ======== ======== ======== ========== ===== ============= =============================
 
 WNS marked e is the synthesis tool's own layout estimate, or the router's
