@@ -172,16 +172,16 @@ The extraction of the sign-off reads the DEF, which holds no fill, so the
 signed-off timing leaves the fill's capacitance out. ``make fill-margin``
 bounds it: it times the routed netlist on the sign-off's own SPEF with
 every capacitance raised by 15%, more than floating fill at these
-keep-outs adds. Worst slacks in ns (sign-off run r1):
+keep-outs adds. Worst slacks in ns (release-12):
 
 ============ ================= =========== =========== =========== ===========
 mode         corner            setup       setup       hold        hold
                                extracted   x 1.15      extracted   x 1.15
 ============ ================= =========== =========== =========== ===========
-func         slow_1p08V_125C   1.158       1.015       0.313       0.310
-shift        slow_1p08V_125C   15.845      15.590      0.313       0.310
-func         fast_1p32V_m40C   2.248       2.225       0.067       0.066
-shift        fast_1p32V_m40C   20.398      20.319      0.067       0.066
+func         slow_1p08V_125C   1.021       0.759       0.252       0.303
+shift        slow_1p08V_125C   16.429      16.257      0.252       0.303
+func         fast_1p32V_m40C   2.237       2.208       0.071       0.074
+shift        fast_1p32V_m40C   20.595      20.542      0.071       0.074
 ============ ================= =========== =========== =========== ===========
 
 A chip that extracts the filled GDS sees the fill directly. The views'
@@ -272,9 +272,9 @@ corner                         cell library     RAM library       capacitance
 ``fast_1p32V_m40C``            fast_1p32V_m40C  fast_1p32V_m55C   x 0.88
 ============================== ================ ================= ===========
 
-The figures in this section come from the release 1.1 layout (commit
-96a0638), run through ``make views`` and ``make view-checks`` at 4 threads
-on a build equal to the release build byte for byte.
+The figures in this section come from the release 1.2 layout (commit
+a0cfaba), run through ``make views`` and ``make view-checks`` at 3 threads
+on the clean release build (run release-12).
 
 Layout and abstract
 ~~~~~~~~~~~~~~~~~~~
@@ -298,20 +298,21 @@ Antenna figures
 
 The router writes the antenna figures of each signal pin with the
 abstract, from the routed wire of the pin's net inside the block. On the
-release 1.1 build (``make views`` and ``make view-checks`` at 4 threads,
-run views-11 of the README) they are:
+release 1.2 build they are:
 
 =========================== ======== ================================ =================
-figure                      pins     contents                         release 1.1
+figure                      pins     contents                         release 1.2
 =========================== ======== ================================ =================
 ``ANTENNAGATEAREA``         inputs   gate area on the pin's net       0.2132 to 2.9016
                                                                       um², 77 pins
 ``ANTENNADIFFAREA``         outputs  diffusion area on the pin's net, 0.7068 um², 91
-                                     driver and diodes                pins
-``ANTENNAPARTIALMETALAREA`` all      the block's own metal from the   up to 28.0 um²
+                                     driver and diodes                pins; 2.0154 um²
+                                                                      on scan_in[2] to
+                                                                      scan_in[4]
+``ANTENNAPARTIALMETALAREA`` all      the block's own metal from the   up to 41.1 um²
                                      pin, per layer (side and cut
                                      areas likewise)
-``ANTENNAMAXAREACAR``       inputs   largest cumulative area ratio    4.3 to 148.6
+``ANTENNAMAXAREACAR``       inputs   largest cumulative area ratio    4.3 to 218.2
                                      inside the block, per layer
                                      (side and cut ratios likewise)
 =========================== ======== ================================ =================
@@ -321,19 +322,21 @@ inputs on one ``sg13g2_buf_2`` input of 0.2132 um², the others on larger
 buffers, and ``core_clk`` on two ``sg13g2_buf_16``), and each output is
 driven by an ``sg13g2_buf_2``. So the gate areas are those of the buffer inputs in
 the kit's cell LEF, and the diffusion area is that of the
-``sg13g2_buf_2`` output. No port net carries
-an antenna diode or reaches a RAM. A diode on a port net would add its
-diffusion to the pin's figure, on an input as well, and a RAM pin counts
-with the antenna figures of the kit's RAM LEF, which has them on every pin.
+``sg13g2_buf_2`` output. The router's antenna repair put a diode on the
+nets of ``scan_in[2]`` to ``scan_in[4]``, whose diffusion (2.0154 um²)
+stands in their figures; no other port net carries one, and none reaches a
+RAM. A RAM pin would count with the antenna figures of the kit's RAM LEF,
+which has them on every pin.
 
 The chip's router checks a net that crosses the edge as one net. On an
 input it adds its own metal to the block's partial areas, divides by the
 gate area and starts the cumulative ratio from ``ANTENNAMAXAREACAR``. The
-block has no diode on its inputs, so its side is safe on its own (the
-sign-off's antenna check and the strict antenna deck found nothing on the
-release build) but not together with the chip's wire. For example,
-``scan_in[5]`` already uses 148.6 of the kit's metal limit of 200, which
-leaves about 11.0 um² of chip metal on its 0.2132 um² of gate. Where the
+block's side is safe on its own (the sign-off's antenna check and the
+strict antenna deck found nothing on the release build) but not together
+with the chip's wire. For example, ``dm_ready`` has no diode and already
+uses 195.7 of the kit's metal limit of 200, which leaves about 0.9 um² of
+chip metal on its 0.2132 um² of gate. ``scan_in[3]`` reads 218.2, which
+its diode covers. Where the
 chip's wire needs more, its router must add a diode next to the pin or
 change to a higher layer close to it. On an output the 0.7068 um² of
 drain diffusion is a diode in the kit's rules, which raises the limit for
@@ -370,12 +373,12 @@ unchanged.
 ================ ============ ================ ================
 corner           clock        late arrival     early arrival
 ================ ============ ================ ================
-slow_1p08V_125C  core_clk     2.0352 ns        1.8414 ns
-                 host_clk     2.1873 ns        1.9790 ns
-typ_1p20V_25C    core_clk     1.2685 ns        1.1477 ns
-                 host_clk     1.3624 ns        1.2326 ns
-fast_1p32V_m40C  core_clk     0.8254 ns        0.7468 ns
-                 host_clk     0.9231 ns        0.8352 ns
+slow_1p08V_125C  core_clk     1.8628 ns        1.6853 ns
+                 host_clk     1.9171 ns        1.7345 ns
+typ_1p20V_25C    core_clk     1.1795 ns        1.0672 ns
+                 host_clk     1.1922 ns        1.0786 ns
+fast_1p32V_m40C  core_clk     0.7854 ns        0.7106 ns
+                 host_clk     0.8061 ns        0.7293 ns
 ================ ============ ================ ================
 
 Both modes give the same arrivals. The mean is taken, as in the sign-off,
@@ -384,10 +387,10 @@ over every clock pin that the timer counts as a register: 12,864 on
 ``host_clk``. At the slow corner, for example, the channelizer's budget of
 5.65 ns becomes::
 
-  set_input_delay -clock core_clk -max 7.6852 $chan_inputs
-  set_input_delay -clock core_clk -min 1.8414 $chan_inputs
-  set_output_delay -clock core_clk -max 3.6148 [get_ports chan_ready]
-  set_output_delay -clock core_clk -min -1.8414 [get_ports chan_ready]
+  set_input_delay -clock core_clk -max 7.5128 $chan_inputs
+  set_input_delay -clock core_clk -min 1.6853 $chan_inputs
+  set_output_delay -clock core_clk -max 3.7872 [get_ports chan_ready]
+  set_output_delay -clock core_clk -min -1.6853 [get_ports chan_ready]
 
 These arrivals are those of the views. The sign-off extracts its own
 parasitics, so its figures under Clocks and modes need not be the same.
@@ -477,20 +480,20 @@ falls where the model keeps no point and the output buffer
 (``sg13g2_buf_2`` at every output) has three. There the chord misses the
 buffer's delay by at most 1 ps for input slews up to 0.33 ns and 2 ps up
 to 0.64 ns, from the kit's tables at all three corners. The second-order
-terms come to at most 6.0 ps in the check, so 10 ps covers both with
+terms come to at most 5.9 ps in the check, so 10 ps covers both with
 about 2 ps to spare:
 
 ================ =========== =========== =================== ===================
 corner           setup       hold        clock-to-output max clock-to-output min
 ================ =========== =========== =================== ===================
-slow_1p08V_125C  +1.5 ps     +5.4 ps     +6.0 ps             -3.5 ps
-typ_1p20V_25C    +1.3 ps     +2.7 ps     +2.9 ps             +1.4 ps
-fast_1p32V_m40C  -1.4 ps     +1.6 ps     +2.9 ps             +1.5 ps
+slow_1p08V_125C  +1.4 ps     +5.9 ps     +5.3 ps             -2.2 ps
+typ_1p20V_25C    +1.5 ps     +3.5 ps     +3.0 ps             +1.5 ps
+fast_1p32V_m40C  +1.0 ps     +1.6 ps     +2.2 ps             +1.1 ps
 ================ =========== =========== =================== ===================
 
 These are the model less the flat figure, in func, over 652 figures a
-corner. The shift models give the same worst differences within 0.1 ps
-over 648 figures (no reset arcs).
+corner (release-12). The shift models give the same worst differences
+within 0.1 ps over 648 figures (no reset arcs).
 
 Checks
 ~~~~~~
