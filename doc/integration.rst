@@ -153,6 +153,9 @@ Metal4. Pieces are cut by a grid (5 um pitch with 1 um gaps on the metals,
 dropped. There is no fill on GatPoly (23.4% without it) and none on
 TopMetal2, which is the chip's. The chip must bring TopMetal2 to its
 density limit (25% at least) over the block with its own grid and fill.
+The densities below were measured on an earlier layout and were not
+measured again for release 1.2, whose deck run (decks-12) met every
+density rule but TopMetal2's.
 
 ================ ============ ============ ============
 layer            density      minimum      maximum
