@@ -336,11 +336,11 @@ corner                         cell library     RAM library       capacitance
 ``fast_1p32V_m40C``            fast_1p32V_m40C  fast_1p32V_m55C   x 0.88
 ============================== ================ ================= ===========
 
-The figures in this section come from the release 1.2 layout (commit
-a0cfaba), run through ``make views`` and ``make view-checks`` at 3 threads
-on the clean release build (run release-12); they were not taken again
-for release 2.0, whose views were written and passed ``make view-checks``
-on the release-20 build (die and antenna figures above are 2.0's).
+The figures in this section come from the release 2.0 layout: ``make
+views`` and ``make view-checks`` at 8 threads on a clean build of
+f6a67fa whose layout digests equal the release record's (run views-20r).
+The views of the release build itself (run release-20) passed ``make
+view-checks`` as well.
 
 Layout and abstract
 ~~~~~~~~~~~~~~~~~~~
@@ -372,7 +372,7 @@ one net, so it adds its own metal to the block's and starts from the
 block's ratio.
 
 Every input except the two clocks has an ``sg13g2_antennanp`` diode on its
-net, fixed in the row nearest its pin (at most 16.9 um from it) before
+net, fixed in the row nearest its pin (at most 17.9 um from it) before
 global routing. The abstract shows it as ``ANTENNADIFFAREA 2.0154`` on the
 pin. The kit's antenna deck takes a net with more than 0.16 um² of
 diffusion as protected and then allows a cumulative ratio of 20,000 for
@@ -398,26 +398,30 @@ takes more than half of the kit's limit on a port.
 =================== ===== =========== ======================
 port                diode block ratio chip metal allowed, um²
 =================== ===== =========== ======================
-``chan_data[23:0]`` yes   61.3        4,250
-``chan_tag[3:0]``   yes   115.1       4,239
-``chan_valid``      yes   55.0        4,252
-``dm_ready``        yes   175.6       4,226
-``host_rx_tdata``   yes   67.9        4,249
-``host_rx_tlast``   yes   60.0        6,273
-``host_rx_tvalid``  yes   69.5        6,270
-``host_tx_tready``  yes   58.9        4,251
-``core_rst_n``      yes   33.6        14,483
-``host_rst_n``      yes   4.7         4,263
-``scan_en``         yes   9.9         4,261
-``test_mode``       yes   5.7         14,503
-``scan_in[5:0]``    yes   123.0       4,237
-``core_clk``        no    11.7        546
-``host_clk``        no    20.9        56
+``chan_data[23:0]`` yes   42.2        4,255
+``chan_tag[3:0]``   yes   83.2        4,246
+``chan_valid``      yes   26.7        4,258
+``dm_ready``        yes   245.9       4,212
+``host_rx_tdata``   yes   71.4        4,249
+``host_rx_tlast``   yes   87.0        4,245
+``host_rx_tvalid``  yes   36.7        4,256
+``host_tx_tready``  yes   16.4        4,260
+``core_rst_n``      yes   23.0        4,259
+``host_rst_n``      yes   3.3         14,506
+``scan_en``         yes   19.0        4,260
+``test_mode``       yes   43.4        4,255
+``scan_in[5:0]``    yes   72.1        4,249
+``core_clk``        no    9.3         553
+``host_clk``        no    13.6        59
 =================== ===== =========== ======================
+
+The table is the output of ``make port-antenna`` within ``make signoff``
+(``build/own-checks/port_antenna_final.log``) on run repeat-20, a clean
+build of release 2.0 whose layout digests equal the release record's.
 
 For a bus the table gives the highest ratio and the least allowance of its
 bits. Cuts leave at least 106 um² on a protected pin (about 130
-``TopVia2`` cuts) and 6.1 um² on ``host_clk``. The chip's router reads the
+``TopVia2`` cuts) and 6.2 um² on ``host_clk``. The chip's router reads the
 diode from the abstract with the kit's LEF rule, which allows about
 40,000 at 2.0154 um² of diffusion, so the deck's 20,000 is the limit that
 binds.
@@ -433,8 +437,9 @@ Parasitics
 The platform has one set of extraction rules, at nominal. Each SPEF is
 extracted with it, and the capacitance is scaled for the corner by the
 header's ``*C_UNIT`` (1.12 pF at slow, 0.88 pF at fast), because those are
-the RC corners of the sign-off timing. Resistance is not scaled. The 160
-nets with a single pin carry no wire and are not in the SPEF.
+the RC corners of the sign-off timing. Resistance is not scaled. Of the
+DEF's 70,455 nets, the 168 that carry no wire (a single pin) are not in
+the SPEF.
 
 Constraints
 ~~~~~~~~~~~
@@ -457,24 +462,23 @@ unchanged.
 ================ ============ ================ ================
 corner           clock        late arrival     early arrival
 ================ ============ ================ ================
-slow_1p08V_125C  core_clk     1.8628 ns        1.6853 ns
-                 host_clk     1.9171 ns        1.7345 ns
-typ_1p20V_25C    core_clk     1.1795 ns        1.0672 ns
-                 host_clk     1.1922 ns        1.0786 ns
-fast_1p32V_m40C  core_clk     0.7854 ns        0.7106 ns
-                 host_clk     0.8061 ns        0.7293 ns
+slow_1p08V_125C  core_clk     2.0840 ns        1.8855 ns
+                 host_clk     2.1721 ns        1.9652 ns
+typ_1p20V_25C    core_clk     1.3018 ns        1.1779 ns
+                 host_clk     1.3497 ns        1.2211 ns
+fast_1p32V_m40C  core_clk     0.8515 ns        0.7704 ns
+                 host_clk     0.9125 ns        0.8256 ns
 ================ ============ ================ ================
 
 Both modes give the same arrivals. The mean is taken, as in the sign-off,
-over every clock pin that the timer counts as a register: 12,864 on
-``core_clk`` (12,852 registers and 12 RAM clock pins) and 357 on
-``host_clk``. At the slow corner, for example, the channelizer's budget of
+over every clock pin that the timer counts as a register: 12,852 on
+``core_clk`` and 354 on ``host_clk``. At the slow corner, for example, the channelizer's budget of
 5.65 ns becomes::
 
-  set_input_delay -clock core_clk -max 7.5128 $chan_inputs
-  set_input_delay -clock core_clk -min 1.6853 $chan_inputs
-  set_output_delay -clock core_clk -max 3.7872 [get_ports chan_ready]
-  set_output_delay -clock core_clk -min -1.6853 [get_ports chan_ready]
+  set_input_delay -clock core_clk -max 7.7340 $chan_inputs
+  set_input_delay -clock core_clk -min 1.8855 $chan_inputs
+  set_output_delay -clock core_clk -max 3.5660 [get_ports chan_ready]
+  set_output_delay -clock core_clk -min -1.8855 [get_ports chan_ready]
 
 These arrivals are those of the views. The sign-off extracts its own
 parasitics, so its figures under Clocks and modes need not be the same.
@@ -564,25 +568,26 @@ falls where the model keeps no point and the output buffer
 (``sg13g2_buf_2`` at every output) has three. There the chord misses the
 buffer's delay by at most 1 ps for input slews up to 0.33 ns and 2 ps up
 to 0.64 ns, from the kit's tables at all three corners. The second-order
-terms come to at most 5.9 ps in the check, so 10 ps covers both with
-about 2 ps to spare:
+terms come to at most 5.5 ps in the check, so 10 ps covers both with
+about 2.5 ps to spare:
 
 ================ =========== =========== =================== ===================
 corner           setup       hold        clock-to-output max clock-to-output min
 ================ =========== =========== =================== ===================
-slow_1p08V_125C  +1.4 ps     +5.9 ps     +5.3 ps             -2.2 ps
-typ_1p20V_25C    +1.5 ps     +3.5 ps     +3.0 ps             +1.5 ps
-fast_1p32V_m40C  +1.0 ps     +1.6 ps     +2.2 ps             +1.1 ps
+slow_1p08V_125C  +1.3 ps     +5.5 ps     +5.2 ps             -2.3 ps
+typ_1p20V_25C    +1.1 ps     +2.7 ps     +2.8 ps             +1.5 ps
+fast_1p32V_m40C  -1.2 ps     +1.4 ps     +2.6 ps             +1.5 ps
 ================ =========== =========== =================== ===================
 
-These are the model less the flat figure, in func, over 652 figures a
-corner (release-12). The shift models give the same worst differences
-within 0.1 ps over 648 figures (no reset arcs).
+These are the worst of the model less the flat figure, in func, over 652
+figures a corner (views-20r). The shift models give the same worst
+differences over 648 figures (no reset arcs).
 
 Checks
 ~~~~~~
 
-``make view-checks`` reads every view back, in 18 minutes at 4 threads.
+``make view-checks`` reads every view back, in 9 minutes at 8 threads
+(views-20r).
 Its ``view-sdc`` also reads the sign-off constraints, so it needs the
 sign-off installation. ``make view-checks-bad`` runs each check on a
 broken view made from ``tests/cases/`` and each must fail, in 4 minutes.
@@ -590,11 +595,11 @@ broken view made from ``tests/cases/`` and each must fail, in 4 minutes.
 ============== ========================================== ======================
 check          compares                                   result on the block
 ============== ========================================== ======================
-``view-lef``   outline against the die and the frozen     2,486.40 x 1,666.98
+``view-lef``   outline against the die and the frozen     2,248.32 x 1,508.22
                die; every DEF pin present, on the same    um; 168 signal pins
                edge and layer; VDD and VSS with every     (30 west, 88 north,
-               TopMetal1 strap of the DEF; obstructions   50 east); 37 VDD and
-               on Metal1 to Metal5; nothing on            34 VSS straps;
+               TopMetal1 strap of the DEF; obstructions   50 east); 34 VDD and
+               on Metal1 to Metal5; nothing on            31 VSS straps;
                TopMetal2; antenna gate and diffusion      gate areas of 77
                area of every signal pin against the       inputs and diffusion
                netlist, as below                          areas of 91 outputs
@@ -604,18 +609,18 @@ check          compares                                   result on the block
                its clock of ``interface.rst`` (resets     models
                setup only), every output a clock-to-
                output arc; that arc of ``dm_valid``
-               shorter at each faster corner              2.29, 1.42, 0.93 ns
-``view-spef``  design name, capacitance unit, one net     75,504 nets at each
+               shorter at each faster corner              2.46, 1.52, 0.99 ns
+``view-spef``  design name, capacitance unit, one net     70,287 nets at each
                for each routed net of the DEF, none       corner
                without capacitance
 ``view-sdc``   each hand-off SDC on the netlist, SPEF     316 slacks (func) and
                and kit libraries alone: no ``source``     326 (shift) at each
                line, no query that matches nothing;       corner, at most
-               every port's setup and hold slack and the  0.44 ps apart
+               every port's setup and hold slack and the  0.29 ps apart
                worst slacks equal to those of the sign-
                off constraints on the same views, within
                1 ps
-``view-model`` each model against flat timing, as above   within 6.2 ps
+``view-model`` each model against flat timing, as above   within 5.5 ps
 ``view-gds``   one top cell ``muskie_sync``, bounding     34 layers, fill on 7
                box on the frozen die, its layers those
                of the block with fill allowed

@@ -94,9 +94,15 @@ check, 7 of 7), so the new revision word is read at the port. The change
 routed only its own nets: the stage held every other net of the start as
 it was (70,452 nets), the frozen check found 0 changes to placement, base
 layers, pins and their order, outline, clock trees and TopVia1 to
-TopMetal2, and the goal counted three rerouted nets. Which of the
-change's four nets the count leaves out was not looked into.
+TopMetal2, and the goal counted three rerouted nets. Of the four nets routed, the
+new net ``eco_revision_0`` is not in the start's DEF and the other three
+are; the count of three matches the nets with changed wiring that were
+in the start. This was read from the two DEFs, not from a listing of the
+sign-off.
 
-The trial is not released. The stage's bad cases were not run again on
-this build; they run in CI (``make ci-base-layers``) and in ``make
-eco-checks-bad``, which was last run on release 1.2's trial build.
+The trial is not released. It was run again on a second machine (run
+``eco-31r``, ``release-2.0.rst``, section "Repeat on a second machine"),
+with the same start digests, nets and sign-off result, and ``make
+eco-checks-bad`` ran on that build: all five bad cases failed as they
+should (run ``eco-bad-20``). In CI the stage's base-layer comparison and
+its bad case run as ``make ci-base-layers``.

@@ -137,3 +137,39 @@ TopMetal2 0% (3 min 10 s). It is a report: the kit's density rules in
 ``make decks`` give the verdict. It was seen to fail on a missing top
 cell, on a missing file, and on a GDS with Activ alone (``no shape on
 Metal1`` and the other layers, exit status 1).
+
+Repeat on a second machine
+--------------------------
+
+The build was made again from committed files on a new 15-core machine
+with empty build folders, from a clean clone of f6a67fa, whose RTL,
+constraints, flow and configurations are those of 6550631.
+
+=============== ===============================================================
+run             command and result
+=============== ===============================================================
+``repeat-20``   ``make signoff THREADS=8`` from an empty build folder, about 18
+                minutes: ``SIGNOFF PASS muskie_sync`` (30 passed),
+                ``own-checks: PASS``; ``final.def`` c6ccb3c5... and
+                ``final.gds`` f0579d4e..., the digests of the release record;
+                setup 1.0957 ns, hold 0.0732 ns, power 20.916 mW, as recorded
+``views-20r``   ``make views`` (26 s) and ``make view-checks`` (PASS, 8 min
+                53 s) at 8 threads on that build. The integration notes' view
+                figures (arrivals, model against flat timing, check table) are
+                taken from this run
+``eco-31r``     the 0x31 trial (``make eco-signoff`` as in
+                ``eco-revision-0x31.rst``, 4 threads, no ``--record``): start
+                rebuilt from 61dbd88 in 155 s and matching the record; the
+                same four nets routed, 0 violations; ``SIGNOFF PASS
+                muskie_sync-eco20`` (31 passed, the record compared this
+                time), ``nets_rerouted`` 3
+``eco-bad-20``  ``make eco-checks-bad`` on the ``eco-31r`` build, 4 threads,
+                48 s: all five bad cases failed as they should (start against
+                a wrong record, a moved Activ fill piece, a floating Metal2
+                stub, a keep-out not in the start, the scratch session without
+                the released patches)
+=============== ===============================================================
+
+The port antenna table of the integration notes was also taken from
+``repeat-20`` (``make port-antenna`` within ``make signoff``); its figures
+are those of the release build.

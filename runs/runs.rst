@@ -72,6 +72,10 @@ decks-20, extra and density     drc          n/a      n/a      n/a      n/a     
 antenna-20, strict deck         antenna      n/a      n/a      n/a      n/a        0     n/a           release-2.0
 fill-margin, release-20         timing       +0.949   0        +0.078   n/a        n/a   n/a           release-2.0
 eco-31, revision 0x31 trial     sign-off     +1.096   0        +0.073   0          0     2,292,798     eco-revision-0x31
+repeat-20 (f6a67fa), clean      sign-off     +1.096   0        +0.073   0          0     2,292,798     release-2.0
+views-20r, views and checks     views        n/a      n/a      n/a      n/a        n/a   n/a           release-2.0
+eco-31r, 0x31 trial repeated    sign-off     +1.096   0        +0.073   0          0     2,292,798     release-2.0
+eco-bad-20, change bad cases    eco          n/a      n/a      n/a      n/a        n/a   n/a           release-2.0
 =============================== ============ ======== ======== ======== ========== ===== ============= =============================
 
 WNS marked e is the synthesis tool's own layout estimate, or the router's
