@@ -71,3 +71,7 @@ and an empty build folder passed in 590 s: the function checks 445 s,
 the unit group 214 s and the layout chain 590 s. The run shared the
 machine with the release build's ``--release`` sign-off and its view
 checks.
+
+On the second machine (15 cores, nothing else running), ``.ci/run`` with
+an empty HOME on a fresh clone of b168790 passed in 361 s: the function
+checks 330 s, the unit group 143 s and the layout chain 360 s.
