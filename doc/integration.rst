@@ -744,14 +744,23 @@ makes the netlist that the equivalence check compares with::
 never takes from the RTL.
 
 It runs the stage, synthesizes the RTL with the defines into the build
-folder and runs ``signoff/muskie_sync_eco.toml``, whose ``[frozen]``
+folder and runs the sign-off configuration of the change
+(``ECO_SIGNOFF_CONFIG``, by default ``signoff/muskie_sync_eco.toml`` of
+release 1.1). The RTL and its synthesis script are those of the
+release's commit, which the record names, unpacked into ``start_source``
+of the build folder, and the change's design file names that RTL. A
+change to an earlier release is therefore judged against that release's
+RTL, although the tree holds a later one. The configuration's ``[frozen]``
 section keeps the placement, the base layers, the pins, the outline and
 the clock trees of the released DEF and freezes the layers above Metal5.
 Its goals allow the number of nets that the change list reroutes and no
-added cell. ``make eco-checks-bad`` runs the bad cases of the start, the
-antennas, the base layers, the keep-outs of the splice and the scratch
-session's check. ``make eco-long-route`` routes a new net between two
-spare inputs 1,644 um apart on release 1.2, which must come out clean
+added cell. Releases 1.2 and 2.0 have their own configurations
+(``signoff/muskie_sync_eco12.toml`` and ``signoff/muskie_sync_eco20.toml``).
+``make eco-checks-bad`` runs the bad cases of the start, the antennas, the
+base layers, the keep-outs of the splice, the scratch session's check and
+the release's RTL (a release design file that names a missing RTL file).
+``make eco-long-route`` routes a new net between two spare inputs 1,644
+um apart on release 1.2, which must come out clean
 (run record "Shorts that the scratch session missed").
 
 On release 1.0 the stage took 9 to 10 minutes at 4 threads for a change of

@@ -24,7 +24,7 @@ KIT_FILES := $(shell echo 'source $(SETTINGS); puts [concat $$tech_lef $$cell_le
 timed = start=$$(date +%s); $(2) || exit 1; echo "$(1): $$(( $$(date +%s) - start )) s"
 
 .PHONY: eco-changes-given eco eco-start eco-route eco-splice eco-gds check-base-layers check-base-layers-bad eco-start-bad \
-	eco-antenna-bad eco-netlist-only eco-synth eco-signoff release-record eco-checks-bad ci-base-layers \
+	eco-antenna-bad eco-netlist-only eco-source eco-synth eco-design eco-design-bad eco-signoff release-record eco-checks-bad ci-base-layers \
 	eco-splice-only eco-keepouts-bad eco-route-only eco-long-route eco-scratch-bad
 
 eco-changes-given:
@@ -93,16 +93,39 @@ eco-gds: eco-splice
 eco: eco-gds
 	@$(MAKE) --no-print-directory check-base-layers ECO=$(ECO) ECO_BUILD=$(ECO_BUILD) ECO_START=$(ECO_START)
 
-# A functional change: the RTL synthesized anew with the change's defines, as the reference of the
-# equivalence check, and a design file with the same defines and the bench's own (ECO_BENCH_DEFINES)
+# A functional change: the release's RTL synthesized anew with the change's defines, as the
+# reference of the equivalence check, and a design file that names that RTL with the same defines
+# and the bench's own (ECO_BENCH_DEFINES). The RTL and its synthesis come from the release's commit,
+# because the tree may hold a later release's RTL.
 ECO_DEFINES ?=
 ECO_BENCH_DEFINES ?=
 ECO_SIGNOFF_CONFIG ?= signoff/$(TOP)_eco.toml
-eco-synth: eco-changes-given
+ECO_SOURCE ?= $(ECO_BUILD)/start_source
+eco-source: eco-changes-given
+	@if [ ! -f $(ECO_SOURCE)/design.json ]; then \
+		commit=$(call record_field,commit); \
+		echo "eco source: $$commit in $(ECO_SOURCE)"; \
+		rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE) && git archive $$commit | tar -x -C $(ECO_SOURCE); \
+	fi
+
+eco-synth: eco-source
 	@[ -n "$(ECO_DEFINES)" ] || { echo "eco-synth: give the RTL defines of the change, ECO_DEFINES=NAME=VALUE"; exit 1; }
-	$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) DEFINES="$(ECO_DEFINES)"
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make --no-print-directory -C $(ECO_SOURCE) synth \
+		THREADS=$(THREADS) BUILD=$(abspath $(ECO_BUILD)) DEFINES="$(ECO_DEFINES)"
+	$(MAKE) --no-print-directory eco-design
+
+ECO_RTL_OF ?= $(ECO_SOURCE)/design.json
+eco-design:
+	@mkdir -p $(ECO_BUILD)
 	$(PYTHON_EXE) flow/eco_design.py design.json $(foreach define,$(ECO_DEFINES),"$(define)") \
-		$(foreach define,$(ECO_BENCH_DEFINES),--bench "$(define)") -o $(ECO_BUILD)/design.json
+		$(foreach define,$(ECO_BENCH_DEFINES),--bench "$(define)") --rtl-of $(ECO_RTL_OF) \
+		-o $(ECO_BUILD)/design.json
+
+# A release design file that names an RTL file missing from the release's tree must stop the stage
+eco-design-bad:
+	@mkdir -p $(ECO_LOGS)
+	$(call expect_failure,eco-design ECO_DEFINES=MUSKIE_REVISION=8\'h31 ECO_BUILD=$(ECO_BUILD)_design_bad \
+		ECO_RTL_OF=tests/cases/eco_design_bad.json,$(ECO_LOGS)/eco_design_bad.log,"absent_unit.v not found")
 
 # The whole stage and its sign-off; SIGNOFF_ONLY=frozen,routing narrows the run, and
 # SIGNOFF_ARGS=--record writes the change's figures into runs/signoff.csv on its first run
@@ -205,4 +228,4 @@ eco-keepouts-bad:
 	$(call expect_failure,eco-splice-only ECO_BUILD=$(ECO_BUILD) ECO_START=$(ECO_START) \
 		ECO_REMOVED_KEEPOUTS=tests/cases/eco_keepouts_bad.txt,$(ECO_LOGS)/eco_keepouts_bad.log,"is not in the start DEF")
 
-eco-checks-bad: eco-start-bad check-base-layers-bad eco-antenna-bad eco-keepouts-bad eco-scratch-bad
+eco-checks-bad: eco-start-bad check-base-layers-bad eco-antenna-bad eco-keepouts-bad eco-scratch-bad eco-design-bad
