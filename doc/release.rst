@@ -104,6 +104,16 @@ The items of release 1.2 stand, with these changes:
   coverage. Equivalence with the RTL rests on 64 random runs of 20,000
   cycles for 270 of 41,776 compare points (321 in release 1.2).
 
+After the release
+~~~~~~~~~~~~~~~~~
+
+The metal-only change stage judged a change on the tree's RTL, so a
+change to release 1.2 made from this tree failed equivalence on the
+output queue. Since 1b781d2 it takes the RTL and synthesis of the
+release's own commit. The layout of release 2.0 and its record are
+unchanged, and the trials on releases 1.2 and 2.0 pass with the mended
+stage (``runs/eco-revision-0x21.rst``).
+
 Release 1.2
 -----------
 

@@ -121,3 +121,47 @@ patches (``runs/eco-scratch-shorts.rst``), ``make eco`` ran again on the
 same start from main at ad8d190's stage: its ``final.def``, ``final.v``
 and ``final.gds`` are equal byte for byte to those that were signed off,
 so the sign-off above stands for the mended stage too.
+
+Run again from the tree of release 2.0
+--------------------------------------
+
+From the tree of release 2.0 the trial failed (run ``eco-21-tree``,
+1ebe22c with the change stage of that commit, 8 threads). The start
+matched the record and the same four nets routed clean, but two checks
+failed::
+
+  FAIL  equiv        5 of 6 items passed, 708 s
+        fail registers: 48 of 13129 registers' next states differ from the synthesised netlist: u_fft_engine.u_queue.read_data[0], ...
+  FAIL  rtl          5 of 6 items passed, 923 s
+        fail registers: 48 of 13129 registers' next states differ from the RTL: u_fft_engine.u_queue.read_data[0], ...
+
+The stage synthesized the reference netlist from the tree's RTL and named
+the tree's RTL in the change's design file. The tree holds release 2.0's
+output queue, whose eight clock gates are not in release 1.2's layout, so
+the queue's read registers differ. The run at c5e60e1 passed only because
+the tree then still held release 1.2's RTL.
+
+The stage now takes the RTL and its synthesis script from the release's
+commit, which it unpacks from the record into ``start_source`` of the
+build folder, and the change's design file names that RTL. A design file
+that names a missing RTL file stops it (``make eco-design-bad``, in
+``make eco-checks-bad``). With the change (1b781d2), both trials ran from
+fresh clones at 7 threads side by side:
+
+================ ============================================= ===============================================
+run              revision 0x21 on release 1.2 (``eco-21-rtl``) revision 0x31 on release 2.0 (``eco-31-rtl``)
+================ ============================================= ===============================================
+start            rebuilt from a0cfaba in 152 s, matches record rebuilt from 61dbd88 in 149 s, matches record
+design file      RTL of a0cfaba, 0x21                          RTL of 61dbd88, 0x31
+nets routed      4, 0 violations                               4, 0 violations
+sign-off         ``SIGNOFF PASS muskie_sync-eco12``, 31 passed ``SIGNOFF PASS muskie_sync-eco20``, 31 passed
+nets_rerouted    3                                             3
+cells_added      0                                             0
+setup, hold      +1.021 ns, +0.071 ns                          +1.096 ns, +0.073 ns
+power            23.12 mW                                      20.92 mW
+time             26 min                                        25 min
+eco-checks-bad   6 of 6 bad cases failed as they should, 57 s  6 of 6 bad cases failed as they should, 51 s
+================ ============================================= ===============================================
+
+The record check compared each run's figures with its row in
+``runs/signoff.csv`` and passed.

@@ -170,6 +170,13 @@ run             command and result
                 the released patches)
 =============== ===============================================================
 
+The 0x21 trial on release 1.2, run in the same way from this tree
+(``eco-21-tree``), failed equivalence on 48 output-queue registers because
+the change stage took the tree's RTL. The stage now takes the release's
+own RTL, and both trials pass with it (``eco-21-rtl``, ``eco-31-rtl``,
+``eco-revision-0x21.rst``, section "Run again from the tree of release
+2.0").
+
 The port antenna table of the integration notes was also taken from
 ``repeat-20`` (``make port-antenna`` within ``make signoff``); its figures
 are those of the release build.
