@@ -74,4 +74,6 @@ checks.
 
 On the second machine (15 cores, nothing else running), ``.ci/run`` with
 an empty HOME on a fresh clone of b168790 passed in 361 s: the function
-checks 330 s, the unit group 143 s and the layout chain 360 s.
+checks 330 s, the unit group 143 s and the layout chain 360 s. A fresh clone of ce0b196, with the change stage
+taking the release's RTL, passed in 405 s (function 371 s, unit 157 s,
+layout 405 s).

@@ -165,3 +165,11 @@ eco-checks-bad   6 of 6 bad cases failed as they should, 57 s  6 of 6 bad cases 
 
 The record check compared each run's figures with its row in
 ``runs/signoff.csv`` and passed.
+
+Release 1.1's trial (revision 0x12, ``eco-revision-0x12.rst``) ran the
+same way from a fresh clone of ce0b196 with ``RELEASE_RECORD=
+runs/release_record_1.1.toml`` at 8 threads (run ``eco-12-rtl``): the
+start rebuilt from 96a0638 in 156 s and matched the record, the seven
+nets of the change routed with no violation, and the sign-off ended
+``SIGNOFF PASS muskie_sync-eco: 31 passed`` with ``nets_rerouted`` 5 and
+``cells_added`` 0, in 22 minutes.

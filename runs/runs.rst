@@ -79,6 +79,7 @@ eco-bad-20, change bad cases    eco          n/a      n/a      n/a      n/a     
 eco-21-tree, 0x21 on 2.0 tree   sign-off     +1.021   0        +0.071   0          0     2,305,956     eco-revision-0x21
 eco-21-rtl, release RTL         sign-off     +1.021   0        +0.071   0          0     2,305,956     eco-revision-0x21
 eco-31-rtl, release RTL         sign-off     +1.096   0        +0.073   0          0     2,292,798     eco-revision-0x21
+eco-12-rtl, release RTL         sign-off     +1.240   0        +0.058   0          0     2,334,657     eco-revision-0x21
 =============================== ============ ======== ======== ======== ========== ===== ============= =============================
 
 WNS marked e is the synthesis tool's own layout estimate, or the router's
