@@ -127,9 +127,10 @@ eco-design-bad:
 	$(call expect_failure,eco-design ECO_DEFINES=MUSKIE_REVISION=8\'h31 ECO_BUILD=$(ECO_BUILD)_design_bad \
 		ECO_RTL_OF=tests/cases/eco_design_bad.json,$(ECO_LOGS)/eco_design_bad.log,"absent_unit.v not found")
 
-# The whole stage and its sign-off; SIGNOFF_ONLY=frozen,routing narrows the run, and
-# SIGNOFF_ARGS=--record writes the change's figures into runs/signoff.csv on its first run
-eco-signoff: eco $(if $(ECO_DEFINES),eco-synth)
+# The whole stage and its sign-off, with the release's own constraints from start_source;
+# SIGNOFF_ONLY=frozen,routing narrows the run, and SIGNOFF_ARGS=--record writes the change's
+# figures into runs/signoff.csv on its first run
+eco-signoff: eco eco-source $(if $(ECO_DEFINES),eco-synth)
 	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(ECO_BUILD) $(if $(ECO_DEFINES),-D design=$(ECO_BUILD)/design.json) \
 		$(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) -j $(THREADS) --out $(ECO_BUILD)/signoff $(SIGNOFF_ARGS)
 

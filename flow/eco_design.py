@@ -10,7 +10,7 @@ parser.add_argument("design")
 parser.add_argument("defines", nargs="+", metavar="NAME=VALUE")
 parser.add_argument("--bench", action="append", default=[], metavar="NAME=VALUE")
 parser.add_argument("--rtl-of", metavar="DESIGN",
-                    help="design file of the release, whose RTL files the change is judged on")
+                    help="design file of the release, whose RTL files and clocks the change is judged on")
 parser.add_argument("-o", "--output", required=True)
 arguments = parser.parse_args()
 
@@ -41,6 +41,8 @@ if arguments.rtl_of:
         design[key] = paths
     if not design["files"]:
         sys.exit(f"eco design: {arguments.rtl_of} names no RTL file")
+    # The bench runs at the release's own period, which a later release may have changed.
+    design["clocks"] = release["clocks"]
     rtl_source = root
 
 defines = merged(design.get("defines"), arguments.defines)
@@ -51,5 +53,5 @@ if bench_defines:
 with open(arguments.output, "w") as handle:
     json.dump(design, handle, indent=2)
     handle.write("\n")
-print(f"eco design: {arguments.output} with the RTL of {rtl_source}, defines {', '.join(f'{k}={v}' for k, v in defines.items())}"
+print(f"eco design: {arguments.output} with the RTL and clocks of {rtl_source}, defines {', '.join(f'{k}={v}' for k, v in defines.items())}"
       f"; bench defines {', '.join(f'{k}={v}' for k, v in bench_defines.items()) or 'none'}")

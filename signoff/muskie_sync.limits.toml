@@ -12,7 +12,7 @@ top_layer = "Metal5"               # signals and clocks on Metal1 to Metal5
 top_supply_layer = "TopMetal1"     # TopMetal2 belongs to the chip
 
 [timing]
-max_delay_ns = 8.695               # crossings and asynchronous inputs: one core period
+max_delay_ns = 7.142               # crossings and asynchronous inputs: one core period
 
 [[corner]]
 name = "slow_1p08V_125C"
@@ -26,11 +26,12 @@ role = "typical"
 name = "fast_1p32V_m40C"
 role = "fast"
 
-# Clocks. Shift runs both domains at 25 MHz.
+# Clocks. Core at 140 MHz from release 3.0 (115 MHz, 8.695 ns, until release 2.0).
+# Shift runs both domains at 25 MHz.
 [[timing.clock]]
 name = ["core_clk"]
 modes = ["func"]
-period_ns = 8.695
+period_ns = 7.142
 uncertainty_ns = [0.05, 0.26]
 
 [[timing.clock]]
@@ -52,6 +53,7 @@ period_ns = 40.0
 uncertainty_ns = [0.05, 0.6]
 
 # Channelizer, west: its last adder drives the port and its ready feeds its output mux.
+# It is frozen, so its 5.65 ns stays absolute at any core clock, as the demapper's 3.9 ns does.
 [[timing.port]]
 name = ["chan_*"]
 modes = ["func"]
@@ -99,6 +101,7 @@ figure = "die_area_um2"
 max = 3400000
 
 # Power from release 1.2: typical corner, the whole workload run, 30% below release 1.1's 55.06 mW.
+# Kept at 140 MHz from release 3.0.
 [[goal]]
 figure = "power_mw"
 max = 38.5

@@ -1,7 +1,7 @@
 # Sign-off of the revision change 0x11 to 0x12 on the layout of release 1.1, by metal alone:
 # make eco-signoff ECO=eco/NAME.txt ECO_DEFINES="MUSKIE_REVISION=8'h12"
 name = "muskie_sync-eco"
-include = ["signoff/muskie_sync_r11.limits.toml", "signoff/muskie_sync.block.toml", "signoff/muskie_sync_outline1.power.toml"]
+include = ["signoff/muskie_sync_r11.limits.toml", "signoff/muskie_sync.block.toml", "signoff/muskie_sync_115mhz.modes.toml", "signoff/muskie_sync_outline1.power.toml"]
 
 [decks]
 extra_rules = false

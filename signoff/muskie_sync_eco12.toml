@@ -4,7 +4,7 @@
 #   RELEASE_RECORD=runs/release_record_1.2.toml
 # It is judged against the limits release 1.2 was signed off under, on the frozen outline's feed points.
 name = "muskie_sync-eco12"
-include = ["signoff/muskie_sync_r12.limits.toml", "signoff/muskie_sync.block.toml", "signoff/muskie_sync_outline1.power.toml"]
+include = ["signoff/muskie_sync_r12.limits.toml", "signoff/muskie_sync.block.toml", "signoff/muskie_sync_115mhz.modes.toml", "signoff/muskie_sync_outline1.power.toml"]
 
 [decks]
 extra_rules = false

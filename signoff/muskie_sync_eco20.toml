@@ -2,9 +2,9 @@
 # make eco-signoff ECO=eco/revision_0x31.txt ECO_DEFINES="MUSKIE_REVISION=8'h31"
 #   ECO_BENCH_DEFINES="EXPECTED_REVISION=8'h31" ECO_SIGNOFF_CONFIG=signoff/muskie_sync_eco20.toml
 #   RELEASE_RECORD=runs/release_record.toml
-# It is judged against the main limits, which release 2.0 was signed off under.
+# It is judged against the limits release 2.0 was signed off under, at 115 MHz.
 name = "muskie_sync-eco20"
-include = ["signoff/muskie_sync.limits.toml", "signoff/muskie_sync.block.toml", "signoff/muskie_sync.power.toml"]
+include = ["signoff/muskie_sync_r20.limits.toml", "signoff/muskie_sync.block.toml", "signoff/muskie_sync_115mhz.modes.toml", "signoff/muskie_sync.power.toml"]
 
 [decks]
 extra_rules = false
