@@ -35,8 +35,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 8.695,
-      "target_ns": 8.695
+      "period_ns": 7.142,
+      "target_ns": 7.142
     },
     {
       "port": "host_clk",
@@ -79,7 +79,7 @@
       "+test=queue_full"
     ],
     "defines": {
-      "EXPECTED_REVISION": "8'h30"
+      "EXPECTED_REVISION": "8'h40"
     }
   },
   "spec": "doc/plan.rst",
@@ -107,6 +107,6 @@
     "documents": []
   },
   "defines": {
-    "MUSKIE_REVISION": "8'h30"
+    "MUSKIE_REVISION": "8'h40"
   }
 }

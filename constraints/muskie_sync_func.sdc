@@ -1,7 +1,7 @@
 # muskie_sync functional mode
 
-# Core clock
-create_clock -name core_clk -period 8.695 [get_ports core_clk]
+# Core clock, 140 MHz
+create_clock -name core_clk -period 7.142 [get_ports core_clk]
 set_clock_uncertainty -setup 0.26 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
@@ -53,9 +53,9 @@ set_output_delay {*}$host_side -min 0.0 $host_outputs
 
 # Scan ports
 # The scan ports keep the 40% share of the shift budget, so every scan data pin stays timed.
-set_input_delay {*}$core_side -max 3.478 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_side -max 2.857 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_side -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_side -max 3.478 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_side -max 2.857 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_side -min 0.0 [get_ports {scan_out[*]}]
 # Nobody observes scan_out in functional mode; the tester reads it only in shift.
 set_false_path -to [get_ports {scan_out[*]}]
@@ -64,14 +64,14 @@ set_false_path -to [get_ports {scan_out[*]}]
 # Both resets assert asynchronously and are released through synchronizers, so only a bound
 # on their spread to the reset pins is needed, one core period, and no hold check.
 set reset_ports [get_ports {core_rst_n host_rst_n}]
-set_max_delay 8.695 -ignore_clock_latency -from $reset_ports
+set_max_delay 7.142 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # Clock domain crossings
 # Core and host clocks are asynchronous. Every crossing goes through a synchronizer or a Gray-coded
 # FIFO pointer, so the skew between the bits of a crossing word is bounded to one core period.
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks host_clk]
+set_max_delay 7.142 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks host_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks host_clk]
 # The same bound from the host side into the core.
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks core_clk]
+set_max_delay 7.142 -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks host_clk] -to [get_clocks core_clk]
