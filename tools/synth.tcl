@@ -43,5 +43,6 @@ synthesize -stages $::env(STAGES)
 report_results
 report_cell_usage > $::env(REPORTS)/synth_cells.rpt
 report_design_area > $::env(REPORTS)/synth_area.rpt
+report_estimate -path_count 4 > $::env(REPORTS)/synth_estimate.txt
 write_hints $::env(STAGES)
 write_netlist $netlist
