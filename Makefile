@@ -35,7 +35,7 @@ export REPORTS
 stamp = sha256sum $(filter-out FORCE,$^) > $@.next && \
 	if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
 
-.PHONY: layer-density pin-table congestion-maps all synth floorplan power-sources check-power-sources check-power-sources-bad place gate-latency-case gate-latency-bad congestion picture routed_picture cts route gds signoff decks power-corners views ci-flow equivalence early check-floorplan check-floorplan-bad unit unit-control bench-run unit-revision-bad bench-revision-bad revision-bad queue-full-bad function ci ci-function ci-unit ci-layout ci-views clean FORCE
+.PHONY: layer-density pin-table congestion-maps all synth floorplan power-sources check-power-sources check-power-sources-bad place path-classes gate-latency-case gate-latency-bad congestion picture routed_picture cts route gds signoff decks power-corners views ci-flow equivalence early check-floorplan check-floorplan-bad unit unit-control bench-run unit-revision-bad bench-revision-bad revision-bad queue-full-bad function ci ci-function ci-unit ci-layout ci-views clean FORCE
 FORCE:
 
 all: place picture
@@ -136,6 +136,19 @@ $(REPORTS)/6_detail_place_func.setup.rpt $(REPORTS)/6_detail_place_shift.setup.r
 	STAGE=6_detail_place MODE=shift $(call pnr_run,flow/timing.tcl,$(LOGS)/timing_shift.log)
 	@grep -h "^wns\|^tns\|^worst slack\|^gate enable" $(LOGS)/timing_func.log $(LOGS)/timing_shift.log
 place: $(REPORTS)/6_detail_place_func.setup.rpt
+
+# Setup paths of func by class (units, ports, the history read group per RAM) at the three corners:
+# PATH_STAGE=6_detail_place with ideal clocks on placement estimates, 7_cts with the tree, or 9_route
+# with the tree and the routed parasitics
+PATH_STAGE ?= 6_detail_place
+path_clocks = $(if $(filter 6_% 5_% 4_%,$(PATH_STAGE)),ideal,propagated)
+path_spef = $(if $(filter 9_route,$(PATH_STAGE)),$(BUILD)/9_route.spef)
+path-classes: $(BUILD)/$(PATH_STAGE).odb
+	@for corner in slow typ fast; do \
+		RESULTS=$(BUILD) STAGE=$(PATH_STAGE) CORNER=$$corner CLOCKS=$(path_clocks) SPEF=$(path_spef) REPORTS=$(REPORTS) \
+			$(call pnr_run,scripts/path_classes.tcl,$(LOGS)/path_classes_$$corner.log); \
+		grep -h "^group" $(REPORTS)/path_classes_$(PATH_STAGE)_$$corner.rpt | sed "s/^/$$corner /"; \
+	done
 
 # Bad case of the clock gate latency and the gate enable report: the placed block with its clock
 # gates taken out
