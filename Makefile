@@ -104,7 +104,7 @@ $(STAMPS)/scan_swap: $(BUILD)/2_pdn.odb flow/scan_swap.tcl $(SETTINGS) FORCE
 $(BUILD)/3_scan_swap.odb: $(STAMPS)/scan_swap
 	$(call pnr_run,flow/scan_swap.tcl,$(LOGS)/scan_swap.log)
 
-$(STAMPS)/global_place: $(BUILD)/3_scan_swap.odb flow/global_place.tcl flow/gate_latency.tcl $(SDC_FUNC) $(SETTINGS) FORCE
+$(STAMPS)/global_place: $(BUILD)/3_scan_swap.odb flow/global_place.tcl flow/port_flops.tcl flow/gate_latency.tcl $(SDC_FUNC) $(SETTINGS) FORCE
 	@$(stamp)
 $(BUILD)/4_global_place.odb: $(STAMPS)/global_place
 	$(call pnr_run,flow/global_place.tcl,$(LOGS)/global_place.log)

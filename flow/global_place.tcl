@@ -14,6 +14,7 @@ set_routing_layers -signal $min_route_layer-$max_route_layer
 set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_adjustment
 
 global_placement -timing_driven -routability_driven -density $place_density
+source flow/port_flops.tcl
 
 # Supplies: the grid and the RAM pins joined, and every cell's supply pins on a supply net
 global_connect
