@@ -35,7 +35,7 @@ export REPORTS
 stamp = sha256sum $(filter-out FORCE,$^) > $@.next && \
 	if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
 
-.PHONY: layer-density pin-table congestion-maps all synth floorplan power-sources check-power-sources check-power-sources-bad place path-classes gate-latency-case gate-latency-bad congestion picture routed_picture cts route gds signoff decks power-corners views ci-flow equivalence early check-floorplan check-floorplan-bad unit unit-control bench-run unit-revision-bad bench-revision-bad revision-bad queue-full-bad function ci ci-function ci-unit ci-layout ci-views clean FORCE
+.PHONY: layer-density pin-table congestion-maps all synth floorplan power-sources check-power-sources check-power-sources-bad place path-classes gate-latency-case ram-latency-case gate-latency-bad congestion picture routed_picture cts route gds signoff decks power-corners views ci-flow equivalence early check-floorplan check-floorplan-bad unit unit-control bench-run unit-revision-bad bench-revision-bad revision-bad queue-full-bad function ci ci-function ci-unit ci-layout ci-views clean FORCE
 FORCE:
 
 all: place picture
@@ -150,14 +150,18 @@ path-classes: $(BUILD)/$(PATH_STAGE).odb
 		grep -h "^group" $(REPORTS)/path_classes_$(PATH_STAGE)_$$corner.rpt | sed "s/^/$$corner /"; \
 	done
 
-# Bad case of the clock gate latency and the gate enable report: the placed block with its clock
-# gates taken out
+# Bad cases of the clock gate latency and the gate enable report, the placed block with its clock
+# gates taken out, and of the RAM clock lead, the placed block without its RAMs
 gate-latency-case: $(BUILD)/6_detail_place.odb
 	$(call pnr_run,tests/cases/gate_latency_bad.tcl,$(LOGS)/gate_latency_case.log)
+
+ram-latency-case: $(BUILD)/6_detail_place.odb
+	$(call pnr_run,tests/cases/ram_latency_bad.tcl,$(LOGS)/ram_latency_case.log)
 
 gate-latency-bad:
 	$(call expect_failure,gate-latency-case,$(LOGS)/gate_latency_bad.log,"gate enable: no sg13g2_slgcp_1 in the design" \
 		"gate latency: no sg13g2_slgcp_1 in the design")
+	$(call expect_failure,ram-latency-case,$(LOGS)/ram_latency_bad.log,"gate latency: no RAM clock pin in the design")
 
 # Global routing of the placed block, for the congestion that sets the channel widths
 $(STAMPS)/congestion: $(BUILD)/6_detail_place.odb flow/congestion.tcl $(SETTINGS) FORCE

@@ -130,6 +130,8 @@ set spare_groups_min 60
 # are ideal, the gates' clock pins are timed that much early.
 set clock_gate_master sg13g2_slgcp_1
 set clock_gate_lead 0.8
+# RAM clock pins, likewise, by the lead of their taps at the slow corner (plan, Budgets)
+set ram_clock_lead 0.85
 
 # Idle outputs
 # Outputs of the revision ties and spare gates that drive nothing are kept free of other wiring,
