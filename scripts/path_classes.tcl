@@ -105,6 +105,32 @@ foreach bank {0 1 2 3} {
     set douts [get_pins -of_objects $macro -filter "direction == output"]
     puts $out "group history read u_bank$bank [worst_of -through $douts]"
 }
+
+# Clock lead of each history RAM against its own read registers, midway between early and late
+# arrival, once the tree is built
+proc clock_arrival {pin} {
+    with_output_to_variable text { report_arrival -digits 6 $pin }
+    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "path classes: no rising core_clk arrival at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2.0}
+}
+if {$clocks eq "propagated"} {
+    foreach bank {0 1 2 3} {
+        set ram_clock [clock_arrival [get_pins u_history.u_bank$bank.u_macro/B_CLK]]
+        set registers [get_cells u_history.g_bank\[$bank\].read_data*]
+        if {[llength $registers] == 0} {
+            error "path classes: no read registers of history RAM $bank"
+        }
+        set sum 0.0
+        foreach register $registers {
+            set sum [expr {$sum + [clock_arrival [get_pins -of_objects $register -filter "lib_pin_name == CLK"]]}]
+        }
+        set mean [expr {$sum / [llength $registers]}]
+        puts $out [format "lead history RAM u_bank%d: %.3f ns (RAM clock %.3f ns, its %d read registers %.3f ns)" \
+            $bank [expr {$mean - $ram_clock}] $ram_clock [llength $registers] $mean]
+    }
+}
 close $out
 
 # The worst path of each class in full
