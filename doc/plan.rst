@@ -347,8 +347,10 @@ the trial (a clock gate per stream in the coarse detector, one rotation path
 in the FFT, an 8-word tx FIFO in the host link). The search figure
 includes the register after the selects. The whole block at these
 figures is 1.28 mm2 of standard cells with scan flops and 0.868 mm2 of
-RAMs. In the sign-off's size check, ``cells = 62000`` is this corrected
-planned synthesized size.
+RAMs. The sign-off's size check, ``cells = 62000``, is a ceiling of twice
+the requirements' estimate of 31,000 placed cells, applied to synthesized
+cells. It is not this corrected planned size of about 60,500 synthesized
+cells, which lies just under the ceiling.
 
 *Outline.* At 53% starting utilization the core needs
 (1.28 + 0.868) / 0.53 = 4.06 mm2, so with an aspect of 1.5:1 and the long

@@ -269,7 +269,7 @@ placed cells                    76,091 with the spares, 74,491 without,
                                 74,300
 spares                          80 groups, 1,600 cells, 18,434 um2 (1.3% of
                                 the function's cell area)
-synthesized cells               60,689 (size check at 62,000 planned)
+synthesized cells               60,689 (size ceiling of 62,000)
 DRC, main rules                 0 markers, with fill
 DRC, extra rules                0 markers (decks-11)
 density                         every rule but TopMetal2's global minimum
