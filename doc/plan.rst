@@ -198,8 +198,8 @@ specification). LS estimation at a pilot is the received bin times the
 pilot's sign. Between two pilots the estimate is interpolated linearly, and
 outside the outermost pilots the nearest pilot's estimate is held. The
 equalizer multiplies each data bin by conj(H) and scales by the reciprocal
-of |H|^2, found by normalization and a table. The reliability is derived
-from |H|^2.
+of ``|H|^2``, found by normalization and a table. The reliability is derived
+from ``|H|^2``.
 
 Output queue
 ------------
