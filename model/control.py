@@ -21,7 +21,7 @@ DEFAULTS = dict(thr_coarse=128, thr_timing=48, thr_freq=48, backoff=2, plateau_m
 
 # Revision in bits [23:16] of status word 1, release 2.0. A decoder made with another
 # revision stands for a run of the RTL at that value.
-REVISION = 0x30
+REVISION = 0x40
 
 
 def saturate(value, limit):
