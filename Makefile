@@ -196,13 +196,15 @@ $(BUILD)/7_cts.odb: $(STAMPS)/cts
 	@grep "^gate enable" $(LOGS)/cts_clocks.log
 cts: $(BUILD)/7_cts.odb
 
-# Global route with repair, then fill, detailed route and the final DEF and netlist
-$(STAMPS)/global_route: $(BUILD)/7_cts.odb flow/global_route.tcl flow/port_diodes.tcl flow/gate_enable.tcl $(SDC_FUNC) \
-	$(SETTINGS) FORCE
+# Global route with repair in both modes, then fill, detailed route and the final DEF and netlist
+$(STAMPS)/global_route: $(BUILD)/7_cts.odb flow/global_route.tcl flow/global_route_shift.tcl flow/port_diodes.tcl \
+	flow/gate_enable.tcl $(SDC_FUNC) $(SDC_SHIFT) $(SETTINGS) FORCE
 	@$(stamp)
 $(BUILD)/8_global_route.odb $(BUILD)/8_global_route.def &: $(STAMPS)/global_route
 	$(call pnr_run,flow/global_route.tcl,$(LOGS)/global_route.log)
 	@grep "^port diodes\|^global route\|GRT-9010\|GRT-9011\|^gate enable" $(LOGS)/global_route.log
+	$(call pnr_run,flow/global_route_shift.tcl,$(LOGS)/global_route_shift.log)
+	@grep "^global route shift" $(LOGS)/global_route_shift.log
 
 $(STAMPS)/detail_route: $(BUILD)/8_global_route.odb flow/detail_route.tcl flow/gate_enable.tcl $(SDC_FUNC) $(SETTINGS) FORCE
 	@$(stamp)

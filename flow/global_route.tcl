@@ -100,5 +100,4 @@ set stage 8_global_route
 set gate_enable_corner slow
 source flow/gate_enable.tcl
 
-write_db $results/8_global_route.odb
-write_def $results/8_global_route.def
+write_db $results/8_global_route_func.odb

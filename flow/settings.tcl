@@ -175,9 +175,10 @@ set host_delay_tolerance 0.1
 # Timing repair after the tree, at both corners
 set setup_margin 0.05
 set hold_margin 0.1
-# Hold uncertainty from core_clk to host_clk in the shift repair: the shift constraints' 1 ns and
-# 0.3 ns for the estimate of the core tree
-set shift_cross_hold 1.3
+# Hold uncertainty from core_clk to host_clk in the clock tree stage's shift repair: the shift
+# constraints' 1 ns. What the placement estimate of the core tree hides at the fast corner (about
+# 0.2 ns) is repaired after global route, on the routed estimate.
+set shift_cross_hold 1.0
 
 # Global and detailed routing
 # Metal2 and Metal3 keep spare tracks for pin access, which shortens detailed routing.
