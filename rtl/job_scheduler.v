@@ -134,15 +134,16 @@ module job_scheduler (
     reg  [4:0] queue_write_pointer;
     reg  [4:0] queue_read_pointer;
     wire       queue_empty;
-    wire [3:0] head_stream;
+    reg  [3:0] head_stream;
 
     assign queue_empty = (queue_write_pointer == queue_read_pointer);
-    assign head_stream = job_queue[queue_read_pointer[3:0]];
 
     // counts of the head and the acquisition stream, registered every cycle
     reg  [23:0] head_count;
     reg  [3:0]  head_stream_seen;
     reg         head_valid_seen;
+    reg  [7:0]  head_due_seen;
+    reg  [7:0]  head_slack_seen;
     reg  [7:0]  acq_count;
     reg  [3:0]  acq_stream_seen;
     reg         acq_req_seen;
@@ -182,12 +183,15 @@ module job_scheduler (
     wire        acq_first;
     wire [23:0] head_window;
 
-    assign head_due = due[head_stream];
+    // The head's records are read at head_stream_seen, which matches the live head whenever
+    // head_fresh holds and in the cycle of an advance, since the read pointer moves only at
+    // the end of it.
+    assign head_due = head_due_seen;
     assign head_ahead = head_due - head_count[7:0];
-    assign head_slack = head_ahead + 8'd63;
+    assign head_slack = head_slack_seen;
     assign acq_slack = acq_start[7:0] + 8'd127 - acq_count[7:0];
     assign head_expired = head_fresh & (head_slack[7] | (head_slack == 8'd0));
-    assign head_admissible = head_fresh & ~drop_pending[head_stream] & (queue_free >= {2'd0, symbol_words});
+    assign head_admissible = head_fresh & ~drop_pending[head_stream_seen] & (queue_free >= {2'd0, symbol_words});
     // an acquisition goes first while the head data job can spare one acquisition job
     assign acq_first = ~head_admissible | ($signed(head_slack) > 8'sd16) | ($signed(acq_slack) <= $signed(head_slack));
     assign head_window = head_count + {{16{head_ahead[7]}}, head_ahead} - 24'd64;
@@ -266,11 +270,11 @@ module job_scheduler (
                         state <= STATE_ERROR;
                     end else if (!engine_busy && head_admissible) begin
                         job_valid <= 1'b1;
-                        job_stream <= head_stream;
+                        job_stream <= head_stream_seen;
                         job_start <= head_window;
-                        job_inc <= step[head_stream];
+                        job_inc <= step[head_stream_seen];
                         job_data <= 1'b1;
-                        job_symbol <= next_symbol[head_stream];
+                        job_symbol <= next_symbol[head_stream_seen];
                         reserve_valid <= 1'b1;
                         reserve_count <= symbol_words;
                         state <= STATE_ISSUE_DATA;
@@ -358,12 +362,37 @@ module job_scheduler (
         end
     end
 
-    // queue pointers and the drop pulse
+    // The head's due byte and slack are taken a cycle ahead, from the count that head_count
+    // samples. A new burst on the head's stream is forwarded, because its due byte is written
+    // at the same edge.
+    wire [7:0] head_due_next;
+
+    assign head_due_next = (setup_valid && (setup_stream == head_stream)) ? setup_due : due[head_stream];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            head_due_seen <= 8'd0;
+            head_slack_seen <= 8'd0;
+        end else begin
+            head_due_seen <= head_due_next;
+            head_slack_seen <= head_due_next - stream_count[head_stream*24 +: 8] + 8'd63;
+        end
+    end
+
+    // The head entry is held in a register and loaded with the entry that the read pointer
+    // points at after this edge, a job queued into it included. The head then leaves a flop
+    // rather than a 16-way read of the queue.
+    wire [3:0] head_entry_next;
+
+    assign head_entry_next = queue_read_pointer[3:0] + {3'd0, advance};
+
+    // queue pointers, the head and the drop pulse
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             symbol_dropped <= 1'b0;
             queue_write_pointer <= 5'd0;
             queue_read_pointer <= 5'd0;
+            head_stream <= 4'd0;
         end else begin
             symbol_dropped <= drop_now;
             if (push) begin
@@ -372,12 +401,17 @@ module job_scheduler (
             if (advance) begin
                 queue_read_pointer <= queue_read_pointer + 5'd1;
             end
+            if (push && (queue_write_pointer[3:0] == head_entry_next)) begin
+                head_stream <= push_stream;
+            end else begin
+                head_stream <= job_queue[head_entry_next];
+            end
         end
     end
 
     // burst flags; the head has not moved since the advance was decided
-    wire release_now = advance & (left[head_stream] == 4'd1);
-    wire drop_set = drop_now & ~drop_pending[head_stream];
+    wire release_now = advance & (left[head_stream_seen] == 4'd1);
+    wire drop_set = drop_now & ~drop_pending[head_stream_seen];
     wire flag_clk;
     wire active_clk;
     wire release_clk;
@@ -406,8 +440,8 @@ module job_scheduler (
                 late[push_stream] <= 1'b0;
             end
             if (advance) begin
-                queued[head_stream] <= 1'b0;
-                late[head_stream] <= advance_late;
+                queued[head_stream_seen] <= 1'b0;
+                late[head_stream_seen] <= advance_late;
             end
         end else begin
             queued[setup_stream] <= 1'b0;
@@ -429,7 +463,7 @@ module job_scheduler (
             if (setup_valid) begin
                 active[setup_stream] <= 1'b1;
             end
-            active[head_stream] <= 1'b0;
+            active[head_stream_seen] <= 1'b0;
         end else begin
             active[setup_stream] <= 1'b1;
         end
@@ -448,7 +482,7 @@ module job_scheduler (
         if (!rst_n) begin
             stream_release <= 16'd0;
         end else begin
-            stream_release <= {15'd0, release_now} << head_stream;
+            stream_release <= {15'd0, release_now} << head_stream_seen;
         end
     end
 
@@ -467,7 +501,7 @@ module job_scheduler (
         end else if (error_clear) begin
             drop_pending[error_clear_stream] <= 1'b0;
         end else begin
-            drop_pending[head_stream] <= 1'b1;
+            drop_pending[head_stream_seen] <= 1'b1;
         end
     end
 
@@ -503,8 +537,8 @@ module job_scheduler (
             localparam [3:0] STREAM = g;
 
             wire setup_here = setup_valid & (setup_stream == STREAM);
-            wire advance_here = advance & (head_stream == STREAM);
-            wire drop_here = drop_now & (head_stream == STREAM);
+            wire advance_here = advance & (head_stream_seen == STREAM);
+            wire drop_here = drop_now & (head_stream_seen == STREAM);
             wire step_clk;
             wire record_clk;
             wire first_clk;

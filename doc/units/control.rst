@@ -85,6 +85,19 @@ the cycle before, and takes one action at a time in this order:
    scheduler pulses ``reserve_valid`` with ``reserve_count`` equal to those
    words in the same cycle as it raises ``job_valid``.
 
+To keep the decision short at 140 MHz, the head of the queue and its slack
+come from flops. ``head_stream`` is a register, loaded with the entry that
+the read pointer will point at after the edge, so a job queued into an empty
+queue is taken from ``push_stream`` directly. The head's due byte
+(``head_due_seen``) and slack (``head_slack_seen``) are computed a cycle
+ahead, from the same stream count that ``head_count`` samples. A burst that
+opens on the head's stream in that cycle writes its due byte at the same
+edge, so the new byte is passed straight to ``head_due_seen``. The burst
+records are read at ``head_stream_seen``, which equals the head in every
+cycle that uses them (a fresh head, or an advance, before which the read
+pointer cannot move). No event moves by a cycle, and every decision takes
+the same values as it would from the live head.
+
 The data words of a symbol are 50 minus the number of pilots on used
 subcarriers. They are counted from ``pilot_mask`` by an adder tree and
 registered. The engine stays busy from the job handshake until ``fft_done``
@@ -160,8 +173,9 @@ The job fields (``job_stream``, ``job_start``, ``job_inc``, ``job_data``,
 are not gated. They load on the decision of the cycle, which passes through
 the slack arithmetic, and that path is too long for a gate enable. The
 counts sampled every cycle (``head_count``, ``acq_count`` and their stream
-numbers), ``symbol_words``, the queue pointers and the one-bit control
-registers stay on ``core_clk`` as well.
+numbers), the head's own registers (``head_stream``, ``head_due_seen``,
+``head_slack_seen``), ``symbol_words``, the queue pointers and the one-bit
+control registers stay on ``core_clk`` as well.
 
 ``tests/unit/gates_scheduler_run.sh`` holds every enable low through 3,000
 idle cycles after reset and 3,000 after the last record closes, with
