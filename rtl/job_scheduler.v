@@ -138,13 +138,14 @@ module job_scheduler (
 
     assign queue_empty = (queue_write_pointer == queue_read_pointer);
 
-    // counts of the head and the acquisition stream, registered every cycle
+    // Counts of the head and the acquisition stream, registered every cycle. The acquisition's
+    // slack is taken a cycle ahead, because acq_start holds from the rise of acq_req to acq_gnt.
     reg  [23:0] head_count;
     reg  [3:0]  head_stream_seen;
     reg         head_valid_seen;
     reg  [7:0]  head_due_seen;
     reg  [7:0]  head_slack_seen;
-    reg  [7:0]  acq_count;
+    reg  [7:0]  acq_slack_seen;
     reg  [3:0]  acq_stream_seen;
     reg         acq_req_seen;
     wire        head_fresh;
@@ -155,14 +156,14 @@ module job_scheduler (
             head_count <= 24'd0;
             head_stream_seen <= 4'd0;
             head_valid_seen <= 1'b0;
-            acq_count <= 8'd0;
+            acq_slack_seen <= 8'd0;
             acq_stream_seen <= 4'd0;
             acq_req_seen <= 1'b0;
         end else begin
             head_count <= stream_count[head_stream*24 +: 24];
             head_stream_seen <= head_stream;
             head_valid_seen <= ~queue_empty;
-            acq_count <= stream_count[acq_stream*24 +: 8];
+            acq_slack_seen <= acq_start[7:0] + 8'd127 - stream_count[acq_stream*24 +: 8];
             acq_stream_seen <= acq_stream;
             acq_req_seen <= acq_req;
         end
@@ -189,7 +190,7 @@ module job_scheduler (
     assign head_due = head_due_seen;
     assign head_ahead = head_due - head_count[7:0];
     assign head_slack = head_slack_seen;
-    assign acq_slack = acq_start[7:0] + 8'd127 - acq_count[7:0];
+    assign acq_slack = acq_slack_seen;
     assign head_expired = head_fresh & (head_slack[7] | (head_slack == 8'd0));
     assign head_admissible = head_fresh & ~drop_pending[head_stream_seen] & (queue_free >= {2'd0, symbol_words});
     // an acquisition goes first while the head data job can spare one acquisition job

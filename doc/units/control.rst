@@ -85,7 +85,7 @@ the cycle before, and takes one action at a time in this order:
    scheduler pulses ``reserve_valid`` with ``reserve_count`` equal to those
    words in the same cycle as it raises ``job_valid``.
 
-To keep the decision short at 140 MHz, the head of the queue and its slack
+To keep the decision short at 140 MHz, both slacks and the head of the queue
 come from flops. ``head_stream`` is a register, loaded with the entry that
 the read pointer will point at after the edge, so a job queued into an empty
 queue is taken from ``push_stream`` directly. The head's due byte
@@ -95,8 +95,11 @@ opens on the head's stream in that cycle writes its due byte at the same
 edge, so the new byte is passed straight to ``head_due_seen``. The burst
 records are read at ``head_stream_seen``, which equals the head in every
 cycle that uses them (a fresh head, or an advance, before which the read
-pointer cannot move). No event moves by a cycle, and every decision takes
-the same values as it would from the live head.
+pointer cannot move). The acquisition's slack (``acq_slack_seen``) is also
+computed a cycle ahead, which is exact because ``acq_start`` holds from the
+rise of ``acq_req`` until ``acq_gnt``. No event moves by a cycle, because
+each of these registers holds the value that the decision would otherwise
+compute in its own cycle.
 
 The data words of a symbol are 50 minus the number of pilots on used
 subcarriers. They are counted from ``pilot_mask`` by an adder tree and
@@ -172,10 +175,10 @@ The job fields (``job_stream``, ``job_start``, ``job_inc``, ``job_data``,
 ``job_symbol``), ``err_word``, ``reserve_count`` and ``error_clear_stream``
 are not gated. They load on the decision of the cycle, which passes through
 the slack arithmetic, and that path is too long for a gate enable. The
-counts sampled every cycle (``head_count``, ``acq_count`` and their stream
-numbers), the head's own registers (``head_stream``, ``head_due_seen``,
-``head_slack_seen``), ``symbol_words``, the queue pointers and the one-bit
-control registers stay on ``core_clk`` as well.
+values sampled every cycle (``head_count``, ``head_due_seen``,
+``head_slack_seen``, ``acq_slack_seen`` and the stream numbers),
+``head_stream``, ``symbol_words``, the queue pointers and the one-bit control
+registers stay on ``core_clk`` as well.
 
 ``tests/unit/gates_scheduler_run.sh`` holds every enable low through 3,000
 idle cycles after reset and 3,000 after the last record closes, with
