@@ -84,7 +84,7 @@ module config_decoder (
 
     reg  [1:0]  state;
     reg  [7:0]  packet_type;
-    reg  [15:0] packet_length;
+    reg  [15:0] packet_last;
     reg  [15:0] word_index;
     reg  [1:0]  seed_phase;
     reg         reference1_valid;
@@ -136,8 +136,8 @@ module config_decoder (
 
     // body checks
     // Banks loaded through this 16-bit compare keep their hold multiplexers, because it is too deep
-    // for a clock gate enable (table_data, seed_index, seed_entry, the thresholds, rejected_packets).
-    assign body_last_expected = (word_index == packet_length - 16'd1);
+    // for a clock gate enable (table_data, seed_index, seed_entry, the thresholds).
+    assign body_last_expected = (word_index == packet_last);
     assign body_early = rx_last & ~body_last_expected;
     assign body_missing_last = ~rx_last & body_last_expected;
 
@@ -223,10 +223,10 @@ module config_decoder (
     always @(posedge header_clk or negedge rst_n) begin
         if (!rst_n) begin
             packet_type <= 8'd0;
-            packet_length <= 16'd0;
+            packet_last <= 16'd0;
         end else begin
             packet_type <= header_type;
-            packet_length <= header_length;
+            packet_last <= header_length - 16'd1;
         end
     end
 
@@ -507,14 +507,22 @@ module config_decoder (
 
     // error counts
     wire check_failed;
+    reg  rejected_seen;
 
     assign check_failed = (state == STATE_CHECK) & check_done & ~check_good;
 
+    // A rejected packet is counted a cycle after its word, which keeps the header and body
+    // checks out of the count. The status report still sees every packet rejected before the
+    // control packet that asks for it, because it is loaded a cycle after that packet's end.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            rejected_seen <= 1'b0;
             rejected_packets <= 16'd0;
-        end else if ((reject_now || check_failed) && rejected_packets != 16'hffff) begin
-            rejected_packets <= rejected_packets + 16'd1;
+        end else begin
+            rejected_seen <= reject_now | check_failed;
+            if (rejected_seen && rejected_packets != 16'hffff) begin
+                rejected_packets <= rejected_packets + 16'd1;
+            end
         end
     end
 

@@ -398,6 +398,13 @@ evictions (``entry_evicted``). The status report is::
 
 While a status report waits, the rx port is held.
 
+A rejected packet is counted one cycle after the word that rejects it, or
+after the end of a failed pilot-map check, through the registered pulse
+``rejected_seen``. This keeps the header and body checks out of the count.
+The status report cannot see the delay, because it is loaded a cycle after
+the last word of the control packet that asks for it, and any packet
+rejected before that word is counted by then.
+
 Clock gates
 ~~~~~~~~~~~
 
@@ -410,7 +417,7 @@ gate                           bank                            flops enable
 ``u_report_gate``              ``cfg_rep_words``               128   ``status_request``
 ``u_threshold_word_gate``      ``threshold_word1``             30    first body word of a threshold packet taken
 ``u_header_gate``              ``packet_type``,                24    header word taken
-                               ``packet_length``
+                               ``packet_last``
 ``u_index_gate``               ``word_index``, ``seed_phase``  18    word taken in *header* or *body*
 ``u_evictions_gate``           ``evictions``                   16    ``entry_evicted`` below 0xffff
 ``u_dropped_reports_gate``     ``dropped_reports``             16    ``report_dropped`` below 0xffff
@@ -420,15 +427,14 @@ gate                           bank                            flops enable
 
 ``table_data``, ``seed_index``, ``seed_entry``, the threshold outputs
 (``thr_*``, ``backoff``, ``plateau_min``, ``energy_floor``, ``max_age``,
-``slot_shift``, ``data_symbols``) and ``rejected_packets`` keep their hold
-multiplexers. Their load conditions pass the 16-bit compare of
-``word_index`` with ``packet_length - 1`` (and for ``rejected_packets`` also
-the modulo-3 check of a seed length). In the synthesized netlist the paths
-into these banks are 20 to 25 cells deep and arrive 3.6 to 4.0 ns after the
-clock at the slow corner with ideal clocks, against 3.0 ns at most for the
-enable of any new gate in the control units. That is too deep for a gate
-enable, and a registered enable would move the load by a cycle. ``ref_tap``
-is loaded in every cycle and has no hold multiplexer to replace.
+``slot_shift``, ``data_symbols``) keep their hold multiplexers. Their load
+conditions pass the 16-bit compare of ``word_index`` with ``packet_last``,
+the header's length less one, which is stored when the header is taken.
+That compare and the body checks behind it arrive later than the 3.0 ns
+allowed for the enable of any gate in the control units at the slow corner,
+and a registered enable would move the load by a cycle. ``rejected_packets``
+also keeps its hold multiplexer, with ``rejected_seen`` as its enable.
+``ref_tap`` is loaded in every cycle and has no hold multiplexer to replace.
 
 Host link
 ---------
