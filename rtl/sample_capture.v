@@ -57,10 +57,26 @@ module sample_capture (
 
     wire pop = head_valid & cap_ready;
 
+    // The increment takes its upper half, plain or plus one, by the carry out of the lower
+    // half, because a ripple over all 24 bits fills most of the cycle ahead of the entry
+    // multiplexers.
+    function [23:0] increment;
+        input [23:0] value;
+        begin
+            increment[11:0] = value[11:0] + 12'd1;
+            increment[23:12] = (&value[11:0]) ? value[23:12] + 12'd1 : value[23:12];
+        end
+    endfunction
+
     // index of the entering sample
+    // It is one more than the index of the newest buffer entry of its stream, or the stream's
+    // count when the buffer holds none, so no adder waits on pin_tag.
     wire head_same = head_valid & (head_stream == pin_tag);
     wire tail_same = tail_valid & (tail_stream == pin_tag);
-    wire [23:0] pin_index = count[pin_tag] + {22'd0, head_same & tail_same, head_same ^ tail_same};
+    wire [23:0] head_next = increment(head_index);
+    wire [23:0] tail_next = increment(tail_index);
+    wire [23:0] pin_index = tail_same ? tail_next :
+                            head_same ? head_next : count[pin_tag];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -134,8 +150,6 @@ module sample_capture (
     end
 
     // counter update, one gate per stream
-    wire [23:0] count_next = head_index + 24'd1;
-
     genvar g;
     generate
         for (g = 0; g < 16; g = g + 1) begin : g_count
@@ -154,7 +168,7 @@ module sample_capture (
                 if (!rst_n) begin
                     count[g] <= 24'd0;
                 end else begin
-                    count[g] <= count_next;
+                    count[g] <= head_next;
                 end
             end
 

@@ -61,6 +61,14 @@ number of its stream's samples still in the buffer. The counter itself moves
 when the sample leaves on ``cap_*``, so ``stream_count`` counts a transfer
 from the next cycle on, and ``cap_index`` comes from a register.
 
+In the logic the index is one more than that of the newest buffer entry of
+the same stream, or the stream's counter when the buffer holds none of it.
+The increments of the head and tail indices work on registers, and the pin
+register's tag only steers the multiplexers behind them, because an adder
+behind the 16-way counter multiplexer did not fit the 7.142 ns period. Each
+increment takes its upper 12 bits, plain or plus one, by the carry out of
+the lower 12.
+
 During reset ``chan_ready`` and ``cap_valid`` are low, the buffer is empty and
 every counter is zero. ``chan_ready`` rises at the first edge after ``rst_n``
 is released, which is the third ``core_clk`` edge after ``core_rst_n`` rises.
