@@ -85,13 +85,19 @@ module cordic_vectoring (
     reg signed [19:0] vec_y;
     reg [18:0]        angle;
 
+    // The direction is held in one register per adder, each loaded with the sign of the new y,
+    // so the sign bit of vec_y does not fan out to all three adders. The start loads the sign
+    // of cordic_y, which the normalization and the turn into the right half-plane keep.
+    reg clockwise_x;
+    reg clockwise_y;
+    reg clockwise_z;
+
     wire signed [19:0] shifted_x = vec_x >>> step;
     wire signed [19:0] shifted_y = vec_y >>> step;
-    wire               clockwise = ~vec_y[19];
     // one adder each, the operand inverted with a carry in to subtract
-    wire [19:0] next_x = vec_x + (shifted_y ^ {20{~clockwise}}) + {19'd0, ~clockwise};
-    wire [19:0] next_y = vec_y + (shifted_x ^ {20{clockwise}}) + {19'd0, clockwise};
-    wire [18:0] next_angle = angle + (arc ^ {19{~clockwise}}) + {18'd0, ~clockwise};
+    wire [19:0] next_x = vec_x + (shifted_y ^ {20{~clockwise_x}}) + {19'd0, ~clockwise_x};
+    wire [19:0] next_y = vec_y + (shifted_x ^ {20{clockwise_y}}) + {19'd0, clockwise_y};
+    wire [18:0] next_angle = angle + (arc ^ {19{~clockwise_z}}) + {18'd0, ~clockwise_z};
     // The angle is rounded from its three fraction bits.
     /* verilator lint_off UNUSEDSIGNAL */
     wire [18:0]        rounded = next_angle + 19'd4;
@@ -126,6 +132,9 @@ module cordic_vectoring (
 
     always @(posedge vector_clk or negedge rst_n) begin
         if (!rst_n) begin
+            clockwise_x <= 1'b1;
+            clockwise_y <= 1'b1;
+            clockwise_z <= 1'b1;
             step <= 4'd0;
             vec_x <= 20'sd0;
             vec_y <= 20'sd0;
@@ -135,11 +144,17 @@ module cordic_vectoring (
             vec_x <= turned_x;
             vec_y <= turned_y;
             angle <= turned_z;
+            clockwise_x <= ~cordic_y[15];
+            clockwise_y <= ~cordic_y[15];
+            clockwise_z <= ~cordic_y[15];
         end else begin
             step <= step + 4'd1;
             vec_x <= next_x;
             vec_y <= next_y;
             angle <= next_angle;
+            clockwise_x <= ~next_y[19];
+            clockwise_y <= ~next_y[19];
+            clockwise_z <= ~next_y[19];
         end
     end
 

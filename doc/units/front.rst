@@ -341,7 +341,13 @@ x < 0, y < 0  -y         x          0xC000
 
 Sixteen micro-rotations follow, i = 0 to 15, one per cycle. When y >= 0,
 x' = x + (y >> i), y' = y - (x >> i) and z' = z + A[i]; otherwise the signs
-flip. Shifts are arithmetic (floor). The angle z has 19 bits, three below
+flip. Shifts are arithmetic (floor). The direction is held in three
+registers, ``clockwise_x``, ``clockwise_y`` and ``clockwise_z``, one for each
+adder, and each takes the sign of the new y with every micro-rotation. The
+sign bit of y then drives no adder's operands in the cycle after it is
+formed. The start cycle loads them from the sign of ``cordic_y``, because
+neither the normalization nor the turn changes the sign of y. After a reset
+they are 1, as for y = 0. The angle z has 19 bits, three below
 the output LSB, with
 
   A[i] = round(atan(2^-i) * 2^19 / 2 pi)
@@ -366,7 +372,7 @@ detector. A gate in a generate loop is repeated for every stream or bank.
 Every enable comes from flops through a few levels of logic, because the
 gate's latch must settle well ahead of the clock edge. The deepest is
 ``fire``, which already enabled the queue's entry gates. The front end has
-43 new gates over 1,106 flops.
+43 new gates over 1,108 flops.
 
 ============= ============================ ===================== ======= =========================================
 instance      gate                         registers             flops   enable
@@ -400,8 +406,9 @@ instance      gate                         registers             flops   enable
                                            ``thr_high``,
                                            ``floor_ok``
 ``u_coarse``  ``u_fired_gate``             ``fired``             16      ``fire | (|stream_release)``
-``u_cordic``  ``u_vector_gate``            ``vec_x``, ``vec_y``, 63      ``cordic_start | busy``
-                                           ``angle``, ``step``
+``u_cordic``  ``u_vector_gate``            ``vec_x``, ``vec_y``, 66      ``cordic_start | busy``
+                                           ``angle``, ``step``,
+                                           ``clockwise_*``
 ``u_cordic``  ``u_result_gate``            ``cordic_angle``      11      ``~cordic_start & busy & (step == 15)``
 ============= ============================ ===================== ======= =========================================
 
