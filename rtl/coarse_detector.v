@@ -366,20 +366,27 @@ module coarse_detector (
         .gated_clk(head_clk)
     );
 
+    // warm-up rules, from the word of R in cycle 7, kept for cycles 8 to 10
+    // One sticky bit, set from sample 64 on, keeps both rules after the index wraps. The rules
+    // load with the head register, so the OR of the sticky bit and the index is not part of
+    // the ring update.
+    wire [21:0] head_word = ring_next[read_stream];
+    reg         take_add;
+    reg         take_sub;
+    reg         add_on;
+    reg         sub_on;
+
     always @(posedge head_clk or negedge rst_n) begin
         if (!rst_n) begin
             head <= 22'd0;
+            take_add <= 1'b0;
+            take_sub <= 1'b0;
         end else begin
-            head <= ring_next[read_stream];
+            head <= head_word;
+            take_add <= head_word[21] | (|mul_index[23:5]);
+            take_sub <= head_word[21] | (|mul_index[23:6]);
         end
     end
-
-    // warm-up rules, from the word of R in cycle 7, kept for cycles 8 to 10
-    // One sticky bit, set from sample 64 on, keeps both rules after the index wraps.
-    wire take_add = head[21] | (|mul_index[23:5]);
-    wire take_sub = head[21] | (|mul_index[23:6]);
-    reg  add_on;
-    reg  sub_on;
 
     // R + e[n] - e[n-32] in cycle 7, the older energy + e[n-32] - e[n-64] in cycle 10
     wire signed [21:0] addend = phase[2] ? $signed({6'd0, energy_x}) :

@@ -217,6 +217,8 @@ register        loaded in   use
 ``ring_shift``  cycle 6     one bit per stream, enables the ring's clock gate in
                             cycles 7 to 10
 ``head``        cycles 6-9  word read from the ring, updated in the next cycle
+``take_add``,   cycles 6-9  warm-up rules of the word read into ``head``, used
+``take_sub``                with R in cycle 7
 =============== =========== ===================================================
 
 In cycle 6 the stream's ring is normally at rest, and its head word goes into
@@ -372,7 +374,7 @@ detector. A gate in a generate loop is repeated for every stream or bank.
 Every enable comes from flops through a few levels of logic, because the
 gate's latch must settle well ahead of the clock edge. The deepest is
 ``fire``, which already enabled the queue's entry gates. The front end has
-43 new gates over 1,108 flops.
+43 new gates over 1,111 flops.
 
 ============= ============================ ===================== ======= =========================================
 instance      gate                         registers             flops   enable
@@ -398,7 +400,7 @@ instance      gate                         registers             flops   enable
 ``u_coarse``  ``u_term_1_gate``            ``term_1``            17      ``phase[1] | phase[2]``
 ``u_coarse``  ``u_term_2_gate``            ``term_2``            17      ``phase[2] | phase[3]``
 ``u_coarse``  ``u_ring_shift_gate``        ``ring_shift``        16      ``phase[1] | (~ring_busy & |ring_shift)``
-``u_coarse``  ``u_head_gate``              ``head``              22      ``phase[1] | ring_busy``
+``u_coarse``  ``u_head_gate``              ``head``, ``take_*``  24      ``phase[1] | ring_busy``
 ``u_coarse``  ``u_magnitude_gate``         ``mag_big``,          44      ``stage[0] | stage[1]``
                                            ``mag_small``
 ``u_coarse``  ``u_threshold_gate``         ``level_now``,        49      ``stage[1]``
