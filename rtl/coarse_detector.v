@@ -522,8 +522,8 @@ module coarse_detector (
 
     // The threshold scales the larger of the two half energies, which comes out of stage 0 with
     // the older energy. Strong samples in the older half then cannot pass the ratio test.
-    // Both energies are held from stage 0 and compared in stages 1 and 2, because the ring read,
-    // the sum and the compare do not fit one cycle.
+    // Both energies are held from stage 0 and compared in stage 1, because the ring read, the
+    // sum and the compare do not fit one cycle.
     wire [20:0] older_energy = updated[20:0];
     wire        older_clk;
     reg  [20:0] pl_older;
@@ -573,17 +573,22 @@ module coarse_detector (
     /* verilator lint_on UNUSEDSIGNAL */
     wire [22:0] level = {1'b0, mag_big} + {2'b00, small_triple[23:3]};
 
-    // The threshold product is formed on a 21 x 4 multiplier in two steps, the low half of
-    // thr_coarse in stage 1 and the high half, kept from stage 1, in stage 2.
-    reg  [3:0]  thr_high;
-    reg  [24:0] thr_low_product;
-    wire [3:0]  thr_digit = stage[1] ? thr_coarse[3:0] : thr_high;
-    wire [24:0] thr_partial = thr_digit * pl_energy;
-    wire [28:0] thr_product = {thr_partial, 4'd0} + {4'd0, thr_low_product};
+    // Stage 1 picks the larger energy and holds it with thr_coarse, and stage 2 forms the
+    // threshold product from the two registers. The energy compare and the multiplier then
+    // take a cycle each.
+    reg  [7:0]  thr_held;
+    reg  [20:0] energy_held;
+    reg  [22:0] level_now;
+    wire [28:0] thr_product = thr_held * energy_held;
+
+    // The compare is the sign of the product less 256 * mag(P), so the multiplier's rows and
+    // the compare share one carry chain.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [31:0] thr_margin = {3'b000, thr_product} - {1'b0, level_now, 8'd0};
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // Above and the peak test are read in stage 3 alone, but load in every cycle, because a
     // gate would cost as much as the two flops.
-    reg [22:0] level_now;
     reg        floor_ok;
     reg        above;
     reg        new_peak;
@@ -595,7 +600,7 @@ module coarse_detector (
             new_peak <= 1'b0;
         end else begin
             stage <= {stage[2:0], acc_valid};
-            above <= ({level_now, 8'd0} > {2'b00, thr_product}) & floor_ok;
+            above <= thr_margin[31] & floor_ok;
             new_peak <= (stored_run == 4'd0) | (level_now > level);
         end
     end
@@ -633,13 +638,13 @@ module coarse_detector (
     always @(posedge threshold_clk or negedge rst_n) begin
         if (!rst_n) begin
             level_now <= 23'd0;
-            thr_high <= 4'd0;
-            thr_low_product <= 25'd0;
+            thr_held <= 8'd0;
+            energy_held <= 21'd0;
             floor_ok <= 1'b0;
         end else begin
             level_now <= level;
-            thr_high <= thr_coarse[7:4];
-            thr_low_product <= thr_partial;
+            thr_held <= thr_coarse;
+            energy_held <= pl_energy;
             floor_ok <= pl_r >= {1'b0, energy_floor, 4'd0};
         end
     end

@@ -252,10 +252,11 @@ A sample is *above* when
 
   256 * mag(P) > thr_coarse * max(R, Q)   and   R >= 16 * energy_floor
 
-with full-precision P, R and Q. The product ``thr_coarse * max(R, Q)`` is
-formed on a 21 x 4 multiplier from the low half of ``thr_coarse`` in cycle 11
-and its high half, kept from cycle 11, in cycle 12. The plan explains why the
-larger half is used. For example, a burst of amplitude 330 whose prefix
+with full-precision P, R and Q. The larger of R and Q is picked in cycle 11
+and held with ``thr_coarse``, and cycle 12 forms the 21 x 8 product
+``thr_coarse * max(R, Q)`` from the two registers. The test takes the sign of
+the product less 256 * mag(P), so the multiplier and the compare end in one
+carry chain. The plan explains why the larger half is used. For example, a burst of amplitude 330 whose prefix
 starts 7 samples after the end of one of amplitude 1400 gives ratios near 1.0
 against R for 16 samples on that edge, but only 0.1 against max(R, Q). Each stream keeps a run length (0 to 15), the
 peak P (22 + 22 bits) and the number of samples since the peak (0 to 15).
@@ -374,7 +375,7 @@ detector. A gate in a generate loop is repeated for every stream or bank.
 Every enable comes from flops through a few levels of logic, because the
 gate's latch must settle well ahead of the clock edge. The deepest is
 ``fire``, which already enabled the queue's entry gates. The front end has
-43 new gates over 1,111 flops.
+43 new gates over 1,115 flops.
 
 ============= ============================ ===================== ======= =========================================
 instance      gate                         registers             flops   enable
@@ -403,9 +404,9 @@ instance      gate                         registers             flops   enable
 ``u_coarse``  ``u_head_gate``              ``head``, ``take_*``  24      ``phase[1] | ring_busy``
 ``u_coarse``  ``u_magnitude_gate``         ``mag_big``,          44      ``stage[0] | stage[1]``
                                            ``mag_small``
-``u_coarse``  ``u_threshold_gate``         ``level_now``,        49      ``stage[1]``
-                                           ``thr_low_product``,
-                                           ``thr_high``,
+``u_coarse``  ``u_threshold_gate``         ``level_now``,        53      ``stage[1]``
+                                           ``thr_held``,
+                                           ``energy_held``,
                                            ``floor_ok``
 ``u_coarse``  ``u_fired_gate``             ``fired``             16      ``fire | (|stream_release)``
 ``u_cordic``  ``u_vector_gate``            ``vec_x``, ``vec_y``, 66      ``cordic_start | busy``
@@ -414,8 +415,7 @@ instance      gate                         registers             flops   enable
 ``u_cordic``  ``u_result_gate``            ``cordic_angle``      11      ``~cordic_start & busy & (step == 15)``
 ============= ============================ ===================== ======= =========================================
 
-The flop counts are those that synthesis keeps. It drops the four low bits of
-``thr_low_product``, which never reach the compare, and the five low bits of
+The flop counts are those that synthesis keeps. It drops the five low bits of
 ``cordic_angle``, which the search does not read. In the detector,
 ``energy_x`` moved behind the existing ``u_mul_gate`` (``cd_rvalid``), and the
 warm-up bits ``add_on`` and ``sub_on`` behind ``u_energy_gate``
