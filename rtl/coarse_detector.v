@@ -479,7 +479,7 @@ module coarse_detector (
     );
 
     reg [3:0]         pl_stream;
-    reg [23:0]        pl_index;
+    reg [23:0]        pl_start;
     reg signed [21:0] pl_re;
     reg signed [21:0] pl_im;
     reg [20:0]        pl_r;
@@ -487,12 +487,12 @@ module coarse_detector (
     always @(posedge pl_clk or negedge rst_n) begin
         if (!rst_n) begin
             pl_stream <= 4'd0;
-            pl_index <= 24'd0;
+            pl_start <= 24'd0;
             pl_re <= 22'sd0;
             pl_im <= 22'sd0;
         end else begin
             pl_stream <= acc_stream;
-            pl_index <= acc_index;
+            pl_start <= acc_index - 24'd63;
             pl_re <= acc_re;
             pl_im <= updated;
         end
@@ -587,6 +587,20 @@ module coarse_detector (
     wire [31:0] thr_margin = {3'b000, thr_product} - {1'b0, level_now, 8'd0};
     /* verilator lint_on UNUSEDSIGNAL */
 
+    // n - 64 - (count since the peak), from pl_start = n - 63
+    // The subtraction is kept to the low five bits, whose borrow then selects the upper bits
+    // or the upper bits less one. The latter are a register of their own, loaded in stage 0,
+    // because synthesis turns a choice between x and x - 1 back into a carry chain.
+    reg  [18:0] start_upper_less;
+    wire [5:0]  back_low = {1'b0, pl_start[4:0]} - ({2'b00, stored_since} + 6'd1);
+    wire [18:0] back_upper = back_low[5] ? start_upper_less : pl_start[23:5];
+    wire [23:0] start_back = {back_upper, back_low[4:0]};
+    reg  [23:0] start_held;
+
+    // shifts of P and of the stored peak for the queue entry
+    reg [2:0] scale_now;
+    reg [2:0] scale_peak;
+
     // Above and the peak test are read in stage 3 alone, but load in every cycle, because a
     // gate would cost as much as the two flops.
     reg        floor_ok;
@@ -605,7 +619,7 @@ module coarse_detector (
         end
     end
 
-    // magnitude of P in stage 0 and of the peak in stage 1
+    // magnitude of P in stage 0 and of the peak in stage 1, and the start's upper bits less one
     wire magnitude_clk;
 
     clock_gate u_magnitude_gate (
@@ -619,11 +633,43 @@ module coarse_detector (
         if (!rst_n) begin
             mag_big <= 22'd0;
             mag_small <= 22'd0;
+            start_upper_less <= 19'd0;
         end else begin
             mag_big <= re_bigger ? abs_re : abs_im;
             mag_small <= re_bigger ? abs_im : abs_re;
+            start_upper_less <= pl_start[23:5] - 19'd1;
         end
     end
+
+    // smallest right shift that fits both parts into 16 bits
+    // Stage 1 finds it for P of this sample and for the stored peak, and stage 3 only picks
+    // one, so the stream multiplexer of the peak is not followed by the fit test.
+    wire [6:0] fits_now;
+    wire [6:0] fits_peak;
+
+    generate
+        for (g = 0; g < 7; g = g + 1) begin : g_fit
+            wire [6-g:0] now_re = pl_re[21:15+g];
+            wire [6-g:0] now_im = pl_im[21:15+g];
+            wire [6-g:0] peak_top_re = stored_re[21:15+g];
+            wire [6-g:0] peak_top_im = stored_im[21:15+g];
+            assign fits_now[g] = (&now_re | ~|now_re) & (&now_im | ~|now_im);
+            assign fits_peak[g] = (&peak_top_re | ~|peak_top_re) & (&peak_top_im | ~|peak_top_im);
+        end
+    endgenerate
+
+    function [2:0] first_fit;
+        input [6:0] fits;
+        integer k;
+        begin
+            first_fit = 3'd6;
+            for (k = 5; k >= 0; k = k - 1) begin
+                if (fits[k]) begin
+                    first_fit = k[2:0];
+                end
+            end
+        end
+    endfunction
 
     // level, threshold and floor, loaded in stage 1 for the test in stage 2
     wire threshold_clk;
@@ -640,11 +686,17 @@ module coarse_detector (
             level_now <= 23'd0;
             thr_held <= 8'd0;
             energy_held <= 21'd0;
+            start_held <= 24'd0;
+            scale_now <= 3'd0;
+            scale_peak <= 3'd0;
             floor_ok <= 1'b0;
         end else begin
             level_now <= level;
             thr_held <= thr_coarse;
             energy_held <= pl_energy;
+            start_held <= start_back;
+            scale_now <= first_fit(fits_now);
+            scale_peak <= first_fit(fits_peak);
             floor_ok <= pl_r >= {1'b0, energy_floor, 4'd0};
         end
     end
@@ -656,10 +708,11 @@ module coarse_detector (
     wire fire = stage[3] & armed & (full_run | ended_run);
 
     wire [3:0] since_next = new_peak ? 4'd0 : stored_since + 4'd1;
-    wire [6:0] back = above ? {3'b000, since_next} + 7'd63 : {3'b000, stored_since} + 7'd64;
-    wire [23:0] start = pl_index - {17'd0, back};
 
+    // The start is n - 63 when this sample is the new peak, else n - 64 - (count since the
+    // peak), which stage 1 has already formed. The queue entry then waits on no subtraction.
     wire take_current = above & new_peak;
+    wire [23:0] start = take_current ? pl_start : start_held;
     wire signed [21:0] fire_re = take_current ? pl_re : stored_re;
     wire signed [21:0] fire_im = take_current ? pl_im : stored_im;
 
@@ -727,28 +780,7 @@ module coarse_detector (
         end
     end
 
-    // smallest right shift that fits both parts into 16 bits
-    wire [6:0] fits;
-
-    generate
-        for (g = 0; g < 7; g = g + 1) begin : g_fit
-            wire [6-g:0] top_re = fire_re[21:15+g];
-            wire [6-g:0] top_im = fire_im[21:15+g];
-            assign fits[g] = (&top_re | ~|top_re) & (&top_im | ~|top_im);
-        end
-    endgenerate
-
-    reg [2:0] scale;
-    integer j;
-
-    always @(*) begin
-        scale = 3'd6;
-        for (j = 5; j >= 0; j = j - 1) begin
-            if (fits[j]) begin
-                scale = j[2:0];
-            end
-        end
-    end
+    wire [2:0] scale = take_current ? scale_now : scale_peak;
 
     // a shift rather than a part-select, which would run past the word for scale 7
     /* verilator lint_off UNUSEDSIGNAL */

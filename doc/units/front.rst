@@ -279,6 +279,17 @@ that brings both parts into 16-bit range. P below 2^15 therefore comes out
 exactly, and larger P keeps 15 to 16 significant bits. The shift is not
 reported, because only the angle of P is used.
 
+Both candidates for the detection are prepared before cycle 13, which only
+picks one. The detector holds n - 63 from cycle 10 (``pl_start``) and forms
+n - 64 - (count since the peak) in cycle 11 (``start_held``). That
+subtraction runs over the low five bits alone, and its borrow picks the
+upper bits or the upper bits less one, which are registered in cycle 10. The
+shifts of P and of the stored peak are found in cycle 11 as well. In cycle
+13 a sample that is above and a new peak takes n - 63 and its own P, and
+every other sample takes the held start and the stored peak. For example,
+when a run ends at n = 1000 with its peak at 997, the count since the peak
+is 2 and c = 1000 - 64 - 2 = 934, which is 997 - 63.
+
 For example, with ``thr_coarse = 128`` (a ratio of 0.5), ``plateau_min = 4``
 and a clean burst whose useful first symbol starts at T, the ratio passes 0.5
 some way before the window of the last 64 samples holds only the cyclic
@@ -375,7 +386,7 @@ detector. A gate in a generate loop is repeated for every stream or bank.
 Every enable comes from flops through a few levels of logic, because the
 gate's latch must settle well ahead of the clock edge. The deepest is
 ``fire``, which already enabled the queue's entry gates. The front end has
-43 new gates over 1,115 flops.
+43 new gates over 1,164 flops.
 
 ============= ============================ ===================== ======= =========================================
 instance      gate                         registers             flops   enable
@@ -402,11 +413,15 @@ instance      gate                         registers             flops   enable
 ``u_coarse``  ``u_term_2_gate``            ``term_2``            17      ``phase[2] | phase[3]``
 ``u_coarse``  ``u_ring_shift_gate``        ``ring_shift``        16      ``phase[1] | (~ring_busy & |ring_shift)``
 ``u_coarse``  ``u_head_gate``              ``head``, ``take_*``  24      ``phase[1] | ring_busy``
-``u_coarse``  ``u_magnitude_gate``         ``mag_big``,          44      ``stage[0] | stage[1]``
-                                           ``mag_small``
-``u_coarse``  ``u_threshold_gate``         ``level_now``,        53      ``stage[1]``
+``u_coarse``  ``u_magnitude_gate``         ``mag_big``,          63      ``stage[0] | stage[1]``
+                                           ``mag_small``,
+                                           ``start_upper_less``
+``u_coarse``  ``u_threshold_gate``         ``level_now``,        83      ``stage[1]``
                                            ``thr_held``,
                                            ``energy_held``,
+                                           ``start_held``,
+                                           ``scale_now``,
+                                           ``scale_peak``,
                                            ``floor_ok``
 ``u_coarse``  ``u_fired_gate``             ``fired``             16      ``fire | (|stream_release)``
 ``u_cordic``  ``u_vector_gate``            ``vec_x``, ``vec_y``, 66      ``cordic_start | busy``
@@ -434,7 +449,7 @@ value is read later, so every value that is read stays the same:
 * in the detector, ``square_first`` is read with ``cd_rvalid`` and in phase 1,
   ``older_first`` in phase 1, the term line by its next stage and by the ring
   update in cycles 8 and 9, ``head`` in cycles 7 to 10, the magnitude in
-  stages 1 and 2, and the threshold registers in stage 2.
+  stages 1 and 2, and the threshold registers in stages 2 and 3.
 
 ``ring_shift`` used to load zero in every cycle with the rings at rest. Its
 clear now loads only while the word is not zero, which changes no value but

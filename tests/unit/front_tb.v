@@ -210,16 +210,19 @@ module front_tb;
         end
     endtask
 
+    // the detector holds n - 63 in stage 0
+    wire [23:0] sample_index = u_detector.pl_start + 24'd63;
+
     always @(posedge clk) begin
         if (rst_n && u_detector.stage[0]) begin
             if (trace_kind != "T") begin
                 fail("sample processed beyond the trace");
             end else begin
-                if (u_detector.pl_stream !== exp_s[3:0] || u_detector.pl_index !== exp_t
+                if (u_detector.pl_stream !== exp_s[3:0] || sample_index !== exp_t
                     || u_detector.pl_re !== exp_re || u_detector.pl_im !== exp_im
                     || u_detector.pl_r !== exp_r) begin
                     $display("  got s=%0d t=%h P=%h %h R=%h, want s=%0d t=%h P=%h %h R=%h",
-                             u_detector.pl_stream, u_detector.pl_index, u_detector.pl_re,
+                             u_detector.pl_stream, sample_index, u_detector.pl_re,
                              u_detector.pl_im, u_detector.pl_r, exp_s, exp_t, exp_re, exp_im, exp_r);
                     fail("running sums differ from the model");
                 end
