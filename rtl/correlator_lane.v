@@ -1,8 +1,10 @@
 // One correlator lane: holds one hypothesis and accumulates x * conj(r) over segments of 8 taps.
 // Its tap register is one stage of the delay line that runs from lane 0 upward, so lane l+1
 // sees lane l's tap one broadcast sample later. Selects pick a shifted odd multiple from the
-// shift-add block for each product, and a register holds the four products with their signs and
-// the tap flags for the accumulators in the next cycle. The segment sums go to the peak search.
+// shift-add block for each product and invert it for a negative tap, and a register holds the
+// four products with their signs and the tap flags. The accumulators then add them in two halves
+// of 11 bits, the high half one cycle after the low half, and the segment sums go to the peak
+// search.
 module correlator_lane (
     input  wire         clk,
     input  wire         rst_n,
@@ -16,8 +18,8 @@ module correlator_lane (
     output reg          seg_done,
     output reg          seg_first,
     output reg          seg_last,
-    output reg  [21:0]  seg_re,
-    output reg  [21:0]  seg_im
+    output wire [21:0]  seg_re,
+    output wire [21:0]  seg_im
 );
 
     // tap fields
@@ -60,6 +62,12 @@ module correlator_lane (
     wire [17:0] selected_iq = select_multiple(mult_i, {code_q[6], code_q[4:0]});
     wire        selected_valid = mult_valid & tap_active & ~clear;
 
+    // ones' complement of a negative term, whose +1 enters the low half as a carry
+    wire [17:0] inverted_ii = selected_ii ^ {18{code_i[5]}};
+    wire [17:0] inverted_qq = selected_qq ^ {18{code_q[5]}};
+    wire [17:0] inverted_qi = selected_qi ^ {18{code_i[5]}};
+    wire [17:0] inverted_iq = selected_iq ^ {18{~code_q[5]}};
+
     // product register
     reg  [17:0] product_ii;
     reg  [17:0] product_qq;
@@ -87,10 +95,10 @@ module correlator_lane (
             product_first_segment <= 1'b0;
             product_last_segment <= 1'b0;
         end else begin
-            product_ii <= selected_ii;
-            product_qq <= selected_qq;
-            product_qi <= selected_qi;
-            product_iq <= selected_iq;
+            product_ii <= inverted_ii;
+            product_qq <= inverted_qq;
+            product_qi <= inverted_qi;
+            product_iq <= inverted_iq;
             sign_i <= code_i[5];
             sign_q <= code_q[5];
             product_valid <= selected_valid;
@@ -105,33 +113,96 @@ module correlator_lane (
     // cycle keeps it out of the accumulators and out of seg_done.
     wire        accumulate = product_valid & ~clear;
 
-    // signed terms: the negation's +1 enters as a carry
-    wire [21:0] term_ii = {{4{product_ii[17] ^ sign_i}}, product_ii ^ {18{sign_i}}};
-    wire [21:0] term_qq = {{4{product_qq[17] ^ sign_q}}, product_qq ^ {18{sign_q}}};
-    wire [21:0] term_qi = {{4{product_qi[17] ^ sign_i}}, product_qi ^ {18{sign_i}}};
-    wire [21:0] term_iq = {{4{product_iq[17] ^ ~sign_q}}, product_iq ^ {18{~sign_q}}};
-    wire [21:0] base_re = product_open ? 22'd0 : seg_re;
-    wire [21:0] base_im = product_open ? 22'd0 : seg_im;
-    wire [21:0] next_re = base_re + term_ii + term_qq + {21'd0, sign_i} + {21'd0, sign_q};
-    wire [21:0] next_im = base_im + term_qi + term_iq + {21'd0, sign_i} + {21'd0, ~sign_q};
+    // Low half. Each term is split at bit 11 into an unsigned low part and a signed high part.
+    // Two low parts, the base and the two carries make at most 6,143, so the low half hands a
+    // carry of 0 to 2 to the high half. The high parts are summed here, beside the low half.
+    reg  [10:0] low_re;
+    reg  [10:0] low_im;
+    wire [10:0] low_base_re = product_open ? 11'd0 : low_re;
+    wire [10:0] low_base_im = product_open ? 11'd0 : low_im;
+    wire [12:0] low_sum_re = {2'b00, low_base_re} + {2'b00, product_ii[10:0]} + {2'b00, product_qq[10:0]} + {12'd0, sign_i} + {12'd0, sign_q};
+    wire [12:0] low_sum_im = {2'b00, low_base_im} + {2'b00, product_qi[10:0]} + {2'b00, product_iq[10:0]} + {12'd0, sign_i} + {12'd0, ~sign_q};
+    wire [7:0]  high_sum_re = {product_ii[17], product_ii[17:11]} + {product_qq[17], product_qq[17:11]};
+    wire [7:0]  high_sum_im = {product_qi[17], product_qi[17:11]} + {product_iq[17], product_iq[17:11]};
 
-    // segment accumulators
+    // The low half of a finished segment is held for the peak search, because the running low
+    // half already takes the next segment's first product while the high half finishes.
+    reg  [10:0] closed_low_re;
+    reg  [10:0] closed_low_im;
+    reg  [1:0]  carry_re;
+    reg  [1:0]  carry_im;
+    reg  [7:0]  high_step_re;
+    reg  [7:0]  high_step_im;
+    reg         high_valid;
+    reg         high_open;
+    reg         high_close;
+    reg         high_first_segment;
+    reg         high_last_segment;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            seg_re <= 22'd0;
-            seg_im <= 22'd0;
+            low_re <= 11'd0;
+            low_im <= 11'd0;
+            closed_low_re <= 11'd0;
+            closed_low_im <= 11'd0;
+            carry_re <= 2'd0;
+            carry_im <= 2'd0;
+            high_step_re <= 8'd0;
+            high_step_im <= 8'd0;
+            high_valid <= 1'b0;
+            high_open <= 1'b0;
+            high_close <= 1'b0;
+            high_first_segment <= 1'b0;
+            high_last_segment <= 1'b0;
+        end else begin
+            if (accumulate) begin
+                low_re <= low_sum_re[10:0];
+                low_im <= low_sum_im[10:0];
+            end
+            if (accumulate && product_close) begin
+                closed_low_re <= low_sum_re[10:0];
+                closed_low_im <= low_sum_im[10:0];
+            end
+            carry_re <= low_sum_re[12:11];
+            carry_im <= low_sum_im[12:11];
+            high_step_re <= high_sum_re;
+            high_step_im <= high_sum_im;
+            high_valid <= accumulate;
+            high_open <= product_open;
+            high_close <= product_close;
+            high_first_segment <= product_first_segment;
+            high_last_segment <= product_last_segment;
+        end
+    end
+
+    // high half
+    wire        accumulate_high = high_valid & ~clear;
+    reg  [10:0] high_re;
+    reg  [10:0] high_im;
+    wire [10:0] high_base_re = high_open ? 11'd0 : high_re;
+    wire [10:0] high_base_im = high_open ? 11'd0 : high_im;
+    wire [10:0] high_next_re = high_base_re + {{3{high_step_re[7]}}, high_step_re} + {9'd0, carry_re};
+    wire [10:0] high_next_im = high_base_im + {{3{high_step_im[7]}}, high_step_im} + {9'd0, carry_im};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            high_re <= 11'd0;
+            high_im <= 11'd0;
             seg_done <= 1'b0;
             seg_first <= 1'b0;
             seg_last <= 1'b0;
         end else begin
-            if (accumulate) begin
-                seg_re <= next_re;
-                seg_im <= next_im;
+            if (accumulate_high) begin
+                high_re <= high_next_re;
+                high_im <= high_next_im;
             end
-            seg_done <= accumulate & product_close;
-            seg_first <= product_first_segment;
-            seg_last <= product_last_segment;
+            seg_done <= accumulate_high & high_close;
+            seg_first <= high_first_segment;
+            seg_last <= high_last_segment;
         end
     end
+
+    assign seg_re = {high_re, closed_low_re};
+    assign seg_im = {high_im, closed_low_im};
 
 endmodule

@@ -30,7 +30,8 @@ sample into the lanes     14      history sample: its 12-bit I or Q, sign-extend
                                   FFT bin: bits 15:2 of its 16-bit I or Q
 reference tap component   5       -15 to +15; the value -16 acts as 0
 odd multiple k*x          14-18   k = 1, 3, ..., 15, each at its own width
-selected product          18      x times the tap magnitude, before the sign
+selected product          18      x times the tap magnitude, inverted
+                                  (ones' complement) for a negative tap
 segment sum re, im        22      sum over 8 taps of the complex product
 magnitude                 22 u    max(abs re, abs im) + floor(3 * min / 8)
 segment part              17 u    magnitude >> 5
@@ -88,9 +89,9 @@ bits   field    meaning
 
 For example -12 is magnitude 12 = 3 << 2, so zero = 0, sign = 1, shift = 2
 and odd = 1. The lane takes multiple 3 from the bus and shifts it left by
-2. The selected product is registered with its sign, and the accumulator
-adds it in the next cycle. The sign enters the accumulator as an inverted
-term plus a carry, so the selects need no negation.
+2. A product with a negative sign is inverted before the product register,
+and the +1 that completes its negation enters the accumulator as a carry,
+so no lane needs a negating adder.
 
 A tap word in the delay line is 19 bits: active (the lane's tap index j is
 0 to 63), first in segment (j mod 8 = 0), last in segment (j mod 8 = 7),
@@ -116,15 +117,33 @@ register          bits contents
 ================= ==== =====================================================
 tap_out           19   the lane's tap word, one stage of the delay line
 product register  79   product_ii, product_qq, product_qi and product_iq
-                       (18 bits each), sign_i and sign_q, product_valid,
-                       and the tap's first and last in segment and first
-                       and last segment flags
-seg_re, seg_im    44   segment accumulators
+                       (18 bits each, inverted for a negative tap), sign_i
+                       and sign_q, product_valid, and the tap's first and
+                       last in segment and first and last segment flags
+low_re, low_im    22   low halves (bits 10:0) of the segment accumulators
+high step         25   carry_re and carry_im (2 bits each), high_step_re
+                       and high_step_im (8 bits each), and the valid bit and
+                       tap flags of the product, one cycle on
+high_re, high_im  22   high halves (bits 21:11) of the segment accumulators
+closed_low_re,    22   low halves of the segment that closed last
+closed_low_im
 segment outputs   3    seg_done, seg_first and seg_last
 ================= ==== =====================================================
 
 At LANES = 4 the product registers are 316 flip-flops, and the whole block
 synthesizes to 575 more cells with them than without.
+
+The accumulators add in two halves of 11 bits, so no carry runs across 22
+bits in one cycle. In the cycle after the product register, each low half
+adds the low 11 bits of its two terms, the two sign carries and its own
+value (or 0 when the segment opens). The sum is at most 3 * 2047 + 2 =
+6,143, so it hands a carry of 0 to 2 to the high half. In the same cycle the
+signed high parts (bits 17:11) of the two terms are summed into the 8-bit
+high step. One cycle later the high half adds the high step and the carry.
+The low half of a closing segment is also copied into closed_low, because
+the running low half already takes the first product of the next segment
+while the high half finishes. seg_re is {high_re, closed_low_re} and
+seg_im likewise, and both are valid in the cycle of seg_done.
 
 The lanes finish their segments on different samples, lane l one sample
 after lane l-1. With 8 or fewer lanes no two segment ends fall on the same
@@ -144,19 +163,26 @@ g+2     ref_index holds j0
 g+3     sample and ref_tap arrive; tap decoded
 g+4     bc_valid, bc_sample and the lane 0 tap word registered;
         multiples formed
-g+5     multiples registered, lane taps shifted; selects
-g+6     products, signs and tap flags registered; accumulate
-g+7     segment sum and seg_done; magnitude unit picks the lane, forms
+g+5     multiples registered, lane taps shifted; selects and inversion
+g+6     products, signs and tap flags registered; low halves accumulate,
+        high steps summed
+g+7     low halves, carries and high steps registered; high halves
+        accumulate
+g+8     segment sum and seg_done; magnitude unit picks the lane, forms
         abs re, abs im and max + 3/8 min
-g+8     segment part registered; score updated
-g+9     finished score registered; running peak updated
+g+9     segment part registered; score updated
+g+10    finished score registered; running peak updated
 ======= ==============================================================
 
-The running peak holds the result of the last sample from cycle g+10, so a
-round waits 9 cycles after its last read before its result is saved. The
+The running peak holds the result of the last sample from cycle g+11, so a
+round waits 10 cycles after its last read before its result is saved. The
 broadcast register at g+4 is there for the floorplan: the history read
 registers sit beside the RAMs on the west edge, and the wire from them to
 the shift-add block needs a cycle of its own.
+
+The split accumulators at g+6 and g+7 were added for 140 MHz. They take a
+carry chain of 22 bits out of a single cycle, and add one cycle to the
+drain.
 
 Peak search
 ...........
@@ -312,11 +338,11 @@ until the stream is released. A second detection would replace the entry.
 Search time
 ...........
 
-Without read stalls a round takes 74 + n_r cycles: 63 + n_r reads, 9 to
+Without read stalls a round takes 75 + n_r cycles: 63 + n_r reads, 10 to
 drain, and one cycle each to choose and to clear the lanes. The timing
 stage also takes about 56 cycles for the CORDIC (18 cycles in the
 testbench), two passes of the head and the decision. A frequency pass
-takes 73 + n cycles, because the next pass follows without a choice, and
+takes 74 + n cycles, because the next pass follows without a choice, and
 the stage adds 13 cycles from fft_done to the first read and for the
 decision.
 
@@ -324,10 +350,10 @@ decision.
 LANES     cycles per   timing      timing stage frequency stage lone search
           round        rounds      (measured)   (measured)      (measured)
 ========= ============ =========== ============ =============== ==============
-4         78           8           679          164             843
-5         79, last 76  7           605          91              696
-8         82           4           383          91              474
-12        86, last 82  3           309          91              400
+4         79           8           687          166             853
+5         80, last 77  7           612          92              704
+8         83           4           387          92              479
+12        87, last 83  3           312          92              404
 ========= ============ =========== ============ =============== ==============
 
 The lone search is counted from the detection to acq_valid, without the
@@ -335,14 +361,14 @@ wait for the second symbol and without the FFT. A history read that is not
 granted at once adds a cycle to the round.
 
 The history deadline sets the limit when 16 bursts start in one slot. At
-LANES = 4 the timing work is 16 * 8 * 78 = 9,984 cycles, about 54 sample
+LANES = 4 the timing work is 16 * 8 * 79 = 10,112 cycles, about 55 sample
 periods. Round r of every search must start before count passes
 c + 110 + 4r, and the detector fires near c + 64, so the rounds up to r
-have 46 + 4r sample periods for 6.8 (r + 1) sample periods of work. That
-holds for every r, with about 20 periods to spare at r = 7. In the unit
+have 46 + 4r sample periods for 6.9 (r + 1) sample periods of work. That
+holds for every r, with about 19 periods to spare at r = 7. In the unit
 test with 16 bursts whose counts advance one sample every 184 cycles, every
 burst is acquired at LANES = 4, 5, 8 and 12. With the testbench's 64-cycle
-FFT, the worst acquisition at LANES = 4 comes 2,623 cycles after the last
+FFT, the worst acquisition at LANES = 4 comes 2,436 cycles after the last
 sample of its second symbol. The searches take the FFT slot one at a time,
 in the order in which their ready windows pass the head while the slot is
 free, so which burst waits longest depends on that order as much as on
