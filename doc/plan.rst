@@ -262,16 +262,16 @@ B = 2) before the symbol's last sample, so the bound of 330 cycles from the
 symbol's last sample holds for any acquired T up to two samples late. The
 workload measures 269 cycles for the worst uncontended symbol.
 
-*Search and history deadline.* At LANES = 4 a timing round takes 79 cycles
-(63 + 4 reads, 10 to drain, one each to choose and clear) and a search needs
-8 of them, 687 cycles with the CORDIC and the decision; the frequency stage
-adds 166 cycles after its transform. Round r reads samples c-16+4r to
+*Search and history deadline.* At LANES = 4 a timing round takes 80 cycles
+(63 + 4 reads, 11 to drain, one each to choose and clear) and a search needs
+8 of them, 695 cycles with the CORDIC and the decision; the frequency stage
+adds 168 cycles after its transform. Round r reads samples c-16+4r to
 c+50+4r, so it can start once sample c+50+4r is written and must start
 before c-16+4r is one write from being overwritten, a window of 61 samples
-(11,200 cycles). Sixteen bursts in one slot need 16 x 8 x 79 = 10,112
-cycles of rounds, about 55 sample periods, against 46 + 4r periods that the
+(11,200 cycles). Sixteen bursts in one slot need 16 x 8 x 80 = 10,240
+cycles of rounds, about 56 sample periods, against 46 + 4r periods that the
 rounds up to r have; the search section gives the full argument. The
-workload measures 6,428 cycles for the worst of 16 bursts in one slot,
+workload measures 6,031 cycles for the worst of 16 bursts in one slot,
 against 13,800.
 
 Power

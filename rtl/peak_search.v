@@ -1,8 +1,9 @@
 // Scores and peak-to-others decision for the lanes.
 // Lanes finish segments on distinct cycles (lane l one sample after lane l-1), so one magnitude
-// unit serves eight lanes: it picks the finished segment, forms max + 3/8 min, and adds it to that
-// lane's score. Finished scores arrive in hypothesis order and update a running peak, the best
-// score at least two hypotheses away from it, and the best score before the latest one.
+// unit serves eight lanes: it picks the finished segment and registers abs re and abs im, forms
+// max + 3/8 min in the next cycle, and adds it to that lane's score. Finished scores arrive in
+// hypothesis order and update a running peak, the best score at least two hypotheses away from
+// it, and the best score before the latest one.
 module peak_search #(
     parameter LANES = 8
 ) (
@@ -71,17 +72,66 @@ module peak_search #(
                 end
             end
 
-            // abs, max + 3/8 min, then the score scale
-            wire [20:0] abs_a = pick_re[21] ? ~pick_re[20:0] + 21'd1 : pick_re[20:0];
-            wire [20:0] abs_b = pick_im[21] ? ~pick_im[20:0] + 21'd1 : pick_im[20:0];
-            wire        a_bigger = abs_a >= abs_b;
-            wire [20:0] larger = a_bigger ? abs_a : abs_b;
-            wire [20:0] smaller = a_bigger ? abs_b : abs_a;
-            // the low bits of 3/8 min and of the magnitude fall away by design
+            // abs, and the compare of abs re with abs im. Both start from the ones' complement, so
+            // the compare runs beside the abs rather than after it (diff = abs re - abs im).
+            wire        sign_re = pick_re[21];
+            wire        sign_im = pick_im[21];
+            wire [20:0] ones_re = pick_re[20:0] ^ {21{sign_re}};
+            wire [20:0] ones_im = pick_im[20:0] ^ {21{sign_im}};
+            wire [20:0] abs_a = ones_re + {20'd0, sign_re};
+            wire [20:0] abs_b = ones_im + {20'd0, sign_im};
+            wire [21:0] diff = {1'b0, ones_re} + {1'b1, ~ones_im} + {21'd0, sign_re} + {21'd0, ~sign_im};
+            wire [20:0] pick_larger = diff[21] ? abs_b : abs_a;
+            wire [20:0] pick_smaller = diff[21] ? abs_a : abs_b;
+
+            // abs register
+            reg        abs_valid;
+            reg        abs_first;
+            reg        abs_last;
+            reg [2:0]  abs_lane;
+            reg [20:0] abs_larger;
+            reg [20:0] abs_smaller;
+            wire       abs_clk;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    abs_valid <= 1'b0;
+                    abs_first <= 1'b0;
+                    abs_last <= 1'b0;
+                    abs_lane <= 3'd0;
+                end else begin
+                    abs_valid <= pick_valid;
+                    abs_first <= pick_first;
+                    abs_last <= pick_last;
+                    abs_lane <= pick_lane;
+                end
+            end
+
+            // the magnitude reads the larger and the smaller abs only behind abs_valid
+            clock_gate u_abs_gate (
+                .clk(clk),
+                .enable(pick_valid),
+                .scan_en(scan_en),
+                .gated_clk(abs_clk)
+            );
+
+            always @(posedge abs_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    abs_larger <= 21'd0;
+                    abs_smaller <= 21'd0;
+                end else begin
+                    abs_larger <= pick_larger;
+                    abs_smaller <= pick_smaller;
+                end
+            end
+
+            // max + 3/8 min, then the score scale. The low bits of 8 max are zero, so
+            // max + floor(3 min / 8) is (8 max + min + 2 min) / 8, one sum of three rows.
+            // the low bits of the magnitude fall away by design
             /* verilator lint_off UNUSEDSIGNAL */
-            wire [22:0] three_smaller = {2'b00, smaller} + {1'b0, smaller, 1'b0};
-            wire [21:0] mag = {1'b0, larger} + {2'b00, three_smaller[22:3]};
+            wire [24:0] eight_mag = {1'b0, abs_larger, 3'b000} + {4'd0, abs_smaller} + {3'd0, abs_smaller, 1'b0};
             /* verilator lint_on UNUSEDSIGNAL */
+            wire [21:0] mag = eight_mag[24:3];
 
             reg        part_valid;
             reg        part_first;
@@ -97,17 +147,17 @@ module peak_search #(
                     part_last <= 1'b0;
                     part_lane <= 3'd0;
                 end else begin
-                    part_valid <= pick_valid;
-                    part_first <= pick_first;
-                    part_last <= pick_last;
-                    part_lane <= pick_lane;
+                    part_valid <= abs_valid;
+                    part_first <= abs_first;
+                    part_last <= abs_last;
+                    part_lane <= abs_lane;
                 end
             end
 
             // scores and the finished score read the part only behind part_valid
             clock_gate u_part_gate (
                 .clk(clk),
-                .enable(pick_valid),
+                .enable(abs_valid),
                 .scan_en(scan_en),
                 .gated_clk(part_clk)
             );

@@ -77,7 +77,7 @@ module search_control #(
     localparam [3:0] ROUND_LAST_SIZE = LAST_ROUND_SIZE[3:0];
     localparam [2:0] PASS_LAST = PASSES_LESS_ONE[2:0];
     localparam [3:0] PASS_LAST_SIZE = LAST_PASS_SIZE[3:0];
-    localparam [3:0] DRAIN_LAST = 4'd9;
+    localparam [3:0] DRAIN_LAST = 4'd10;
 
     // queue entry: stage, c, CORDIC angle / 32, next round, then the running peak state
     localparam ENTRY = 93;

@@ -169,20 +169,21 @@ g+6     products, signs and tap flags registered; low halves accumulate,
 g+7     low halves, carries and high steps registered; high halves
         accumulate
 g+8     segment sum and seg_done; magnitude unit picks the lane, forms
-        abs re, abs im and max + 3/8 min
-g+9     segment part registered; score updated
-g+10    finished score registered; running peak updated
+        abs re and abs im and compares them
+g+9     larger and smaller abs registered; max + 3/8 min
+g+10    segment part registered; score updated
+g+11    finished score registered; running peak updated
 ======= ==============================================================
 
-The running peak holds the result of the last sample from cycle g+11, so a
-round waits 10 cycles after its last read before its result is saved. The
+The running peak holds the result of the last sample from cycle g+12, so a
+round waits 11 cycles after its last read before its result is saved. The
 broadcast register at g+4 is there for the floorplan: the history read
 registers sit beside the RAMs on the west edge, and the wire from them to
 the shift-add block needs a cycle of its own.
 
-The split accumulators at g+6 and g+7 were added for 140 MHz. They take a
-carry chain of 22 bits out of a single cycle, and add one cycle to the
-drain.
+The split accumulators at g+6 and g+7 and the abs register at g+9 were
+added for 140 MHz. Each takes a carry chain of 22 bits or more out of a
+single cycle, and each adds one cycle to the drain.
 
 Peak search
 ...........
@@ -198,6 +199,14 @@ between two samples scores alike on both. A stage passes when::
 with thr_timing or thr_freq, so thr is the required ratio in sixteenths
 (thr = 24 asks for a ratio above 1.5). The product thr * others is formed
 one threshold bit per cycle, and the decision takes 10 cycles.
+
+The magnitude unit takes two cycles. The first picks the finished segment,
+forms abs re and abs im, and compares them. Both start from the ones'
+complement of the segment sums, because ones re + ~ones im + sign re +
+~sign im equals abs re - abs im, so the compare does not wait for the abs.
+The register between the cycles holds the larger and the smaller abs. The
+second cycle forms max + floor(3 min / 8) as (8 max + min + 2 min) / 8, one
+sum of three rows, and keeps bits 21:5 as the segment part.
 
 Scores arrive in index order, one at a time, so the peak search keeps the
 result as four values that it updates with each score s at index i:
@@ -338,11 +347,11 @@ until the stream is released. A second detection would replace the entry.
 Search time
 ...........
 
-Without read stalls a round takes 75 + n_r cycles: 63 + n_r reads, 10 to
+Without read stalls a round takes 76 + n_r cycles: 63 + n_r reads, 11 to
 drain, and one cycle each to choose and to clear the lanes. The timing
 stage also takes about 56 cycles for the CORDIC (18 cycles in the
 testbench), two passes of the head and the decision. A frequency pass
-takes 74 + n cycles, because the next pass follows without a choice, and
+takes 75 + n cycles, because the next pass follows without a choice, and
 the stage adds 13 cycles from fft_done to the first read and for the
 decision.
 
@@ -350,10 +359,10 @@ decision.
 LANES     cycles per   timing      timing stage frequency stage lone search
           round        rounds      (measured)   (measured)      (measured)
 ========= ============ =========== ============ =============== ==============
-4         79           8           687          166             853
-5         80, last 77  7           612          92              704
-8         83           4           387          92              479
-12        87, last 83  3           312          92              404
+4         80           8           695          168             863
+5         81, last 78  7           619          93              712
+8         84           4           391          93              484
+12        88, last 84  3           315          93              408
 ========= ============ =========== ============ =============== ==============
 
 The lone search is counted from the detection to acq_valid, without the
@@ -361,14 +370,14 @@ wait for the second symbol and without the FFT. A history read that is not
 granted at once adds a cycle to the round.
 
 The history deadline sets the limit when 16 bursts start in one slot. At
-LANES = 4 the timing work is 16 * 8 * 79 = 10,112 cycles, about 55 sample
+LANES = 4 the timing work is 16 * 8 * 80 = 10,240 cycles, about 56 sample
 periods. Round r of every search must start before count passes
 c + 110 + 4r, and the detector fires near c + 64, so the rounds up to r
-have 46 + 4r sample periods for 6.9 (r + 1) sample periods of work. That
-holds for every r, with about 19 periods to spare at r = 7. In the unit
+have 46 + 4r sample periods for 7.0 (r + 1) sample periods of work. That
+holds for every r, with about 18 periods to spare at r = 7. In the unit
 test with 16 bursts whose counts advance one sample every 184 cycles, every
 burst is acquired at LANES = 4, 5, 8 and 12. With the testbench's 64-cycle
-FFT, the worst acquisition at LANES = 4 comes 2,436 cycles after the last
+FFT, the worst acquisition at LANES = 4 comes 2,669 cycles after the last
 sample of its second symbol. The searches take the FFT slot one at a time,
 in the order in which their ready windows pass the head while the slot is
 free, so which burst waits longest depends on that order as much as on
@@ -383,8 +392,8 @@ multiplexer. A gate's enable is the load condition of its bank, and the
 gated block writes the bank in every branch, so a gate that is forced open
 changes what the bank holds. scan_en opens every gate during scan shift.
 The valid bits and counters beside a gated bank (bc_valid, mult_valid,
-part_valid, final_valid, steps, decided) stay on ``clk``, because they must
-change in cycles where their bank holds.
+abs_valid, part_valid, final_valid, steps, decided) stay on ``clk``, because
+they must change in cycles where their bank holds.
 
 ===================================== ======================================== ===== ===================================================
 gate                                  bank                                     flops enable
@@ -400,7 +409,8 @@ gate                                  bank                                     f
 ``u_wb_state_gate``                   wb_state                                 53    no write-back pending, and L_SAVE or a timing
                                                                                      decision made in L_DECIDE
 ``u_position_gate``                   read_position                            8     L_CLEAR of a frequency pass, or issue
-``g_unit[u].u_part_gate``             part                                     17    pick_valid (the next part_valid)
+``g_unit[u].u_abs_gate``              abs_larger, abs_smaller                  42    pick_valid (the next abs_valid)
+``g_unit[u].u_part_gate``             part                                     17    abs_valid (the next part_valid)
 ``g_unit[u].g_score[l].u_score_gate`` score[l]                                 16    part_valid and part_lane = l
 ``g_unit[u].u_final_gate``            final_index, final_score                 21    part_valid and part_last (the next final_valid)
 ``u_prior_gate``                      prior                                    16    load or event_valid
@@ -408,10 +418,11 @@ gate                                  bank                                     f
 ===================================== ======================================== ===== ===================================================
 
 The gates in ``u_peak_search`` are listed by their names inside that
-module. The broadcast register, the multiples, part, final_index and
-final_score have no load condition of their own. Everything downstream
-reads them only behind their valid bits, so each is gated on the input of
-its valid bit and keeps the last sample's values in other cycles.
+module. The broadcast register, the multiples, abs_larger, abs_smaller,
+part, final_index and final_score have no load condition of their own.
+Everything downstream reads them only behind their valid bits, so each is
+gated on the input of its valid bit and keeps the last sample's values in
+other cycles.
 
 The ring keeps the two stage bits of every entry on ``clk``, so the rotation
 and head_stream are as before. The payload of entry k is clocked only when a

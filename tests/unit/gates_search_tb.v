@@ -7,7 +7,7 @@ module gates_search_tb;
 
     localparam UNITS = (LANES + 7) / 8;
     localparam FIXED = 25;
-    localparam GATES = FIXED + 2 * UNITS + LANES;
+    localparam GATES = FIXED + 3 * UNITS + LANES;
     localparam ENTRY = 93;
     localparam [1:0] EMPTY = 2'd0;
     localparam [1:0] WB_STATE = 2'd0;
@@ -34,17 +34,19 @@ module gates_search_tb;
             initial name[position] = $sformatf("g_ring[%0d].u_ring_gate", position);
         end
         for (unit = 0; unit < UNITS; unit = unit + 1) begin : g_unit
-            assign enable[FIXED + 2 * unit] = bench.dut.u_peak_search.g_unit[unit].u_part_gate.enable;
-            assign enable[FIXED + 2 * unit + 1] = bench.dut.u_peak_search.g_unit[unit].u_final_gate.enable;
+            assign enable[FIXED + 3 * unit] = bench.dut.u_peak_search.g_unit[unit].u_part_gate.enable;
+            assign enable[FIXED + 3 * unit + 1] = bench.dut.u_peak_search.g_unit[unit].u_final_gate.enable;
+            assign enable[FIXED + 3 * unit + 2] = bench.dut.u_peak_search.g_unit[unit].u_abs_gate.enable;
             initial begin
-                name[FIXED + 2 * unit] = $sformatf("u_peak_search.g_unit[%0d].u_part_gate", unit);
-                name[FIXED + 2 * unit + 1] = $sformatf("u_peak_search.g_unit[%0d].u_final_gate", unit);
+                name[FIXED + 3 * unit] = $sformatf("u_peak_search.g_unit[%0d].u_part_gate", unit);
+                name[FIXED + 3 * unit + 1] = $sformatf("u_peak_search.g_unit[%0d].u_final_gate", unit);
+                name[FIXED + 3 * unit + 2] = $sformatf("u_peak_search.g_unit[%0d].u_abs_gate", unit);
             end
         end
         for (lane = 0; lane < LANES; lane = lane + 1) begin : g_score
-            assign enable[FIXED + 2 * UNITS + lane] =
+            assign enable[FIXED + 3 * UNITS + lane] =
                 bench.dut.u_peak_search.g_unit[lane / 8].g_score[lane % 8].u_score_gate.enable;
-            initial name[FIXED + 2 * UNITS + lane] =
+            initial name[FIXED + 3 * UNITS + lane] =
                 $sformatf("u_peak_search.g_unit[%0d].g_score[%0d].u_score_gate", lane / 8, lane % 8);
         end
     endgenerate
