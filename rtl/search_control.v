@@ -704,7 +704,8 @@ module search_control #(
     end
 
     // broadcast register: the history read registers sit at the RAMs on the west edge,
-    // so the bank choice and the wire to the shift-add get a cycle of their own
+    // so the bank choice and the wire to the shift-add get a cycle of their own. The shift-add
+    // takes a second copy of the sample's 28 used bits for its upper multiples.
     wire [31:0] arriving_sample = !read_freq ? {{2{sr_rdata[23]}}, sr_rdata[23:12], 2'b00, {2{sr_rdata[11]}}, sr_rdata[11:0], 2'b00}
                                 : pipe_zero[2] ? 32'd0 : bin_rdata;
     wire [18:0] arriving_tap = {!tap_position[6],
@@ -716,6 +717,7 @@ module search_control #(
                                 tap_q};
     reg         bc_valid;
     reg  [31:0] bc_sample;
+    reg  [27:0] bc_sample_copy;
     reg  [18:0] bc_tap;
 
     wire        broadcast_clk;
@@ -738,9 +740,11 @@ module search_control #(
     always @(posedge broadcast_clk or negedge rst_n) begin
         if (!rst_n) begin
             bc_sample <= 32'd0;
+            bc_sample_copy <= 28'd0;
             bc_tap <= 19'd0;
         end else begin
             bc_sample <= arriving_sample;
+            bc_sample_copy <= {arriving_sample[31:18], arriving_sample[15:2]};
             bc_tap <= arriving_tap;
         end
     end
@@ -756,6 +760,7 @@ module search_control #(
         .scan_en(scan_en),
         .bc_valid(bc_valid),
         .bc_sample(bc_sample),
+        .bc_sample_copy(bc_sample_copy),
         .mult_valid(mult_valid),
         .mult_i(mult_i),
         .mult_q(mult_q)

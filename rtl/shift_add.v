@@ -5,6 +5,7 @@ module shift_add (
     input  wire         scan_en,
     input  wire         bc_valid,
     input  wire [31:0]  bc_sample,
+    input  wire [27:0]  bc_sample_copy,
     output reg          mult_valid,
     output wire [143:0] mult_i,
     output wire [143:0] mult_q
@@ -18,28 +19,33 @@ module shift_add (
     wire [13:0] in_q = sample[15:2];
     wire [15:0] i16 = {{2{in_i[13]}}, in_i};
     wire [16:0] i17 = {{3{in_i[13]}}, in_i};
-    wire [17:0] i18 = {{4{in_i[13]}}, in_i};
     wire [15:0] q16 = {{2{in_q[13]}}, in_q};
     wire [16:0] q17 = {{3{in_q[13]}}, in_q};
-    wire [17:0] q18 = {{4{in_q[13]}}, in_q};
+
+    // The multiples 9 to 15 read their own copy of the sample, which halves the load on each
+    // broadcast bit, and 11x and 13x are sums of three rows rather than sums of 3x and 5x.
+    wire [13:0] copy_i = bc_sample_copy[27:14];
+    wire [13:0] copy_q = bc_sample_copy[13:0];
+    wire [17:0] copy_i18 = {{4{copy_i[13]}}, copy_i};
+    wire [17:0] copy_q18 = {{4{copy_q[13]}}, copy_q};
 
     // multiples of I
     wire [15:0] i3 = i16 + {i16[14:0], 1'b0};
     wire [16:0] i5 = i17 + {i17[14:0], 2'b00};
     wire [16:0] i7 = {i17[13:0], 3'b000} - i17;
-    wire [17:0] i9 = i18 + {i18[14:0], 3'b000};
-    wire [17:0] i11 = {{2{i3[15]}}, i3} + {i18[14:0], 3'b000};
-    wire [17:0] i13 = {i5[16], i5} + {i18[14:0], 3'b000};
-    wire [17:0] i15 = {i18[13:0], 4'b0000} - i18;
+    wire [17:0] i9 = copy_i18 + {copy_i18[14:0], 3'b000};
+    wire [17:0] i11 = copy_i18 + {copy_i18[16:0], 1'b0} + {copy_i18[14:0], 3'b000};
+    wire [17:0] i13 = copy_i18 + {copy_i18[15:0], 2'b00} + {copy_i18[14:0], 3'b000};
+    wire [17:0] i15 = {copy_i18[13:0], 4'b0000} - copy_i18;
 
     // multiples of Q
     wire [15:0] q3 = q16 + {q16[14:0], 1'b0};
     wire [16:0] q5 = q17 + {q17[14:0], 2'b00};
     wire [16:0] q7 = {q17[13:0], 3'b000} - q17;
-    wire [17:0] q9 = q18 + {q18[14:0], 3'b000};
-    wire [17:0] q11 = {{2{q3[15]}}, q3} + {q18[14:0], 3'b000};
-    wire [17:0] q13 = {q5[16], q5} + {q18[14:0], 3'b000};
-    wire [17:0] q15 = {q18[13:0], 4'b0000} - q18;
+    wire [17:0] q9 = copy_q18 + {copy_q18[14:0], 3'b000};
+    wire [17:0] q11 = copy_q18 + {copy_q18[16:0], 1'b0} + {copy_q18[14:0], 3'b000};
+    wire [17:0] q13 = copy_q18 + {copy_q18[15:0], 2'b00} + {copy_q18[14:0], 3'b000};
+    wire [17:0] q15 = {copy_q18[13:0], 4'b0000} - copy_q18;
 
     // registers at their natural widths
     reg [13:0] reg_i1;

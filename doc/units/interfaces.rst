@@ -70,10 +70,11 @@ turn, angle of x + jy) out. One vectoring at a time.
 Search to the correlator
 ........................
 
-search_control drives the shared shift-add block with ``bc_valid`` and
+search_control drives the shared shift-add block with ``bc_valid``,
 ``bc_sample`` (32 bits, {I16, Q16}; a history sample enters as its 12-bit
-values shifted left by 2, an FFT bin as it is) and drives each lane's
-control and reference tap. The reference tables are read from
+values shifted left by 2, an FFT bin as it is) and ``bc_sample_copy`` (the
+28 bits of the sample that are used, {I[15:2], Q[15:2]}, for the upper
+multiples), and drives each lane's control and reference tap. The reference tables are read from
 config_decoder through ``ref_select`` (0 first symbol, 1 second symbol) and
 ``ref_index`` (6 bits), giving ``ref_tap`` ({rI[4:0], rQ[4:0]}) in the next
 cycle.

@@ -57,7 +57,10 @@ Shift-add block
 The block takes bc_sample straight from the read data (search_control
 only picks the history word, the bin or a zero), forms the odd multiples of
 I and of Q, and registers them (mult_i, mult_q). The multiple
-2k+1 is in bits 18k+17:18k of each bus.
+2k+1 is in bits 18k+17:18k of each bus. The multiples 9x to 15x read
+bc_sample_copy, a second register with the 28 bits of the sample that are
+used, so that each broadcast bit drives half the adders. It is loaded with
+bc_sample and behind the same gate.
 
 ======== =====================
 multiple formed as
@@ -67,8 +70,8 @@ multiple formed as
 5x       x + 4x
 7x       8x - x
 9x       x + 8x
-11x      3x + 8x
-13x      5x + 8x
+11x      x + 2x + 8x
+13x      x + 4x + 8x
 15x      16x - x
 ======== =====================
 
@@ -400,7 +403,7 @@ gate                                  bank                                     f
 ===================================== ======================================== ===== ===================================================
 ``g_ring[k].u_ring_gate``             payload of ring entry k (bits 90:0)      91    entry k+1 is full, and for entry 15 the head is
                                                                                      full or the intake writes the head
-``u_broadcast_gate``                  bc_sample, bc_tap                        51    sample_arrives (the next bc_valid)
+``u_broadcast_gate``                  bc_sample, bc_sample_copy, bc_tap        79    sample_arrives (the next bc_valid)
 ``u_shift_add.u_multiple_gate``       reg_i1 to reg_i15, reg_q1 to reg_q15     272   bc_valid (the next mult_valid)
 ``u_intake_gate``                     intake_stream, intake_start, cordic_x,   60    intake idle and det_valid
                                       cordic_y
