@@ -80,7 +80,10 @@ module peak_search #(
             wire [20:0] ones_im = pick_im[20:0] ^ {21{sign_im}};
             wire [20:0] abs_a = ones_re + {20'd0, sign_re};
             wire [20:0] abs_b = ones_im + {20'd0, sign_im};
+            // only the sign of the difference is read
+            /* verilator lint_off UNUSEDSIGNAL */
             wire [21:0] diff = {1'b0, ones_re} + {1'b1, ~ones_im} + {21'd0, sign_re} + {21'd0, ~sign_im};
+            /* verilator lint_on UNUSEDSIGNAL */
             wire [20:0] pick_larger = diff[21] ? abs_b : abs_a;
             wire [20:0] pick_smaller = diff[21] ? abs_a : abs_b;
 
@@ -130,8 +133,8 @@ module peak_search #(
             // the low bits of the magnitude fall away by design
             /* verilator lint_off UNUSEDSIGNAL */
             wire [24:0] eight_mag = {1'b0, abs_larger, 3'b000} + {4'd0, abs_smaller} + {3'd0, abs_smaller, 1'b0};
-            /* verilator lint_on UNUSEDSIGNAL */
             wire [21:0] mag = eight_mag[24:3];
+            /* verilator lint_on UNUSEDSIGNAL */
 
             reg        part_valid;
             reg        part_first;
