@@ -73,7 +73,8 @@ global_connect
 # after the repairs takes seconds, and a route that still overflows stops the stage.
 set overflow [route_overflow]
 if {$overflow > 0} {
-    error "global route: $overflow tracks of overflow after repair"
+    write_def $results/8_global_route_overflow.def
+    error "global route: $overflow tracks of overflow after repair (the block is in 8_global_route_overflow.def)"
 }
 
 estimate_parasitics -global_routing
