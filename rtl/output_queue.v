@@ -187,11 +187,18 @@ module output_queue (
             queue_free <= queue_free - (reserve_valid ? {2'd0, reserve_count} : 9'd0) - {8'd0, err_fire} + {8'd0, taken};
     end
 
+    // The count one up and one down are ready before dm_ready arrives, which then only
+    // selects, because the port leaves too little of the cycle for an add behind it.
+    wire [8:0] pending_up = pending + 9'd1;
+    wire [8:0] pending_down = pending - 9'd1;
+
     always @(posedge pending_clk or negedge rst_n) begin
         if (!rst_n)
             pending <= 9'd0;
-        else
-            pending <= pending + {8'd0, write} - {8'd0, move};
+        else if (write && !move)
+            pending <= pending_up;
+        else if (move && !write)
+            pending <= pending_down;
     end
 
     always @(posedge access_clk or negedge rst_n) begin

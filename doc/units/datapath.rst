@@ -369,6 +369,10 @@ of ``pending`` also take ``dm_ready``, which arrives 3.9 ns into the cycle. Its 
 the gates is short, but note that a gate's enable is timed against an edge about 0.8 ns
 earlier than a flop's data at the slow corner.
 
+The count ``pending`` has its value one up and one down formed from the register alone,
+and ``write`` and ``move`` only choose among them and the held value. That leaves
+``dm_ready`` two or three gates to the flops instead of a 9-bit add.
+
 RAM read enables
 ~~~~~~~~~~~~~~~~
 
