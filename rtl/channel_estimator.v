@@ -58,9 +58,9 @@ module channel_estimator (
     reg [31:0] a_channel;
     reg [31:0] b_channel;
     reg [31:0] c_channel;
-    reg [20:0] sum_re;
-    reg [20:0] sum_im;
-    reg [2:0]  gap_shift;
+    reg [19:0] sum_re;
+    reg [19:0] sum_im;
+    reg [4:0]  gap_select;
     reg [2:0]  fetch_valid;
     reg [2:0]  fetch_half;
     reg [2:0]  fetch_sign;
@@ -90,8 +90,8 @@ module channel_estimator (
     assign pilot_read = shift && next_valid;
     assign pilot_address = word_address(next_position[5:1]);
 
-    wire [20:0] delta_re = {{5{b_channel[31]}}, b_channel[31:16]} - {{5{a_channel[31]}}, a_channel[31:16]};
-    wire [20:0] delta_im = {{5{b_channel[15]}}, b_channel[15:0]} - {{5{a_channel[15]}}, a_channel[15:0]};
+    wire [19:0] delta_re = {{4{b_channel[31]}}, b_channel[31:16]} - {{4{a_channel[31]}}, a_channel[31:16]};
+    wire [19:0] delta_im = {{4{b_channel[15]}}, b_channel[15:0]} - {{4{a_channel[15]}}, a_channel[15:0]};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -105,9 +105,9 @@ module channel_estimator (
             a_channel <= 32'd0;
             b_channel <= 32'd0;
             c_channel <= 32'd0;
-            sum_re <= 21'd0;
-            sum_im <= 21'd0;
-            gap_shift <= 3'd0;
+            sum_re <= 20'd0;
+            sum_im <= 20'd0;
+            gap_select <= 5'd1;
             fetch_valid <= 3'd0;
             fetch_half <= 3'd0;
             fetch_sign <= 3'd0;
@@ -118,12 +118,13 @@ module channel_estimator (
             fetch_half <= {fetch_half[1:0], next_position[0]};
             fetch_sign <= {fetch_sign[1:0], pilot_sign[next_position]};
 
+            // log2(b - a) as one bit a shift, so that the shift is one level of gates
             case (b_position - a_position)
-                6'd2: gap_shift <= 3'd1;
-                6'd4: gap_shift <= 3'd2;
-                6'd8: gap_shift <= 3'd3;
-                6'd16: gap_shift <= 3'd4;
-                default: gap_shift <= 3'd0;
+                6'd2: gap_select <= 5'b00010;
+                6'd4: gap_select <= 5'b00100;
+                6'd8: gap_select <= 5'b01000;
+                6'd16: gap_select <= 5'b10000;
+                default: gap_select <= 5'b00001;
             endcase
 
             if (start) begin
@@ -138,27 +139,39 @@ module channel_estimator (
                 b_channel <= landing ? landed : c_channel;
                 c_position <= next_position;
                 c_valid <= next_valid;
-                sum_re <= 21'd0;
-                sum_im <= 21'd0;
+                sum_re <= 20'd0;
+                sum_im <= 20'd0;
             end else begin
                 if (landing)
                     c_channel <= landed;
                 if (step_update) begin
-                    sum_re <= between ? sum_re + delta_re : 21'd0;
-                    sum_im <= between ? sum_im + delta_im : 21'd0;
+                    sum_re <= between ? sum_re + delta_re : 20'd0;
+                    sum_im <= between ? sum_im + delta_im : 20'd0;
                 end
             end
         end
     end
 
-    // Interpolated estimate, one cycle after the update
-    wire [20:0] rounding = gap_shift == 3'd0 ? 21'd0 : 21'd1 << (gap_shift - 3'd1);
-    wire [20:0] rounded_re = sum_re + rounding;
-    wire [20:0] rounded_im = sum_im + rounding;
-    // The interpolated step always fits 16 bits, between Ha and Hb.
+    // Interpolated estimate, one cycle after the update. The step is the sum shifted by
+    // log2(b - a) and rounded half up. The bit below the shift goes in as the carry of the
+    // add to Ha, which gives the same low 16 bits as adding half a step before the shift.
+    wire [15:0] step_re = ({16{gap_select[0]}} & sum_re[15:0])
+                        | ({16{gap_select[1]}} & sum_re[16:1])
+                        | ({16{gap_select[2]}} & sum_re[17:2])
+                        | ({16{gap_select[3]}} & sum_re[18:3])
+                        | ({16{gap_select[4]}} & sum_re[19:4]);
+    wire [15:0] step_im = ({16{gap_select[0]}} & sum_im[15:0])
+                        | ({16{gap_select[1]}} & sum_im[16:1])
+                        | ({16{gap_select[2]}} & sum_im[17:2])
+                        | ({16{gap_select[3]}} & sum_im[18:3])
+                        | ({16{gap_select[4]}} & sum_im[19:4]);
+    wire        carry_re = |(gap_select[4:1] & sum_re[3:0]);
+    wire        carry_im = |(gap_select[4:1] & sum_im[3:0]);
+
+    // The carry enters as the low bit of both addends, so each sum is one plain add.
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [20:0] step_re = $signed(rounded_re) >>> gap_shift;
-    wire [20:0] step_im = $signed(rounded_im) >>> gap_shift;
+    wire [16:0] interpolated_re = {a_channel[31:16], carry_re} + {step_re, carry_re};
+    wire [16:0] interpolated_im = {a_channel[15:0], carry_im} + {step_im, carry_im};
     /* verilator lint_on UNUSEDSIGNAL */
 
     always @(posedge clk or negedge rst_n) begin
@@ -168,7 +181,7 @@ module channel_estimator (
         end else begin
             update_done <= step_update;
             if (update_done)
-                channel <= {a_channel[31:16] + step_re[15:0], a_channel[15:0] + step_im[15:0]};
+                channel <= {interpolated_re[16:1], interpolated_im[16:1]};
         end
     end
 

@@ -252,6 +252,10 @@ step's slot 0: in H(c), or in H(b) when the window moves again in that cycle, as
 between pilots one apart. The pilot after c comes from a registered find-first-set over
 ``pilot_mask`` above c. H(i) is registered in slot 1.
 
+The rounding term 2^(g-1) is never added on its own. Bit g - 1 of the sum goes in as the
+carry of the add to H(a), which gives the same 16 bits, so slot 1 holds one shift and one
+add. The shift is selected by a one-hot register of g, decoded a cycle ahead from b - a.
+
 The map must have at least two pilots on used positions with power-of-two gaps, as the
 configuration decoder checks. Other maps give words that the model does not define.
 
