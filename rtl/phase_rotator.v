@@ -1,8 +1,10 @@
 // Frequency correction on the FFT load path with one pipelined CORDIC rotator.
 // Pair reads are granted at most every other cycle, and the rotator takes x[n] in the
 // cycle its pair arrives and x[n + 32] in the next, so one path serves both samples.
-// The angle path runs during the history read, and the rotated x[n] waits in a hold
-// register until its partner leaves, so both reach the butterfly together.
+// The angle path runs during the history read and gives its last three directions in
+// the first micro-rotation cycle, when the later stages do not need them yet. The
+// micro-rotations go two a cycle, and the rotated x[n] waits in a hold register until
+// its partner leaves, so both reach the butterfly together.
 module phase_rotator (
     input  wire        clk,
     input  wire        rst_n,
@@ -104,55 +106,66 @@ module phase_rotator (
         end
     end
 
-    // Quarter turn and the first four directions
+    // Quarter turn and the first three directions
     wire [15:0] centred = phase + 16'h2000;
     wire [14:0] z0 = {~centred[13], ~centred[13], centred[12:0]};
     wire [14:0] z1 = angle_step(z0, 0);
     wire [14:0] z2 = angle_step(z1, 1);
     wire [14:0] z3 = angle_step(z2, 2);
-    wire [14:0] z4 = angle_step(z3, 3);
 
     reg [1:0]  quadrant_a;
     reg [14:0] z_a;
-    reg [3:0]  direction_a;
+    reg [2:0]  direction_a;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             quadrant_a <= 2'd0;
             z_a <= 15'd0;
-            direction_a <= 4'd0;
+            direction_a <= 3'd0;
         end else begin
             quadrant_a <= centred[15:14];
-            z_a <= z4;
-            direction_a <= {~z3[14], ~z2[14], ~z1[14], ~z0[14]};
+            z_a <= z3;
+            direction_a <= {~z2[14], ~z1[14], ~z0[14]};
         end
     end
 
-    // Directions 4 to 7
-    wire [14:0] z5 = angle_step(z_a, 4);
+    // Directions 3 to 5
+    wire [14:0] z4 = angle_step(z_a, 3);
+    wire [14:0] z5 = angle_step(z4, 4);
     wire [14:0] z6 = angle_step(z5, 5);
-    wire [14:0] z7 = angle_step(z6, 6);
-    wire [14:0] z8 = angle_step(z7, 7);
 
     reg [1:0]  quadrant_b;
     reg [14:0] z_b;
-    reg [7:0]  direction_b;
+    reg [5:0]  direction_b;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             quadrant_b <= 2'd0;
             z_b <= 15'd0;
-            direction_b <= 8'd0;
+            direction_b <= 6'd0;
         end else begin
             quadrant_b <= quadrant_a;
-            z_b <= z8;
-            direction_b <= {~z7[14], ~z6[14], ~z5[14], ~z_a[14], direction_a};
+            z_b <= z6;
+            direction_b <= {~z5[14], ~z4[14], ~z_a[14], direction_a};
         end
     end
 
-    // Directions 8 to 11
-    wire [14:0] z9 = angle_step(z_b, 8);
-    wire [14:0] z10 = angle_step(z9, 9);
+    // Directions 6 to 8
+    wire [14:0] z7 = angle_step(z_b, 6);
+    wire [14:0] z8 = angle_step(z7, 7);
+    wire [14:0] z9 = angle_step(z8, 8);
+
+    reg [14:0] z_c;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            z_c <= 15'd0;
+        else
+            z_c <= z9;
+    end
+
+    // Directions 9 to 11, needed only from the fifth micro-rotation stage on
+    wire [14:0] z10 = angle_step(z_c, 9);
     // Only the sign of the last angle is used.
     /* verilator lint_off UNUSEDSIGNAL */
     wire [14:0] z11 = angle_step(z10, 10);
@@ -179,13 +192,13 @@ module phase_rotator (
 
     reg [15:0] x_start;
     reg [15:0] y_start;
-    reg [11:0] direction_c;
+    reg [8:0]  direction_c;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             x_start <= 16'd0;
             y_start <= 16'd0;
-            direction_c <= 12'd0;
+            direction_c <= 9'd0;
         end else begin
             case (quadrant_b)
                 2'd0: begin
@@ -205,34 +218,40 @@ module phase_rotator (
                     y_start <= -x_in;
                 end
             endcase
-            direction_c <= {~z11[14], ~z10[14], ~z9[14], ~z_b[14], direction_b};
+            direction_c <= {~z8[14], ~z7[14], ~z_b[14], direction_b};
         end
     end
 
-    // Micro-rotations, three per cycle
+    // Micro-rotations, two per cycle
     reg [31:0] stage_xy_a;
     reg [31:0] stage_xy_b;
     reg [31:0] stage_xy_c;
     reg [31:0] stage_xy_d;
-    reg [11:3] direction_d;
-    reg [11:6] direction_e;
-    reg [11:9] direction_f;
+    reg [31:0] stage_xy_e;
+    reg [31:0] stage_xy_f;
+    reg [11:2] direction_d;
+    reg [11:4] direction_e;
+    reg [11:6] direction_f;
+    reg [11:8] direction_g;
+    reg [11:10] direction_h;
 
     wire [31:0] step0 = micro_rotation(x_start, y_start, 0, direction_c[0]);
     wire [31:0] step1 = micro_rotation(step0[31:16], step0[15:0], 1, direction_c[1]);
-    wire [31:0] step2 = micro_rotation(step1[31:16], step1[15:0], 2, direction_c[2]);
 
-    wire [31:0] step3 = micro_rotation(stage_xy_a[31:16], stage_xy_a[15:0], 3, direction_d[3]);
-    wire [31:0] step4 = micro_rotation(step3[31:16], step3[15:0], 4, direction_d[4]);
-    wire [31:0] step5 = micro_rotation(step4[31:16], step4[15:0], 5, direction_d[5]);
+    wire [31:0] step2 = micro_rotation(stage_xy_a[31:16], stage_xy_a[15:0], 2, direction_d[2]);
+    wire [31:0] step3 = micro_rotation(step2[31:16], step2[15:0], 3, direction_d[3]);
 
-    wire [31:0] step6 = micro_rotation(stage_xy_b[31:16], stage_xy_b[15:0], 6, direction_e[6]);
-    wire [31:0] step7 = micro_rotation(step6[31:16], step6[15:0], 7, direction_e[7]);
-    wire [31:0] step8 = micro_rotation(step7[31:16], step7[15:0], 8, direction_e[8]);
+    wire [31:0] step4 = micro_rotation(stage_xy_b[31:16], stage_xy_b[15:0], 4, direction_e[4]);
+    wire [31:0] step5 = micro_rotation(step4[31:16], step4[15:0], 5, direction_e[5]);
 
-    wire [31:0] step9 = micro_rotation(stage_xy_c[31:16], stage_xy_c[15:0], 9, direction_f[9]);
-    wire [31:0] step10 = micro_rotation(step9[31:16], step9[15:0], 10, direction_f[10]);
-    wire [31:0] step11 = micro_rotation(step10[31:16], step10[15:0], 11, direction_f[11]);
+    wire [31:0] step6 = micro_rotation(stage_xy_c[31:16], stage_xy_c[15:0], 6, direction_f[6]);
+    wire [31:0] step7 = micro_rotation(step6[31:16], step6[15:0], 7, direction_f[7]);
+
+    wire [31:0] step8 = micro_rotation(stage_xy_d[31:16], stage_xy_d[15:0], 8, direction_g[8]);
+    wire [31:0] step9 = micro_rotation(step8[31:16], step8[15:0], 9, direction_g[9]);
+
+    wire [31:0] step10 = micro_rotation(stage_xy_e[31:16], stage_xy_e[15:0], 10, direction_h[10]);
+    wire [31:0] step11 = micro_rotation(step10[31:16], step10[15:0], 11, direction_h[11]);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -240,35 +259,43 @@ module phase_rotator (
             stage_xy_b <= 32'd0;
             stage_xy_c <= 32'd0;
             stage_xy_d <= 32'd0;
-            direction_d <= 9'd0;
-            direction_e <= 6'd0;
-            direction_f <= 3'd0;
+            stage_xy_e <= 32'd0;
+            stage_xy_f <= 32'd0;
+            direction_d <= 10'd0;
+            direction_e <= 8'd0;
+            direction_f <= 6'd0;
+            direction_g <= 4'd0;
+            direction_h <= 2'd0;
         end else begin
-            stage_xy_a <= step2;
-            stage_xy_b <= step5;
-            stage_xy_c <= step8;
-            stage_xy_d <= step11;
-            direction_d <= direction_c[11:3];
-            direction_e <= direction_d[11:6];
-            direction_f <= direction_e[11:9];
+            stage_xy_a <= step1;
+            stage_xy_b <= step3;
+            stage_xy_c <= step5;
+            stage_xy_d <= step7;
+            stage_xy_e <= step9;
+            stage_xy_f <= step11;
+            direction_d <= {~z11[14], ~z10[14], ~z_c[14], direction_c[8:2]};
+            direction_e <= direction_d[11:4];
+            direction_f <= direction_e[11:6];
+            direction_g <= direction_f[11:8];
+            direction_h <= direction_g[11:10];
         end
     end
 
     // Pairing at the output; the pairs leave in issue order, so the tag is a count
-    reg [4:0]  valid_pipe;
+    reg [6:0]  valid_pipe;
     reg [31:0] held_low;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            valid_pipe <= 5'd0;
+            valid_pipe <= 7'd0;
             held_low <= 32'd0;
             rotated_valid <= 1'b0;
             rotated_tag <= 5'd0;
         end else begin
-            valid_pipe <= {valid_pipe[3:0], sample_valid};
-            rotated_valid <= valid_pipe[4];
-            if (valid_pipe[4])
-                held_low <= stage_xy_d;
+            valid_pipe <= {valid_pipe[5:0], sample_valid};
+            rotated_valid <= valid_pipe[6];
+            if (valid_pipe[6])
+                held_low <= stage_xy_f;
             if (start)
                 rotated_tag <= 5'd0;
             else if (rotated_valid)
@@ -277,6 +304,6 @@ module phase_rotator (
     end
 
     assign rotated_low = held_low;
-    assign rotated_high = stage_xy_d;
+    assign rotated_high = stage_xy_f;
 
 endmodule

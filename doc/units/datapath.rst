@@ -91,8 +91,10 @@ The rotator is a rotation-mode CORDIC:
 The angles A(i) = round(2^16 atan(2^-i) / 2 pi) are 8192, 4836, 2555, 1297, 651, 326, 163,
 81, 41, 20, 10 and 5. The shifts are arithmetic, so they round toward minus infinity. The
 directions depend on the phase alone, so the angle path runs during the three-cycle
-history read, four steps a cycle, and the sample path takes three micro-rotations a
-cycle. Against an exact rotation the error is 0.6 input LSB rms (2.1 worst case), about
+history read, three steps a cycle. Its last two steps (directions 9 to 11) run in the
+cycle of the first micro-rotations, because only the fifth and sixth micro-rotation
+stages need them. The sample path takes two micro-rotations a cycle over six cycles.
+Against an exact rotation the error is 0.6 input LSB rms (2.1 worst case), about
 twice the input quantization noise.
 
 We kept twelve micro-rotations on 16 bits. Ten on 14 bits would save about 1,300 cells,
@@ -173,33 +175,34 @@ pair data (``ff_rvalid``)          4, 6, 8 to 66
 angle path                         1 to 3 cycles after each grant (x[n]),
                                    2 to 4 cycles (x[n + 32])
 quarter turn                       with the data, x[n + 32] a cycle later
-micro-rotations                    4 cycles, pair leaves at grant + 9,
-                                   10, 12, 14 to 72
+micro-rotations                    6 cycles, pair leaves at grant + 11,
+                                   12, 14, 16 to 74
 butterfly, multiplier              output + 1, output + 2
-write registers, u_ram0            14 to 75
-stage s = 1 to 5 starts            S = 76 + 37 (s - 1): 76, 113, 150, 187, 224
+write registers, u_ram0            16 to 77
+stage s = 1 to 5 starts            S = 78 + 37 (s - 1): 78, 115, 152, 189, 226
   reads, read registers            S to S + 31, S + 2 to S + 33
   write registers                  S + 5 to S + 36
-bins complete in u_ram1            260 (last write)
-``fft_done`` of an acquisition     261
-first walk step (position 4)       U(4) = 262
-walk step of position i            U(i) = 262 + 3 (i - 4)
+bins complete in u_ram1            262 (last write)
+``fft_done`` of an acquisition     263
+first walk step (position 4)       U(4) = 264
+walk step of position i            U(i) = 264 + 3 (i - 4)
 first ``eq_valid``                 U(i) + 9 for the first data position i
-first ``dm_valid``                 U(i) + 10, 281 when k = -25 is data
-last walk step, ``fft_done``       U(60) = 430, ``fft_done`` at 432
+first ``dm_valid``                 U(i) + 10, 283 when k = -25 is data
+last walk step, ``fft_done``       U(60) = 432, ``fft_done`` at 434
 ================================== ===========================================
 
 A stage period is 37 cycles: 32 reads, two cycles of RAM read, butterfly and multiplier,
 and the pairing, which puts the last write five cycles after the last read. The next stage
 reads the RAM that was just written, so it starts in the cycle after that write.
 
-The first-word latency is therefore 281 + 3 (p - 7) cycles, where p is the first data
+The first-word latency is therefore 283 + 3 (p - 7) cycles, where p is the first data
 position (p = 7 when subcarrier -25 is not a pilot). With the three cycles of capture,
 history write and job start outside the datapath, a symbol's last sample to its first word
-takes 284 cycles against the specification's bound of 330, and 290 when the first data
+takes 286 cycles against the specification's bound of 330, and 292 when the first data
 position is 9, as in the unit test's map with pilots at 7 and 8. Every further pilot in
 front of the first data position adds three cycles. A data job
-holds the engine for 432 cycles and an acquisition job for 261 cycles plus the bin reads.
+holds the engine for 434 cycles and an acquisition job for 263 cycles plus the bin reads.
+The two micro-rotation stages added for the 140 MHz clock account for two of these cycles.
 
 Bin port
 --------
@@ -456,9 +459,9 @@ stall        one grant in four refused, dm_ready low a quarter of the time in ru
 result                              value
 =================================== =================================================
 words and bins                      bit-exact to the model in both runs
-first-word latency (plain)          281 to 287 cycles, equal to the schedule
-stalled run                         153 words bypassed, 436 read from the RAM,
-                                    112 through the skid
+first-word latency (plain)          283 to 289 cycles, equal to the schedule
+stalled run                         132 words bypassed, 457 read from the RAM,
+                                    117 through the skid
 =================================== =================================================
 
 ``tests/unit/gates_datapath_run.sh`` builds ``gates_datapath_tb`` around ``output_queue``
