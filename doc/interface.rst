@@ -12,7 +12,7 @@ Ports
 ========================= ===== ===== ======== ==========================================
 port                      dir   width clock    meaning
 ========================= ===== ===== ======== ==========================================
-core_clk                  in    1              core clock, 115 MHz
+core_clk                  in    1              core clock, 140 MHz
 core_rst_n                in    1     async    core reset, active low
 host_clk                  in    1              host clock, 50 MHz, asynchronous to core_clk
 host_rst_n                in    1     async    host reset, active low

@@ -5,7 +5,7 @@ MUSKIE-SYNC finds LDACS air-to-air bursts on 16 channelized streams (two
 antennas by eight 625 kS/s channels), measures each burst's timing and
 carrier offset, and hands equalized subcarriers to the demapper. It is one
 flat block, ``muskie_sync``, on IHP SG13G2 with the restricted cell list, at
-115 MHz, with eight SRAM macros. The correlator follows "Efficient Spectrum
+140 MHz (115 MHz up to release 2.0), with eight SRAM macros. The correlator follows "Efficient Spectrum
 Sensing for Aeronautical LDACS Using Low-Power Correlators" (IEEE TVLSI
 26(6), 2018), sections III and IV-A: the reference is quantized to sums of
 powers of two, one shared shift-add block feeds per-tap selects, a register
@@ -22,11 +22,15 @@ Numbers
 ============================== ==============================================
 quantity                       value
 ============================== ==============================================
-core clock                     115 MHz, period 8.695 ns
-samples per stream             625 kS/s, one every 184 core cycles
-aggregate input                one sample every 11.5 cycles on average
+core clock                     140 MHz, period 7.142 ns (115 MHz,
+                               8.695 ns, up to release 2.0)
+samples per stream             625 kS/s, one every 224 core cycles at
+                               140 MHz; the testbench keeps one every 184
+aggregate input                one sample every 11.5 cycles on average in
+                               the testbench, 14 on the air at 140 MHz
 OFDM symbol                    64 samples plus 11 of cyclic prefix, 75
-                               samples, 13,800 cycles
+                               samples, 13,800 cycles in the testbench
+                               (16,800 on the air at 140 MHz)
 history                        128 samples per stream (23,552 cycles)
 first sync symbol              even subcarriers only: two equal halves of 32
                                samples (Schmidl-Cox, L = 32)
@@ -217,12 +221,17 @@ symbol once space is free.
 Budgets
 -------
 
-*Port budgets.* The channelizer takes 5.65 ns of the 8.695 ns period on
-each side, so 3.05 ns are left inside the block. Less the 0.26 ns of setup
-uncertainty and about 0.35 ns of flop setup, about 2.4 ns remain for the
-input wire and buffer, so chan_* land in registers at the west pins with no
-logic in front, and chan_ready leaves straight from a register. The
-demapper leaves 4.8 ns inside, the host link 12 ns of its 20 ns period.
+*Port budgets.* The channelizer takes 5.65 ns of the 7.142 ns period on
+each side, and its logic does not get faster with our clock, so 1.49 ns
+are left inside the block. Less the 0.26 ns of setup uncertainty and about
+0.35 ns of flop setup, about 0.9 ns remain for the input buffer, the wire
+and the spread of the clock tree, so chan_* land in registers beside the
+west pins with no logic in front, and chan_ready leaves straight from a
+register beside its pin. The layout moves these flops to their pins after
+global placement, because their fanout would pull them into the core. The
+demapper leaves 3.24 ns inside, the host link 12 ns of its 20 ns period.
+At 150 MHz the channelizer would leave 0.76 ns, less than the input path
+measured at the typical corner, which is why the faster grade is 140 MHz.
 
 *RAM pins.* Every RAM input comes from a register and every read lands in
 one. Hold on DIN and BM is 1.03 to 1.08 ns at the slow corner and 0.36 to
@@ -464,7 +473,7 @@ The groups stand on a grid of 2,466.24 / 12 = 205.5 um in both
 directions (12 columns by 8 lines), where two rows are free of RAMs and
 their halos near the grid point. A point of the logic is then at most
 about 145 um from a group, and 205 um of Metal2 to Metal5 adds about
-40 fF and under 0.1 ns at the slow corner, small against the 8.695 ns
+40 fF and under 0.1 ns at the slow corner, small against the 7.142 ns
 period and within the drive of the spare buffer. Of the 96 grid points,
 16 lie under RAMs or halos, which leaves 80 groups. A group is 230 um2,
 so the spares take 18,434 um2, 1.3% of the function's cell area.
