@@ -3,7 +3,7 @@
 
 module four_state_tb;
 
-    localparam real CORE_PERIOD = 8.695;
+    localparam real CORE_PERIOD = 7.142;
     localparam real HOST_PERIOD = 20.0;
     localparam integer RUN_CYCLES = 4000;
     localparam integer SETTLE_EDGES = 4;

@@ -670,7 +670,7 @@ control_scheduler_tb   nominal rate (no drops), 20,000-cycle demapper stalls,   
                        four times the sample rate; job fields, deadlines,
                        earliest deadline first, admission, drop records and
                        error words, release, drained
-control_link_tb        8.695 and 20 ns clocks at a seed-dependent phase; 24      pass (seeds
+control_link_tb        7.142 and 20 ns clocks at a seed-dependent phase; 24      pass (seeds
                        core resets at random phase (2 to 500 ns), a core         7, 11, 23)
                        reset in mid rx packet, in mid report and just
                        after a report was written with nothing on offer,

@@ -15,7 +15,7 @@ module control_link_tb;
             seed = 7;
         end
         #(1.3 + (seed % 7));
-        forever #4.3475 core_clk = ~core_clk;
+        forever #3.571 core_clk = ~core_clk;
     end
 
     always #10 host_clk = ~host_clk;
@@ -500,7 +500,7 @@ module control_link_tb;
             #(1000.37 + ($random(seed) & 4095));
             case (trial % 4)
                 0: width = 2.0 + ($random(seed) & 3);
-                1: width = 8.695;
+                1: width = 7.142;
                 2: width = 30.0 + ($random(seed) & 63);
                 default: width = 500.0;
             endcase
@@ -532,7 +532,7 @@ module control_link_tb;
             if (!host_tx_tvalid) begin
                 quiet_resets = quiet_resets + 1;
             end
-            core_reset(8.695);
+            core_reset(7.142);
             #8000;
         end
         if (quiet_resets == 0) begin

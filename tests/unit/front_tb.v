@@ -3,7 +3,7 @@
 
 module front_tb;
 
-    localparam real PERIOD = 8.695;
+    localparam real PERIOD = 7.142;
 
     reg clk = 1'b0;
     always #(PERIOD / 2.0) clk = ~clk;

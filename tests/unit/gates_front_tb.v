@@ -4,7 +4,7 @@
 
 module gates_front_tb;
 
-    localparam real PERIOD = 8.695;
+    localparam real PERIOD = 7.142;
     localparam integer GATES = 43;
     localparam integer IDLE_CYCLES = 400;
 
