@@ -41,9 +41,10 @@ foreach obstruction [[ord::get_db_block] getObstructions] {
 }
 
 # Total overflow of a route, from its congestion table; the table is printed as well
-proc route_overflow {} {
+proc route_overflow {{critical_percent 10}} {
     with_output_to_variable text {
-        global_route -congestion_report_file $::reports/global_route_congestion.rpt -verbose
+        global_route -congestion_report_file $::reports/global_route_congestion.rpt \
+            -critical_nets_percentage $critical_percent -verbose
     }
     puts $text
     if {![regexp {\nTotal +\d+ +\d+ +[0-9.]+% +\d+ / +\d+ / +(\d+)} $text -> overflow]} {
@@ -72,6 +73,12 @@ global_connect
 # The incremental update can leave overflow where repair crowded the output stage. A full route
 # after the repairs takes seconds, and a route that still overflows stops the stage.
 set overflow [route_overflow]
+if {$overflow > 0} {
+    # The last track or two that the timing-weighted route leaves, in a different gcell each run,
+    # are given to a route by congestion alone.
+    puts "global route: $overflow tracks of overflow after repair, routed again by congestion alone"
+    set overflow [route_overflow 0]
+}
 if {$overflow > 0} {
     write_def $results/8_global_route_overflow.def
     error "global route: $overflow tracks of overflow after repair (the block is in 8_global_route_overflow.def)"

@@ -29,9 +29,10 @@ foreach obstruction [[ord::get_db_block] getObstructions] {
     }
 }
 
-proc route_overflow {} {
+proc route_overflow {{critical_percent 10}} {
     with_output_to_variable text {
-        global_route -congestion_report_file $::reports/global_route_shift_congestion.rpt -verbose
+        global_route -congestion_report_file $::reports/global_route_shift_congestion.rpt \
+            -critical_nets_percentage $critical_percent -verbose
     }
     if {![regexp {\nTotal +\d+ +\d+ +[0-9.]+% +\d+ / +\d+ / +(\d+)} $text -> overflow]} {
         error "global route shift: no congestion table in the router's report"
@@ -70,6 +71,10 @@ global_route -end_incremental -congestion_report_file $reports/global_route_shif
 global_connect
 
 set overflow [route_overflow]
+if {$overflow > 0} {
+    puts "global route shift: $overflow tracks of overflow after repair, routed again by congestion alone"
+    set overflow [route_overflow 0]
+}
 if {$overflow > 0} {
     error "global route shift: $overflow tracks of overflow after repair"
 }

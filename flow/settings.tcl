@@ -181,8 +181,10 @@ set hold_margin 0.1
 set shift_cross_hold 1.0
 
 # Global and detailed routing
-# Metal2 and Metal3 keep spare tracks for pin access, which shortens detailed routing.
-set route_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+# Metal2 and Metal3 keep spare tracks for pin access, which shortens detailed routing. Metal3 keeps
+# 25% from release 3.0 (30% before), because the repairs of the 7.142 ns period left one Metal3 track
+# of overflow in the read channel between history banks 0 and 1.
+set route_adjustments {Metal2 0.4 Metal3 0.25 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 # Input port diodes, for the chip's wire to the pin. The clock ports get none, because a diode
