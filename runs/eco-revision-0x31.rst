@@ -106,3 +106,24 @@ with the same start digests, nets and sign-off result, and ``make
 eco-checks-bad`` ran on that build: all five bad cases failed as they
 should (run ``eco-bad-20``). In CI the stage's base-layer comparison and
 its bad case run as ``make ci-base-layers``.
+
+Run again from the tree of release 3.0
+--------------------------------------
+
+Release 3.0 moves the main limits, constraints and design file to
+140 MHz, so a change to release 2.0 now takes 2.0's own: its configuration
+includes ``signoff/muskie_sync_r20.limits.toml``, its modes come from the
+release's commit in the change's build (``signoff/muskie_sync_115mhz.modes.toml``,
+``start_source/constraints``), and its design file keeps the release's
+clocks, so the bench runs at 8.695 ns. From a fresh clone of f41d0c9 the
+trial (run ``eco-31-r30``, ``make eco-signoff`` with this configuration at
+4 threads) rebuilt the start from the record's commit at 8 threads in
+147 s, and the start matched release 2.0's record (``eco start: ... matches
+release 2.0 (61dbd88, 8 threads)``). The sign-off ended::
+
+  PASS  frozen       10 of 10 items passed, 189 s
+  PASS  goals        6 of 6 items passed, 0 s
+  SIGNOFF PASS muskie_sync-eco20: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+with ``period_ns`` 8.695, setup slack 1.0957 ns, hold slack 0.0732 ns,
+``nets_rerouted`` 3 and ``cells_added`` 0, the figures of the first trial.
