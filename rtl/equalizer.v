@@ -24,6 +24,9 @@ module equalizer (
     output wire        operand_load,
     output reg  [16:0] operand_a_re,
     output reg  [16:0] operand_a_im,
+    output wire        operand_scale,
+    output wire [15:0] operand_scaled_re,
+    output wire [15:0] operand_scaled_im,
     output reg  [15:0] operand_b_re,
     output reg  [15:0] operand_b_sum,
     output reg  [15:0] operand_b_negated,
@@ -133,6 +136,7 @@ module equalizer (
     assign symbol_read = walking && slot == 2'd1 && tag_a[8];
     assign symbol_address = {tag_a[1], tag_a[2], tag_a[3], tag_a[4], ~tag_a[5]};
     assign operand_load = walking;
+    assign operand_scale = slot == 2'd0;
 
     // Walk and the search for the last data position
     always @(posedge clk or negedge rst_n) begin
@@ -223,8 +227,8 @@ module equalizer (
     wire [46:0] widened_im = $signed({product_im, 13'd0}) >>> exponent;
     wire        over_re = widened_re[46] ? !(&widened_re[45:15]) : |widened_re[45:15];
     wire        over_im = widened_im[46] ? !(&widened_im[45:15]) : |widened_im[45:15];
-    wire [15:0] scaled_re = over_re ? {widened_re[46], {15{!widened_re[46]}}} : widened_re[15:0];
-    wire [15:0] scaled_im = over_im ? {widened_im[46], {15{!widened_im[46]}}} : widened_im[15:0];
+    assign operand_scaled_re = over_re ? {widened_re[46], {15{!widened_re[46]}}} : widened_re[15:0];
+    assign operand_scaled_im = over_im ? {widened_im[46], {15{!widened_im[46]}}} : widened_im[15:0];
 
     // Equalized value, 1.0 = 1024, saturated to 12 bits
     // The rounded product is divided by 2^18, so its low bits are not used.
@@ -245,14 +249,15 @@ module equalizer (
     wire [31:0] y_point = tag_b[0] ? read_word[63:32] : read_word[31:0];
 
     // Multiplier slots: scaling of step i - 2, Y * conj(H) of step i - 1, |H|^2 of step i
+    // The scaling takes P' on operand_scaled_re and operand_scaled_im, and operand_a is unused.
     always @(*) begin
         case (slot)
             2'd0: begin
-                operand_a_re = {scaled_re[15], scaled_re};
-                operand_a_im = {scaled_im[15], scaled_im};
+                operand_a_re = {channel[31], channel[31:16]};
+                operand_a_im = {channel[15], channel[15:0]};
                 operand_b_re = reciprocal(mantissa);
-                operand_b_sum = reciprocal(mantissa);
-                operand_b_negated = 16'd0;
+                operand_b_sum = 16'd0;
+                operand_b_negated = reciprocal(mantissa);
             end
             2'd1: begin
                 operand_a_re = {y_point[31], y_point[31:16]};

@@ -47,6 +47,9 @@ module fft64 (
     input  wire        operand_load,
     input  wire [16:0] operand_a_re,
     input  wire [16:0] operand_a_im,
+    input  wire        operand_scale,
+    input  wire [15:0] operand_scaled_re,
+    input  wire [15:0] operand_scaled_im,
     input  wire [15:0] operand_b_re,
     input  wire [15:0] operand_b_sum,
     input  wire [15:0] operand_b_negated,
@@ -286,6 +289,11 @@ module fft64 (
     wire [17:0] factor_difference = {factor_im[16], factor_im} - {factor_re[16], factor_re};
     /* verilator lint_on UNUSEDSIGNAL */
 
+    // For the scaling the equalizer gives R, 0 and R, and P' goes straight into the sum and
+    // difference registers. The barrel shift and saturation leave no time for an add.
+    wire [16:0] walk_a_sum = operand_scale ? {operand_scaled_re[15], operand_scaled_re} : factor_sum[16:0];
+    wire [16:0] walk_a_difference = operand_scale ? {operand_scaled_im[15], operand_scaled_im} : factor_difference[16:0];
+
     reg        sum_valid;
     reg [4:0]  sum_tag;
     reg [31:0] sum_point;
@@ -318,8 +326,8 @@ module fft64 (
         end else if (walking) begin
             if (operand_load) begin
                 operand_a_re_held <= factor_re;
-                operand_a_sum_held <= factor_sum[16:0];
-                operand_a_difference_held <= factor_difference[16:0];
+                operand_a_sum_held <= walk_a_sum;
+                operand_a_difference_held <= walk_a_difference;
                 operand_b_re_held <= operand_b_re;
                 operand_b_sum_held <= operand_b_sum;
                 operand_b_negated_held <= operand_b_negated;

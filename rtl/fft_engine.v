@@ -60,6 +60,9 @@ module fft_engine (
     wire        operand_load;
     wire [16:0] operand_a_re;
     wire [16:0] operand_a_im;
+    wire        operand_scale;
+    wire [15:0] operand_scaled_re;
+    wire [15:0] operand_scaled_im;
     wire [15:0] operand_b_re;
     wire [15:0] operand_b_sum;
     wire [15:0] operand_b_negated;
@@ -135,6 +138,9 @@ module fft_engine (
         .operand_load(operand_load),
         .operand_a_re(operand_a_re),
         .operand_a_im(operand_a_im),
+        .operand_scale(operand_scale),
+        .operand_scaled_re(operand_scaled_re),
+        .operand_scaled_im(operand_scaled_im),
         .operand_b_re(operand_b_re),
         .operand_b_sum(operand_b_sum),
         .operand_b_negated(operand_b_negated),
@@ -176,6 +182,9 @@ module fft_engine (
         .operand_load(operand_load),
         .operand_a_re(operand_a_re),
         .operand_a_im(operand_a_im),
+        .operand_scale(operand_scale),
+        .operand_scaled_re(operand_scaled_re),
+        .operand_scaled_im(operand_scaled_im),
         .operand_b_re(operand_b_re),
         .operand_b_sum(operand_b_sum),
         .operand_b_negated(operand_b_negated),

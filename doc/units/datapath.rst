@@ -231,8 +231,12 @@ slot    u_ram1 read address register               multiplier operands loaded
 2       none                                       H and conj(H) of step i (abs(H)^2)
 ======= ========================================== ==========================================
 
-The equalizer gives conj(H) to the multiplier as Hr, Hr - Hi and Hi, and R as R, R and 0.
-Hr - Hi fits 16 bits because abs(H) is bounded like the bins.
+The equalizer gives conj(H) to the multiplier as Hr, Hr - Hi and Hi.
+Hr - Hi fits 16 bits because abs(H) is bounded like the bins. For the scaling it gives R as
+R, 0 and R, and P' goes into the multiplier's sum and difference registers as it is
+(``operand_scale`` with ``operand_scaled_re`` and ``operand_scaled_im``). The products are
+then P'r R and P'i R, and P' meets no add after the barrel shift and saturation, which
+take most of the cycle.
 
 A step's word is complete in slot 2 of step i + 2 and leaves on ``eq_valid`` in the next
 cycle.
