@@ -263,10 +263,10 @@ in the stage's log).
 *Latency.* A data job waits for the last sample of its window,
 T+213+75j-B. Its stream count changes two cycles after the sample is taken
 at chan_*, the scheduler raises job_valid three cycles later, and the FFT
-datapath gives its first demapper word 283 + 3(p-7) cycles after the job
+datapath gives its first demapper word 289 + 3(p-7) cycles after the job
 handshake, where p is the first data position (7 to 9 with the pilot maps
 in use). Its schedule is in the datapath section. From the window's last
-sample that is 288 to 294 cycles. The window ends B samples (368 cycles at
+sample that is 294 to 300 cycles. The window ends B samples (368 cycles at
 B = 2) before the symbol's last sample, so the bound of 330 cycles from the
 symbol's last sample holds for any acquired T up to two samples late. The
 workload measures 271 cycles for the worst uncontended symbol.

@@ -252,8 +252,6 @@ module fft64 (
     wire [63:0] stage_word = stage[0] ? ram0_read : ram1_read;
     wire [31:0] low = from_history ? rotated_low : stage_word[31:0];
     wire [31:0] high = from_history ? rotated_high : stage_word[63:32];
-    wire        butterfly_valid = from_history ? rotated_valid : read_valid_c;
-    wire [4:0]  butterfly_tag = from_history ? rotated_tag : read_tag_c;
 
     // Bit 0 of the sums drops out with the halving.
     /* verilator lint_off UNUSEDSIGNAL */
@@ -262,6 +260,38 @@ module fft64 (
     /* verilator lint_on UNUSEDSIGNAL */
     wire [16:0] diff_re = {low[31], low[31:16]} - {high[31], high[31:16]};
     wire [16:0] diff_im = {low[15], low[15:0]} - {high[15], high[15:0]};
+
+    // Butterfly registers
+    // The butterfly's sum and difference are registered before the operand adds, because
+    // the select on stage and two chained adds do not fit one cycle. Every stage is one
+    // cycle longer for it.
+    reg        butterfly_valid;
+    reg [4:0]  butterfly_tag;
+    reg [31:0] butterfly_sum;
+    reg [16:0] butterfly_re;
+    reg [16:0] butterfly_im;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            butterfly_valid <= 1'b0;
+            butterfly_tag <= 5'd0;
+        end else begin
+            butterfly_valid <= from_history ? rotated_valid : read_valid_c;
+            butterfly_tag <= from_history ? rotated_tag : read_tag_c;
+        end
+    end
+
+    always @(posedge data_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            butterfly_sum <= 32'd0;
+            butterfly_re <= 17'd0;
+            butterfly_im <= 17'd0;
+        end else begin
+            butterfly_sum <= {sum_re[16:1], sum_im[16:1]};
+            butterfly_re <= diff_re;
+            butterfly_im <= diff_im;
+        end
+    end
 
     reg  [4:0] exponent_mask;
     wire [4:0] butterfly_index = {butterfly_tag[0], butterfly_tag[4:1]};
@@ -280,8 +310,8 @@ module fft64 (
 
     // Operands of the three products, from the butterfly or the equalizer
     wire        walking = state == WALK;
-    wire [16:0] factor_re = walking ? operand_a_re : diff_re;
-    wire [16:0] factor_im = walking ? operand_a_im : diff_im;
+    wire [16:0] factor_re = walking ? operand_a_re : butterfly_re;
+    wire [16:0] factor_im = walking ? operand_a_im : butterfly_im;
     // The sums of both components stay within 17 bits, because every complex point
     // and every difference of two points is bounded in magnitude.
     /* verilator lint_off UNUSEDSIGNAL */
@@ -333,7 +363,7 @@ module fft64 (
                 operand_b_negated_held <= operand_b_negated;
             end
         end else begin
-            sum_point <= {sum_re[16:1], sum_im[16:1]};
+            sum_point <= butterfly_sum;
             operand_a_re_held <= factor_re;
             operand_a_sum_held <= factor_sum[16:0];
             operand_a_difference_held <= factor_difference[16:0];

@@ -156,9 +156,12 @@ so there is nothing to store (see `Channel estimate`_).
 
 Each RAM read lands in its own 64-bit register (``ram0_read``, ``ram1_read``) with no
 logic in front, and every RAM input comes from a register, apart from the read enable (see
-`RAM read enables`_). The butterfly registers the sum
-and the multiplier's operands, the multiplier registers its 34-bit products, and the
-rounding happens in the cycle that loads the write register.
+`RAM read enables`_). The butterfly registers its halved sum and its difference, and
+the next cycle forms the operand sums from the registered difference and loads the
+multiplier's operands, with the sum moved along beside them. The register splits the
+source select, the difference and the operand add, which do not fit one 140 MHz cycle
+together. The multiplier registers its 34-bit products, and the rounding happens in the
+cycle that loads the write register.
 
 Schedule
 --------
@@ -177,32 +180,33 @@ angle path                         1 to 3 cycles after each grant (x[n]),
 quarter turn                       with the data, x[n + 32] a cycle later
 micro-rotations                    6 cycles, pair leaves at grant + 11,
                                    12, 14, 16 to 74
-butterfly, multiplier              output + 1, output + 2
-write registers, u_ram0            16 to 77
-stage s = 1 to 5 starts            S = 78 + 37 (s - 1): 78, 115, 152, 189, 226
+butterfly, operands, multiplier    output + 1, output + 2, output + 3
+write registers, u_ram0            17 to 78
+stage s = 1 to 5 starts            S = 79 + 38 (s - 1): 79, 117, 155, 193, 231
   reads, read registers            S to S + 31, S + 2 to S + 33
-  write registers                  S + 5 to S + 36
-bins complete in u_ram1            262 (last write)
-``fft_done`` of an acquisition     263
-first walk step (position 4)       U(4) = 264
-walk step of position i            U(i) = 264 + 3 (i - 4)
+  write registers                  S + 6 to S + 37
+bins complete in u_ram1            268 (last write)
+``fft_done`` of an acquisition     269
+first walk step (position 4)       U(4) = 270
+walk step of position i            U(i) = 270 + 3 (i - 4)
 first ``eq_valid``                 U(i) + 9 for the first data position i
-first ``dm_valid``                 U(i) + 10, 283 when k = -25 is data
-last walk step, ``fft_done``       U(60) = 432, ``fft_done`` at 434
+first ``dm_valid``                 U(i) + 10, 289 when k = -25 is data
+last walk step, ``fft_done``       U(60) = 438, ``fft_done`` at 440
 ================================== ===========================================
 
-A stage period is 37 cycles: 32 reads, two cycles of RAM read, butterfly and multiplier,
-and the pairing, which puts the last write five cycles after the last read. The next stage
-reads the RAM that was just written, so it starts in the cycle after that write.
+A stage period is 38 cycles: 32 reads, two cycles of RAM read, butterfly, operands and
+multiplier, and the pairing, which puts the last write six cycles after the last read. The
+next stage reads the RAM that was just written, so it starts in the cycle after that write.
 
-The first-word latency is therefore 283 + 3 (p - 7) cycles, where p is the first data
+The first-word latency is therefore 289 + 3 (p - 7) cycles, where p is the first data
 position (p = 7 when subcarrier -25 is not a pilot). With the three cycles of capture,
 history write and job start outside the datapath, a symbol's last sample to its first word
-takes 286 cycles against the specification's bound of 330, and 292 when the first data
+takes 292 cycles against the specification's bound of 330, and 298 when the first data
 position is 9, as in the unit test's map with pilots at 7 and 8. Every further pilot in
 front of the first data position adds three cycles. A data job
-holds the engine for 434 cycles and an acquisition job for 263 cycles plus the bin reads.
-The two micro-rotation stages added for the 140 MHz clock account for two of these cycles.
+holds the engine for 440 cycles and an acquisition job for 269 cycles plus the bin reads.
+Of these cycles the 140 MHz clock added eight: two for the micro-rotation stages and one
+a stage for the butterfly register.
 
 Bin port
 --------
