@@ -113,6 +113,8 @@ module fft64 (
     reg       reading;
     reg [4:0] read_count;
     reg       last_write;
+    reg       first_stage;
+    reg       odd_stage;
 
     assign job_accept = job_valid && job_ready;
     assign clock_enable = busy || job_accept;
@@ -132,6 +134,8 @@ module fft64 (
             data_job <= 1'b0;
             window_index <= 7'd0;
             stage <= 3'd0;
+            first_stage <= 1'b1;
+            odd_stage <= 1'b0;
             issue_count <= 5'd0;
             ff_req <= 1'b0;
             ff_stream <= 4'd0;
@@ -173,11 +177,16 @@ module fft64 (
                         data_job <= job_data;
                         window_index <= job_index;
                         stage <= 3'd0;
+                        first_stage <= 1'b1;
+                        odd_stage <= 1'b0;
                     end
                 end
                 TRANSFORM: begin
-                    if (stage_end)
+                    if (stage_end) begin
                         stage <= stage + 3'd1;
+                        first_stage <= 1'b0;
+                        odd_stage <= !odd_stage;
+                    end
                     if (transform_end) begin
                         state <= data_job ? WALK : BINS;
                         walk_start <= data_job;
@@ -248,10 +257,11 @@ module fft64 (
     end
 
     // Butterfly
-    wire        from_history = stage == 3'd0;
-    wire [63:0] stage_word = stage[0] ? ram0_read : ram1_read;
-    wire [31:0] low = from_history ? rotated_low : stage_word[31:0];
-    wire [31:0] high = from_history ? rotated_high : stage_word[63:32];
+    // first_stage and odd_stage are registered copies of stage == 0 and stage[0], so that
+    // no decode of stage sits in front of the 130 select loads.
+    wire [63:0] stage_word = odd_stage ? ram0_read : ram1_read;
+    wire [31:0] low = first_stage ? rotated_low : stage_word[31:0];
+    wire [31:0] high = first_stage ? rotated_high : stage_word[63:32];
 
     // Bit 0 of the sums drops out with the halving.
     /* verilator lint_off UNUSEDSIGNAL */
@@ -276,8 +286,8 @@ module fft64 (
             butterfly_valid <= 1'b0;
             butterfly_tag <= 5'd0;
         end else begin
-            butterfly_valid <= from_history ? rotated_valid : read_valid_c;
-            butterfly_tag <= from_history ? rotated_tag : read_tag_c;
+            butterfly_valid <= first_stage ? rotated_valid : read_valid_c;
+            butterfly_tag <= first_stage ? rotated_tag : read_tag_c;
         end
     end
 
