@@ -269,7 +269,7 @@ in use). Its schedule is in the datapath section. From the window's last
 sample that is 294 to 300 cycles. The window ends B samples (368 cycles at
 B = 2) before the symbol's last sample, so the bound of 330 cycles from the
 symbol's last sample holds for any acquired T up to two samples late. The
-workload measures 271 cycles for the worst uncontended symbol.
+workload measures 285 cycles for the worst uncontended symbol.
 
 *Search and history deadline.* At LANES = 4 a timing round takes 80 cycles
 (63 + 4 reads, 11 to drain, one each to choose and clear) and a search needs
