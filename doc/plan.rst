@@ -263,13 +263,13 @@ in the stage's log).
 *Latency.* A data job waits for the last sample of its window,
 T+213+75j-B. Its stream count changes two cycles after the sample is taken
 at chan_*, the scheduler raises job_valid three cycles later, and the FFT
-datapath gives its first demapper word 289 + 3(p-7) cycles after the job
+datapath gives its first demapper word 298 + 3(p-7) cycles after the job
 handshake, where p is the first data position (7 to 9 with the pilot maps
 in use). Its schedule is in the datapath section. From the window's last
-sample that is 294 to 300 cycles. The window ends B samples (368 cycles at
+sample that is 303 to 309 cycles. The window ends B samples (368 cycles at
 B = 2) before the symbol's last sample, so the bound of 330 cycles from the
 symbol's last sample holds for any acquired T up to two samples late. The
-workload measures 285 cycles for the worst uncontended symbol.
+workload measures 302 cycles for the worst uncontended symbol.
 
 *Search and history deadline.* At LANES = 4 a timing round takes 80 cycles
 (63 + 4 reads, 11 to drain, one each to choose and clear) and a search needs

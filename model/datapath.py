@@ -19,12 +19,12 @@ CENTRE = 32
 
 # Schedule in cycles after the job handshake (cycle 0), with every history
 # read granted at once and the output queue empty.
-LOAD_DONE = 78
-STAGE_PERIOD = 38
+LOAD_DONE = 79
+STAGE_PERIOD = 39
 WALK_START = LOAD_DONE + 5 * STAGE_PERIOD + 2
 STEP_CYCLES = 3
 FIRST_WALK_POSITION = 4
-WORD_AFTER_UPDATE = 10
+WORD_AFTER_UPDATE = 13
 
 
 def wrap(value, bits):

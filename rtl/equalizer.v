@@ -1,7 +1,7 @@
 // One-tap equalizer X = Y * conj(H) / |H|^2 on the FFT's complex multiplier.
 // It walks the used positions in three-cycle steps, and every step takes three multiplier
-// slots: |H|^2 for this step, Y * conj(H) for the step before and the scaling by the
-// reciprocal for the one before that. The reciprocal comes from normalizing |H|^2 and a
+// slots: |H|^2 and Y * conj(H) for the step before and the scaling by the reciprocal for
+// the one before that. The reciprocal comes from normalizing |H|^2 and a
 // 64-entry table, and the reliability is eight times log2 |H|^2. The multiplier wants its
 // second factor as {br, br + bi, -bi}, which for conj(H) is {Hr, Hr - Hi, Hi}.
 module equalizer (
@@ -25,8 +25,8 @@ module equalizer (
     output reg  [16:0] operand_a_re,
     output reg  [16:0] operand_a_im,
     output wire        operand_scale,
-    output wire [15:0] operand_scaled_re,
-    output wire [15:0] operand_scaled_im,
+    output reg  [15:0] operand_scaled_re,
+    output reg  [15:0] operand_scaled_im,
     output reg  [15:0] operand_b_re,
     output reg  [15:0] operand_b_sum,
     output reg  [15:0] operand_b_negated,
@@ -38,7 +38,7 @@ module equalizer (
     localparam LAST_USED = 6'd57;
     localparam CENTRE = 6'd32;
     localparam WALK_FIRST = 6'd4;
-    localparam WALK_END = 6'd60;
+    localparam WALK_END = 6'd61;
 
     // 2^15 / m at the middle of each mantissa interval
     function [15:0] reciprocal;
@@ -124,6 +124,7 @@ module equalizer (
     reg  [8:0] tag_a;
     reg  [8:0] tag_b;
     reg  [8:0] tag_c;
+    reg  [8:0] tag_d;
     reg  [4:0] exponent;
     reg  [5:0] mantissa;
     reg  [7:0] reliability;
@@ -136,7 +137,7 @@ module equalizer (
     assign symbol_read = walking && slot == 2'd1 && tag_a[8];
     assign symbol_address = {tag_a[1], tag_a[2], tag_a[3], tag_a[4], ~tag_a[5]};
     assign operand_load = walking;
-    assign operand_scale = slot == 2'd0;
+    assign operand_scale = slot == 2'd2;
 
     // Walk and the search for the last data position
     always @(posedge clk or negedge rst_n) begin
@@ -152,6 +153,7 @@ module equalizer (
             tag_a <= 9'd0;
             tag_b <= 9'd0;
             tag_c <= 9'd0;
+            tag_d <= 9'd0;
             walk_done <= 1'b0;
         end else begin
             walk_done <= 1'b0;
@@ -175,6 +177,7 @@ module equalizer (
                 tag_a <= 9'd0;
                 tag_b <= 9'd0;
                 tag_c <= 9'd0;
+                tag_d <= 9'd0;
             end else if (walking) begin
                 slot <= slot == 2'd2 ? 2'd0 : slot + 2'd1;
                 if (slot == 2'd2)
@@ -183,6 +186,7 @@ module equalizer (
                     tag_a <= {data, data && !seen, data && position == last_position, position};
                     tag_b <= tag_a;
                     tag_c <= tag_b;
+                    tag_d <= tag_c;
                     seen <= seen || data;
                     if (position == WALK_END) begin
                         walking <= 1'b0;
@@ -227,8 +231,8 @@ module equalizer (
     wire [46:0] widened_im = $signed({product_im, 13'd0}) >>> exponent;
     wire        over_re = widened_re[46] ? !(&widened_re[45:15]) : |widened_re[45:15];
     wire        over_im = widened_im[46] ? !(&widened_im[45:15]) : |widened_im[45:15];
-    assign operand_scaled_re = over_re ? {widened_re[46], {15{!widened_re[46]}}} : widened_re[15:0];
-    assign operand_scaled_im = over_im ? {widened_im[46], {15{!widened_im[46]}}} : widened_im[15:0];
+    wire [15:0] scaled_re = over_re ? {widened_re[46], {15{!widened_re[46]}}} : widened_re[15:0];
+    wire [15:0] scaled_im = over_im ? {widened_im[46], {15{!widened_im[46]}}} : widened_im[15:0];
 
     // Equalized value, 1.0 = 1024, saturated to 12 bits
     // The rounded product is divided by 2^18, so its low bits are not used.
@@ -248,23 +252,23 @@ module equalizer (
 
     wire [31:0] y_point = tag_b[0] ? read_word[63:32] : read_word[31:0];
 
-    // Multiplier slots: scaling of step i - 2, Y * conj(H) of step i - 1, |H|^2 of step i
+    // Multiplier slots: |H|^2 and Y * conj(H) of step i - 1, scaling of step i - 2
     // The scaling takes P' on operand_scaled_re and operand_scaled_im, and operand_a is unused.
     always @(*) begin
         case (slot)
-            2'd0: begin
-                operand_a_re = {channel[31], channel[31:16]};
-                operand_a_im = {channel[15], channel[15:0]};
-                operand_b_re = reciprocal(mantissa);
-                operand_b_sum = 16'd0;
-                operand_b_negated = reciprocal(mantissa);
-            end
             2'd1: begin
                 operand_a_re = {y_point[31], y_point[31:16]};
                 operand_a_im = {y_point[15], y_point[15:0]};
                 operand_b_re = channel[31:16];
                 operand_b_sum = channel_sum[15:0];
                 operand_b_negated = channel[15:0];
+            end
+            2'd2: begin
+                operand_a_re = {channel[31], channel[31:16]};
+                operand_a_im = {channel[15], channel[15:0]};
+                operand_b_re = reciprocal(mantissa);
+                operand_b_sum = 16'd0;
+                operand_b_negated = reciprocal(mantissa);
             end
             default: begin
                 operand_a_re = {channel[31], channel[31:16]};
@@ -280,20 +284,26 @@ module equalizer (
         if (!rst_n) begin
             exponent <= 5'd0;
             mantissa <= 6'd0;
+            operand_scaled_re <= 16'd0;
+            operand_scaled_im <= 16'd0;
             reliability <= 8'd0;
             eq_valid <= 1'b0;
             eq_word <= 48'd0;
         end else begin
             eq_valid <= 1'b0;
-            if (walking && slot == 2'd0)
+            // The reliability takes e and t of step i - 3 in the cycle that replaces them.
+            if (walking && slot == 2'd0) begin
                 reliability <= {exponent, mantissa[5:3]};
-            if (walking && slot == 2'd1) begin
                 exponent <= power_exponent;
                 mantissa <= power[30:25];
             end
+            if (walking && slot == 2'd1) begin
+                operand_scaled_re <= scaled_re;
+                operand_scaled_im <= scaled_im;
+            end
             if (walking && slot == 2'd2) begin
-                eq_valid <= tag_c[8];
-                eq_word <= {value_re, value_im, reliability, stream, ~tag_c[5], tag_c[4:0], symbol, tag_c[7], tag_c[6], 1'b0};
+                eq_valid <= tag_d[8];
+                eq_word <= {value_re, value_im, reliability, stream, ~tag_d[5], tag_d[4:0], symbol, tag_d[7], tag_d[6], 1'b0};
             end
         end
     end

@@ -103,6 +103,21 @@ module fft64 (
         end
     endfunction
 
+    // Radix-4 digits of a 16-bit second factor, {negative, two, one} for each pair of bits
+    function [23:0] digits;
+        input [15:0] value;
+        integer k;
+        reg   [2:0]  group;
+        begin
+            for (k = 0; k < 8; k = k + 1) begin
+                group = {value[2 * k + 1], value[2 * k], k == 0 ? 1'b0 : value[2 * k - 1]};
+                digits[3 * k] = group[1] ^ group[0];
+                digits[3 * k + 1] = group == 3'b011 || group == 3'b100;
+                digits[3 * k + 2] = group[2] && !(group[1] && group[0]);
+            end
+        end
+    endfunction
+
     // Job and stage control
     reg [1:0] state;
     reg       busy;
@@ -340,9 +355,9 @@ module fft64 (
     reg [16:0] operand_a_re_held;
     reg [16:0] operand_a_sum_held;
     reg [16:0] operand_a_difference_held;
-    reg [15:0] operand_b_re_held;
-    reg [15:0] operand_b_sum_held;
-    reg [15:0] operand_b_negated_held;
+    reg [23:0] operand_b_re_held;
+    reg [23:0] operand_b_sum_held;
+    reg [23:0] operand_b_negated_held;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -360,26 +375,26 @@ module fft64 (
             operand_a_re_held <= 17'd0;
             operand_a_sum_held <= 17'd0;
             operand_a_difference_held <= 17'd0;
-            operand_b_re_held <= 16'd0;
-            operand_b_sum_held <= 16'd0;
-            operand_b_negated_held <= 16'd0;
+            operand_b_re_held <= 24'd0;
+            operand_b_sum_held <= 24'd0;
+            operand_b_negated_held <= 24'd0;
         end else if (walking) begin
             if (operand_load) begin
                 operand_a_re_held <= factor_re;
                 operand_a_sum_held <= walk_a_sum;
                 operand_a_difference_held <= walk_a_difference;
-                operand_b_re_held <= operand_b_re;
-                operand_b_sum_held <= operand_b_sum;
-                operand_b_negated_held <= operand_b_negated;
+                operand_b_re_held <= digits(operand_b_re);
+                operand_b_sum_held <= digits(operand_b_sum);
+                operand_b_negated_held <= digits(operand_b_negated);
             end
         end else begin
             sum_point <= butterfly_sum;
             operand_a_re_held <= factor_re;
             operand_a_sum_held <= factor_sum[16:0];
             operand_a_difference_held <= factor_difference[16:0];
-            operand_b_re_held <= butterfly_twiddle[47:32];
-            operand_b_sum_held <= butterfly_twiddle[31:16];
-            operand_b_negated_held <= butterfly_twiddle[15:0];
+            operand_b_re_held <= digits(butterfly_twiddle[47:32]);
+            operand_b_sum_held <= digits(butterfly_twiddle[31:16]);
+            operand_b_negated_held <= digits(butterfly_twiddle[15:0]);
         end
     end
 
@@ -396,18 +411,32 @@ module fft64 (
         .p_im(product_im)
     );
 
-    // Products
-    reg       product_valid;
-    reg [4:0] product_tag;
+    // Products two cycles behind the operands, and the sums moved along to meet them
+    reg        pair_valid;
+    reg [4:0]  pair_tag;
+    reg [31:0] pair_point;
+    reg        product_valid;
+    reg [4:0]  product_tag;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            pair_valid <= 1'b0;
+            pair_tag <= 5'd0;
             product_valid <= 1'b0;
             product_tag <= 5'd0;
         end else begin
-            product_valid <= sum_valid;
-            product_tag <= sum_tag;
+            pair_valid <= sum_valid;
+            pair_tag <= sum_tag;
+            product_valid <= pair_valid;
+            product_tag <= pair_tag;
         end
+    end
+
+    always @(posedge data_clk or negedge rst_n) begin
+        if (!rst_n)
+            pair_point <= 32'd0;
+        else
+            pair_point <= sum_point;
     end
 
     // Products scaled by 2^-15 with rounding; the top bits are sign copies.
@@ -418,7 +447,7 @@ module fft64 (
     wire [31:0] product_point = {rounded_re[30:15], rounded_im[30:15]};
 
     // Pairing of butterflies j and j + 16 into words 2j and 2j + 1
-    wire sum_word = sum_valid && sum_tag[0];
+    wire sum_word = pair_valid && pair_tag[0];
     wire product_word = product_valid && product_tag[0];
 
     reg [31:0] held_sum;
@@ -431,12 +460,12 @@ module fft64 (
             held_product <= 32'd0;
             write_data <= 64'd0;
         end else begin
-            if (sum_valid && !sum_tag[0])
-                held_sum <= sum_point;
+            if (pair_valid && !pair_tag[0])
+                held_sum <= pair_point;
             if (product_valid && !product_tag[0])
                 held_product <= product_point;
             if (sum_word)
-                write_data <= {sum_point, held_sum};
+                write_data <= {pair_point, held_sum};
             else if (product_word)
                 write_data <= {product_point, held_product};
         end
@@ -444,7 +473,7 @@ module fft64 (
 
     // RAM controls
     wire       write_now = sum_word || product_word;
-    wire [5:0] write_address = sum_word ? {1'b0, sum_tag[4:1], 1'b0} : {1'b0, product_tag[4:1], 1'b1};
+    wire [5:0] write_address = sum_word ? {1'b0, pair_tag[4:1], 1'b0} : {1'b0, product_tag[4:1], 1'b1};
     wire [4:0] read_address = {read_count[0], read_count[4:1]};
     wire [4:0] bin_address = {bin_index[1], bin_index[2], bin_index[3], bin_index[4], ~bin_index[5]};
     wire       bin_read = bin_req && state == BINS;

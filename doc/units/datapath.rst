@@ -122,7 +122,14 @@ ar, ar + ai and ai - ar on the first side and br, br + bi and -bi on the second,
   re = ar (br + bi) + (ar + ai) (-bi)
   im = ar (br + bi) + (ai - ar) br
 
-which is exact. The first side is 17 bits and the second 16 bits. In the FFT the first side
+which is exact. The first side is 17 bits and the second 16 bits. The second side is
+registered as radix-4 digits (negative, two and one for every pair of bits), recoded in
+front of the operand registers, so each product is eight partial products with no digit
+decode behind the registers. The first cycle reduces the eighteen rows of each result
+(two products and their carry-ins) to a sum and a carry row in six levels of full
+adders, and the second cycle adds the two rows. A single product with its carry chain
+does not fit a 140 MHz cycle much better than the sum of two, so the register sits in
+front of the carry chain. In the FFT the first side
 is the difference, whose sums fit 17 bits because both points are bounded in magnitude by
 19,078 plus the rounding, and the twiddle table holds c, c + d and -d for W = c + jd. The
 model asserts both ranges. The twiddle table
@@ -160,8 +167,9 @@ logic in front, and every RAM input comes from a register, apart from the read e
 the next cycle forms the operand sums from the registered difference and loads the
 multiplier's operands, with the sum moved along beside them. The register splits the
 source select, the difference and the operand add, which do not fit one 140 MHz cycle
-together. The multiplier registers its 34-bit products, and the rounding happens in the
-cycle that loads the write register.
+together. The multiplier takes two cycles and registers its 34-bit products, the sum
+waits one more cycle to meet them, and the rounding happens in the cycle that loads the
+write register.
 
 Schedule
 --------
@@ -180,33 +188,37 @@ angle path                         1 to 3 cycles after each grant (x[n]),
 quarter turn                       with the data, x[n + 32] a cycle later
 micro-rotations                    6 cycles, pair leaves at grant + 11,
                                    12, 14, 16 to 74
-butterfly, operands, multiplier    output + 1, output + 2, output + 3
-write registers, u_ram0            17 to 78
-stage s = 1 to 5 starts            S = 79 + 38 (s - 1): 79, 117, 155, 193, 231
+butterfly, operands                output + 1, output + 2
+products                           output + 4
+write registers, u_ram0            18 to 79
+stage s = 1 to 5 starts            S = 80 + 39 (s - 1): 80, 119, 158, 197, 236
   reads, read registers            S to S + 31, S + 2 to S + 33
-  write registers                  S + 6 to S + 37
-bins complete in u_ram1            268 (last write)
-``fft_done`` of an acquisition     269
-first walk step (position 4)       U(4) = 270
-walk step of position i            U(i) = 270 + 3 (i - 4)
-first ``eq_valid``                 U(i) + 9 for the first data position i
-first ``dm_valid``                 U(i) + 10, 289 when k = -25 is data
-last walk step, ``fft_done``       U(60) = 438, ``fft_done`` at 440
+  write registers                  S + 7 to S + 38
+bins complete in u_ram1            274 (last write)
+``fft_done`` of an acquisition     275
+first walk step (position 4)       U(4) = 276
+walk step of position i            U(i) = 276 + 3 (i - 4)
+first ``eq_valid``                 U(i) + 12 for the first data position i
+first ``dm_valid``                 U(i) + 13, 298 when k = -25 is data
+last walk step, ``fft_done``       U(61) = 447, ``fft_done`` at 449
 ================================== ===========================================
 
-A stage period is 38 cycles: 32 reads, two cycles of RAM read, butterfly, operands and
-multiplier, and the pairing, which puts the last write six cycles after the last read. The
+A stage period is 39 cycles: 32 reads, two cycles of RAM read, butterfly, operands, two
+cycles of multiplier, and the pairing, which puts the last write seven cycles after the
+last read. The
 next stage reads the RAM that was just written, so it starts in the cycle after that write.
 
-The first-word latency is therefore 289 + 3 (p - 7) cycles, where p is the first data
+The first-word latency is therefore 298 + 3 (p - 7) cycles, where p is the first data
 position (p = 7 when subcarrier -25 is not a pilot). With the three cycles of capture,
 history write and job start outside the datapath, a symbol's last sample to its first word
-takes 292 cycles against the specification's bound of 330, and 298 when the first data
+takes 301 cycles against the specification's bound of 330, and 307 when the first data
 position is 9, as in the unit test's map with pilots at 7 and 8. Every further pilot in
 front of the first data position adds three cycles. A data job
-holds the engine for 440 cycles and an acquisition job for 269 cycles plus the bin reads.
-Of these cycles the 140 MHz clock added eight: two for the micro-rotation stages and one
-a stage for the butterfly register.
+holds the engine for 449 cycles and an acquisition job for 275 cycles plus the bin reads.
+The 140 MHz clock added 14 cycles to the acquisition job: two for the micro-rotation
+stages, and one a stage each for the butterfly register and the multiplier's second
+cycle. The data job has three more for the longer equalizer pipeline and one more walk
+step.
 
 Bin port
 --------
@@ -220,8 +232,8 @@ ends with ``acq_release``; bin requests are ignored outside this phase.
 Walk
 ----
 
-A data job walks positions i = 4 to 60 in steps of three cycles (slot 0, 1, 2 of step i
-start at U(i)). Positions 4 to 6 only fill the pilot window, 58 to 60 only drain the
+A data job walks positions i = 4 to 61 in steps of three cycles (slot 0, 1, 2 of step i
+start at U(i)). Positions 4 to 6 only fill the pilot window, 58 to 61 only drain the
 pipeline, and a word is produced for every data position, a used position (7 to 57 but
 not 32) whose pilot mask bit is clear. The last data position is found during the
 transform by scanning down from 57. Every step uses the u_ram1 read port at most twice
@@ -230,9 +242,9 @@ and the multiplier three times:
 ======= ========================================== ==========================================
 slot    u_ram1 read address register               multiplier operands loaded
 ======= ========================================== ==========================================
-0       next pilot's word, when the window moves   P' and R of step i - 2 (scaling)
+0       next pilot's word, when the window moves   H and conj(H) of step i - 1 (abs(H)^2)
 1       word of position i, when it is data        Y and conj(H) of step i - 1
-2       none                                       H and conj(H) of step i (abs(H)^2)
+2       none                                       P' and R of step i - 2 (scaling)
 ======= ========================================== ==========================================
 
 The equalizer gives conj(H) to the multiplier as Hr, Hr - Hi and Hi.
@@ -242,8 +254,10 @@ R, 0 and R, and P' goes into the multiplier's sum and difference registers as it
 then P'r R and P'i R, and P' meets no add after the barrel shift and saturation, which
 take most of the cycle.
 
-A step's word is complete in slot 2 of step i + 2 and leaves on ``eq_valid`` in the next
-cycle.
+Every product comes three cycles after its operands, in the same slot of the next step.
+The equalizer normalizes abs(H)^2 in slot 0 and registers e and t, and it registers P'
+in slot 1, because the scaling can only load a cycle after P arrives. A step's word is
+complete in slot 2 of step i + 3 and leaves on ``eq_valid`` in the next cycle.
 
 Channel estimate
 ----------------
