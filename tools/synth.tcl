@@ -39,6 +39,9 @@ if {[llength $revision_ties] != 16} {
 }
 set_dont_touch $revision_ties
 
+# The layout estimate counts the 5% late derate of the constraints' on-chip variation, which it
+# leaves out by default, so that no path is built to a time the sign-off does not give it
+set_layout_estimate -figures {derate 0.05}
 synthesize -stages $::env(STAGES)
 report_results
 report_cell_usage > $::env(REPORTS)/synth_cells.rpt
