@@ -185,7 +185,7 @@ $(REPORTS)/congestion_route.png: $(BUILD)/8_global_route.def flow/congestion_map
 congestion-maps: $(REPORTS)/congestion_placement.png $(REPORTS)/congestion_route.png
 
 # Clock trees, RAM clock taps, and setup and hold repair at both corners
-$(STAMPS)/cts: $(BUILD)/6_detail_place.odb flow/cts.tcl flow/cts_shift.tcl flow/clock_report.tcl flow/gate_enable.tcl \
+$(STAMPS)/cts: $(BUILD)/6_detail_place.odb flow/cts.tcl flow/hold_repair.tcl flow/cts_shift.tcl flow/clock_report.tcl flow/gate_enable.tcl \
 	$(SDC_FUNC) $(SDC_SHIFT) $(SETTINGS) FORCE
 	@$(stamp)
 $(BUILD)/7_cts.odb: $(STAMPS)/cts
@@ -197,8 +197,8 @@ $(BUILD)/7_cts.odb: $(STAMPS)/cts
 cts: $(BUILD)/7_cts.odb
 
 # Global route with repair in both modes, then fill, detailed route and the final DEF and netlist
-$(STAMPS)/global_route: $(BUILD)/7_cts.odb flow/global_route.tcl flow/global_route_shift.tcl flow/port_diodes.tcl \
-	flow/gate_enable.tcl $(SDC_FUNC) $(SDC_SHIFT) $(SETTINGS) FORCE
+$(STAMPS)/global_route: $(BUILD)/7_cts.odb flow/global_route.tcl flow/hold_repair.tcl flow/global_route_shift.tcl \
+	flow/port_diodes.tcl flow/gate_enable.tcl $(SDC_FUNC) $(SDC_SHIFT) $(SETTINGS) FORCE
 	@$(stamp)
 $(BUILD)/8_global_route.odb $(BUILD)/8_global_route.def &: $(STAMPS)/global_route
 	$(call pnr_run,flow/global_route.tcl,$(LOGS)/global_route.log)
