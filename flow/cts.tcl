@@ -198,6 +198,7 @@ report_worst_slack -min -digits 3
 # mask pins need about 1 ns of hold and the estimate before routing reads them optimistic.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+set port_input_hold 0
 source flow/hold_repair.tcl
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose -report_file_name $reports/cts_placement.rpt

@@ -63,6 +63,7 @@ report_worst_slack -min -digits 3
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+set port_input_hold none
 source flow/hold_repair.tcl
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
 detailed_placement -max_displacement $max_displacement

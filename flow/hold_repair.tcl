@@ -1,8 +1,10 @@
 # Hold repair with plain buffers, sourced by the clock tree and global route stages
 # The channelizer and demapper inputs go straight into their flops beside the pins, where each hold
-# buffer costs setup inside the port budget. Their paths are repaired to zero on the estimate, which
-# reads them about 0.1 ns short at the fast corner against the sign-off's extraction; every other
-# path keeps the margin.
+# buffer costs setup inside the port budget. Every other path keeps the margin. The clock tree
+# stage repairs these inputs to zero on its estimate, and global route leaves them as they are
+# ($port_input_hold none): on the routed estimate they read about 0.2 ns short at the fast corner
+# against the sign-off's extraction, where they kept +0.22 ns after global route had added two more
+# buffers each and missed setup at the slow corner by 0.03 ns.
 proc input_chain_nets {net} {
     set nets [list $net]
     foreach iterm [$net getITerms] {
@@ -29,5 +31,9 @@ if {[llength $port_input_nets] == 0} {
 set_dont_touch [get_nets $port_input_nets]
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 unset_dont_touch [get_nets $port_input_nets]
-repair_timing -hold -hold_margin 0 -allow_setup_violations
-puts "hold repair: [llength $port_input_nets] nets of the channelizer and demapper inputs repaired to zero"
+if {$port_input_hold ne "none"} {
+    repair_timing -hold -hold_margin $port_input_hold -allow_setup_violations
+    puts "hold repair: [llength $port_input_nets] nets of the channelizer and demapper inputs repaired to $port_input_hold ns"
+} else {
+    puts "hold repair: [llength $port_input_nets] nets of the channelizer and demapper inputs left as they are"
+}
