@@ -85,7 +85,6 @@ module coarse_detector (
         .gated_clk(mul_clk)
     );
 
-    reg [23:0] mul_x;
     reg [23:0] mul_y;
     reg [23:0] mul_z;
     reg [3:0]  mul_stream;
@@ -96,14 +95,12 @@ module coarse_detector (
 
     always @(posedge mul_clk or negedge rst_n) begin
         if (!rst_n) begin
-            mul_x <= 24'd0;
             mul_y <= 24'd0;
             mul_z <= 24'd0;
             mul_stream <= 4'd0;
             mul_index <= 24'd0;
             energy_x <= 16'd0;
         end else begin
-            mul_x <= load_sample;
             mul_y <= cd_rdata[23:0];
             mul_z <= cd_rdata[47:24];
             mul_stream <= load_stream;
@@ -120,48 +117,130 @@ module coarse_detector (
         end
     end
 
-    wire signed [11:0] xi = mul_x[23:12];
-    wire signed [11:0] xq = mul_x[11:0];
     wire signed [11:0] yi = mul_y[23:12];
     wire signed [11:0] yq = mul_y[11:0];
     wire signed [11:0] zi = mul_z[23:12];
     wire signed [11:0] zq = mul_z[11:0];
 
     // operands: x conj(y) in phases 0 and 1, y conj(z) in phases 2 and 3
+    // The operands load a phase ahead, so the products start from registers and not from a
+    // select decoded out of the phase. The right factors are held as radix-4 digits. Phases 1
+    // and 3 swap the left pair and negate the digits of right_b, so the two products are
+    // always added.
     reg signed [11:0] left_a;
-    reg signed [11:0] right_a;
     reg signed [11:0] left_b;
-    reg signed [11:0] right_b;
+    reg [17:0]        right_a;
+    reg [17:0]        right_b;
+    wire              operand_clk;
+    wire              right_clk;
 
-    always @(*) begin
-        case (phase)
-            4'b0001: begin
-                left_a = xi;
-                left_b = xq;
+    // radix-4 digits of a 12-bit factor, {negative, two, one} for each pair of bits
+    function [17:0] digits;
+        input [11:0] value;
+        integer k;
+        reg   [2:0]  group;
+        begin
+            for (k = 0; k < 6; k = k + 1) begin
+                group = {value[2 * k + 1], value[2 * k], k == 0 ? 1'b0 : value[2 * k - 1]};
+                digits[3 * k] = group[1] ^ group[0];
+                digits[3 * k + 1] = group == 3'b011 || group == 3'b100;
+                digits[3 * k + 2] = group[2] && !(group[1] && group[0]);
             end
-            4'b0010: begin
-                left_a = xq;
-                left_b = xi;
+        end
+    endfunction
+
+    // the same digits with the opposite sign
+    function [17:0] negated;
+        input [17:0] value;
+        integer k;
+        begin
+            for (k = 0; k < 6; k = k + 1) begin
+                negated[3 * k +: 2] = value[3 * k +: 2];
+                negated[3 * k + 2] = !value[3 * k + 2] && (value[3 * k] || value[3 * k + 1]);
             end
-            4'b0100: begin
-                left_a = yi;
-                left_b = yq;
+        end
+    endfunction
+
+    // A negative partial product is inverted here and completed by its carry-in.
+    function [24:0] partial;
+        input [11:0] factor;
+        input [2:0]  digit;
+        reg   [24:0] magnitude;
+        begin
+            if (digit[0])
+                magnitude = {{13{factor[11]}}, factor};
+            else if (digit[1])
+                magnitude = {{12{factor[11]}}, factor, 1'b0};
+            else
+                magnitude = 25'd0;
+            partial = magnitude ^ {25{digit[2]}};
+        end
+    endfunction
+
+    // product modulo 2^25, six partial products and their carry-ins
+    function [24:0] product;
+        input [11:0] factor;
+        input [17:0] digit_row;
+        integer k;
+        reg   [24:0] carries;
+        begin
+            carries = 25'd0;
+            product = 25'd0;
+            for (k = 0; k < 6; k = k + 1) begin
+                carries[2 * k] = digit_row[3 * k + 2];
+                product = product + (partial(factor, digit_row[3 * k +: 3]) << (2 * k));
             end
-            default: begin
-                left_a = yq;
-                left_b = yi;
-            end
-        endcase
-        right_a = (phase[2] | phase[3]) ? zi : yi;
-        right_b = (phase[2] | phase[3]) ? zq : yq;
+            product = product + carries;
+        end
+    endfunction
+
+    clock_gate u_operand_gate (
+        .clk(clk),
+        .enable(cd_rvalid | phase[0] | phase[1] | phase[2]),
+        .scan_en(scan_en),
+        .gated_clk(operand_clk)
+    );
+
+    clock_gate u_right_gate (
+        .clk(clk),
+        .enable(cd_rvalid | phase[1]),
+        .scan_en(scan_en),
+        .gated_clk(right_clk)
+    );
+
+    always @(posedge operand_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            left_a <= 12'sd0;
+            left_b <= 12'sd0;
+            right_b <= 18'd0;
+        end else if (cd_rvalid) begin
+            left_a <= load_sample[23:12];
+            left_b <= load_sample[11:0];
+            right_b <= digits(cd_rdata[11:0]);
+        end else if (phase[1]) begin
+            left_a <= yi;
+            left_b <= yq;
+            right_b <= digits(zq);
+        end else begin
+            left_a <= left_b;
+            left_b <= left_a;
+            right_b <= negated(right_b);
+        end
     end
 
-    wire signed [23:0] product_a = left_a * right_a;
-    wire signed [23:0] product_b = left_b * right_b;
+    always @(posedge right_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            right_a <= 18'd0;
+        end else if (cd_rvalid) begin
+            right_a <= digits(cd_rdata[23:12]);
+        end else begin
+            right_a <= digits(zi);
+        end
+    end
 
     // The scaling to the accumulator format drops the low eight bits of every term.
     /* verilator lint_off UNUSEDSIGNAL */
-    wire signed [24:0] cross_sum = (phase[1] | phase[3]) ? product_a - product_b : product_a + product_b;
+    wire signed [24:0] cross_sum = product(left_a, right_a) + product(left_b, right_b);
     wire [23:0]        square_sum;
     /* verilator lint_on UNUSEDSIGNAL */
     wire signed [16:0] cross_term = cross_sum[24:8];

@@ -187,9 +187,18 @@ cycle phase cross term (adder)               first squarer      second squarer
 
 e[n-32] and e[n-64] are held until cycle 10, where Q takes them.
 
-Each phase is one multiplier and one 25-bit adder deep. The cross terms pass
-through a three-stage shift register, so a[n] and a[n-32] of one part meet in
-the same cycle.
+Each phase is one multiplier and one 25-bit adder deep, and the multipliers
+start from registers. Their operands load a cycle ahead, in cycles 4 to 7:
+x and y straight from the load register and ``cd_rdata`` with
+``cd_rvalid``, z from the multiplier register in phase 1. The right factors
+are held as radix-4 digits, so no phase select and no digit recoding lie
+between a register and the partial products. Phases 1 and 3 reuse the left
+pair of the phase before, swapped, and the digits of ``right_b`` with their
+signs flipped, so the two products are always added and the subtraction
+needs no select either. For example, phase 1 forms xQ yI + xI (-yQ).
+
+The cross terms pass through a three-stage shift register, so a[n] and
+a[n-32] of one part meet in the same cycle.
 
 Each stream keeps its sums as four 22-bit words in a ring of registers,
 which shifts only in cycles 7 to 10 of a sample of that stream. The updated
@@ -386,7 +395,7 @@ detector. A gate in a generate loop is repeated for every stream or bank.
 Every enable comes from flops through a few levels of logic, because the
 gate's latch must settle well ahead of the clock edge. The deepest is
 ``fire``, which already enabled the queue's entry gates. The front end has
-43 new gates over 1,164 flops.
+45 new gates over 1,224 flops.
 
 ============= ============================ ===================== ======= =========================================
 instance      gate                         registers             flops   enable
@@ -408,6 +417,10 @@ instance      gate                         registers             flops   enable
                                            ``read_stream``
 ``u_coarse``  ``u_held_energy_gate``       ``energy_y``,         32      ``phase[1]``
                                            ``energy_z``
+``u_coarse``  ``u_operand_gate``           ``left_a``,           42      ``cd_rvalid | phase[0] | phase[1]
+                                           ``left_b``,                   | phase[2]``
+                                           ``right_b``
+``u_coarse``  ``u_right_gate``             ``right_a``           18      ``cd_rvalid | phase[1]``
 ``u_coarse``  ``u_term_0_gate``            ``term_0``            17      ``|phase``
 ``u_coarse``  ``u_term_1_gate``            ``term_1``            17      ``phase[1] | phase[2]``
 ``u_coarse``  ``u_term_2_gate``            ``term_2``            17      ``phase[2] | phase[3]``

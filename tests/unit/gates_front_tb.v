@@ -5,7 +5,7 @@
 module gates_front_tb;
 
     localparam real PERIOD = 7.142;
-    localparam integer GATES = 43;
+    localparam integer GATES = 45;
     localparam integer IDLE_CYCLES = 400;
 
     reg clk = 1'b0;
@@ -182,6 +182,8 @@ module gates_front_tb;
     assign enable[40] = u_coarse.u_fired_gate.enable;
     assign enable[41] = u_cordic.u_vector_gate.enable;
     assign enable[42] = u_cordic.u_result_gate.enable;
+    assign enable[43] = u_coarse.u_operand_gate.enable;
+    assign enable[44] = u_coarse.u_right_gate.enable;
 
     integer i;
     reg [8*48-1:0] name;
@@ -214,6 +216,8 @@ module gates_front_tb;
         gate_name[40] = "u_coarse.u_fired_gate";
         gate_name[41] = "u_cordic.u_vector_gate";
         gate_name[42] = "u_cordic.u_result_gate";
+        gate_name[43] = "u_coarse.u_operand_gate";
+        gate_name[44] = "u_coarse.u_right_gate";
     end
 
     // counts per gate, sampled at every edge out of reset
