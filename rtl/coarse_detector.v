@@ -251,22 +251,63 @@ module coarse_detector (
     reg  [1:0]  grant_delay;
     reg  [22:0] square_first;
     reg  [15:0] energy_y;
-    wire [11:0] square_in = grant_delay[1] ? load_sample[23:12] :
-                            cd_rvalid ? load_sample[11:0] :
-                            phase[0] ? yi : yq;
+    reg  [11:0] square_in;
+    wire        square_in_clk;
     wire [22:0] square = $signed(square_in) * $signed(square_in);
 
     assign square_sum = square_first + square;
+
+    // squarer inputs, a cycle ahead
+    // The history grants a request at once, so cd_rvalid comes exactly one cycle after
+    // grant_delay[1], and each input can be picked by the flag of the cycle before.
+    clock_gate u_square_in_gate (
+        .clk(clk),
+        .enable(grant_delay[0] | grant_delay[1] | cd_rvalid | phase[0]),
+        .scan_en(scan_en),
+        .gated_clk(square_in_clk)
+    );
+
+    always @(posedge square_in_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            square_in <= 12'd0;
+        end else if (grant_delay[0]) begin
+            square_in <= load_sample[23:12];
+        end else if (grant_delay[1]) begin
+            square_in <= load_sample[11:0];
+        end else if (cd_rvalid) begin
+            square_in <= cd_rdata[23:12];
+        end else begin
+            square_in <= yq;
+        end
+    end
 
     // z has a squarer of its own in phases 0 and 1, because the first one is busy every cycle
     // at the full sample rate.
     reg  [22:0] older_first;
     reg  [15:0] energy_z;
-    wire [11:0] older_in = phase[0] ? zi : zq;
+    reg  [11:0] older_in;
+    wire        older_in_clk;
     wire [22:0] older_square = $signed(older_in) * $signed(older_in);
     /* verilator lint_off UNUSEDSIGNAL */
     wire [23:0] older_sum = older_first + older_square;
     /* verilator lint_on UNUSEDSIGNAL */
+
+    clock_gate u_older_in_gate (
+        .clk(clk),
+        .enable(cd_rvalid | phase[0]),
+        .scan_en(scan_en),
+        .gated_clk(older_in_clk)
+    );
+
+    always @(posedge older_in_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            older_in <= 12'd0;
+        end else if (cd_rvalid) begin
+            older_in <= cd_rdata[47:36];
+        end else begin
+            older_in <= zq;
+        end
+    end
 
     // cross terms in a three-stage line
     reg signed [16:0] term_0;

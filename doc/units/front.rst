@@ -197,6 +197,11 @@ pair of the phase before, swapped, and the digits of ``right_b`` with their
 signs flipped, so the two products are always added and the subtraction
 needs no select either. For example, phase 1 forms xQ yI + xI (-yQ).
 
+Both squarers also start from registers, loaded a cycle ahead: the first
+one in cycles 2 to 5 with xI, xQ, yI and yQ, the second in cycles 4 and 5
+with zI and zQ. This relies on the history granting every request at once,
+so ``cd_rvalid`` comes exactly one cycle after ``grant_delay[1]``.
+
 The cross terms pass through a three-stage shift register, so a[n] and
 a[n-32] of one part meet in the same cycle.
 
@@ -395,7 +400,7 @@ detector. A gate in a generate loop is repeated for every stream or bank.
 Every enable comes from flops through a few levels of logic, because the
 gate's latch must settle well ahead of the clock edge. The deepest is
 ``fire``, which already enabled the queue's entry gates. The front end has
-45 new gates over 1,224 flops.
+47 new gates over 1,248 flops.
 
 ============= ============================ ===================== ======= =========================================
 instance      gate                         registers             flops   enable
@@ -417,6 +422,9 @@ instance      gate                         registers             flops   enable
                                            ``read_stream``
 ``u_coarse``  ``u_held_energy_gate``       ``energy_y``,         32      ``phase[1]``
                                            ``energy_z``
+``u_coarse``  ``u_square_in_gate``         ``square_in``         12      ``grant_delay[0] | grant_delay[1]
+                                                                         | cd_rvalid | phase[0]``
+``u_coarse``  ``u_older_in_gate``          ``older_in``          12      ``cd_rvalid | phase[0]``
 ``u_coarse``  ``u_operand_gate``           ``left_a``,           42      ``cd_rvalid | phase[0] | phase[1]
                                            ``left_b``,                   | phase[2]``
                                            ``right_b``

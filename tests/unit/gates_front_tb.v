@@ -5,7 +5,7 @@
 module gates_front_tb;
 
     localparam real PERIOD = 7.142;
-    localparam integer GATES = 45;
+    localparam integer GATES = 47;
     localparam integer IDLE_CYCLES = 400;
 
     reg clk = 1'b0;
@@ -184,6 +184,8 @@ module gates_front_tb;
     assign enable[42] = u_cordic.u_result_gate.enable;
     assign enable[43] = u_coarse.u_operand_gate.enable;
     assign enable[44] = u_coarse.u_right_gate.enable;
+    assign enable[45] = u_coarse.u_square_in_gate.enable;
+    assign enable[46] = u_coarse.u_older_in_gate.enable;
 
     integer i;
     reg [8*48-1:0] name;
@@ -218,6 +220,8 @@ module gates_front_tb;
         gate_name[42] = "u_cordic.u_result_gate";
         gate_name[43] = "u_coarse.u_operand_gate";
         gate_name[44] = "u_coarse.u_right_gate";
+        gate_name[45] = "u_coarse.u_square_in_gate";
+        gate_name[46] = "u_coarse.u_older_in_gate";
     end
 
     // counts per gate, sampled at every edge out of reset
