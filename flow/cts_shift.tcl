@@ -29,7 +29,8 @@ set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
 }
-repair_timing -hold -hold_margin $hold_margin
+set port_input_hold 0
+source flow/hold_repair.tcl
 set shift_buffers {}
 foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]]} {

@@ -54,7 +54,8 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
 }
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin
+set port_input_hold none
+source flow/hold_repair.tcl
 set shift_buffers {}
 foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]]} {

@@ -1,4 +1,4 @@
-# Hold repair with plain buffers, sourced by the clock tree and global route stages
+# Hold repair with plain buffers, sourced by the clock tree and global route stages in both modes
 # The channelizer and demapper inputs go straight into their flops beside the pins, where each hold
 # buffer costs setup inside the port budget. Every other path keeps the margin. The clock tree
 # stage repairs these inputs to zero on its estimate, and global route leaves them as they are
