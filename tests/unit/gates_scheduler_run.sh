@@ -30,7 +30,7 @@ iverilog -g2005 -gno-specify -DFUNCTIONAL -o "$build/gates_scheduler_tb.vvp" \
     || { cat "$build/compile.log"; fail "does not compile"; }
 
 vvp -n "$build/gates_scheduler_tb.vvp" > "$build/gates_scheduler_tb.log" 2>&1
-grep "PASS\|FAIL\|^idle\|^activity\|^bursts\|^drops\|^long" "$build/gates_scheduler_tb.log"
+grep "PASS\|FAIL\|^idle\|^activity\|^bursts\|^drops\|^long\|^held" "$build/gates_scheduler_tb.log"
 grep -q '^gates_scheduler_tb PASS$' "$build/gates_scheduler_tb.log" \
     && ! grep -q 'FAIL' "$build/gates_scheduler_tb.log" || fail "log $build/gates_scheduler_tb.log"
 echo "gates_scheduler: PASS"

@@ -1,6 +1,7 @@
 `timescale 1ns/1ps
 // Clock gates of job_scheduler, closed while no burst is open and opened by bursts and drops,
-// with every drop counted in its stream's error word
+// with every drop counted in its stream's error word and no acquisition job held back by a
+// head job that waits for its own error word
 module gates_scheduler_tb;
 
     localparam GATES = 85;
@@ -23,6 +24,9 @@ module gates_scheduler_tb;
     reg          err_ready = 1'b0;
     reg  [1:0]   backoff = 2'd2;
     reg  [3:0]   data_symbols = 4'd2;
+    reg          acq_req = 1'b0;
+    reg  [23:0]  acq_start = 24'd0;
+    reg          acq_release = 1'b0;
     wire         acq_gnt;
     wire         job_valid;
     wire [3:0]   job_stream;
@@ -48,11 +52,11 @@ module gates_scheduler_tb;
         .acq_timing(acq_timing),
         .acq_frac(acq_frac),
         .acq_int(acq_int),
-        .acq_req(1'b0),
+        .acq_req(acq_req),
         .acq_gnt(acq_gnt),
-        .acq_start(24'd0),
+        .acq_start(acq_start),
         .acq_inc(16'd0),
-        .acq_release(1'b0),
+        .acq_release(acq_release),
         .job_valid(job_valid),
         .job_ready(job_ready),
         .job_stream(job_stream),
@@ -293,8 +297,95 @@ module gates_scheduler_tb;
         end
     endtask
 
+    // Acquisition job held back by a drop record. Stream 6 drops its first symbol while the
+    // output queue is full, and its second symbol becomes the head data job, short of slack.
+    // An acquisition job of stream 9 waits behind one of stream 3 until the engine is freed,
+    // and the queue empties in the next cycle. The head job cannot be admitted before stream
+    // 6's error word has gone out, so the acquisition job must be granted before that word.
+    localparam HELD_STREAM = 6;
+    localparam WAITING_STREAM = 9;
+
     integer run;
     integer waited;
+    integer granted_cycle;
+    integer word_cycle;
+
+    task acquisition_job;
+        input integer stream;
+        begin
+            @(negedge clk);
+            acq_req = 1'b1;
+            acq_stream = stream;
+            acq_start = stream_count[stream * 24 +: 24];
+        end
+    endtask
+
+    task acquisition_behind_drop;
+        begin
+            data_symbols = 4'd2;
+            queue_free = 9'd0;
+            open_burst(HELD_STREAM);
+            lost[HELD_STREAM] = lost[HELD_STREAM] - 1;
+            waited = 0;
+            while (!symbol_dropped && waited < 4000) begin
+                @(negedge clk);
+                waited = waited + 1;
+            end
+
+            // engine taken by stream 3, stream 9 waiting
+            acquisition_job(3);
+            while (!acq_gnt) @(negedge clk);
+            acq_req = 1'b0;
+            acquisition_job(WAITING_STREAM);
+
+            waited = 0;
+            while (!(dut.head_fresh && dut.head_stream_seen == HELD_STREAM && $signed(dut.head_slack) <= 8)
+                   && waited < 4000) begin
+                @(negedge clk);
+                waited = waited + 1;
+            end
+            if (waited >= 4000) begin
+                $display("FAIL stream %0d never became the head job", HELD_STREAM);
+                errors = errors + 1;
+            end
+
+            // engine freed, then the queue emptied
+            acq_release = 1'b1;
+            @(negedge clk);
+            acq_release = 1'b0;
+            queue_free = 9'd256;
+            granted_cycle = -1;
+            word_cycle = -1;
+            waited = 0;
+            while ((granted_cycle < 0 || word_cycle < 0) && waited < 400) begin
+                @(negedge clk);
+                if (acq_gnt && granted_cycle < 0) begin
+                    granted_cycle = cycle;
+                    acq_req = 1'b0;
+                end
+                if (err_valid && word_cycle < 0) begin
+                    word_cycle = cycle;
+                end
+                waited = waited + 1;
+            end
+            repeat (10) @(negedge clk);
+            acq_release = 1'b1;
+            @(negedge clk);
+            acq_release = 1'b0;
+            if (granted_cycle < 0 || word_cycle < 0) begin
+                $display("FAIL acquisition job of stream %0d or error word of stream %0d missing", WAITING_STREAM, HELD_STREAM);
+                errors = errors + 1;
+            end else if (word_cycle < granted_cycle) begin
+                $display("FAIL error word of stream %0d %0d cycles ahead of stream %0d's acquisition job, whose head job could not be admitted",
+                         HELD_STREAM, granted_cycle - word_cycle, WAITING_STREAM);
+                errors = errors + 1;
+            end else begin
+                $display("held head: acquisition job of stream %0d %0d cycles ahead of stream %0d's error word",
+                         WAITING_STREAM, word_cycle - granted_cycle, HELD_STREAM);
+            end
+            wait_drained(20000);
+        end
+    endtask
 
     integer busiest;
     integer busiest_count;
@@ -358,6 +449,9 @@ module gates_scheduler_tb;
             $display("FAIL expected 112 drops and 42 releases");
             errors = errors + 1;
         end
+        check_reported;
+
+        acquisition_behind_drop;
         check_reported;
 
         // idle again, with every record closed
