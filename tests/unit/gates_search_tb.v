@@ -1,4 +1,5 @@
-// Clock gates of the search unit, on the cases of the search unit testbench
+// Clock gates of the search unit and the reset state of its multiples, on the cases of the
+// search unit testbench
 `timescale 1ns/1ps
 module gates_search_tb;
 
@@ -172,6 +173,22 @@ module gates_search_tb;
         end
     end
 
+    // Multiples under reset. The lanes read them only behind mult_valid, so no output shows a
+    // register of the shift-add that keeps the previous case's sample through the reset.
+    integer reset_checks = 0;
+
+    always @(negedge clk) begin
+        if (!bench.rst_n) begin
+            reset_checks = reset_checks + 1;
+            if (bench.dut.mult_i !== 144'd0 || bench.dut.mult_q !== 144'd0) begin
+                if (errors < 20)
+                    $display("gates_search: FAIL at %0t, u_shift_add holds I %h Q %h under reset",
+                             $time, bench.dut.mult_i, bench.dut.mult_q);
+                errors = errors + 1;
+            end
+        end
+    end
+
     // verdict, after the unit testbench has finished
     final begin
         for (gate = 0; gate < GATES; gate = gate + 1) begin
@@ -184,6 +201,10 @@ module gates_search_tb;
         end
         if (longest_idle < IDLE) begin
             $display("gates_search: FAIL, the longest idle stretch is %0d cycles, %0d expected", longest_idle, IDLE);
+            errors = errors + 1;
+        end
+        if (reset_checks == 0) begin
+            $display("gates_search: FAIL, the multiples were never checked under reset");
             errors = errors + 1;
         end
         if (full_compared == 0) begin
