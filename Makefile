@@ -409,6 +409,7 @@ gates-bad:
 	sh tests/unit/mutant_drop_stream_bad.sh
 	sh tests/unit/mutant_head_admissible_bad.sh
 	sh tests/unit/mutant_multiple_reset_bad.sh
+	sh tests/unit/mutant_peak_fit_bad.sh
 
 # Control unit benches alone. RTL_DEFINES names a file of defines read ahead of the decoder.
 unit-control:

@@ -141,6 +141,12 @@ def build(rng):
     ev.append(('release', 8))
     ev.append(('release', 13))
     sc.interleave([w[200:] for w in waves], gap_max=3, streams=[8, 13, 1])
+
+    # A tone near full scale on stream 10, cut before P has filled, so the plateau fires on the
+    # stored peak, which needs a shift of 4 with Q at 0. These blocks draw nothing from rng,
+    # so the vectors before them and the CORDIC cases stay as they were.
+    sc.tone_block(10, 59, 1750.0)
+    ev.extend([('sample', 10, 0, 0, 0)] * 40)
     return ev
 
 
