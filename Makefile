@@ -396,7 +396,10 @@ unit:
 	sh tests/unit/gates_scheduler_run.sh
 
 # Bad cases of the clock-gate benches (one gate tied open in a copy of the RTL) and of the unit
-# checks of surviving mutants (the mutant as a patch): each bench must fail
+# checks of surviving mutants (the mutant as a patch), each of which must fail its bench. The
+# mutants are the CORDIC angle's reset, stream 1's drop count, the rx register's free term,
+# stream 14's drop record, the head job's admission, the shift-add's reset and the stored
+# peak's fit at shift 4.
 gates-bad:
 	sh tests/unit/gates_front_bad.sh
 	sh tests/unit/gates_search_bad.sh
