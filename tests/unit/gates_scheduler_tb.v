@@ -331,6 +331,10 @@ module gates_scheduler_tb;
                 @(negedge clk);
                 waited = waited + 1;
             end
+            if (waited >= 4000) begin
+                $display("FAIL stream %0d dropped no symbol with the output queue full", HELD_STREAM);
+                errors = errors + 1;
+            end
 
             // engine taken by stream 3, stream 9 waiting
             acquisition_job(3);
