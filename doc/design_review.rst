@@ -8,8 +8,9 @@ hazards. A second pass on the plan and the requirements added the R2 rows,
 the first integrated runs added the R3 rows, and the review of the first
 full sign-off pass added the R4 rows. The review of the late-change plan
 added the R5 rows, and the review of release 1.0 the R6 rows. The power
-plan of release 1.2 added the R7 rows, and the plan of the compact outline
-of release 2.0 the R8 rows.
+plan of release 1.2 added the R7 rows, the plan of the compact outline
+of release 2.0 the R8 rows, and the plan of the 140 MHz speed grade of
+release 3.0 the R9 rows.
 Each row gives the failing case, its severity, the fix now in the
 specification (or the reason for none) and the test or run that covers it.
 A bench run is named by its plusarg (``test=core_reset``); the bench is
@@ -457,3 +458,44 @@ described in the verification plan.
      - output-queue gate record: the first parting cycle, and the ten runs
        in both simulators; the sign-off's bench and mutant checks of the
        release run
+   * - R9-1
+     - At 150 MHz the chan_* inputs would have 0.756 ns inside the block,
+       less than the input path measured at the typical corner, and no RTL
+       change can shorten a path that goes straight into its flop.
+     - high
+     - The grade is 140 MHz, which leaves 1.232 ns after uncertainty. The
+       chan_* and dm_* port flops are placed beside their pins after global
+       placement (release 2.0's fanout had pulled the chan_tag flops and
+       chan_ready's about 1 mm into the core, -0.457 ns at 7.142 ns), and
+       their hold is repaired to zero, not to the flow's margin.
+     - chan_* and dm_* slack at three corners in the first timing of
+       release 2.0 at 7.142 ns and in ``make path-classes``; the sign-off's
+       port budgets, setup and hold at every corner, and register skew at
+       the ports (release-30)
+   * - R9-2
+     - The history read at a shorter period needs a clock lead that was
+       only planned, not measured against each RAM's own read registers.
+     - high
+     - At 7.142 ns the read keeps real margin with the early RAM taps. The
+       lead is measured per 2P RAM on extracted parasitics, the read paths
+       are a group of their own at placement (with the RAM clock pins timed
+       0.85 ns early while the clocks are ideal), after the tree and at
+       sign-off.
+     - ``make path-classes`` at 6_detail_place, 7_cts and 9_route (history
+       read group per RAM, and each RAM's lead against its read
+       registers); the sign-off's setup at the slow corner (release-30)
+   * - R9-3
+     - A shift-mode hold exception on the functional D pins across the
+       domains would be false for scan capture, which only the shift
+       constraints time.
+     - high
+     - No exception: the shift hold checks stay and the buffers with them.
+       The 0.3 ns allowance from core_clk to host_clk is dropped at the
+       clock tree stage, and what the placement estimate hides is repaired
+       after global route on the routed estimate. Holding the shared D nets
+       so that the buffers go on each crossing's own segment was tried and
+       doubled the count (the segment is the storage words before the read
+       multiplexer), so it was not kept.
+     - shift hold at every corner in the sign-off; shift buffer counts
+       before and after and the crossings' max-delay slack at 7.142 ns in
+       the release record (release-3.0 record)
