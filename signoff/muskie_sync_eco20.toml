@@ -1,7 +1,7 @@
 # Sign-off of the revision change 0x30 to 0x31 on the layout of release 2.0, by metal alone:
 # make eco-signoff ECO=eco/revision_0x31.txt ECO_DEFINES="MUSKIE_REVISION=8'h31"
 #   ECO_BENCH_DEFINES="EXPECTED_REVISION=8'h31" ECO_SIGNOFF_CONFIG=signoff/muskie_sync_eco20.toml
-#   RELEASE_RECORD=runs/release_record.toml
+#   RELEASE_RECORD=runs/release_record_2.0.toml
 # It is judged against the limits release 2.0 was signed off under, at 115 MHz.
 name = "muskie_sync-eco20"
 include = ["signoff/muskie_sync_r20.limits.toml", "signoff/muskie_sync.block.toml", "signoff/muskie_sync_115mhz.modes.toml", "signoff/muskie_sync.power.toml"]
