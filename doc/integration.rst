@@ -69,7 +69,7 @@ Clocks and modes
 ============ ============ ============ =====================================
 clock        func         shift        notes
 ============ ============ ============ =====================================
-core_clk     8.695 ns     40 ns        all but the host side of the link
+core_clk     7.142 ns     40 ns        all but the host side of the link
 host_clk     20 ns        40 ns        asynchronous to core_clk in func
 ============ ============ ============ =====================================
 
@@ -95,24 +95,24 @@ port that brings it to the latency of the core tree, because both ports
 are driven from one tester clock in shift. A chip that balances its own
 tree against the block should take the mean arrival at the block's
 registers, from the sign-off timing on extracted parasitics (run
-release-20 of the README):
+record-30 of the README, whose layout is release 3.0's):
 
 ============ ============ ============ ============
 clock        slow         typical      fast
 ============ ============ ============ ============
-core_clk     2.04 ns      1.30 ns      0.87 ns
-host_clk     2.09 ns      1.31 ns      0.90 ns
+core_clk     1.95 ns      1.25 ns      0.85 ns
+host_clk     2.02 ns      1.27 ns      0.87 ns
 ============ ============ ============ ============
 
-The trees reach 13,194 registers, the 65 spare flops among them
-(release 1.2: 1.83, 1.19 and 0.81 ns on ``core_clk``, 80 spare flops).
-The sign-off measures 0.18 ns of clock skew over all paths and 0.08 ns
+The trees reach 13,996 registers, the 65 spare flops among them
+(release 2.0: 2.04, 1.30 and 0.87 ns on ``core_clk``, 13,194 registers).
+The sign-off measures 0.20 ns of clock skew over all paths and 0.08 ns
 between the registers at the ports.
 
-Release 2.0 has 248 clock gates (``sg13g2_slgcp_1``) inside the block:
-the 240 of release 1.2, which clock 11,396 of the 13,129 function
-registers, and eight on the output queue, whose registers were not
-counted again. The trees are built
+Release 3.0 has 253 clock gates (``sg13g2_slgcp_1``) inside the block:
+the 248 of release 2.0 (240 of release 1.2, which clock 11,396 of its
+13,129 function registers, and eight on the output queue) and five for
+registers added for 140 MHz in the coarse detector and the peak search. The trees are built
 through the gates, so the arrivals above are those at the registers behind
 them. Every gate passes the clock while ``scan_en`` is high, so scan
 shift sees the whole tree. The port registers, the synchronizers and the
@@ -122,9 +122,11 @@ earlier edge inside the block; nothing of it reaches the ports.
 
 The RAM clock pins are not part of the register tree. They hang on their
 own chains of inverters from a buffer at the ``core_clk`` port, so every
-RAM is clocked at least 0.95 ns (slow) and 0.30 ns (fast) before the
+RAM is clocked at least 0.87 ns (slow) and 0.31 ns (fast) before the
 earliest register (the clock tree stage's report on the release build;
-release 1.2: 0.84 and 0.30 ns). A chip that builds its own clock to the
+release 2.0: 0.95 and 0.30 ns). Against its own read registers each
+history RAM's read clock leads by 0.94 to 1.15 ns at the slow corner,
+which the 2P read at 7.142 ns needs (plan, Budgets). A chip that builds its own clock to the
 ports sees only their loads.
 
 Port budgets
@@ -136,7 +138,7 @@ arrival at the registers:
 ============ ============== =============== =====================================
 ports        input          output          note
 ============ ============== =============== =====================================
-chan_*       5.65 ns        5.65 ns         channelizer, core_clk (65%)
+chan_*       5.65 ns        5.65 ns         channelizer, core_clk (79%)
 dm_*         3.9 ns         3.9 ns          demapper, core_clk
 host_*       8 ns           8 ns            host link, host_clk
 every port   16 ns          16 ns           shift, 40% of 40 ns
@@ -159,8 +161,10 @@ Of the 3% drop that the requirements allow on each rail, the block takes
 0.25% of the 1.2 V supply (3 mV) from these points down to its cells. The
 chip keeps the other 2.75% (33 mV per rail) for its grid from the pads
 down to the points. ``make ir-share`` fails when a sign-off run exceeds
-the block's share on either rail. Release 2.0 reads 1.258 mV on VDD and
-0.802 mV on VSS (release-20), 42% of the share. Its worst point is a
+the block's share on either rail. Release 3.0 reads 0.718 mV on VDD and
+0.763 mV on VSS (release-30), 25% of the share, at two clock buffers of
+the capture column at the west edge. Release 2.0 read 1.258 mV on VDD and
+0.802 mV on VSS (release-20), 42% of the share. Its worst point was a
 core clock tree buffer of 50 uW east of the west RAM stack, at x 771.6,
 y 1057.9 um, on a short piece of the VDD rail (x 765.9 to 851.7 um)
 that one stack of vias within 80 um feeds (run record "Static IR
@@ -184,14 +188,18 @@ sign-off's power analysis at each corner:
 ============================== ============ ============ ============
 figure                         slow         typical      fast
 ============================== ============ ============ ============
-total power                    17.2 mW      20.9 mW      25.6 mW
-clock trees and gates          6.3 mW       7.8 mW       9.6 mW
-leakage                        0.09 mW      0.02 mW      0.05 mW
+total power                    21.8 mW      26.6 mW      32.5 mW
+clock trees and gates          7.9 mW       9.8 mW       12.0 mW
+leakage                        0.10 mW      0.02 mW      0.05 mW
 ============================== ============ ============ ============
 
-The typical figures are from the sign-off run record-20, the slow and
-fast ones from ``make power-corners`` on the release-20 build. Release 1.2
-drew 19.0, 23.1 and 28.2 mW, and release 1.1 44.7, 55.1 and 67.3 mW. The activity comes from a simulation without cell
+The typical figures are from the sign-off run record-30, the slow and
+fast ones from ``make power-corners`` on the release-30 build, with the
+workload run at the core period of 7.142 ns. The workload keeps the
+samples 11.5 cycles apart where the air interface at 140 MHz gives one
+every 14, so for the air interface the figures are an upper bound. Release
+2.0 drew 17.2, 20.9 and 25.6 mW at 115 MHz, release 1.2 19.0, 23.1 and
+28.2 mW, and release 1.1 44.7, 55.1 and 67.3 mW. The activity comes from a simulation without cell
 delays, so glitch power is not in them. Most registers sit behind clock
 gates, so the figures follow the workload's activity more closely than
 release 1.1's did. A workload that keeps more units busy draws more than
@@ -212,23 +220,22 @@ Metal4. Pieces are cut by a grid (5 um pitch with 1 um gaps on the metals,
 dropped. There is no fill on GatPoly and none on TopMetal2, which is the
 chip's. The chip must bring TopMetal2 to its density limit (25% at least)
 over the block with its own grid and fill. The densities below are those
-of the release 2.0 GDS (``make layer-density`` on the build of run
-release-20: drawing and fill merged over the die), beside the kit's
-global limits; the deck run decks-20 gives the verdict of the kit's
-density rules. The earlier column was measured on an earlier layout of
-the old outline and is kept for comparison.
+of the release 3.0 GDS (``make layer-density`` on the build of run
+release-30: drawing and fill merged over the die) and of release 2.0,
+beside the kit's global limits; the deck run decks-30 gives the verdict of
+the kit's density rules.
 
 ================ ============ ============ ============ ============
-layer            release 2.0  earlier      minimum      maximum
+layer            release 3.0  release 2.0  minimum      maximum
 ================ ============ ============ ============ ============
-Activ            37.7%        36.2%        35%          55%
-GatPoly          21.0%        23.4%        15%
-Metal1           41.5%        41.7%        35%          60%
-Metal2           36.3%        38.9%        35%          60%
-Metal3           39.2%        41.1%        35%          60%
-Metal4           44.0%        46.3%        35%          60%
-Metal5           48.2%        50.5%        35%          60%
-TopMetal1        39.2%        39.3%        25%          70%
+Activ            38.0%        37.7%        35%          55%
+GatPoly          20.6%        21.0%        15%
+Metal1           41.5%        41.5%        35%          60%
+Metal2           35.3%        36.3%        35%          60%
+Metal3           38.2%        39.2%        35%          60%
+Metal4           43.8%        44.0%        35%          60%
+Metal5           49.2%        48.2%        35%          60%
+TopMetal1        39.2%        39.2%        25%          70%
 TopMetal2        0%           0%           25%          70%
 ================ ============ ============ ============ ============
 
@@ -236,17 +243,20 @@ The extraction of the sign-off reads the DEF, which holds no fill, so the
 signed-off timing leaves the fill's capacitance out. ``make fill-margin``
 bounds it: it times the routed netlist on the sign-off's own SPEF with
 every capacitance raised by 15%, more than floating fill at these
-keep-outs adds. Worst slacks in ns (release-20):
+keep-outs adds. Worst slacks in ns (release-30, at 7.142 ns):
 
 ============ ================= =========== =========== =========== ===========
 mode         corner            setup       setup       hold        hold
                                extracted   x 1.15      extracted   x 1.15
 ============ ================= =========== =========== =========== ===========
-func         slow_1p08V_125C   1.097       0.949       0.294       0.305
-shift        slow_1p08V_125C   16.034      15.772      0.294       0.305
-func         fast_1p32V_m40C   2.179       2.134       0.073       0.078
-shift        fast_1p32V_m40C   20.489      20.408      0.073       0.078
+func         slow_1p08V_125C   0.183       0.051       0.170       0.144
+shift        slow_1p08V_125C   15.956      15.633      0.170       0.144
+func         fast_1p32V_m40C   0.819       0.820       0.063       0.055
+shift        fast_1p32V_m40C   20.520      20.418      0.063       0.055
 ============ ================= =========== =========== =========== ===========
+
+At 140 MHz the fill's bound leaves 51 ps of setup at the slow corner, on
+the chan_* inputs, against 0.949 ns at 115 MHz in release 2.0.
 
 A chip that extracts the filled GDS sees the fill directly. The views'
 SPEF, like the sign-off's, has no fill.
@@ -273,7 +283,7 @@ modes' timing covers capture as follows:
 =============================== ==============================================
 capture path                    covered by
 =============================== ==============================================
-core_clk to core_clk            func: setup at 8.695 ns, hold on the same tree
+core_clk to core_clk            func: setup at 7.142 ns, hold on the same tree
 host_clk to host_clk            func: setup at 20 ns, hold on the same tree
 core_clk to host_clk and back   shift: setup at 40 ns and hold with 1 ns of
                                 skew between the clock ports, at the scan
@@ -336,11 +346,10 @@ corner                         cell library     RAM library       capacitance
 ``fast_1p32V_m40C``            fast_1p32V_m40C  fast_1p32V_m55C   x 0.88
 ============================== ================ ================= ===========
 
-The figures in this section come from the release 2.0 layout: ``make
-views`` and ``make view-checks`` at 8 threads on a clean build of
-f6a67fa whose layout digests equal the release record's (run views-20r).
-The views of the release build itself (run release-20) passed ``make
-view-checks`` as well.
+The figures in this section come from the release 3.0 build: ``make
+views`` and ``make view-checks`` at 4 threads on the clean build of
+e88cbc2 (run views-30, on the release-30 build). Release 2.0's views
+(views-20r) gave the same kind of figures at 115 MHz.
 
 Layout and abstract
 ~~~~~~~~~~~~~~~~~~~
@@ -417,7 +426,10 @@ port                diode block ratio chip metal allowed, um²
 
 The table is the output of ``make port-antenna`` within ``make signoff``
 (``build/own-checks/port_antenna_final.log``) on run repeat-20, a clean
-build of release 2.0 whose layout digests equal the release record's.
+build of release 2.0 whose layout digests equal the release record's. On
+release 3.0 (release-30) the same check passed with 75 of 77 inputs on a
+diode and the least chip metal 58.6 um² on ``host_clk``; the table was not
+written out again for it.
 
 For a bus the table gives the highest ratio and the least allowance of its
 bits. Cuts leave at least 106 um² on a protected pin (about 130
@@ -438,7 +450,7 @@ The platform has one set of extraction rules, at nominal. Each SPEF is
 extracted with it, and the capacitance is scaled for the corner by the
 header's ``*C_UNIT`` (1.12 pF at slow, 0.88 pF at fast), because those are
 the RC corners of the sign-off timing. Resistance is not scaled. Of the
-DEF's 70,455 nets, the 168 that carry no wire (a single pin) are not in
+DEF's 72,854 nets, the 168 that carry no wire (a single pin) are not in
 the SPEF.
 
 Constraints
@@ -462,23 +474,23 @@ unchanged.
 ================ ============ ================ ================
 corner           clock        late arrival     early arrival
 ================ ============ ================ ================
-slow_1p08V_125C  core_clk     2.0840 ns        1.8855 ns
-                 host_clk     2.1721 ns        1.9652 ns
-typ_1p20V_25C    core_clk     1.3018 ns        1.1779 ns
-                 host_clk     1.3497 ns        1.2211 ns
-fast_1p32V_m40C  core_clk     0.8515 ns        0.7704 ns
-                 host_clk     0.9125 ns        0.8256 ns
+slow_1p08V_125C  core_clk     1.9935 ns        1.8037 ns
+                 host_clk     2.0954 ns        1.8958 ns
+typ_1p20V_25C    core_clk     1.2512 ns        1.1321 ns
+                 host_clk     1.3035 ns        1.1794 ns
+fast_1p32V_m40C  core_clk     0.8245 ns        0.7460 ns
+                 host_clk     0.8815 ns        0.7975 ns
 ================ ============ ================ ================
 
 Both modes give the same arrivals. The mean is taken, as in the sign-off,
-over every clock pin that the timer counts as a register: 12,852 on
-``core_clk`` and 354 on ``host_clk``. At the slow corner, for example, the channelizer's budget of
+over every clock pin that the timer counts as a register: 13,653 on
+``core_clk`` and 355 on ``host_clk``. At the slow corner, for example, the channelizer's budget of
 5.65 ns becomes::
 
-  set_input_delay -clock core_clk -max 7.7340 $chan_inputs
-  set_input_delay -clock core_clk -min 1.8855 $chan_inputs
-  set_output_delay -clock core_clk -max 3.5660 [get_ports chan_ready]
-  set_output_delay -clock core_clk -min -1.8855 [get_ports chan_ready]
+  set_input_delay -clock core_clk -max 7.6435 $chan_inputs
+  set_input_delay -clock core_clk -min 1.8037 $chan_inputs
+  set_output_delay -clock core_clk -max 3.6565 [get_ports chan_ready]
+  set_output_delay -clock core_clk -min -1.8037 [get_ports chan_ready]
 
 These arrivals are those of the views. The sign-off extracts its own
 parasitics, so its figures under Clocks and modes need not be the same.
@@ -574,20 +586,19 @@ about 2.5 ps to spare:
 ================ =========== =========== =================== ===================
 corner           setup       hold        clock-to-output max clock-to-output min
 ================ =========== =========== =================== ===================
-slow_1p08V_125C  +1.3 ps     +5.5 ps     +5.2 ps             -2.3 ps
-typ_1p20V_25C    +1.1 ps     +2.7 ps     +2.8 ps             +1.5 ps
-fast_1p32V_m40C  -1.2 ps     +1.4 ps     +2.6 ps             +1.5 ps
+slow_1p08V_125C  -2.2 ps     +5.5 ps     +5.1 ps             +3.0 ps
+typ_1p20V_25C    -1.9 ps     +2.5 ps     +4.0 ps             +2.5 ps
+fast_1p32V_m40C  -1.9 ps     +2.2 ps     +3.4 ps             +2.1 ps
 ================ =========== =========== =================== ===================
 
 These are the worst of the model less the flat figure, in func, over 652
-figures a corner (views-20r). The shift models give the same worst
+figures a corner (views-30). The shift models give the same worst
 differences over 648 figures (no reset arcs).
 
 Checks
 ~~~~~~
 
-``make view-checks`` reads every view back, in 9 minutes at 8 threads
-(views-20r).
+``make view-checks`` reads every view back (views-30, at 4 threads).
 Its ``view-sdc`` also reads the sign-off constraints, so it needs the
 sign-off installation. ``make view-checks-bad`` runs each check on a
 broken view made from ``tests/cases/`` and each must fail, in 4 minutes.
@@ -609,14 +620,14 @@ check          compares                                   result on the block
                its clock of ``interface.rst`` (resets     models
                setup only), every output a clock-to-
                output arc; that arc of ``dm_valid``
-               shorter at each faster corner              2.46, 1.52, 0.99 ns
-``view-spef``  design name, capacitance unit, one net     70,287 nets at each
+               shorter at each faster corner              2.34, 1.45, 0.95 ns
+``view-spef``  design name, capacitance unit, one net     72,686 nets at each
                for each routed net of the DEF, none       corner
                without capacitance
 ``view-sdc``   each hand-off SDC on the netlist, SPEF     316 slacks (func) and
                and kit libraries alone: no ``source``     326 (shift) at each
                line, no query that matches nothing;       corner, at most
-               every port's setup and hold slack and the  0.29 ps apart
+               every port's setup and hold slack and the  0.18 ps apart
                worst slacks equal to those of the sign-
                off constraints on the same views, within
                1 ps

@@ -238,12 +238,14 @@ one. Hold on DIN and BM is 1.03 to 1.08 ns at the slow corner and 0.36 to
 0.42 ns at the fast one, on ADDR 0.85 and 0.34 ns. The RAM clock pins are
 therefore tapped near the root of the core tree, at least 0.85 ns (slow)
 and about 0.45 ns (fast) ahead of the flops that drive them, which the read
-paths get back: a 2P read takes 6.56 ns at the slow corner and leaves about
-1.5 ns for the wire to its read register. The built trees clock the RAMs
-0.96 to 1.43 ns (slow) and 0.39 to 0.73 ns (fast) ahead of their driving
-registers (clock-tree record in ``runs/``); the FFT RAMs' 0.39 ns at the
-fast corner is below the planned 0.45 ns, and the hold buffers that cover
-it are counted in the 2.2% of cell area.
+paths get back: a 2P read takes 6.56 ns at the slow corner, about 7.5 ns
+with the derate, the wire, the read flop's setup and the uncertainty, so at
+7.142 ns its slack is about 0.95 L - 0.47 ns for a lead L. In release 3.0
+each history RAM's read clock leads its own read registers by 1.01 to
+1.14 ns at the slow corner on the routed block, and the read group keeps
++0.52 to +0.71 ns (release record). The flow reports the read group at
+placement, with the RAM clock pins timed 0.85 ns early while the clocks
+are ideal, after the tree and at sign-off (``make path-classes``).
 
 *Clock gates.* A clock gate's clock pin sits near the root of the subtree
 that it drives, so once the tree is built the gate sees the clock earlier
@@ -356,9 +358,10 @@ the trial (a clock gate per stream in the coarse detector, one rotation path
 in the FFT, an 8-word tx FIFO in the host link). The search figure
 includes the register after the selects. The whole block at these
 figures is 1.28 mm2 of standard cells with scan flops and 0.868 mm2 of
-RAMs. The sign-off's size check, ``cells = 62000``, is a ceiling of twice
-the requirements' estimate of 31,000 placed cells, applied to synthesized
-cells. It is not this corrected planned size of about 60,500 synthesized
+RAMs. The sign-off's size limit, ``cells = 62000``, is a ceiling of twice
+the requirements' estimate of 31,000 placed cells, against which the
+sign-off's size check counts the synthesized cells without buffers and
+ties. It is not this corrected planned size of about 60,500 synthesized
 cells, which lies just under the ceiling.
 
 *Outline.* At 53% starting utilization the core needs

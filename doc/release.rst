@@ -1,6 +1,117 @@
 Releases
 ========
 
+Release 3.0
+-----------
+
+Release 3.0 of ``muskie_sync`` is the routed block of commit e88cbc2 and
+its views. It is a faster speed grade of release 2.0: the core clock runs
+at 140 MHz (7.142 ns) in func, on release 2.0's outline, pins, grid, spares
+and keep-outs, and the crossings' and resets' bound is one core period,
+7.142 ns. The host clock stays at 50 MHz and scan shift at 25 MHz, and the
+port budgets, uncertainties, derates and every other limit stay as they
+were. ``make signoff`` from a clean checkout of e88cbc2 beside the locked
+limits and testbench rebuilt it from the RTL to the filled GDS (run
+``release-30``), and its DEF and GDS have the digests of the record build.
+The results of the runs on that build are in ``runs/release-3.0.rst``.
+
+What is new
+~~~~~~~~~~~
+
+* The constraints and the design file at 7.142 ns, with the scan ports'
+  40% share of the period at 2.857 ns in func.
+* RTL cuts in every unit whose paths missed at 7.142 ns: registers in the
+  FFT butterfly and the complex multiplier, two micro-rotations a cycle in
+  the rotator, split accumulators in the correlator lanes, a register in
+  the peak search, a second broadcast register into the shift-add block,
+  the coarse detector's threshold compare, operands and squarer inputs a
+  cycle ahead, and precomputed selects in the output queue, the channel
+  estimator, the sample capture, the vectoring CORDIC, the job scheduler
+  and the configuration decoder (``runs/rtl-140mhz.rst``). The latency of
+  an uncontended symbol is 302 cycles (269 before) against 330, and
+  acquisition 6,686 cycles against 13,800.
+* The chan_* and dm_* port flops are placed beside their pins after global
+  placement, and their input paths are repaired for hold to zero, not to
+  the flow's 0.1 ns margin.
+* The RAM clock pins are timed 0.85 ns early while the clocks are ideal, so
+  the history read group reads true at placement. ``make path-classes``
+  reports every path class, the port groups and the history reads per RAM
+  with each RAM's clock lead against its own read registers.
+* Shift hold: the 0.3 ns allowance from core_clk to host_clk is gone, and a
+  shift session after global route repairs what the placement estimate
+  hid. 1,920 shift-only buffers in place of 2,045.
+* Synthesis counts the constraints' 5% late derate in its estimate. Global
+  route keeps 25% of Metal3 for pin access (30% before), and a route left
+  with a track of overflow after repair is routed again by congestion
+  alone (``runs/floorplan-3.0.rst``).
+* Release 2.0 keeps its own limits (``signoff/muskie_sync_r20.limits.toml``),
+  record (``runs/release_record_2.0.toml``) and constraints for a change,
+  which the change stage takes from the release's commit.
+* The revision is 0x40.
+
+Figures at hand-off
+~~~~~~~~~~~~~~~~~~~
+
+Worst slack of the sign-off timing on extracted parasitics with 5% OCV, in
+ns (``record-30``, whose layout is the release build's byte for byte):
+
+============ ================= ========= =========
+mode         corner            setup     hold
+============ ================= ========= =========
+func         slow_1p08V_125C   0.182     0.171
+func         typ_1p20V_25C     0.581     0.110
+func         fast_1p32V_m40C   0.819     0.064
+shift        slow_1p08V_125C   15.956    0.171
+shift        typ_1p20V_25C     18.903    0.110
+shift        fast_1p32V_m40C   20.520    0.064
+============ ================= ========= =========
+
+=============================== ==========================================
+figure                          result
+=============================== ==========================================
+power, workload run, typical    26.56 mW (goal at most 38.5 mW)
+power, slow and fast corners    21.84 mW, 32.46 mW
+clock gates                     253
+static IR drop, worst rail      0.064% (0.763 mV, VSS), on the assumed chip
+                                grid, 25% of the block's share
+hold buffers                    1.73% of the function's cell area (2,225
+                                buffers), spares left out
+placed cells                    73,332 with the spares
+synthesized cells               58,494
+clock skew, port skew           0.20 ns, 0.08 ns
+die                             2,248.32 x 1,508.22 um (3,390,961 um2)
+utilization                     71.4% with the spares
+revision                        0x40
+=============================== ==========================================
+
+Views
+~~~~~
+
+``make views`` and ``make view-checks`` passed on the release build (run
+views-30). ``make fill-margin`` passed: with every capacitance raised 15%,
+func slow setup goes from 0.183 to 0.051 ns and fast hold from 0.063 to
+0.055 ns, much less room than release 2.0's 0.949 ns at 115 MHz.
+
+Left out or open
+~~~~~~~~~~~~~~~~
+
+The items of release 2.0 stand, with these changes:
+
+* The RTL changes and the new mutant draw: 28 of 30 and 15 of 20 caught,
+  with unit checks for four of the new survivors and an equivalence
+  argument for the fifth (verification plan, Mutants of the 140 MHz RTL).
+* The crossings' hold buffers were not moved onto each crossing's own
+  segment: holding the shared D nets put them on the storage words before
+  the read multiplexer and doubled their count (``runs/release-3.0.rst``).
+* The power figure is an upper bound for the air interface at 140 MHz,
+  since the workload keeps the samples 11.5 cycles apart where the air
+  gives 14.
+* Not checked, as before: the RAMs' insides, the chip grid under the IR
+  figure, glitch power, models at loads and slews other than the hand-off
+  ones, the abstract's antenna figures against the GDS, scan fault
+  coverage. Equivalence with the RTL rests on 20,000 random cycles for 27 of
+  44,182 compare points (270 of 41,776 in release 2.0).
+
 Release 2.0
 -----------
 

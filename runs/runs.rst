@@ -80,6 +80,20 @@ eco-21-tree, 0x21 on 2.0 tree   sign-off     +1.021   0        +0.071   0       
 eco-21-rtl, release RTL         sign-off     +1.021   0        +0.071   0          0     2,305,956     eco-revision-0x21
 eco-31-rtl, release RTL         sign-off     +1.096   0        +0.073   0          0     2,292,798     eco-revision-0x21
 eco-12-rtl, release RTL         sign-off     +1.240   0        +0.058   0          0     2,334,657     eco-revision-0x21
+first-routed, 2.0 at 7.142 ns   timing       -0.457   -39.12   +0.073   n/a        n/a   n/a           first-timing-3.0
+first-placed, 2.0 RTL           placement    -0.361   -33.64   n/a      not run    n/a   n/a           first-timing-3.0
+first-resynth, 2.0 RTL          timing       +0.159   0        +0.077   0          n/a   n/a           first-timing-3.0
+pf20, port flops                timing       -0.003   -0.003   +0.071   0          n/a   n/a           release-3.0
+sh20, crossing segments         clock tree   n/a      n/a      -1.028 e n/a        n/a   n/a           release-3.0
+m3, all units but the FFT       global route n/a      n/a      n/a      1 track    n/a   n/a           floorplan-3.0
+m4, read-channel blockages      global route n/a      n/a      n/a      107 tracks n/a   n/a           floorplan-3.0
+m5, Metal3 25%, reroute         timing       +0.026   0        +0.066   0          0     n/a           floorplan-3.0
+m6, FFT RTL, inputs to zero     timing       -0.028   -0.134   +0.077   0          0     n/a           rtl-140mhz
+m7, coarse term RTL             timing       -0.078   -0.478   +0.076   0          0     n/a           rtl-140mhz
+m7b, shift repair of inputs     timing       +0.182   0        +0.064   0          0     n/a           rtl-140mhz
+record-30, 58b2c9f --record     sign-off     +0.182   0        +0.064   0          0     2,361,891     release-3.0
+release-30 (e88cbc2), clean     sign-off     +0.182   0        +0.064   0          0     2,361,891     release-3.0
+eco-31-r30, 0x31 from 3.0 tree  sign-off     +1.096   0        +0.073   0          0     2,292,798     eco-revision-0x31
 =============================== ============ ======== ======== ======== ========== ===== ============= =============================
 
 WNS marked e is the synthesis tool's own layout estimate, or the router's
