@@ -136,12 +136,13 @@ port-antenna:
 	else tail -5 $(PORT_ANTENNA_LOG); echo "port_antenna: FAIL, the check ended without a verdict"; fi; \
 	[ $$status -eq 0 ] && grep -q "^port_antenna: PASS" $(PORT_ANTENNA_LOG)
 
-# The routed DEF without the diode of dm_ready, whose port buffer stands far from its pin, so that
-# its ratio is over the margin
+# The routed DEF without the diode of scan_in[3], whose wire from the pin is the longest of the
+# inputs, so that its ratio is over the margin (109.7 against 100 in release 3.0; dm_ready served
+# up to release 2.0, whose port buffer stood far from its pin)
 port-antenna-bad:
 	@mkdir -p $(OWN_CHECKS)
-	@tclsh tests/cases/port_antenna_bad.tcl $(LAYOUT_DEF) $(OWN_CHECKS)/port_antenna_bad.def dm_ready
-	$(call expect_failure,port-antenna LAYOUT_DEF=$(OWN_CHECKS)/port_antenna_bad.def,$(OWN_CHECKS)/port_antenna_bad_run.log,"input dm_ready has no diode" "input dm_ready has a metal ratio of" "port_antenna: FAIL")
+	@tclsh tests/cases/port_antenna_bad.tcl $(LAYOUT_DEF) $(OWN_CHECKS)/port_antenna_bad.def 'scan_in[3]'
+	$(call expect_failure,port-antenna LAYOUT_DEF=$(OWN_CHECKS)/port_antenna_bad.def,$(OWN_CHECKS)/port_antenna_bad_run.log,"input scan_in\[3\] has no diode" "input scan_in\[3\] has a metal ratio of" "port_antenna: FAIL")
 
 # Hand-off views against the routed block; make views builds them
 VIEW_DIR ?= $(BUILD)/views
