@@ -77,3 +77,10 @@ an empty HOME on a fresh clone of b168790 passed in 361 s: the function
 checks 330 s, the unit group 143 s and the layout chain 360 s. A fresh clone of ce0b196, with the change stage
 taking the release's RTL, passed in 405 s (function 371 s, unit 157 s,
 layout 405 s).
+
+Release 3.0: ``.ci/run`` with an empty HOME on a fresh clone of 00f8a4d
+and an empty build folder passed in 469 s: the function checks 469 s,
+the unit group 195 s and the layout chain 397 s, beside the 0x41 change
+trial's sign-off at 4 threads. The run before it, on 5713107, failed the
+port antenna bad case, which 00f8a4d moved to scan_in[3]; its function and
+unit groups had not finished when it was stopped.

@@ -510,7 +510,7 @@ read register gate tied open        fails on ``u_read_data_gate``, as expected
 Size
 ----
 
-Synthesis of each module alone at 8.695 ns on the slow corner, with the restricted cell
+Synthesis of each module alone at 8.695 ns (release 2.0) on the slow corner, with the restricted cell
 list and the LEF views, gave the figures below, and every module met the clock by the
 synthesis estimate. The first column is the first version, with two rotators and a
 multiplier of four products. The rotator saves its second path and the multiplier one
