@@ -94,6 +94,7 @@ m7b, shift repair of inputs     timing       +0.182   0        +0.064   0       
 record-30, 58b2c9f --record     sign-off     +0.182   0        +0.064   0          0     2,361,891     release-3.0
 release-30 (e88cbc2), clean     sign-off     +0.182   0        +0.064   0          0     2,361,891     release-3.0
 eco-31-r30, 0x31 from 3.0 tree  sign-off     +1.096   0        +0.073   0          0     2,292,798     eco-revision-0x31
+eco-41, revision 0x41 trial     sign-off     +0.182   0        +0.064   0          0     2,361,891     release-3.0
 =============================== ============ ======== ======== ======== ========== ===== ============= =============================
 
 WNS marked e is the synthesis tool's own layout estimate, or the router's

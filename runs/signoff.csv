@@ -67,3 +67,20 @@ muskie_sync-eco20,setup_slack_ns,1.09566
 muskie_sync-eco20,synth_cells,55824
 muskie_sync-eco20,timed_endpoints,67270
 muskie_sync-eco20,wire_length_um,3.54755e+06
+muskie_sync-eco30,bench_acq_cycles,6686
+muskie_sync-eco30,bench_contended_latency_cycles,6073
+muskie_sync-eco30,bench_latency_cycles,302
+muskie_sync-eco30,bench_search_cycles,486
+muskie_sync-eco30,cell_area_um2,1.49428e+06
+muskie_sync-eco30,core_area_um2,3.31002e+06
+muskie_sync-eco30,die_area_um2,3.39096e+06
+muskie_sync-eco30,excepted_endpoints,210
+muskie_sync-eco30,exceptions,12
+muskie_sync-eco30,hold_slack_ns,0.063628
+muskie_sync-eco30,max_delays_ns,7.142
+muskie_sync-eco30,period_ns,7.142
+muskie_sync-eco30,power_mw,26.5624
+muskie_sync-eco30,setup_slack_ns,0.182212
+muskie_sync-eco30,synth_cells,58494
+muskie_sync-eco30,timed_endpoints,71282
+muskie_sync-eco30,wire_length_um,3.64115e+06
