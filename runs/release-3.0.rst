@@ -152,7 +152,10 @@ with ``SIGNOFF_ARGS=--record`` ended::
 with ``nets_rerouted`` 3 (the new net ``eco_revision_0`` is not in the
 start's DEF) and ``cells_added`` 0, setup +0.182 ns and hold +0.064 ns at
 7.142 ns and the revision 0x41 read by the bench. Its figures are in
-``signoff.csv``. Neither trial is released.
+``signoff.csv``. On the trial's build ``make eco-checks-bad`` ran its six
+bad cases (start against a bad record, base layers, antenna, keep-outs,
+scratch shorts, a release design file naming a missing RTL file), and each
+failed as it should. Neither trial is released.
 
 Not checked
 -----------
