@@ -112,14 +112,6 @@ search_enable from its bit 0, so a status request that should not change
 searching carries the current value. The status request sends a status
 report.
 
-``thr_coarse`` and ``energy_floor`` are in the units of the coarse
-detector's sums (its unit section): the detector fires only while
-``256 * mag(P) > thr_coarse * R`` and ``R >= 16 * energy_floor``, for at
-least ``plateau_min`` samples in a row. ``thr_timing`` and ``thr_freq`` are
-ratios in sixteenths. After a core reset the thresholds are thr_coarse 128,
-thr_timing 48, thr_freq 48, backoff 2, plateau_min 8, energy_floor 64,
-max_age 4, slot_shift 10 and data_symbols 4.
-
 Because the half-symbol correlation gives the offset modulo two
 subcarriers, the integer offset found by the search is even (-2, 0 or +2)
 for every real burst; odd offsets are still tested.
@@ -139,8 +131,47 @@ consecutive pilots (counting positions, DC included) is 1, 2, 4, 8 or 16.
 A control packet that enables searching while any table is invalid is
 rejected and counted, and searching stays disabled. A packet of unknown
 type, of the wrong length (tlast early or missing at the stated length) or
-with a bad field is rejected and counted; the rest of it is skipped up to
-tlast. A rejected packet changes nothing.
+with a bad field is rejected and counted, and the rest of it is skipped up
+to tlast. Besides that control packet, a field is bad when it is a
+reference tap of -16, a ``data_symbols`` outside 1 to 8, or, from release
+3.1, a timing or frequency ratio at or below the floor given under
+Thresholds. A rejected packet changes nothing.
+
+Thresholds
+..........
+
+``thr_coarse`` and ``energy_floor`` are in the units of the coarse
+detector's sums (its unit section): the detector fires only while
+``256 * mag(P) > thr_coarse * R`` and ``R >= 16 * energy_floor``, for at
+least ``plateau_min`` samples in a row. ``thr_timing`` and ``thr_freq`` are
+the ratios of the search's peak-to-others test in sixteenths, so 16 stands
+for 1.0.
+
+In release 3.1 both ratios must be above 1.0. A thresholds packet whose
+``thr_timing`` or ``thr_freq`` is 16 or less is rejected as a bad field, in
+the same way as one whose ``data_symbols`` is outside 1 to 8. The
+thresholds keep their values, the packet adds one to the rejected packets,
+and the next packet is taken as usual.
+
+After a core reset the thresholds take these values:
+
+============== =========== ===========
+field          release 3.1 release 3.0
+============== =========== ===========
+thr_coarse     192         128
+thr_timing     20          48
+thr_freq       20          48
+energy_floor   90          64
+backoff        2           2
+plateau_min    8           8
+max_age        4           4
+slot_shift     10          10
+data_symbols   4           4
+============== =========== ===========
+
+Release 3.0 behaves as it always has. It accepts any ratio and keeps its
+own defaults, so a host that talks to both releases must read the
+revision, or send a thresholds packet before it enables searching.
 
 Reports (host_tx)
 .................
@@ -165,9 +196,21 @@ type name         words payload
 0x8f abort        0     header alone, with tlast
 ==== ============ ===== ========================================================
 
-The revision tells one release of the block from another. Release 2.0
-reads 0x30 (release 1.2 read 0x20 and release 1.1 read 0x11). The value is
-set by metal, one tie cell for each bit, and every release states its own.
+The revision tells one release of the block from another. The value is
+set by metal, one tie cell for each bit, and every release states its own:
+
+======= ========
+release revision
+======= ========
+1.1     0x11
+1.2     0x20
+2.0     0x30
+3.0     0x40
+3.1     0x42
+======= ========
+
+Other values (0x12, 0x21, 0x31 and 0x41) were trials of the metal-only
+change and were never released. 0x41 was the trial on release 3.0.
 
 Counters saturate and are cleared by the core reset. A report is published
 to the tx FIFO only whole; when the FIFO has no room for all of it, the

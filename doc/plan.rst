@@ -12,7 +12,7 @@ powers of two, one shared shift-add block feeds per-tap selects, a register
 follows the selects, and a peak-to-others ratio decides.
 
 The ports, packets and everything visible at the pins are in the interface
-specification (``doc/interface.rst``). This document gives the numbers the
+specification (MUSKIE-SYNC interface specification). This document gives the numbers the
 design follows from, the data flow, each unit's job and the internal
 interfaces between units.
 
@@ -175,7 +175,8 @@ fewer than five lanes the pass is repeated.
 times the largest score that is neither the peak nor one of its two
 neighbours. The neighbours are left out because a burst that starts
 between two samples scores alike on both. A rejected stream is released
-and reported.
+and reported. From release 3.1 thr has a floor (Threshold change of
+release 3.1, below).
 
 Fractional and integer offset
 -----------------------------
@@ -517,6 +518,38 @@ figures include the spares. The project's own checks print them on a line
 of their own and leave them out of the function's area and hold-buffer
 share, except a spare buffer that a change has taken into use, which
 counts as a hold buffer.
+
+Threshold change of release 3.1
+-------------------------------
+
+Release 3.1 changes two rules of the configuration decoder. It is built as
+a change on metal alone on release 3.0's layout, so cells, placement,
+clock trees, pins and every layer below Metal1 stay, and only Metal1 to
+Metal5 and their vias change. The interface specification (Thresholds)
+gives the values of both releases.
+
+*Ratio floor.* The search's test passes when
+``16 * s_peak > thr * s_others``, where s_others is the best score at
+least two indices from the peak (Timing and frequency search, Decision).
+With a ratio of 1.0 or less the test passes every search whose peak is
+unique, noise included, so it no longer tells a burst from an empty
+window. The decoder therefore rejects a thresholds packet that asks for
+such a timing or frequency ratio, as it rejects a ``data_symbols`` outside
+1 to 8. The check is made when the packet's second word arrives, on the
+first word, which the decoder has already staged.
+
+*Defaults.* Release 3.0's defaults ask for a timing ratio of 3.0, while
+the workload's bursts reach only 1.73 to 2.12 in the model. Every one of
+them fails the timing stage, so a host that enables searching without
+first sending a thresholds packet finds nothing. Release 3.1 takes as
+defaults the thresholds that every testbench case sends (verification
+plan, Cases). The other fields (``backoff``, ``plateau_min``,
+``max_age``, ``slot_shift`` and ``data_symbols``) keep their defaults.
+
+*Reset values on metal.* A flop's reset value is fixed by its cell, which
+a change on metal cannot swap. The four registers whose defaults change
+therefore keep their release 3.0 reset values and hold the changed bits
+inverted (control units, Configuration decoder).
 
 Units
 -----

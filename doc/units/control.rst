@@ -333,7 +333,14 @@ rejects the packet and is not applied. So does a bad field:
 
 * a reference tap of -16 (``5'b10000``) in either half;
 * ``data_symbols`` outside 1 to 8 in the second threshold word;
+* from release 3.1, a ``thr_timing`` or ``thr_freq`` of 16 or less, read
+  at the second threshold word from the staged first word
+  (``threshold_word1[21:14]`` and ``threshold_word1[13:6]``);
 * a control word that enables searching while a table is invalid.
+
+A thresholds packet rejected at its second word is counted once in
+``rejected_packets``. The decoder goes back to *header* when that word
+carries ``rx_last``, and to *skip* otherwise.
 
 Thresholds are staged and applied together in the cycle of ``rx_last``. A
 control packet applies ``search_enable`` at ``rx_last`` and, with bit 1
@@ -371,17 +378,17 @@ table flops have no enable logic. ``ref_tap`` is registered from
 Defaults after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-============= ======= =============== =======
-field         default field           default
-============= ======= =============== =======
-thr_coarse    128     energy_floor    64
-thr_timing    48      max_age         4
-thr_freq      48      slot_shift      10
-backoff       2       data_symbols    4
-plateau_min   8       search_enable   0
-============= ======= =============== =======
+After a core reset the threshold outputs take the defaults of the
+interface specification (Thresholds), ``search_enable`` is 0, and all
+tables are zero and invalid.
 
-All tables are zero and invalid after a core reset.
+Release 3.1 changes metal alone, so every flop keeps its cell and its
+reset value. The registers ``thr_coarse``, ``thr_timing``, ``thr_freq`` and
+``energy_floor`` keep their names and release 3.0 reset values, are
+loaded with the new value XOR a mask (0x40, 0x24, 0x24 and 0x001A), and
+drive ``thr_coarse_value``, ``thr_timing_value``, ``thr_freq_value`` and
+``energy_floor_value`` with the register XOR the same mask. The next
+base-layer release goes back to plain reset values.
 
 Counts and the status report
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -392,7 +399,7 @@ symbols (``symbol_dropped``), rejected searches (``rej_valid``) and
 evictions (``entry_evicted``). The status report is::
 
   0x84000003
-  {search_enable, drained, ref1_valid, ref2_valid, pilot_valid, 11'd0, rejected_packets}
+  {search_enable, drained, ref1_valid, ref2_valid, pilot_valid, 3'd0, revision, rejected_packets}
   {dropped_reports, dropped_symbols}
   {rejected_searches, evictions}
 
