@@ -20,6 +20,7 @@ ROUTED_PICTURE := doc/layout_routed.png
 include tools/tools.mk
 include scripts/checks.mk
 include flow/eco.mk
+include tests/patches.mk
 
 # build/ is a link to a cache folder on the team's machines and absent in a clean checkout
 $(shell if [ -L build ] && [ ! -d build/ ]; then mkdir -p "$$(readlink build)"; fi; \

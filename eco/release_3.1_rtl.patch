@@ -41,7 +41,7 @@
 +    localparam [7:0]  THR_TIMING_MASK = 8'h24;
 +    localparam [7:0]  THR_FREQ_MASK = 8'h24;
 +    localparam [15:0] ENERGY_FLOOR_MASK = 16'h001A;
-+    // Lowest accepted timing and frequency ratio, in sixteenths: above 1.0
++    // Ratios at or under 1.0 (16 sixteenths) are rejected
 +    localparam [7:0]  RATIO_FLOOR = 8'd16;
 +
      // mod 3 of a 16-bit length, from the alternating bit sum
