@@ -2,10 +2,10 @@
 # make eco ECO=eco/NAME.txt builds build/muskie_sync_eco_NAME from the start named by the release record.
 
 # Record of the release that the change starts from. runs/release_record.toml is the latest release's,
-# and each earlier release keeps its own, such as runs/release_record_1.1.toml.
+# and each earlier release keeps its own, such as runs/release_record_3.0.toml.
 RELEASE_RECORD ?= runs/release_record.toml
 ECO_NAME = $(basename $(notdir $(ECO)))
-ECO_BUILD ?= build/$(TOP)_eco_$(ECO_NAME)
+ECO_BUILD ?= $(if $(CHANGED_LAYOUT),$(CHANGED_LAYOUT),build/$(TOP)_eco_$(ECO_NAME))
 ECO_START ?= $(ECO_BUILD)/start
 ECO_LOGS = $(ECO_BUILD)/logs
 ECO_REPORTS = $(ECO_BUILD)/reports
@@ -13,7 +13,6 @@ ECO_FILL_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
 KIT_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 
 record_field = $(shell $(PYTHON_EXE) flow/eco_start.py --record $(RELEASE_RECORD) --field $(1))
-ECO_START_THREADS ?= $(call record_field,threads)
 tool_version_args = --version synthesis="$$($(synth_version))" --version router="$$($(pnr_version))" \
 	--version klayout="$$($(PYTHON_EXE) -c 'import klayout; print(klayout.__version__)')"
 KIT_FILES := $(shell echo 'source $(SETTINGS); puts [concat $$tech_lef $$cell_lef $$ram_lefs $$slow_cell_lib \
@@ -25,7 +24,8 @@ timed = start=$$(date +%s); $(2) || exit 1; echo "$(1): $$(( $$(date +%s) - star
 
 .PHONY: eco-changes-given eco eco-start eco-route eco-splice eco-gds check-base-layers check-base-layers-bad eco-start-bad \
 	eco-antenna-bad eco-netlist-only eco-source eco-synth eco-design eco-design-bad eco-signoff release-record eco-checks-bad ci-base-layers \
-	eco-splice-only eco-keepouts-bad eco-route-only eco-long-route eco-scratch-bad
+	eco-splice-only eco-keepouts-bad eco-route-only eco-long-route eco-scratch-bad eco-signoff-only eco-release-record \
+	release-start-check release-start-check-bad eco-patches-bad eco-bench-data-bad
 
 eco-changes-given:
 	@[ -n "$(ECO)" ] && [ -f "$(ECO)" ] || { echo "eco: give the change list, ECO=eco/NAME.txt"; exit 1; }
@@ -41,24 +41,37 @@ release-record:
 		$(foreach file,$(KIT_FILES),--kit-file $(file)) -o $(RELEASE_RECORD)
 
 # Start: the release rebuilt from its commit at its thread count, unless ECO_START names a folder
-# that holds one. Make variables of this call are kept from the rebuild.
+# that holds one. The start of a metal-only release is its base release rebuilt from the base's record
+# and changed by the stage of the recorded commit; ECO_BASE_START may name a folder with that base
+# rebuilt already. Make variables of this call are kept from the rebuild.
+start_rebuild_args = --rebuild --source $(1)/start_source --log $(2) $(if $(ECO_BASE_START),--base-start $(ECO_BASE_START))
+
 eco-start: eco-changes-given
 ifeq ($(origin ECO_START),command line)
 	@[ -f $(ECO_START)/final.gds ] || { echo "eco start: no final.gds in $(ECO_START)"; exit 1; }
-else
-	@if [ ! -f $(ECO_START)/final.gds ]; then \
-		commit=$(call record_field,commit); \
-		echo "eco start: rebuilding $$commit at $(ECO_START_THREADS) threads in $(ECO_START)"; \
-		rm -rf $(ECO_BUILD)/start_source $(ECO_START) && mkdir -p $(ECO_BUILD)/start_source && \
-		git archive $$commit | tar -x -C $(ECO_BUILD)/start_source && \
-		start=$$(date +%s) && \
-		env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make -C $(ECO_BUILD)/start_source gds \
-			THREADS=$(ECO_START_THREADS) BUILD=$(abspath $(ECO_START)) > $(ECO_LOGS)/start_build.log 2>&1 \
-			|| { tail -20 $(ECO_LOGS)/start_build.log; exit 1; }; \
-		echo "eco start: rebuilt in $$(( $$(date +%s) - start )) s"; \
-	fi
-endif
 	$(PYTHON_EXE) flow/eco_start.py --record $(RELEASE_RECORD) --start $(ECO_START) $(tool_version_args)
+else
+	$(PYTHON_EXE) flow/eco_start.py --record $(RELEASE_RECORD) --start $(ECO_START) \
+		$(if $(wildcard $(ECO_START)/final.gds),,$(call start_rebuild_args,$(ECO_BUILD),$(ECO_LOGS)/start_build.log)) \
+		$(tool_version_args)
+endif
+
+# The release's layout rebuilt once, afresh, from its record and checked against its digests:
+# make release-start-check RELEASE_RECORD=runs/release_record.toml
+START_CHECK_BUILD ?= build/$(TOP)_start_check
+release-start-check:
+	@mkdir -p $(START_CHECK_BUILD)
+	@if $(PYTHON_EXE) flow/eco_start.py --record $(RELEASE_RECORD) --start $(START_CHECK_BUILD)/start \
+		$(call start_rebuild_args,$(START_CHECK_BUILD),$(START_CHECK_BUILD)/start_build.log) $(tool_version_args); \
+	then echo "release-start-check: PASS, $(RELEASE_RECORD)"; \
+	else echo "release-start-check: FAIL, $(RELEASE_RECORD) (log $(START_CHECK_BUILD)/start_build.log)"; exit 1; fi
+
+# A metal-only record whose final.gds digest is not that of its change must fail. The base is the
+# start of the change build, which the bad record's base matches.
+release-start-check-bad: eco-changes-given
+	$(call expect_failure,release-start-check RELEASE_RECORD=tests/cases/r31_release_record_bad.toml \
+		START_CHECK_BUILD=$(ECO_BUILD)_start_check_bad ECO_BASE_START=$(ECO_START),$(ECO_LOGS)/release_start_check_bad.log,\
+		"final.gds has sha256" "digest mismatch" "No edit was made" "release-start-check: FAIL")
 
 # Edits and routing of the listed nets, every other net held: $(1) start DEF, $(2) log
 eco_route_run = ECO_START_DEF=$(1) ECO_CHANGES_TCL=$(ECO_BUILD)/changes.tcl ECO_SCRATCH_DEF=$(ECO_BUILD)/scratch.def \
@@ -100,13 +113,45 @@ eco: eco-gds
 ECO_DEFINES ?=
 ECO_BENCH_DEFINES ?=
 ECO_SIGNOFF_CONFIG ?= signoff/$(TOP)_eco.toml
-ECO_SOURCE ?= $(ECO_BUILD)/start_source
+
+# A change of function beyond the defines comes as patches to the release's tree (ECO_PATCHES, applied
+# with patch -p1 in order) in a source of its own, change_source, whose RTL and bench the sign-off
+# judges; start_source stays the release as it is. A change to a metal-only release lists that
+# release's patches first.
+ECO_PATCHES ?=
+ECO_SOURCE ?= $(ECO_BUILD)/$(if $(strip $(ECO_PATCHES)),change_source,start_source)
+PLAIN_SOURCE = $(if $(strip $(ECO_PATCHES)),$(ECO_BUILD)/start_source,$(ECO_SOURCE))
+PATCHES_APPLIED = $(ECO_SOURCE).patches
+
 eco-source: eco-changes-given
-	@if [ ! -f $(ECO_SOURCE)/design.json ]; then \
+	@if [ ! -f $(PLAIN_SOURCE)/design.json ]; then \
 		commit=$(call record_field,commit); \
-		echo "eco source: $$commit in $(ECO_SOURCE)"; \
-		rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE) && git archive $$commit | tar -x -C $(ECO_SOURCE); \
+		echo "eco source: $$commit in $(PLAIN_SOURCE)"; \
+		rm -rf $(PLAIN_SOURCE) && mkdir -p $(PLAIN_SOURCE) && git archive $$commit | tar -x -C $(PLAIN_SOURCE); \
 	fi
+ifneq ($(strip $(ECO_PATCHES)),)
+	@commit=$(call record_field,commit); \
+	{ echo "$$commit"; sha256sum $(ECO_PATCHES); } > $(PATCHES_APPLIED).next || exit 1; \
+	if [ -f $(ECO_SOURCE)/design.json ] && cmp -s $(PATCHES_APPLIED).next $(PATCHES_APPLIED); then \
+		rm $(PATCHES_APPLIED).next; exit 0; fi; \
+	rm -rf $(ECO_SOURCE) $(ECO_SOURCE).partial $(PATCHES_APPLIED) && mkdir -p $(ECO_SOURCE).partial && \
+	git archive $$commit | tar -x -C $(ECO_SOURCE).partial || exit 1; \
+	for patch in $(ECO_PATCHES); do \
+		patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCE).partial < $$patch \
+			> $(ECO_LOGS)/patch.log 2>&1 || { cat $(ECO_LOGS)/patch.log; \
+			echo "eco source: $$patch does not apply to $$commit"; exit 1; }; \
+		echo "eco source: $$patch applied"; \
+	done; \
+	mv $(ECO_SOURCE).partial $(ECO_SOURCE) && mv $(PATCHES_APPLIED).next $(PATCHES_APPLIED) \
+		&& echo "eco source: $$commit patched in $(ECO_SOURCE)"
+endif
+
+# A patch made against the changed decoder, which release 3.0 lacks, must stop the stage
+eco-patches-bad:
+	@mkdir -p $(ECO_LOGS)
+	$(call expect_failure,eco-source ECO=$(ECO) ECO_BUILD=$(ECO_BUILD)_patches_bad \
+		ECO_PATCHES=tests/cases/r31_patch_bad.patch,$(ECO_LOGS)/eco_patches_bad.log,\
+		"Hunk #1 FAILED" "r31_patch_bad.patch does not apply")
 
 eco-synth: eco-source
 	@[ -n "$(ECO_DEFINES)" ] || { echo "eco-synth: give the RTL defines of the change, ECO_DEFINES=NAME=VALUE"; exit 1; }
@@ -119,7 +164,15 @@ eco-design:
 	@mkdir -p $(ECO_BUILD)
 	$(PYTHON_EXE) flow/eco_design.py design.json $(foreach define,$(ECO_DEFINES),"$(define)") \
 		$(foreach define,$(ECO_BENCH_DEFINES),--bench "$(define)") --rtl-of $(ECO_RTL_OF) \
-		-o $(ECO_BUILD)/design.json
+		$(if $(strip $(ECO_PATCHES)),--bench-of $(ECO_SOURCE)/design.json) -o $(ECO_BUILD)/design.json
+
+# A patch that changes a run's data in the change source alone must stop the design file, because
+# the bench reads its data from the project's root
+eco-bench-data-bad:
+	@mkdir -p $(ECO_LOGS)
+	$(call expect_failure,eco-source eco-design ECO=$(ECO) ECO_BUILD=$(ECO_BUILD)_data_bad ECO_DEFINES=MUSKIE_REVISION=8\'h42 \
+		ECO_PATCHES=tests/cases/r31_bench_data_bad.patch,$(ECO_LOGS)/eco_bench_data_bad.log,\
+		"core_reset/params.hex differs" "reads its data from the project's root")
 
 # A release design file that names an RTL file missing from the release's tree must stop the stage
 eco-design-bad:
@@ -129,10 +182,31 @@ eco-design-bad:
 
 # The whole stage and its sign-off, with the release's own constraints from start_source;
 # SIGNOFF_ONLY=frozen,routing narrows the run, and SIGNOFF_ARGS=--record writes the change's
-# figures into runs/signoff.csv on its first run
-eco-signoff: eco eco-source $(if $(ECO_DEFINES),eco-synth)
+# figures into runs/signoff.csv on its first run. eco-signoff-only signs off the stage's last build.
+eco-signoff: eco
+	@$(MAKE) --no-print-directory eco-signoff-only
+
+eco-signoff-only: eco-source $(if $(ECO_DEFINES),eco-synth)
 	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(ECO_BUILD) $(if $(ECO_DEFINES),-D design=$(ECO_BUILD)/design.json) \
 		$(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) -j $(THREADS) --out $(ECO_BUILD)/signoff $(SIGNOFF_ARGS)
+
+# Release record of a metal-only release, from the stage's build and the variables it was built with:
+# make eco-release-record ECO=... ECO_PATCHES=... RELEASE=3.1 RELEASE_COMMIT=... at the stage's THREADS
+RELEASE_RECORD_OUTPUT ?= runs/release_record.toml
+eco-release-record: eco-changes-given
+	@[ -n "$(RELEASE)" ] && [ -n "$(RELEASE_COMMIT)" ] \
+		|| { echo "eco-release-record: give RELEASE and RELEASE_COMMIT"; exit 1; }
+	$(PYTHON_EXE) scripts/release_record.py --build $(ECO_BUILD) --release $(RELEASE) --commit $(RELEASE_COMMIT) \
+		--threads $(THREADS) --base $(RELEASE_RECORD) --change $(ECO) $(foreach patch,$(ECO_PATCHES),--patch $(patch)) \
+		$(foreach define,$(ECO_DEFINES),--define "$(define)") $(foreach define,$(ECO_BENCH_DEFINES),--bench-define "$(define)") \
+		$(tool_version_args) $(foreach file,$(KIT_FILES),--kit-file $(file)) -o $(RELEASE_RECORD_OUTPUT)
+
+# A changed layout has no routed database from the flow, so the views read one made from its DEF
+ifdef CHANGED_LAYOUT
+$(BUILD)/9_route.odb: $(BUILD)/final.def flow/eco_database.tcl
+	ECO_DEF=$(BUILD)/final.def ECO_DATABASE=$@ $(call pnr_run,flow/eco_database.tcl,$(LOGS)/eco_database.log)
+	@grep "^eco database: " $(LOGS)/eco_database.log
+endif
 
 # Layers below Metal1, fill included, of the start and the changed GDS
 BASE_LAYERS_START ?= $(ECO_START)/final.gds
@@ -229,4 +303,5 @@ eco-keepouts-bad:
 	$(call expect_failure,eco-splice-only ECO_BUILD=$(ECO_BUILD) ECO_START=$(ECO_START) \
 		ECO_REMOVED_KEEPOUTS=tests/cases/eco_keepouts_bad.txt,$(ECO_LOGS)/eco_keepouts_bad.log,"is not in the start DEF")
 
-eco-checks-bad: eco-start-bad check-base-layers-bad eco-antenna-bad eco-keepouts-bad eco-scratch-bad eco-design-bad
+eco-checks-bad: eco-start-bad check-base-layers-bad eco-antenna-bad eco-keepouts-bad eco-scratch-bad eco-design-bad \
+	eco-patches-bad eco-bench-data-bad release-start-check-bad
