@@ -1,6 +1,7 @@
 # Sign-off of the revision change 0x40 to 0x41 on the layout of release 3.0, by metal alone:
 # make eco-signoff ECO=eco/revision_0x41.txt ECO_DEFINES="MUSKIE_REVISION=8'h41"
 #   ECO_BENCH_DEFINES="EXPECTED_REVISION=8'h41" ECO_SIGNOFF_CONFIG=signoff/muskie_sync_eco30.toml
+#   RELEASE_RECORD=runs/release_record_3.0.toml
 # It is judged against the main limits, which release 3.0 is signed off under, at 140 MHz.
 name = "muskie_sync-eco30"
 include = ["signoff/muskie_sync.limits.toml", "signoff/muskie_sync.block.toml", "signoff/muskie_sync_140mhz.modes.toml", "signoff/muskie_sync.power.toml"]
