@@ -2,11 +2,34 @@
 
 TOP := muskie_sync
 THREADS ?= 8
+
+# Release 3.1 is release 3.0's layout changed on metal alone (flow/eco.mk): the decoder's ratio floor
+# and new threshold defaults, revision 0x42. These are all the change stage needs to build it.
+RELEASE31_BUILD := build/$(TOP)_r31
+RELEASE31_CONFIG := signoff/$(TOP)_r31.toml
+RELEASE31_PATCHES := eco/release_3.1_rtl.patch eco/release_3.1_testbench.patch eco/release_3.1_unit.patch \
+	eco/release_3.1_model.patch
+RELEASE31_ARGS := RELEASE_RECORD=runs/release_record_3.0.toml ECO=eco/release_3.1.txt ECO_BUILD=$(RELEASE31_BUILD) \
+	ECO_PATCHES="$(RELEASE31_PATCHES)" ECO_DEFINES="MUSKIE_REVISION=8'h42" \
+	ECO_BENCH_DEFINES="EXPECTED_REVISION=8'h42" ECO_SIGNOFF_CONFIG=$(RELEASE31_CONFIG)
+
+# CHANGED_LAYOUT=build/muskie_sync_r31 points the checks, views and runs below at the build of a
+# metal-only change, judged with its own configuration and design file. The flow's rules that would
+# route the block again in that folder are left out.
+CHANGED_CONFIG ?= $(RELEASE31_CONFIG)
+ifdef CHANGED_LAYOUT
+BUILD := $(CHANGED_LAYOUT)
+CONFIG := $(CHANGED_CONFIG)
+DESIGN_ARGS := -D design=$(BUILD)/design.json
+CHANGED_LIST ?= eco/release_3.1.txt
+else
 BUILD ?= build/$(TOP)
+CONFIG := signoff/$(TOP).toml
+DESIGN_ARGS :=
+endif
 STAMPS := $(BUILD)/stamps
 REPORTS := $(BUILD)/reports
 LOGS := $(BUILD)/logs
-CONFIG := signoff/$(TOP).toml
 PYTHON_EXE ?= python3
 
 RTL_FILES := $(sort $(wildcard rtl/*.v))
@@ -36,7 +59,7 @@ export REPORTS
 stamp = sha256sum $(filter-out FORCE,$^) > $@.next && \
 	if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
 
-.PHONY: layer-density pin-table congestion-maps all synth floorplan power-sources check-power-sources check-power-sources-bad place path-classes gate-latency-case ram-latency-case gate-latency-bad congestion picture routed_picture cts route gds signoff decks power-corners views ci-flow equivalence early check-floorplan check-floorplan-bad unit unit-control bench-run unit-revision-bad bench-revision-bad revision-bad queue-full-bad function ci ci-function ci-unit ci-layout ci-views clean FORCE
+.PHONY: layer-density pin-table congestion-maps all synth floorplan power-sources check-power-sources check-power-sources-bad place path-classes gate-latency-case ram-latency-case gate-latency-bad congestion picture routed_picture cts route gds signoff signoff-3.0 signoff-release release31-record decks power-corners views ci-flow equivalence early check-floorplan check-floorplan-bad unit unit-control bench-run unit-revision-bad bench-revision-bad revision-bad queue-full-bad function ci ci-function ci-unit ci-layout ci-views clean FORCE
 FORCE:
 
 all: place picture
@@ -207,6 +230,7 @@ $(BUILD)/8_global_route.odb $(BUILD)/8_global_route.def &: $(STAMPS)/global_rout
 	$(call pnr_run,flow/global_route_shift.tcl,$(LOGS)/global_route_shift.log)
 	@grep "^global route shift" $(LOGS)/global_route_shift.log
 
+ifndef CHANGED_LAYOUT
 $(STAMPS)/detail_route: $(BUILD)/8_global_route.odb flow/detail_route.tcl flow/gate_enable.tcl $(SDC_FUNC) $(SETTINGS) FORCE
 	@$(stamp)
 $(BUILD)/9_route.odb $(BUILD)/final.def $(BUILD)/final.v &: $(STAMPS)/detail_route
@@ -215,10 +239,12 @@ $(BUILD)/9_route.odb $(BUILD)/final.def $(BUILD)/final.v &: $(STAMPS)/detail_rou
 	@grep "^route .* inputs: " $(LOGS)/detail_route.log
 	@grep "^gate enable" $(LOGS)/detail_route.log
 route: $(BUILD)/final.def
+endif
 
 # GDS: the final DEF with the kit's cell and RAM layouts. TopMetal2 (layer 134) is the chip's.
 GDS_ARGS := $(shell echo 'source $(SETTINGS); puts "--tech $$platform_dir/sg13g2.lyt --map $$platform_dir/sg13g2.map \
 	--lef $$tech_lef $$cell_lef [join $$ram_lefs] --gds $$cell_gds [join $$ram_gds] --top $$design"' | tclsh)
+ifndef CHANGED_LAYOUT
 $(STAMPS)/gds: $(BUILD)/final.def flow/gds.py $(SETTINGS) FORCE
 	@$(stamp)
 $(BUILD)/10_unfilled.gds: $(STAMPS)/gds
@@ -233,6 +259,7 @@ $(BUILD)/final.gds: $(STAMPS)/fill
 		> $(LOGS)/fill.log 2>&1 || { cat $(LOGS)/fill.log; exit 1; }
 	@grep "^fill: " $(LOGS)/fill.log
 gds: $(BUILD)/final.gds
+endif
 
 # Views for chip integration, from the routed database: abstract LEF, then at each corner the
 # extracted SPEF and the Liberty models of both modes timed on it, each corner in a session of its
@@ -284,17 +311,36 @@ views: $(VIEW_FILES)
 # The stamps of the corners come from pattern rules, and make would delete them as intermediates.
 .PRECIOUS: $(STAMPS)/views_spef_%
 
-# The whole sign-off on the routed block from a clean build, then the project's own checks.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# Release 3.1 from a clean change build: release 3.0 rebuilt from its commit and record (digests
+# checked), the change applied and signed off with its own configuration, then the project's own
+# checks on the changed layout. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff:
+	rm -rf $(RELEASE31_BUILD)
+	$(MAKE) --no-print-directory eco $(RELEASE31_ARGS)
+	status=0; $(MAKE) --no-print-directory eco-signoff-only $(RELEASE31_ARGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks CHANGED_LAYOUT=$(RELEASE31_BUILD) || status=1; exit $$status
+
+# Release 3.1's record from the build of make signoff, at that run's THREADS:
+# make release31-record RELEASE_COMMIT=...
+release31-record:
+	$(MAKE) --no-print-directory eco-release-record $(RELEASE31_ARGS) RELEASE=3.1
+
+# Release 3.0's sign-off: the whole flow from a clean build, the sign-off on the routed block, then
+# the project's own checks
+signoff-3.0:
 	rm -rf $(BUILD)
 	$(MAKE) BUILD=$(BUILD) THREADS=$(THREADS) gds
 	status=0; signoff run $(CONFIG) -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) BUILD=$(BUILD) own-checks || status=1; exit $$status
 
+# The release bars on a built layout, with nothing open
+signoff-release:
+	signoff run $(CONFIG) --release -D build=$(BUILD) $(DESIGN_ARGS) -j $(THREADS) --out $(BUILD)/signoff-release
+
 # The kit's extra DRC rules and density rules on the routed block, over an hour
 decks:
-	signoff run signoff/$(TOP)_decks.toml --only drc -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff-decks
+	signoff run signoff/$(TOP)_decks.toml --only drc -D build=$(BUILD) $(DESIGN_ARGS) -j $(THREADS) \
+		--out $(BUILD)/signoff-decks
 
 # Global density of each layer of the filled GDS, drawing and fill merged, for the integration
 # notes; the kit's density rules in make decks give the verdict
@@ -304,7 +350,7 @@ layer-density: $(BUILD)/final.gds
 # Power of the functional workload at the slow and fast corners, for the integration notes
 power-corners:
 	for corner in slow fast; do signoff run signoff/$(TOP)_power_$$corner.toml --only power -D build=$(BUILD) \
-		-j $(THREADS) --out $(BUILD)/signoff-power-$$corner || exit 1; done
+		$(DESIGN_ARGS) -j $(THREADS) --out $(BUILD)/signoff-power-$$corner || exit 1; done
 
 # Power per unit and register bank of the workload run: the sign-off's power of a build
 # (POWER_RUN, a sign-off folder) with the share of cycles in which each register takes a new

@@ -234,6 +234,20 @@ proc covers {outer inner} {
     expr {[rect_clip $inner $outer] eq $inner}
 }
 
+# A change on metal leaves the tie that it takes off a net idle, and that output never had a
+# keep-out in the start. Outputs that the change list disconnects are reported and pass without one.
+set made_idle {}
+if {[info exists ::env(IDLE_CHANGE_LIST)] && $::env(IDLE_CHANGE_LIST) ne ""} {
+    set file [open $::env(IDLE_CHANGE_LIST) r]
+    foreach line [split [read $file] \n] {
+        set words [split [string trim [lindex [split $line #] 0]]]
+        if {[lindex $words 0] eq "disconnect" && [llength $words] == 2} {
+            lappend made_idle [lindex $words 1]
+        }
+    }
+    close $file
+}
+
 set idle [idle_outputs $block]
 set idle_faults 0
 set listed {}
@@ -274,6 +288,10 @@ foreach iterm $idle {
                 set room 1
             }
         }
+    }
+    if {([llength $lacking] || !$room) && $name in $made_idle} {
+        puts "idle output $name made idle by the change list, no keep-out in the start"
+        continue
     }
     if {[llength $lacking] || !$room} {
         incr idle_faults

@@ -5,8 +5,19 @@
 # LAYOUT_DEF=build/muskie_sync/6_detail_place.def
 LAYOUT_NETLIST ?= $(BUILD)/final.v
 LAYOUT_DEF ?= $(BUILD)/final.def
-SCAN_REPORT ?= $(REPORTS)/scan_chains.rpt
 OWN_CHECKS := build/own-checks
+LAYOUT_RTL = $(RTL_FILES)
+SCAN_REPORT ?= $(REPORTS)/scan_chains.rpt
+
+# A changed layout (CHANGED_LAYOUT) keeps its results in its own folder and is judged against the RTL
+# of its design file, the release's with the change's patches. Its chains are those of its start,
+# since a change on metal keeps every cell and scan connection.
+ifdef CHANGED_LAYOUT
+OWN_CHECKS := $(BUILD)/own-checks
+LAYOUT_RTL := $(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+	$(BUILD)/design.json 2>/dev/null)
+SCAN_REPORT := $(BUILD)/start/reports/scan_chains.rpt
+endif
 
 # Cell and RAM simulation models of the kit
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -69,14 +80,15 @@ scan-shift-bad:
 four-state: four-state-rtl four-state-netlist
 
 four-state-rtl:
-	$(call run_bench,four_state,four_state_tb,tests/four_state_tb.sv $(RTL_FILES),$(OWN_CHECKS)/four_state_rtl.log,+view=rtl)
+	@[ -n "$(strip $(LAYOUT_RTL))" ] || { echo "four_state: FAIL, no RTL files (a changed layout names them in design.json)"; exit 1; }
+	$(call run_bench,four_state,four_state_tb,tests/four_state_tb.sv $(LAYOUT_RTL),$(OWN_CHECKS)/four_state_rtl.log,+view=rtl)
 
 four-state-netlist:
 	$(call run_bench,four_state,four_state_tb,tests/four_state_tb.sv $(LAYOUT_NETLIST),$(OWN_CHECKS)/four_state_netlist.log,+view=$(notdir $(LAYOUT_NETLIST)))
 
 four-state-bad:
 	@tclsh tests/cases/four_state_no_reset.tcl $(OWN_CHECKS)/rtl_no_reset
-	$(call expect_failure,four-state-rtl RTL_FILES="$$(echo $(OWN_CHECKS)/rtl_no_reset/*.v)",$(OWN_CHECKS)/four_state_bad.log,"chan_ready is x" "unknown outputs after reset")
+	$(call expect_failure,four-state-rtl LAYOUT_RTL="$$(echo $(OWN_CHECKS)/rtl_no_reset/*.v)",$(OWN_CHECKS)/four_state_bad.log,"chan_ready is x" "unknown outputs after reset")
 
 # Hold buffers against standard-cell area, on the routed DEF
 hold-buffers:
@@ -101,10 +113,16 @@ cell-list-bad:
 check-floorplan-final:
 	@mkdir -p $(OWN_CHECKS)
 	@[ -f $(LAYOUT_DEF) ] || { echo "check_floorplan: FAIL, no $(LAYOUT_DEF)"; exit 1; }
-	@DEF=$(LAYOUT_DEF) openroad -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl \
-		> $(OWN_CHECKS)/check_floorplan_final.log 2>&1; status=$$?; \
-	grep "^utilization\|^revision\|^spares\|^chain\|^FAIL\|^check_floorplan" $(OWN_CHECKS)/check_floorplan_final.log; \
+	@DEF=$(LAYOUT_DEF) IDLE_CHANGE_LIST=$(CHANGED_LIST) openroad -threads $(THREADS) -no_splash -exit \
+		scripts/check_floorplan.tcl > $(OWN_CHECKS)/check_floorplan_final.log 2>&1; status=$$?; \
+	grep "^utilization\|^revision\|^spares\|^chain\|^FAIL\|^check_floorplan\|made idle" \
+		$(OWN_CHECKS)/check_floorplan_final.log; \
 	[ $$status -eq 0 ] && grep -q "^check_floorplan: pass" $(OWN_CHECKS)/check_floorplan_final.log
+
+# On a changed layout, without its change list the tie that the change made idle lacks a keep-out
+check-floorplan-change-bad:
+	$(call expect_failure,check-floorplan-final CHANGED_LIST=,$(OWN_CHECKS)/check_floorplan_change_bad.log,\
+		"lacks its Metal1 and Metal2 keep-out")
 
 # Idle outputs of the revision ties and spare gates, free of the wires and vias of other nets
 idle-outputs:
