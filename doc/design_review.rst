@@ -9,8 +9,9 @@ the first integrated runs added the R3 rows, and the review of the first
 full sign-off pass added the R4 rows. The review of the late-change plan
 added the R5 rows, and the review of release 1.0 the R6 rows. The power
 plan of release 1.2 added the R7 rows, the plan of the compact outline
-of release 2.0 the R8 rows, and the plan of the 140 MHz speed grade of
-release 3.0 the R9 rows.
+of release 2.0 the R8 rows, the plan of the 140 MHz speed grade of
+release 3.0 the R9 rows, and the plan of release 3.1, a change of function
+on metal alone, the R10 rows.
 Each row gives the failing case, its severity, the fix now in the
 specification (or the reason for none) and the test or run that covers it.
 A bench run is named by its plusarg (``test=core_reset``); the bench is
@@ -499,3 +500,67 @@ described in the verification plan.
      - shift hold at every corner in the sign-off; shift buffer counts
        before and after and the crossings' max-delay slack at 7.142 ns in
        the release record (release-3.0 record)
+   * - R10-1
+     - An inverter on D after the hold multiplexer breaks the hold loop of
+       a threshold whose default changes: with the multiplexer on raw Q,
+       D is the complement of Q in every cycle without an apply, and
+       ``energy_floor`` reads 90, 64, 90, 64 from reset.
+     - high
+     - The inverter goes on the multiplexer's load input, on the branch
+       that feeds it alone, and a second one between Q and the consumers.
+       The hold input and the scan input stay on Q. The RTL patch loads
+       the register with the new value XOR its mask and drives the
+       consumers with the register XOR the mask.
+     - equivalence of the changed netlist with the patched RTL's
+       synthesis, and test=threshold_defaults on the changed netlist
+       (gate-level runs of the release 3.1 sign-off), which reads the
+       defaults after many idle cycles
+   * - R10-2
+     - The ratio floor joins the bad-field condition, which feeds
+       ``body_complete``, every threshold apply select, the table-word
+       selects and the rejected count and already arrives after 4 ns at
+       slow, through spare gates up to 330 um away.
+     - medium
+     - The slack behind the condition and through the eight flops is read
+       at release 3.0 first, the groups are chosen and priced at their
+       real distances, and the floor must reach the join before the
+       condition does. A spare flop beside the decoder holding the compare
+       was the fallback and was not needed.
+     - slack record of the change (floor at the join by 3.33 ns against
+       the condition's 4.13 ns); setup and hold in both modes at every
+       corner in the release 3.1 sign-off
+   * - R10-3
+     - A record of release 3.1 holding only its commit and digests cannot
+       be a start, because the stage rebuilds the record's commit, which
+       makes release 3.0's layout, and then stops on the digests.
+     - medium
+     - A metal-only release's record names its base record, the change
+       list, the patches, the defines and the stage's thread count with
+       the changed layout's digests. A later change starts from the base
+       rebuilt with this change applied. The 3.1 change names 3.0's record
+       explicitly.
+     - ``make release-start-check`` on release 3.1's record, and its bad
+       case with a wrong digest
+   * - R10-4
+     - The decoder's unit bench cannot run on the flat layout netlist, and
+       the locked testbench has only its ten cases, so no simulation of
+       the changed gates would send a floor packet or rely on a default.
+     - medium
+     - The testbench gains the change's case by a patch that changes no
+       line of the ten runs. That case runs on the changed netlist through
+       the block's ports, and the unit bench stays on the patched RTL.
+     - test=threshold_defaults in the gate-level runs of the release 3.1
+       sign-off; ``make release31-tests`` (ten runs, the new case, unit
+       bench and model cases on the patched copy) and
+       ``make release31-tests-bad`` (the new case fails on release 3.0's
+       RTL)
+   * - R10-5
+     - No bench that the sign-off counts could catch a mutant of the new
+       logic: every case programs 20, and the only packet under 17 was
+       already rejected for its missing tlast.
+     - medium
+     - The change's sign-off counts the patched testbench with its new
+       case, the mutant draw runs on the patched RTL before the netlist
+       change, and a survivor gets a better test in the patch.
+     - mutant check of the release 3.1 sign-off on the patched RTL, both
+       bars held; ``make release31-function`` before the change list
