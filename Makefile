@@ -534,7 +534,7 @@ ci-function:
 	echo "ci-function: $$(( $$(date +%s) - start )) s"; exit $$status
 # The unit benches and the decoder's bad case both write the control cases, so they run in turn.
 ci-unit:
-	@start=$$(date +%s); status=0; for target in unit gates-bad revision-bad queue-full-bad ir-share-bad; do \
+	@start=$$(date +%s); status=0; for target in unit gates-bad revision-bad queue-full-bad ir-share-bad ci-release31 release31-tests-bad; do \
 	$(MAKE) --no-print-directory $$target || status=1; done; \
 	echo "ci-unit: $$(( $$(date +%s) - start )) s"; exit $$status
 ci-layout:
