@@ -22,7 +22,7 @@ KIT_FILES := $(shell echo 'source $(SETTINGS); puts [concat $$tech_lef $$cell_le
 # Seconds of a step, printed with its name
 timed = start=$$(date +%s); $(2) || exit 1; echo "$(1): $$(( $$(date +%s) - start )) s"
 
-.PHONY: eco-changes-given eco eco-start eco-route eco-splice eco-gds check-base-layers check-base-layers-bad eco-start-bad \
+.PHONY: eco-picture eco-changes-given eco eco-start eco-route eco-splice eco-gds check-base-layers check-base-layers-bad eco-start-bad \
 	eco-antenna-bad eco-netlist-only eco-source eco-synth eco-design eco-design-bad eco-signoff release-record eco-checks-bad ci-base-layers \
 	eco-splice-only eco-keepouts-bad eco-route-only eco-long-route eco-scratch-bad eco-signoff-only eco-release-record \
 	release-start-check release-start-check-bad eco-patches-bad eco-bench-data-bad
@@ -305,3 +305,14 @@ eco-keepouts-bad:
 
 eco-checks-bad: eco-start-bad check-base-layers-bad eco-antenna-bad eco-keepouts-bad eco-scratch-bad eco-design-bad \
 	eco-patches-bad eco-bench-data-bad release-start-check-bad
+
+# Picture of the changed layout with the change's nets highlighted. Highlights are drawn only with
+# the viewer running, offscreen here.
+ECO_PICTURE ?= $(ECO_BUILD)/eco_nets.png
+eco-picture:
+	@[ -f $(ECO_BUILD)/final.def ] && [ -f $(ECO_BUILD)/nets.txt ] || { echo "eco-picture: FAIL, no change build in $(ECO_BUILD)"; exit 1; }
+	DEF=$(ECO_BUILD)/final.def ECO_NETS_FILE=$(ECO_BUILD)/nets.txt PICTURE=$(ECO_PICTURE) QT_QPA_PLATFORM=offscreen \
+		openroad -threads $(THREADS) -no_splash -gui flow/eco_picture.tcl > $(ECO_LOGS)/eco_picture.log 2>&1 \
+		|| { tail $(ECO_LOGS)/eco_picture.log; exit 1; }
+	@grep "^eco picture" $(ECO_LOGS)/eco_picture.log
+	@[ -s $(ECO_PICTURE) ] || { echo "eco-picture: FAIL, no picture written"; exit 1; }
