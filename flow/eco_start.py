@@ -55,13 +55,14 @@ def run(command, log, cwd=None):
         sys.exit(f"eco start: the rebuild stopped (log {log})")
 
 
-def rebuild(fields, start, source, log, base_start):
+def rebuild(fields, start, source, log, base_start, fresh_log=True):
     """The record's layout built afresh in start, from an archive of its commit in source."""
     for folder in (start, source):
         shutil.rmtree(folder, ignore_errors=True)
     os.makedirs(source)
     os.makedirs(os.path.dirname(os.path.abspath(log)), exist_ok=True)
-    open(log, "w").close()
+    if fresh_log:
+        open(log, "w").close()
     commit = fields["commit"]
     run(f"git archive {shlex.quote(commit)} | tar -x -C {shlex.quote(source)}", log)
     began = time.time()
@@ -73,6 +74,12 @@ def rebuild(fields, start, source, log, base_start):
         # checked, when base_start is given) by that stage against the base's record.
         print(f"eco start: release {fields['release']} is {fields['change']} on the release of {fields['base']}, "
               f"by the stage of {commit[:7]} at {fields['threads']} threads in {start}")
+        # The archive is no repository, so its stage cannot unpack the base's commit: the base is
+        # rebuilt here first, from its own record in the archive, and the stage checks it.
+        if not base_start:
+            base_fields, _, _ = read_record(os.path.join(source, fields["base"]))
+            base_start = os.path.abspath(start) + "_base"
+            rebuild(base_fields, base_start, base_start + "_source", log, None, fresh_log=False)
         command = ["make", "-C", source, "eco", f"RELEASE_RECORD={fields['base']}", f"ECO={fields['change']}",
                    f"ECO_PATCHES={' '.join(fields['patches'])}", f"ECO_DEFINES={' '.join(fields['defines'])}",
                    f"ECO_BENCH_DEFINES={' '.join(fields['bench_defines'])}", f"THREADS={fields['threads']}",
