@@ -84,3 +84,10 @@ the unit group 195 s and the layout chain 397 s, beside the 0x41 change
 trial's sign-off at 4 threads. The run before it, on 5713107, failed the
 port antenna bad case, which 00f8a4d moved to scan_in[3]; its function and
 unit groups had not finished when it was stopped.
+
+Release 3.1: ``.ci/run`` with an empty HOME on a fresh clone of 434d189
+and an empty build folder passed in 491 s: the function checks 490 s, the unit group 215 s and
+the layout chain 456 s, the unit group with the patched copy's decoder unit bench and
+threshold_defaults run (``ci-release31``, 3 s) and the new case's failure
+on release 3.0's RTL. It shared the machine with the release build's
+strict antenna deck and deck run.

@@ -95,6 +95,16 @@ record-30, 58b2c9f --record     sign-off     +0.182   0        +0.064   0       
 release-30 (e88cbc2), clean     sign-off     +0.182   0        +0.064   0          0     2,361,891     release-3.0
 eco-31-r30, 0x31 from 3.0 tree  sign-off     +1.096   0        +0.073   0          0     2,292,798     eco-revision-0x31
 eco-41, revision 0x41 trial     sign-off     +0.182   0        +0.064   0          0     2,361,891     release-3.0
+r31b, 3.1 change, scratch       sign-off     +0.182   0        +0.064   0          0     n/a           eco-release-3.1-slack
+patched-31, 3.1 RTL mutants     function     n/a      n/a      n/a      n/a        n/a   n/a           release-3.1
+record-31, a033862 --record     sign-off     +0.182   0        +0.064   0          0     2,361,891     release-3.1
+release-31 (a5bd801), clean     sign-off     +0.182   0        +0.064   0          0     2,361,891     release-3.1
+release-31 --release            sign-off     +0.182   0        +0.064   0          0     2,361,891     release-3.1
+decks-31, extra and density     drc          n/a      n/a      n/a      n/a        1     n/a           release-3.1
+antenna-31, strict deck         antenna      n/a      n/a      n/a      n/a        0     n/a           release-3.1
+fill-margin-31, release-31      timing       +0.050   0        +0.055   n/a        n/a   n/a           release-3.1
+views-31, views and checks      views        n/a      n/a      n/a      n/a        n/a   n/a           release-3.1
+start-31, 3.1 record rebuilt    eco          n/a      n/a      n/a      n/a        n/a   n/a           release-3.1
 =============================== ============ ======== ======== ======== ========== ===== ============= =============================
 
 WNS marked e is the synthesis tool's own layout estimate, or the router's
