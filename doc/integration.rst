@@ -5,6 +5,18 @@ Integration notes
 owns TopMetal2 and everything above the block's straps. These notes give
 what the chip needs to place, clock, supply and time the block.
 
+Release 3.1 is release 3.0's layout with a change on Metal1 to Metal5
+alone, so the outline, the pins, the clocks, the supply, the port budgets
+and every figure of these notes are those of release 3.0 unless a section
+says otherwise. What the host sees is new in the configuration decoder
+(interface specification, Thresholds). After a core reset the thresholds
+are ``thr_coarse`` 192, ``thr_timing`` 20, ``thr_freq`` 20 and
+``energy_floor`` 90 (release 3.0: 128, 48, 48 and 64), so a host that
+loads the tables and enables searching without a thresholds packet finds
+the workload's bursts. A thresholds packet with a timing or frequency ratio
+of 16 or less (1.0 or less) is rejected and counted as a bad field, and the
+status report reads revision 0x42.
+
 Outline and pins
 ----------------
 
@@ -350,6 +362,20 @@ The figures in this section come from the release 3.0 build: ``make
 views`` and ``make view-checks`` at 4 threads on the clean build of
 e88cbc2 (run views-30, on the release-30 build). Release 2.0's views
 (views-20r) gave the same kind of figures at 115 MHz.
+
+Release 3.1's views (``make views CHANGED_LAYOUT=build/muskie_sync_r31``,
+run views-31 on the release-31 build) passed the same checks, and every
+file differs from release 3.0's. The GDS, the netlist, the SPEF and the
+timing models carry the change. The LEF abstract holds the same lines in
+another order (supply pins first). The hand-off SDCs give core_clk a mean
+arrival at the registers of 2.0604 ns late and 1.8642 ns early at slow,
+about 65 ps later than the table under Constraints, with the clock trees
+unchanged. The views of a changed layout are read from a database made
+from its DEF, and on release 3.0's own layout such a database already
+gives 2.0599 and 1.8637 ns, since its extraction puts more resistance on
+the clock nets than the flow's routed database does. A chip that takes
+release 3.1 should time the block with release 3.1's SDCs and models
+together.
 
 Layout and abstract
 ~~~~~~~~~~~~~~~~~~~
@@ -713,7 +739,13 @@ these steps:
   ``runs/release_record_X.Y.toml``, so a change to release 1.1 gives
   ``RELEASE_RECORD=runs/release_record_1.1.toml``. ``ECO_START=FOLDER``
   takes a start that is already built, and checks it the same way.
-  ``make release-record`` writes the record from a release build.
+  ``make release-record`` writes the record from a release build. A
+  release made on metal, such as 3.1, has a record of its own kind that
+  names its base record, the change list, the patches, the defines and
+  the stage's thread count with the digests of the changed layout. A start
+  from it is the base rebuilt and checked, with the change applied by the
+  recorded commit's own stage and checked against those digests (``make
+  release-start-check``). ``make eco-release-record`` writes it.
 ``eco-route``
   reads the released DEF in a scratch session, makes the edits, turns the
   wires of every other net into special wires and routes the listed nets.
@@ -765,8 +797,25 @@ RTL, although the tree holds a later one. The configuration's ``[frozen]``
 section keeps the placement, the base layers, the pins, the outline and
 the clock trees of the released DEF and freezes the layers above Metal5.
 Its goals allow the number of nets that the change list reroutes and no
-added cell. Releases 1.2 and 2.0 have their own configurations
-(``signoff/muskie_sync_eco12.toml`` and ``signoff/muskie_sync_eco20.toml``).
+added cell. Releases 1.2, 2.0 and 3.0 have their own configurations
+(``signoff/muskie_sync_eco12.toml``, ``signoff/muskie_sync_eco20.toml`` and
+``signoff/muskie_sync_eco30.toml``).
+
+A change whose RTL is more than a define comes with patches to the
+release's tree (``ECO_PATCHES``, applied in order without fuzz). The stage
+then unpacks the release's commit a second time into ``change_source``,
+applies the patches there and takes the RTL, the clocks and the testbench
+of the design file from that copy, while ``start_source`` stays the
+release as it was built. Release 3.1 is made this way, and ``make
+signoff`` runs it whole: release 3.0 rebuilt from its record, the change
+list ``eco/release_3.1.txt``, the four patches ``eco/release_3.1_*.patch``
+and the configuration ``signoff/muskie_sync_r31.toml``, then the own
+checks on the changed layout. ``CHANGED_LAYOUT=build/muskie_sync_r31``
+points the own checks, the views and the hand-off runs at that build.
+A tie that a change takes off its net (revision bit 1's tie-low in 3.1)
+becomes an idle output without a keep-out, since it had none in the
+start. The keep-out check reports it and lets it pass only when the change
+list disconnects it.
 ``make eco-checks-bad`` runs the bad cases of the start, the antennas, the
 base layers, the keep-outs of the splice, the scratch session's check and
 the release's RTL (a release design file that names a missing RTL file).

@@ -1,6 +1,100 @@
 Releases
 ========
 
+Release 3.1
+-----------
+
+Release 3.1 of ``muskie_sync`` is release 3.0's routed block with a change
+of function on Metal1 to Metal5 alone, and its views. Cells, placement,
+clock trees, pins, the outline and every layer below Metal1, fill
+included, are release 3.0's, and so are the limits it is signed off
+under. Release 3.1 is commit a5bd801. ``make signoff`` from a clean
+checkout of it beside the locked limits and testbench rebuilt release 3.0
+from its record to the recorded digests, applied the change and ended with
+``SIGNOFF PASS muskie_sync-r31`` and ``own-checks: PASS`` (run
+``release-31``). The results of the runs on that build are in
+``runs/release-3.1.rst``.
+
+What is new
+~~~~~~~~~~~
+
+* The decoder rejects a thresholds packet whose ``thr_timing`` or
+  ``thr_freq`` is 16 or less as a bad field (interface specification,
+  Thresholds). With a ratio of 1.0 or less the search's peak-to-others
+  test passes every unique peak, noise included.
+* After a core reset ``thr_coarse`` is 192, ``thr_timing`` 20,
+  ``thr_freq`` 20 and ``energy_floor`` 90, the values that every case of
+  the verification programs, so a host that enables searching without a
+  thresholds packet finds the workload's bursts.
+* The four registers keep their release 3.0 reset values and hold the
+  changed bits inverted (control units, Configuration decoder).
+* The revision is 0x42.
+* The gates are 30 spare cells of groups 52, 53, 54 and 61, wired by
+  ``eco/release_3.1.txt``. No cell was added, and 76 nets were rerouted.
+* The RTL and test changes are patches to release 3.0's tree
+  (``eco/release_3.1_*.patch``). The top-level testbench gains one case,
+  ``threshold_defaults``, and the ten locked runs are unchanged.
+* Release 3.1's record is of a new kind: it names release 3.0's record as
+  its base, the change list, the patches, the defines and the stage's
+  thread count, with the digests of the changed layout.
+
+Figures at hand-off
+~~~~~~~~~~~~~~~~~~~
+
+Worst slack of the sign-off timing on extracted parasitics with 5% OCV, in
+ns (``release-31``):
+
+============ ================= ========= =========
+mode         corner            setup     hold
+============ ================= ========= =========
+func         slow_1p08V_125C   0.182     0.171
+func         typ_1p20V_25C     0.581     0.110
+func         fast_1p32V_m40C   0.818     0.064
+shift        slow_1p08V_125C   15.955    0.171
+shift        typ_1p20V_25C     18.902    0.110
+shift        fast_1p32V_m40C   20.520    0.064
+============ ================= ========= =========
+
+=============================== ==========================================
+figure                          result
+=============================== ==========================================
+power, workload run, typical    26.57 mW (goal at most 38.5 mW)
+power, slow and fast corners    21.84 mW, 32.46 mW
+static IR drop, worst rail      0.064% (0.763 mV, VSS), on the assumed chip
+                                grid, 25% of the block's share
+hold buffers                    1.73% of the function's cell area (2,225
+                                buffers), spares left out
+placed cells                    73,332 with the spares, 0 added
+nets rerouted                   76
+die                             2,248.32 x 1,508.22 um (3,390,961 um2)
+revision                        0x42
+=============================== ==========================================
+
+Views
+~~~~~
+
+``make views`` and ``make view-checks`` passed on the release build (run
+views-31). Every view differs from release 3.0's. The GDS, the netlist,
+the SPEF and the timing models carry the change. The LEF abstract holds
+the same lines in another order. The hand-off SDCs give a mean clock
+arrival about 65 ps later at slow than release 3.0's for the same clock
+tree, because the views now read a database made from the changed DEF
+(``runs/release-3.1.rst``). ``make fill-margin`` passed (func slow setup
+0.183 to 0.050 ns).
+
+Left out or open
+~~~~~~~~~~~~~~~~
+
+The items of release 3.0 stand, with these changes:
+
+* The four threshold registers store the changed bits inverted until the
+  next base-layer release puts plain reset values back.
+* Revision bit 1's tie-low is idle without a keep-out, since it drove the
+  bit in release 3.0. A later change that needs it may reroute its
+  neighbours.
+* The views' clock arrivals rest on a database read from the DEF, and
+  which database is nearer the sign-off's extraction was not settled.
+
 Release 3.0
 -----------
 
@@ -259,7 +353,7 @@ What is new
 * ``make power-table`` gives the power per unit and register bank of the
   workload run.
 * Release 1.1's record is ``runs/release_record_1.1.toml``; the record of
-  this release is ``runs/release_record.toml``.
+  this release is ``runs/release_record_1.2.toml``.
 
 Figures at hand-off
 ~~~~~~~~~~~~~~~~~~~
