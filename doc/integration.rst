@@ -372,10 +372,14 @@ arrival at the registers of 2.0604 ns late and 1.8642 ns early at slow,
 about 65 ps later than the table under Constraints, with the clock trees
 unchanged. The views of a changed layout are read from a database made
 from its DEF, and on release 3.0's own layout such a database already
-gives 2.0599 and 1.8637 ns, since its extraction puts more resistance on
-the clock nets than the flow's routed database does. A chip that takes
-release 3.1 should time the block with release 3.1's SDCs and models
-together.
+gives 2.0599 and 1.8637 ns. Its extraction gives the clock nets the
+resistance that the sign-off's extraction gives them (within about 1 ohm
+on the nets compared), while the flow's routed database, from which
+release 3.0's views were written, gives them a third to three quarters
+less (run record of release 3.1). Release 3.1's SDCs and models therefore
+agree with the sign-off, and release 3.0's place the clock arrival about
+65 ps early at slow. A chip that takes release 3.1 should time the block
+with release 3.1's SDCs and models together.
 
 Layout and abstract
 ~~~~~~~~~~~~~~~~~~~

@@ -78,7 +78,10 @@ views-31). Every view differs from release 3.0's. The GDS, the netlist,
 the SPEF and the timing models carry the change. The LEF abstract holds
 the same lines in another order. The hand-off SDCs give a mean clock
 arrival about 65 ps later at slow than release 3.0's for the same clock
-tree, because the views now read a database made from the changed DEF
+tree, because the views now read a database made from the changed DEF,
+whose clock-net resistance is that of the sign-off's extraction. Release
+3.0's views, written from the flow's database, give the clock nets less
+resistance and so the clock arrival about 65 ps early
 (``runs/release-3.1.rst``). ``make fill-margin`` passed (func slow setup
 0.183 to 0.050 ns).
 
@@ -92,8 +95,10 @@ The items of release 3.0 stand, with these changes:
 * Revision bit 1's tie-low is idle without a keep-out, since it drove the
   bit in release 3.0. A later change that needs it may reroute its
   neighbours.
-* The views' clock arrivals rest on a database read from the DEF, and
-  which database is nearer the sign-off's extraction was not settled.
+* A full build's ``make views`` still reads the flow's routed database,
+  whose clock-net resistance is under the sign-off's, so release 3.0's
+  views place the clock arrival about 65 ps early at slow. Release 3.1's
+  views, read from the DEF, agree with the sign-off's extraction.
 
 Release 3.0
 -----------

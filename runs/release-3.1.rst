@@ -221,15 +221,28 @@ base-layer compare            PASS in the stage, 10 layers below Metal1 equal,
 
 The views of release 3.1 are read from a database that the stage builds
 from the changed DEF, since the flow's routed database is release 3.0's.
-On release 3.0's own layout that database gives the clock trees more
-resistance than the flow's (``clknet_0_core_clk``: 14 resistors and
-493 ohm in the view's SPEF against 8 and 313 ohm), apparently from the
-DEF's patch rectangles, so the mean clock arrival at the registers in the
-hand-off SDCs rises from 1.9935 to 2.0599 ns late and from 1.8037 to
-1.8637 ns early at slow, with no change to the clock tree. On the changed
-layout the figures are 2.0604 and 1.8642 ns. The LEF abstract holds the
-same lines in another order (supply pins first). Which of the two
-databases is nearer the sign-off's own extraction was not settled.
+On release 3.0's own layout that database gives the clock nets far more
+resistance than the flow's database, and the same as the sign-off's own
+extraction. Total resistance at slow, in ohm:
+
+============================ ========== ============= ==========
+net                          flow's     database read sign-off's
+                             database   from the DEF  SPEF
+============================ ========== ============= ==========
+``clknet_0_core_clk``        312.8      492.8         491.6
+``clknet_1_0__f_core_clk``   399.9      615.9         616.6
+``clknet_leaf_157_core_clk`` 124.2      556.2         557.7
+============================ ========== ============= ==========
+
+So the mean core_clk arrival at the registers in the hand-off SDCs at slow
+is 2.0599 ns late and 1.8637 ns early from the DEF's database, against
+1.9935 and 1.8037 ns from the flow's, with no change to the clock tree.
+On the changed layout the figures are 2.0604 and 1.8642 ns. Release 3.1's
+views therefore agree with the sign-off's extraction, and release 3.0's
+views, written from the flow's database, put the clock arrival about
+65 ps early. A full build's ``make views`` still reads the flow's
+database. The LEF abstract holds the same lines in another order (supply
+pins first).
 
 What failed or went unchecked
 -----------------------------
