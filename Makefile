@@ -271,12 +271,23 @@ VIEW_MODES := func shift
 SDC_func := $(SDC_FUNC)
 SDC_shift := $(SDC_SHIFT)
 
-$(STAMPS)/views_lef: $(BUILD)/9_route.odb flow/views_lef.tcl $(SETTINGS) FORCE
+# The views read the routed block from its DEF, as the sign-off does. The router's own database of the
+# same layout gives the clock nets a third to three quarters less resistance than the sign-off's
+# extraction (run record of release 3.1), and a changed layout has no such database at all.
+export VIEWS_DATABASE := $(BUILD)/views_route.odb
+$(STAMPS)/views_database: $(BUILD)/final.def flow/views_database.tcl $(SETTINGS) FORCE
+	@$(stamp)
+$(VIEWS_DATABASE): $(STAMPS)/views_database
+	@mkdir -p $(VIEWS)
+	VIEWS_DEF=$(BUILD)/final.def $(call pnr_run,flow/views_database.tcl,$(LOGS)/views_database.log)
+	@grep "^views database: " $(LOGS)/views_database.log
+
+$(STAMPS)/views_lef: $(VIEWS_DATABASE) flow/views_lef.tcl $(SETTINGS) FORCE
 	@$(stamp)
 $(VIEWS)/$(TOP).lef: $(STAMPS)/views_lef
 	$(call pnr_run,flow/views_lef.tcl,$(LOGS)/views_lef.log)
 
-$(STAMPS)/views_spef_%: $(BUILD)/9_route.odb flow/views_spef.tcl $(SETTINGS) FORCE
+$(STAMPS)/views_spef_%: $(VIEWS_DATABASE) flow/views_spef.tcl $(SETTINGS) FORCE
 	@$(stamp)
 $(VIEWS)/$(TOP)_%.spef: $(STAMPS)/views_spef_%
 	CORNER=$* $(call pnr_run,flow/views_spef.tcl,$(LOGS)/views_spef_$*.log)

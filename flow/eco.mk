@@ -201,13 +201,6 @@ eco-release-record: eco-changes-given
 		$(foreach define,$(ECO_DEFINES),--define "$(define)") $(foreach define,$(ECO_BENCH_DEFINES),--bench-define "$(define)") \
 		$(tool_version_args) $(foreach file,$(KIT_FILES),--kit-file $(file)) -o $(RELEASE_RECORD_OUTPUT)
 
-# A changed layout has no routed database from the flow, so the views read one made from its DEF
-ifdef CHANGED_LAYOUT
-$(BUILD)/9_route.odb: $(BUILD)/final.def flow/eco_database.tcl
-	ECO_DEF=$(BUILD)/final.def ECO_DATABASE=$@ $(call pnr_run,flow/eco_database.tcl,$(LOGS)/eco_database.log)
-	@grep "^eco database: " $(LOGS)/eco_database.log
-endif
-
 # Layers below Metal1, fill included, of the start and the changed GDS
 BASE_LAYERS_START ?= $(ECO_START)/final.gds
 BASE_LAYERS_GDS ?= $(ECO_BUILD)/final.gds

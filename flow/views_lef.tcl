@@ -2,7 +2,7 @@
 source flow/settings.tcl
 set results $::env(RESULTS)
 
-read_db $results/9_route.odb
+read_db $::env(VIEWS_DATABASE)
 
 # Every routing layer in use is closed over the whole block, TopMetal1 included, and the supply
 # straps stay pins on it, so the chip reaches them from TopMetal2 with vias only. The antenna areas

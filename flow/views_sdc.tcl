@@ -10,7 +10,7 @@ set ram_corner [dict get {slow_1p08V_125C slow_1p08V_125C typ_1p20V_25C typ_1p20
 read_liberty $platform_dir/lib/sg13g2_stdcell_$corner.lib
 foreach ram $ram_masters { read_liberty $kit_ram_dir/lib/${ram}_$ram_corner.lib }
 
-read_db $results/9_route.odb
+read_db $::env(VIEWS_DATABASE)
 read_spef $views/${design}_$corner.spef
 
 set ::clock_tree_built 1

@@ -3,7 +3,7 @@ source flow/settings.tcl
 set results $::env(RESULTS)
 set corner $::env(CORNER)
 
-read_db $results/9_route.odb
+read_db $::env(VIEWS_DATABASE)
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 
 file mkdir $results/views
