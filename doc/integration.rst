@@ -332,8 +332,9 @@ Views
 -----
 
 The block is handed over as these files. ``make views`` writes them into
-``views/`` of the build folder from the routed database (``9_route.odb``)
-and the GDS, in about a minute and a half at 4 threads.
+``views/`` of the build folder from a database read from the routed DEF
+(``views_route.odb``) and the GDS, in about a minute and a half at 4
+threads.
 
 ================================== ===========================================
 file                               contents
@@ -370,9 +371,9 @@ timing models carry the change. The LEF abstract holds the same lines in
 another order (supply pins first). The hand-off SDCs give core_clk a mean
 arrival at the registers of 2.0604 ns late and 1.8642 ns early at slow,
 about 65 ps later than the table under Constraints, with the clock trees
-unchanged. The views of a changed layout are read from a database made
-from its DEF, and on release 3.0's own layout such a database already
-gives 2.0599 and 1.8637 ns. Its extraction gives the clock nets the
+unchanged. The views are now read from a database made from the DEF, and
+on release 3.0's own layout such a database already gives 2.0599 and
+1.8637 ns. Its extraction gives the clock nets the
 resistance that the sign-off's extraction gives them (within about 1 ohm
 on the nets compared), while the flow's routed database, from which
 release 3.0's views were written, gives them a third to three quarters
@@ -504,26 +505,32 @@ unchanged.
 ================ ============ ================ ================
 corner           clock        late arrival     early arrival
 ================ ============ ================ ================
-slow_1p08V_125C  core_clk     1.9935 ns        1.8037 ns
-                 host_clk     2.0954 ns        1.8958 ns
-typ_1p20V_25C    core_clk     1.2512 ns        1.1321 ns
-                 host_clk     1.3035 ns        1.1794 ns
-fast_1p32V_m40C  core_clk     0.8245 ns        0.7460 ns
-                 host_clk     0.8815 ns        0.7975 ns
+slow_1p08V_125C  core_clk     2.0604 ns        1.8642 ns
+                 host_clk     2.1336 ns        1.9304 ns
+typ_1p20V_25C    core_clk     1.3207 ns        1.1949 ns
+                 host_clk     1.3424 ns        1.2146 ns
+fast_1p32V_m40C  core_clk     0.8923 ns        0.8073 ns
+                 host_clk     0.9202 ns        0.8325 ns
 ================ ============ ================ ================
 
-Both modes give the same arrivals. The mean is taken, as in the sign-off,
-over every clock pin that the timer counts as a register: 13,653 on
-``core_clk`` and 355 on ``host_clk``. At the slow corner, for example, the channelizer's budget of
+These are release 3.1's views (run views-31). Both modes give the same
+arrivals. The mean is taken, as in the sign-off, over every clock pin that
+the timer counts as a register: 13,653 on ``core_clk`` and 355 on
+``host_clk``. At the slow corner, for example, the channelizer's budget of
 5.65 ns becomes::
 
-  set_input_delay -clock core_clk -max 7.6435 $chan_inputs
-  set_input_delay -clock core_clk -min 1.8037 $chan_inputs
-  set_output_delay -clock core_clk -max 3.6565 [get_ports chan_ready]
-  set_output_delay -clock core_clk -min -1.8037 [get_ports chan_ready]
+  set_input_delay -clock core_clk -max 7.7104 $chan_inputs
+  set_input_delay -clock core_clk -min 1.8642 $chan_inputs
+  set_output_delay -clock core_clk -max 3.5896 [get_ports chan_ready]
+  set_output_delay -clock core_clk -min -1.8642 [get_ports chan_ready]
 
-These arrivals are those of the views. The sign-off extracts its own
-parasitics, so its figures under Clocks and modes need not be the same.
+These arrivals are those of the views, which time the block on a database
+read from its DEF, as the sign-off reads it. Release 3.0's views were
+written from the router's own database, whose clock nets carry a third to
+three quarters less resistance than the sign-off's extraction gives them,
+and put the slow arrivals at 1.9935 and 1.8037 ns for the same clock
+trees. The sign-off extracts its own parasitics, so its figures under
+Clocks and modes need not be exactly the same.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -624,6 +631,23 @@ fast_1p32V_m40C  -1.9 ps     +2.2 ps     +3.4 ps             +2.1 ps
 These are the worst of the model less the flat figure, in func, over 652
 figures a corner (views-30). The shift models give the same worst
 differences over 648 figures (no reset arcs).
+
+Release 3.1's views (views-31), read from the DEF, differ more, because
+their clock nets carry the sign-off's resistance and slower clock slews:
+
+================ =========== =========== =================== ===================
+corner           setup       hold        clock-to-output max clock-to-output min
+================ =========== =========== =================== ===================
+slow_1p08V_125C  -4.7 ps     +5.6 ps     +8.6 ps             +6.0 ps
+typ_1p20V_25C    -4.6 ps     +5.2 ps     +8.4 ps             +5.5 ps
+fast_1p32V_m40C  -4.4 ps     +4.9 ps     +6.8 ps             +4.5 ps
+================ =========== =========== =================== ===================
+
+The worst is ``scan_out[0]``'s clock-to-output, 8.6 ps at slow, so with
+the buffer's chord error of up to 2 ps at chip loads over 46.8 fF the
+10 ps bound may be passed by up to about 0.6 ps on that output. The check
+prints only the worst figure of each kind, so how near the functional
+outputs come to the bound was not read.
 
 Checks
 ~~~~~~

@@ -95,10 +95,15 @@ The items of release 3.0 stand, with these changes:
 * Revision bit 1's tie-low is idle without a keep-out, since it drove the
   bit in release 3.0. A later change that needs it may reroute its
   neighbours.
-* A full build's ``make views`` still reads the flow's routed database,
-  whose clock-net resistance is under the sign-off's, so release 3.0's
-  views place the clock arrival about 65 ps early at slow. Release 3.1's
-  views, read from the DEF, agree with the sign-off's extraction.
+* Release 3.0's views, written from the flow's routed database, place the
+  clock arrival about 65 ps early at slow against the sign-off's
+  extraction. ``make views`` now reads every build's DEF, and on release
+  3.0's layout it gives the arrivals of the DEF's database (2.0599 and
+  1.8637 ns at slow, run views-30d), which release 3.0's hand-off did not
+  carry.
+* In release 3.1's models the worst difference from flat timing is
+  ``scan_out[0]``'s clock-to-output, 8.6 ps at slow against the bound of
+  10 ps (integration notes, Timing models).
 
 Release 3.0
 -----------

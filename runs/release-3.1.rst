@@ -240,9 +240,11 @@ is 2.0599 ns late and 1.8637 ns early from the DEF's database, against
 On the changed layout the figures are 2.0604 and 1.8642 ns. Release 3.1's
 views therefore agree with the sign-off's extraction, and release 3.0's
 views, written from the flow's database, put the clock arrival about
-65 ps early. A full build's ``make views`` still reads the flow's
-database. The LEF abstract holds the same lines in another order (supply
-pins first).
+65 ps early. ``make views`` now reads the DEF for every build
+(``flow/views_database.tcl``): on the release-31 build it wrote the same
+views byte for byte, and on release 3.0's build it gave 2.0599 and
+1.8637 ns (run views-30d, view checks passed). The LEF abstract holds the
+same lines in another order (supply pins first).
 
 What failed or went unchecked
 -----------------------------

@@ -105,6 +105,7 @@ antenna-31, strict deck         antenna      n/a      n/a      n/a      n/a     
 fill-margin-31, release-31      timing       +0.050   0        +0.055   n/a        n/a   n/a           release-3.1
 views-31, views and checks      views        n/a      n/a      n/a      n/a        n/a   n/a           release-3.1
 start-31, 3.1 record rebuilt    eco          n/a      n/a      n/a      n/a        n/a   n/a           release-3.1
+views-30d, 3.0 views from DEF    views        n/a      n/a      n/a      n/a        n/a   n/a           release-3.1
 =============================== ============ ======== ======== ======== ========== ===== ============= =============================
 
 WNS marked e is the synthesis tool's own layout estimate, or the router's
