@@ -91,3 +91,7 @@ the layout chain 456 s, the unit group with the patched copy's decoder unit benc
 threshold_defaults run (``ci-release31``, 3 s) and the new case's failure
 on release 3.0's RTL. It shared the machine with the release build's
 strict antenna deck and deck run.
+
+After the views were moved onto a database read from the DEF, a fresh
+clone of ed81e3f passed in 468 s (function checks 468 s, unit group 196 s,
+layout chain 397 s, its view build and view bad cases on the new database).
