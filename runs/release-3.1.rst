@@ -260,8 +260,8 @@ What failed or went unchecked
   rebuilt from its own record before that stage runs, and the check
   passed (start-31).
 * The slack table after the change comes from the scratch stage run of
-  the same list on 4 threads. Its layout was not compared with the
-  release build by digest.
+  the same list on 4 threads, whose ``final.def`` and ``final.gds`` have
+  the release build's digests.
 * Not checked: the gate-level runs in the four-state simulator on the
   changed netlist (only the sign-off's two-state gate-level runs took the
   new case), and the new case on release 3.0's netlist, which is
