@@ -172,8 +172,8 @@ setup, func slow / typ / fast   +0.182 / +0.581 /  +0.182 / +0.581 /
                                 +0.819 ns          +0.818 ns
 setup, shift slow               +15.956 ns         +15.955 ns
 hold, worst (fast)              +0.064 ns          +0.064 ns
-power typ / slow / fast         26.56 / 21.84 /    26.57 / POWER_SLOW /
-                                32.46 mW           POWER_FAST mW
+power typ / slow / fast         26.56 / 21.84 /    26.57 / 21.84 /
+                                32.46 mW           32.46 mW
 IR drop VDD / VSS               0.718 / 0.763 mV   0.718 / 0.763 mV
 hold buffers                    2,225, 1.73%       2,225, 1.73%
 placed cells                    73,332             73,332
