@@ -3,15 +3,9 @@
 TOP := muskie_sync
 THREADS ?= 8
 
-# Release 3.1 is release 3.0's layout changed on metal alone (flow/eco.mk): the decoder's ratio floor
-# and new threshold defaults, revision 0x42. These are all the change stage needs to build it.
+# Releases 3.0 and 3.1 are built and signed off from release 3.0's commit (flow/releases.mk).
 RELEASE31_BUILD := build/$(TOP)_r31
 RELEASE31_CONFIG := signoff/$(TOP)_r31.toml
-RELEASE31_PATCHES := eco/release_3.1_rtl.patch eco/release_3.1_testbench.patch eco/release_3.1_unit.patch \
-	eco/release_3.1_model.patch
-RELEASE31_ARGS := RELEASE_RECORD=runs/release_record_3.0.toml ECO=eco/release_3.1.txt ECO_BUILD=$(RELEASE31_BUILD) \
-	ECO_PATCHES="$(RELEASE31_PATCHES)" ECO_DEFINES="MUSKIE_REVISION=8'h42" \
-	ECO_BENCH_DEFINES="EXPECTED_REVISION=8'h42" ECO_SIGNOFF_CONFIG=$(RELEASE31_CONFIG)
 
 # CHANGED_LAYOUT=build/muskie_sync_r31 points the checks, views and runs below at the build of a
 # metal-only change, judged with its own configuration and design file. The flow's rules that would
@@ -44,6 +38,7 @@ include tools/tools.mk
 include scripts/checks.mk
 include flow/eco.mk
 include tests/patches.mk
+include flow/releases.mk
 
 # build/ is a link to a cache folder on the team's machines and absent in a clean checkout
 $(shell if [ -L build ] && [ ! -d build/ ]; then mkdir -p "$$(readlink build)"; fi; \
@@ -59,7 +54,7 @@ export REPORTS
 stamp = sha256sum $(filter-out FORCE,$^) > $@.next && \
 	if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
 
-.PHONY: layer-density pin-table congestion-maps all synth floorplan power-sources check-power-sources check-power-sources-bad place path-classes gate-latency-case ram-latency-case gate-latency-bad congestion picture routed_picture cts route gds signoff signoff-3.0 signoff-release release31-record decks power-corners views ci-flow equivalence early check-floorplan check-floorplan-bad unit unit-control bench-run unit-revision-bad bench-revision-bad revision-bad queue-full-bad function ci ci-function ci-unit ci-layout ci-views clean FORCE
+.PHONY: layer-density pin-table congestion-maps all synth floorplan power-sources check-power-sources check-power-sources-bad place path-classes gate-latency-case ram-latency-case gate-latency-bad congestion picture routed_picture cts route gds signoff signoff-release decks power-corners views ci-flow equivalence early check-floorplan check-floorplan-bad unit unit-control bench-run unit-revision-bad bench-revision-bad revision-bad queue-full-bad function ci ci-function ci-unit ci-layout ci-views clean FORCE
 FORCE:
 
 all: place picture
@@ -322,27 +317,8 @@ views: $(VIEW_FILES)
 # The stamps of the corners come from pattern rules, and make would delete them as intermediates.
 .PRECIOUS: $(STAMPS)/views_spef_%
 
-# Release 3.1 from a clean change build: release 3.0 rebuilt from its commit and record (digests
-# checked), the change applied and signed off with its own configuration, then the project's own
-# checks on the changed layout. SIGNOFF_ARGS=--record renews runs/signoff.csv.
-signoff:
-	rm -rf $(RELEASE31_BUILD)
-	$(MAKE) --no-print-directory eco $(RELEASE31_ARGS)
-	status=0; $(MAKE) --no-print-directory eco-signoff-only $(RELEASE31_ARGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks CHANGED_LAYOUT=$(RELEASE31_BUILD) || status=1; exit $$status
-
-# Release 3.1's record from the build of make signoff, at that run's THREADS:
-# make release31-record RELEASE_COMMIT=...
-release31-record:
-	$(MAKE) --no-print-directory eco-release-record $(RELEASE31_ARGS) RELEASE=3.1
-
-# Release 3.0's sign-off: the whole flow from a clean build, the sign-off on the routed block, then
-# the project's own checks
-signoff-3.0:
-	rm -rf $(BUILD)
-	$(MAKE) BUILD=$(BUILD) THREADS=$(THREADS) gds
-	status=0; signoff run $(CONFIG) -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) BUILD=$(BUILD) own-checks || status=1; exit $$status
+# Every release that the tree signs off, from a clean build
+signoff: signoff-3.1
 
 # The release bars on a built layout, with nothing open
 signoff-release:

@@ -1,9 +1,9 @@
 # Metal-only changes on the released layout, included by the Makefile.
 # make eco ECO=eco/NAME.txt builds build/muskie_sync_eco_NAME from the start named by the release record.
 
-# Record of the release that the change starts from. runs/release_record.toml is the latest release's,
-# and each earlier release keeps its own, such as runs/release_record_3.0.toml.
-RELEASE_RECORD ?= runs/release_record.toml
+# Record of the release that the change starts from. Each release keeps its own, such as
+# runs/release_record_3.0.toml.
+RELEASE_RECORD ?= runs/release_record_3.1.toml
 ECO_NAME = $(basename $(notdir $(ECO)))
 ECO_BUILD ?= $(if $(CHANGED_LAYOUT),$(CHANGED_LAYOUT),build/$(TOP)_eco_$(ECO_NAME))
 ECO_START ?= $(ECO_BUILD)/start
@@ -57,7 +57,7 @@ else
 endif
 
 # The release's layout rebuilt once, afresh, from its record and checked against its digests:
-# make release-start-check RELEASE_RECORD=runs/release_record.toml
+# make release-start-check RELEASE_RECORD=runs/release_record_3.1.toml
 START_CHECK_BUILD ?= build/$(TOP)_start_check
 release-start-check:
 	@mkdir -p $(START_CHECK_BUILD)
@@ -160,9 +160,10 @@ eco-synth: eco-source
 	$(MAKE) --no-print-directory eco-design
 
 ECO_RTL_OF ?= $(ECO_SOURCE)/design.json
+ECO_DESIGN_BASE ?= design.json
 eco-design:
 	@mkdir -p $(ECO_BUILD)
-	$(PYTHON_EXE) flow/eco_design.py design.json $(foreach define,$(ECO_DEFINES),"$(define)") \
+	$(PYTHON_EXE) flow/eco_design.py $(ECO_DESIGN_BASE) $(foreach define,$(ECO_DEFINES),"$(define)") \
 		$(foreach define,$(ECO_BENCH_DEFINES),--bench "$(define)") --rtl-of $(ECO_RTL_OF) \
 		$(if $(strip $(ECO_PATCHES)),--bench-of $(ECO_SOURCE)/design.json) -o $(ECO_BUILD)/design.json
 

@@ -1,8 +1,9 @@
 # Sign-off of release 3.1, the decoder's ratio floor and new threshold defaults built on metal alone on
-# the layout of release 3.0 (make signoff). It is judged against the main limits, which release 3.0 is
-# signed off under, at 140 MHz, with the design file of the patched source at revision 0x42.
+# the layout of release 3.0 (make signoff-3.1). It is judged against the main limits, which release 3.0
+# is signed off under, at 140 MHz, with the design file of the patched source at revision 0x42. The
+# block, modes and power files are those of release 3.0's commit, unpacked into the build.
 name = "muskie_sync-r31"
-include = ["signoff/muskie_sync.limits.toml", "signoff/muskie_sync.block.toml", "signoff/muskie_sync_140mhz.modes.toml", "signoff/muskie_sync.power.toml"]
+include = ["signoff/muskie_sync.limits.toml", "$build/start_source/signoff/muskie_sync.block.toml", "$build/start_source/signoff/muskie_sync_140mhz.modes.toml", "$build/start_source/signoff/muskie_sync.power.toml"]
 
 [decks]
 extra_rules = false

@@ -1,12 +1,15 @@
-# Release 3.1 checks on a patched copy of the tree, included by the Makefile
+# Release 3.1 checks on release 3.0's commit with 3.1's patches, included by the Makefile. The copy is
+# unpacked from release 3.0's commit, and the patches and the new case's data from release 3.1's.
 
 RELEASE31 := build/patched_3.1
 RELEASE31_TREE ?= $(RELEASE31)/tree
 RELEASE31_LOGS = $(RELEASE31_TREE)/build/release31
-RELEASE31_RTL_PATCH := eco/release_3.1_rtl.patch
-RELEASE31_BENCH_PATCH := eco/release_3.1_testbench.patch
-RELEASE31_UNIT_PATCH := eco/release_3.1_unit.patch
-RELEASE31_MODEL_PATCH := eco/release_3.1_model.patch
+RELEASE31_CHANGES := $(RELEASE31)/changes
+RELEASE31_RTL_PATCH := $(RELEASE31_CHANGES)/eco/release_3.1_rtl.patch
+RELEASE31_BENCH_PATCH := $(RELEASE31_CHANGES)/eco/release_3.1_testbench.patch
+RELEASE31_UNIT_PATCH := $(RELEASE31_CHANGES)/eco/release_3.1_unit.patch
+RELEASE31_MODEL_PATCH := $(RELEASE31_CHANGES)/eco/release_3.1_model.patch
+RELEASE31_CASE := tests/cases/release31_threshold_defaults tests/cases/release31_threshold_defaults.py
 RELEASE31_REVISION := 42
 RELEASE31_DESIGN := design_3.1.json
 
@@ -14,16 +17,20 @@ RELEASE31_DESIGN := design_3.1.json
 RELEASE31_RUNS ?=
 
 .PHONY: release31-tests release31-tests-bad ci-release31 release31-tree release31-unit release31-model release31-runs \
-	release31-function
+	release31-function release31-changes
 
-# Tracked files as they stand in the working tree, with the release 3.1 case files before they are
-# committed, copied to $(1), and the patches $(2) applied in order. Fuzz is refused and so is a
-# patch that was applied before, so that a patch that no longer fits stops the target instead of
-# landing in the wrong place.
+release31-changes:
+	@rm -rf $(RELEASE31_CHANGES) && mkdir -p $(RELEASE31_CHANGES)
+	@git archive $(RELEASE31_COMMIT) $(patsubst $(RELEASE31_CHANGES)/%,%,$(RELEASE31_RTL_PATCH) $(RELEASE31_BENCH_PATCH) \
+		$(RELEASE31_UNIT_PATCH) $(RELEASE31_MODEL_PATCH)) | tar -x -C $(RELEASE31_CHANGES)
+
+# Release 3.0's commit unpacked to $(1) with release 3.1's case data, and the patches $(2) applied in
+# order. Fuzz is refused and so is a patch that was applied before, so that a patch that no longer
+# fits stops the target instead of landing in the wrong place.
 define release31_copy
 	@rm -rf $(1) && mkdir -p $(1)
-	@{ git ls-files -z; git ls-files -z --others --exclude-standard -- 'tests/cases/release31_*'; } \
-		| xargs -0 cp --parents -t $(1)
+	@git archive $(RELEASE30_COMMIT) | tar -x -C $(1)
+	@git archive $(RELEASE31_COMMIT) $(RELEASE31_CASE) | tar -x -C $(1)
 	@for change in $(2); do \
 		patch -p1 --no-backup-if-mismatch --forward --fuzz=0 -d $(1) < $$change > $(1).patch.log 2>&1 \
 			|| { cat $(1).patch.log; echo "$@: FAIL, $$change does not apply to $(1)"; exit 1; }; \
@@ -32,7 +39,7 @@ define release31_copy
 		--bench "EXPECTED_REVISION=8'h$(RELEASE31_REVISION)" -o $(RELEASE31_DESIGN)
 endef
 
-release31-tree:
+release31-tree: release31-changes
 	$(call release31_copy,$(RELEASE31_TREE),$(RELEASE31_RTL_PATCH) $(RELEASE31_BENCH_PATCH) $(RELEASE31_UNIT_PATCH) \
 		$(RELEASE31_MODEL_PATCH))
 
@@ -95,7 +102,7 @@ RELEASE31_BAD := $(RELEASE31)_bad
 RELEASE30_RTL := $(RELEASE31_BAD)/release30_rtl
 RELEASE30_MODEL := $(RELEASE31_BAD)/release30_model
 
-release31-tests-bad:
+release31-tests-bad: release31-changes
 	$(call release31_copy,$(RELEASE30_RTL),$(RELEASE31_BENCH_PATCH))
 	$(call expect_failure,release31-runs RELEASE31_TREE=$(RELEASE30_RTL) RELEASE31_RUNS=threshold_defaults,$(RELEASE30_RTL).log, \
 		"burst 0 not acquired at the thresholds of the core reset" "expected enable 1 drained -1 valid 111 rejected 1" \
@@ -111,11 +118,14 @@ ci-release31: release31-tree
 	$(MAKE) --no-print-directory release31-runs RELEASE31_RUNS=threshold_defaults || status=1; \
 	echo "$@: $$(( $$(date +%s) - start )) s"; exit $$status
 
-# Coverage and the mutant draw of the sign-off, on the patched RTL with the patched bench. The design
-# file names the copy's RTL and bench from the project's root, where the bench finds its cases.
+# Coverage and the mutant draw of the sign-off, on the patched RTL with the patched bench, judged with
+# release 3.1's configuration on the copy's block, modes and power files. The design file names the
+# copy's RTL and bench from the project's root, where the bench finds its cases.
 release31-function: release31-tree
 	$(PYTHON_EXE) -c 'import json, os, sys; design = json.load(open(sys.argv[1])); \
 		design["files"] = [os.path.join(sys.argv[2], path) for path in design["files"]]; \
 		design["bench"]["files"] = [os.path.join(sys.argv[2], path) for path in design["bench"]["files"]]; \
 		print(json.dumps(design, indent=2))' $(RELEASE31_TREE)/$(RELEASE31_DESIGN) $(RELEASE31_TREE) > $(RELEASE31)/design.json
-	signoff run $(CONFIG) --only coverage,mutants -D design=$(RELEASE31)/design.json -j 4 --out $(RELEASE31)/signoff-mutants
+	ln -sfn tree $(RELEASE31)/start_source
+	signoff run $(RELEASE31_CONFIG) --only coverage,mutants -D build=$(RELEASE31) -D design=$(RELEASE31)/design.json -j 4 \
+		--out $(RELEASE31)/signoff-mutants
