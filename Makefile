@@ -423,17 +423,19 @@ unit:
 	tests/unit/search_run.sh 4
 	sh tests/unit/datapath_test.sh
 	sh tests/unit/control_run.sh
+	SLOTS=32 sh tests/unit/control_run.sh
 	tests/unit/gates_front_run.sh
 	tests/unit/gates_search_run.sh
 	sh tests/unit/gates_datapath_run.sh
 	sh tests/unit/gates_control_run.sh
+	SLOTS=32 sh tests/unit/gates_control_run.sh
 	sh tests/unit/gates_scheduler_run.sh
 
 # Bad cases of the clock-gate benches (one gate tied open in a copy of the RTL) and of the unit
 # checks of surviving mutants (the mutant as a patch), each of which must fail its bench. The
 # mutants are the CORDIC angle's reset, stream 1's drop count, the rx register's free term,
 # stream 14's drop record, the head job's admission, the shift-add's reset and the stored
-# peak's fit at shift 4.
+# peak's fit at shift 4. The decoder and tracker benches of both products have faults of their own.
 gates-bad:
 	sh tests/unit/gates_front_bad.sh
 	sh tests/unit/gates_search_bad.sh
@@ -447,6 +449,7 @@ gates-bad:
 	sh tests/unit/mutant_head_admissible_bad.sh
 	sh tests/unit/mutant_multiple_reset_bad.sh
 	sh tests/unit/mutant_peak_fit_bad.sh
+	sh tests/unit/control_bad.sh
 
 # Control unit benches alone. RTL_DEFINES names a file of defines read ahead of the decoder.
 unit-control:
@@ -477,10 +480,10 @@ bench-run: $(BENCH_DEFINES)
 # Bad case of the revision checks: the RTL at 0x12 against the expected 0x40. The RTL's defines
 # file goes after the top bench, which then keeps the design description's revision.
 unit-revision-bad:
-	$(call expect_failure,unit-control RTL_DEFINES=tests/cases/revision_bad.vh,$(OWN_CHECKS)/unit_revision_bad.log,"control_decoder_tb: FAIL" "got 840000034012" "expected 84000003 4040")
+	$(call expect_failure,unit-control RTL_DEFINES=tests/cases/revision_bad.vh,$(OWN_CHECKS)/unit_revision_bad.log,"control_decoder_tb: FAIL" "got 840000034012" "expected 84000003 4050")
 
 bench-revision-bad:
-	$(call expect_failure,bench-run BENCH_SOURCES="$(BENCH_DEFINES) tb/muskie_sync_tb.sv tests/cases/revision_bad.vh $(RTL_FILES)",$(OWN_CHECKS)/bench_revision_bad.log,"status word 1 4012" "expected revision 40" "BENCH FAIL")
+	$(call expect_failure,bench-run BENCH_SOURCES="$(BENCH_DEFINES) tb/muskie_sync_tb.sv tests/cases/revision_bad.vh $(RTL_FILES)",$(OWN_CHECKS)/bench_revision_bad.log,"status word 1 4012" "expected revision 50" "BENCH FAIL")
 
 revision-bad: unit-revision-bad bench-revision-bad
 

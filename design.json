@@ -79,7 +79,7 @@
       "+test=queue_full"
     ],
     "defines": {
-      "EXPECTED_REVISION": "8'h40"
+      "EXPECTED_REVISION": "8'h50"
     }
   },
   "spec": "doc/plan.rst",
@@ -107,6 +107,6 @@
     "documents": []
   },
   "defines": {
-    "MUSKIE_REVISION": "8'h40"
+    "MUSKIE_REVISION": "8'h50"
   }
 }

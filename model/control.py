@@ -16,12 +16,29 @@ TYPE_SEED = 0x06
 TABLE_TYPES = (TYPE_REFERENCE1, TYPE_REFERENCE2, TYPE_PILOT, TYPE_SEED)
 LENGTHS = {TYPE_THRESHOLDS: 2, TYPE_CONTROL: 1, TYPE_REFERENCE1: 64, TYPE_REFERENCE2: 64, TYPE_PILOT: 4}
 
-DEFAULTS = dict(thr_coarse=128, thr_timing=48, thr_freq=48, backoff=2, plateau_min=8,
-                energy_floor=64, max_age=4, slot_shift=10, data_symbols=4)
+DEFAULTS = dict(thr_coarse=192, thr_timing=20, thr_freq=20, backoff=2, plateau_min=8,
+                energy_floor=90, max_age=4, slot_shift=10, data_symbols=4)
 
-# Revision in bits [23:16] of status word 1, release 2.0. A decoder made with another
+# A thresholds packet whose thr_timing or thr_freq is at or under this, in sixteenths, has a
+# bad field.
+RATIO_FLOOR = 16
+
+# Revision in bits [23:16] of status word 1, release 4.0. A decoder made with another
 # revision stands for a run of the RTL at that value.
-REVISION = 0x40
+REVISION = 0x50
+
+# Slots a frame: 16 on muskie_sync, 32 on muskie_sync_512 (MUSKIE_SLOTS_32). The slot-map
+# index is {stream, slot}.
+SLOTS = 16
+STREAMS = 16
+
+
+def slot_bits(slots):
+    return slots.bit_length() - 1
+
+
+def map_entries(slots):
+    return STREAMS * slots
 
 
 def saturate(value, limit):
@@ -52,6 +69,7 @@ def symbol_words(mask):
 @dataclass
 class Decoder:
     revision: int = REVISION
+    slots: int = SLOTS
     search_enable: int = 0
     thresholds: dict = field(default_factory=lambda: dict(DEFAULTS))
     reference1: list = field(default_factory=lambda: [0] * 64)
@@ -82,9 +100,10 @@ class Decoder:
         self.rejected_packets = saturate(self.rejected_packets + 1, 0xFFFF)
 
     def status_words(self, drained):
+        capability = int(self.slots == 32)
         w1 = (self.search_enable << 31 | drained << 30 | self.reference1_valid << 29
-              | self.reference2_valid << 28 | self.pilot_valid << 27 | self.revision << 16
-              | self.rejected_packets)
+              | self.reference2_valid << 28 | self.pilot_valid << 27 | capability << 24
+              | self.revision << 16 | self.rejected_packets)
         w2 = self.dropped_reports << 16 | self.dropped_symbols
         w3 = self.rejected_searches << 16 | self.evictions
         return [0x84000003, w1, w2, w3]
@@ -131,7 +150,12 @@ class Decoder:
         if kind in (TYPE_REFERENCE1, TYPE_REFERENCE2):
             return (data >> 5 & 0x1F) == 0x10 or (data & 0x1F) == 0x10
         if kind == TYPE_THRESHOLDS and self.index == 1:
-            return not 1 <= (data & 0xF) <= 8
+            first = self.staged[0]
+            ratios = (first >> 16 & 0xFF, first >> 8 & 0xFF)
+            return not 1 <= (data & 0xF) <= 8 or min(ratios) <= RATIO_FLOOR
+        if kind == TYPE_SEED and self.index % 3 == 0:
+            # an index past the map: bit 8 on the main product, none on the derivative
+            return self.slots == 16 and bool(data >> 8 & 1)
         if kind == TYPE_CONTROL:
             return bool(data & 1) and not self.tables_valid()
         return False
@@ -172,7 +196,7 @@ class Decoder:
             self.staged.append(data)
             if len(self.staged) == 3:
                 index, high, low = self.staged
-                self.seeds.append((index & 0xFF, high << 32 | low))
+                self.seeds.append((index & (map_entries(self.slots) - 1), high << 32 | low))
                 self.staged = []
         elif kind == TYPE_THRESHOLDS:
             self.staged.append(data)
@@ -193,46 +217,85 @@ class Decoder:
 
 # slot tracker
 
-def entry_fields(entry):
-    return dict(valid=entry >> 63 & 1, stream=entry >> 59 & 0xF, slot=entry >> 55 & 0xF,
-                timing=entry >> 31 & MASK24, frac=entry >> 15 & 0xFFFF, int=entry >> 12 & 7,
-                age=entry >> 4 & 0xFF, count=entry & 0xF)
+def entry_fields(entry, slots=SLOTS):
+    """Fields of a slot-map entry. The derivative keeps no stream: bits 62:60 are zero and the
+    slot takes bits 59:55."""
+    fields = dict(valid=entry >> 63 & 1, timing=entry >> 31 & MASK24, frac=entry >> 15 & 0xFFFF,
+                  int=entry >> 12 & 7, age=entry >> 4 & 0xFF, count=entry & 0xF)
+    if slots == 32:
+        fields.update(stream=None, slot=entry >> 55 & 0x1F)
+    else:
+        fields.update(stream=entry >> 59 & 0xF, slot=entry >> 55 & 0xF)
+    return fields
 
 
-def make_entry(valid, stream, slot, timing, frac, integer, age, count):
-    return (valid << 63 | stream << 59 | slot << 55 | (timing & MASK24) << 31
+def make_entry(valid, stream, slot, timing, frac, integer, age, count, slots=SLOTS):
+    tag = slot if slots == 32 else stream << 4 | slot
+    return (valid << 63 | tag << 55 | (timing & MASK24) << 31
             | (frac & 0xFFFF) << 15 | (integer & 7) << 12 | age << 4 | count)
 
 
-def drift16(timing, old_timing, slot_shift):
-    value = signed((timing - (old_timing + (1 << (slot_shift + 4)))) & MASK24, 24)
+def drift16(timing, old_timing, slot_shift, slots=SLOTS):
+    frame = slots << slot_shift
+    value = signed((timing - (old_timing + frame)) & MASK24, 24)
     return max(-32768, min(32767, value)) & 0xFFFF
+
+
+# Ageing pass: entry i is written back 2i cycles after entry 0, and an evicted report leaves the
+# tracker's report register when the arbiter decides it, in the cycle after it was loaded or as
+# soon as the report before it has been written (its words, then one decision cycle).
+AGE_STEP = 2
 
 
 @dataclass
 class Tracker:
-    slot_map: list = field(default_factory=lambda: [0] * 256)
+    slots: int = SLOTS
+    slot_map: list = None
     reports: list = field(default_factory=list)
     evictions: int = 0
+    dropped: int = 0
+
+    def __post_init__(self):
+        if self.slot_map is None:
+            self.slot_map = [0] * map_entries(self.slots)
 
     def acquire(self, stream, timing, frac, integer, score, slot_shift):
-        slot = timing >> slot_shift & 0xF
-        index = stream << 4 | slot
-        old = entry_fields(self.slot_map[index])
+        bits = slot_bits(self.slots)
+        slot = timing >> slot_shift & (self.slots - 1)
+        index = stream << bits | slot
+        old = entry_fields(self.slot_map[index], self.slots)
         if old["valid"]:
             count = saturate(old["count"] + 1, 15)
-            new, drift, age = 0, drift16(timing, old["timing"], slot_shift), old["age"]
+            new, drift, age = 0, drift16(timing, old["timing"], slot_shift, self.slots), old["age"]
         else:
             count, new, drift, age = 0, 1, 0, 0
-        self.slot_map[index] = make_entry(1, stream, slot, timing, frac, integer, 0, count)
-        self.reports.append([0x81000003, stream << 28 | slot << 24 | timing,
-                             frac << 16 | integer << 13 | new << 12 | count << 8 | age,
-                             drift << 16 | score])
+        self.slot_map[index] = make_entry(1, stream, slot, timing, frac, integer, 0, count, self.slots)
+        words = [stream << 28 | (slot & 0xF) << 24 | timing,
+                 frac << 16 | integer << 13 | new << 12 | count << 8 | age,
+                 drift << 16 | score]
+        if self.slots == 32:
+            words.append(slot)
+        self.reports.append([0x81000000 | len(words)] + words)
+
+    def evicted_report(self, index, fields, aged):
+        bits = slot_bits(self.slots)
+        if self.slots == 32:
+            stream = index >> bits
+            return [0x83000002, stream << 28 | (fields["slot"] & 0xF) << 24 | fields["timing"],
+                    fields["slot"] << 12 | fields["count"] << 8 | aged]
+        return [0x83000002, fields["stream"] << 28 | fields["slot"] << 24 | fields["timing"],
+                fields["count"] << 8 | aged]
 
     def age(self, max_age):
-        for index in range(256):
+        """One ageing pass with an empty report register and an idle arbiter at its start, and
+        room in the tx FIFO for every report. An eviction that finds the register still full is
+        dropped."""
+        register_free = 0
+        arbiter_free = 0
+        for index in range(map_entries(self.slots)):
+            cycle = AGE_STEP * index
             entry = self.slot_map[index]
-            fields = entry_fields(entry)
+            fields = entry_fields(entry, self.slots)
             if not fields["valid"]:
                 continue
             aged = saturate(fields["age"] + 1, 255)
@@ -241,7 +304,14 @@ class Tracker:
             if evict:
                 entry &= ~(1 << 63)
                 self.evictions += 1
-                self.reports.append([0x83000002, entry >> 31 & 0xFFFFFFFF, fields["count"] << 8 | aged])
+                if cycle < register_free:
+                    self.dropped += 1
+                else:
+                    report = self.evicted_report(index, fields, aged)
+                    decided = max(cycle + 1, arbiter_free)
+                    register_free = decided + 1
+                    arbiter_free = decided + len(report) + 1
+                    self.reports.append(report)
             self.slot_map[index] = entry
 
     def seed(self, index, entry):

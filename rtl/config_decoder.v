@@ -4,11 +4,11 @@
 // A reference or pilot-map packet clears its table's valid bit at the header and sets it
 // again only when the whole packet has arrived and checked correctly. The decoder also
 // keeps the error counts and builds the status report, whose word 1 carries the block's revision
-// from eight revision_bit wrappers.
+// from eight revision_bit wrappers and the capability bit (1 on the 32-slot derivative) from a ninth.
 
 // Revision of the block, given in bits [23:16] of word 1 of the status report
 `ifndef MUSKIE_REVISION
-`define MUSKIE_REVISION 8'h40
+`define MUSKIE_REVISION 8'h50
 `endif
 
 module config_decoder (
@@ -37,7 +37,11 @@ module config_decoder (
     output reg  [9:0]   ref_tap,
     output reg          seed_valid,
     input  wire         seed_ready,
+`ifdef MUSKIE_SLOTS_32
+    output reg  [8:0]   seed_index,
+`else
     output reg  [7:0]   seed_index,
+`endif
     output reg  [63:0]  seed_entry,
     output reg          cfg_rep_valid,
     input  wire         cfg_rep_ready,
@@ -62,6 +66,19 @@ module config_decoder (
     localparam [7:0] TYPE_SEED = 8'h06;
 
     localparam [4:0] TAP_INVALID = 5'b10000;
+
+    // timing and frequency ratios at or under 1.0 (16 sixteenths) are bad fields
+    localparam [7:0] RATIO_FLOOR = 8'd16;
+
+    // slot-map index {stream, slot} of a seed, and the capability bit of the status report
+`ifdef MUSKIE_SLOTS_32
+    localparam SLOT_BITS = 5;
+    localparam CAPABILITY = 1'b1;
+`else
+    localparam SLOT_BITS = 4;
+    localparam CAPABILITY = 1'b0;
+`endif
+    localparam INDEX_BITS = SLOT_BITS + 4;
 
     // mod 3 of a 16-bit length, from the alternating bit sum
     function [5:0] modulo3;
@@ -109,6 +126,8 @@ module config_decoder (
     wire        body_last_expected;
     wire        body_early;
     wire        body_missing_last;
+    wire        ratio_floor_bad;
+    wire        seed_index_bad;
     wire        body_field_bad;
     wire        body_complete;
     wire        reject_now;
@@ -141,11 +160,22 @@ module config_decoder (
     assign body_early = rx_last & ~body_last_expected;
     assign body_missing_last = ~rx_last & body_last_expected;
 
+    // The ratios are read from the staged first word at the second word, beside data_symbols.
+    assign ratio_floor_bad = (threshold_word1[21:14] <= RATIO_FLOOR) | (threshold_word1[13:6] <= RATIO_FLOOR);
+
+    // A seed index past the 256 entries of the main product's map is a bad field.
+`ifdef MUSKIE_SLOTS_32
+    assign seed_index_bad = 1'b0;
+`else
+    assign seed_index_bad = (packet_type == TYPE_SEED) & (seed_phase == 2'd0) & rx_data[8];
+`endif
+
     assign body_field_bad = (((packet_type == TYPE_REFERENCE1) | (packet_type == TYPE_REFERENCE2))
                              & ((rx_data[9:5] == TAP_INVALID) | (rx_data[4:0] == TAP_INVALID)))
                           | ((packet_type == TYPE_THRESHOLDS) & (word_index == 16'd1)
-                             & ((rx_data[3:0] == 4'd0) | (rx_data[3:0] > 4'd8)))
-                          | ((packet_type == TYPE_CONTROL) & rx_data[0] & ~tables_valid);
+                             & ((rx_data[3:0] == 4'd0) | (rx_data[3:0] > 4'd8) | ratio_floor_bad))
+                          | ((packet_type == TYPE_CONTROL) & rx_data[0] & ~tables_valid)
+                          | seed_index_bad;
 
     assign body_complete = rx_last & body_last_expected & ~body_field_bad;
 
@@ -257,12 +287,12 @@ module config_decoder (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            thr_coarse <= 8'd128;
-            thr_timing <= 8'd48;
-            thr_freq <= 8'd48;
+            thr_coarse <= 8'd192;
+            thr_timing <= 8'd20;
+            thr_freq <= 8'd20;
             backoff <= 2'd2;
             plateau_min <= 4'd8;
-            energy_floor <= 16'd64;
+            energy_floor <= 16'd90;
             max_age <= 8'd4;
             slot_shift <= 4'd10;
             data_symbols <= 4'd4;
@@ -486,7 +516,7 @@ module config_decoder (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             seed_valid <= 1'b0;
-            seed_index <= 8'd0;
+            seed_index <= {INDEX_BITS{1'b0}};
             seed_entry <= 64'd0;
         end else begin
             if (seed_ready) begin
@@ -494,7 +524,7 @@ module config_decoder (
             end
             if (rx_take && state == STATE_BODY && packet_type == TYPE_SEED && !body_early && !body_missing_last) begin
                 case (seed_phase)
-                    2'd0: seed_index <= rx_data[7:0];
+                    2'd0: seed_index <= rx_data[INDEX_BITS-1:0];
                     2'd1: seed_entry[63:32] <= rx_data;
                     default: begin
                         seed_entry[31:0] <= rx_data;
@@ -600,9 +630,10 @@ module config_decoder (
         end
     end
 
-    // revision: each bit from a tie cell, so that a new value is a change of metal only
+    // revision and capability: each bit from a tie cell, so that a new value is a change of metal only
     localparam [7:0] REVISION = `MUSKIE_REVISION;
     wire [7:0] revision;
+    wire       capability;
 
     genvar revision_index;
     generate
@@ -614,6 +645,12 @@ module config_decoder (
             );
         end
     endgenerate
+
+    revision_bit #(
+        .VALUE(CAPABILITY)
+    ) u_capability_bit (
+        .bit_out(capability)
+    );
 
     // status report
     assign cfg_rep_len = 3'd4;
@@ -642,7 +679,7 @@ module config_decoder (
             cfg_rep_words <= 128'd0;
         end else begin
             cfg_rep_words <= {32'h84000003,
-                              search_enable, drained, reference1_valid, reference2_valid, pilot_valid, 3'd0, revision,
+                              search_enable, drained, reference1_valid, reference2_valid, pilot_valid, 2'd0, capability, revision,
                               rejected_packets,
                               dropped_reports, dropped_symbols,
                               rejected_searches, evictions};

@@ -1,8 +1,13 @@
 // MUSKIE-SYNC: LDACS air-to-air burst synchronization receiver.
 // Samples of 16 streams enter on the west, are searched for bursts, and leave
 // equalized on the east. The host link on the north configures the block and
-// takes the slot reports.
+// takes the slot reports. MUSKIE_SLOTS_32 builds the derivative muskie_sync_512,
+// with 32 slots a frame and a 512-entry slot map, on the same ports.
+`ifdef MUSKIE_SLOTS_32
+module muskie_sync_512 (
+`else
 module muskie_sync (
+`endif
     input  wire        core_clk,
     input  wire        core_rst_n,
     input  wire        host_clk,
@@ -35,6 +40,12 @@ module muskie_sync (
 );
 
     localparam LANES = 4;
+`ifdef MUSKIE_SLOTS_32
+    localparam SLOT_BITS = 5;
+`else
+    localparam SLOT_BITS = 4;
+`endif
+    localparam INDEX_BITS = SLOT_BITS + 4;
 
     // resets
     wire rst_n;
@@ -364,7 +375,7 @@ module muskie_sync (
     // slot map, reports and configuration
     wire         seed_valid;
     wire         seed_ready;
-    wire [7:0]   seed_index;
+    wire [INDEX_BITS-1:0] seed_index;
     wire [63:0]  seed_entry;
     wire         cfg_rep_valid;
     wire         cfg_rep_ready;

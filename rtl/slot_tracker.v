@@ -1,8 +1,10 @@
-// Slot tracker: keeps the slot map (one 256x64 RAM entry per stream and slot) and
-// publishes the host reports. After a core reset the map is swept invalid; then
-// acquisitions, frame ageing and seeds are carried out one at a time in the order they
-// arrived. The report arbiter takes whole reports from the tracker, the search and the
-// decoder, oldest first, and writes each to the tx FIFO only if all of it fits.
+// Slot tracker: keeps the slot map (one RAM entry per stream and slot) and publishes the host
+// reports. After a core reset the map is swept invalid; then acquisitions, frame ageing and seeds
+// are carried out one at a time in the order they arrived. An ageing pass reads one entry while it
+// writes back the one before, two cycles an entry, and never waits for its evicted reports. The
+// report arbiter takes whole reports from the tracker, the search and the decoder, oldest first.
+// An acquired report may wait up to 64 cycles for room in the tx FIFO; any other report is written
+// whole or dropped at once.
 module slot_tracker (
     input  wire         clk,
     input  wire         rst_n,
@@ -22,7 +24,11 @@ module slot_tracker (
     input  wire [7:0]   max_age,
     input  wire         seed_valid,
     output reg          seed_ready,
+`ifdef MUSKIE_SLOTS_32
+    input  wire [8:0]   seed_index,
+`else
     input  wire [7:0]   seed_index,
+`endif
     input  wire [63:0]  seed_entry,
     input  wire         cfg_rep_valid,
     output wire         cfg_rep_ready,
@@ -38,6 +44,18 @@ module slot_tracker (
     output reg          entry_evicted
 );
 
+    // slots a frame, slot-map index {stream, slot}, and the longest report (the acquired one)
+`ifdef MUSKIE_SLOTS_32
+    localparam [4:0] SLOT_BITS = 5'd5;
+    localparam [2:0] REPORT_WORDS = 3'd5;
+`else
+    localparam [4:0] SLOT_BITS = 5'd4;
+    localparam [2:0] REPORT_WORDS = 3'd4;
+`endif
+    localparam INDEX_BITS = SLOT_BITS + 4;
+    localparam ENTRIES = 1 << INDEX_BITS;
+    localparam REPORT_BITS = 32 * REPORT_WORDS;
+
     localparam [1:0] KIND_ACQUISITION = 2'd0;
     localparam [1:0] KIND_AGEING = 2'd1;
     localparam [1:0] KIND_SEED = 2'd2;
@@ -52,17 +70,15 @@ module slot_tracker (
     localparam [3:0] STATE_REPORT = 4'd7;
     localparam [3:0] STATE_SEED = 4'd8;
     localparam [3:0] STATE_AGE_READ = 4'd9;
-    localparam [3:0] STATE_AGE_WAIT1 = 4'd10;
-    localparam [3:0] STATE_AGE_WAIT2 = 4'd11;
-    localparam [3:0] STATE_AGE_UPDATE = 4'd12;
+    localparam [3:0] STATE_AGE_WRITE = 4'd10;
 
     // RAM, every input from a register
-    reg         ram_enable;
-    reg         ram_write;
-    reg  [7:0]  ram_address;
-    reg  [63:0] ram_write_data;
-    wire [63:0] ram_read_port;
-    reg  [63:0] ram_read_data;
+    reg                   ram_enable;
+    reg                   ram_write;
+    reg  [INDEX_BITS-1:0] ram_address;
+    reg  [63:0]           ram_write_data;
+    wire [63:0]           ram_read_port;
+    reg  [63:0]           ram_read_data;
 
     slot_ram u_ram (
         .clk(clk),
@@ -73,8 +89,9 @@ module slot_tracker (
         .rd_data(ram_read_port)
     );
 
-    // The RAM output changes only at the edge that ends a read (A_REN is low on writes), and
-    // every read leaves from ACQ_READ or AGE_READ, so the capture opens in the WAIT2 states alone.
+    // Nothing may sit between the RAM output and this register: the 512x64 macro's clock to
+    // output takes most of the cycle at the slow corner. The RAM output changes only at the edge
+    // that ends a read (A_REN is low on writes), so the capture opens only in the cycle after it.
     wire ram_read_clk;
     wire ram_read_load;
 
@@ -103,7 +120,7 @@ module slot_tracker (
     reg         count_bit_previous;
     reg         ageing_waiting;
 
-    assign frame_bit_index = {1'b0, slot_shift} + 5'd4;
+    assign frame_bit_index = {1'b0, slot_shift} + SLOT_BITS;
     assign frame_mask = ~(24'hffffff << frame_bit_index);
     assign frame_end = (stream0_count[0] != count_bit_previous) && ((stream0_count & frame_mask) == 24'd0);
 
@@ -217,35 +234,46 @@ module slot_tracker (
     end
 
     // slot-map operations
-    reg  [3:0]  state;
-    reg  [3:0]  return_state;
-    reg  [7:0]  sweep_address;
-    reg  [7:0]  age_index;
-    reg  [3:0]  op_stream;
-    reg  [23:0] op_timing;
-    reg  [15:0] op_frac;
-    reg  [2:0]  op_int;
-    reg  [15:0] op_score;
-    reg  [3:0]  op_slot;
-    reg  [23:0] predicted_timing;
-    reg         track_report_valid;
-    reg  [2:0]  track_report_len;
-    reg [127:0] track_report_words;
-    wire        track_report_taken;
-    wire [3:0]  head_slot;
-    wire [23:0] head_timing;
-    wire        old_valid;
-    wire [23:0] old_timing;
-    wire [7:0]  old_age;
-    wire [3:0]  old_count;
-    wire [23:0] drift_full;
-    reg  [15:0] drift;
-    wire [7:0]  aged;
-    wire        evict;
-    wire [3:0]  new_count;
+    reg  [3:0]             state;
+    reg  [INDEX_BITS-1:0]  sweep_address;
+    reg  [INDEX_BITS:0]    age_index;
+    reg                    age_read_pending;
+    reg                    age_write_pending;
+    reg  [3:0]             op_stream;
+    reg  [23:0]            op_timing;
+    reg  [15:0]            op_frac;
+    reg  [2:0]             op_int;
+    reg  [15:0]            op_score;
+    reg  [SLOT_BITS-1:0]   op_slot;
+    reg  [23:0]            predicted_timing;
+    reg                    track_report_valid;
+    reg                    track_report_acquired;
+    reg  [2:0]             track_report_len;
+    reg  [REPORT_BITS-1:0] track_report_words;
+    wire                   track_report_taken;
+    wire [SLOT_BITS-1:0]   head_slot;
+    wire [23:0]            head_timing;
+    wire [INDEX_BITS-1:0]  age_write_index;
+    wire                   old_valid;
+    wire [23:0]            old_timing;
+    wire [7:0]             old_age;
+    wire [3:0]             old_count;
+    wire [23:0]            drift_full;
+    reg  [15:0]            drift;
+    wire [7:0]             aged;
+    wire                   evict;
+    wire [3:0]             new_count;
+    wire                   age_read;
+    wire                   age_write;
+    wire                   age_entry_valid;
+    wire                   age_evict;
 
     assign head_timing = acq_head[58:35];
-    assign head_slot = head_timing[{1'b0, slot_shift} +: 4];
+    assign head_slot = head_timing[{1'b0, slot_shift} +: SLOT_BITS];
+
+    // The pass reads entry i in its (2i)th cycle and writes it back in the (2i+3)th, by which
+    // time age_index has counted two steps past it.
+    assign age_write_index = age_index[INDEX_BITS-1:0] - {{(INDEX_BITS - 2){1'b0}}, 2'd2};
 
     assign old_valid = ram_read_data[63];
     assign old_timing = ram_read_data[54:31];
@@ -253,7 +281,14 @@ module slot_tracker (
     assign old_count = ram_read_data[3:0];
     assign new_count = (old_count == 4'd15) ? 4'd15 : old_count + 4'd1;
     assign aged = (old_age == 8'd255) ? 8'd255 : old_age + 8'd1;
-    assign evict = aged > max_age;
+    // aged > max_age, taken from the age before the increment so that the report gate's enable
+    // does not wait for the adder
+    assign evict = (old_age >= max_age) & (max_age != 8'hff);
+    // age_write stands for the case default below: AGE_WRITE and the unused codes 11 to 15
+    assign age_read = (state == STATE_AGE_READ);
+    assign age_write = (state > STATE_AGE_READ);
+    assign age_entry_valid = age_write & age_write_pending & old_valid;
+    assign age_evict = age_entry_valid & evict;
 
     // drift saturated to 16 bits
     assign drift_full = op_timing - predicted_timing;
@@ -268,14 +303,54 @@ module slot_tracker (
         end
     end
 
+    // entry bits 62:55 and the reports, which differ between the products
+    wire [7:0]             op_tag;
+    wire [REPORT_BITS-1:0] acquired_refresh_words;
+    wire [REPORT_BITS-1:0] acquired_insert_words;
+    wire [REPORT_BITS-1:0] evicted_words;
+
+`ifdef MUSKIE_SLOTS_32
+    assign op_tag = {3'd0, op_slot};
+    assign acquired_refresh_words = {32'h81000004,
+                                     op_stream, op_slot[3:0], op_timing,
+                                     op_frac, op_int, 1'b0, new_count, old_age,
+                                     drift, op_score,
+                                     27'd0, op_slot};
+    assign acquired_insert_words = {32'h81000004,
+                                    op_stream, op_slot[3:0], op_timing,
+                                    op_frac, op_int, 1'b1, 4'd0, 8'd0,
+                                    16'd0, op_score,
+                                    27'd0, op_slot};
+    assign evicted_words = {32'h83000002,
+                            age_write_index[8:5], ram_read_data[58:31],
+                            15'd0, ram_read_data[59:55], old_count, aged,
+                            64'd0};
+`else
+    assign op_tag = {op_stream, op_slot};
+    assign acquired_refresh_words = {32'h81000003,
+                                     op_stream, op_slot, op_timing,
+                                     op_frac, op_int, 1'b0, new_count, old_age,
+                                     drift, op_score};
+    assign acquired_insert_words = {32'h81000003,
+                                    op_stream, op_slot, op_timing,
+                                    op_frac, op_int, 1'b1, 4'd0, 8'd0,
+                                    16'd0, op_score};
+    assign evicted_words = {32'h83000002,
+                            ram_read_data[62:31],
+                            20'd0, old_count, aged,
+                            32'd0};
+`endif
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= STATE_SWEEP;
-            return_state <= STATE_IDLE;
             sweep_done <= 1'b0;
             ram_enable <= 1'b0;
             ram_write <= 1'b0;
+            age_read_pending <= 1'b0;
+            age_write_pending <= 1'b0;
             track_report_valid <= 1'b0;
+            track_report_acquired <= 1'b0;
             track_report_len <= 3'd0;
             seed_ready <= 1'b0;
             entry_evicted <= 1'b0;
@@ -288,17 +363,24 @@ module slot_tracker (
             entry_evicted <= 1'b0;
             acq_pop <= 1'b0;
             order_pop <= 1'b0;
+            if (track_report_taken) begin
+                track_report_valid <= 1'b0;
+            end
             case (state)
                 STATE_SWEEP: begin
                     ram_enable <= 1'b1;
                     ram_write <= 1'b1;
-                    if (sweep_address == 8'd255) begin
+                    if (sweep_address == ENTRIES - 1) begin
                         state <= STATE_IDLE;
                     end
                 end
                 STATE_IDLE: begin
                     sweep_done <= 1'b1;
-                    if (!order_empty && !order_pop) begin
+                    age_read_pending <= 1'b0;
+                    age_write_pending <= 1'b0;
+                    // An acquisition needs the report register, which the last evicted report
+                    // of a pass may still hold.
+                    if (!order_empty && !order_pop && !track_report_valid) begin
                         order_pop <= 1'b1;
                         case (order_head)
                             KIND_ACQUISITION: begin
@@ -331,14 +413,13 @@ module slot_tracker (
                     ram_enable <= 1'b1;
                     ram_write <= 1'b1;
                     track_report_valid <= 1'b1;
-                    track_report_len <= 3'd4;
-                    return_state <= STATE_IDLE;
+                    track_report_acquired <= 1'b1;
+                    track_report_len <= REPORT_WORDS;
                     state <= STATE_REPORT;
                 end
                 STATE_REPORT: begin
                     if (track_report_taken) begin
-                        track_report_valid <= 1'b0;
-                        state <= return_state;
+                        state <= STATE_IDLE;
                     end
                 end
                 STATE_SEED: begin
@@ -347,35 +428,35 @@ module slot_tracker (
                     seed_ready <= 1'b1;
                     state <= STATE_IDLE;
                 end
+
+                // ageing pass: reads and captures in this state, write-backs in the next
                 STATE_AGE_READ: begin
-                    ram_enable <= 1'b1;
-                    state <= STATE_AGE_WAIT1;
-                end
-                STATE_AGE_WAIT1: begin
-                    state <= STATE_AGE_WAIT2;
-                end
-                STATE_AGE_WAIT2: begin
-                    state <= STATE_AGE_UPDATE;
+                    if (!age_index[INDEX_BITS]) begin
+                        ram_enable <= 1'b1;
+                    end
+                    age_read_pending <= ~age_index[INDEX_BITS];
+                    age_write_pending <= age_read_pending;
+                    state <= STATE_AGE_WRITE;
                 end
                 default: begin
-                    if (age_index == 8'd255) begin
-                        return_state <= STATE_IDLE;
-                    end else begin
-                        return_state <= STATE_AGE_READ;
-                    end
-                    if (old_valid) begin
+                    if (age_entry_valid) begin
                         ram_enable <= 1'b1;
                         ram_write <= 1'b1;
                     end
-                    if (old_valid && evict) begin
+                    // An eviction that finds the report register still full is dropped
+                    // (drop_flags), so the pass never waits.
+                    if (age_evict) begin
                         entry_evicted <= 1'b1;
-                        track_report_valid <= 1'b1;
-                        track_report_len <= 3'd3;
-                        state <= STATE_REPORT;
-                    end else if (age_index == 8'd255) begin
-                        state <= STATE_IDLE;
-                    end else begin
+                        if (!track_report_valid) begin
+                            track_report_valid <= 1'b1;
+                            track_report_acquired <= 1'b0;
+                            track_report_len <= 3'd3;
+                        end
+                    end
+                    if (age_read_pending) begin
                         state <= STATE_AGE_READ;
+                    end else begin
+                        state <= STATE_IDLE;
                     end
                 end
             endcase
@@ -383,9 +464,7 @@ module slot_tracker (
     end
 
     // load conditions of the gated banks
-    // age_update stands for the case default above: AGE_UPDATE and the unused codes 13 to 15.
     wire idle_take;
-    wire age_update;
     wire sweep_load;
     wire age_index_load;
     wire op_load;
@@ -394,18 +473,19 @@ module slot_tracker (
     wire ram_write_data_load;
     wire track_report_load;
 
-    assign idle_take = (state == STATE_IDLE) & ~order_empty & ~order_pop;
-    assign age_update = (state > STATE_AGE_WAIT2);
+    assign idle_take = (state == STATE_IDLE) & ~order_empty & ~order_pop & ~track_report_valid;
     assign sweep_load = (state == STATE_SWEEP);
-    assign age_index_load = (idle_take & (order_head == KIND_AGEING)) | age_update;
+    assign age_index_load = (idle_take & (order_head == KIND_AGEING)) | age_read;
     assign op_load = idle_take & (order_head == KIND_ACQUISITION);
     assign predict_load = (state == STATE_ACQ_PREDICT);
     assign ram_address_load = (state == STATE_SWEEP) | (state == STATE_ACQ_READ) | (state == STATE_ACQ_WRITE)
-                            | (state == STATE_SEED) | (state == STATE_AGE_READ) | (age_update & old_valid);
+                            | (state == STATE_SEED) | (age_read & ~age_index[INDEX_BITS])
+                            | age_entry_valid;
     assign ram_write_data_load = (state == STATE_SWEEP) | (state == STATE_ACQ_WRITE) | (state == STATE_SEED)
-                               | (age_update & old_valid);
-    assign track_report_load = (state == STATE_ACQ_WRITE) | (age_update & old_valid & evict);
-    assign ram_read_load = (state == STATE_ACQ_WAIT2) | (state == STATE_AGE_WAIT2);
+                               | age_entry_valid;
+    assign track_report_load = (state == STATE_ACQ_WRITE)
+                             | (age_evict & ~track_report_valid);
+    assign ram_read_load = (state == STATE_ACQ_WAIT2) | (age_read & age_read_pending);
 
     // clock gates
     wire sweep_clk;
@@ -468,19 +548,21 @@ module slot_tracker (
     // sweep and ageing counters
     always @(posedge sweep_clk or negedge rst_n) begin
         if (!rst_n) begin
-            sweep_address <= 8'd0;
+            sweep_address <= {INDEX_BITS{1'b0}};
         end else begin
-            sweep_address <= sweep_address + 8'd1;
+            sweep_address <= sweep_address + 1'b1;
         end
     end
 
+    // The top bit of age_index marks every read issued. The count goes on through the pass's last
+    // read cycle, so that age_write_index stays two behind it.
     always @(posedge age_index_clk or negedge rst_n) begin
         if (!rst_n) begin
-            age_index <= 8'd0;
-        end else if (age_update) begin
-            age_index <= age_index + 8'd1;
+            age_index <= {(INDEX_BITS + 1){1'b0}};
+        end else if (age_read) begin
+            age_index <= age_index + 1'b1;
         end else begin
-            age_index <= 8'd0;
+            age_index <= {(INDEX_BITS + 1){1'b0}};
         end
     end
 
@@ -492,7 +574,7 @@ module slot_tracker (
             op_frac <= 16'd0;
             op_int <= 3'd0;
             op_score <= 16'd0;
-            op_slot <= 4'd0;
+            op_slot <= {SLOT_BITS{1'b0}};
         end else begin
             op_stream <= acq_head[62:59];
             op_timing <= head_timing;
@@ -514,15 +596,17 @@ module slot_tracker (
     // RAM address and write data
     always @(posedge ram_address_clk or negedge rst_n) begin
         if (!rst_n) begin
-            ram_address <= 8'd0;
+            ram_address <= {INDEX_BITS{1'b0}};
         end else if (state == STATE_SWEEP) begin
             ram_address <= sweep_address;
         end else if (state == STATE_SEED) begin
             ram_address <= seed_index;
         end else if (state == STATE_ACQ_READ || state == STATE_ACQ_WRITE) begin
             ram_address <= {op_stream, op_slot};
+        end else if (age_read) begin
+            ram_address <= age_index[INDEX_BITS-1:0];
         end else begin
-            ram_address <= age_index;
+            ram_address <= age_write_index;
         end
     end
 
@@ -535,9 +619,9 @@ module slot_tracker (
             ram_write_data <= seed_entry;
         end else if (state == STATE_ACQ_WRITE) begin
             if (old_valid) begin
-                ram_write_data <= {1'b1, op_stream, op_slot, op_timing, op_frac, op_int, 8'd0, new_count};
+                ram_write_data <= {1'b1, op_tag, op_timing, op_frac, op_int, 8'd0, new_count};
             end else begin
-                ram_write_data <= {1'b1, op_stream, op_slot, op_timing, op_frac, op_int, 8'd0, 4'd0};
+                ram_write_data <= {1'b1, op_tag, op_timing, op_frac, op_int, 8'd0, 4'd0};
             end
         end else begin
             ram_write_data <= {~evict, ram_read_data[62:12], aged, old_count};
@@ -547,67 +631,77 @@ module slot_tracker (
     // tracker report: acquired or evicted
     always @(posedge track_report_clk or negedge rst_n) begin
         if (!rst_n) begin
-            track_report_words <= 128'd0;
+            track_report_words <= {REPORT_BITS{1'b0}};
         end else if (state == STATE_ACQ_WRITE) begin
             if (old_valid) begin
-                track_report_words <= {32'h81000003,
-                                       op_stream, op_slot, op_timing,
-                                       op_frac, op_int, 1'b0, new_count, old_age,
-                                       drift, op_score};
+                track_report_words <= acquired_refresh_words;
             end else begin
-                track_report_words <= {32'h81000003,
-                                       op_stream, op_slot, op_timing,
-                                       op_frac, op_int, 1'b1, 4'd0, 8'd0,
-                                       16'd0, op_score};
+                track_report_words <= acquired_insert_words;
             end
         end else begin
-            track_report_words <= {32'h83000002,
-                                   ram_read_data[62:31],
-                                   20'd0, old_count, aged,
-                                   32'd0};
+            track_report_words <= evicted_words;
         end
     end
 
     // report arbiter: tracker, search, decoder; oldest first, ties in that order
-    reg         reject_valid;
-    reg  [31:0] reject_word;
-    reg  [3:0]  wait_track;
-    reg  [3:0]  wait_reject;
-    reg  [3:0]  wait_config;
-    reg         sending;
-    reg  [2:0]  send_count;
-    reg  [95:0] send_rest;
-    reg         send_lost;
-    reg         choose_track;
-    reg         choose_reject;
-    reg         choose_config;
-    reg  [2:0]  chosen_len;
-    reg [127:0] chosen_words;
-    wire        any_pending;
-    wire        deciding;
-    wire        chosen_fits;
-    wire        lost_now;
+    reg                      reject_valid;
+    reg  [31:0]              reject_word;
+    reg  [3:0]               wait_track;
+    reg  [3:0]               wait_reject;
+    reg  [3:0]               wait_config;
+    reg  [6:0]               hold_count;
+    reg                      sending;
+    reg  [2:0]               send_count;
+    reg  [REPORT_BITS-33:0]  send_rest;
+    reg                      send_lost;
+    reg                      choose_track;
+    reg                      choose_reject;
+    reg                      choose_config;
+    reg  [2:0]               chosen_len;
+    reg  [REPORT_BITS-1:0]   chosen_words;
+    wire [REPORT_BITS-1:0]   reject_words;
+    wire [REPORT_BITS-1:0]   config_words;
+    wire                     any_pending;
+    wire                     deciding;
+    wire                     chosen_fits;
+    wire                     chosen_waits;
+    wire                     lost_now;
 
     // A status report is seen one cycle late, like a rejected search that is registered
     // first, so that two arriving together keep their priority.
     reg  config_seen;
     wire config_pending;
 
+`ifdef MUSKIE_SLOTS_32
+    assign reject_words = {32'h82000001, reject_word, 96'd0};
+    assign config_words = {cfg_rep_words, 32'd0};
+`else
+    assign reject_words = {32'h82000001, reject_word, 64'd0};
+    assign config_words = cfg_rep_words;
+`endif
+
     assign config_pending = cfg_rep_valid & config_seen;
     assign any_pending = track_report_valid | reject_valid | config_pending;
     assign deciding = ~sending & any_pending;
-    assign track_report_taken = deciding & choose_track;
-    assign cfg_rep_ready = deciding & choose_config;
     assign chosen_fits = (tx_free >= {2'd0, chosen_len});
     assign lost_now = sending & ~tx_ready;
 
-    // A report also counts as dropped when the link closed while it was being written.
-    wire drop_event;
+    // An acquired report that does not fit keeps the arbiter until it fits, for 64 cycles at most
+    // (hold_count bit 6), and is dropped then. Nothing else is chosen meanwhile: a report that
+    // arrives later has waited less, and the tracker wins a tie.
+    assign chosen_waits = choose_track & track_report_acquired & ~hold_count[6];
+    assign track_report_taken = deciding & choose_track & (chosen_fits | ~chosen_waits);
+    assign cfg_rep_ready = deciding & choose_config;
 
-    assign drop_event = (acq_valid & acq_queue_full)
-                      | (rej_valid & reject_valid & ~(deciding & choose_reject))
-                      | (deciding & ~chosen_fits)
-                      | (sending & (send_count == 3'd1) & (send_lost | lost_now));
+    // Drops are registered here and counted out one pulse a cycle, because up to four can
+    // happen in one cycle: an acquisition on a full queue, a rejected search on a full
+    // register, a report decided without room or cut by a closed link, and an eviction on a
+    // full report register.
+    reg  [3:0] drop_flags;
+    reg  [2:0] drop_backlog;
+    wire [3:0] drop_total;
+
+    assign drop_total = {1'b0, drop_backlog} + drop_flags[0] + drop_flags[1] + drop_flags[2] + drop_flags[3];
 
     always @(*) begin
         choose_track = 1'b0;
@@ -627,10 +721,10 @@ module slot_tracker (
             chosen_words = track_report_words;
         end else if (choose_reject) begin
             chosen_len = 3'd2;
-            chosen_words = {32'h82000001, reject_word, 64'd0};
+            chosen_words = reject_words;
         end else begin
             chosen_len = cfg_rep_len;
-            chosen_words = cfg_rep_words;
+            chosen_words = config_words;
         end
     end
 
@@ -667,14 +761,14 @@ module slot_tracker (
 
     always @(posedge send_clk or negedge rst_n) begin
         if (!rst_n) begin
-            send_rest <= 96'd0;
+            send_rest <= {(REPORT_BITS - 32){1'b0}};
             tx_data <= 32'd0;
         end else if (deciding) begin
-            send_rest <= chosen_words[95:0];
-            tx_data <= chosen_words[127:96];
+            send_rest <= chosen_words[REPORT_BITS-33:0];
+            tx_data <= chosen_words[REPORT_BITS-1 -: 32];
         end else begin
-            send_rest <= {send_rest[63:0], 32'd0};
-            tx_data <= send_rest[95:64];
+            send_rest <= {send_rest[REPORT_BITS-65:0], 32'd0};
+            tx_data <= send_rest[REPORT_BITS-33 -: 32];
         end
     end
 
@@ -684,18 +778,30 @@ module slot_tracker (
             wait_track <= 4'd0;
             wait_reject <= 4'd0;
             wait_config <= 4'd0;
+            hold_count <= 7'd0;
             sending <= 1'b0;
             send_count <= 3'd0;
             send_lost <= 1'b0;
             tx_valid <= 1'b0;
             tx_last <= 1'b0;
+            drop_flags <= 4'd0;
+            drop_backlog <= 3'd0;
             report_dropped <= 1'b0;
             config_seen <= 1'b0;
         end else begin
-            report_dropped <= drop_event;
+            // dropped reports
+            drop_flags <= {age_evict & track_report_valid,
+                           (deciding & ~chosen_fits & ~chosen_waits)
+                           | (sending & (send_count == 3'd1) & (send_lost | lost_now)),
+                           rej_valid & reject_valid & ~(deciding & choose_reject),
+                           acq_valid & acq_queue_full};
+            report_dropped <= (drop_total != 4'd0);
+            if (drop_total != 4'd0) begin
+                drop_backlog <= drop_total[2:0] - 3'd1;
+            end
 
             // waiting times
-            if (!track_report_valid || (deciding && choose_track)) begin
+            if (!track_report_valid || track_report_taken) begin
                 wait_track <= 4'd0;
             end else if (wait_track != 4'd15) begin
                 wait_track <= wait_track + 4'd1;
@@ -711,6 +817,11 @@ module slot_tracker (
             end else if (wait_config != 4'd15) begin
                 wait_config <= wait_config + 4'd1;
             end
+            if (deciding && !chosen_fits && chosen_waits) begin
+                hold_count <= hold_count + 7'd1;
+            end else begin
+                hold_count <= 7'd0;
+            end
 
             // rejected searches
             if (reject_load) begin
@@ -719,7 +830,7 @@ module slot_tracker (
                 reject_valid <= 1'b0;
             end
 
-            // publish whole or drop
+            // publish whole, or drop, or wait for room
             if (deciding) begin
                 if (chosen_fits) begin
                     sending <= 1'b1;

@@ -1,6 +1,15 @@
 `timescale 1ns/1ps
-// config_decoder against the model's cases in tests/cases/control/decoder_*
+// config_decoder against the model's cases in tests/cases/control/decoder_* (control_512/ with
+// MUSKIE_SLOTS_32)
 module control_decoder_tb;
+
+`ifdef MUSKIE_SLOTS_32
+    localparam INDEX_BITS = 9;
+    localparam CASES = "tests/cases/control_512/";
+`else
+    localparam INDEX_BITS = 8;
+    localparam CASES = "tests/cases/control/";
+`endif
 
     reg clk = 1'b0;
     reg rst_n = 1'b0;
@@ -30,7 +39,7 @@ module control_decoder_tb;
     wire [9:0]   ref_tap;
     wire         seed_valid;
     reg          seed_ready = 1'b0;
-    wire [7:0]   seed_index;
+    wire [INDEX_BITS-1:0] seed_index;
     wire [63:0]  seed_entry;
     wire         cfg_rep_valid;
     reg          cfg_rep_ready = 1'b0;
@@ -82,7 +91,7 @@ module control_decoder_tb;
     integer seed_file;
     integer status_file;
     integer scan_count;
-    reg [7:0]   expected_index;
+    reg [INDEX_BITS-1:0] expected_index;
     reg [63:0]  expected_entry;
     reg [31:0]  expected_word [0:3];
 
@@ -181,10 +190,10 @@ module control_decoder_tb;
     endtask
 
     initial begin
-        word_file = $fopen("tests/cases/control/decoder_words.txt", "r");
-        check_file = $fopen("tests/cases/control/decoder_checks.txt", "r");
-        seed_file = $fopen("tests/cases/control/decoder_seeds.txt", "r");
-        status_file = $fopen("tests/cases/control/decoder_status.txt", "r");
+        word_file = $fopen({CASES, "decoder_words.txt"}, "r");
+        check_file = $fopen({CASES, "decoder_checks.txt"}, "r");
+        seed_file = $fopen({CASES, "decoder_seeds.txt"}, "r");
+        status_file = $fopen({CASES, "decoder_status.txt"}, "r");
         if (word_file == 0 || check_file == 0 || seed_file == 0 || status_file == 0) begin
             $display("FAIL case files missing");
             $finish;
@@ -194,6 +203,10 @@ module control_decoder_tb;
         repeat (2) @(posedge clk);
         read_check;
         line_number = 0;
+        if (next_check == 0) begin
+            compare_state;
+            read_check;
+        end
         while ($fscanf(word_file, "%h %h %h %h %h\n", line_pulses, line_drained, line_present, line_last, line_word) == 5) begin
             gap = $random & 3;
             repeat (gap) @(posedge clk);
@@ -221,7 +234,7 @@ module control_decoder_tb;
         end
 
         // reference tables through the read port
-        word_file = $fopen("tests/cases/control/decoder_tables.txt", "r");
+        word_file = $fopen({CASES, "decoder_tables.txt"}, "r");
         for (index = 0; index < 64; index = index + 1) begin
             scan_count = $fscanf(word_file, "%h %h\n", e_tap1, e_tap2);
             @(negedge clk);
@@ -241,6 +254,21 @@ module control_decoder_tb;
         end
         if (!dut.reference1_valid || !dut.reference2_valid) begin
             $display("NOTE a reference table ended invalid, its taps were not compared");
+        end
+
+        // every output again after a core reset
+        check_file = $fopen({CASES, "decoder_reset.txt"}, "r");
+        read_check;
+        if (next_check < 0) begin
+            $display("FAIL no state after the core reset in decoder_reset.txt");
+            errors = errors + 1;
+        end else begin
+            @(negedge clk);
+            rst_n = 1'b0;
+            repeat (2) @(posedge clk);
+            #1 rst_n = 1'b1;
+            repeat (2) @(posedge clk);
+            compare_state;
         end
 
         if (checks_done < 100) begin

@@ -1,10 +1,15 @@
 #!/bin/sh
 # Clock gates of the control units. "sh tests/unit/gates_control_run.sh bad" runs the bench on a
 # copy of the RTL with tests/cases/gates_control_bad.patch applied and passes only if it fails there.
+# SLOTS=32 runs it on the derivative muskie_sync_512 (MUSKIE_SLOTS_32).
 set -u
 cd "$(dirname "$0")/../.."
 
-build=build/control/gates
+case "${SLOTS:-16}" in
+    16) build=build/control/gates; slots_define=""; slot_ram=RM_IHPSG13_1P_256x64_c2_bm_bist ;;
+    32) build=build/control/gates_512; slots_define="-DMUSKIE_SLOTS_32"; slot_ram=RM_IHPSG13_1P_512x64_c2_bm_bist ;;
+    *) echo "gates_control: FAIL, SLOTS must be 16 or 32"; exit 1 ;;
+esac
 mkdir -p "$build"
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -20,11 +25,11 @@ fi
 run_bench() {
     rtl=$1
     log=$2
-    if ! iverilog -g2005 -gno-specify -DFUNCTIONAL -o "$build/gates_control_tb.vvp" tests/unit/gates_control_tb.v \
+    if ! iverilog -g2005 -gno-specify -DFUNCTIONAL $slots_define -o "$build/gates_control_tb.vvp" tests/unit/gates_control_tb.v \
         "$rtl/slot_tracker.v" "$rtl/slot_ram.v" "$rtl/config_decoder.v" "$rtl/revision_bit.v" \
         "$rtl/host_link.v" "$rtl/async_fifo.v" "$rtl/sync_cell.v" "$rtl/reset_sync.v" "$rtl/clock_gate.v" \
         "$build/clock_gate_cell.v" "$build/tie_cells.v" "$cells/sg13g2_udp.v" \
-        "$srams/RM_IHPSG13_1P_256x64_c2_bm_bist.v" "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+        "$srams/$slot_ram.v" "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
         > "$log" 2>&1; then
         echo "gates_control_tb: FAIL, does not compile" >> "$log"
         return 1

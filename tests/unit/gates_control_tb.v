@@ -65,7 +65,11 @@ module gates_control_tb;
     wire [9:0]   ref_tap;
     wire         seed_valid;
     wire         seed_ready;
+`ifdef MUSKIE_SLOTS_32
+    wire [8:0]   seed_index;
+`else
     wire [7:0]   seed_index;
+`endif
     wire [63:0]  seed_entry;
     wire         cfg_rep_valid;
     wire         cfg_rep_ready;
@@ -412,9 +416,9 @@ module gates_control_tb;
         symbol_dropped <= 1'b0;
         wait_quiet;
 
-        // frame end of stream 0: the ageing pass evicts the entries written above
+        // frame end of stream 0 on both products: the ageing pass evicts the entries written above
         @(posedge core_clk);
-        stream0_count <= 24'd16;
+        stream0_count <= 24'd32;
         wait_quiet;
 
         phase = PHASE_IDLE;
