@@ -54,7 +54,7 @@ export REPORTS
 stamp = sha256sum $(filter-out FORCE,$^) > $@.next && \
 	if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
 
-.PHONY: layer-density pin-table congestion-maps all synth floorplan power-sources check-power-sources check-power-sources-bad place path-classes gate-latency-case ram-latency-case gate-latency-bad congestion picture routed_picture cts route gds signoff signoff-release decks power-corners views ci-flow equivalence early check-floorplan check-floorplan-bad unit unit-control bench-run unit-revision-bad bench-revision-bad revision-bad queue-full-bad function ci ci-function ci-unit ci-layout ci-views clean FORCE
+.PHONY: layer-density pin-table congestion-maps all synth floorplan power-sources check-power-sources check-power-sources-bad place path-classes gate-latency-case ram-latency-case gate-latency-bad congestion picture routed_picture cts route gds signoff signoff-release decks power-corners views ci-flow equivalence early check-floorplan check-floorplan-bad unit unit-control bench-run unit-revision-bad bench-revision-bad revision-bad queue-full-bad ageing-pass-bad function ci ci-function ci-unit ci-layout ci-views clean FORCE
 FORCE:
 
 all: place picture
@@ -497,6 +497,16 @@ queue-full-bad:
 	@cp tests/cases/queue_full_bad.hex $(QUEUE_FULL_BAD)/tests/cases/queue_full/params.hex
 	$(call expect_failure,bench-run BENCH_TEST=queue_full BENCH_DIR=$(QUEUE_FULL_BAD),$(OWN_CHECKS)/queue_full_bad.log,"burst 5 .stream 4.: 0 of 4 symbols reported lost" "burst 6 .stream 11.: 0 of 4 symbols reported lost" "BENCH FAIL")
 
+# Bad case of the ageing_pass run's own check: its case with the parameters of
+# tests/cases/ageing_pass_bad.hex, whose first frame end comes ahead of the first group's bursts
+AGEING_PASS_BAD := $(OWN_CHECKS)/ageing_pass_bad
+
+ageing-pass-bad:
+	@rm -rf $(AGEING_PASS_BAD) && mkdir -p $(AGEING_PASS_BAD)/tests/cases
+	@cp -r tests/cases/ageing_pass $(AGEING_PASS_BAD)/tests/cases/
+	@cp tests/cases/ageing_pass_bad.hex $(AGEING_PASS_BAD)/tests/cases/ageing_pass/params.hex
+	$(call expect_failure,bench-run BENCH_TEST=ageing_pass BENCH_DIR=$(AGEING_PASS_BAD),$(OWN_CHECKS)/ageing_pass_bad.log,"case places frame end 1 outside its group's acquisitions" "BENCH FAIL")
+
 # Sign-off's checks of the function: lock, design, bench, coverage and mutants
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function -j $(THREADS)
@@ -524,7 +534,7 @@ ci-function:
 	echo "ci-function: $$(( $$(date +%s) - start )) s"; exit $$status
 # The unit benches and the decoder's bad case both write the control cases, so they run in turn.
 ci-unit:
-	@start=$$(date +%s); status=0; for target in unit gates-bad revision-bad queue-full-bad ir-share-bad ci-release31 release31-tests-bad; do \
+	@start=$$(date +%s); status=0; for target in unit gates-bad revision-bad queue-full-bad ageing-pass-bad ir-share-bad ci-release31 release31-tests-bad; do \
 	$(MAKE) --no-print-directory $$target || status=1; done; \
 	echo "ci-unit: $$(( $$(date +%s) - start )) s"; exit $$status
 ci-layout:

@@ -65,7 +65,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 17,
+    "seconds": 21,
     "plusargs": [
       "+test=workload",
       "+test=core_reset",
@@ -76,7 +76,9 @@
       "+test=tables",
       "+test=fractional",
       "+test=slotmap",
-      "+test=queue_full"
+      "+test=queue_full",
+      "+test=threshold_defaults",
+      "+test=ageing_pass"
     ],
     "defines": {
       "EXPECTED_REVISION": "8'h50"
@@ -107,6 +109,6 @@
     "documents": []
   },
   "defines": {
-    "MUSKIE_REVISION": "8'h50"
+    "MUSKIE_REVISION": "8'h40"
   }
 }

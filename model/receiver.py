@@ -20,6 +20,39 @@ ENERGY_UNIT = 256                   # R counts (I*I + Q*Q) / 256, the detector's
 RUN_LIMIT = 16
 HYPOTHESES = 32
 OFFSETS = range(-2, 3)
+SLOT_COUNTS = (16, 32)              # muskie_sync and muskie_sync_512
+
+
+class SlotMap:
+    """Slot-map layout of a product with 16 or 32 slots a frame.
+
+    With 32 slots the entry leaves the stream out, since the index holds it, and the slot
+    takes five bits.
+    """
+
+    def __init__(self, slots=16):
+        if slots not in SLOT_COUNTS:
+            raise ValueError(f"no product has {slots} slots a frame")
+        self.slots = slots
+        self.slot_bits = slots.bit_length() - 1
+        self.entries = STREAMS * slots
+
+    def frame(self, slot_shift):
+        return self.slots << slot_shift
+
+    def slot(self, t, slot_shift):
+        return (t >> slot_shift) & (self.slots - 1)
+
+    def index(self, stream, slot):
+        return stream << self.slot_bits | slot
+
+    def entry(self, valid, stream, slot, t, frac, integer, age, count):
+        if self.slots == 16:
+            head = valid << 63 | stream << 59 | slot << 55
+        else:
+            head = valid << 63 | slot << 55
+        return (head | (t & 0xFFFFFF) << 31 | (frac & 0xFFFF) << 15 | (integer & 7) << 12 | (age & 0xFF) << 4
+                | count & 15)
 
 
 class Thresholds:
@@ -327,7 +360,10 @@ def main():
     parser.add_argument("case", help="case folder, such as tests/cases/workload")
     parser.add_argument("--resets", default="",
                         help="sample positions of core resets, comma separated (core_reset: 384,832,862)")
+    parser.add_argument("--slots", type=int, choices=SLOT_COUNTS, default=16,
+                        help="slots a frame: 16 for muskie_sync, 32 for muskie_sync_512")
     args = parser.parse_args()
+    slot_map = SlotMap(args.slots)
     folder = pathlib.Path(args.case)
     thresholds, x, ref1, ref2, words, tables = load_case(folder)
     resets = [int(v) for v in args.resets.split(",") if v]
@@ -339,7 +375,7 @@ def main():
             print(f"{where} rejected at {r['rejected']}, timing ratio {r['timing_ratio']:.2f}")
             continue
         t = r["t"] - r["begin"]
-        slot = (t >> thresholds.slot_shift) & 15
+        slot = slot_map.slot(t, thresholds.slot_shift)
         print(f"{where} acquired T {t:5d} (position {r['t']}) slot {slot:2d} d {r['d']:+d} "
               f"step {r['step']:+5d} ratios {r['timing_ratio']:.2f} {r['frequency_ratio']:.2f}")
     print("fixed-point receiver")

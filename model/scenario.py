@@ -7,7 +7,7 @@ import sys
 
 import numpy as np
 
-from receiver import CP, N, STREAMS, USED, FixedPointReceiver, Receiver, Thresholds
+from receiver import CP, N, SLOT_COUNTS, STREAMS, USED, FixedPointReceiver, Receiver, SlotMap, Thresholds
 
 SYMBOL = N + CP
 QPSK_LEVEL = 724                    # 1/sqrt(2) at 1.0 = 1024
@@ -159,7 +159,7 @@ RELEASE_SLACK = 24
 
 
 class Case:
-    def __init__(self, name, seed, samples, symbols, slot_shift=8, max_age=255, backoff=2):
+    def __init__(self, name, seed, samples, symbols, slot_shift=8, max_age=255, backoff=2, slots=16):
         self.name = name
         self.seed = seed
         self.rng = np.random.default_rng(seed)
@@ -175,6 +175,7 @@ class Case:
         self.seeds = []
         self.notes = []
         self.resets = []
+        self.slot_map = SlotMap(slots)
 
     def burst(self, stream, start, delay=None, offset=None, amplitude=None, flags=EXPECT,
               pilots="A", backoff=None, echo=0.0, symbols=None):
@@ -390,6 +391,8 @@ class Case:
                   f"{self.samples} samples per stream, {len(self.bursts)} bursts, {len(symbols)} data symbols.",
                   f"Thresholds {word1:08x} {word2:08x}.",
                   f"Events (params.hex words 6 on): {' '.join(str(e) for e in self.events) or 'none'}."]
+        if self.slot_map.slots != 16:
+            header.append(f"{self.slot_map.slots} slots a frame, slot map of {self.slot_map.entries} entries.")
         for number, burst in enumerate(self.bursts):
             fraction, integer = burst.fraction_integer
             header.append(f"burst {number}: stream {burst.stream} T {burst.start} delay {burst.delay} "
@@ -407,8 +410,8 @@ def write_hex(path, stamp, values, digits):
 # The runs
 
 
-def workload():
-    case = Case("workload", 101, 1000, 3)
+def workload(slots=16):
+    case = Case("workload", 101, 1000, 3, slots=slots)
     # lone bursts and the pair whose symbols end 92 cycles apart
     case.burst(0, 120, echo=0.15)
     case.burst(8, 120)
@@ -420,8 +423,8 @@ def workload():
     return case
 
 
-def core_reset():
-    case = Case("core_reset", 202, 1220, 1)
+def core_reset(slots=16):
+    case = Case("core_reset", 202, 1220, 1, slots=slots)
     case.burst(2, 90)
     case.burst(3, 250, flags=0)                         # cut by the first reset
     case.burst(5, 352, amplitude=1400, flags=STRONG)    # cut at stream 5 position 384 (T+32)
@@ -437,8 +440,8 @@ def core_reset():
     return case
 
 
-def host_reset():
-    case = Case("host_reset", 303, 930, 2)
+def host_reset(slots=16):
+    case = Case("host_reset", 303, 930, 2, slots=slots)
     for s in range(6):
         case.burst(s, 100 + 10 * s)
     case.burst(6, 260, flags=EXPECT | HOSTCUT)
@@ -454,14 +457,14 @@ def host_reset():
     return case
 
 
-def reset_race():
-    case = Case("reset_race", 404, 240, 1)
+def reset_race(slots=16):
+    case = Case("reset_race", 404, 240, 1, slots=slots)
     case.events = [12]
     return case
 
 
-def stall():
-    case = Case("stall", 505, 780, 4)
+def stall(slots=16):
+    case = Case("stall", 505, 780, 4, slots=slots)
     for s in range(12):
         case.burst(s, 100 + 2 * s)
     for i in range(4):
@@ -472,8 +475,8 @@ def stall():
     return case
 
 
-def queue_full():
-    case = Case("queue_full", 1010, 900, 4)
+def queue_full(slots=16):
+    case = Case("queue_full", 1010, 900, 4, slots=slots)
     # Seven symbols of streams 8 and 9 leave 4 of the output queue's 256 words free (map B,
     # 36 words a symbol) while dm_ready is low. The error words of the next four drops, the
     # last symbol of stream 8 or 9 and symbol 0 of streams 1 to 3, fill it.
@@ -491,15 +494,15 @@ def queue_full():
     return case
 
 
-def backpressure():
-    case = Case("backpressure", 606, 650, 4)
+def backpressure(slots=16):
+    case = Case("backpressure", 606, 650, 4, slots=slots)
     for s in range(STREAMS):
         case.burst(s, 100 + 5 * s)
     return case
 
 
-def tables():
-    case = Case("tables", 707, 790, 2)
+def tables(slots=16):
+    case = Case("tables", 707, 790, 2, slots=slots)
     case.burst(3, 100)
     case.burst(7, 460, pilots="B")
     # search-time reference at stream 3 position, disable at, seed entry index for burst 2
@@ -507,8 +510,8 @@ def tables():
     return case
 
 
-def fractional():
-    case = Case("fractional", 808, 850, 1)
+def fractional(slots=16):
+    case = Case("fractional", 808, 850, 1, slots=slots)
     delays = [round(0.06 * m, 2) for m in range(16)]
     for phase in range(4):
         first = 100 + 160 * phase
@@ -523,19 +526,22 @@ def fractional():
     return case
 
 
-def slotmap():
-    case = Case("slotmap", 909, 800, 1, slot_shift=4, max_age=1)
+def slotmap(slots=16):
+    # Three frame ends at stream 0's samples 255, 511 and 767: slot_shift 4 with 16 slots, 3 with 32
+    slot_map = SlotMap(slots)
+    shift = 8 - slot_map.slot_bits
+    case = Case("slotmap", 909, 800, 1, slot_shift=shift, max_age=1, slots=slots)
+    frame = slot_map.frame(shift)
     refreshed = {}
     for stream, start, drift in [(2, 300, 3), (6, 316, -5), (10, 332, 0), (13, 290, None), (4, 306, 7)]:
         case.burst(stream, start, offset=0.3 * (stream % 3 - 1))
-        index = (stream << 4) | ((start >> 4) & 15)
-        refreshed[index] = drift
+        refreshed[slot_map.index(stream, slot_map.slot(start, shift))] = drift
     rng = case.rng
-    for index in range(256):
-        stream, slot = index >> 4, index & 15
+    for index in range(slot_map.entries):
+        stream, slot = index >> slot_map.slot_bits, index & (slots - 1)
         age = int(rng.choice([0, 1, 200]))
         count = int(rng.integers(0, 16))
-        t = (int(rng.integers(0, 1 << 16)) << 8) | (slot << 4) | int(rng.integers(0, 16))
+        t = (int(rng.integers(0, 1 << 16)) << 8) | (slot << shift) | int(rng.integers(0, 1 << shift))
         valid = int(rng.random() > 0.06)
         if index in (3, 7, 11):
             # saturated ages, which must stay at 255 and still be evicted
@@ -543,37 +549,91 @@ def slotmap():
         if index in refreshed:
             drift = refreshed[index]
             valid = int(drift is not None)
-            start = next(b.start for b in case.bursts if (b.stream << 4) | ((b.start >> 4) & 15) == index)
-            t = start - 256 - (drift or 0)
+            start = next(b.start for b in case.bursts
+                         if slot_map.index(b.stream, slot_map.slot(b.start, shift)) == index)
+            t = start - frame - (drift or 0)
             age = 0
             count = 15 if stream == 4 else count
-        entry = (valid << 63) | (stream << 59) | (slot << 55) | ((t & 0xFFFFFF) << 31)
-        entry |= (int(rng.integers(0, 1 << 16)) << 15) | (int(rng.integers(0, 8)) << 12) | (age << 4) | count
-        case.seeds.append((index, entry))
+        frac = int(rng.integers(0, 1 << 16))
+        integer = int(rng.integers(0, 8))
+        entry = slot_map.entry(valid, stream, slot, t, frac, integer, age, count)
+        case.seeds.append((index if slots == 16 else ignored_bits(index), entry))
+    return case
+
+
+def ignored_bits(index):
+    """Index word of a seed with bits 31 to 9 set from the index, which the block ignores."""
+    return ((index * 0x9E3779) & 0x7FFFFF) << 9 | index
+
+
+def ageing_pass(slots=16):
+    # Two groups of sixteen bursts in one slot, 256 samples apart, each with a frame end (stream
+    # 0's samples 511 and 767) among its acquisitions, so that some of them reach the tracker
+    # during the ageing pass. The first pass ages the seeded entries at max_age 4, the second
+    # evicts every valid entry at max_age 0 (sent at the first event). With 32 slots the frame
+    # is 128 samples and the slot 22, so the fifth slot bit is set in every report.
+    slot_map = SlotMap(slots)
+    if slots == 16:
+        shift, first, age, evict_from = 4, 346, 1, 580
+    else:
+        shift, first, age, evict_from = 2, 344, 0, 660
+    case = Case("ageing_pass", 1212, 860, 1, slot_shift=shift, max_age=4, slots=slots)
+    frame = slot_map.frame(shift)
+    for group in range(2):
+        for s in range(STREAMS):
+            case.burst(s, first + group * 256 + int(case.rng.integers(0, 3)))
+    # The seeds' ages at the first pass (2 with 16 slots, 3 with 32) give different acquired
+    # reports before and after it. Their T lies a frame before the burst, so no drift wraps.
+    rng = case.rng
+    for s in range(STREAMS):
+        start = case.bursts[s].start
+        slot = slot_map.slot(start, shift)
+        t = start - frame - int(rng.integers(-6, 7))
+        entry = slot_map.entry(1, s, slot, t, int(rng.integers(0, 1 << 16)), int(rng.integers(0, 8)), age,
+                               int(rng.integers(0, 14)))
+        case.seeds.append((ignored_bits(slot_map.index(s, slot)), entry))
+    # Two entries near the map's end are evicted at the end of the second pass, so that their
+    # reports still fill the tx FIFO when an acquisition queued behind the pass is decided.
+    for slot in (slots - 5, slots - 1):
+        index = slot_map.index(STREAMS - 1, slot)
+        entry = slot_map.entry(1, STREAMS - 1, slot, 5000 + index, int(rng.integers(0, 1 << 16)), 0, age, 3)
+        case.seeds.append((ignored_bits(index), entry))
+    # max_age 0 sent at stream 0 position; seed entries; the two frame ends (stream 0 positions)
+    case.events = [evict_from, len(case.seeds), 512, 768]
     return case
 
 
 RATIOS = []
 FREQUENCY_RATIOS = []
 RUNS = [workload, core_reset, host_reset, reset_race, stall, backpressure, tables, fractional, slotmap,
-        queue_full]
+        queue_full, ageing_pass]
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--out", default="tests/cases")
-    parser.add_argument("runs", nargs="*")
-    args = parser.parse_args()
-    root = pathlib.Path(args.out)
-    for make in RUNS:
-        if args.runs and make.__name__ not in args.runs:
-            continue
-        case = make()
+def generate(makes, root, slots, stamp=None):
+    """Cases of makes for the given slot count, written to root, with their generator named
+    in every file when stamp gives it."""
+    for make in makes:
+        case = make(slots=slots)
         case.render()
         case.check()
         case.predict()
         case.write(root)
+        if stamp:
+            for path in sorted((root / case.name).iterdir()):
+                text = path.read_text()
+                path.write_text(text.replace("model/scenario.py", stamp, 1))
         print(f"{case.name}: {len(case.bursts)} bursts checked")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--slots", type=int, choices=SLOT_COUNTS, default=16,
+                        help="slots a frame: 16 for muskie_sync, 32 for muskie_sync_512")
+    parser.add_argument("--out", help="default tests/cases, or tests/cases/slots32 with 32 slots")
+    parser.add_argument("runs", nargs="*")
+    args = parser.parse_args()
+    root = pathlib.Path(args.out or ("tests/cases" if args.slots == 16 else "tests/cases/slots32"))
+    generate([make for make in RUNS if not args.runs or make.__name__ in args.runs], root, args.slots)
     print(f"lowest ratios: timing {min(RATIOS):.2f}, frequency {min(FREQUENCY_RATIOS):.2f}")
     return 0
 

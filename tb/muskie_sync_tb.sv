@@ -11,8 +11,20 @@ module muskie_sync_tb;
     localparam integer FRACTION_TOLERANCE = 40;
     localparam integer QPSK_LEVEL = 724;
     localparam integer ACQUISITION_BOUND = 13800;
+`ifdef MUSKIE_SLOTS_32
+    localparam integer SWEEP_CYCLES = 512;
+`else
     localparam integer SWEEP_CYCLES = 256;
+`endif
     localparam integer REOPEN_CYCLES = 2000;
+
+    // slots a frame and slot-map entries
+`ifdef MUSKIE_SLOTS_32
+    localparam integer SLOTS = 32;
+`else
+    localparam integer SLOTS = 16;
+`endif
+    localparam integer ENTRIES = STREAMS * SLOTS;
 
     // Revision expected in status word 1. A run at another revision defines EXPECTED_REVISION
     // for the bench beside MUSKIE_REVISION for the RTL, so the bench never takes the RTL's value.
@@ -76,7 +88,11 @@ module muskie_sync_tb;
     wire        host_tx_tlast;
     reg         host_tx_tready = 1'b1;
 
+`ifdef MUSKIE_SLOTS_32
+    muskie_sync_512 dut (
+`else
     muskie_sync dut (
+`endif
         .core_clk(core_clk),
         .core_rst_n(core_rst_n),
         .host_clk(host_clk),
@@ -111,7 +127,11 @@ module muskie_sync_tb;
     reg  [127:0] symbols [0:MAX_SYMBOLS-1];
     reg  [47:0] expected_words [0:MAX_SYMBOLS*64-1];
     reg  [31:0] tables [0:263];
+`ifdef MUSKIE_SLOTS_32
+    reg  [31:0] seeds [0:3*ENTRIES-1];
+`else
     reg  [31:0] seeds [0:767];
+`endif
     integer     sample_count;
     integer     burst_count;
     reg  [31:0] thresholds1;
@@ -231,6 +251,16 @@ module muskie_sync_tb;
     integer aborts = 0;
 
     // slot map model
+`ifdef MUSKIE_SLOTS_32
+    reg     map_valid [0:ENTRIES-1];
+    integer map_timing [0:ENTRIES-1];
+    integer map_count [0:ENTRIES-1];
+    integer map_age [0:ENTRIES-1];
+    reg     evict_pending [0:ENTRIES-1];
+    integer evict_timing [0:ENTRIES-1];
+    integer evict_count [0:ENTRIES-1];
+    integer evict_age [0:ENTRIES-1];
+`else
     reg     map_valid [0:255];
     integer map_timing [0:255];
     integer map_count [0:255];
@@ -239,14 +269,32 @@ module muskie_sync_tb;
     integer evict_timing [0:255];
     integer evict_count [0:255];
     integer evict_age [0:255];
+`endif
 
     task automatic clear_map;
         integer i;
+`ifdef MUSKIE_SLOTS_32
+        for (i = 0; i < ENTRIES; i = i + 1) begin
+`else
         for (i = 0; i < 256; i = i + 1) begin
+`endif
             map_valid[i] = 1'b0;
             evict_pending[i] = 1'b0;
         end
     endtask
+
+    // Map as it stood before the last frame end. An acquisition whose search ended before the
+    // frame end may reach the tracker on either side of the ageing pass, and the ageing_pass
+    // run judges it against both.
+    reg     frame_end_crossing = 1'b0;
+    integer frame_max_age = 0;
+    reg     prior_valid [0:ENTRIES-1];
+    integer prior_timing [0:ENTRIES-1];
+    integer prior_count [0:ENTRIES-1];
+    integer prior_age [0:ENTRIES-1];
+
+    integer pass_early = 0;
+    integer pass_late = 0;
 
     // Frame end: age every entry and expect the evictions
     real    frame_end_time = -1.0e9;
@@ -254,7 +302,18 @@ module muskie_sync_tb;
     task automatic age_map;
         integer i;
         frame_end_time = $realtime;
+        frame_max_age = max_age;
+        for (i = 0; i < ENTRIES; i = i + 1) begin
+            prior_valid[i] = map_valid[i];
+            prior_timing[i] = map_timing[i];
+            prior_count[i] = map_count[i];
+            prior_age[i] = map_age[i];
+        end
+`ifdef MUSKIE_SLOTS_32
+        for (i = 0; i < ENTRIES; i = i + 1)
+`else
         for (i = 0; i < 256; i = i + 1)
+`endif
             if (map_valid[i]) begin
                 if (map_age[i] < 255)
                     map_age[i] = map_age[i] + 1;
@@ -273,7 +332,11 @@ module muskie_sync_tb;
     function automatic integer evictions_missing;
         integer i;
         evictions_missing = 0;
+`ifdef MUSKIE_SLOTS_32
+        for (i = 0; i < ENTRIES; i = i + 1)
+`else
         for (i = 0; i < 256; i = i + 1)
+`endif
             if (evict_pending[i])
                 evictions_missing = evictions_missing + 1;
     endfunction
@@ -328,7 +391,11 @@ module muskie_sync_tb;
         integer start;
         integer index;
         index = p - base[s];
+`ifdef MUSKIE_SLOTS_32
+        if (s == 0 && (index + 1) % (SLOTS << slot_shift) == 0)
+`else
         if (s == 0 && (index + 1) % (16 << slot_shift) == 0)
+`endif
             age_map();
         for (b = 0; b < burst_count; b = b + 1)
             if (field(b, F_STREAM) == s) begin
@@ -603,7 +670,11 @@ module muskie_sync_tb;
         if (report_words == 0) begin
             report_time = $realtime;
             case (word[31:24])
+`ifdef MUSKIE_SLOTS_32
+                8'h81: report_length = 5;
+`else
                 8'h81: report_length = 4;
+`endif
                 8'h82: report_length = 2;
                 8'h83: report_length = 3;
                 8'h84: report_length = 4;
@@ -636,7 +707,11 @@ module muskie_sync_tb;
                                   report[1][31:28], report[1][27], report[1][23:0]));
             8'h83: evicted(report[1], report[2]);
             8'h84: begin
+`ifdef MUSKIE_SLOTS_32
+                if (report[1][26:16] != {3'd1, REVISION})
+`else
                 if (report[1][26:16] != {3'd0, REVISION})
+`endif
                     fail($sformatf("status word 1 %08h: bits [26:16] %03h, expected revision %02h",
                                    report[1], report[1][26:16], REVISION));
                 status[1] = report[1];
@@ -661,6 +736,7 @@ module muskie_sync_tb;
         integer index;
         integer cycles;
         integer drift;
+        reg     early;
         s = w1[31:28];
         t = w1[23:0];
         p = t + base[s];
@@ -689,6 +765,11 @@ module muskie_sync_tb;
             fail($sformatf("burst %0d: fractional step %0d, expected %0d", b, $signed(w2[31:16]), signed_field(b, F_FRACTION)));
         if (w1[27:24] != ((t >> slot_shift) & 15))
             fail($sformatf("burst %0d: slot %0d for T %0d", b, w1[27:24], t));
+`ifdef MUSKIE_SLOTS_32
+        if (report[4][31:5] != 0 || report[4][4:0] != ((t >> slot_shift) & 31))
+            fail($sformatf("burst %0d: word 4 %08h for T %0d, expected slot %0d", b, report[4], t,
+                           (t >> slot_shift) & 31));
+`endif
         if (w3[15:0] == 0)
             fail($sformatf("burst %0d: timing score 0", b));
         if ((field(b, F_FLAGS) & EXACT) && (p != field(b, F_EXACT_TIMING) || w2[31:16] != field(b, F_EXACT_FRACTION)
@@ -700,11 +781,25 @@ module muskie_sync_tb;
         // The entry is written some time between the last sample the search
         // needs and the report. A frame end in between leaves the order of
         // ageing and refresh unknown to the bench, so the case must avoid it.
+        // The ageing_pass run places frame ends there on purpose and takes either order.
+        if (frame_end_crossing && frame_end_time > accept_time[s * MAX_SAMPLES + p + 138 - field(b, F_BACKOFF)]) begin
+            across_frame_end(b, s * SLOTS + ((t >> slot_shift) & (SLOTS - 1)), t, w2, w3, early);
+            if (early)
+                return;
+        end else
         if (frame_end_time > accept_time[s * MAX_SAMPLES + p + 138 - field(b, F_BACKOFF)])
             fail($sformatf("case places a frame end inside the acquisition of burst %0d", b));
+`ifdef MUSKIE_SLOTS_32
+        index = s * 32 + ((t >> slot_shift) & 31);
+`else
         index = s * 16 + ((t >> slot_shift) & 15);
+`endif
         if (map_valid[index]) begin
+`ifdef MUSKIE_SLOTS_32
+            drift = saturate16(t - (map_timing[index] + (32 << slot_shift)));
+`else
             drift = saturate16(t - (map_timing[index] + (16 << slot_shift)));
+`endif
             if (w2[12] || w2[11:8] != (map_count[index] < 15 ? map_count[index] + 1 : 15)
                     || w2[7:0] != map_age[index] || $signed(w3[31:16]) != drift)
                 fail($sformatf("burst %0d refresh: new %0d count %0d age %0d drift %0d, expected 0 %0d %0d %0d",
@@ -722,9 +817,67 @@ module muskie_sync_tb;
         map_age[index] = 0;
     endtask
 
+    // Before the pass, the acquisition refreshes the entry as it stood before the frame end,
+    // and the pass then ages or evicts the refreshed entry. After the pass it meets the aged
+    // map, as in any other acquisition. early is set when the report shows the first order.
+    task automatic across_frame_end(input integer b, input integer index, input integer t, input [31:0] w2,
+                                    input [31:0] w3, output reg early);
+        reg     evicted_before;
+        reg     eviction_seen;
+        reg     late;
+        integer count;
+        integer drift;
+        evicted_before = prior_valid[index] && (prior_age[index] < 255 ? prior_age[index] + 1 : 255) > frame_max_age;
+        eviction_seen = evicted_before && !evict_pending[index];
+        count = prior_valid[index] ? (prior_count[index] < 15 ? prior_count[index] + 1 : 15) : 0;
+        drift = prior_valid[index] ? saturate16(t - (prior_timing[index] + (SLOTS << slot_shift))) : 0;
+        early = !eviction_seen && w2[12] == !prior_valid[index] && w2[11:8] == count
+                && w2[7:0] == (prior_valid[index] ? prior_age[index] : 0) && $signed(w3[31:16]) == drift;
+        if (map_valid[index])
+            late = !w2[12] && w2[11:8] == (map_count[index] < 15 ? map_count[index] + 1 : 15)
+                   && w2[7:0] == map_age[index]
+                   && $signed(w3[31:16]) == saturate16(t - (map_timing[index] + (SLOTS << slot_shift)));
+        else
+            late = w2[12] && w2[11:8] == 0 && w2[7:0] == 0 && w3[31:16] == 0;
+        if (early && late) begin
+            fail($sformatf("case leaves the order of burst %0d and the frame end unknown", b));
+            early = 1'b0;
+        end else if (early) begin
+            if (1 > frame_max_age) begin
+                if (!evicted_before)
+                    expect_evictions = expect_evictions + 1;
+                map_valid[index] = 1'b0;
+                evict_pending[index] = 1'b1;
+                evict_timing[index] = t;
+                evict_count[index] = count;
+                evict_age[index] = 1;
+            end else begin
+                if (evicted_before) begin
+                    expect_evictions = expect_evictions - 1;
+                    evict_pending[index] = 1'b0;
+                end
+                map_valid[index] = 1'b1;
+                map_timing[index] = t;
+                map_count[index] = count;
+                map_age[index] = 1;
+            end
+            pass_early = pass_early + 1;
+        end else begin
+            pass_late = pass_late + 1;
+        end
+    endtask
+
     task automatic evicted(input [31:0] w1, input [31:0] w2);
         integer index;
+`ifdef MUSKIE_SLOTS_32
+        index = w1[31:28] * 32 + w2[16:12];
+        if (w2[31:17] != 0 || w2[15:12] != w1[27:24])
+            fail($sformatf("evicted report %08h %08h: slot bits disagree or word 2 [31:17] not zero", w1, w2));
+`else
         index = w1[31:28] * 16 + w1[27:24];
+        if (w2[31:12] != 0)
+            fail($sformatf("evicted report %08h %08h: word 2 [31:12] not zero", w1, w2));
+`endif
         if (!evict_pending[index])
             fail($sformatf("eviction of entry %0d, which is not due", index));
         else if (w1[23:0] != evict_timing[index][23:0] || w2[11:8] != evict_count[index]
@@ -1074,8 +1227,13 @@ module muskie_sync_tb;
         pulse_core_reset(core_period * 20);
         send_word(32'h0600_0030, 1'b0);
         for (i = 0; i < 16; i = i + 1) begin
+`ifdef MUSKIE_SLOTS_32
+            send_word(32'h120 + i, 1'b0);
+            send_word({1'b1, 3'd0, i[4:0], 23'd0}, 1'b0);
+`else
             send_word(32'h90 + i, 1'b0);
             send_word({1'b1, 4'd9, i[3:0], 23'd0}, 1'b0);
+`endif
             send_word(32'h0, i == 15);
         end
         configure(0);
@@ -1288,10 +1446,18 @@ module muskie_sync_tb;
         send_table(8'h03, 0, -1, 64, 1'b0);
         send_table(8'h04, 64, -1, 64, 1'b0);
         send_map(1);
+`ifdef MUSKIE_SLOTS_32
+        index = field(1, F_STREAM) * 32 + ((field(1, F_START) >> slot_shift) & 31);
+`else
         index = field(1, F_STREAM) * 16 + ((field(1, F_START) >> slot_shift) & 15);
+`endif
         send_word(32'h0600_0003, 1'b0);
         send_word(index, 1'b0);
+`ifdef MUSKIE_SLOTS_32
+        send_word({1'b1, 3'd0, index[4:0], 23'd500}, 1'b0);
+`else
         send_word({1'b1, index[7:4], index[3:0], 23'd500}, 1'b0);
+`endif
         send_word(32'h0000_0007, 1'b1);
         map_valid[index] = 1'b1;
         map_timing[index] = 1000;
@@ -1312,6 +1478,22 @@ module muskie_sync_tb;
         finish_run();
     endtask
 
+    // One seed packet of the first entries of seeds.hex, and the map model to match
+    task automatic seed_map(input integer entries);
+        integer i;
+        integer words;
+        words = 3 * entries;
+        send_word({16'h0600, words[15:0]}, 1'b0);
+        for (i = 0; i < words; i = i + 1)
+            send_word(seeds[i], i == words - 1);
+        for (i = 0; i < entries; i = i + 1) begin
+            map_valid[seeds[3 * i] % ENTRIES] = seeds[3 * i + 1][31];
+            map_timing[seeds[3 * i] % ENTRIES] = seeds[3 * i + 1][22:0] * 2 + seeds[3 * i + 2][31];
+            map_age[seeds[3 * i] % ENTRIES] = seeds[3 * i + 2][11:4];
+            map_count[seeds[3 * i] % ENTRIES] = seeds[3 * i + 2][3:0];
+        end
+    endtask
+
     task automatic run_slotmap;
         integer i;
         integer frame;
@@ -1319,6 +1501,9 @@ module muskie_sync_tb;
         send_table(8'h03, 0, -1, 64, 1'b0);
         send_table(8'h04, 64, -1, 64, 1'b0);
         send_map(0);
+`ifdef MUSKIE_SLOTS_32
+        seed_map(ENTRIES);
+`else
         send_word(32'h0600_0300, 1'b0);
         for (i = 0; i < 768; i = i + 1)
             send_word(seeds[i], i == 767);
@@ -1328,13 +1513,111 @@ module muskie_sync_tb;
             map_age[seeds[3 * i][7:0]] = seeds[3 * i + 2][11:4];
             map_count[seeds[3 * i][7:0]] = seeds[3 * i + 2][3:0];
         end
+`endif
         enable_search(1'b1);
         for (frame = 1; frame <= 3; frame = frame + 1) begin
+`ifdef MUSKIE_SLOTS_32
+            wait_position(0, frame * (SLOTS << slot_shift));
+`else
             wait_position(0, frame * (16 << slot_shift));
+`endif
             repeat (6000) @(posedge core_clk);
             check_status(1'b1, -1, 3'b111, 0, evictions_missing());
         end
         finish_run();
+    endtask
+
+    // Searching at the thresholds that the core reset left, with no thresholds packet. The case
+    // holds those values as its own thresholds, which the bench needs for its expectations.
+    task automatic run_threshold_defaults;
+        if (thresholds1 != 32'hc014_1428 || thresholds2 != 32'h005a_04a4)
+            fail($sformatf("case thresholds %08h %08h are not the values after a core reset",
+                           thresholds1, thresholds2));
+        send_table(8'h03, 0, -1, 64, 1'b0);
+        send_table(8'h04, 64, -1, 64, 1'b0);
+        send_map(0);
+        enable_search(1'b1);
+        check_status(1'b1, -1, 3'b111, 0, 0);
+
+        // a timing ratio of 16 is rejected
+        wait_position(0, params[6]);
+        if (!burst_reported[0])
+            fail("burst 0 not acquired at the thresholds of the core reset");
+        send_thresholds({thresholds1[31:24], 8'd16, thresholds1[15:0]}, thresholds2);
+        expect_rejected = 1;
+        check_status(1'b1, -1, 3'b111, expect_rejected, 0);
+
+        // Three words with good fields are rejected for their length alone. The malformed packets of
+        // the tables run carry a ratio of 0 and now fail the floor as well.
+        send_word(32'h0100_0003, 1'b0);
+        send_word(thresholds1, 1'b0);
+        send_word(thresholds2, 1'b0);
+        send_word(params[7], 1'b1);
+        expect_rejected = 2;
+        check_status(1'b1, -1, 3'b111, expect_rejected, 0);
+
+        // The good packet sets the slot shift and the data symbols of burst 1.
+        send_thresholds(thresholds1, params[7]);
+        slot_shift = params[7][7:4];
+        max_age = params[7][15:8];
+        check_status(1'b1, -1, 3'b111, expect_rejected, 0);
+        finish_run();
+    endtask
+
+    // Frame ends among the acquisitions of two groups of sixteen bursts in one slot, the first
+    // ageing the seeded entries, the second evicting every valid entry at max_age 0. The host
+    // reads at full rate, so every acquired and evicted report must come out.
+    task automatic run_ageing_pass;
+        integer group;
+        integer b;
+        integer ahead;
+        integer behind;
+        real    frame_end [0:1];
+        frame_end_crossing = 1'b1;
+        send_thresholds(thresholds1, thresholds2);
+        send_table(8'h03, 0, -1, 64, 1'b0);
+        send_table(8'h04, 64, -1, 64, 1'b0);
+        send_map(0);
+        seed_map(params[7]);
+        enable_search(1'b1);
+        check_status(1'b1, -1, 3'b111, 0, 0);
+
+        // first pass, nothing evicted
+        wait_position(0, params[8]);
+        @(negedge core_clk);
+        frame_end[0] = frame_end_time;
+        wait_position(0, params[6]);
+        check_status(1'b1, -1, 3'b111, 0, 0);
+
+        // second pass evicts every valid entry
+        send_thresholds(thresholds1, {thresholds2[31:16], 8'd0, thresholds2[7:0]});
+        max_age = 0;
+        wait_position(0, params[9]);
+        @(negedge core_clk);
+        frame_end[1] = frame_end_time;
+        finish_run();
+        if (status[2][31:16] != 0 || evictions_missing() != 0)
+            fail($sformatf("%0d reports dropped, %0d evictions missing, none expected with the host at full rate",
+                           status[2][31:16], evictions_missing()));
+        if (evictions_reported != params[7])
+            fail($sformatf("%0d evictions reported in the second pass, %0d entries were valid",
+                           evictions_reported, params[7]));
+
+        // the case must split each group at its frame end
+        for (group = 0; group < 2; group = group + 1) begin
+            ahead = 0;
+            behind = 0;
+            for (b = group * STREAMS; b < (group + 1) * STREAMS; b = b + 1)
+                if (burst_reported[b] && burst_report_time[b] < frame_end[group])
+                    ahead = ahead + 1;
+                else if (burst_reported[b])
+                    behind = behind + 1;
+            $display("frame end %0d: %0d acquisitions reported before it, %0d after", group + 1, ahead, behind);
+            if (ahead == 0 || behind == 0)
+                fail($sformatf("case places frame end %0d outside its group's acquisitions", group + 1));
+        end
+        $display("%0d acquisitions across a frame end met the tracker before the pass, %0d after",
+                 pass_early, pass_late);
     endtask
 
     // End of a run: all samples fed, everything expected has come out.
@@ -1385,7 +1668,14 @@ module muskie_sync_tb;
         $timeformat(-9, 1, " ns", 12);
         if (!$value$plusargs("test=%s", test))
             test = "workload";
+`ifdef MUSKIE_SLOTS_32
+        folder = {"tests/cases/slots32/", test, "/"};
+`else
         folder = {"tests/cases/", test, "/"};
+        // release 3.1's case, in a folder apart from the locked runs' cases
+        if (test == "threshold_defaults")
+            folder = "tests/cases/release31_threshold_defaults/";
+`endif
         for (s = 0; s < 16; s = s + 1)
             params[s] = 32'd0;
         $readmemh({folder, "params.hex"}, params);
@@ -1406,6 +1696,8 @@ module muskie_sync_tb;
         $readmemh({folder, "tables.hex"}, tables);
         if (test == "slotmap")
             $readmemh({folder, "seeds.hex"}, seeds);
+        if (test == "ageing_pass")
+            $readmemh({folder, "seeds.hex"}, seeds, 0, 3 * params[7] - 1);
         thresholds1 = params[0];
         thresholds2 = params[1];
         slot_shift = thresholds2[7:4];
@@ -1452,6 +1744,8 @@ module muskie_sync_tb;
             "tables": run_tables();
             "fractional": run_fractional();
             "slotmap": run_slotmap();
+            "threshold_defaults": run_threshold_defaults();
+            "ageing_pass": run_ageing_pass();
             default: fail({"unknown test ", test});
         endcase
 
