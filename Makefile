@@ -477,7 +477,7 @@ bench-run: $(BENCH_DEFINES)
 	last=$$(tail -1 $(BENCH_LOG)); echo "bench $(BENCH_TEST): $$last"; \
 	[ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]
 
-# Bad case of the revision checks: the RTL at 0x12 against the expected 0x40. The RTL's defines
+# Bad case of the revision checks: the RTL at 0x12 against the expected 0x50. The RTL's defines
 # file goes after the top bench, which then keeps the design description's revision.
 unit-revision-bad:
 	$(call expect_failure,unit-control RTL_DEFINES=tests/cases/revision_bad.vh,$(OWN_CHECKS)/unit_revision_bad.log,"control_decoder_tb: FAIL" "got 840000034012" "expected 84000003 4050")
@@ -534,7 +534,7 @@ ci-function:
 	echo "ci-function: $$(( $$(date +%s) - start )) s"; exit $$status
 # The unit benches and the decoder's bad case both write the control cases, so they run in turn.
 ci-unit:
-	@start=$$(date +%s); status=0; for target in unit gates-bad revision-bad queue-full-bad ageing-pass-bad ir-share-bad ci-release31 release31-tests-bad; do \
+	@start=$$(date +%s); status=0; for target in unit gates-bad revision-bad queue-full-bad ageing-pass-bad ir-share-bad ci-release31 release31-tests-bad ageing-pass-r31-bad; do \
 	$(MAKE) --no-print-directory $$target || status=1; done; \
 	echo "ci-unit: $$(( $$(date +%s) - start )) s"; exit $$status
 ci-layout:

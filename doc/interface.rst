@@ -6,6 +6,12 @@ the packets on the host link, the dm_data word, and what each reset does.
 A testbench written from this document alone must be able to check the
 block.
 
+From release 4.0 the block has a derivative, ``muskie_sync_512``, whose slot
+map holds 512 entries for an air interface of 32 slots a frame. It has the
+same ports, clocks and packets. Where it differs (the slot map, the seed
+index, two reports, status word 1 and the time taken by the sweep after a
+core reset) this document gives both.
+
 Ports
 -----
 
@@ -103,7 +109,8 @@ type name         words payload
 0x05 pilot map    4     w1, w2: pilot mask, positions 0-31 and 32-63; w3, w4:
                         pilot sign (1 = -1), same positions; position i is
                         subcarrier k = i - 32
-0x06 slot seed    3N    per entry: index [7:0]; entry [63:32]; entry [31:0]
+0x06 slot seed    3N    per entry: index [7:0] ([8:0] on the derivative);
+                        entry [63:32]; entry [31:0]
 ==== ============ ===== ========================================================
 
 Reference taps are from -15 to +15; -16 is rejected. Threshold packets take
@@ -133,9 +140,17 @@ rejected and counted, and searching stays disabled. A packet of unknown
 type, of the wrong length (tlast early or missing at the stated length) or
 with a bad field is rejected and counted, and the rest of it is skipped up
 to tlast. Besides that control packet, a field is bad when it is a
-reference tap of -16, a ``data_symbols`` outside 1 to 8, or, from release
-3.1, a timing or frequency ratio at or below the floor given under
-Thresholds. A rejected packet changes nothing.
+reference tap of -16, a ``data_symbols`` outside 1 to 8, from release
+3.1 a timing or frequency ratio at or below the floor given under
+Thresholds, and from release 4.0 on the main product a seed index with
+bit 8 set. A rejected packet changes nothing, except that the entries of a
+seed packet written before its bad index stay written.
+
+The seed index has 8 bits on the main product and 9 on the derivative, and
+the bits above it are ignored. Bit 8 is refused on the main product so that
+a seed packet written for the derivative cannot put entries 256 to 511 onto
+entries 0 to 255. The entry with that index is not written, the packet
+counts once as rejected and the rest of it is skipped up to tlast.
 
 Thresholds
 ..........
@@ -147,7 +162,7 @@ least ``plateau_min`` samples in a row. ``thr_timing`` and ``thr_freq`` are
 the ratios of the search's peak-to-others test in sixteenths, so 16 stands
 for 1.0.
 
-In release 3.1 both ratios must be above 1.0. A thresholds packet whose
+From release 3.1 both ratios must be above 1.0. A thresholds packet whose
 ``thr_timing`` or ``thr_freq`` is 16 or less is rejected as a bad field, in
 the same way as one whose ``data_symbols`` is outside 1 to 8. The
 thresholds keep their values, the packet adds one to the rejected packets,
@@ -155,19 +170,21 @@ and the next packet is taken as usual.
 
 After a core reset the thresholds take these values:
 
-============== =========== ===========
-field          release 3.1 release 3.0
-============== =========== ===========
-thr_coarse     192         128
-thr_timing     20          48
-thr_freq       20          48
-energy_floor   90          64
-backoff        2           2
-plateau_min    8           8
-max_age        4           4
-slot_shift     10          10
-data_symbols   4           4
-============== =========== ===========
+============== ==================== ===========
+field          releases 3.1 and 4.0 release 3.0
+============== ==================== ===========
+thr_coarse     192                  128
+thr_timing     20                   48
+thr_freq       20                   48
+energy_floor   90                   64
+backoff        2                    2
+plateau_min    8                    8
+max_age        4                    4
+slot_shift     10                   10
+data_symbols   4                    4
+============== ==================== ===========
+
+Release 4.0 has the floor and these defaults on both products.
 
 Release 3.0 behaves as it always has. It accepts any ratio and keeps its
 own defaults, so a host that talks to both releases must read the
@@ -190,10 +207,29 @@ type name         words payload
                         w2: refresh count [11:8], age [7:0]
 0x84 status       3     w1: search_enable [31], drained [30], reference 1 valid
                         [29], reference 2 valid [28], pilot map valid [27],
-                        zero [26:24], revision [23:16], rejected packets [15:0];
+                        zero [26:25], slot map of 512 entries [24] (from
+                        release 4.0, 1 on the derivative), revision [23:16],
+                        rejected packets [15:0];
                         w2: dropped reports [31:16], dropped symbols [15:0];
                         w3: rejected searches [31:16], evictions [15:0]
 0x8f abort        0     header alone, with tlast
+==== ============ ===== ========================================================
+
+A slot takes five bits on the derivative. Its acquired report gains a
+fourth word that carries the whole slot, and its evicted report carries the
+whole slot in bits of word 2 that are zero on the main product. Word 1 of
+both keeps the main product's layout with the slot's low four bits, so no
+field is cut short and a host reads word 1 the same way on both products.
+
+==== ============ ===== ========================================================
+type name         words payload on the derivative
+==== ============ ===== ========================================================
+0x81 acquired     4     w1: stream [31:28], slot bits 3:0 [27:24], T [23:0];
+                        w2 and w3 as on the main product;
+                        w4: zero [31:5], slot [4:0]
+0x83 evicted      2     w1: stream [31:28], slot bits 3:0 [27:24], T [23:0];
+                        w2: zero [31:17], slot [16:12], refresh count [11:8],
+                        age [7:0]
 ==== ============ ===== ========================================================
 
 The revision tells one release of the block from another. The value is
@@ -207,14 +243,22 @@ release revision
 2.0     0x30
 3.0     0x40
 3.1     0x42
+4.0     0x50 (both products)
 ======= ========
 
 Other values (0x12, 0x21, 0x31 and 0x41) were trials of the metal-only
 change and were never released. 0x41 was the trial on release 3.0.
 
 Counters saturate and are cleared by the core reset. A report is published
-to the tx FIFO only whole; when the FIFO has no room for all of it, the
-report is dropped and counted. A report cut by a core reset while it is
+to the tx FIFO only whole. From release 4.0 an acquired report that finds
+too little room waits for it, for at most 64 core cycles, and is dropped
+and counted only if the room has not come by then. With the host reading at
+full rate a 4-word or 5-word report finds room within about 14 core cycles.
+Every other report (evicted, rejected search, status) is dropped and
+counted at once when the FIFO has no room for all of it, so a host that
+holds host_tx_tready low makes reports drop and never holds up the slot
+map for more than 64 cycles at a time. Up to release 3.1 acquired reports
+were dropped at once as well. A report cut by a core reset while it is
 being sent is closed by one abort word, so every host_tx packet is a whole
 report or an abort word.
 
@@ -249,6 +293,30 @@ has been written. At each frame end every valid entry ages by one
 reported with that age. A seed packet writes entries as given.
 After a core reset the map is swept invalid before any acquisition is
 written.
+
+On the derivative the map holds 512 entries at index {stream, slot}, and
+everything above follows from a slot of five bits. The slot of a burst is
+T[slot_shift+4 : slot_shift], a frame is 32 slots (32 * 2^slot_shift
+samples) and ends when bits slot_shift+4 to 0 of stream 0's sample count
+are zero, and the drift of a refresh is T - (old T + 32 * 2^slot_shift).
+The entry leaves out the stream, which its index gives:
+
+========= ======= ================================================
+bits      field   meaning on the derivative
+========= ======= ================================================
+63        valid
+62:60     zero
+59:55     slot
+54:0              as on the main product (T, frac, int, age, count)
+========= ======= ================================================
+
+The ageing at a frame end is a pass over every entry, two core cycles an
+entry on both products from release 4.0 (the read of one entry and the
+write-back of the one before share the RAM's single port), so a pass takes
+about 516 cycles on the main product and about 1,028 on the derivative,
+with or without evictions. An eviction's report never holds the pass up. In
+the 16-burst slot, acquisitions come about every 418 cycles, so at most three
+arrive during a pass and the acquisition queue of four takes them all.
 
 Requests that meet
 ------------------
@@ -289,9 +357,11 @@ invalid, the thresholds take their defaults and searching is disabled.
 chan_ready rises in the first core cycle after the synchronized release
 (the third core_clk edge after core_rst_n rises), because capture and
 history do not wait for the slot map. The slot map is then swept invalid
-(256 cycles); acquisitions wait for the sweep. On the host side,
+(256 cycles, 512 on the derivative); acquisitions wait for the sweep. On the host side,
 host_rx_tready falls at the first host_clk edge after core_rst_n falls and
-rises only after the end of the sweep has been synchronized to host_clk. An
+rises only after the end of the sweep has been synchronized to host_clk,
+about 91 host cycles later on the derivative than on the main product
+(256 more core cycles of 7.142 ns against a host period of 20 ns). An
 rx packet cut by the core reset is discarded on the host side up to its
 tlast. host_tx_tvalid is not withdrawn: a word already offered stays until
 taken. If the report it belongs to was cut, the next word is the abort

@@ -551,6 +551,90 @@ a change on metal cannot swap. The four registers whose defaults change
 therefore keep their release 3.0 reset values and hold the changed bits
 inverted (control units, Configuration decoder).
 
+A derivative with a 512-entry slot map (release 4.0)
+----------------------------------------------------
+
+Release 4.0 adds ``muskie_sync_512`` for an air interface of 32 slots a
+frame. It is the same RTL with one define, ``MUSKIE_SLOTS_32``, which sets
+the slot count in the slot tracker, the configuration decoder, the slot map
+RAM wrapper and the top, and names the top ``muskie_sync_512`` so that the
+views of both products can sit in one library. Its slot map is one
+RM_IHPSG13_1P_512x64_c2_bm_bist (784.48 x 191.34 um, against 784.48 x
+118.78 um for the 256x64). The other seven RAMs, LANES = 4, the ports,
+clocks, modes, budgets, cell list and the 140 MHz core clock are those of
+the main product, and so are its limits. The tree's 16-slot build is the
+main product's next base-layer release. It has release 3.1's function as
+plain RTL (the ratio floor, and reset values of 192, 20, 20 and 90 with no
+inverted storage) and is signed off on release 3.0's floorplan. Both read
+revision 0x50, and bit 24 of status word 1 tells them apart. Its tie is a
+``revision_bit`` like those of the revision, kept by synthesis and fixed by
+placement beside them.
+
+*Function of the derivative.* A slot takes five bits of T, a frame is
+32 * 2^slot_shift samples, the seed index has nine bits and the sweep after
+a core reset writes 512 entries (interface specification, Slot map). The
+64-bit entry has no spare bit on the main product (1 + 4 + 4 + 24 + 16 + 3
++ 8 + 4), nor has word 1 of the acquired report (4 + 4 + 24). The entry
+therefore leaves out the stream, which its index gives, and the reports
+carry the whole slot where no field has to shrink: in a fourth word of the
+acquired report, which its header's count shows, and in 5 of the 20 zero
+bits of the evicted report's word 2.
+
+*Ageing pass.* Up to release 3.1 a pass took 4 cycles an entry and 5 for an
+evicted one, whose report took the fifth. For 512 entries that is about
+2,060 cycles, or 2,560 when every entry is evicted, which happens with a
+``max_age`` of 0 (legal while searching) or with a seeded map that ages out
+at once. In the 16-burst slot the searches end about every 418 cycles (the
+last of 16 bursts at 6,686 cycles, one search alone taking 465), so up to
+seven acquisitions would arrive during one pass against a queue of four. We
+shorten the pass rather than deepen the queue. Reads and write-backs
+interleave on the single port: entry i+1 is read in the cycle between two
+write-backs, its data comes back three cycles after the read, and it is
+written back in the next odd cycle. A pass is then 2 cycles an entry plus
+four of pipeline, 516 cycles for 256 entries and 1,028 for 512, and an
+eviction adds nothing, because its report goes to the report arbiter
+without holding the pass. At 418-cycle spacing at most three acquisitions
+arrive during the longest pass, so the acquisition queue of four entries
+and the tracker's order queue of eight (four acquisitions, one ageing and
+one seed) keep their sizes on both products. The pass applies to the main
+product as well, since it is the same RTL.
+
+*Reports behind a pass.* The tx FIFO holds 8 words and a report goes in
+only whole, while the host takes a word every 20 ns and its reads reach
+``tx_free`` only through the pointer synchronizers. When acquisitions have
+waited behind a pass, their reports are decided about 7 cycles apart, so
+up to release 3.1 the third was dropped (4 + 4 words fill the FIFO before
+any read comes back) although the host read at full rate. From release 4.0
+an acquired report that finds too little room waits for it for at most 64
+core cycles. A 5-word report drains in about 14 core cycles at the host's
+rate, against about 418 cycles between acquisitions, so at the specified
+rates no acquired report is lost. Evicted reports keep whole-or-drop and
+never stall the pass, and a host that holds ``host_tx_tready`` low still
+makes reports drop and be counted, each acquired report after 64 cycles.
+
+*Slot map read.* The 512x64's clock-to-DOUT is 6.42 to 6.56 ns at the slow
+corner, against 5.15 to 5.29 ns for the 256x64, so the 1.8 ns spare of the
+1P reads does not hold for it at 7.142 ns. Its read is budgeted as the
+history reads are: the tracker's ``ram_read_data`` register is the flop at
+the pins, with nothing between DOUT and its D, the RAM's clock pin takes
+an early tap of the tree, measured on extracted parasitics against that
+register's own clock, and the read is a path group of its own at every
+stage.
+
+*Floorplan.* The derivative keeps release 3.0's outline (die 2,248.32 x
+1,508.22 um), pins, power grid, west history stack, FFT RAMs and output
+queue, so a chip with room for ``muskie_sync`` takes ``muskie_sync_512`` in
+its place, and a project check compares the two products' LEF abstracts
+(outline, pin names, layers and positions). The slot map stays on the north
+edge with its pins facing south, between the host pins and the clock and
+test pins, and reaches 72.56 um deeper into the core. The tracker, decoder
+and host link below it lose about 0.058 mm2 of rows with the halo, so
+utilization goes from 71.4% to about 73.1%. Spare groups that fall under
+the new macro and its halo move to the nearest free rows at the grid's
+pitch. Release 3.0's hot gcells were in the first read channel and the FFT
+channel's mouth, so the north area's density and congestion are read first
+at the derivative's first placement.
+
 Units
 -----
 

@@ -17,7 +17,7 @@ RELEASE31_DESIGN := design_3.1.json
 RELEASE31_RUNS ?=
 
 .PHONY: release31-tests release31-tests-bad ci-release31 release31-tree release31-unit release31-model release31-runs \
-	release31-function release31-changes
+	release31-function release31-changes ageing-pass-r31-bad
 
 release31-changes:
 	@rm -rf $(RELEASE31_CHANGES) && mkdir -p $(RELEASE31_CHANGES)
@@ -129,3 +129,15 @@ release31-function: release31-tree
 	ln -sfn tree $(RELEASE31)/start_source
 	signoff run $(RELEASE31_CONFIG) --only coverage,mutants -D build=$(RELEASE31) -D design=$(RELEASE31)/design.json -j 4 \
 		--out $(RELEASE31)/signoff-mutants
+
+# The ageing_pass case on release 3.1's RTL (release 3.0's commit with 3.1's RTL patch), whose pass
+# takes 4 cycles an entry and whose acquired reports are dropped at once, must fail: reports that
+# waited behind the pass are dropped although the host reads at full rate.
+AGEING_PASS_R31 := $(RELEASE31)_ageing_pass
+
+ageing-pass-r31-bad: release31-changes
+	$(call release31_copy,$(AGEING_PASS_R31),$(RELEASE31_RTL_PATCH))
+	@printf '%s\n' "\`define MUSKIE_REVISION 8'h42" "\`define EXPECTED_REVISION 8'h42" > $(AGEING_PASS_R31).defines.vh
+	$(call expect_failure,bench-run BENCH_TEST=ageing_pass \
+		BENCH_SOURCES="$(AGEING_PASS_R31).defines.vh $$(ls $(AGEING_PASS_R31)/rtl/*.v) tb/muskie_sync_tb.sv",\
+		$(AGEING_PASS_R31).log,"burst 15 (stream 15, position 346) never reported" "status f8420000 00020000" "BENCH FAIL")

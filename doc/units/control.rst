@@ -3,7 +3,8 @@ Control units
 
 The control units sit along the north edge beside the host pins. The job
 scheduler owns the FFT engine and decides which burst symbol is transformed
-next. The slot tracker keeps the slot map in its 256x64 RAM and publishes
+next. The slot tracker keeps the slot map in its 256x64 RAM (512x64 on the
+derivative) and publishes
 every report to the host. The configuration decoder turns host packets into
 thresholds, tables and seeds, and keeps the error counts. The host link
 carries both AXI4-Stream directions across to ``core_clk`` and handles a
@@ -194,84 +195,178 @@ as 0 in its increment (``tests/unit/mutant_drop_count_bad.sh``).
 Slot tracker
 ------------
 
+The tracker is built for both products from one source. Defining
+``MUSKIE_SLOTS_32`` makes it the tracker of the derivative
+``muskie_sync_512``, with these sizes:
+
+=============================== ===================================== =====================================
+parameter                       muskie_sync                           muskie_sync_512
+=============================== ===================================== =====================================
+slots a frame (``SLOT_BITS``)   16 (4)                                32 (5)
+slot-map entries (index bits)   256 (8)                               512 (9)
+RAM macro                       ``RM_IHPSG13_1P_256x64_c2_bm_bist``   ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+longest report                  4 words (acquired)                    5 words (acquired)
+=============================== ===================================== =====================================
+
+In both products an entry sits at index ``{stream, slot}``.
+
 Operations
 ~~~~~~~~~~
 
-After a core reset the tracker writes zero to all 256 entries, one per
-cycle, and then raises ``sweep_done``. After that it carries out one
-operation at a time in the order the operations arrived. An acquisition,
-the start of a frame and a seed that arrive in the same cycle are taken in
-that order. Acquisitions wait in a four-entry queue. An acquisition that
-finds the queue full is lost and counted as a dropped report. This cannot
-happen at the specified rates, since a search takes about 300 cycles and an
-ageing pass about 1,030.
+After a core reset the tracker writes zero to all entries, one per cycle,
+and then raises ``sweep_done``. With the idle cycle that sets the flag, the
+sweep takes 257 cycles on the main product and 513 on the derivative. After
+that the tracker carries out one operation at a time in the order the
+operations arrived. An acquisition, the start of a frame and a seed that
+arrive in the same cycle are taken in that order. Acquisitions wait in a
+four-entry queue. An acquisition that finds the queue full is lost and
+counted as a dropped report. This cannot happen at the specified rates,
+because a search takes about 300 cycles, so at most four acquisitions
+arrive during the longest operation, the derivative's ageing pass.
+
+IDLE takes no operation while the report register still holds a report.
+An acquisition needs that register, and the last evicted report of a pass
+may still be in it. The wait is short, because an evicted report is sent
+or dropped at its first decision.
 
 Every RAM input comes from a register, and the read data are registered at
-the macro pins. A read therefore takes three cycles from the state that
-issues it to the state that uses the data. ``A_REN`` is the inverse of the
-write strobe, so a write is not also charged as a read, and the RAM output
-keeps the last read data through a write. No state uses read data after a
-write, because every use comes two or three cycles after its own read with
-no RAM access in between.
+the macro pins in ``ram_read_data``. A read therefore takes three cycles
+from the state that issues it to the state that uses the data. ``A_REN`` is
+the inverse of the write strobe, so a write is not also charged as a read,
+and the RAM output keeps the last read data through a write. The ageing
+pass relies on this, because a write-back falls between each read and its
+capture. Nothing may be placed between the RAM output and
+``ram_read_data``, since the clock-to-output time of the 512x64 macro takes
+most of the cycle at the slow corner.
 
-*Acquisition.* The slot is ``T[slot_shift+3 : slot_shift]`` and the entry
-index ``{stream, slot}``. The entry is read. A valid entry is refreshed
-(age 0, count plus 1 saturating at 15), and its drift is ``T - (old T + 16 *
-2^slot_shift)`` in 24-bit arithmetic, saturated to a signed 16-bit value.
-An invalid entry is inserted with count 0 and drift 0. The new entry is
+*Acquisition.* The slot is ``T[slot_shift+3 : slot_shift]``, or
+``T[slot_shift+4 : slot_shift]`` on the derivative. The entry is read. A
+valid entry is refreshed (age 0, count plus 1 saturating at 15), and its
+drift is T minus the predicted T, which is the old T plus one frame
+(``16 * 2^slot_shift`` samples, or ``32 * 2^slot_shift``). The drift is
+computed in 24-bit arithmetic and saturated to a signed 16-bit value. An
+invalid entry is inserted with count 0 and drift 0. The new entry is
 written, and the acquired report is made. An acquisition takes 6 cycles
 plus the wait for its report to be taken.
 
-*Frame ageing.* A frame ends when a write of stream 0 brings its count to a
-multiple of ``16 * 2^slot_shift``, that is, when bits ``slot_shift + 3`` to 0
-of the count are zero in a cycle where bit 0 has changed. The count steps by
-one for each written sample, so bit 0 changes at every write. For example,
-with ``slot_shift`` 4 the passes start as samples 255, 511 and 767 are
-written. A change of ``slot_shift`` alone ends no frame. The pass reads
-each of the 256 entries. A valid entry's age
-goes up by one, saturating at 255, and the entry is written back. When the
-new age is above ``max_age`` the entry is written back invalid, with its
-other fields kept, and an evicted report is made. A pass takes 4 cycles per
-entry.
+The main product stores ``{stream, slot}`` in entry bits 62:55. The
+derivative stores the 5-bit slot in bits 59:55 with bits 62:60 zero, and
+keeps no stream, because the index holds it. The entry layouts of both
+products are given in the interface specification, Slot map.
 
-*Seed.* The entry is written as given at ``seed_index`` and ``seed_ready``
-pulses.
+*Frame ageing.* A frame ends when a write of stream 0 brings its count to a
+multiple of the frame, that is, when bits ``slot_shift + 3`` to 0 of the
+count (``slot_shift + 4`` to 0 on the derivative) are zero in a cycle where
+bit 0 has changed. The count steps by one for each written sample, so bit 0
+changes at every write. For example, with ``slot_shift`` 4 the passes start
+as samples 255, 511 and 767 are written, or 511, 1023 and 1535 on the
+derivative. A change of ``slot_shift`` alone ends no frame.
+
+The pass reads every entry. A valid entry's age goes up by one, saturating
+at 255, and the entry is written back. The entry is evicted when its age
+before the increment is at least ``max_age``::
+
+  evict = (old_age >= max_age) & (max_age != 255)
+
+This gives the same result as the specified rule (new age above
+``max_age``) for all inputs. A ``max_age`` of 255 evicts nothing, because
+the age saturates at 255. We take the old age so that the enable of the
+report gate does not wait for the adder. For example, with ``max_age`` 4
+an entry read with age 4 is evicted and written back with age 5. An
+evicted entry is written back invalid with its other fields kept. An
+invalid entry is neither aged nor written.
+
+The pass alternates two states. Each AGE_READ cycle issues the read of
+entry k and captures entry k - 1 from the RAM, and the AGE_WRITE cycle
+after it ages entry k - 1 and issues its write-back. The RAM thus reads in
+the AGE_WRITE cycles and writes in the AGE_READ cycles. ``age_index``
+counts the AGE_READ cycles, and its top bit marks the last one, which
+issues no read. A pass over N entries takes 2N + 2 cycles in the two
+states, which is 514 on the main product and 1,026 on the derivative, or
+515 and 1,027 with the IDLE cycle that starts the pass. The length does not depend
+on the map, so a pass that evicts every entry takes as long as one over an
+empty map.
+
+Each eviction pulses ``entry_evicted``. When the report register is empty,
+the evicted report is loaded into it. When the register still holds an
+earlier report, the new evicted report is dropped and counted, and the pass
+goes on without waiting.
+
+*Seed.* The entry is written as given at ``seed_index`` (8 bits, or 9 on
+the derivative), and ``seed_ready`` pulses.
 
 Reports
 ~~~~~~~
 
-============ ===== =============================================================
-report       words words after the header, bit fields as built
-============ ===== =============================================================
-acquired     4     w1 {stream, slot, T}; w2 {frac, int, new, count, age before
-                   the refresh}; w3 {drift, acq_score}
-evicted      3     w1 {stream, slot, T}; w2 {20'd0, count, new age}
-rejected     2     w1 {rej_stream, rej_stage, 3'd0, rej_start}
-status       4     built by the decoder (see below)
-============ ===== =============================================================
+========= ========== ===== ========================================================
+report    product    words words after the header, bit fields as built
+========= ========== ===== ========================================================
+acquired  main       4     w1 {stream, slot, T}; w2 {frac, int, new, count, age
+                           before the refresh}; w3 {drift, acq_score}
+acquired  derivative 5     w1 {stream, slot[3:0], T}; w2 and w3 as on the main
+                           product; w4 {27'd0, slot}
+evicted   main       3     w1 entry[62:31], which is {stream, slot, T}; w2 {20'd0,
+                           count, new age}
+evicted   derivative 3     w1 {index[8:5], entry[58:31]}, which is {stream,
+                           slot[3:0], T}; w2 {15'd0, slot, count, new age}
+rejected  both       2     w1 {rej_stream, rej_stage, 3'd0, rej_start}
+status    both       4     built by the decoder (see below)
+========= ========== ===== ========================================================
 
 The header is the report type with the word count after it, for example
-``0x81000003``. The acquired report's age is the one the entry had before
-it was refreshed, so it tells how many frames went by without the burst.
+``0x81000003`` (``0x81000004`` on the derivative). The acquired report's age
+is the one the entry had before it was refreshed, so it tells how many
+frames went by without the burst. The field layouts of both products are
+given in the interface specification, Reports. Reports are held
+left-aligned in registers as wide as the longest report, 128 bits or 160 on
+the derivative, with zeros after the last word.
+
+Report arbiter
+~~~~~~~~~~~~~~
 
 The report arbiter takes the oldest pending report among the tracker's
 own, a rejected search (registered from ``rej_valid``) and the decoder's
-status report. Each pending report has a wait counter. When two become
-pending in the same cycle the tracker goes first, then the search, then the
-decoder. The decoder's report is seen one cycle after ``cfg_rep_valid``
-rises, which puts it level with a rejected search that arrived in the same
-cycle. If ``tx_free`` covers the whole report, its words are written on
-``tx_valid``, one per cycle, with ``tx_last`` on the final word; otherwise
-the report is dropped. Either way the source sees ready in the decision
-cycle. A report is also counted as dropped when ``tx_ready`` was low for any
-of its words, because the link closed under it. ``report_dropped`` pulses
-once per dropped report.
+status report. Each pending report has a wait counter, which saturates at
+15. When two become pending in the same cycle the tracker goes first, then
+the search, then the decoder. The decoder's report is seen one cycle after
+``cfg_rep_valid`` rises, which puts it level with a rejected search that
+arrived in the same cycle.
 
-An ageing pass can make an evicted report every 4 cycles, while the host
-takes one 3-word report every 60 ns at best, so a pass that evicts many
-entries in a row fills the 8-word tx FIFO and some of its reports are
-dropped and counted. In the slotmap run of the testbench 188 evictions are
-reported; with a 16-word FIFO it was 228.
+In the decision cycle the arbiter compares ``tx_free`` with the length of
+the chosen report. If the whole report fits, its words are written on
+``tx_valid``, one per cycle, with ``tx_last`` on the final word, and the
+next decision comes in the cycle after the last word. A 3-word report
+therefore takes the arbiter for 4 cycles. A report that does not fit is
+dropped at once, and its source sees ready in the decision cycle.
+
+The acquired report is the exception. When it does not fit, it keeps the
+arbiter and is tried again in every cycle. It is sent as soon as room
+appears, and dropped 64 cycles after its first try (``hold_count`` bit 6).
+The tracker stays in the REPORT state meanwhile, 65 cycles when the report
+is dropped, or 41 when room appears after 40 cycles. Nothing else is
+chosen while it waits, because a report that arrives later has waited less
+and the tracker wins a tie when the counters saturate. A status report
+that waits behind it keeps the decoder's rx port held for as long.
+
+A report is also counted as dropped when ``tx_ready`` was low for any of
+its words, because the link closed under it.
+
+Up to four reports can be dropped in one cycle: an acquisition on a full
+queue, a rejected search on a full register, a report that was decided
+without room or cut by the link, and an eviction on a full report register.
+The arbiter registers them in ``drop_flags`` and counts them out as one
+``report_dropped`` pulse per cycle, keeping the rest in ``drop_backlog``.
+A single drop therefore pulses two cycles after it happens, one cycle later
+than in release 3.1.
+
+Evictions in a row come every 2 cycles, while the arbiter needs 4 for each
+evicted report. About half of them therefore find the report register full
+and are dropped even with room in the tx FIFO. With all 256 entries
+evicted and room for every report, 129 reports are sent and 127 dropped
+(257 and 255 of 512 on the derivative). The host takes one 3-word report
+every 60 ns at best, so a longer run of evictions also fills the 8-word tx
+FIFO, and more are dropped there. The ``evictions`` count still sees every
+eviction.
 
 Clock gates
 ~~~~~~~~~~~
@@ -279,38 +374,44 @@ Clock gates
 Every bank of eight bits or more that holds its value in most cycles sits
 behind its own ``clock_gate``. The enable is the bank's load condition, so
 the gate takes the place of the hold multiplexer and the bank is assigned in
-every branch of its gated block.
+every branch of its gated block. Where two flop counts are given, the second
+is the derivative's.
 
-======================================= ============================= ===== ============================================
-gate                                    bank                          flops enable
-======================================= ============================= ===== ============================================
-``u_track_report_gate``                 ``track_report_words``        128   ACQ_WRITE, or AGE_UPDATE with ``old_valid``
-                                                                            and ``evict``
-``u_send_gate``                         ``send_rest``, ``tx_data``    128   ``deciding & chosen_fits``, or ``sending``
-                                                                            with ``send_count != 1``
-``acq_entry[0..3].u_acq_gate``          ``acq_queue[0..3]``           4x63  ``acq_push`` with the write pointer at the
-                                                                            entry
-``u_ram_read_gate``                     ``ram_read_data``             64    ACQ_WAIT2 or AGE_WAIT2
-``u_ram_write_data_gate``               ``ram_write_data``            64    SWEEP, ACQ_WRITE, SEED, or AGE_UPDATE with
-                                                                            ``old_valid``
-``u_op_gate``                           ``op_stream``, ``op_timing``, 67    IDLE takes an acquisition from the order
-                                        ``op_frac``, ``op_int``,            queue
-                                        ``op_score``, ``op_slot``
-``u_reject_gate``                       ``reject_word``               32    ``rej_valid`` while ``reject_valid`` is low
-                                                                            or the rejected report is taken
-``u_predict_gate``                      ``predicted_timing``          24    ACQ_PREDICT
-``u_ram_address_gate``                  ``ram_address``               8     SWEEP, ACQ_READ, ACQ_WRITE, SEED, AGE_READ,
-                                                                            or AGE_UPDATE with ``old_valid``
-``u_age_index_gate``                    ``age_index``                 8     IDLE takes an ageing pass, or AGE_UPDATE
-``u_sweep_gate``                        ``sweep_address``             8     SWEEP
-======================================= ============================= ===== ============================================
+=============================== ============================= ========= ==============================================
+gate                            bank                          flops     enable
+=============================== ============================= ========= ==============================================
+``u_track_report_gate``         ``track_report_words``        128 / 160 ACQ_WRITE, or ``age_evict`` while
+                                                                        ``track_report_valid`` is low
+``u_send_gate``                 ``send_rest``, ``tx_data``    128 / 160 ``deciding & chosen_fits``, or ``sending``
+                                                                        with ``send_count != 1``
+``acq_entry[0..3].u_acq_gate``  ``acq_queue[0..3]``           4x63      ``acq_push`` with the write pointer at the
+                                                                        entry
+``u_ram_read_gate``             ``ram_read_data``             64        ACQ_WAIT2, or AGE_READ with
+                                                                        ``age_read_pending``
+``u_ram_write_data_gate``       ``ram_write_data``            64        SWEEP, ACQ_WRITE, SEED, or
+                                                                        ``age_entry_valid``
+``u_op_gate``                   ``op_stream``, ``op_timing``, 67 / 68   ``idle_take`` with an acquisition at the head
+                                ``op_frac``, ``op_int``,                of the order queue
+                                ``op_score``, ``op_slot``
+``u_reject_gate``               ``reject_word``               32        ``rej_valid`` while ``reject_valid`` is low
+                                                                        or the rejected report is taken
+``u_predict_gate``              ``predicted_timing``          24        ACQ_PREDICT
+``u_ram_address_gate``          ``ram_address``               8 / 9     SWEEP, ACQ_READ, ACQ_WRITE, SEED, AGE_READ
+                                                                        with the top bit of ``age_index`` low, or
+                                                                        ``age_entry_valid``
+``u_age_index_gate``            ``age_index``                 9 / 10    ``idle_take`` with an ageing pass at the head
+                                                                        of the order queue, or AGE_READ
+``u_sweep_gate``                ``sweep_address``             8 / 9     SWEEP
+=============================== ============================= ========= ==============================================
 
-``ram_read_data`` used to be loaded in every cycle. Since the RAM output
-changes only at the edge that ends a read, and every read leaves from
-ACQ_READ or AGE_READ, loading it in the WAIT2 states alone keeps it equal to
-the old register in every cycle after the first read. The other tracker
-registers are under eight bits, or are written in every cycle
-(``ram_enable``, ``ram_write`` and the one-cycle pulses).
+``idle_take`` is IDLE with an operation waiting and the report register
+empty. ``age_entry_valid`` is an AGE_WRITE cycle that holds a captured
+entry (``age_write_pending``) which is valid, and ``age_evict`` is such a
+cycle whose entry is evicted. ``ram_read_data`` is loaded only in the
+cycle that follows a read, because the RAM output changes only at the edge
+that ends a read.
+The other tracker registers are under eight bits, or are written in every
+cycle (``ram_enable``, ``ram_write`` and the one-cycle pulses).
 
 Configuration decoder
 ---------------------
@@ -331,12 +432,19 @@ In *body*, the word index is checked against the length. A word with
 ``rx_last`` before the stated length, or without it at the stated length,
 rejects the packet and is not applied. So does a bad field:
 
-* a reference tap of -16 (``5'b10000``) in either half;
-* ``data_symbols`` outside 1 to 8 in the second threshold word;
-* from release 3.1, a ``thr_timing`` or ``thr_freq`` of 16 or less, read
-  at the second threshold word from the staged first word
-  (``threshold_word1[21:14]`` and ``threshold_word1[13:6]``);
-* a control word that enables searching while a table is invalid.
+* a reference tap of -16 (``5'b10000``) in either half
+* ``data_symbols`` outside 1 to 8 in the second threshold word
+* a ``thr_timing`` or ``thr_freq`` of 16 or less, read at the second
+  threshold word from the staged first word (``threshold_word1[21:14]``
+  and ``threshold_word1[13:6]``)
+* a control word that enables searching while a table is invalid
+* on the main product, a seed index word with bit 8 set, which points past
+  the 256 entries of its map
+
+The main product takes bits 7:0 of a seed index word and the derivative
+bits 8:0. Both ignore the bits above. On the main product the
+``seed_index`` register still loads bits 7:0 of a bad index word, but
+``seed_valid`` is not raised for it, so no entry is written.
 
 A thresholds packet rejected at its second word is counted once in
 ``rejected_packets``. The decoder goes back to *header* when that word
@@ -378,17 +486,12 @@ table flops have no enable logic. ``ref_tap`` is registered from
 Defaults after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-After a core reset the threshold outputs take the defaults of the
-interface specification (Thresholds), ``search_enable`` is 0, and all
-tables are zero and invalid.
-
-Release 3.1 changes metal alone, so every flop keeps its cell and its
-reset value. The registers ``thr_coarse``, ``thr_timing``, ``thr_freq`` and
-``energy_floor`` keep their names and release 3.0 reset values, are
-loaded with the new value XOR a mask (0x40, 0x24, 0x24 and 0x001A), and
-drive ``thr_coarse_value``, ``thr_timing_value``, ``thr_freq_value`` and
-``energy_floor_value`` with the register XOR the same mask. The next
-base-layer release goes back to plain reset values.
+After a core reset the threshold outputs take the defaults given in the
+interface specification, Thresholds (release 3.1's values, which release
+4.0 keeps), ``search_enable`` is 0, and all tables are zero and invalid.
+The threshold registers reset to these values and drive the outputs
+directly. Release 3.1 reached its defaults on metal alone by storing the
+changed registers XOR a mask, and release 4.0 removed that storage.
 
 Counts and the status report
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -399,11 +502,21 @@ symbols (``symbol_dropped``), rejected searches (``rej_valid``) and
 evictions (``entry_evicted``). The status report is::
 
   0x84000003
-  {search_enable, drained, ref1_valid, ref2_valid, pilot_valid, 3'd0, revision, rejected_packets}
+  {search_enable, drained, ref1_valid, ref2_valid, pilot_valid, 2'd0, capability, revision, rejected_packets}
   {dropped_reports, dropped_symbols}
   {rejected_searches, evictions}
 
-While a status report waits, the rx port is held.
+``revision`` (bits 23:16) is 0x50 in release 4.0. ``capability`` (bit 24)
+is 0 on ``muskie_sync`` and 1 on ``muskie_sync_512``, so the host can tell
+which slot map it is talking to. Each of these nine bits comes from a
+``revision_bit`` wrapper, the capability bit from
+``u_config.u_capability_bit``. The wrapper keeps both of its tie cells
+(``u_high`` and ``u_low``) through synthesis and layout and connects the
+bit to one of them, so a new value is a change of one net on metal.
+
+While a status report waits, the rx port is held. The tracker sends one
+``report_dropped`` pulse for each dropped report, so drops that meet in one
+cycle are all counted.
 
 A rejected packet is counted one cycle after the word that rejects it, or
 after the end of a failed pilot-map check, through the registered pulse
@@ -450,7 +563,8 @@ Both directions go through an asynchronous FIFO in flops with Gray
 pointers. Each incoming pointer passes a two-flop ``sync_cell`` and one
 more register. The rx FIFO is 8 words of 33 bits (data and last), written
 on ``host_clk``. The tx FIFO is 8 words, written on ``core_clk``, which holds
-two of the longest reports (4 words). Each side
+two of the main product's longest reports (4 words) and one of the
+derivative's (5 words). Each side
 has a synchronous clear, and its storage is reset only by the *other*
 domain's reset, so that a reset on the writing side never changes words
 that the reading side may still be taking.
@@ -543,7 +657,7 @@ t0, at once                           ``u_core_reset_sync`` asserts on ``host_cl
                                       word ``0x8f000000`` with last is loaded as soon as
                                       the output register frees.
 t1 + 2 core edges                     ``rst_n`` releases; the slot map sweep starts.
-t1 + 2 + 257 core cycles              ``sweep_done`` rises.
+t1 + 2 + 257 core cycles              ``sweep_done`` rises (t1 + 2 + 513 on the derivative).
 5 core cycles later                   ``core_open`` rises.
 2 host edges later (3 at most)        The host side sees the link up.
 next host edge                        ``host_rx_tready`` rises (measured: 119 to 120 host
@@ -656,23 +770,38 @@ Verification
 ``tests/unit/control_run.sh`` builds the cases with the model
 (``model/control.py``) into ``tests/cases/control/`` and runs four
 testbenches in Icarus Verilog, with the kit's RAM model (``-DFUNCTIONAL``)
-and clock-gate cell. The whole run takes about 75 seconds.
-``tests/unit/gates_control_run.sh`` runs ``gates_control_tb`` the same way
-in about a second.
+and clock-gate cell. ``SLOTS=32 sh tests/unit/control_run.sh`` builds the
+derivative's cases into ``tests/cases/control_512/`` and runs the decoder
+and tracker testbenches with ``-DMUSKIE_SLOTS_32`` and the 512x64 RAM
+model. The scheduler and the link are the same in both products, so they
+run only for the main product. The main run takes about 35 seconds and the
+derivative's about a second. ``tests/unit/gates_control_run.sh`` runs
+``gates_control_tb`` the same way in about a second, and ``SLOTS=32`` runs
+it on the derivative. ``make unit`` runs all of these for both products.
 
 ====================== ======================================================== ===========
 testbench              what it checks                                            result
 ====================== ======================================================== ===========
-control_decoder_tb     2,886 input lines against the model at 156 checkpoints:   pass
-                       thresholds, control, valid bits, counts, pilot map,
-                       15 seeds, 15 status reports, both reference tables;
-                       includes a reference packet cut after word 20
-control_tracker_tb     72 events against the model: 88 reports word for word     pass
-                       and the final slot map; sweep holds back an early
-                       acquisition; a change of slot_shift starts no
-                       ageing pass, the next multiple of the frame starts
-                       one; arbiter order, whole-or-drop, a report cut by
-                       a closed link
+control_decoder_tb     2,962 input lines against the model at 179 checkpoints:   pass, both
+                       thresholds, control, valid bits, counts, pilot map,       products
+                       11 seeds (21 on the derivative), 15 status reports
+                       with the capability bit, both reference tables;
+                       thr_timing and thr_freq of 15, 16 and 17; seed index
+                       words with bit 8 set and with bits 31:9 set; a
+                       reference packet cut after word 20; the reset values
+                       after a second core reset
+control_tracker_tb     187 events against the model (188 on the derivative):     pass, both
+                       196 reports (206) word for word, the counts of reports,   products
+                       evictions and drops, and the final slot map; sweep holds
+                       back an early acquisition; a change of slot_shift starts
+                       no ageing pass, the next multiple of the frame starts
+                       one; arbiter order, whole-or-drop, a report cut by a
+                       closed link; every ageing pass 2N + 2 cycles long; an
+                       acquired report that waits for room, sent after 40
+                       cycles ahead of a later rejected search, or dropped
+                       after 65 cycles in REPORT; passes that evict every entry
+                       with and without room; drops that meet in one cycle,
+                       each counted
 control_scheduler_tb   nominal rate (no drops), 20,000-cycle demapper stalls,    pass
                        four times the sample rate; job fields, deadlines,
                        earliest deadline first, admission, drop records and
@@ -689,8 +818,8 @@ control_link_tb        7.142 and 20 ns clocks at a seed-dependent phase; 24     
                        that raises rx_ready only after rx_valid, with
                        every word on rx_valid within 16 core cycles of
                        its write (at most 4 at seeds 7, 11 and 23)
-gates_control_tb       tracker, decoder and link joined as in the top; every     pass
-                       new clock gate's enable low in 1,500 idle core cycles
+gates_control_tb       tracker, decoder and link joined as in the top; every     pass, both
+                       new clock gate's enable low in 1,500 idle core cycles     products
                        after the sweep and 1,500 after the traffic; between
                        them thresholds, a status request, a seed, six
                        acquisitions (one dropped), a rejected search, a
@@ -698,13 +827,16 @@ gates_control_tb       tracker, decoder and link joined as in the top; every    
                        open each of the 31 gates at least once
 ====================== ======================================================== ===========
 
-Each testbench was seen to fail once with a fault put into the RTL: a pilot
-gap of 3 accepted, eviction at ``age >= max_age``, ``host_rx_tready`` not
-cleared by a core reset, the cut-packet discard removed, and a data job
-dropped one write late. The link testbench also fails on a host link whose
-tx side waits for ``link_up`` to fall (words of the old epoch offered after
-the reset, 35 to 47 faults a seed), and the tracker testbench on a frame end
-taken from a change of bit ``slot_shift + 4``. The link testbench fails on
+Each testbench was seen to fail with a fault put into the RTL: a pilot gap
+of 3 accepted, eviction one frame early (new age at least ``max_age``),
+``host_rx_tready`` not cleared by a core reset, the cut-packet discard
+removed, and a data job dropped one write late. The decoder and tracker
+faults were run again on release 4.0 for both products and still fail
+their testbenches, as does a frame end taken from a change of count bit
+``slot_shift + 4`` (``slot_shift + 5`` on the derivative) in the tracker.
+The link testbench also fails on a host link whose tx side waits for
+``link_up`` to fall (words of the old epoch offered after the reset, 35 to
+47 faults a seed). The link testbench fails on
 ``tests/cases/mutant_rx_slot_free.patch`` as well, where the rx output
 register counts as free only while ``rx_ready`` is high, so an empty register
 waits for ``rx_ready`` before it loads (``sh
@@ -713,5 +845,28 @@ tests/unit/mutant_rx_slot_free_bad.sh`` applies it and expects the failure
 ``tests/cases/gates_control_bad.patch``, which ties the enable of
 ``u_report_gate`` to 1 in a copy of the RTL (``sh
 tests/unit/gates_control_run.sh bad`` applies it and expects that failure).
-The testbenches run in Icarus Verilog only; they have not been run in
+
+``sh tests/unit/control_bad.sh`` (part of ``make gates-bad``) applies each
+of the decoder and tracker faults below to a copy of the RTL and passes
+only when the named testbench fails with the expected message. All eleven
+failed as they should.
+
+================================= ========== ======== ==========================================
+patch in ``tests/cases/``         product    bench    fault
+================================= ========== ======== ==========================================
+``control_pass_length_bad``       main       tracker  every pass two cycles too long
+``control_evict_overwrite_bad``   main       tracker  eviction overwrites a report still waiting
+``control_hold_limit_bad``        main       tracker  acquired report dropped after 32 cycles
+``control_hold_order_bad``        main       tracker  waiting acquired report loses its age
+``control_drop_count_bad``        main       tracker  drops that meet in one cycle count once
+``control_acquired_layout_bad``   derivative tracker  word 4 of the acquired report loses slot
+                                                      bit 4
+``control_frame_length_bad``      derivative tracker  frame and prediction 16 slots long
+``control_seed_index_bad``        main       decoder  seed index bit 8 ignored
+``control_capability_bad``        main       decoder  capability bit 1 on both products
+``control_ratio_floor_bad``       main       decoder  ratio of 16 accepted
+``control_reset_values_bad``      main       decoder  ``energy_floor`` resets to 64
+================================= ========== ======== ==========================================
+
+The testbenches run in Icarus Verilog only. They have not been run in
 Verilator or on a netlist.
