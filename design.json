@@ -109,6 +109,6 @@
     "documents": []
   },
   "defines": {
-    "MUSKIE_REVISION": "8'h40"
+    "MUSKIE_REVISION": "8'h50"
   }
 }
