@@ -84,6 +84,23 @@ muskie_sync-eco30,setup_slack_ns,0.182212
 muskie_sync-eco30,synth_cells,58494
 muskie_sync-eco30,timed_endpoints,71282
 muskie_sync-eco30,wire_length_um,3.64115e+06
+muskie_sync-r30,bench_acq_cycles,6686
+muskie_sync-r30,bench_contended_latency_cycles,6073
+muskie_sync-r30,bench_latency_cycles,302
+muskie_sync-r30,bench_search_cycles,486
+muskie_sync-r30,cell_area_um2,1.49428e+06
+muskie_sync-r30,core_area_um2,3.31002e+06
+muskie_sync-r30,die_area_um2,3.39096e+06
+muskie_sync-r30,excepted_endpoints,210
+muskie_sync-r30,exceptions,12
+muskie_sync-r30,hold_slack_ns,0.063626
+muskie_sync-r30,max_delays_ns,7.142
+muskie_sync-r30,period_ns,7.142
+muskie_sync-r30,power_mw,26.5622
+muskie_sync-r30,setup_slack_ns,0.18222
+muskie_sync-r30,synth_cells,58494
+muskie_sync-r30,timed_endpoints,71282
+muskie_sync-r30,wire_length_um,3.64099e+06
 muskie_sync-r31,bench_acq_cycles,6686
 muskie_sync-r31,bench_contended_latency_cycles,6073
 muskie_sync-r31,bench_latency_cycles,302
