@@ -1,4 +1,4 @@
-# Synthesis of muskie_sync with gatesyn, called from tools.mk
+# Synthesis of muskie_sync and its derivatives with gatesyn, called from tools.mk
 source flow/settings.tcl
 
 set rtl_files $::env(RTL_FILES)
@@ -38,6 +38,15 @@ if {[llength $revision_ties] != 16} {
     error "synthesis: [llength $revision_ties] revision tie cells found, 16 expected"
 }
 set_dont_touch $revision_ties
+
+# The same for the two ties of each capability bit
+foreach bit $capability_bits {
+    set capability_ties [get_cells -hierarchical -filter "ref_name =~ sg13g2_tie*" *[lindex [split $bit .] end]*]
+    if {[llength $capability_ties] != 2} {
+        error "synthesis: [llength $capability_ties] tie cells of capability bit $bit found, 2 expected"
+    }
+    set_dont_touch $capability_ties
+}
 
 # The layout estimate counts the 5% late derate of the constraints' on-chip variation, which it
 # leaves out by default, so that no path is built to a time the sign-off does not give it

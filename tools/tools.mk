@@ -16,7 +16,8 @@ pnr_run = PNR_PROCS=tools/pnr_procs.tcl $(PNR) -threads $(THREADS) -no_splash -e
 # Messages in a stage's log that fail the CI flow: a constraint that names or matches nothing
 pnr_log_faults := 'STA-[0-9]*\] .* not found\.\|does nothing: one of its lists is empty'
 
-# Equivalence of a layout netlist with the RTL, from a reset of both domains with scan held off.
+# Equivalence of a layout netlist with the RTL and its defines, from a reset of both domains with
+# scan held off.
 # $(1) netlist, $(2) work folder, $(3) synthesis stages. The checker refuses paths through links and
 # inputs in its own folder, so it runs in the real folder with its inputs one level down. The RTL
 # still holds x (a part-select that can run past its word), which the reference must let take any
@@ -24,7 +25,7 @@ pnr_log_faults := 'STA-[0-9]*\] .* not found\.\|does nothing: one of its lists i
 define equiv_run
 	rm -rf $(2) && mkdir -p $(2)/in
 	$(SYNTH) ref --top $(TOP) $(foreach lib,$(KIT_LIBS),--lib $(lib)) --remove-port scan_out \
-		--findings $(2)/in/findings.txt -o $(2)/in/ref.v $(RTL_FILES)
+		$(foreach define,$(DEFINES),-D "$(define)") --findings $(2)/in/findings.txt -o $(2)/in/ref.v $(RTL_FILES)
 	perl -0pe 's{(module\s+$(TOP)\s*\()([^)]*)\)}{$$1 . join(",", grep { !/^\s*scan_out\s*$$/ } split(/,/, $$2)) . ")"}se; s{^\s*output\s+\[5:0\]\s+scan_out;}{ wire [5:0] scan_out;}m' \
 		$(1) > $(2)/in/net.v
 	cp -r $(3) $(2)/in/stages
