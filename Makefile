@@ -1,11 +1,24 @@
 # muskie_sync build: synthesis, layout to GDS, sign-off, and the checks of CI
 
-TOP := muskie_sync
+# Product. Its design file names the top, the RTL files, the defines and the RAMs. design.json is
+# the main product, muskie_sync; a derivative builds into build/TOP with its own design file, as in
+# make gds DESIGN=designs/muskie_sync_512.json
+DESIGN ?= design.json
+PYTHON_EXE ?= python3
+design_field = $(shell $(PYTHON_EXE) scripts/design_field.py $(DESIGN) $(1))
+TOP := $(call design_field,top)
+ifeq ($(TOP),)
+$(error no top module in $(DESIGN))
+endif
 THREADS ?= 8
 
+# The layout scripts take the product's top and RAMs from these (flow/settings.tcl)
+export DESIGN_TOP := $(TOP)
+export DESIGN_MACROS := $(call design_field,macros)
+
 # Releases 3.0 and 3.1 are built and signed off from release 3.0's commit (flow/releases.mk).
-RELEASE31_BUILD := build/$(TOP)_r31
-RELEASE31_CONFIG := signoff/$(TOP)_r31.toml
+RELEASE31_BUILD := build/muskie_sync_r31
+RELEASE31_CONFIG := signoff/muskie_sync_r31.toml
 
 # CHANGED_LAYOUT=build/muskie_sync_r31 points the checks, views and runs below at the build of a
 # metal-only change, judged with its own configuration and design file. The flow's rules that would
@@ -24,14 +37,18 @@ endif
 STAMPS := $(BUILD)/stamps
 REPORTS := $(BUILD)/reports
 LOGS := $(BUILD)/logs
-PYTHON_EXE ?= python3
 
-RTL_FILES := $(sort $(wildcard rtl/*.v))
+RTL_FILES := $(sort $(call design_field,files))
 SDC_FUNC := constraints/muskie_sync_func.sdc
 SDC_SHIFT := constraints/muskie_sync_shift.sdc
 SETTINGS := flow/settings.tcl
 PICTURE := doc/layout_placed.png
 ROUTED_PICTURE := doc/layout_routed.png
+# The documents show the main product; a derivative's pictures stay in its build folder
+ifneq ($(DESIGN),design.json)
+PICTURE := $(BUILD)/pictures/layout_placed.png
+ROUTED_PICTURE := $(BUILD)/pictures/layout_routed.png
+endif
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
@@ -54,14 +71,16 @@ export REPORTS
 stamp = sha256sum $(filter-out FORCE,$^) > $@.next && \
 	if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
 
-.PHONY: layer-density pin-table congestion-maps all synth floorplan power-sources check-power-sources check-power-sources-bad place path-classes gate-latency-case ram-latency-case gate-latency-bad congestion picture routed_picture cts route gds signoff signoff-release decks power-corners views ci-flow equivalence early check-floorplan check-floorplan-bad unit unit-control bench-run unit-revision-bad bench-revision-bad revision-bad queue-full-bad ageing-pass-bad function ci ci-function ci-unit ci-layout ci-views clean FORCE
+.PHONY: layer-density pin-table congestion-maps all synth floorplan power-sources check-power-sources check-power-sources-bad place path-classes gate-latency-case ram-latency-case gate-latency-bad congestion picture routed_picture cts route gds signoff signoff-product signoff-release decks power-corners views ci-flow equivalence early check-floorplan check-floorplan-bad unit unit-control bench-run unit-revision-bad bench-revision-bad revision-bad queue-full-bad ageing-pass-bad function ci ci-function ci-unit ci-layout ci-views clean FORCE
 FORCE:
 
 all: place picture
 
-# Synthesis. DEFINES holds RTL defines as NAME=VALUE words (MUSKIE_REVISION=8'h12). Given, they
-# go into a stamp of their own, so that synthesis reruns when they change.
-DEFINES ?=
+# Synthesis. DEFINES holds RTL defines as NAME=VALUE words (MUSKIE_REVISION=8'h12), by default
+# those of the design file. They go into a stamp of their own, so that synthesis reruns when they
+# change.
+DESIGN_DEFINES := $(call design_field,defines)
+DEFINES ?= $(DESIGN_DEFINES)
 ifneq ($(strip $(DEFINES)),)
 $(file >$(STAMPS)/defines.next,$(DEFINES))
 $(shell if cmp -s $(STAMPS)/defines.next $(STAMPS)/defines; then rm $(STAMPS)/defines.next; \
@@ -75,7 +94,7 @@ $(BUILD)/synth.v: $(STAMPS)/synth
 synth: $(BUILD)/synth.v
 
 # Floorplan and power grid
-$(STAMPS)/floorplan: $(BUILD)/synth.v flow/floorplan.tcl flow/pin_order.tcl $(SDC_FUNC) $(SETTINGS) FORCE
+$(STAMPS)/floorplan: $(BUILD)/synth.v flow/floorplan.tcl flow/pin_order.tcl flow/pin_positions.tcl $(SDC_FUNC) $(SETTINGS) FORCE
 	@$(stamp)
 $(BUILD)/1_floorplan.odb: $(STAMPS)/floorplan
 	NETLIST=$(BUILD)/synth.v $(call pnr_run,flow/floorplan.tcl,$(LOGS)/floorplan.log)
@@ -147,16 +166,17 @@ $(STAMPS)/detail_place: $(BUILD)/5_scan_stitch.odb flow/detail_place.tcl flow/ga
 $(BUILD)/6_detail_place.odb $(BUILD)/6_detail_place.def $(BUILD)/6_detail_place.v &: $(STAMPS)/detail_place
 	$(call pnr_run,flow/detail_place.tcl,$(LOGS)/detail_place.log)
 
-$(STAMPS)/timing: $(BUILD)/6_detail_place.odb flow/timing.tcl flow/gate_latency.tcl flow/gate_enable.tcl $(SDC_FUNC) \
+$(STAMPS)/timing: $(BUILD)/6_detail_place.odb flow/timing.tcl flow/gate_latency.tcl flow/gate_enable.tcl flow/ram_reads.tcl $(SDC_FUNC) \
 	$(SDC_SHIFT) $(SETTINGS) FORCE
 	@$(stamp)
 $(REPORTS)/6_detail_place_func.setup.rpt $(REPORTS)/6_detail_place_shift.setup.rpt &: $(STAMPS)/timing
 	STAGE=6_detail_place MODE=func $(call pnr_run,flow/timing.tcl,$(LOGS)/timing_func.log)
 	STAGE=6_detail_place MODE=shift $(call pnr_run,flow/timing.tcl,$(LOGS)/timing_shift.log)
-	@grep -h "^wns\|^tns\|^worst slack\|^gate enable" $(LOGS)/timing_func.log $(LOGS)/timing_shift.log
+	@grep -h "^wns\|^tns\|^worst slack\|^gate enable\|^read group" $(LOGS)/timing_func.log $(LOGS)/timing_shift.log
 place: $(REPORTS)/6_detail_place_func.setup.rpt
 
-# Setup paths of func by class (units, ports, the history read group per RAM) at the three corners:
+# Setup paths of func by class (units, ports, the history read group per RAM, the slot map read) at
+# the three corners:
 # PATH_STAGE=6_detail_place with ideal clocks on placement estimates, 7_cts with the tree, or 9_route
 # with the tree and the routed parasitics
 PATH_STAGE ?= 6_detail_place
@@ -205,34 +225,35 @@ congestion-maps: $(REPORTS)/congestion_placement.png $(REPORTS)/congestion_route
 
 # Clock trees, RAM clock taps, and setup and hold repair at both corners
 $(STAMPS)/cts: $(BUILD)/6_detail_place.odb flow/cts.tcl flow/hold_repair.tcl flow/cts_shift.tcl flow/clock_report.tcl flow/gate_enable.tcl \
-	$(SDC_FUNC) $(SDC_SHIFT) $(SETTINGS) FORCE
+	flow/ram_reads.tcl $(SDC_FUNC) $(SDC_SHIFT) $(SETTINGS) FORCE
 	@$(stamp)
 $(BUILD)/7_cts.odb: $(STAMPS)/cts
 	$(call pnr_run,flow/cts.tcl,$(LOGS)/cts.log)
 	$(call pnr_run,flow/cts_shift.tcl,$(LOGS)/cts_shift.log)
 	STAGE=7_cts $(call pnr_run,flow/clock_report.tcl,$(LOGS)/cts_clocks.log)
 	@grep "lead\|registers\|hold buffers" $(REPORTS)/7_cts_clocks.rpt
-	@grep "^gate enable" $(LOGS)/cts_clocks.log
+	@grep "^gate enable\|^read group" $(LOGS)/cts_clocks.log
 cts: $(BUILD)/7_cts.odb
 
 # Global route with repair in both modes, then fill, detailed route and the final DEF and netlist
 $(STAMPS)/global_route: $(BUILD)/7_cts.odb flow/global_route.tcl flow/hold_repair.tcl flow/global_route_shift.tcl \
-	flow/port_diodes.tcl flow/gate_enable.tcl $(SDC_FUNC) $(SDC_SHIFT) $(SETTINGS) FORCE
+	flow/port_diodes.tcl flow/gate_enable.tcl flow/ram_reads.tcl $(SDC_FUNC) $(SDC_SHIFT) $(SETTINGS) FORCE
 	@$(stamp)
 $(BUILD)/8_global_route.odb $(BUILD)/8_global_route.def &: $(STAMPS)/global_route
 	$(call pnr_run,flow/global_route.tcl,$(LOGS)/global_route.log)
-	@grep "^port diodes\|^global route\|GRT-9010\|GRT-9011\|^gate enable" $(LOGS)/global_route.log
+	@grep "^port diodes\|^global route\|GRT-9010\|GRT-9011\|^gate enable\|^read group" $(LOGS)/global_route.log
 	$(call pnr_run,flow/global_route_shift.tcl,$(LOGS)/global_route_shift.log)
 	@grep "^global route shift" $(LOGS)/global_route_shift.log
 
 ifndef CHANGED_LAYOUT
-$(STAMPS)/detail_route: $(BUILD)/8_global_route.odb flow/detail_route.tcl flow/gate_enable.tcl $(SDC_FUNC) $(SETTINGS) FORCE
+$(STAMPS)/detail_route: $(BUILD)/8_global_route.odb flow/detail_route.tcl flow/gate_enable.tcl flow/ram_reads.tcl $(SDC_FUNC) \
+	$(SETTINGS) FORCE
 	@$(stamp)
 $(BUILD)/9_route.odb $(BUILD)/final.def $(BUILD)/final.v &: $(STAMPS)/detail_route
 	$(call pnr_run,flow/detail_route.tcl,$(LOGS)/detail_route.log)
 	@grep "DRT-0199\|ANT-000" $(LOGS)/detail_route.log | tail -3
 	@grep "^route .* inputs: " $(LOGS)/detail_route.log
-	@grep "^gate enable" $(LOGS)/detail_route.log
+	@grep "^gate enable\|^read group" $(LOGS)/detail_route.log
 route: $(BUILD)/final.def
 endif
 
@@ -317,8 +338,27 @@ views: $(VIEW_FILES)
 # The stamps of the corners come from pattern rules, and make would delete them as intermediates.
 .PRECIOUS: $(STAMPS)/views_spef_%
 
-# Every release that the tree signs off, from a clean build
-signoff: signoff-3.1
+# Every release that the tree signs off, from clean builds: both products of release 4.0, each to
+# GDS with its sign-off and own checks, the comparison of their abstracts, then release 3.1 from
+# release 3.0's commit. Every part runs even when an earlier one fails. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
+DERIVATIVE := designs/muskie_sync_512.json
+signoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff-product DESIGN=design.json || failed="$$failed muskie_sync"; \
+	$(MAKE) --no-print-directory signoff-product DESIGN=$(DERIVATIVE) || failed="$$failed muskie_sync_512"; \
+	{ $(MAKE) --no-print-directory views DESIGN=design.json && $(MAKE) --no-print-directory views DESIGN=$(DERIVATIVE) \
+		&& $(MAKE) --no-print-directory lef-compare; } || failed="$$failed lef-compare"; \
+	$(MAKE) --no-print-directory signoff-3.1 || failed="$$failed release-3.1"; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; echo "signoff: PASS, both products and release 3.1"
+
+# One product from a clean build: make signoff-product DESIGN=...
+signoff-product:
+	rm -rf $(BUILD)
+	$(MAKE) --no-print-directory gds DESIGN=$(DESIGN) THREADS=$(THREADS)
+	status=0; signoff run $(CONFIG) -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks DESIGN=$(DESIGN) || status=1; \
+	sha256sum $(addprefix $(BUILD)/,final.def final.gds final.v); exit $$status
 
 # The release bars on a built layout, with nothing open
 signoff-release:
@@ -367,6 +407,7 @@ $(STAMPS)/picture: $(BUILD)/6_detail_place.def flow/picture.tcl $(SETTINGS) FORC
 $(PICTURE): $(STAMPS)/picture
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/6_detail_place.def PICTURE=$(BUILD)/layout_placed.png \
 		openroad -threads $(THREADS) -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
+	@mkdir -p $(dir $@)
 	cp $(BUILD)/layout_placed.png $@
 picture: $(PICTURE)
 
@@ -376,6 +417,7 @@ $(ROUTED_PICTURE): $(STAMPS)/routed_picture
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/final.def PICTURE=$(BUILD)/layout_routed.png \
 		RESOLUTION=$$(echo 'source $(SETTINGS); puts $$routed_picture_resolution' | tclsh) \
 		openroad -threads $(THREADS) -exit flow/picture.tcl > $(LOGS)/routed_picture.log 2>&1
+	@mkdir -p $(dir $@)
 	cp $(BUILD)/layout_routed.png $@
 routed_picture: $(ROUTED_PICTURE)
 
@@ -409,7 +451,7 @@ check-floorplan-bad: $(BUILD)/6_detail_place.def
 		&& grep -q "revision ties of bit 3 do not stand side by side" $(LOGS)/check_floorplan_bad.log \
 		&& grep -q "g_revision.5..u_revision_bit.u_[a-z]*/L_[HILO]* lacks its Metal2 keep-out" $(LOGS)/check_floorplan_bad.log \
 		&& grep -q "spare_0_nand2_1_0/Y lacks its Metal1 keep-out" $(LOGS)/check_floorplan_bad.log \
-		&& grep -q "7 idle revision tie outputs, 8 expected" $(LOGS)/check_floorplan_bad.log \
+		&& grep -q "8 idle revision and capability tie outputs, 9 expected" $(LOGS)/check_floorplan_bad.log \
 		&& grep -q "port register u_host_link.u_rx_fifo.memory.*0.* sits behind a clock gate" $(LOGS)/check_floorplan_bad.log \
 		&& grep -q "not the frozen" $(LOGS)/check_floorplan_bad.log \
 		&& grep -q "exceeds the goal" $(LOGS)/check_floorplan_bad.log \
@@ -465,9 +507,9 @@ BENCH_SOURCES ?= $(BENCH_DEFINES) $(RTL_FILES) tb/muskie_sync_tb.sv
 BENCH_DIR ?= .
 BENCH_LOG = $(abspath $(OWN_CHECKS))/bench_$(BENCH_TEST).log
 
-$(BENCH_DEFINES): design.json
+$(BENCH_DEFINES): $(DESIGN)
 	@mkdir -p $(OWN_CHECKS)
-	$(PYTHON_EXE) -c 'import json, sys; d = json.load(open("design.json"))["bench"].get("defines", {}); \
+	$(PYTHON_EXE) -c 'import json, sys; d = json.load(open("$(DESIGN)"))["bench"].get("defines", {}); \
 		print("".join(f"`define {k} {v}\n" for k, v in d.items()), end="")' > $@
 
 bench-run: $(BENCH_DEFINES)
@@ -519,12 +561,12 @@ CI_FUNCTION_THREADS := 6
 CI_LAYOUT_THREADS := 4
 CI_LAYOUT_TARGETS := ci-flow equivalence early check-floorplan check-floorplan-bad gate-latency-bad check-power-sources \
 	check-power-sources-bad ci-views idle-outputs idle-outputs-bad port-antenna port-antenna-bad view-checks-bad \
-	antenna-strict-bad ci-base-layers
+	antenna-strict-bad ci-base-layers lef-compare-bad
 
-# The bad cases of the view checks need the routed block, its netlist, and the slow corner's model
-# and constraints.
+# The bad cases of the view checks need the routed block, its netlist, the slow corner's model and
+# constraints, and the abstract.
 ci-views: $(BUILD)/final.def $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_func_slow_1p08V_125C.sdc \
-	$(VIEWS)/$(TOP)_slow_1p08V_125C.lib
+	$(VIEWS)/$(TOP)_slow_1p08V_125C.lib $(VIEWS)/$(TOP).lef
 
 ci:
 	$(MAKE) -k -j 3 --no-print-directory --output-sync=recurse ci-function ci-unit ci-layout

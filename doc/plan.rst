@@ -634,6 +634,75 @@ the new macro and its halo move to the nearest free rows at the grid's
 pitch. Release 3.0's hot gcells were in the first read channel and the FFT
 channel's mouth, so the north area's density and congestion are read first
 at the derivative's first placement.
+Layout of the 32-slot derivative (release 4.0)
+----------------------------------------------
+
+``muskie_sync_512`` is the same RTL built with ``MUSKIE_SLOTS_32``. Its
+slot map holds 512 entries in an ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+(784.48 x 191.34 um) where the main product has an
+``RM_IHPSG13_1P_256x64_c2_bm_bist`` (784.48 x 118.78 um). A chip takes
+it in place of ``muskie_sync``, so it keeps release 3.0's outline, pins,
+power grid, west stack, FFT RAMs and output queue, and its abstract
+must match the main product's in outline, pins and blockages
+(``make lef-compare``). Its design file is
+``designs/muskie_sync_512.json``, and ``make gds
+DESIGN=designs/muskie_sync_512.json`` builds it into
+``build/muskie_sync_512`` with the main product's flow.
+
+*Slot map.* The slot map keeps its place on the north edge between the
+host pins and the clock, reset and test pins, with its pins facing south
+into the control logic. The width is the same, so both pin regions stay,
+and the extra height of 72.56 um goes into the core. The RAMs then take
+924,531 um2 of the 3.310 mm2 core against 867,609 um2, and the block is
+about 73% utilized with spares against release 3.0's 71.4%.
+
+*Pins.* Every product places its signal pins where release 3.0's final
+DEF has them (``flow/pin_positions.tcl``, written by
+``scripts/pin_order.py --positions``). Placed anew by region, the
+demapper group came out two tracks higher on the east edge with the
+derivative's netlist. With the file, release 3.0's netlist gets exactly
+the layout that placement by region gave it.
+
+*Placement and routing.* The taller slot map takes 56,900 um2 of the
+free area. At the main product's placement density of 0.75 the
+derivative's global route overflowed by one to seven tracks after
+repair, in the first read channel, the capture column or over the
+stream counters. It is placed at 0.78, and Metal4 keeps 10% of its
+tracks for detailed routing instead of 15%, with which it routes with
+no overflow (floorplan record of the derivative in ``runs/``).
+
+*Spares.* The taller slot map and its halo cover three grid points of
+line 6 (y = 1,390.8 um, x = 1,124 to 1,529 um) more than 12 rows deep,
+beyond the reach of the usual search. Such a point takes the first two
+free rows below the halo at its own x (y = 1,285.2 um), so the groups
+along the line keep the grid's pitch of 202.6 um. The point west of them
+moves a quarter pitch sideways beside the halo, as the usual search
+allows. The derivative keeps 65 groups.
+
+*Capability bit.* Bit 24 of status word 1 is 1 on the derivative and 0 on
+the main product. It comes from a ninth ``revision_bit`` wrapper,
+``u_config.u_capability_bit``, whose two ties synthesis keeps and the
+layout fixes right after those of revision bit 7, with a keep-out on the
+idle one, so that it too can change on metal alone.
+
+*Slot map read.* The 512x64 gives its read data 6.42 to 6.56 ns after
+its clock at the slow corner, against 5.15 to 5.29 ns for the 256x64,
+as late as a history read. It is budgeted like the history reads. Every
+read lands in the tracker's ``ram_read_data``, a register at the RAM's
+pins. The RAM's clock pin is tapped near the root of the core tree, and
+since the slot map stands beside the clock port, its tap leads its read
+registers by about 1.4 ns at the slow corner. Every stage reports the
+read of each RAM as a path group of its own
+(``reports/STAGE_ram_reads.rpt`` and its ``read group`` lines), with the
+lead over the read registers once the tree is built. On the sign-off's
+extraction the derivative's slot map read keeps:
+
+======================= ========= ========= =========
+figure                  slow      typical   fast
+======================= ========= ========= =========
+read group slack        +1.069 ns +3.447 ns +4.784 ns
+lead over its registers 1.429 ns  0.890 ns  0.577 ns
+======================= ========= ========= =========
 
 Units
 -----

@@ -121,3 +121,5 @@ puts [read [open $reports/${stage}_clocks.rpt]]
 
 set gate_enable_corner slow
 source flow/gate_enable.tcl
+set ram_read_corners {slow fast}
+source flow/ram_reads.tcl

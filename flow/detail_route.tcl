@@ -41,3 +41,5 @@ foreach corner {slow fast} {
 set stage 9_route
 set gate_enable_corner slow
 source flow/gate_enable.tcl
+set ram_read_corners {slow fast}
+source flow/ram_reads.tcl

@@ -209,37 +209,58 @@ set mouth [odb::dbBlockage_create $block $mouth_x0 [expr {$mouth_y1 - round($fft
     [expr {$mouth_x0 + round($fft_mouth_width * $dbu)}] $mouth_y1]
 $mouth setSoft
 
-# Pins keep the order along each edge of the released floorplan (flow/pin_order.tcl), each
-# interface group placed together in its region
-source flow/pin_order.tcl
-proc ordered_pins {order pattern} {
-    get_ports [lsearch -all -inline -glob $order $pattern]
+# Pins stand where release 3.0 has them (pin_positions_file), so that every product takes the same
+# place in a chip. Placed anew from their regions, an interface group can move a track or two along
+# its region with the netlist. With no file they are placed by region, keeping the order along each
+# edge of the released floorplan (flow/pin_order.tcl) with each interface group together.
+if {$pin_positions_file ne ""} {
+    source $pin_positions_file
+    set unplaced [lmap bterm [$block getBTerms] {
+        expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : [$bterm getName]}
+    }]
+    foreach pin $pin_positions {
+        lassign $pin name layer x y width height
+        if {[$block findBTerm $name] eq "NULL"} {
+            error "floorplan: pin $name of $pin_positions_file is not a port of $design"
+        }
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] -placed_status
+        set unplaced [lsearch -all -inline -not -exact $unplaced $name]
+    }
+    if {[llength $unplaced]} {
+        error "floorplan: $pin_positions_file places no [join $unplaced {, }]"
+    }
+    puts "floorplan: [llength $pin_positions] pins placed from $pin_positions_file"
+} else {
+    source flow/pin_order.tcl
+    proc ordered_pins {order pattern} {
+        get_ports [lsearch -all -inline -glob $order $pattern]
+    }
+
+    # West pins: the channelizer, at mid-height of the history stack
+    set history_bottom [[[$block findInst [lindex $history 0]] getBBox] yMin]
+    set history_top [[[$block findInst [lindex $history 3]] getBBox] yMax]
+    set chan_y [expr {($history_bottom + $history_top) / 2.0 / $dbu}]
+    set_io_pin_constraint -region [format "left:%.2f-%.2f" [expr {$chan_y - 60}] [expr {$chan_y + 60}]] \
+        -pin_names [ordered_pins $pin_order_west chan_*] -group -order
+
+    # East pins: the demapper, just above the output queue
+    set queue_top [expr {double([[[$block findInst [lindex $queue 0]] getBBox] yMax]) / $dbu}]
+    set_io_pin_constraint -region [format "right:%.2f-%.2f" [expr {$queue_top + 20}] [expr {$queue_top + 220}]] \
+        -pin_names [ordered_pins $pin_order_east dm_*] -group -order
+
+    # North pins: the host link between the history stack and the slot map
+    set host_x0 [expr {$history_x + $history_width + 20}]
+    set host_x1 [expr {$slot_x - 20}]
+    set_io_pin_constraint -region [format "top:%.2f-%.2f" $host_x0 $host_x1] \
+        -pin_names [ordered_pins $pin_order_north host_*] -group -order
+
+    # North pins: clocks, resets and test, east of the slot map
+    set control_x0 [expr {$slot_x + $slot_width + 20}]
+    set control_pins [lsearch -all -inline -not -glob $pin_order_north host_*]
+    set_io_pin_constraint -region [format "top:%.2f-%.2f" $control_x0 [expr {$control_x0 + 120}]] \
+        -pin_names [get_ports $control_pins] -group -order
+
+    place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -min_distance 2 -min_distance_in_tracks
 }
-
-# West pins: the channelizer, at mid-height of the history stack
-set history_bottom [[[$block findInst [lindex $history 0]] getBBox] yMin]
-set history_top [[[$block findInst [lindex $history 3]] getBBox] yMax]
-set chan_y [expr {($history_bottom + $history_top) / 2.0 / $dbu}]
-set_io_pin_constraint -region [format "left:%.2f-%.2f" [expr {$chan_y - 60}] [expr {$chan_y + 60}]] \
-    -pin_names [ordered_pins $pin_order_west chan_*] -group -order
-
-# East pins: the demapper, just above the output queue
-set queue_top [expr {double([[[$block findInst [lindex $queue 0]] getBBox] yMax]) / $dbu}]
-set_io_pin_constraint -region [format "right:%.2f-%.2f" [expr {$queue_top + 20}] [expr {$queue_top + 220}]] \
-    -pin_names [ordered_pins $pin_order_east dm_*] -group -order
-
-# North pins: the host link between the history stack and the slot map
-set host_x0 [expr {$history_x + $history_width + 20}]
-set host_x1 [expr {$slot_x - 20}]
-set_io_pin_constraint -region [format "top:%.2f-%.2f" $host_x0 $host_x1] \
-    -pin_names [ordered_pins $pin_order_north host_*] -group -order
-
-# North pins: clocks, resets and test, east of the slot map
-set control_x0 [expr {$slot_x + $slot_width + 20}]
-set control_pins [lsearch -all -inline -not -glob $pin_order_north host_*]
-set_io_pin_constraint -region [format "top:%.2f-%.2f" $control_x0 [expr {$control_x0 + 120}]] \
-    -pin_names [get_ports $control_pins] -group -order
-
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -min_distance 2 -min_distance_in_tracks
 
 write_db $results/1_floorplan.odb

@@ -108,5 +108,7 @@ puts "global route: [llength $keepouts] keep-outs of idle outputs put back"
 set stage 8_global_route
 set gate_enable_corner slow
 source flow/gate_enable.tcl
+set ram_read_corners {slow fast}
+source flow/ram_reads.tcl
 
 write_db $results/8_global_route_func.odb

@@ -34,6 +34,7 @@ proc route_overflow {{critical_percent 10}} {
         global_route -congestion_report_file $::reports/global_route_shift_congestion.rpt \
             -critical_nets_percentage $critical_percent -verbose
     }
+    puts $text
     if {![regexp {\nTotal +\d+ +\d+ +[0-9.]+% +\d+ / +\d+ / +(\d+)} $text -> overflow]} {
         error "global route shift: no congestion table in the router's report"
     }

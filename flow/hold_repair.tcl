@@ -5,15 +5,24 @@
 # ($port_input_hold none): on the routed estimate they read about 0.2 ns short at the fast corner
 # against the sign-off's extraction, where they kept +0.22 ns after global route had added two more
 # buffers each and missed setup at the slow corner by 0.03 ns.
+# The chain runs on through buffers, and through any other gate whose output has one load, because
+# chan_valid meets chan_ready in a gate ahead of its flop. Cut at that gate, the chain left the nets
+# behind it to the global route stage, whose hold buffer there cost the path its setup slack.
 proc input_chain_nets {net} {
     set nets [list $net]
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {![$iterm isOutputSignal] && [string match {sg13g2_buf_*} [[$inst getMaster] getName]]} {
-            set out [[$inst findITerm X] getNet]
-            if {$out ne "NULL"} {
-                lappend nets {*}[input_chain_nets $out]
-            }
+        set master [$inst getMaster]
+        if {[$iterm isOutputSignal] || [$master isBlock] || [$inst findITerm CLK] ne "NULL"} {
+            continue
+        }
+        set outputs [lmap pin [$inst getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }]
+        if {[llength $outputs] != 1 || [set out [[lindex $outputs 0] getNet]] eq "NULL"} {
+            continue
+        }
+        if {[string match {sg13g2_buf_*} [$master getName]]
+            || ([llength [$out getITerms]] == 2 && [llength [$out getBTerms]] == 0)} {
+            lappend nets {*}[input_chain_nets $out]
         }
     }
     return $nets

@@ -8,7 +8,8 @@ proc idle_outputs {block} {
     foreach inst [$block getInsts] {
         set name [string map {\\ {}} [$inst getName]]
         if {![string match spare_* $name]
-            && ![regexp {^u_config\.g_revision\[[0-7]\]\.u_revision_bit\.u_(high|low)$} $name]} {
+            && ![regexp {^u_config\.g_revision\[[0-7]\]\.u_revision_bit\.u_(high|low)$} $name]
+            && $name ni $::capability_ties} {
             continue
         }
         if {[$inst findITerm CLK] ne "NULL"} {

@@ -5,8 +5,8 @@
 
 RELEASE30_RECORD := runs/release_record_3.0.toml
 RELEASE31_RECORD := runs/release_record_3.1.toml
-RELEASE30_BUILD := build/$(TOP)_r30
-RELEASE30_CONFIG := signoff/$(TOP)_r30.toml
+RELEASE30_BUILD := build/muskie_sync_r30
+RELEASE30_CONFIG := signoff/muskie_sync_r30.toml
 RELEASE30_COMMIT = $(shell $(PYTHON_EXE) flow/eco_start.py --record $(RELEASE30_RECORD) --field commit)
 RELEASE31_COMMIT = $(shell $(PYTHON_EXE) flow/eco_start.py --record $(RELEASE31_RECORD) --field commit)
 

@@ -1,7 +1,10 @@
 # muskie_sync layout settings, by stage
 
-# Design
+# Design: the main product, or the product whose design file make passes on (DESIGN_TOP)
 set design muskie_sync
+if {[info exists ::env(DESIGN_TOP)] && $::env(DESIGN_TOP) ne ""} {
+    set design $::env(DESIGN_TOP)
+}
 set sdc_func constraints/muskie_sync_func.sdc
 set sdc_shift constraints/muskie_sync_shift.sdc
 
@@ -22,6 +25,14 @@ set history_ram RM_IHPSG13_2P_512x32_c2_bm_bist
 set fft_ram RM_IHPSG13_1P_64x64_c2_bm_bist
 set slot_ram RM_IHPSG13_1P_256x64_c2_bm_bist
 set queue_ram RM_IHPSG13_1P_256x48_c2_bm_bist
+# A product's slot map is the one RAM of its design file (DESIGN_MACROS) that is none of the other three
+if {[info exists ::env(DESIGN_MACROS)] && $::env(DESIGN_MACROS) ne ""} {
+    set slot_ram [lsearch -all -inline -not -regexp $::env(DESIGN_MACROS) \
+        "^([join [list $history_ram $fft_ram $queue_ram] |])\$"]
+    if {[llength $slot_ram] != 1} {
+        error "settings: the design's RAMs $::env(DESIGN_MACROS) leave [llength $slot_ram] for the slot map, 1 expected"
+    }
+}
 set ram_masters [list $history_ram $fft_ram $slot_ram $queue_ram]
 set ram_lefs [lmap ram $ram_masters { string cat $kit_ram_dir/lef/$ram.lef }]
 set ram_slow_libs [lmap ram $ram_masters { string cat $kit_ram_dir/lib/${ram}_slow_1p08V_125C.lib }]
@@ -72,7 +83,8 @@ set back_gap 8.0
 set host_pin_zone 150.0
 set queue_east_gap 80.0
 
-# Pins
+# Pins: release 3.0's positions, or by region on the layers below where no file is given
+set pin_positions_file flow/pin_positions.tcl
 set pin_hor_layer Metal3
 set pin_ver_layer Metal4
 
@@ -108,6 +120,11 @@ set scan_band_height 60.0
 
 # Revision ties beside the status register bits that take them
 set revision_register {u_config.cfg_rep_words\[8[0-7]\]*}
+# Capability bits of the status word from release 4.0 (bit 24 of word 1, set on the 32-slot
+# derivative). Each is a revision_bit wrapper of its own, whose two ties are kept like the revision
+# ties and stand after them in their row.
+set capability_bits {u_config.u_capability_bit}
+set capability_ties [concat {*}[lmap bit $capability_bits { list $bit.u_high $bit.u_low }]]
 
 # Spare groups on a grid of about 200 um, each two rows of gates with a tie cell, and a scan flop
 set spare_pitch 200.0
@@ -143,8 +160,12 @@ set idle_metal2_margin 0.1
 set idle_pin_clearance 0.3
 set idle_metal2_reach 0.45
 
-# Global placement
-set place_density 0.75
+# Global placement, by product
+# The derivative's taller slot map takes 56,900 um2 of the free area. At the main product's density
+# of 0.75 its global route overflowed by 1 to 7 tracks in the first read channel, the capture
+# column or over the stream counters, and at 0.78 with Metal4 keeping 10% of its tracks it routed
+# with no overflow on both netlists tried (run record of muskie_sync_512).
+set place_density [dict get {muskie_sync 0.75 muskie_sync_512 0.78} $design]
 set route_adjustment 0.30
 
 # Repair and detailed placement
@@ -184,7 +205,10 @@ set shift_cross_hold 1.0
 # Metal2 and Metal3 keep spare tracks for pin access, which shortens detailed routing. Metal3 keeps
 # 25% from release 3.0 (30% before), because the repairs of the 7.142 ns period left one Metal3 track
 # of overflow in the read channel between history banks 0 and 1.
-set route_adjustments {Metal2 0.4 Metal3 0.25 Metal4 0.15 Metal5 0.15}
+set route_adjustments [dict get {
+    muskie_sync {Metal2 0.4 Metal3 0.25 Metal4 0.15 Metal5 0.15}
+    muskie_sync_512 {Metal2 0.4 Metal3 0.25 Metal4 0.10 Metal5 0.15}
+} $design]
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 # Input port diodes, for the chip's wire to the pin. The clock ports get none, because a diode

@@ -85,7 +85,7 @@ proc row_width {masters} {
 }
 
 # Revision ties: the sixteen tie cells stand in pairs, bit 0 first, in the row nearest the status
-# register's revision bits, centred on them
+# register's revision bits, centred on them, and the ties of the capability bits follow them
 set by_name {}
 set status_bits {}
 foreach inst [$block getInsts] {
@@ -103,6 +103,14 @@ for {set bit 0} {$bit < 8} {incr bit} {
             error "spares: no revision tie $name"
         }
         lappend ties [dict get $by_name $name]
+    }
+}
+foreach bit $capability_bits {
+    foreach part {u_high u_low} {
+        if {![dict exists $by_name $bit.$part]} {
+            error "spares: no capability tie $bit.$part"
+        }
+        lappend ties [dict get $by_name $bit.$part]
     }
 }
 if {[llength $status_bits] != 8} {
@@ -145,6 +153,9 @@ lappend taken [list $x $y $right [expr {$y + $row_height}]]
 puts [format "spares: revision ties at (%.2f, %.2f) to (%.2f, %.2f) um, %.1f um from the status bits" \
     [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {double($right) / $dbu}] \
     [expr {double($y + $row_height) / $dbu}] [expr {double($distance) / $dbu}]]
+if {[llength $capability_bits]} {
+    puts "spares: ties of the capability bits [join $capability_bits {, }] after those of revision bit 7"
+}
 
 # Spare groups on a grid over the core. Each group holds two rows of gates, fixed, with their
 # inputs on the group's tie cell and their outputs open, and one scan flop beside them that stays
@@ -275,14 +286,59 @@ proc group_place {x y} {
     return ""
 }
 
+# The slot map and its halo
+set slot_keepout ""
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $slot_ram} {
+        set box [$inst getBBox]
+        set halo [expr {round($macro_halo * $dbu)}]
+        set slot_keepout [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+}
+if {$slot_keepout eq ""} {
+    error "spares: no slot map $slot_ram"
+}
+
+# A grid point under the slot map or its halo that finds no rows nearby takes the nearest two free
+# rows below the halo, at its own x, so that the groups along the row keep the grid's pitch.
+proc group_below_slot_map {x y} {
+    lassign $::slot_keepout left_edge bottom_edge right_edge top_edge
+    if {$x < $left_edge || $x > $right_edge || $y < $bottom_edge || $y > $top_edge} {
+        return ""
+    }
+    set need [expr {$::group_width + $::flop_width}]
+    set left [snap [expr {$x - $need / 2}]]
+    set right [expr {$left + $need}]
+    set core_bottom [[$::block getCoreArea] yMin]
+    for {set row [expr {($bottom_edge - $core_bottom) / $::row_height - 2}]} {$row >= 0} {incr row -1} {
+        set bottom [expr {$core_bottom + $row * $::row_height}]
+        set top [expr {$bottom + $::row_height}]
+        set first [row_span $bottom $left $right]
+        set second [row_span $top $left $right]
+        if {$first ne "" && $second ne "" && [free $left $bottom $right [expr {$top + $::row_height}]]} {
+            return [list $left $bottom $first $second]
+        }
+    }
+    return ""
+}
+
 set groups 0
 set skipped {}
+set below_slot_map {}
 set report [open $reports/spares.rpt w]
 for {set line 0} {$line < $lines} {incr line} {
     for {set column 0} {$column < $columns} {incr column} {
         set x [expr {[$core xMin] + $pitch_x / 2 + $column * $pitch_x}]
         set y [expr {[$core yMin] + $pitch_y / 2 + $line * $pitch_y}]
         set place [group_place $x $y]
+        if {$place eq ""} {
+            set place [group_below_slot_map $x $y]
+            if {$place ne ""} {
+                lappend below_slot_map [format "(%.0f, %.0f) to %.2f um" [expr {double($x) / $dbu}] \
+                    [expr {double($y) / $dbu}] [expr {double([lindex $place 1]) / $dbu}]]
+            }
+        }
         if {$place eq ""} {
             lappend skipped [format "(%.0f, %.0f)" [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
             continue
@@ -366,6 +422,7 @@ for {set line 0} {$line < $lines} {incr line} {
 close $report
 global_connect
 
+puts "spares: [llength $below_slot_map] grid points under the slot map moved below it[join [lmap point $below_slot_map { string cat ", " $point }] {}]"
 puts "spares: $groups groups on a grid of [format %.1f [expr {double($pitch_x) / $dbu}]] x [format %.1f [expr {double($pitch_y) / $dbu}]] um, [llength $skipped] grid points under RAMs or halos"
 if {$groups < $spare_groups_min} {
     error "spares: $groups groups placed, fewer than $spare_groups_min"
@@ -383,6 +440,6 @@ foreach iterm $idle {
         incr keepouts
     }
 }
-puts "spares: [llength $idle] idle outputs ($idle_ties revision ties) under $keepouts keep-outs on Metal1 and Metal2"
+puts "spares: [llength $idle] idle outputs ($idle_ties revision and capability ties) under $keepouts keep-outs on Metal1 and Metal2"
 
 write_db $results/4_spares.odb

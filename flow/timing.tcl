@@ -32,4 +32,5 @@ report_worst_slack -min -digits 3
 
 if {$mode eq "func"} {
     source flow/gate_enable.tcl
+    source flow/ram_reads.tcl
 }

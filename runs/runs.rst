@@ -106,6 +106,13 @@ fill-margin-31, release-31      timing       +0.050   0        +0.055   n/a     
 views-31, views and checks      views        n/a      n/a      n/a      n/a        n/a   n/a           release-3.1
 start-31, 3.1 record rebuilt    eco          n/a      n/a      n/a      n/a        n/a   n/a           release-3.1
 views-30d, 3.0 views from DEF    views        n/a      n/a      n/a      n/a        n/a   n/a           release-3.1
+512-a, stand-in RTL, 0.75       global route +0.225 e 0        -0.082 e 1 (shift)  n/a   n/a           floorplan-512
+512-b, working RTL, 0.75        route        +0.151 e 0        -0.061 e 0          0     n/a           floorplan-512
+512-c, release 3.0's pins       timing       -0.003   -0.003   +0.082   0          0     n/a           floorplan-512
+512-d, input chain to flop      global route +0.141 e 0        +0.033 e 1 (shift)  n/a   n/a           floorplan-512
+3.0 RTL with the input chain    timing       +0.178   0        +0.067   0          0     2,359,875     floorplan-512
+512-f, density 0.78, Metal4 10% timing       +0.252   0        +0.057   0          0     2,413,177     floorplan-512
+4.0 working RTL, main product   timing       +0.376   0        +0.039   0          0     2,362,027     floorplan-512
 =============================== ============ ======== ======== ======== ========== ===== ============= =============================
 
 WNS marked e is the synthesis tool's own layout estimate, or the router's

@@ -149,6 +149,7 @@ foreach inst [$block getInsts] {
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set tie_rows {}
 set tie_left {}
+set tie_right {}
 for {set bit 0} {$bit < 8} {incr bit} {
     if {![dict exists $ties $bit high] || ![dict exists $ties $bit low]} {
         fault "revision bit $bit lacks a tie cell"
@@ -171,7 +172,38 @@ for {set bit 0} {$bit < 8} {incr bit} {
         fault "revision bit $bit stands left of bit [expr {$bit - 1}]"
     }
     set tie_left [$high_box xMin]
+    set tie_right [$low_box xMax]
     puts [format "revision bit %d: ties at (%.2f, %.2f) and (%.2f, %.2f) um" $bit \
+        [microns [$high_box xMin]] [microns [$high_box yMin]] [microns [$low_box xMin]] [microns [$low_box yMin]]]
+}
+
+# Capability ties: each pair fixed and side by side, after revision bit 7 with nothing between
+foreach bit $capability_bits {
+    set pair {}
+    foreach part {u_high u_low} {
+        set inst [$block findInst $bit.$part]
+        if {$inst eq "NULL"} {
+            fault "capability bit $bit lacks its tie $part"
+            continue
+        }
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+            fault "capability tie [$inst getName] is [$inst getPlacementStatus], not fixed"
+        }
+        dict set tie_rows [lindex [$inst getLocation] 1] 1
+        lappend pair [$inst getBBox]
+    }
+    if {[llength $pair] != 2} {
+        continue
+    }
+    lassign $pair high_box low_box
+    if {[$high_box xMax] != [$low_box xMin] || [$high_box yMin] != [$low_box yMin]} {
+        fault "capability ties of $bit do not stand side by side"
+    }
+    if {$tie_right ne "" && [$high_box xMin] != $tie_right} {
+        fault "capability ties of $bit do not follow the revision ties"
+    }
+    set tie_right [$low_box xMax]
+    puts [format "capability bit %s: ties at (%.2f, %.2f) and (%.2f, %.2f) um" $bit \
         [microns [$high_box xMin]] [microns [$high_box yMin]] [microns [$low_box xMin]] [microns [$low_box yMin]]]
 }
 if {[dict size $tie_rows] > 1} {
@@ -317,10 +349,10 @@ dict for {heading pins} $listed {
     }
 }
 set idle_ties [llength [lsearch -all -not [lmap iterm $idle { [$iterm getInst] getName }] spare_*]]
-puts "idle outputs: [llength $idle], $idle_ties of them revision ties, under [dict get $keepout_index count] keep-outs\
+puts "idle outputs: [llength $idle], $idle_ties of them revision and capability ties, under [dict get $keepout_index count] keep-outs\
     on Metal1 and Metal2"
-if {$idle_ties != 8} {
-    fault "$idle_ties idle revision tie outputs, 8 expected"
+if {$idle_ties != 8 + [llength $capability_bits]} {
+    fault "$idle_ties idle revision and capability tie outputs, [expr {8 + [llength $capability_bits]}] expected"
 }
 
 # Pins: edge by interface, signal layers only

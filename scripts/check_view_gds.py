@@ -1,10 +1,11 @@
-"""GDS of the hand-off views: one top cell muskie_sync on the settings' die, with the expected layers."""
+"""GDS of the hand-off views: one top cell, the product's (DESIGN_TOP), on the settings' die, with the expected layers."""
 
+import os
 import sys
 
 import klayout.db as db
 
-TOP = "muskie_sync"
+TOP = os.environ.get("DESIGN_TOP", "muskie_sync")
 
 # Layers of the routed block, as GDS layer and datatype
 EXPECTED = {

@@ -1,5 +1,5 @@
 # Liberty models: every port's arcs to its clock, and clock-to-output ordered by corner
-set design muskie_sync
+set design [expr {[info exists ::env(DESIGN_TOP)] ? $::env(DESIGN_TOP) : "muskie_sync"}]
 
 proc fail {text} {
     puts "view_lib: FAIL, $text"

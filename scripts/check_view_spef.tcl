@@ -1,5 +1,5 @@
 # Extracted SPEF against the routed DEF: design, capacitance unit and one net for each routed net
-set design muskie_sync
+set design [expr {[info exists ::env(DESIGN_TOP)] ? $::env(DESIGN_TOP) : "muskie_sync"}]
 
 proc fail {text} {
     puts "view_spef: FAIL, $text"

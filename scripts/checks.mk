@@ -6,6 +6,9 @@
 LAYOUT_NETLIST ?= $(BUILD)/final.v
 LAYOUT_DEF ?= $(BUILD)/final.def
 OWN_CHECKS := build/own-checks
+ifneq ($(DESIGN),design.json)
+OWN_CHECKS := $(BUILD)/own-checks
+endif
 LAYOUT_RTL = $(RTL_FILES)
 SCAN_REPORT ?= $(REPORTS)/scan_chains.rpt
 
@@ -30,7 +33,7 @@ SIM_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 OWN_CHECK_TARGETS := scan-shift four-state hold-buffers cell-list check-floorplan-final idle-outputs ir-share port-antenna
 OWN_BAD_TARGETS := scan-shift-bad four-state-bad hold-buffers-bad cell-list-bad idle-outputs-bad ir-share-bad port-antenna-bad
 
-.PHONY: own-checks own-checks-bad $(OWN_CHECK_TARGETS) $(OWN_BAD_TARGETS) four-state-rtl four-state-netlist
+.PHONY: own-defines own-checks own-checks-bad $(OWN_CHECK_TARGETS) $(OWN_BAD_TARGETS) four-state-rtl four-state-netlist
 
 # Every check runs even when an earlier one fails, so that each miss has its figure.
 own-checks:
@@ -65,11 +68,21 @@ define expect_failure
 	@echo "$@: PASS, the check failed as it should (log $(2))"
 endef
 
+# RTL defines of the product, or of a changed layout's design file, read ahead of the own benches,
+# which take the derivative's top from MUSKIE_SLOTS_32
+OWN_DESIGN = $(if $(CHANGED_LAYOUT),$(BUILD)/design.json,$(DESIGN))
+OWN_DEFINES = $(OWN_CHECKS)/rtl_defines.vh
+
+own-defines:
+	@mkdir -p $(OWN_CHECKS)
+	@$(PYTHON_EXE) -c 'import json, sys; d = json.load(open(sys.argv[1])).get("defines", {}); \
+		print("".join(f"`define {k} {v}\n" for k, v in d.items()), end="")' $(OWN_DESIGN) > $(OWN_DEFINES)
+
 # Scan shift through all chains of the layout netlist
-scan-shift:
+scan-shift: own-defines
 	@mkdir -p $(OWN_CHECKS)
 	@tclsh scripts/scan_lengths.tcl $(SCAN_REPORT) > $(OWN_CHECKS)/scan_lengths.txt
-	$(call run_bench,scan_shift,scan_shift_tb,tests/scan_shift_tb.sv $(LAYOUT_NETLIST),$(OWN_CHECKS)/scan_shift.log,$$(cat $(OWN_CHECKS)/scan_lengths.txt))
+	$(call run_bench,scan_shift,scan_shift_tb,$(OWN_DEFINES) tests/scan_shift_tb.sv $(LAYOUT_NETLIST),$(OWN_CHECKS)/scan_shift.log,$$(cat $(OWN_CHECKS)/scan_lengths.txt))
 
 scan-shift-bad:
 	@mkdir -p $(OWN_CHECKS)
@@ -79,12 +92,12 @@ scan-shift-bad:
 # Known outputs after reset, on the RTL and the layout netlist
 four-state: four-state-rtl four-state-netlist
 
-four-state-rtl:
+four-state-rtl: own-defines
 	@[ -n "$(strip $(LAYOUT_RTL))" ] || { echo "four_state: FAIL, no RTL files (a changed layout names them in design.json)"; exit 1; }
-	$(call run_bench,four_state,four_state_tb,tests/four_state_tb.sv $(LAYOUT_RTL),$(OWN_CHECKS)/four_state_rtl.log,+view=rtl)
+	$(call run_bench,four_state,four_state_tb,$(OWN_DEFINES) tests/four_state_tb.sv $(LAYOUT_RTL),$(OWN_CHECKS)/four_state_rtl.log,+view=rtl)
 
-four-state-netlist:
-	$(call run_bench,four_state,four_state_tb,tests/four_state_tb.sv $(LAYOUT_NETLIST),$(OWN_CHECKS)/four_state_netlist.log,+view=$(notdir $(LAYOUT_NETLIST)))
+four-state-netlist: own-defines
+	$(call run_bench,four_state,four_state_tb,$(OWN_DEFINES) tests/four_state_tb.sv $(LAYOUT_NETLIST),$(OWN_CHECKS)/four_state_netlist.log,+view=$(notdir $(LAYOUT_NETLIST)))
 
 four-state-bad:
 	@tclsh tests/cases/four_state_no_reset.tcl $(OWN_CHECKS)/rtl_no_reset
@@ -225,7 +238,7 @@ view-sdc:
 		export CORNER=$$corner NETLIST=$(VIEW_NETLIST) SPEF=$(VIEW_DIR)/$(TOP)_$$corner.spef WORK=$(OWN_CHECKS); \
 		SDC=$$sdc SLACKS=$$prefix.slacks sta -threads $$(( ($(THREADS) + 1) / 2 )) -no_splash -exit \
 			scripts/check_view_sdc.tcl > $$prefix.log 2>&1 & checked=$$!; \
-		SDC=constraints/$(TOP)_$$mode.sdc ORIGINAL=1 SLACKS=$$prefix.reference sta -threads $$(( $(THREADS) / 2 )) \
+		SDC=$$(if [ $$mode = func ]; then echo $(SDC_FUNC); else echo $(SDC_SHIFT); fi) ORIGINAL=1 SLACKS=$$prefix.reference sta -threads $$(( $(THREADS) / 2 )) \
 			-no_splash -exit scripts/check_view_sdc.tcl > $$prefix.reference.log 2>&1 & reference=$$!; \
 		wait $$checked; checked=$$?; wait $$reference; reference=$$?; \
 		grep "^view_sdc: " $$prefix.log || { tail -5 $$prefix.log; \
@@ -359,3 +372,18 @@ ir-share:
 
 ir-share-bad:
 	$(call expect_failure,ir-share SIGNOFF_OUT=tests/cases/ir_share_bad LAYOUT_DEF=,$(OWN_CHECKS)/ir_share_bad.log,"VSS at 3.500 mV" "over the block's share of 0.25 %")
+
+# A derivative takes the main product's place in a chip, so its abstract from make views must have the
+# main product's outline, pins and blockages. Both products' views are built beforehand:
+# make views, then make views DESIGN=designs/muskie_sync_512.json
+LEF_MAIN ?= build/muskie_sync/views/muskie_sync.lef
+LEF_DERIVATIVE ?= build/muskie_sync_512/views/muskie_sync_512.lef
+
+.PHONY: lef-compare lef-compare-bad
+lef-compare:
+	@$(PYTHON_EXE) scripts/lef_compare.py $(LEF_MAIN) $(LEF_DERIVATIVE)
+
+lef-compare-bad:
+	@mkdir -p $(OWN_CHECKS)
+	@$(PYTHON_EXE) tests/cases/lef_compare_bad.py $(LEF_MAIN) $(OWN_CHECKS)/lef_compare_bad.lef
+	$(call expect_failure,lef-compare LEF_DERIVATIVE=$(OWN_CHECKS)/lef_compare_bad.lef,$(OWN_CHECKS)/lef_compare_bad.log,"outline: 2248.32 BY 1508.22 against 2248.32 BY 1512.00" "pin chan_valid: Metal3" "pin dm_valid: Metal3 .* against Metal4" "pin scan_in\[5\] is missing from muskie_sync_bad" "FAIL$(comma) 4 differences")

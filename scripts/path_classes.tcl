@@ -1,5 +1,6 @@
 # Setup paths of the func mode by class, at one corner: each class's failing endpoint count and
-# worst slack, the port groups (chan_*, dm_*, host_*) and the history read group, per history RAM.
+# worst slack, the port groups (chan_*, dm_*, host_*), the history read group per history RAM and the
+# slot map read.
 # Env: RESULTS (build), STAGE (odb name without .odb), CORNER (slow, typ or fast), REPORTS,
 # SPEF (optional: routed parasitics; otherwise placement estimates), CLOCKS (ideal or propagated).
 source flow/settings.tcl
@@ -105,6 +106,8 @@ foreach bank {0 1 2 3} {
     set douts [get_pins -of_objects $macro -filter "direction == output"]
     puts $out "group history read u_bank$bank [worst_of -through $douts]"
 }
+set slot_douts [get_pins -of_objects [get_cells u_tracker.u_ram.u_macro] -filter "direction == output"]
+puts $out "group slot map read    [worst_of -through $slot_douts]"
 
 # Clock lead of each history RAM against its own read registers, midway between early and late
 # arrival, once the tree is built
@@ -130,6 +133,18 @@ if {$clocks eq "propagated"} {
         puts $out [format "lead history RAM u_bank%d: %.3f ns (RAM clock %.3f ns, its %d read registers %.3f ns)" \
             $bank [expr {$mean - $ram_clock}] $ram_clock [llength $registers] $mean]
     }
+    set ram_clock [clock_arrival [get_pins u_tracker.u_ram.u_macro/A_CLK]]
+    set registers [get_cells u_tracker.ram_read_data*]
+    if {[llength $registers] == 0} {
+        error "path classes: no read registers of the slot map"
+    }
+    set sum 0.0
+    foreach register $registers {
+        set sum [expr {$sum + [clock_arrival [get_pins -of_objects $register -filter "lib_pin_name == CLK"]]}]
+    }
+    set mean [expr {$sum / [llength $registers]}]
+    puts $out [format "lead slot map RAM: %.3f ns (RAM clock %.3f ns, its %d read registers %.3f ns)" \
+        [expr {$mean - $ram_clock}] $ram_clock [llength $registers] $mean]
 }
 close $out
 

@@ -27,7 +27,11 @@ module four_state_tb;
     wire        host_tx_tlast;
     wire [5:0]  scan_out;
 
+`ifdef MUSKIE_SLOTS_32
+    muskie_sync_512 dut (
+`else
     muskie_sync dut (
+`endif
         .core_clk(core_clk),
         .core_rst_n(core_rst_n),
         .host_clk(host_clk),

@@ -12,7 +12,11 @@ module scan_shift_tb;
     reg  [5:0] scan_in = 6'd0;
     wire [5:0] scan_out;
 
+`ifdef MUSKIE_SLOTS_32
+    muskie_sync_512 dut (
+`else
     muskie_sync dut (
+`endif
         .core_clk(clock),
         .core_rst_n(1'b1),
         .host_clk(clock),

@@ -65,7 +65,7 @@ foreach inst [$block getInsts] {
 }
 drop_keepouts [$block findInst spare_0_nand2_1_0] Metal1
 
-# Bit 6's idle tie drives a spare input, which leaves seven idle revision ties
+# Bit 6's idle tie drives a spare input, which leaves seven idle revision ties and the capability bit's
 foreach inst [$block getInsts] {
     if {[string match {u_config.g_revision?6?.u_revision_bit.u_*} [string map {\\ {}} [$inst getName]]]} {
         set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
