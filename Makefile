@@ -71,7 +71,7 @@ export REPORTS
 stamp = sha256sum $(filter-out FORCE,$^) > $@.next && \
 	if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
 
-.PHONY: layer-density pin-table congestion-maps all synth floorplan power-sources check-power-sources check-power-sources-bad place path-classes gate-latency-case ram-latency-case gate-latency-bad congestion picture routed_picture cts route gds signoff signoff-product signoff-release decks power-corners views ci-flow equivalence early check-floorplan check-floorplan-bad unit unit-control bench-run unit-revision-bad bench-revision-bad revision-bad queue-full-bad ageing-pass-bad function ci ci-function ci-unit ci-layout ci-views clean FORCE
+.PHONY: layer-density pin-table congestion-maps all synth floorplan power-sources check-power-sources check-power-sources-bad place path-classes gate-latency-case ram-latency-case gate-latency-bad congestion picture routed_picture cts route gds signoff signoff-product signoff-release decks power-corners views ci-flow equivalence early check-floorplan check-floorplan-bad unit unit-control bench-run unit-revision-bad bench-revision-bad revision-bad queue-full-bad ageing-pass-bad function ci ci-function ci-function-512 ci-unit ci-layout ci-views clean FORCE
 FORCE:
 
 all: place picture
@@ -557,7 +557,7 @@ function:
 # feed points against the power grid, and the route to the idle output check and the bad cases of
 # the view and antenna checks. The three groups run side by side, each at a pinned thread count so
 # that a run repeats exactly, and every group finishes even when another fails.
-CI_FUNCTION_THREADS := 6
+CI_FUNCTION_THREADS := 5
 CI_LAYOUT_THREADS := 4
 CI_LAYOUT_TARGETS := ci-flow equivalence early check-floorplan check-floorplan-bad gate-latency-bad check-power-sources \
 	check-power-sources-bad ci-views idle-outputs idle-outputs-bad port-antenna port-antenna-bad view-checks-bad \
@@ -569,20 +569,33 @@ ci-views: $(BUILD)/final.def $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_func_slow_1p08V_1
 	$(VIEWS)/$(TOP)_slow_1p08V_125C.lib $(VIEWS)/$(TOP).lef
 
 ci:
-	$(MAKE) -k -j 3 --no-print-directory --output-sync=recurse ci-function ci-unit ci-layout
+	$(MAKE) -k -j 4 --no-print-directory --output-sync=recurse ci-function ci-function-512 ci-unit ci-layout
 
 ci-function:
 	@start=$$(date +%s); $(MAKE) --no-print-directory THREADS=$(CI_FUNCTION_THREADS) function; status=$$?; \
 	echo "ci-function: $$(( $$(date +%s) - start )) s"; exit $$status
+
+# The derivative's lock, design, bench, coverage and mutant draw, beside the main product's
+ci-function-512:
+	@start=$$(date +%s); $(MAKE) --no-print-directory THREADS=$(CI_FUNCTION_THREADS) function DESIGN=$(DERIVATIVE); \
+	status=$$?; echo "ci-function-512: $$(( $$(date +%s) - start )) s"; exit $$status
+
 # The unit benches and the decoder's bad case both write the control cases, so they run in turn.
 ci-unit:
 	@start=$$(date +%s); status=0; for target in unit gates-bad revision-bad queue-full-bad ageing-pass-bad ir-share-bad ci-release31 release31-tests-bad ageing-pass-r31-bad; do \
 	$(MAKE) --no-print-directory $$target || status=1; done; \
 	echo "ci-unit: $$(( $$(date +%s) - start )) s"; exit $$status
+
+# The main product's chain with its bad cases, then the derivative's flow through placement with its
+# early sign-off, equivalence and floorplan check
+CI_LAYOUT_512_TARGETS := ci-flow equivalence early check-floorplan
 ci-layout:
 	@start=$$(date +%s); for target in $(CI_LAYOUT_TARGETS); do \
 	begin=$$(date +%s); $(MAKE) --no-print-directory THREADS=$(CI_LAYOUT_THREADS) $$target || exit 1; \
 	echo "ci-layout: $$target $$(( $$(date +%s) - begin )) s"; done; \
+	for target in $(CI_LAYOUT_512_TARGETS); do \
+	begin=$$(date +%s); $(MAKE) --no-print-directory THREADS=$(CI_LAYOUT_THREADS) DESIGN=$(DERIVATIVE) $$target || exit 1; \
+	echo "ci-layout: $$target (muskie_sync_512) $$(( $$(date +%s) - begin )) s"; done; \
 	echo "ci-layout: $$(( $$(date +%s) - start )) s"
 
 clean:

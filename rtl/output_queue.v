@@ -109,10 +109,12 @@ module output_queue (
         .gated_clk(skid_second_clk)
     );
 
+    // The gate opens on pop, or on a push into an empty skid, so from_skid stands for pop here. It
+    // keeps dm_ready off the select, and so out of the few cells that would make this a port register.
     always @(posedge skid_first_clk or negedge rst_n) begin
         if (!rst_n) begin
             skid_first <= 48'd0;
-        end else if (pop && !(push && skid_count == 2'd1)) begin
+        end else if (from_skid && !(read_valid_c && skid_count == 2'd1)) begin
             skid_first <= skid_second;
         end else begin
             skid_first <= read_data;

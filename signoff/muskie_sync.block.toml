@@ -68,13 +68,8 @@ from = ["*"]
 to = ["*.stage1*"]
 reason = "status levels and the Gray-coded FIFO pointers enter the other domain through a two-flop sync_cell"
 
-# FIFO words
-[[crossing]]
-scheme = "qualified"
-from = ["*_fifo.memory*"]
-reason = "a FIFO word is read only at addresses that the synchronized Gray write pointer has passed"
-
-# Scan output of the chain that ends in the host domain
+# Scan output of the chain that ends in the host domain, ahead of the FIFO words, since that
+# chain may end on a FIFO word
 [[crossing]]
 scheme = "other"
 from = ["*"]
@@ -82,6 +77,11 @@ to = ["scan_out*"]
 modes = ["func"]
 reason = "nobody observes scan_out in functional mode, where the SDC takes it off timing; the chain that holds the host_clk flops ends on one of them"
 
+# FIFO words
+[[crossing]]
+scheme = "qualified"
+from = ["*_fifo.memory*"]
+reason = "a FIFO word is read only at addresses that the synchronized Gray write pointer has passed"
 
 # Power
 # The feed points (power.sources) are generated from the power grid by make power-sources into
