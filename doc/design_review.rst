@@ -564,3 +564,72 @@ described in the verification plan.
        change, and a survivor gets a better test in the patch.
      - mutant check of the release 3.1 sign-off on the patched RTL, both
        bars held; ``make release31-function`` before the change list
+   * - R11-1
+     - Acquired reports are lost at the tx FIFO after an ageing pass on
+       both products. With a frame end at t0 and acquisitions at t0+100
+       and t0+518 waiting, their reports are decided about 7 cycles apart
+       when the pass ends. The FIFO holds 8 words, the host's reads reach
+       ``tx_free`` only through the pointer synchronizers, and a report
+       that does not fit is dropped at once, so the third queued report
+       is dropped on the main product.
+     - high
+     - An acquired report that finds too little room waits for it for at
+       most 64 core cycles (about 14 drain a 5-word report at the host's
+       rate); evicted reports keep whole-or-drop and never stall the pass;
+       a host that holds ``host_tx_tready`` low still makes reports drop
+       and be counted.
+     - test=ageing_pass on both products (every acquisition reported, no
+       report dropped) and ``make ageing-pass-r31-bad`` (the case fails on
+       release 3.1's RTL with two reports dropped); tracker unit bench
+       (64-cycle drop, wait order)
+   * - R11-2
+     - The pass length ignores evictions: with ``max_age`` 0 or a seeded
+       map that ages out at once every entry takes 5 cycles, so a
+       512-entry pass takes about 2,560 cycles, and at 418-cycle spacing
+       seven acquisitions arrive against a queue of four.
+     - high
+     - A pass of 2 cycles an entry, reads and write-backs interleaved on
+       the single port, with evictions adding nothing: 514 cycles for 256
+       entries and 1,026 for 512 in the age states, so at most three
+       acquisitions arrive during a pass and the queue of four and the
+       order queue of eight keep their sizes.
+     - tracker unit bench on both products (pass length with and without
+       evictions); test=ageing_pass, whose second frame end evicts every
+       valid entry
+   * - R11-3
+     - The testbench was still in the lock while the plan edits it, so the
+       first landing would fail the lock check.
+     - high
+     - The testbench and its case files leave the lock; its diff against
+       release 3.0's adds lines only, and the ten runs and their case
+       files are release 3.0's.
+     - lock check of both configurations; ``git diff e88cbc2 --
+       tb/muskie_sync_tb.sv`` has no removed line
+   * - R11-4
+     - Releases 3.0 and 3.1 would be built and judged from the working
+       tree once its RTL changes: the patched copy, the failure of the 3.1
+       case on 3.0's RTL, ``make signoff-3.0``, a shared level name, build
+       folder and record rows, and the 3.1 configuration's included files.
+     - high
+     - Both are built from release 3.0's commit by archive: 3.0 rebuilt
+       from its record and signed off as ``muskie_sync-r30`` in its own
+       folder with its own rows; 3.1 changed by its own commit's stage,
+       checked against its digests, and signed off with the block, modes
+       and power files of 3.0's commit; the patched copy and the failing
+       case take 3.0's archive with 3.1's patches.
+     - ``make signoff-3.1`` after the RTL change (SIGNOFF PASS
+       muskie_sync-r31 with 3.1's digests), ``make signoff-3.0``
+       (SIGNOFF PASS muskie_sync-r30), ``make ci-release31`` and ``make
+       release31-tests-bad`` in CI
+   * - R11-5
+     - The 512x64's clock-to-DOUT is 6.42 to 6.56 ns at slow, so the 1.8 ns
+       spare of the 1P reads does not hold for the slot map at 7.142 ns.
+     - medium
+     - The slot map read is budgeted as the history reads: the tracker's
+       ``ram_read_data`` at the pins, the RAM's early tap measured against
+       its own read registers on extracted parasitics, a read group at
+       every stage.
+     - read group of ``u_tracker.u_ram`` at placement, after the tree and
+       after routing, and on the sign-off's extraction at three corners
+       (floorplan record of the derivative); setup at slow in the
+       derivative's sign-off

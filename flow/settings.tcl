@@ -205,9 +205,12 @@ set shift_cross_hold 1.0
 # Metal2 and Metal3 keep spare tracks for pin access, which shortens detailed routing. Metal3 keeps
 # 25% from release 3.0 (30% before), because the repairs of the 7.142 ns period left one Metal3 track
 # of overflow in the read channel between history banks 0 and 1.
+# From release 4.0 Metal2 keeps 35% and Metal4 10% on both products: the west strip beside history
+# bank 1, at the first read channel's mouth, holds about 340 cells, and with 40% and 15% its vertical
+# Metal2 and Metal4 edges ran one track over on two gcells each, with free tracks left in all of them.
 set route_adjustments [dict get {
-    muskie_sync {Metal2 0.4 Metal3 0.25 Metal4 0.15 Metal5 0.15}
-    muskie_sync_512 {Metal2 0.4 Metal3 0.25 Metal4 0.10 Metal5 0.15}
+    muskie_sync {Metal2 0.35 Metal3 0.25 Metal4 0.10 Metal5 0.15}
+    muskie_sync_512 {Metal2 0.35 Metal3 0.25 Metal4 0.10 Metal5 0.15}
 } $design]
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
