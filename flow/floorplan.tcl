@@ -209,6 +209,18 @@ set mouth [odb::dbBlockage_create $block $mouth_x0 [expr {$mouth_y1 - round($fft
     [expr {$mouth_x0 + round($fft_mouth_width * $dbu)}] $mouth_y1]
 $mouth setSoft
 
+# Soft blockage in the west strip at bank 1's south-west corner
+# At a density of 0.75 global placement put about 340 cells of the read channel's logic in the strip
+# between the west edge and bank 1, and the vertical Metal2 and Metal4 edges there ran one track over.
+if {$west_mouth_height > 0} {
+    set bank1_box [[$block findInst [lindex $history 1]] getBBox]
+    set strip_x1 [expr {[$bank1_box xMin] - round($macro_halo * $dbu)}]
+    set strip_y0 [expr {[$bank1_box yMin] - round($west_mouth_height / 2.0 * $dbu)}]
+    set west_mouth [odb::dbBlockage_create $block [[$block getCoreArea] xMin] $strip_y0 $strip_x1 \
+        [expr {$strip_y0 + round($west_mouth_height * $dbu)}]]
+    $west_mouth setSoft
+}
+
 # Pins stand where release 3.0 has them (pin_positions_file), so that every product takes the same
 # place in a chip. Placed anew from their regions, an interface group can move a track or two along
 # its region with the netlist. With no file they are placed by region, keeping the order along each

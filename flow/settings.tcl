@@ -74,6 +74,9 @@ set fft_place stack
 set fft_channel 253.5
 set fft_west_gap 20.0
 set read_channel_min 60.0
+# Soft placement blockage in the west strip at history bank 1's south-west corner, where the first
+# read channel opens west, as tall as given (none on the derivative, which routes clean without it)
+set west_mouth_height [dict get {muskie_sync 100.0 muskie_sync_512 0.0} $design]
 # Soft placement blockage at the east mouth of the FFT channel, below F1's corner
 set fft_mouth_width 60.0
 set fft_mouth_height 60.0
