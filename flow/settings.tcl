@@ -127,6 +127,10 @@ set revision_register {u_config.cfg_rep_words\[8[0-7]\]*}
 # derivative). Each is a revision_bit wrapper of its own, whose two ties are kept like the revision
 # ties and stand after them in their row.
 set capability_bits {u_config.u_capability_bit}
+# A release before 4.0 judged from the tree has none (CAPABILITY_BITS, set from its design file's RTL)
+if {[info exists ::env(CAPABILITY_BITS)]} {
+    set capability_bits $::env(CAPABILITY_BITS)
+}
 set capability_ties [concat {*}[lmap bit $capability_bits { list $bit.u_high $bit.u_low }]]
 
 # Spare groups on a grid of about 200 um, each two rows of gates with a tie cell, and a scan flop

@@ -20,6 +20,8 @@ OWN_CHECKS := $(BUILD)/own-checks
 LAYOUT_RTL := $(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
 	$(BUILD)/design.json 2>/dev/null)
 SCAN_REPORT := $(BUILD)/start/reports/scan_chains.rpt
+# The capability tie of release 4.0 is expected only where the changed layout's RTL has it
+export CAPABILITY_BITS := $(if $(shell grep -l u_capability_bit $(LAYOUT_RTL) 2>/dev/null),u_config.u_capability_bit)
 endif
 
 # Cell and RAM simulation models of the kit
