@@ -90,6 +90,17 @@ set host_units [lmap key [lsort -index 0 -integer [lsort -index 1 -integer $host
     expr {[dict exists $second_of $first] ? [list $first [dict get $second_of $first]] : [list $first]}
 }]
 
+# The last chain's last flop drives scan_out in functional mode too, where a FIFO word there crosses
+# domains unqualified and left scan_out unknown after reset in the netlist. The last host unit with no
+# FIFO word (the crossings' *_fifo.memory*) goes to the end.
+for {set index [expr {[llength $host_units] - 1}]} {$index >= 0} {incr index -1} {
+    set unit [lindex $host_units $index]
+    if {[lsearch -glob $unit {*_fifo.memory*}] < 0} {
+        set host_units [concat [lreplace $host_units $index $index] [list $unit]]
+        break
+    }
+}
+
 # Chain lengths within one flop of each other. The host flops close the last chain, so that chain
 # crosses from core_clk to host_clk exactly once.
 set total [llength $flops]
