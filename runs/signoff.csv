@@ -118,3 +118,20 @@ muskie_sync-r31,setup_slack_ns,0.181696
 muskie_sync-r31,synth_cells,58472
 muskie_sync-r31,timed_endpoints,71282
 muskie_sync-r31,wire_length_um,3.64573e+06
+muskie_sync_512,bench_acq_cycles,6686
+muskie_sync_512,bench_contended_latency_cycles,6073
+muskie_sync_512,bench_latency_cycles,302
+muskie_sync_512,bench_search_cycles,486
+muskie_sync_512,cell_area_um2,1.49407e+06
+muskie_sync_512,core_area_um2,3.31002e+06
+muskie_sync_512,die_area_um2,3.39096e+06
+muskie_sync_512,excepted_endpoints,210
+muskie_sync_512,exceptions,12
+muskie_sync_512,hold_slack_ns,0.053245
+muskie_sync_512,max_delays_ns,7.142
+muskie_sync_512,period_ns,7.142
+muskie_sync_512,power_mw,26.7543
+muskie_sync_512,setup_slack_ns,0.218948
+muskie_sync_512,synth_cells,58791
+muskie_sync_512,timed_endpoints,71647
+muskie_sync_512,wire_length_um,3.68208e+06
