@@ -1,21 +1,47 @@
 Integration notes
 =================
 
-``muskie_sync`` is a hard block with its supply pins on TopMetal1. The chip
+``muskie_sync`` and its derivative ``muskie_sync_512`` are hard blocks with their supply pins on TopMetal1. The chip
 owns TopMetal2 and everything above the block's straps. These notes give
 what the chip needs to place, clock, supply and time the block.
 
-Release 3.1 is release 3.0's layout with a change on Metal1 to Metal5
-alone, so the outline, the pins, the clocks, the supply, the port budgets
-and every figure of these notes are those of release 3.0 unless a section
-says otherwise. What the host sees is new in the configuration decoder
-(interface specification, Thresholds). After a core reset the thresholds
-are ``thr_coarse`` 192, ``thr_timing`` 20, ``thr_freq`` 20 and
-``energy_floor`` 90 (release 3.0: 128, 48, 48 and 64), so a host that
-loads the tables and enables searching without a thresholds packet finds
-the workload's bursts. A thresholds packet with a timing or frequency ratio
-of 16 or less (1.0 or less) is rejected and counted as a bad field, and the
-status report reads revision 0x42.
+Release 4.0 has two products from one tree. ``muskie_sync`` is a new
+base-layer release on release 3.0's floorplan, re-closed at 140 MHz, with
+release 3.1's function in plain RTL (the ratio floor, and ``thr_coarse``
+192, ``thr_timing`` 20, ``thr_freq`` 20 and ``energy_floor`` 90 after a
+core reset), the ageing pass of 2 cycles an entry and acquired reports
+that wait for room in the tx FIFO. ``muskie_sync_512`` is its derivative
+with a slot map of 512 entries, for 32 slots a frame, on the same outline,
+pins and power grid, so that a chip with room for one takes the other.
+Both read revision 0x50. The outline, pins, clocks, supply and port budgets
+of these notes are release 3.0's for both products unless a section says
+otherwise, and the figures of release 4.0 are in the release notes
+(Release 4.0).
+
+The derivative differs from the main product in these points, all of them
+given in the interface specification:
+
+==================== ============================== ==============================
+item                 muskie_sync                    muskie_sync_512
+==================== ============================== ==============================
+slot map             256 entries in the 256x64 RAM  512 entries in the 512x64 RAM
+slot, frame          T[slot_shift+3:slot_shift],    T[slot_shift+4:slot_shift],
+                     16 * 2^slot_shift samples      32 * 2^slot_shift samples
+seed index           [7:0], bit 8 set is a bad      [8:0]
+                     field
+acquired report      3 words                        4 words, the whole slot in w4
+evicted report       w2 [31:12] zero                the whole slot in w2 [16:12]
+status word 1 [24]   0                              1
+host_rx_tready after 256-cycle sweep                512-cycle sweep, about 91 host
+a core reset                                        cycles later
+top and GDS cell     muskie_sync                    muskie_sync_512
+==================== ============================== ==============================
+
+A host that serves both reads status word 1 first. Both products put a
+report whole into the tx FIFO or drop it and count it. From release 4.0
+an acquired report may wait up to 64 core cycles for room, so a host that
+reads at full rate loses none, while one that holds ``host_tx_tready`` low
+still sees reports dropped and counted.
 
 Outline and pins
 ----------------

@@ -1,6 +1,41 @@
 Releases
 ========
 
+Release 4.0
+-----------
+
+Release 4.0 has two products from one tree: ``muskie_sync``, a new
+base-layer release of the main product on release 3.0's floorplan, and
+its first derivative ``muskie_sync_512``, with a slot map of 512 entries
+for 32 slots a frame, on the same outline, pins and power grid. Both are
+signed off against the same limits at 140 MHz, each with its own
+configuration (``signoff/muskie_sync.toml`` and
+``signoff/muskie_sync_512.toml``). Both read revision 0x50.
+
+What is new
+~~~~~~~~~~~
+
+* Release 3.1's function as plain RTL: the ratio floor, and reset values
+  of 192, 20, 20 and 90 with no inverted storage.
+* The ageing pass takes 2 cycles an entry, evictions included (515 cycles
+  for 256 entries, 1,027 for 512), so at most three acquisitions arrive
+  during a pass and the queue of four keeps them.
+* An acquired report waits up to 64 core cycles for room in the tx FIFO
+  instead of being dropped at once. Releases 1.0 to 3.1 dropped the third
+  of three acquired reports that waited behind a pass although the host
+  read at full rate (plan, A derivative with a 512-entry slot map).
+* On the main product a seed index with bit 8 set is a bad field.
+* Bit 24 of status word 1 is 1 on the derivative, from a tie pair fixed
+  beside the revision ties.
+* The derivative: a 5-bit slot, a 9-bit seed index, a 4-word acquired
+  report, the whole slot in the evicted report's word 2, and a 512-cycle
+  sweep after a core reset (interface specification).
+* The testbench is no longer frozen. It adds release 3.1's case and the
+  pass case, and the derivative runs the same twelve cases made for 32
+  slots.
+* Releases 3.0 and 3.1 are built and signed off from release 3.0's commit
+  alone (``make signoff-3.0``, ``make signoff-3.1``).
+
 Release 3.1
 -----------
 

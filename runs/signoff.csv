@@ -3,19 +3,19 @@ muskie_sync,bench_acq_cycles,6686
 muskie_sync,bench_contended_latency_cycles,6073
 muskie_sync,bench_latency_cycles,302
 muskie_sync,bench_search_cycles,486
-muskie_sync,cell_area_um2,1.49428e+06
+muskie_sync,cell_area_um2,1.49188e+06
 muskie_sync,core_area_um2,3.31002e+06
 muskie_sync,die_area_um2,3.39096e+06
 muskie_sync,excepted_endpoints,210
 muskie_sync,exceptions,12
-muskie_sync,hold_slack_ns,0.063626
+muskie_sync,hold_slack_ns,0.060614
 muskie_sync,max_delays_ns,7.142
 muskie_sync,period_ns,7.142
-muskie_sync,power_mw,26.5622
-muskie_sync,setup_slack_ns,0.18222
-muskie_sync,synth_cells,58494
-muskie_sync,timed_endpoints,71282
-muskie_sync,wire_length_um,3.64099e+06
+muskie_sync,power_mw,25.9459
+muskie_sync,setup_slack_ns,0.309697
+muskie_sync,synth_cells,58743
+muskie_sync,timed_endpoints,71352
+muskie_sync,wire_length_um,3.78023e+06
 muskie_sync-eco,bench_acq_cycles,6444
 muskie_sync-eco,bench_contended_latency_cycles,5808
 muskie_sync-eco,bench_latency_cycles,269
