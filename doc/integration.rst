@@ -792,8 +792,18 @@ these steps:
   the latest release, and each earlier release keeps its own as
   ``runs/release_record_X.Y.toml``, so a change to release 1.1 gives
   ``RELEASE_RECORD=runs/release_record_1.1.toml``. ``ECO_START=FOLDER``
-  takes a start that is already built, and checks it the same way.
-  ``make release-record`` writes the record from a release build. A
+  takes a start that is already built, checks it the same way and links
+  it as the build's ``start``.
+  ``make release-record`` writes the record from a release build. The
+  record names the design file that the release was built with
+  (``design``, ``design.json`` where a record written before release 4.0
+  has none), the start is rebuilt with that file as ``DESIGN``, and the
+  stage stops before any edit unless it runs with the same ``DESIGN``. A
+  change to the derivative therefore gives
+  ``DESIGN=designs/muskie_sync_512.json``, builds into
+  ``build/muskie_sync_512_eco_NAME`` and adds ``MUSKIE_SLOTS_32=1`` to
+  ``ECO_DEFINES``, which replace the design file's defines in the
+  reference synthesis. A
   release made on metal, such as 3.1, has a record of its own kind that
   names its base record, the change list, the patches, the defines and
   the stage's thread count with the digests of the changed layout. A start

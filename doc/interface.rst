@@ -246,8 +246,9 @@ release revision
 4.0     0x50 (both products)
 ======= ========
 
-Other values (0x12, 0x21, 0x31 and 0x41) were trials of the metal-only
-change and were never released. 0x41 was the trial on release 3.0.
+Other values (0x12, 0x21, 0x31, 0x41 and 0x51) were trials of the
+metal-only change and were never released. 0x41 was the trial on release
+3.0, and 0x51 the trial on both products of release 4.0.
 
 Counters saturate and are cleared by the core reset. A report is published
 to the tx FIFO only whole. From release 4.0 an acquired report that finds

@@ -1,5 +1,6 @@
 # Metal-only changes on the released layout, included by the Makefile.
-# make eco ECO=eco/NAME.txt builds build/muskie_sync_eco_NAME from the start named by the release record.
+# make eco ECO=eco/NAME.txt builds build/TOP_eco_NAME from the start named by the release record. The
+# product is that of DESIGN, which must be the design file that the record names.
 
 # Record of the release that the change starts from. Each release keeps its own, such as
 # runs/release_record_3.0.toml.
@@ -25,19 +26,19 @@ timed = start=$$(date +%s); $(2) || exit 1; echo "$(1): $$(( $$(date +%s) - star
 .PHONY: eco-picture eco-changes-given eco eco-start eco-route eco-splice eco-gds check-base-layers check-base-layers-bad eco-start-bad \
 	eco-antenna-bad eco-netlist-only eco-source eco-synth eco-design eco-design-bad eco-signoff release-record eco-checks-bad ci-base-layers \
 	eco-splice-only eco-keepouts-bad eco-route-only eco-long-route eco-scratch-bad eco-signoff-only eco-release-record \
-	release-start-check release-start-check-bad eco-patches-bad eco-bench-data-bad
+	release-start-check release-start-check-bad eco-patches-bad eco-bench-data-bad eco-record-design-bad
 
 eco-changes-given:
 	@[ -n "$(ECO)" ] && [ -f "$(ECO)" ] || { echo "eco: give the change list, ECO=eco/NAME.txt"; exit 1; }
 	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
 
 # Release record of a build: make release-record RELEASE_BUILD=... RELEASE=1.0 RELEASE_COMMIT=...
-# RELEASE_THREADS=8
+# RELEASE_THREADS=8, with DESIGN=... for a derivative
 release-record:
 	@[ -n "$(RELEASE_BUILD)" ] && [ -n "$(RELEASE)" ] && [ -n "$(RELEASE_COMMIT)" ] && [ -n "$(RELEASE_THREADS)" ] \
 		|| { echo "release-record: give RELEASE_BUILD, RELEASE, RELEASE_COMMIT and RELEASE_THREADS"; exit 1; }
 	$(PYTHON_EXE) scripts/release_record.py --build $(RELEASE_BUILD) --release $(RELEASE) \
-		--commit $(RELEASE_COMMIT) --threads $(RELEASE_THREADS) $(tool_version_args) \
+		--commit $(RELEASE_COMMIT) --threads $(RELEASE_THREADS) --design $(DESIGN) $(tool_version_args) \
 		$(foreach file,$(KIT_FILES),--kit-file $(file)) -o $(RELEASE_RECORD)
 
 # Start: the release rebuilt from its commit at its thread count, unless ECO_START names a folder
@@ -46,15 +47,27 @@ release-record:
 # rebuilt already. Make variables of this call are kept from the rebuild.
 start_rebuild_args = --rebuild --source $(1)/start_source --log $(2) $(if $(ECO_BASE_START),--base-start $(ECO_BASE_START))
 
+# A start given elsewhere is linked as the build's start, where the sign-off's frozen check and the
+# metal-only record look for it.
 eco-start: eco-changes-given
 ifeq ($(origin ECO_START),command line)
 	@[ -f $(ECO_START)/final.gds ] || { echo "eco start: no final.gds in $(ECO_START)"; exit 1; }
-	$(PYTHON_EXE) flow/eco_start.py --record $(RELEASE_RECORD) --start $(ECO_START) $(tool_version_args)
+	$(PYTHON_EXE) flow/eco_start.py --record $(RELEASE_RECORD) --start $(ECO_START) --design $(DESIGN) $(tool_version_args)
+	@if [ "$(abspath $(ECO_START))" != "$(abspath $(ECO_BUILD)/start)" ]; then \
+		if [ -e $(ECO_BUILD)/start ] && [ ! -L $(ECO_BUILD)/start ]; then \
+			echo "eco start: $(ECO_BUILD)/start is a folder of its own, not $(ECO_START)"; exit 1; fi; \
+		ln -sfn $(abspath $(ECO_START)) $(ECO_BUILD)/start; fi
 else
-	$(PYTHON_EXE) flow/eco_start.py --record $(RELEASE_RECORD) --start $(ECO_START) \
+	$(PYTHON_EXE) flow/eco_start.py --record $(RELEASE_RECORD) --start $(ECO_START) --design $(DESIGN) \
 		$(if $(wildcard $(ECO_START)/final.gds),,$(call start_rebuild_args,$(ECO_BUILD),$(ECO_LOGS)/start_build.log)) \
 		$(tool_version_args)
 endif
+
+# A record of another product must stop the stage before the start is read
+eco-record-design-bad: eco-changes-given
+	$(call expect_failure,eco-start ECO=$(ECO) ECO_BUILD=$(ECO_BUILD)_design_mismatch ECO_START=$(ECO_START) \
+		DESIGN=$(if $(filter design.json,$(DESIGN)),$(DERIVATIVE),design.json),$(ECO_LOGS)/eco_record_design_bad.log,\
+		"was built from $(DESIGN)" "No edit was made")
 
 # The release's layout rebuilt once, afresh, from its record and checked against its digests:
 # make release-start-check RELEASE_RECORD=runs/release_record_3.1.toml
@@ -156,16 +169,16 @@ eco-patches-bad:
 eco-synth: eco-source
 	@[ -n "$(ECO_DEFINES)" ] || { echo "eco-synth: give the RTL defines of the change, ECO_DEFINES=NAME=VALUE"; exit 1; }
 	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make --no-print-directory -C $(ECO_SOURCE) synth \
-		THREADS=$(THREADS) BUILD=$(abspath $(ECO_BUILD)) DEFINES="$(ECO_DEFINES)"
+		DESIGN=$(DESIGN) THREADS=$(THREADS) BUILD=$(abspath $(ECO_BUILD)) DEFINES="$(ECO_DEFINES)"
 	$(MAKE) --no-print-directory eco-design
 
-ECO_RTL_OF ?= $(ECO_SOURCE)/design.json
-ECO_DESIGN_BASE ?= design.json
+ECO_RTL_OF ?= $(ECO_SOURCE)/$(DESIGN)
+ECO_DESIGN_BASE ?= $(DESIGN)
 eco-design:
 	@mkdir -p $(ECO_BUILD)
 	$(PYTHON_EXE) flow/eco_design.py $(ECO_DESIGN_BASE) $(foreach define,$(ECO_DEFINES),"$(define)") \
-		$(foreach define,$(ECO_BENCH_DEFINES),--bench "$(define)") --rtl-of $(ECO_RTL_OF) \
-		$(if $(strip $(ECO_PATCHES)),--bench-of $(ECO_SOURCE)/design.json) -o $(ECO_BUILD)/design.json
+		$(foreach define,$(ECO_BENCH_DEFINES),--bench "$(define)") --rtl-of $(ECO_RTL_OF) --root $(ECO_SOURCE) \
+		$(if $(strip $(ECO_PATCHES)),--bench-of $(ECO_SOURCE)/$(DESIGN)) -o $(ECO_BUILD)/design.json
 
 # A patch that changes a run's data in the change source alone must stop the design file, because
 # the bench reads its data from the project's root
@@ -198,7 +211,8 @@ eco-release-record: eco-changes-given
 	@[ -n "$(RELEASE)" ] && [ -n "$(RELEASE_COMMIT)" ] \
 		|| { echo "eco-release-record: give RELEASE and RELEASE_COMMIT"; exit 1; }
 	$(PYTHON_EXE) scripts/release_record.py --build $(ECO_BUILD) --release $(RELEASE) --commit $(RELEASE_COMMIT) \
-		--threads $(THREADS) --base $(RELEASE_RECORD) --change $(ECO) $(foreach patch,$(ECO_PATCHES),--patch $(patch)) \
+		--threads $(THREADS) --design $(DESIGN) --base $(RELEASE_RECORD) --change $(ECO) \
+		$(foreach patch,$(ECO_PATCHES),--patch $(patch)) \
 		$(foreach define,$(ECO_DEFINES),--define "$(define)") $(foreach define,$(ECO_BENCH_DEFINES),--bench-define "$(define)") \
 		$(tool_version_args) $(foreach file,$(KIT_FILES),--kit-file $(file)) -o $(RELEASE_RECORD_OUTPUT)
 
@@ -298,7 +312,7 @@ eco-keepouts-bad:
 		ECO_REMOVED_KEEPOUTS=tests/cases/eco_keepouts_bad.txt,$(ECO_LOGS)/eco_keepouts_bad.log,"is not in the start DEF")
 
 eco-checks-bad: eco-start-bad check-base-layers-bad eco-antenna-bad eco-keepouts-bad eco-scratch-bad eco-design-bad \
-	eco-patches-bad eco-bench-data-bad release-start-check-bad
+	eco-patches-bad eco-bench-data-bad release-start-check-bad eco-record-design-bad
 
 # Picture of the changed layout with the change's nets highlighted. Highlights are drawn only with
 # the viewer running, offscreen here.

@@ -14,8 +14,17 @@ parser.add_argument("--rtl-of", metavar="DESIGN",
                     help="design file of the release, whose RTL files and clocks the change is judged on")
 parser.add_argument("--bench-of", metavar="DESIGN",
                     help="design file of the patched source, whose bench (files, runs and data) judges the change")
+parser.add_argument("--root", metavar="FOLDER",
+                    help="root of the release's tree, which the design files name their paths from "
+                         "(default: the folder of each design file)")
 parser.add_argument("-o", "--output", required=True)
 arguments = parser.parse_args()
+
+
+# A derivative's design file lies in designs/ but names its files from the project's root
+def tree_root(design_file):
+    folder = arguments.root if arguments.root else os.path.dirname(os.path.abspath(design_file))
+    return os.path.relpath(folder)
 
 
 def merged(old, items):
@@ -35,7 +44,7 @@ rtl_source = "the tree"
 if arguments.rtl_of:
     with open(arguments.rtl_of) as handle:
         release = json.load(handle)
-    root = os.path.relpath(os.path.dirname(os.path.abspath(arguments.rtl_of)))
+    root = tree_root(arguments.rtl_of)
     for key in ("files", "inc"):
         paths = [os.path.normpath(os.path.join(root, path)) for path in release.get(key, [])]
         missing = [path for path in paths if not os.path.exists(path)]
@@ -52,7 +61,7 @@ bench_source = "the tree"
 if arguments.bench_of:
     with open(arguments.bench_of) as handle:
         bench = json.load(handle)["bench"]
-    root = os.path.relpath(os.path.dirname(os.path.abspath(arguments.bench_of)))
+    root = tree_root(arguments.bench_of)
     for key in ("files", "inc"):
         paths = [os.path.normpath(os.path.join(root, path)) for path in bench.get(key) or []]
         missing = [path for path in paths if not os.path.exists(path)]

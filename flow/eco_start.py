@@ -10,7 +10,10 @@ import sys
 import time
 import tomllib
 
-FIELDS = ("kind", "release", "commit", "threads", "base", "change", "patches", "defines", "bench_defines")
+FIELDS = ("kind", "release", "commit", "threads", "design", "base", "change", "patches", "defines", "bench_defines")
+
+# Records written before release 4.0 name no design file; they were all built as the main product.
+DEFAULT_DESIGN = "design.json"
 
 
 def sha256(path):
@@ -26,7 +29,9 @@ def read_record(path):
         with open(path, "rb") as handle:
             record = tomllib.load(handle)
         fields = dict(kind=record.get("kind", "release"), release=record["release"], commit=record["commit"],
-                      threads=record["threads"])
+                      threads=record["threads"], design=record.get("design", DEFAULT_DESIGN))
+        if not isinstance(fields["design"], str) or not fields["design"].endswith(".json"):
+            raise TypeError(f"design {fields['design']!r} is no design file")
         if fields["kind"] == "metal-only":
             fields.update(base=record["base"], change=record["change"], patches=record["patches"],
                           defines=record["defines"]["rtl"], bench_defines=record["defines"]["bench"])
@@ -65,10 +70,15 @@ def rebuild(fields, start, source, log, base_start, fresh_log=True):
         open(log, "w").close()
     commit = fields["commit"]
     run(f"git archive {shlex.quote(commit)} | tar -x -C {shlex.quote(source)}", log)
+    design = fields["design"]
+    if not os.path.isfile(os.path.join(source, design)):
+        sys.exit(f"eco start: the record's design file {design} is not in the tree of {commit[:7]}")
     began = time.time()
     if fields["kind"] == "release":
-        print(f"eco start: rebuilding {commit} at {fields['threads']} threads in {start}")
-        run(["make", "-C", source, "gds", f"THREADS={fields['threads']}", f"BUILD={os.path.abspath(start)}"], log)
+        product = "" if design == DEFAULT_DESIGN else f" ({design})"
+        print(f"eco start: rebuilding {commit}{product} at {fields['threads']} threads in {start}")
+        run(["make", "-C", source, "gds", f"DESIGN={design}", f"THREADS={fields['threads']}",
+             f"BUILD={os.path.abspath(start)}"], log)
     else:
         # The change is made by the recorded commit's own stage, on the base release rebuilt (or
         # checked, when base_start is given) by that stage against the base's record.
@@ -80,9 +90,9 @@ def rebuild(fields, start, source, log, base_start, fresh_log=True):
             base_fields, _, _ = read_record(os.path.join(source, fields["base"]))
             base_start = os.path.abspath(start) + "_base"
             rebuild(base_fields, base_start, base_start + "_source", log, None, fresh_log=False)
-        command = ["make", "-C", source, "eco", f"RELEASE_RECORD={fields['base']}", f"ECO={fields['change']}",
-                   f"ECO_PATCHES={' '.join(fields['patches'])}", f"ECO_DEFINES={' '.join(fields['defines'])}",
-                   f"ECO_BENCH_DEFINES={' '.join(fields['bench_defines'])}", f"THREADS={fields['threads']}",
+        command = ["make", "-C", source, "eco", f"DESIGN={design}", f"RELEASE_RECORD={fields['base']}",
+                   f"ECO={fields['change']}", f"ECO_PATCHES={' '.join(fields['patches'])}",
+                   f"ECO_DEFINES={' '.join(fields['defines'])}", f"ECO_BENCH_DEFINES={' '.join(fields['bench_defines'])}", f"THREADS={fields['threads']}",
                    f"ECO_BUILD={os.path.abspath(start)}"]
         if base_start:
             command.append(f"ECO_START={os.path.abspath(base_start)}")
@@ -99,6 +109,7 @@ def main():
     parser.add_argument("--source", help="folder for the archive of the record's commit, with --rebuild")
     parser.add_argument("--log", help="log of the rebuild")
     parser.add_argument("--base-start", help="base release already rebuilt, for a metal-only record")
+    parser.add_argument("--design", help="design file of the stage, which must be the one the release was built with")
     parser.add_argument("--version", action="append", default=[], metavar="STEP=VERSION")
     arguments = parser.parse_args()
 
@@ -109,6 +120,9 @@ def main():
         return
     if not arguments.start:
         sys.exit("eco start: no start folder given")
+    if arguments.design and os.path.normpath(arguments.design) != os.path.normpath(fields["design"]):
+        sys.exit(f"eco start: release {fields['release']} was built from {fields['design']} ({arguments.record}), "
+                 f"the stage runs with DESIGN={arguments.design}. No edit was made.")
     if set(digests) != {"final.def", "final.gds"}:
         sys.exit(f"eco start: the release record {arguments.record} must give digests of final.def and final.gds")
     if arguments.rebuild:
@@ -132,6 +146,8 @@ def main():
             wrong.append(f"{name} has sha256 {found}, the release record {recorded}")
     if fields["kind"] == "release":
         recipe = f"from {fields['commit'][:7]} at {fields['threads']} threads"
+        if fields["design"] != DEFAULT_DESIGN:
+            recipe += f" with DESIGN={fields['design']}"
     else:
         recipe = (f"with {fields['change']} on the release of {fields['base']} by the stage of {fields['commit'][:7]} "
                   f"at {fields['threads']} threads")
@@ -140,8 +156,12 @@ def main():
         for line in wrong:
             print(f"  {line}")
         sys.exit(f"eco start: digest mismatch; rebuild the start {recipe}. No edit was made.")
-    print(f"eco start: {arguments.start} matches release {fields['release']} ({fields['commit'][:7]}, "
-          f"{fields['threads']} threads{'' if fields['kind'] == 'release' else ', ' + fields['change']})")
+    details = [fields["commit"][:7], f"{fields['threads']} threads"]
+    if fields["design"] != DEFAULT_DESIGN:
+        details.append(fields["design"])
+    if fields["kind"] != "release":
+        details.append(fields["change"])
+    print(f"eco start: {arguments.start} matches release {fields['release']} ({', '.join(details)})")
 
 
 if __name__ == "__main__":

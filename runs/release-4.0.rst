@@ -85,5 +85,7 @@ On the main product's 4.0 build: ``--release``, ``make decks``, ``make
 antenna-strict``, ``make fill-margin``, views and their checks, power at
 the slow and fast corners, and ``make lef-compare`` between the two
 release builds. Release records of both products and the starts rebuilt
-from them were not written, and the revision trial 0x50 to 0x51 on the
-4.0 layouts did not land.
+from them were not written. The revision trial 0x50 to 0x51 ran on
+4-thread builds of f0730e2, not on the release builds, and ended with
+``SIGNOFF PASS muskie_sync-eco40`` and ``SIGNOFF PASS
+muskie_sync_512-eco40`` (``runs/eco-revision-0x51.rst``).

@@ -113,6 +113,9 @@ views-30d, 3.0 views from DEF    views        n/a      n/a      n/a      n/a    
 3.0 RTL with the input chain    timing       +0.178   0        +0.067   0          0     2,359,875     floorplan-512
 512-f, density 0.78, Metal4 10% timing       +0.252   0        +0.057   0          0     2,413,177     floorplan-512
 4.0 working RTL, main product   timing       +0.376   0        +0.039   0          0     2,362,027     floorplan-512
+eco-51a, 0x51 main, crossings   sign-off     +0.376   0        +0.039   n/a        0     2,362,027     eco-revision-0x51
+eco-51, 0x51 trial, main        sign-off     +0.376   0        +0.039   n/a        0     2,362,027     eco-revision-0x51
+eco-51-512, 0x51 trial, 512     sign-off     +0.252   0        +0.057   n/a        0     2,413,177     eco-revision-0x51
 =============================== ============ ======== ======== ======== ========== ===== ============= =============================
 
 WNS marked e is the synthesis tool's own layout estimate, or the router's
