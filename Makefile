@@ -448,6 +448,7 @@ check-floorplan-bad: $(BUILD)/6_detail_place.def
 		echo "check-floorplan-bad: the bad floorplan passed"; exit 1; fi
 	@grep -q "orientation" $(LOGS)/check_floorplan_bad.log && grep -q "edge" $(LOGS)/check_floorplan_bad.log \
 		&& grep -q "chain" $(LOGS)/check_floorplan_bad.log \
+		&& grep -q "chain 4 does not reach scan_out.4." $(LOGS)/check_floorplan_bad.log \
 		&& grep -q "revision ties of bit 3 do not stand side by side" $(LOGS)/check_floorplan_bad.log \
 		&& grep -q "g_revision.5..u_revision_bit.u_[a-z]*/L_[HILO]* lacks its Metal2 keep-out" $(LOGS)/check_floorplan_bad.log \
 		&& grep -q "spare_0_nand2_1_0/Y lacks its Metal1 keep-out" $(LOGS)/check_floorplan_bad.log \

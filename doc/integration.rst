@@ -313,6 +313,9 @@ take the tester clock, ``scan_en`` and ``test_mode`` are held at 1, and
 both resets are held inactive. ``test_mode`` takes the raw reset ports to
 every reset pin, past the reset synchronizers, and ``scan_en`` opens the
 clock gates of the coarse detector. In operation ``scan_en`` and ``test_mode`` are held at 0.
+From release 4.0 each ``scan_out`` bit leaves through an AND with
+``test_mode`` placed beside its pin, so in operation the six outputs stay
+at 0, as in the RTL, instead of following the last flop of each chain.
 
 *Capture.* In a capture cycle ``scan_en`` is 0, ``test_mode`` stays 1,
 both resets stay inactive, and the tester pulses both clock ports. The two

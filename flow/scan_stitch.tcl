@@ -128,7 +128,16 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lappend chains $members
 }
 
-# Stitch: scan_in to SCD, each Q to the next SCD, the last Q to scan_out
+# Stitch: scan_in to SCD, each Q to the next SCD, the last Q through its gate to scan_out
+set core [$block getCoreArea]
+set scan_out_gate_master [[ord::get_db] findMaster $scan_out_gate_cell]
+if {$scan_out_gate_master eq "NULL"} {
+    error "scan stitch: no master $scan_out_gate_cell"
+}
+set test_mode_net [[$block findBTerm test_mode] getNet]
+if {$test_mode_net eq "NULL"} {
+    error "scan stitch: test_mode has no net"
+}
 set report [open $reports/scan_chains.rpt w]
 set link 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -151,11 +160,22 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         }
     }
 
-    # The RTL ties scan_out low; that driver goes once the port takes the chain's last flop.
+    # The RTL ties scan_out low; that driver goes once the port takes the chain's last flop through
+    # an AND with test_mode. In functional mode scan_out then stays low as in the RTL, instead of
+    # following a register that may hold RAM data still unknown after reset (a history read register
+    # ended a chain of the 4.0 main layout and left scan_out unknown in the netlist's four-state run).
+    # The gate stands at the core's point nearest the pin; legalization moves it to a free site.
     set output [$block findBTerm "scan_out\[$chain\]"]
     set old [$output getNet]
     $output disconnect
-    $output connect $net
+    set gate [odb::dbInst_create $block $scan_out_gate_master "scan_out_gate_$chain"]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $test_mode_net
+    set pin [$output getBBox]
+    set gate_x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$scan_out_gate_master getWidth])}]
+    set gate_y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$scan_out_gate_master getHeight])}]
+    $gate setLocation $gate_x $gate_y
+    $gate setPlacementStatus PLACED
     while {$old ne "NULL" && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
         set driver [lindex [$old getITerms] 0]
         set inst [$driver getInst]
@@ -170,6 +190,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         odb::dbNet_destroy $old
         set old $next
     }
+    set gated [$block findNet "scan_out\[$chain\]"]
+    if {$gated eq "NULL"} {
+        set gated [odb::dbNet_create $block "scan_out\[$chain\]"]
+    } elseif {[llength [$gated getITerms]] || [llength [$gated getBTerms]]} {
+        set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+    }
+    [$gate findITerm X] connect $gated
+    $output connect $gated
     puts $report "chain $chain: [llength $members] flops, from [lindex $members 0] to [lindex $members end]"
 }
 close $report

@@ -120,6 +120,8 @@ set scan_flops {
 }
 set sync_first_stage {*stage1*}
 set scan_band_height 60.0
+# Gate of each scan_out with test_mode, so that the port stays low in functional mode
+set scan_out_gate_cell sg13g2_and2_1
 
 # Revision ties beside the status register bits that take them
 set revision_register {u_config.cfg_rep_words\[8[0-7]\]*}

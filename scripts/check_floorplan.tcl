@@ -544,6 +544,13 @@ proc reaches_port {net port {inverted 0} {depth 0}} {
                 return 1
             }
         }
+        # The AND of scan_out with test_mode, which passes the chain in test mode
+        if {[[$iterm getMTerm] getName] eq "A" && [[$inst getMaster] getName] eq $::scan_out_gate_cell
+                && [clock_port [$inst findITerm B]] eq "test_mode"} {
+            if {[reaches_port [[$inst findITerm X] getNet] $port $inverted [expr {$depth + 1}]]} {
+                return 1
+            }
+        }
     }
     return 0
 }

@@ -75,7 +75,7 @@ scheme = "other"
 from = ["*"]
 to = ["scan_out*"]
 modes = ["func"]
-reason = "nobody observes scan_out in functional mode, where the SDC takes it off timing; the chain that holds the host_clk flops ends on one of them"
+reason = "nobody observes scan_out in functional mode, where the SDC takes it off timing and an AND with test_mode holds each port low; the chain that holds the host_clk flops ends on one of them"
 
 # FIFO words
 [[crossing]]

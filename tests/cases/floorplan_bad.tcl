@@ -1,7 +1,8 @@
 # Bad placed block for the floorplan check: the output queue turned R90, dm_valid moved to the north
-# edge, chain 2 cut after its scan input, a revision tie moved, the Metal2 keep-out of revision bit
-# 5's idle tie and the Metal1 keep-outs of a spare NAND2's output taken away, and the idle tie of
-# bit 6 put on a spare input, and 80 rows added below the core. The check must report them all.
+# edge, chain 2 cut after its scan input, chain 4's scan_out gate on scan_en, a revision tie moved,
+# the Metal2 keep-out of revision bit 5's idle tie and the Metal1 keep-outs of a spare NAND2's output
+# taken away, and the idle tie of bit 6 put on a spare input, and 80 rows added below the core. The
+# check must report them all.
 set block [ord::get_db_block]
 
 foreach inst [$block getInsts] {
@@ -33,6 +34,14 @@ while {$net ne "NULL"} {
     }
     set net $next
 }
+
+# The AND that passes chain 4 to scan_out[4] in test mode takes scan_en instead of test_mode
+set gate [$block findInst scan_out_gate_4]
+if {$gate eq "NULL"} {
+    error "floorplan_bad: no scan_out_gate_4"
+}
+[$gate findITerm B] disconnect
+[$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
 
 # Revision bit 3's tie-low moved one row up, away from its tie-high
 foreach inst [$block getInsts] {
