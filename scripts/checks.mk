@@ -169,13 +169,18 @@ port-antenna:
 	else tail -5 $(PORT_ANTENNA_LOG); echo "port_antenna: FAIL, the check ended without a verdict"; fi; \
 	[ $$status -eq 0 ] && grep -q "^port_antenna: PASS" $(PORT_ANTENNA_LOG)
 
-# The routed DEF without the diode of scan_in[3], whose wire from the pin is the longest of the
-# inputs, so that its ratio is over the margin (109.7 against 100 in release 3.0; dm_ready served
-# up to release 2.0, whose port buffer stood far from its pin)
+# The routed DEF without the diode of scan_in[3], whose wire from the pin was the longest of the
+# inputs in release 3.0 (ratio 109.7 against a margin of 100; dm_ready served up to release 2.0,
+# whose port buffer stood far from its pin). Its ratio follows the route: a 4-thread build of the
+# 4.0 main product gave 43.0, under the margin, so the copy is judged with the block held to 5% of
+# the kit's limit (a margin of 10 without a diode), which every routed input port's ratio exceeds,
+# and both faults must show.
+PORT_ANTENNA_BAD_SHARE := 0.05
+
 port-antenna-bad:
 	@mkdir -p $(OWN_CHECKS)
 	@tclsh tests/cases/port_antenna_bad.tcl $(LAYOUT_DEF) $(OWN_CHECKS)/port_antenna_bad.def 'scan_in[3]'
-	$(call expect_failure,port-antenna LAYOUT_DEF=$(OWN_CHECKS)/port_antenna_bad.def,$(OWN_CHECKS)/port_antenna_bad_run.log,"input scan_in\[3\] has no diode" "input scan_in\[3\] has a metal ratio of" "port_antenna: FAIL")
+	$(call expect_failure,port-antenna LAYOUT_DEF=$(OWN_CHECKS)/port_antenna_bad.def PORT_ANTENNA_SHARE=$(PORT_ANTENNA_BAD_SHARE),$(OWN_CHECKS)/port_antenna_bad_run.log,"input scan_in\[3\] has no diode" "input scan_in\[3\] has a metal ratio of" "port_antenna: FAIL")
 
 # Hand-off views against the routed block; make views builds them
 VIEW_DIR ?= $(BUILD)/views
