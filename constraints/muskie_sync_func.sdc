@@ -57,8 +57,8 @@ set_input_delay {*}$core_side -max 2.857 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_side -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_side -max 2.857 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_side -min 0.0 [get_ports {scan_out[*]}]
-# Nobody observes scan_out in functional mode; the tester reads it only in shift.
-set_false_path -to [get_ports {scan_out[*]}]
+# In functional mode each scan_out leaves through an AND with test_mode, which the case analysis
+# above holds at 0, so no path reaches it and it needs no exception.
 
 # Asynchronous resets
 # Both resets assert asynchronously and are released through synchronizers, so only a bound

@@ -314,8 +314,8 @@ both resets are held inactive. ``test_mode`` takes the raw reset ports to
 every reset pin, past the reset synchronizers, and ``scan_en`` opens the
 clock gates of the coarse detector. In operation ``scan_en`` and ``test_mode`` are held at 0.
 From release 4.0 each ``scan_out`` bit leaves through an AND with
-``test_mode`` placed beside its pin, so in operation the six outputs stay
-at 0, as in the RTL, instead of following the last flop of each chain.
+``test_mode`` placed beside the last flop of its chain, so in operation
+the six outputs stay at 0, as in the RTL, instead of following that flop.
 
 *Capture.* In a capture cycle ``scan_en`` is 0, ``test_mode`` stays 1,
 both resets stay inactive, and the tester pulses both clock ports. The two
@@ -589,9 +589,10 @@ Note what the functional mode leaves in the model:
 * ``scan_en`` and ``test_mode`` have no arcs, since they are held at 0.
 * ``core_rst_n`` and ``host_rst_n`` have a setup arc to each clock (the
   one-period bound on their spread) and no hold arc.
-* ``scan_out`` has clock-to-output arcs although it is a false path in
-  func, because ``write_timing_model`` leaves out exceptions with ``-to``.
-  The model is tighter there than the sign-off.
+* ``scan_out`` has no arcs from release 4.0, since its AND with
+  ``test_mode`` holds it at 0 (up to release 3.1 it had clock-to-output
+  arcs although it was a false path in func, because
+  ``write_timing_model`` leaves out exceptions with ``-to``).
 
 Scan shift
 ~~~~~~~~~~

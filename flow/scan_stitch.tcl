@@ -129,7 +129,6 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 
 # Stitch: scan_in to SCD, each Q to the next SCD, the last Q through its gate to scan_out
-set core [$block getCoreArea]
 set scan_out_gate_master [[ord::get_db] findMaster $scan_out_gate_cell]
 if {$scan_out_gate_master eq "NULL"} {
     error "scan stitch: no master $scan_out_gate_cell"
@@ -164,16 +163,16 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     # an AND with test_mode. In functional mode scan_out then stays low as in the RTL, instead of
     # following a register that may hold RAM data still unknown after reset (a history read register
     # ended a chain of the 4.0 main layout and left scan_out unknown in the netlist's four-state run).
-    # The gate stands at the core's point nearest the pin; legalization moves it to a free site.
+    # The gate stands at the chain's last flop, whose Q then drives a short net, and legalization
+    # moves it to a free site. At the pin, its input took the long wire's slow slew, and the shift
+    # model's clock-to-output missed the flat timing by up to 12.6 ps, over the views' 10 ps.
     set output [$block findBTerm "scan_out\[$chain\]"]
     set old [$output getNet]
     $output disconnect
     set gate [odb::dbInst_create $block $scan_out_gate_master "scan_out_gate_$chain"]
     [$gate findITerm A] connect $net
     [$gate findITerm B] connect $test_mode_net
-    set pin [$output getBBox]
-    set gate_x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$scan_out_gate_master getWidth])}]
-    set gate_y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$scan_out_gate_master getHeight])}]
+    lassign [[$block findInst [lindex $members end]] getLocation] gate_x gate_y
     $gate setLocation $gate_x $gate_y
     $gate setPlacementStatus PLACED
     while {$old ne "NULL" && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {

@@ -66,15 +66,6 @@ from = ["*"]
 to = ["*.stage1*"]
 reason = "status levels and the Gray-coded FIFO pointers enter the other domain through a two-flop sync_cell"
 
-# Scan output of the chain that ends in the host domain, ahead of the FIFO words, since that
-# chain may end on a FIFO word
-[[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["scan_out*"]
-modes = ["func"]
-reason = "nobody observes scan_out in functional mode, where the SDC takes it off timing and an AND with test_mode holds each port low; the chain that holds the host_clk flops ends on one of them"
-
 # FIFO words
 [[crossing]]
 scheme = "qualified"
