@@ -18,6 +18,10 @@ set port_clocks {
 }
 set clock_ports {core_clk host_clk}
 set static_ports {scan_en test_mode}
+# Outputs that the functional mode holds constant: each scan_out leaves through an AND with
+# test_mode, which that mode's case analysis holds at 0, so a functional model has no arc on them
+# and a shift model (a library named *_shift_*) has its clock-to-output arcs.
+set held_outputs {scan_out}
 set reset_ports {core_rst_n host_rst_n}
 
 if {![info exists ::env(LIBS)] || ![llength $::env(LIBS)]} {
@@ -77,6 +81,13 @@ foreach file $::env(LIBS) {
         }
         set clocks [dict get $port_clocks $base]
         set found [expr {[dict exists $arcs $name] ? [dict get $arcs $name] : {}}]
+        if {$base in $held_outputs && ![string match *_shift_* $library]} {
+            if {[llength $found]} {
+                lappend faults "$library: $name is held at 0 in functional mode but has arcs from [join [lsort -unique [lmap {kind clock} $found { set clock }]] {, }]"
+            }
+            incr checked
+            continue
+        }
         if {$direction eq "output"} {
             set roles output
         } elseif {$base in $reset_ports} {

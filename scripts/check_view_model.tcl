@@ -126,7 +126,7 @@ foreach port [all_inputs] {
     }
 }
 
-# The model leaves out exceptions, so the false path on scan_out in func goes. Each clock in turn
+# The model leaves out exceptions to the outputs, so they go here too. Each clock in turn
 # captures every output at zero delay, which keeps the launch edge at 0 on crossings as well.
 unset_path_exceptions -to [all_outputs]
 foreach clock [all_clocks] {

@@ -289,7 +289,8 @@ view-lef-bad:
 	$(call expect_failure,view-lef VIEW_LEF=tests/cases/view_bad.lef,$(OWN_CHECKS)/view_lef_bad.log,"of the DEF is missing" "chan_valid is on Metal3 north" "shapes on TopMetal2" "supply pin VDD has 1" "not the frozen die" "chan_data.0. has ANTENNAGATEAREA 0.426400" "dm_valid has no ANTENNADIFFAREA")
 
 view-lib-bad:
-	$(call expect_failure,view-lib VIEW_LIBS=tests/cases/view_bad.lib,$(OWN_CHECKS)/view_lib_bad.log,"chan_valid has no hold arc" "host_rx_tvalid has its setup arc from core_clk" "no port dm_data")
+	$(call expect_failure,view-lib VIEW_LIBS=tests/cases/view_bad.lib,$(OWN_CHECKS)/view_lib_bad.log,"chan_valid has no hold arc" "host_rx_tvalid has its setup arc from core_clk" "no port dm_data" \
+		"scan_out is held at 0 in functional mode but has arcs from core_clk")
 
 view-spef-bad:
 	$(call expect_failure,view-spef VIEW_SPEFS=tests/cases/view_bad.spef,$(OWN_CHECKS)/view_spef_bad.log,"routed nets without parasitics" "nets that the DEF doesn't route" "without capacitance")

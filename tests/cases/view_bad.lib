@@ -1,4 +1,5 @@
-/* Model of muskie_sync with chan_valid's hold arc lost and host_rx_tvalid timed from the wrong clock */
+/* Model of muskie_sync with chan_valid's hold arc lost, host_rx_tvalid timed from the wrong clock,
+   and scan_out, which the functional mode holds at 0, given a clock-to-output arc */
 library (view_bad) {
   delay_model : table_lookup;
   time_unit : "1ns";
@@ -63,6 +64,17 @@ library (view_bad) {
         timing_type : rising_edge;
         cell_rise(scalar) { values("1.2"); }
         cell_fall(scalar) { values("1.2"); }
+        rise_transition(scalar) { values("0.1"); }
+        fall_transition(scalar) { values("0.1"); }
+      }
+    }
+    pin(scan_out) {
+      direction : output;
+      timing() {
+        related_pin : "core_clk";
+        timing_type : rising_edge;
+        cell_rise(scalar) { values("1.3"); }
+        cell_fall(scalar) { values("1.3"); }
         rise_transition(scalar) { values("0.1"); }
         fall_transition(scalar) { values("0.1"); }
       }
