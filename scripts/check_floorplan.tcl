@@ -544,8 +544,10 @@ proc reaches_port {net port {inverted 0} {depth 0}} {
                 return 1
             }
         }
-        # The AND of scan_out with test_mode, which passes the chain in test mode
-        if {[[$iterm getMTerm] getName] eq "A" && [[$inst getMaster] getName] eq $::scan_out_gate_cell
+        # The AND of scan_out with test_mode, which passes the chain in test mode, at any drive
+        # strength that repair gave it
+        if {[[$iterm getMTerm] getName] eq "A"
+                && [string match "[regsub {_[0-9]+$} $::scan_out_gate_cell {}]_*" [[$inst getMaster] getName]]
                 && [clock_port [$inst findITerm B]] eq "test_mode"} {
             if {[reaches_port [[$inst findITerm X] getNet] $port $inverted [expr {$depth + 1}]]} {
                 return 1
