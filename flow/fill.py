@@ -26,6 +26,12 @@ LAYERS = {
 }
 CLEANUP_ROUNDS = 4
 
+# Narrower gaps for one product's layer, by top cell. The derivative's Metal2 reached 34.96% against
+# the kit's global minimum of 35% (rule M2.j) with the 1.0 um gap; 0.8 um pieces leave an empty
+# 800 um window at 70.6% of fill, under the local maximum of 75%. The main product keeps 1.0 um, so
+# its released GDS does not change.
+TOP_GAPS = {"muskie_sync_512": {"Metal2": 0.8}}
+
 # Activ filler keeps 1.1 um from Cont and GatPoly and 1.0 um from NWell. It never goes over a cell,
 # so every cell and RAM outline is kept out by the larger of the two. Via cells are not kept out:
 # the Activ fill then follows the placement alone, and a metal-only change leaves it as it was.
@@ -63,7 +69,8 @@ def grid_lines(box, pitch, gap):
 
 def fill_layer(arguments):
     gds, top_name, name, output = arguments
-    settings = LAYERS[name]
+    settings = dict(LAYERS[name])
+    settings["gap"] = TOP_GAPS.get(top_name, {}).get(name, settings["gap"])
     start = time.time()
     layout = db.Layout()
     layout.read(gds)
