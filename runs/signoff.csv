@@ -3,19 +3,19 @@ muskie_sync,bench_acq_cycles,6686
 muskie_sync,bench_contended_latency_cycles,6073
 muskie_sync,bench_latency_cycles,302
 muskie_sync,bench_search_cycles,486
-muskie_sync,cell_area_um2,1.49188e+06
+muskie_sync,cell_area_um2,1.49593e+06
 muskie_sync,core_area_um2,3.31002e+06
 muskie_sync,die_area_um2,3.39096e+06
-muskie_sync,excepted_endpoints,210
-muskie_sync,exceptions,12
-muskie_sync,hold_slack_ns,0.060614
+muskie_sync,excepted_endpoints,202
+muskie_sync,exceptions,11
+muskie_sync,hold_slack_ns,0.011833
 muskie_sync,max_delays_ns,7.142
 muskie_sync,period_ns,7.142
-muskie_sync,power_mw,25.9459
-muskie_sync,setup_slack_ns,0.309697
+muskie_sync,power_mw,26.0079
+muskie_sync,setup_slack_ns,0.102582
 muskie_sync,synth_cells,58743
 muskie_sync,timed_endpoints,71352
-muskie_sync,wire_length_um,3.78023e+06
+muskie_sync,wire_length_um,3.78641e+06
 muskie_sync-eco,bench_acq_cycles,6444
 muskie_sync-eco,bench_contended_latency_cycles,5808
 muskie_sync-eco,bench_latency_cycles,269
@@ -84,6 +84,23 @@ muskie_sync-eco30,setup_slack_ns,0.182212
 muskie_sync-eco30,synth_cells,58494
 muskie_sync-eco30,timed_endpoints,71282
 muskie_sync-eco30,wire_length_um,3.64115e+06
+muskie_sync-eco40,bench_acq_cycles,6686
+muskie_sync-eco40,bench_contended_latency_cycles,6073
+muskie_sync-eco40,bench_latency_cycles,302
+muskie_sync-eco40,bench_search_cycles,486
+muskie_sync-eco40,cell_area_um2,1.49547e+06
+muskie_sync-eco40,core_area_um2,3.31002e+06
+muskie_sync-eco40,die_area_um2,3.39096e+06
+muskie_sync-eco40,excepted_endpoints,210
+muskie_sync-eco40,exceptions,12
+muskie_sync-eco40,hold_slack_ns,0.039453
+muskie_sync-eco40,max_delays_ns,7.142
+muskie_sync-eco40,period_ns,7.142
+muskie_sync-eco40,power_mw,26.2779
+muskie_sync-eco40,setup_slack_ns,0.375628
+muskie_sync-eco40,synth_cells,58761
+muskie_sync-eco40,timed_endpoints,71352
+muskie_sync-eco40,wire_length_um,3.74336e+06
 muskie_sync-r30,bench_acq_cycles,6686
 muskie_sync-r30,bench_contended_latency_cycles,6073
 muskie_sync-r30,bench_latency_cycles,302
@@ -122,36 +139,19 @@ muskie_sync_512,bench_acq_cycles,6686
 muskie_sync_512,bench_contended_latency_cycles,6073
 muskie_sync_512,bench_latency_cycles,302
 muskie_sync_512,bench_search_cycles,486
-muskie_sync_512,cell_area_um2,1.49407e+06
+muskie_sync_512,cell_area_um2,1.50429e+06
 muskie_sync_512,core_area_um2,3.31002e+06
 muskie_sync_512,die_area_um2,3.39096e+06
-muskie_sync_512,excepted_endpoints,210
-muskie_sync_512,exceptions,12
-muskie_sync_512,hold_slack_ns,0.053245
+muskie_sync_512,excepted_endpoints,202
+muskie_sync_512,exceptions,11
+muskie_sync_512,hold_slack_ns,0.065842
 muskie_sync_512,max_delays_ns,7.142
 muskie_sync_512,period_ns,7.142
-muskie_sync_512,power_mw,26.7543
-muskie_sync_512,setup_slack_ns,0.218948
+muskie_sync_512,power_mw,26.8814
+muskie_sync_512,setup_slack_ns,0.22498
 muskie_sync_512,synth_cells,58791
 muskie_sync_512,timed_endpoints,71647
-muskie_sync_512,wire_length_um,3.68208e+06
-muskie_sync-eco40,bench_acq_cycles,6686
-muskie_sync-eco40,bench_contended_latency_cycles,6073
-muskie_sync-eco40,bench_latency_cycles,302
-muskie_sync-eco40,bench_search_cycles,486
-muskie_sync-eco40,cell_area_um2,1.49547e+06
-muskie_sync-eco40,core_area_um2,3.31002e+06
-muskie_sync-eco40,die_area_um2,3.39096e+06
-muskie_sync-eco40,excepted_endpoints,210
-muskie_sync-eco40,exceptions,12
-muskie_sync-eco40,hold_slack_ns,0.039453
-muskie_sync-eco40,max_delays_ns,7.142
-muskie_sync-eco40,period_ns,7.142
-muskie_sync-eco40,power_mw,26.2779
-muskie_sync-eco40,setup_slack_ns,0.375628
-muskie_sync-eco40,synth_cells,58761
-muskie_sync-eco40,timed_endpoints,71352
-muskie_sync-eco40,wire_length_um,3.74336e+06
+muskie_sync_512,wire_length_um,3.67487e+06
 muskie_sync_512-eco40,bench_acq_cycles,6686
 muskie_sync_512-eco40,bench_contended_latency_cycles,6073
 muskie_sync_512-eco40,bench_latency_cycles,302
