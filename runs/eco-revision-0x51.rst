@@ -213,3 +213,66 @@ and the derivative's sign-off was not repeated to compare its recorded
 figures. The crossings fix was checked with the crossings check alone on
 both unchanged starts and by the whole sign-off of the main trial. The
 whole sign-off of either product itself was not run.
+
+On the release layouts
+----------------------
+
+The trial was repeated on both layouts of release 4.0 (3c2b4cb, 8
+threads), with the same change lists and configurations and the committed
+release records as the start's record. The main product's start was the
+rebuild of ``make release-start-check RELEASE_RECORD=runs/release_record_4.0.toml``
+(``build/muskie_sync_start_check/start``), the derivative's its release
+build in the working copy; both matched their records' digests before any
+edit. The stage and the sign-off ran at 4 threads in the working copy at
+330eeaa, with ``SIGNOFF_ARGS=--record``::
+
+  make eco-signoff ECO=eco/revision_0x51.txt ECO_DEFINES="MUSKIE_REVISION=8'h51" \
+      ECO_BENCH_DEFINES="EXPECTED_REVISION=8'h51" ECO_SIGNOFF_CONFIG=signoff/muskie_sync_eco40.toml \
+      RELEASE_RECORD=runs/release_record_4.0.toml ECO_START=build/muskie_sync_start_check/start \
+      THREADS=4 SIGNOFF_ARGS=--record
+
+  make eco-signoff DESIGN=designs/muskie_sync_512.json ECO=eco/revision_0x51_512.txt \
+      ECO_DEFINES="MUSKIE_REVISION=8'h51 MUSKIE_SLOTS_32=1" ECO_BENCH_DEFINES="EXPECTED_REVISION=8'h51" \
+      ECO_SIGNOFF_CONFIG=signoff/muskie_sync_512_eco40.toml RELEASE_RECORD=runs/release_record_4.0_512.toml \
+      ECO_START=build/muskie_sync_512 THREADS=4 SIGNOFF_ARGS=--record
+
+The lists name cells and pins, which the release layouts share with the
+f0730e2 builds; the synthesized nets have other numbers there. The stage
+gave, main product first::
+
+  eco start: build/muskie_sync_start_check/start matches release 4.0 (3c2b4cb, 8 threads)
+  eco route: 73466 nets held with 1202026 shapes
+  eco route: 4 nets to route: _002603_ _011093_ eco_revision_0 spare_55_tie3
+  eco netlist: 0 routing violations, 0 opens or dead ends in the block
+  check_base_layers: PASS, 10 layers below Metal1 equal, fill included (34 s)
+
+  eco start: build/muskie_sync_512 matches release 4.0 (3c2b4cb, 8 threads, designs/muskie_sync_512.json)
+  eco route: 73339 nets held with 1199621 shapes
+  eco route: 4 nets to route: _002180_ _010185_ eco_revision_0 spare_56_tie3
+  eco route: 0 routing violations in the scratch session, 0 on the rerouted nets
+  eco netlist: 0 routing violations, 0 opens or dead ends in the block
+  check_base_layers: PASS, 10 layers below Metal1 equal, fill included (42 s)
+
+and the sign-offs (runs ``eco-51r`` and ``eco-51r-512``)::
+
+  SIGNOFF PASS muskie_sync-eco40: 30 passed; not applicable: rebuilt, levels, faults, record
+  SIGNOFF PASS muskie_sync_512-eco40: 30 passed; not applicable: rebuilt, levels, faults, record
+
+======================== ================== =====================
+figure                   muskie_sync-eco40  muskie_sync_512-eco40
+======================== ================== =====================
+nets_rerouted (goal 4)   3                  3
+cells_added (goal 0)     0                  0
+frozen, goals            10 of 10, 6 of 6   10 of 10, 6 of 6
+bench, rtl               16 of 16, 7 of 7   16 of 16, 7 of 7
+setup slack, slow        +0.103 ns          +0.225 ns
+hold slack, fast         +0.012 ns          +0.066 ns
+power, typical           26.008 mW          26.883 mW
+synthesized cells        58,743             58,791
+whole make, 4 threads    2,341 s            2,490 s
+======================== ================== =====================
+
+Setup and hold are those of the release layouts within 0.1 ps. The rows of ``muskie_sync-eco40`` and
+``muskie_sync_512-eco40`` in ``runs/signoff.csv`` now come from these
+runs. The project's own checks, the decks, the strict antenna deck and the
+views were not run on either changed layout, and neither is released.

@@ -88,19 +88,19 @@ muskie_sync-eco40,bench_acq_cycles,6686
 muskie_sync-eco40,bench_contended_latency_cycles,6073
 muskie_sync-eco40,bench_latency_cycles,302
 muskie_sync-eco40,bench_search_cycles,486
-muskie_sync-eco40,cell_area_um2,1.49547e+06
+muskie_sync-eco40,cell_area_um2,1.49593e+06
 muskie_sync-eco40,core_area_um2,3.31002e+06
 muskie_sync-eco40,die_area_um2,3.39096e+06
-muskie_sync-eco40,excepted_endpoints,210
-muskie_sync-eco40,exceptions,12
-muskie_sync-eco40,hold_slack_ns,0.039453
+muskie_sync-eco40,excepted_endpoints,202
+muskie_sync-eco40,exceptions,11
+muskie_sync-eco40,hold_slack_ns,0.011833
 muskie_sync-eco40,max_delays_ns,7.142
 muskie_sync-eco40,period_ns,7.142
-muskie_sync-eco40,power_mw,26.2779
-muskie_sync-eco40,setup_slack_ns,0.375628
-muskie_sync-eco40,synth_cells,58761
+muskie_sync-eco40,power_mw,26.0079
+muskie_sync-eco40,setup_slack_ns,0.102573
+muskie_sync-eco40,synth_cells,58743
 muskie_sync-eco40,timed_endpoints,71352
-muskie_sync-eco40,wire_length_um,3.74336e+06
+muskie_sync-eco40,wire_length_um,3.78662e+06
 muskie_sync-r30,bench_acq_cycles,6686
 muskie_sync-r30,bench_contended_latency_cycles,6073
 muskie_sync-r30,bench_latency_cycles,302
@@ -156,16 +156,16 @@ muskie_sync_512-eco40,bench_acq_cycles,6686
 muskie_sync_512-eco40,bench_contended_latency_cycles,6073
 muskie_sync_512-eco40,bench_latency_cycles,302
 muskie_sync_512-eco40,bench_search_cycles,486
-muskie_sync_512-eco40,cell_area_um2,1.4903e+06
+muskie_sync_512-eco40,cell_area_um2,1.50429e+06
 muskie_sync_512-eco40,core_area_um2,3.31002e+06
 muskie_sync_512-eco40,die_area_um2,3.39096e+06
-muskie_sync_512-eco40,excepted_endpoints,210
-muskie_sync_512-eco40,exceptions,12
-muskie_sync_512-eco40,hold_slack_ns,0.056783
+muskie_sync_512-eco40,excepted_endpoints,202
+muskie_sync_512-eco40,exceptions,11
+muskie_sync_512-eco40,hold_slack_ns,0.065681
 muskie_sync_512-eco40,max_delays_ns,7.142
 muskie_sync_512-eco40,period_ns,7.142
-muskie_sync_512-eco40,power_mw,25.8113
-muskie_sync_512-eco40,setup_slack_ns,0.251553
-muskie_sync_512-eco40,synth_cells,58621
+muskie_sync_512-eco40,power_mw,26.8828
+muskie_sync_512-eco40,setup_slack_ns,0.224949
+muskie_sync_512-eco40,synth_cells,58791
 muskie_sync_512-eco40,timed_endpoints,71647
-muskie_sync_512-eco40,wire_length_um,3.64176e+06
+muskie_sync_512-eco40,wire_length_um,3.67512e+06
