@@ -18,12 +18,16 @@ of these notes are release 3.0's for both products unless a section says
 otherwise, and the figures of release 4.0 are in the release notes
 (Release 4.0).
 
-The derivative differs from the main product in these points, all of them
-given in the interface specification:
+The derivative differs from the main product in these points. The
+function rows are given in the interface specification; the power, IR
+drop and utilization rows are the sign-off's figures on each product's
+release build (typical power from run ``rel-40``, the slow and fast
+corners from ``make power-corners`` on the same layouts,
+``runs/release-4.0.rst``):
 
-==================== ============================== ==============================
+==================== ============================== ================================
 item                 muskie_sync                    muskie_sync_512
-==================== ============================== ==============================
+==================== ============================== ================================
 slot map             256 entries in the 256x64 RAM  512 entries in the 512x64 RAM
 slot, frame          T[slot_shift+3:slot_shift],    T[slot_shift+4:slot_shift],
                      16 * 2^slot_shift samples      32 * 2^slot_shift samples
@@ -35,7 +39,17 @@ status word 1 [24]   0                              1
 host_rx_tready after 256-cycle sweep                512-cycle sweep, about 91 host
 a core reset                                        cycles later
 top and GDS cell     muskie_sync                    muskie_sync_512
-==================== ============================== ==============================
+power, typical, slow 26.01, 21.42, 31.74 mW         26.88, 22.12, 32.85 mW
+and fast
+static IR drop,      0.793 mV (VDD)                 1.143 mV (VSS)
+worst rail
+utilization          71.4%                          73.4%
+views (make views)   ``muskie_sync.*`` in           ``muskie_sync_512.*`` in
+                     ``build/muskie_sync/views``    ``build/muskie_sync_512/views``,
+                                                    its LEF abstract the same
+                                                    outline, pins, layers and
+                                                    positions (make lef-compare)
+==================== ============================== ================================
 
 A host that serves both reads status word 1 first. Both products put a
 report whole into the tx FIFO or drop it and count it. From release 4.0

@@ -35,6 +35,75 @@ What is new
   slots.
 * Releases 3.0 and 3.1 are built and signed off from release 3.0's commit
   alone (``make signoff-3.0``, ``make signoff-3.1``).
+* Each ``scan_out`` bit leaves through an AND with ``test_mode`` beside
+  the last flop of its chain, so the six outputs stay at 0 in operation.
+  The functional constraints need no exception on ``scan_out`` any more,
+  and the functional timing models have no ``scan_out`` arc.
+
+Release 4.0 is commit 3c2b4cb. Its last change of an input to the main
+product's layout is 9d15315, and 3c2b4cb changes only the derivative's
+Metal2 fill. ``make signoff SIGNOFF_ARGS=--record THREADS=8`` from a clean
+clone of 330eeaa (3c2b4cb with the record rows) beside the lock ended with
+``SIGNOFF PASS muskie_sync`` and ``SIGNOFF PASS muskie_sync_512`` (29
+passed each), own checks passing on both, the LEF compare passing and
+``SIGNOFF PASS muskie_sync-r31`` for release 3.1 rebuilt from release
+3.0's archive (run ``rel-42``, ``runs/release-4.0.rst``). On each product's
+build ``signoff run --release`` passed (30 passed), with ``make decks``
+(only the TopMetal2 density open), ``make antenna-strict``, ``make
+fill-margin``, ``make views`` and ``make view-checks``. The release
+records are ``runs/release_record_4.0.toml`` and
+``runs/release_record_4.0_512.toml``, both at 3c2b4cb and 8 threads, and
+a start rebuilt from each matched its digests.
+
+Figures at hand-off
+~~~~~~~~~~~~~~~~~~~
+
+Sign-off figures on extracted parasitics with 5% OCV (``rel-40``):
+
+=============================== ========================= =========================
+figure                          muskie_sync               muskie_sync_512
+=============================== ========================= =========================
+func setup slow, typ, fast (ns) +0.103, +0.524, +0.777    +0.225, +0.615, +0.833
+func hold slow, typ, fast (ns)  +0.276, +0.143, +0.048    +0.272, +0.155, +0.066
+shift setup, slow (ns)          +16.492                   +16.701
+shift hold, fast (ns)           +0.012                    +0.066
+slot map read, slow (ns)        +1.895 (256x64)           +1.051 (512x64)
+power typical, slow, fast (mW)  26.01, 21.42, 31.74       26.88, 22.12, 32.85
+static IR drop, worst rail      0.793 mV (VDD)            1.143 mV (VSS)
+hold buffers                    2,456, 1.90%              2,310, 1.75%
+synthesized, placed cells       58,743, 73,947            58,791, 73,820
+utilization, with spares        71.4%                     73.4%
+die                             2,248.32 x 1,508.22 um    2,248.32 x 1,508.22 um
+acquisition, latency (cycles)   6,686, 302                6,686, 302
+revision                        0x50                      0x50
+=============================== ========================= =========================
+
+.. image:: layout_routed_512.png
+   :width: 600
+   :alt: muskie_sync_512 routed, with the 512x64 slot map on the north edge
+
+The derivative's routed layout (the layout of run ``rel-40``, drawn by
+``make routed_picture``).
+
+Views
+~~~~~
+
+``make views`` and ``make view-checks`` passed on both release builds, and
+``make lef-compare`` found the two abstracts equal in outline, pin names,
+layers and positions (170 pins with 231 shapes).
+
+Left out or open
+~~~~~~~~~~~~~~~~
+
+* The TopMetal2 density rule stays open on both products, as in release
+  3.0 (``signoff/pending``).
+* The main product's chan_* inputs keep +0.103 ns at slow, 79 ps less
+  than release 3.1's margin; ``make fill-margin`` keeps +0.105 ns with
+  every capacitance raised by 15%.
+* The revision trial 0x50 to 0x51 of the metal-only stage ran on both
+  release layouts and ended with ``SIGNOFF PASS`` (3 nets rerouted, no
+  cell added); the changed layouts are not released.
+* The derivative has no power table per unit.
 
 Release 3.1
 -----------

@@ -95,3 +95,12 @@ strict antenna deck and deck run.
 After the views were moved onto a database read from the DEF, a fresh
 clone of ed81e3f passed in 468 s (function checks 468 s, unit group 196 s,
 layout chain 397 s, its view build and view bad cases on the new database).
+
+Release 4.0: ``.ci/run`` with an empty HOME on a fresh clone of 330eeaa
+and an empty build folder passed in 1,061 s: the function checks of the
+main product 931 s and of the derivative 946 s (each with its bench,
+coverage and mutant draw), the unit group 347 s and the layout chain
+1,060 s (both products' placement chains with ``--early``). It shared the
+machine with a clean ``make signoff`` at 8 threads and the derivative's
+``--release`` sign-off at 8 threads. The run before it on record, on
+dca4bbd (``ci-40``), failed in the port antenna bad case after 1,155 s.

@@ -116,6 +116,25 @@ views-30d, 3.0 views from DEF    views        n/a      n/a      n/a      n/a    
 eco-51a, 0x51 main, crossings   sign-off     +0.376   0        +0.039   n/a        0     2,362,027     eco-revision-0x51
 eco-51, 0x51 trial, main        sign-off     +0.376   0        +0.039   n/a        0     2,362,027     eco-revision-0x51
 eco-51-512, 0x51 trial, 512     sign-off     +0.252   0        +0.057   n/a        0     2,413,177     eco-revision-0x51
+record-40, main (4c458c5)       sign-off     +0.310   0        +0.061   0          0     n/a           release-4.0
+scan_out gate at the pin        views        n/a      n/a      n/a      n/a        n/a   n/a           release-4.0
+rel-40, main (9d15315)          sign-off     +0.103   0        +0.012   0          0     2,363,540     release-4.0
+rel-40, derivative (9d15315)    sign-off     +0.225   0        +0.066   0          0     2,428,819     release-4.0
+release-main --release          sign-off     +0.103   0        +0.012   0          0     2,363,540     release-4.0
+release-main decks              drc          n/a      n/a      n/a      n/a        1     n/a           release-4.0
+release-512 --release           sign-off     +0.225   0        +0.066   0          0     2,428,819     release-4.0
+decks-512a, 9d15315 layout      drc          n/a      n/a      n/a      n/a        2     n/a           release-4.0
+release-512 decks (3c2b4cb)     drc          n/a      n/a      n/a      n/a        1     n/a           release-4.0
+fill-margin, main, C x 1.15     timing       +0.105   0        +0.039   n/a        n/a   n/a           release-4.0
+fill-margin, 512, C x 1.15      timing       +0.109   0        +0.076   n/a        n/a   n/a           release-4.0
+rel-41-512, derivative 3c2b4cb  sign-off     +0.225   0        +0.066   0          0     2,428,819     release-4.0
+rel-42, main (330eeaa)          sign-off     +0.103   0        +0.012   0          0     2,363,540     release-4.0
+rel-42, derivative (330eeaa)    sign-off     +0.225   0        +0.066   0          0     2,428,819     release-4.0
+rel-42, release 3.1 (a5bd801)   sign-off     +0.182   0        +0.064   0          0     2,361,891     release-4.0
+start-40, both release records  rebuild      n/a      n/a      n/a      n/a        n/a   n/a           release-4.0
+eco-51r, 0x51 on release main   sign-off     +0.103   0        +0.012   n/a        0     2,363,540     eco-revision-0x51
+eco-51r-512, 0x51 on release    sign-off     +0.225   0        +0.066   n/a        0     2,428,819     eco-revision-0x51
+ci-42, fresh clone (330eeaa)    CI           n/a      n/a      n/a      n/a        n/a   n/a           ci-time
 =============================== ============ ======== ======== ======== ========== ===== ============= =============================
 
 WNS marked e is the synthesis tool's own layout estimate, or the router's
