@@ -13,9 +13,10 @@ rebuilt both layouts with the same ``final.def`` digests.
 Runs
 ----
 
-The runs on the main product's build (``release-main``) were made on the
-build of 9d15315, whose ``final.def``, ``final.gds`` and ``final.v`` are
-those of 3c2b4cb (``rel-42``). The derivative's decks of 9d15315 failed
+The runs on the main product's build were made on the build of 9d15315
+(``release-main``), whose ``final.def``, ``final.gds`` and ``final.v`` are
+those of 3c2b4cb, and again on ``rel-42``'s build of the main product
+(``release-main-42``). The derivative's decks of 9d15315 failed
 M2.j, so its release runs were made again on its build of 3c2b4cb
 (``release-512``).
 
@@ -58,6 +59,14 @@ release-main        9d15315    on the main product's build, made again in the wo
                                marker in 31 rules, ``make fill-margin`` pass, ``make
                                views`` and ``make view-checks`` pass, ``make
                                power-corners``
+release-main-42     330eeaa    on rel-42's main build in its clean clone: ``signoff run
+                               --release`` SIGNOFF PASS (30 passed), ``make decks``
+                               only TM2.c open (pending, 2,089 s at 4 threads), ``make
+                               antenna-strict`` no marker in 31 rules, ``make
+                               view-checks`` pass on ``make signoff``'s views, ``make
+                               fill-margin`` pass (func slow +0.105 ns at x1.15),
+                               ``make power-corners`` 21.42 mW at slow and 31.74 mW
+                               at fast
 decks-512a          9d15315    ``make decks`` on the derivative's rel-40 layout:
                                FAIL, M2.j (Metal2 global density 34.96% against a
                                minimum of 35%) besides the pending TM2.c; fixed by the

@@ -131,6 +131,8 @@ rel-41-512, derivative 3c2b4cb  sign-off     +0.225   0        +0.066   0       
 rel-42, main (330eeaa)          sign-off     +0.103   0        +0.012   0          0     2,363,540     release-4.0
 rel-42, derivative (330eeaa)    sign-off     +0.225   0        +0.066   0          0     2,428,819     release-4.0
 rel-42, release 3.1 (a5bd801)   sign-off     +0.182   0        +0.064   0          0     2,361,891     release-4.0
+release-main-42 --release       sign-off     +0.103   0        +0.012   0          0     2,363,540     release-4.0
+release-main-42 decks           drc          n/a      n/a      n/a      n/a        1     n/a           release-4.0
 start-40, both release records  rebuild      n/a      n/a      n/a      n/a        n/a   n/a           release-4.0
 eco-51r, 0x51 on release main   sign-off     +0.103   0        +0.012   n/a        0     2,363,540     eco-revision-0x51
 eco-51r-512, 0x51 on release    sign-off     +0.225   0        +0.066   n/a        0     2,428,819     eco-revision-0x51
