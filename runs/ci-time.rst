@@ -104,3 +104,7 @@ coverage and mutant draw), the unit group 347 s and the layout chain
 machine with a clean ``make signoff`` at 8 threads and the derivative's
 ``--release`` sign-off at 8 threads. The run before it on record, on
 dca4bbd (``ci-40``), failed in the port antenna bad case after 1,155 s.
+
+With nothing else running, a fresh clone of a4c6c43 (330eeaa with the
+release's records and notes) passed in 760 s: the function checks 721 s
+and 731 s, the unit group 308 s and the layout chain 759 s.

@@ -97,7 +97,8 @@ eco-51r-512         330eeaa    the same on the derivative's release build: ``SIG
                                PASS muskie_sync_512-eco40`` (30 passed, record
                                written), 3 nets rerouted, 0 cells added, 2,490 s
 ci-42               330eeaa    ``HOME= bash .ci/run`` on a fresh clone: passed in
-                               1,061 s (``runs/ci-time.rst``)
+                               1,061 s beside other runs (``runs/ci-time.rst``)
+ci-43               a4c6c43    the same, alone on the machine: passed in 760 s
 record-512          42d4225    earlier build of the derivative, before the scan_out
                                gate: ``SIGNOFF PASS muskie_sync_512``, own checks pass
 record-40           4c458c5    earlier build of the main product: ``SIGNOFF PASS

@@ -137,6 +137,7 @@ start-40, both release records  rebuild      n/a      n/a      n/a      n/a     
 eco-51r, 0x51 on release main   sign-off     +0.103   0        +0.012   n/a        0     2,363,540     eco-revision-0x51
 eco-51r-512, 0x51 on release    sign-off     +0.225   0        +0.066   n/a        0     2,428,819     eco-revision-0x51
 ci-42, fresh clone (330eeaa)    CI           n/a      n/a      n/a      n/a        n/a   n/a           ci-time
+ci-43, fresh clone (a4c6c43)    CI           n/a      n/a      n/a      n/a        n/a   n/a           ci-time
 =============================== ============ ======== ======== ======== ========== ===== ============= =============================
 
 WNS marked e is the synthesis tool's own layout estimate, or the router's
