@@ -52,10 +52,16 @@ Channelizer input
 -----------------
 
 One sample of one stream per transfer. Each stream should arrive at 625
-kS/s, one sample every 184 core cycles on average, 16 streams together one
-every 11.5 cycles. The block takes at most one sample every 4 cycles and
-lowers chan_ready when its two-entry skid buffer is full; at the nominal
-rate chan_ready stays high. Samples of each stream are numbered from 0
+kS/s, one sample every 224 core cycles at 140 MHz, 16 streams together one
+every 14 cycles. The block takes at most one sample every 4 cycles and
+lowers chan_ready when its two-entry skid buffer is full. At the nominal
+rate chan_ready is low for one cycle, the second after each transfer,
+because its flop allows for a transfer in every cycle where it is high. It
+can stay low longer only while three or four of the coarse detector's
+detections wait for the search, as when bursts on many streams start in one
+slot. The detector then takes one sample every 14 cycles, or none while
+four wait, so chan_ready can stay low until the search takes the next
+detection, at most about 35 cycles. Samples of each stream are numbered from 0
 after a core reset, and that number is the sample index used in reports.
 
 Demapper word
@@ -136,7 +142,8 @@ lie on used subcarriers, there are at least two, and each gap between
 consecutive pilots (counting positions, DC included) is 1, 2, 4, 8 or 16.
 
 A control packet that enables searching while any table is invalid is
-rejected and counted, and searching stays disabled. A packet of unknown
+rejected and counted, searching stays disabled, and no status report is
+sent even with bit 1 set. A packet of unknown
 type, of the wrong length (tlast early or missing at the stated length) or
 with a bad field is rejected and counted, and the rest of it is skipped up
 to tlast. Besides that control packet, a field is bad when it is a
@@ -144,7 +151,7 @@ reference tap of -16, a ``data_symbols`` outside 1 to 8, from release
 3.1 a timing or frequency ratio at or below the floor given under
 Thresholds, and from release 4.0 on the main product a seed index with
 bit 8 set. A rejected packet changes nothing, except that the entries of a
-seed packet written before its bad index stay written.
+seed packet written before the packet was rejected stay written.
 
 The seed index has 8 bits on the main product and 9 on the derivative, and
 the bits above it are ignored. Bit 8 is refused on the main product so that
@@ -157,8 +164,10 @@ Thresholds
 
 ``thr_coarse`` and ``energy_floor`` are in the units of the coarse
 detector's sums (its unit section): the detector fires only while
-``256 * mag(P) > thr_coarse * R`` and ``R >= 16 * energy_floor``, for at
-least ``plateau_min`` samples in a row. ``thr_timing`` and ``thr_freq`` are
+``256 * mag(P) > thr_coarse * max(R, Q)`` and ``R >= 16 * energy_floor``, for
+at least ``plateau_min`` samples in a row, where R is the energy of the
+newer 32 samples of the window and Q that of the older 32. ``thr_timing``
+and ``thr_freq`` are
 the ratios of the search's peak-to-others test in sixteenths, so 16 stands
 for 1.0.
 
@@ -252,13 +261,18 @@ metal-only change and were never released. 0x41 was the trial on release
 
 Counters saturate and are cleared by the core reset. A report is published
 to the tx FIFO only whole. From release 4.0 an acquired report that finds
-too little room waits for it, for at most 64 core cycles, and is dropped
-and counted only if the room has not come by then. With the host reading at
+too little room waits for it for at most 64 core cycles from its first try,
+and is dropped and counted only if the room has not come by then. Its first
+try comes only after the reports chosen before it have been written to the
+tx FIFO. With the host reading at
 full rate a 4-word or 5-word report finds room within about 14 core cycles.
 Every other report (evicted, rejected search, status) is dropped and
 counted at once when the FIFO has no room for all of it, so a host that
 holds host_tx_tready low makes reports drop and never holds up the slot
-map for more than 64 cycles at a time. Up to release 3.1 acquired reports
+map for more than 64 cycles at a time. An evicted report is also dropped
+and counted when the report before it is still waiting to be sent. When a
+pass evicts entries two core cycles apart, about every second report is
+dropped this way although the tx FIFO has room. Up to release 3.1 acquired reports
 were dropped at once as well. A report cut by a core reset while it is
 being sent is closed by one abort word, so every host_tx packet is a whole
 report or an abort word.
@@ -315,7 +329,10 @@ The ageing at a frame end is a pass over every entry, two core cycles an
 entry on both products from release 4.0 (the read of one entry and the
 write-back of the one before share the RAM's single port), so a pass takes
 about 516 cycles on the main product and about 1,028 on the derivative,
-with or without evictions. An eviction's report never holds the pass up. In
+with or without evictions. An eviction's report never holds the pass up.
+Each entry is judged by the ``max_age`` in force when the pass reads it, so
+a thresholds packet that changes ``max_age`` during a pass makes the pass
+use the old value for its first entries and the new value for the rest. In
 the 16-burst slot, acquisitions come about every 418 cycles, so at most three
 arrive during a pass and the acquisition queue of four takes them all.
 
@@ -359,10 +376,12 @@ chan_ready rises in the first core cycle after the synchronized release
 (the third core_clk edge after core_rst_n rises), because capture and
 history do not wait for the slot map. The slot map is then swept invalid
 (256 cycles, 512 on the derivative); acquisitions wait for the sweep. On the host side,
-host_rx_tready falls at the first host_clk edge after core_rst_n falls and
-rises only after the end of the sweep has been synchronized to host_clk,
-about 91 host cycles later on the derivative than on the main product
-(256 more core cycles of 7.142 ns against a host period of 20 ns). An
+host_rx_tready falls at once, asynchronously, when core_rst_n falls, so no
+rx word is taken at any host_clk edge after that. It rises only after the
+end of the sweep has been synchronized to host_clk. At 140 MHz that is
+about 98 to 100 host cycles after core_rst_n rises on ``muskie_sync`` and
+about 190 on ``muskie_sync_512`` (2 + 257 + 5, or 2 + 513 + 5, core cycles
+and the synchronizer). An
 rx packet cut by the core reset is discarded on the host side up to its
 tlast. host_tx_tvalid is not withdrawn: a word already offered stays until
 taken. If the report it belongs to was cut, the next word is the abort
@@ -372,7 +391,10 @@ word; no word of a report that was in the FIFO is sent after it.
 host_rst_n is low and the host-side framing is cleared. The core keeps
 running. The core learns of the reset through a synchronizer, stops taking
 rx words and publishing reports, and clears the core side of both FIFOs
-synchronously. Reports made meanwhile are dropped and counted. When both
+synchronously. Reports made meanwhile are dropped and counted. Reports
+already in the tx FIFO when host_rst_n falls, or written whole in the two
+or three core cycles before the core sees the reset, are lost and not
+counted. When both
 sides are clear the link reopens: host_rx_tready rises within 8 host cycles
 after the synchronized release. A table packet cut by the host reset leaves
 its table invalid, so searching cannot be enabled until a whole packet
