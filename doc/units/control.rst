@@ -660,9 +660,12 @@ t1 + 2 core edges                     ``rst_n`` releases; the slot map sweep sta
 t1 + 2 + 257 core cycles              ``sweep_done`` rises (t1 + 2 + 513 on the derivative).
 5 core cycles later                   ``core_open`` rises.
 2 host edges later (3 at most)        The host side sees the link up.
-next host edge                        ``host_rx_tready`` rises (measured: 119 to 120 host
-                                      cycles after t1). The first word is taken at the
-                                      edge after that.
+2nd host edge after that              ``host_rx_tready`` rises (about 98 to 100 host
+                                      cycles after t1 at 140 MHz, about 190 on the
+                                      derivative). The rx FIFO's free count, held at 0
+                                      while the link was down, is loaded at the edge
+                                      before. The first word is taken at the edge after
+                                      that.
 ===================================== ===================================================
 
 After the link reopens, the host side drops the remaining words of the cut
