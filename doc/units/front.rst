@@ -52,8 +52,8 @@ where buffer is the number of skid entries, pin the pin register's valid bit
 and pop the cap transfer. This keeps the buffer from overflowing whatever the
 channelizer does. With the input saturated the channelizer gets one transfer
 every four cycles after a short start (transfers at cycles 0, 1, 3, 7, 11 and
-so on), and at the nominal rate of one sample every 11.5 cycles
-``chan_ready`` stays high.
+so on). What the channelizer sees at the nominal rate is given in the
+interface specification (Channelizer input).
 
 Each stream has a 24-bit counter, exported as ``stream_count``. A sample gets
 its index t when it enters the buffer: the counter of its stream plus the
