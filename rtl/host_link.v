@@ -33,7 +33,7 @@ module host_link (
 );
 
     localparam [32:0] RX_MARKER = {1'b1, 32'h00000000};
-    localparam [32:0] TX_ABORT = {1'b1, 32'h8f000000};
+    localparam [31:0] TX_ABORT = 32'h8f000000;
     localparam [2:0] REOPEN_CYCLES = 3'd4;
 
     // host-domain resets
@@ -302,24 +302,39 @@ module host_link (
     reg         tx_valid_host;
     reg  [32:0] tx_word_host;
     reg         tx_report_open;
+    reg  [2:0]  tx_words_due;
     wire        tx_slot_free;
+    wire        tx_taken;
+    wire        tx_open_after;
+    wire [2:0]  tx_due_after;
     wire        tx_load_fifo;
     wire        tx_offer_fifo;
     wire        tx_load_abort;
 
     assign tx_slot_free = ~tx_valid_host | host_tx_tready;
-    assign tx_load_abort = tx_slot_free & ~link_up & tx_report_open;
+    assign tx_taken = tx_valid_host & host_tx_tready;
     assign tx_load_fifo = tx_slot_free & link_up & ~tx_read_empty;
     assign tx_offer_fifo = tx_load_fifo & tx_offer_enable;
-    assign tx_read_enable = tx_offer_fifo;
+    assign tx_read_enable = tx_load_fifo;
 
-    // The data register loads without tx_offer_enable, which can fall in the setup window of
-    // an edge. A word is then either offered whole or not at all, never a mix of two words.
+    // Report state after the word taken in this cycle. A header gives the words still due in
+    // its length field (at most 4 in any report).
+    assign tx_open_after = tx_taken ? ~tx_word_host[32] : tx_report_open;
+    assign tx_due_after = !tx_taken ? tx_words_due : tx_report_open ? tx_words_due - 3'd1 : tx_word_host[2:0];
+
+    // The abort word closes a cut report. In the report's last place it goes without tlast and
+    // a second one with tlast follows, so that a cut report never has its header's length.
+    assign tx_load_abort = tx_slot_free & ~link_up & tx_open_after;
+
+    // tx_offer_enable can fall in the setup window of an edge, so tx_valid_host alone samples
+    // it. The data register and the read pointer move without it, and the report state
+    // follows the words the host takes, so every other flop follows that one decision. A word
+    // read but not offered belongs to the old epoch and is dropped with the rest of it.
     always @(posedge host_clk or negedge host_reset_n) begin
         if (!host_reset_n) begin
             tx_word_host <= 33'd0;
         end else if (tx_load_abort) begin
-            tx_word_host <= TX_ABORT;
+            tx_word_host <= {tx_due_after != 3'd1, TX_ABORT};
         end else if (tx_load_fifo) begin
             tx_word_host <= tx_read_word;
         end
@@ -328,15 +343,20 @@ module host_link (
     always @(posedge host_clk or negedge host_reset_n) begin
         if (!host_reset_n) begin
             tx_valid_host <= 1'b0;
-            tx_report_open <= 1'b0;
-        end else if (tx_load_abort) begin
+        end else if (tx_load_abort || tx_offer_fifo) begin
             tx_valid_host <= 1'b1;
-            tx_report_open <= 1'b0;
-        end else if (tx_offer_fifo) begin
-            tx_valid_host <= 1'b1;
-            tx_report_open <= ~tx_read_word[32];
         end else if (host_tx_tready) begin
             tx_valid_host <= 1'b0;
+        end
+    end
+
+    always @(posedge host_clk or negedge host_reset_n) begin
+        if (!host_reset_n) begin
+            tx_report_open <= 1'b0;
+            tx_words_due <= 3'd0;
+        end else if (tx_taken) begin
+            tx_report_open <= tx_open_after;
+            tx_words_due <= tx_due_after;
         end
     end
 

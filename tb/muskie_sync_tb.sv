@@ -634,9 +634,11 @@ module muskie_sync_tb;
             host_tx_tready = 1'b1;
     end
 
-    // Every host_tx packet must be a whole report or an abort word, and after
-    // a core reset only the word on offer and the abort may pass until the
-    // link reopens.
+    // Every host_tx packet must be a whole report or end with the abort word, and
+    // after a core reset only the word on offer and the abort may pass until the
+    // link reopens. A cut report never has its header's length: an abort word in
+    // the report's last place comes without tlast, and a second one with tlast
+    // follows.
     task automatic tx_word(input [31:0] word, input last);
         if (tx_reset_pending) begin
             if (tx_reset_held) begin
@@ -650,10 +652,17 @@ module muskie_sync_tb;
                 return;
             end
             if (report_words != 0 || tx_need_abort) begin
-                if (word !== 32'h8f00_0000 || !last)
+                if (word !== 32'h8f00_0000) begin
                     fail($sformatf("cut report closed by %08h last %0d, not by the abort word", word, last));
-                else
+                end else if (last == (report_words == report_length - 1)) begin
+                    fail($sformatf("abort word with tlast %0d after %0d words of a %0d-word report",
+                                   last, report_words, report_length));
+                end else if (!last) begin
+                    report_words = report_words + 1;
+                    return;
+                end else begin
                     aborts = aborts + 1;
+                end
                 report_words = 0;
                 tx_need_abort = 1'b0;
                 tx_reset_pending = 1'b0;

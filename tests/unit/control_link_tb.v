@@ -179,10 +179,10 @@ module control_link_tb;
                 tx_offer_due = 1'b0;
                 tx_abort_due = ~host_tx_tlast;
             end else if (tx_abort_due) begin
-                if ({host_tx_tlast, host_tx_tdata} != {1'b1, 32'h8f000000}) begin
+                if (host_tx_tdata != 32'h8f000000) begin
                     fail("cut report not closed by the abort word");
                 end
-                tx_abort_due = 1'b0;
+                tx_abort_due = ~host_tx_tlast;
             end else begin
                 fail("tx handshake between a core reset and the end of the sweep");
             end
@@ -193,8 +193,12 @@ module control_link_tb;
             sweep_seen_edges = 0;
         end
         if (sweep_seen_edges >= 2) begin
+            if (tx_closed && tx_abort_due && host_rst_n) begin
+                fail("cut report got no abort word before the link reopened");
+            end
             rx_closed = 1'b0;
             tx_closed = 1'b0;
+            tx_abort_due = 1'b0;
         end
     end
 
@@ -294,7 +298,9 @@ module control_link_tb;
         end
     end
 
-    // core tx publisher: whole reports only when tx_free covers them
+    // core tx publisher: whole reports only when tx_free covers them. A header carries the
+    // report's length in words in [26:24], its id in [23:3] and, as every report header does,
+    // the words after it in its low bits.
     reg  [23:0] tx_id = 24'd1;
     reg  [23:0] tx_last_whole = 24'd0;
     reg  [2:0]  tx_length = 3'd0;
@@ -319,7 +325,7 @@ module control_link_tb;
                     tx_length <= wanted;
                     tx_position <= 3'd1;
                     tx_valid <= 1'b1;
-                    tx_data <= {4'hA, 1'b0, wanted, tx_id};
+                    tx_data <= {4'hA, 1'b0, wanted, tx_id[20:0], wanted - 3'd1};
                     tx_last <= (wanted == 3'd1);
                     reports_published = reports_published + 1;
                 end else begin
@@ -375,18 +381,42 @@ module control_link_tb;
             held_word <= {host_tx_tlast, host_tx_tdata};
             host_tx_tready <= ($random(seed) % 5) < 3;
             if (host_tx_tvalid && host_tx_tready) begin
+                // A cut report ends with the abort word and never has its header's length. Where
+                // the abort falls in the report's last place, it goes without tlast and a second
+                // one with tlast follows.
                 if (host_tx_tdata == 32'h8f000000) begin
-                    if (!host_tx_tlast || host_position == 3'd0 || !core_reset_recent) begin
+                    if (host_position == 3'd0 || !core_reset_recent) begin
                         fail("abort word out of place");
+                    end else if (host_position == host_length) begin
+                        if (!host_tx_tlast) begin
+                            fail("second abort word without tlast");
+                        end
+                        aborts = aborts + 1;
+                        host_position <= 3'd0;
+                    end else if (host_position == host_length - 3'd1) begin
+                        if (host_tx_tlast) begin
+                            fail("cut report has its header's length");
+                            aborts = aborts + 1;
+                            host_position <= 3'd0;
+                        end else begin
+                            host_position <= host_length;
+                        end
+                    end else begin
+                        if (!host_tx_tlast) begin
+                            fail("abort word without tlast before the report's last place");
+                        end
+                        aborts = aborts + 1;
+                        host_position <= 3'd0;
                     end
-                    aborts = aborts + 1;
+                end else if (host_position == host_length && host_position != 3'd0) begin
+                    fail("cut report goes on after an abort word without tlast");
                     host_position <= 3'd0;
                 end else if (host_position == 3'd0) begin
-                    if (host_tx_tdata[31:28] != 4'hA || host_tx_tdata[23:0] <= host_last_id) begin
+                    if (host_tx_tdata[31:28] != 4'hA || {3'd0, host_tx_tdata[23:3]} <= host_last_id) begin
                         fail("report header wrong, repeated or out of order");
                     end
-                    host_id <= host_tx_tdata[23:0];
-                    host_last_id <= host_tx_tdata[23:0];
+                    host_id <= {3'd0, host_tx_tdata[23:3]};
+                    host_last_id <= {3'd0, host_tx_tdata[23:3]};
                     host_length <= host_tx_tdata[26:24];
                     if (host_tx_tlast != (host_tx_tdata[26:24] == 3'd1)) begin
                         fail("report last misplaced");
@@ -479,6 +509,10 @@ module control_link_tb;
     integer reopen;
     integer worst_reopen = 0;
     integer packets_before;
+    integer last_place_cuts = 0;
+    integer aborts_before;
+    integer missed_offers = 0;
+    reg     slot_was_free;
 
     initial begin
         #100;
@@ -544,6 +578,51 @@ module control_link_tb;
         end
         if (markers_alone != core_cuts) begin
             $display("FAIL %0t: %0d rx packets cut by core resets, %0d markers", $time, core_cuts, markers_alone);
+            errors = errors + 1;
+        end
+
+        // core reset while the word before a report's last one is on offer, so that the abort
+        // falls in the report's last place
+        aborts_before = aborts;
+        for (trial = 0; trial < 8; trial = trial + 1) begin
+            @(posedge host_clk);
+            #1;
+            while (!(host_tx_tvalid && !host_tx_tlast && host_tx_tdata[31:28] != 4'h8
+                     && (host_position == 3'd0 ? host_tx_tdata[26:24] == 3'd2 : host_position == host_length - 3'd2))) begin
+                @(posedge host_clk);
+                #1;
+            end
+            last_place_cuts = last_place_cuts + 1;
+            core_reset(9.0);
+            #8000;
+        end
+
+        // A core reset in the setup window of the edge that offers a report's last word. The
+        // flop behind host_tx_tvalid is made to miss that offer, as it can when the enable
+        // cleared by the reset falls just before the edge, and the rest of the link must
+        // follow its decision: the report is cut and closed by the abort word.
+        for (trial = 0; trial < 4; trial = trial + 1) begin
+            slot_was_free = 1'b0;
+            while (!(slot_was_free && host_tx_tvalid && host_tx_tlast && host_position != 3'd0
+                     && host_tx_tdata[31:28] == 4'hB)) begin
+                @(negedge host_clk);
+                slot_was_free = !host_tx_tvalid || host_tx_tready;
+                @(posedge host_clk);
+                #0.1;
+            end
+            force dut.tx_valid_host = 1'b0;
+            #0.01;
+            missed_offers = missed_offers + 1;
+            core_reset(9.0);
+            release dut.tx_valid_host;
+            #8000;
+        end
+        settle;
+        $display("link: %0d core resets with a report's last word next, %0d with its offer missed, %0d aborts",
+                 last_place_cuts, missed_offers, aborts - aborts_before);
+        if (aborts - aborts_before != last_place_cuts + missed_offers) begin
+            $display("FAIL %0t: %0d aborts for %0d cuts in the last place and %0d missed offers", $time,
+                     aborts - aborts_before, last_place_cuts, missed_offers);
             errors = errors + 1;
         end
 
