@@ -108,8 +108,9 @@ class Decoder:
         w3 = self.rejected_searches << 16 | self.evictions
         return [0x84000003, w1, w2, w3]
 
-    def word(self, data, last, drained):
-        """One rx word. drained is the scheduler's flag in that cycle."""
+    def word(self, data, last, drained, marker=0):
+        """One rx word. drained is the scheduler's flag in that cycle, and marker flags the
+        link's marker word, which ends an open packet early wherever it falls."""
         if self.state == "skip":
             if last:
                 self.state = "header"
@@ -117,7 +118,7 @@ class Decoder:
         if self.state == "header":
             self.header(data, last, drained)
             return
-        self.body(data, last, drained)
+        self.body(data, last, drained, marker)
 
     def header(self, data, last, drained):
         kind = data >> 24
@@ -160,11 +161,11 @@ class Decoder:
             return bool(data & 1) and not self.tables_valid()
         return False
 
-    def body(self, data, last, drained):
+    def body(self, data, last, drained, marker=0):
         kind = self.packet_type
         expected_last = self.index == self.length - 1
         bad = self.field_bad(data)
-        if (last and not expected_last) or (not last and expected_last) or bad:
+        if (last and (marker or not expected_last)) or (not last and expected_last) or bad:
             self.reject()
             self.state = "header" if last else "skip"
             return

@@ -19,6 +19,7 @@ module config_decoder (
     output wire         rx_ready,
     input  wire [31:0]  rx_data,
     input  wire         rx_last,
+    input  wire         rx_marker,
     input  wire         drained,
     output reg          search_enable,
     output reg  [7:0]   thr_coarse,
@@ -124,6 +125,7 @@ module config_decoder (
     wire        table_allowed;
     wire        tables_valid;
     wire        body_last_expected;
+    wire        body_end;
     wire        body_early;
     wire        body_missing_last;
     wire        ratio_floor_bad;
@@ -157,7 +159,10 @@ module config_decoder (
     // Banks loaded through this 16-bit compare keep their hold multiplexers, because it is too deep
     // for a clock gate enable (table_data, seed_index, seed_entry, the thresholds).
     assign body_last_expected = (word_index == packet_last);
-    assign body_early = rx_last & ~body_last_expected;
+
+    // The link's marker ends a cut packet early even where it falls in the last place.
+    assign body_end = body_last_expected & ~rx_marker;
+    assign body_early = rx_last & ~body_end;
     assign body_missing_last = ~rx_last & body_last_expected;
 
     // The ratios are read from the staged first word at the second word, beside data_symbols.
@@ -177,7 +182,7 @@ module config_decoder (
                           | ((packet_type == TYPE_CONTROL) & rx_data[0] & ~tables_valid)
                           | seed_index_bad;
 
-    assign body_complete = rx_last & body_last_expected & ~body_field_bad;
+    assign body_complete = rx_last & body_end & ~body_field_bad;
 
     assign reject_now = rx_take & (((state == STATE_HEADER) & ~header_good)
                                  | ((state == STATE_BODY) & (body_early | body_missing_last | body_field_bad)));

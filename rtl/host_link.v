@@ -24,6 +24,7 @@ module host_link (
     input  wire        rx_ready,
     output wire [31:0] rx_data,
     output wire        rx_last,
+    output wire        rx_marker,
     input  wire        tx_valid,
     output wire        tx_ready,
     input  wire [31:0] tx_data,
@@ -219,6 +220,7 @@ module host_link (
     reg         rx_valid_core;
     reg  [32:0] rx_word_core;
     reg         rx_packet_open;
+    reg         rx_marker_core;
     wire        rx_slot_free;
     wire        rx_load_fifo;
     wire        rx_load_marker;
@@ -247,22 +249,29 @@ module host_link (
         .gated_clk(rx_word_clk)
     );
 
+    // The marker sent here ends a packet that the decoder has open, and it may fall in the
+    // packet's last place, so it is flagged. The host side's marker always meets a decoder
+    // that was reset with the core and waits for a header.
     always @(posedge rx_word_clk or negedge rst_n) begin
         if (!rst_n) begin
             rx_word_core <= 33'd0;
             rx_packet_open <= 1'b0;
+            rx_marker_core <= 1'b0;
         end else if (rx_load_fifo) begin
             rx_word_core <= rx_read_word;
             rx_packet_open <= ~rx_read_word[32];
+            rx_marker_core <= 1'b0;
         end else begin
             rx_word_core <= RX_MARKER;
             rx_packet_open <= 1'b0;
+            rx_marker_core <= 1'b1;
         end
     end
 
     assign rx_valid = rx_valid_core;
     assign rx_data = rx_word_core[31:0];
     assign rx_last = rx_word_core[32];
+    assign rx_marker = rx_marker_core;
 
     // tx FIFO
     wire        tx_write_full;

@@ -387,6 +387,7 @@ module muskie_sync (
     wire         rx_ready;
     wire [31:0]  rx_data;
     wire         rx_last;
+    wire         rx_marker;
     wire         tx_valid;
     wire         tx_ready;
     wire [31:0]  tx_data;
@@ -437,6 +438,7 @@ module muskie_sync (
         .rx_ready(rx_ready),
         .rx_data(rx_data),
         .rx_last(rx_last),
+        .rx_marker(rx_marker),
         .drained(drained),
         .search_enable(search_enable),
         .thr_coarse(thr_coarse),
@@ -488,6 +490,7 @@ module muskie_sync (
         .rx_ready(rx_ready),
         .rx_data(rx_data),
         .rx_last(rx_last),
+        .rx_marker(rx_marker),
         .tx_valid(tx_valid),
         .tx_ready(tx_ready),
         .tx_data(tx_data),

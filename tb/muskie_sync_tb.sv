@@ -1294,6 +1294,18 @@ module muskie_sync_tb;
         enable_search(1'b1);
         check_status(1'b1, 1'b1, 3'b111, expect_rejected, expect_dropped_reports);
 
+        // DR-5: control packet cut by the host reset after its header, which the core has
+        // taken. The marker falls in the place of its one word, and the packet must be
+        // rejected with searching left on.
+        send_word(32'h0200_0001, 1'b0);
+        repeat (10) @(posedge host_clk);
+        #5.5;
+        host_rst_n = 1'b0;
+        #60;
+        host_rst_n = 1'b1;
+        expect_rejected = expect_rejected + 1;
+        check_status(1'b1, 1'b1, 3'b111, expect_rejected, expect_dropped_reports);
+
         // A search waiting for its second sync symbol keeps the block from being
         // drained. We ask many times because the search queue is a rotating ring, and
         // a fault may show in one cycle of its sixteen.

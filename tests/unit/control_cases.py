@@ -45,7 +45,8 @@ def pilot_packet(positions, signs=0):
 
 
 class DecoderCase:
-    """Input lines: pulses drained last word; a checkpoint follows every packet end."""
+    """Input lines: pulses drained present last word; present is 1 for an rx word and 2 for the
+    link's flagged marker. A checkpoint follows every packet end."""
 
     def __init__(self, revision, slots):
         self.model = model.Decoder(revision=revision, slots=slots)
@@ -59,6 +60,25 @@ class DecoderCase:
             self.lines.append((0, drained, 1, last, word))
             self.model.word(word, last, drained)
         self.checkpoint()
+
+    def cut(self, words, before, drained=1):
+        """The words ahead of words[before], then the link's marker in its place. The packet
+        must be rejected once and change nothing but the valid bit of a table it clears."""
+        m = self.model
+        rejected = m.rejected_packets
+        kept = (m.search_enable, dict(m.thresholds), len(m.seeds))
+        for word in words[:before]:
+            self.lines.append((0, drained, 1, 0, word))
+            m.word(word, 0, drained)
+        self.lines.append((0, drained, 2, 1, 0))
+        m.word(0, 1, drained, marker=1)
+        self.checkpoint()
+        whole_entries = (before - 1) // 3 if words[0] >> 24 == model.TYPE_SEED else 0
+        if (m.rejected_packets != rejected + 1 or (m.search_enable, m.thresholds) != kept[:2]
+                or len(m.seeds) != kept[2] + whole_entries):
+            raise SystemExit(f"decoder case: packet {words[0]:08x} cut before word {before}: the model counts "
+                             f"{m.rejected_packets - rejected} rejected, searching {m.search_enable}, "
+                             f"{len(m.seeds) - kept[2]} entries written")
 
     def pulses(self, mask, repeat=1):
         for _ in range(repeat):
@@ -210,6 +230,25 @@ def decoder_case(seed, revision, slots):
     case.packet(control(0b01))
     case.packet([0x00000000])
     case.packet([header(model.TYPE_REFERENCE1, 64)] + random_reference(rng))
+    case.packet(control(0b01))
+    # The link's marker in a cut packet's last place, and where a header is due. These draw
+    # from their own generator, so the random traffic below stays as it was.
+    marker_rng = random.Random(seed + 100)
+    case.cut(control(0b00), 1)
+    case.cut(thresholds(0x3040_2815, 0x0070_0a36), 2)
+    case.cut([0], 0)
+    case.packet(control(0b00))
+    reference = [header(model.TYPE_REFERENCE2, 64)] + random_reference(marker_rng)
+    case.cut(reference, 64)
+    case.packet(control(0b01))
+    case.cut(pilot_packet(pilots), 4)
+    case.packet(pilot_packet(pilots, marker_rng.getrandbits(64)))
+    entries = [header(model.TYPE_SEED, 6), 0x21, marker_rng.getrandbits(32), marker_rng.getrandbits(32),
+               0x47, marker_rng.getrandbits(32), marker_rng.getrandbits(32)]
+    case.cut(entries, 6)
+    case.cut(entries, 3)
+    case.cut(entries, 4)
+    case.packet(reference)
     case.packet(control(0b01))
     # counters and a status report
     case.pulses(0b0001, 3)

@@ -21,6 +21,7 @@ module control_decoder_tb;
     wire         rx_ready;
     reg  [31:0]  rx_data = 32'd0;
     reg          rx_last = 1'b0;
+    reg          rx_marker = 1'b0;
     reg          drained = 1'b0;
     wire         search_enable;
     wire [7:0]   thr_coarse;
@@ -55,6 +56,7 @@ module control_decoder_tb;
         .rx_ready(rx_ready),
         .rx_data(rx_data),
         .rx_last(rx_last),
+        .rx_marker(rx_marker),
         .drained(drained),
         .search_enable(search_enable),
         .thr_coarse(thr_coarse),
@@ -136,7 +138,7 @@ module control_decoder_tb;
     integer     index;
     reg [3:0]   line_pulses;
     reg         line_drained;
-    reg         line_present;
+    reg [1:0]   line_present;
     reg         line_last;
     reg [31:0]  line_word;
     reg [3:0]   e_valid;
@@ -216,10 +218,12 @@ module control_decoder_tb;
                 rx_valid = 1'b1;
                 rx_data = line_word;
                 rx_last = line_last;
+                rx_marker = (line_present == 2);
                 @(posedge clk);
                 while (!rx_ready) @(posedge clk);
                 #1 rx_valid = 1'b0;
                 rx_data = $random;
+                rx_marker = 1'b0;
             end else begin
                 pulses = line_pulses;
                 @(posedge clk);

@@ -33,6 +33,7 @@ module control_link_tb;
     reg         rx_ready = 1'b0;
     wire [31:0] rx_data;
     wire        rx_last;
+    wire        rx_marker;
     reg         tx_valid = 1'b0;
     wire        tx_ready;
     reg  [31:0] tx_data = 32'd0;
@@ -68,6 +69,7 @@ module control_link_tb;
         .rx_ready(rx_ready),
         .rx_data(rx_data),
         .rx_last(rx_last),
+        .rx_marker(rx_marker),
         .tx_valid(tx_valid),
         .tx_ready(tx_ready),
         .tx_data(tx_data),
@@ -229,9 +231,14 @@ module control_link_tb;
             end
             if (rx_valid && rx_ready) begin
                 rx_taken = rx_taken + 1;
+                if (rx_marker && (rx_data != 32'd0 || !rx_last || core_position == 4'd0)) begin
+                    fail("rx_marker on a word that closes no packet");
+                end
                 if (rx_data == 32'd0 && rx_last) begin
                     if (core_position == 4'd0) begin
                         markers_alone = markers_alone + 1;
+                    end else if (!rx_marker) begin
+                        fail("marker that closes a packet without rx_marker");
                     end else if ($realtime - host_reset_time < 2000.0) begin
                         markers_closing = markers_closing + 1;
                     end else begin

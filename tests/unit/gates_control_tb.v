@@ -81,6 +81,7 @@ module gates_control_tb;
     wire         rx_ready;
     wire [31:0]  rx_data;
     wire         rx_last;
+    wire         rx_marker;
     wire         tx_valid;
     wire         tx_ready;
     wire [31:0]  tx_data;
@@ -131,6 +132,7 @@ module gates_control_tb;
         .rx_ready(rx_ready),
         .rx_data(rx_data),
         .rx_last(rx_last),
+        .rx_marker(rx_marker),
         .drained(1'b1),
         .search_enable(search_enable),
         .thr_coarse(thr_coarse),
@@ -181,6 +183,7 @@ module gates_control_tb;
         .rx_ready(rx_ready),
         .rx_data(rx_data),
         .rx_last(rx_last),
+        .rx_marker(rx_marker),
         .tx_valid(tx_valid),
         .tx_ready(tx_ready),
         .tx_data(tx_data),
