@@ -48,6 +48,7 @@ expect_failure control_seed_index_bad 16 control_decoder_tb "FAIL seed"
 expect_failure control_capability_bad 16 control_decoder_tb "FAIL status 0: got 8400000341500001"
 expect_failure control_ratio_floor_bad 16 control_decoder_tb "FAIL state after line"
 expect_failure control_reset_values_bad 16 control_decoder_tb "FAIL state after line 0:"
+expect_failure control_marker_bad 16 control_decoder_tb "FAIL state after line 513:"
 
 echo "$passed bad cases failed as they should, $failed did not"
 [ "$failed" -eq 0 ]
