@@ -212,7 +212,7 @@ type name         words payload
                         rejected packets [15:0];
                         w2: dropped reports [31:16], dropped symbols [15:0];
                         w3: rejected searches [31:16], evictions [15:0]
-0x8f abort        0     header alone, with tlast
+0x8f abort        0     header alone, closes a cut report (see below)
 ==== ============ ===== ========================================================
 
 A slot takes five bits on the derivative. Its acquired report gains a
@@ -260,8 +260,11 @@ counted at once when the FIFO has no room for all of it, so a host that
 holds host_tx_tready low makes reports drop and never holds up the slot
 map for more than 64 cycles at a time. Up to release 3.1 acquired reports
 were dropped at once as well. A report cut by a core reset while it is
-being sent is closed by one abort word, so every host_tx packet is a whole
-report or an abort word.
+being sent is closed by the abort word with tlast. Where that word falls in
+the report's last place it comes without tlast, and a second abort word
+with tlast follows. A cut report therefore always ends with the abort word
+and never has the length its header gives, so every host_tx packet is
+either a whole report of its header's length or a cut one.
 
 Slot map
 --------

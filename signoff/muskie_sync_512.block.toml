@@ -51,7 +51,7 @@ reason = "scan flops replace the plain ones after the floorplan, and the chains 
 scheme = "reset"
 from = ["core_rst_n", "host_rst_n"]
 modes = ["func"]
-reason = "each reset is asserted at once and released through the two-flop reset_sync of its domain"
+reason = "each reset is asserted at once and released through the two-flop reset_sync of its domain. Asserted, core_rst_n also clears rx_ready_host and tx_offer_enable at any phase of host_clk, and flops that it does not reset sample them. Only tx_valid_host samples tx_offer_enable, and the rest of the tx side follows its decision. The rx write side that rx_ready_host reaches is cleared before the link reopens, and a split between rx_in_packet and rx_discard acts as a word not taken (control units, Short pulses and the remaining window)"
 
 [[crossing]]
 scheme = "static"

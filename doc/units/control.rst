@@ -430,7 +430,9 @@ valid bit.
 
 In *body*, the word index is checked against the length. A word with
 ``rx_last`` before the stated length, or without it at the stated length,
-rejects the packet and is not applied. So does a bad field:
+rejects the packet and is not applied. The marker that the link flags with
+``rx_marker`` counts as such an early end wherever it falls, even at the
+stated length. A bad field also rejects the packet:
 
 * a reference tap of -16 (``5'b10000``) in either half
 * ``data_symbols`` outside 1 to 8 in the second threshold word
@@ -593,8 +595,9 @@ gate                                               bank                        f
 ================================================== =========================== ===== ==========================================
 ``u_tx_fifo.storage[0..7].gated.u_memory_gate``    ``u_tx_fifo.memory``, one   8x33  ``write_accepted`` with the write pointer
                                                    word each                         at the word
-``u_rx_word_gate``                                 ``rx_word_core``,           34    ``rx_load_fifo | rx_load_marker``
-                                                   ``rx_packet_open``
+``u_rx_word_gate``                                 ``rx_word_core``,           35    ``rx_load_fifo | rx_load_marker``
+                                                   ``rx_packet_open``,
+                                                   ``rx_marker_core``
 ================================================== =========================== ===== ==========================================
 
 The other core-side registers of the link (FIFO pointers, ``write_free``,
@@ -608,7 +611,7 @@ pointer, the tx FIFO read pointer, the pointer synchronizers on
 ``host_clk``, ``u_host_reset_sync``, ``u_core_reset_sync``,
 ``u_core_open_sync``, the rx framing (``rx_in_packet``, ``rx_discard``,
 ``rx_ready_host``, ``closed_seen``) and the tx output register with
-``tx_report_open`` and ``tx_offer_enable``. That is about 360 flops, 264 of them FIFO storage.
+``tx_report_open``, ``tx_words_due`` and ``tx_offer_enable``. That is about 360 flops, 264 of them FIFO storage.
 
 Link state
 ~~~~~~~~~~
@@ -627,10 +630,17 @@ until then the read side of the tx FIFO still sees the write pointer of the
 old epoch. The tx side therefore has its own flag, ``tx_offer_enable``. It
 is cleared at once by either reset (with ``host_rx_tready``) and set again
 when ``core_open`` has been seen low, so it is high again before ``link_up``
-can return. A word is offered from the FIFO only while both are high. The
-data register itself loads on ``link_up`` alone, and only ``host_tx_tvalid``,
-``tx_report_open`` and the read pointer wait for the flag, so that a reset in
-the setup window of an edge can never offer a mix of two words.
+can return. A word is offered from the FIFO only while both are high.
+
+The flag is cleared asynchronously, so it can fall in the setup window of a
+host edge, and only ``tx_valid_host`` samples it. The data register and the
+read pointer load on ``link_up`` alone. The report state (``tx_report_open``
+and ``tx_words_due``) is taken from the output register when the host takes
+its word. Every other flop therefore follows the one decision of
+``tx_valid_host``, whichever way it resolves: if it takes the offer, the word
+is offered whole, and if it misses it, the word is read but never offered and
+its report stays open until the abort word closes it. A word read and not
+offered belongs to the old epoch, which is dropped anyway.
 
 Both sides use the synchronized status combinationally and the incoming
 pointers only through three stages, so a pointer that jumped because the
@@ -654,8 +664,8 @@ t0, at once                           ``u_core_reset_sync`` asserts on ``host_cl
 2nd host edge after t0 (3rd at most)  The host side sees the link down. An rx packet in
                                       progress is marked for discard. The tx read pointer
                                       is cleared. If a report was being sent, the abort
-                                      word ``0x8f000000`` with last is loaded as soon as
-                                      the output register frees.
+                                      word ``0x8f000000`` is loaded as soon as the output
+                                      register frees (see below).
 t1 + 2 core edges                     ``rst_n`` releases; the slot map sweep starts.
 t1 + 2 + 257 core cycles              ``sweep_done`` rises (t1 + 2 + 513 on the derivative).
 5 core cycles later                   ``core_open`` rises.
@@ -672,6 +682,15 @@ packet of unknown type, so the cut packet is counted in the rejected
 packets of the new core epoch. No word of a report that was in the tx FIFO
 is sent after the abort word, because the read side was cleared and the
 core writes new reports from address 0.
+
+The abort word carries last, except where it falls in the cut report's last
+place. There it goes without last and a second abort word with last follows,
+so a cut report always ends with the abort word and never has the length
+that its header gives. The link counts the words still due in
+``tx_words_due``, loaded from the length field of each header the host
+takes. For example, a status report whose header, word 1 and word 2 the host
+has taken reaches it as ``0x84000003``, word 1, word 2, ``0x8f000000`` and
+``0x8f000000`` with last.
 
 Host reset alone
 ~~~~~~~~~~~~~~~~
@@ -690,8 +709,10 @@ t0, at once                           ``u_host_reset_sync`` asserts: ``host_rx_t
                                       synchronously; ``tx_free`` is 0 and ``tx_ready`` low,
                                       so reports are dropped and counted. If the decoder
                                       had taken part of a packet, the core side sends the
-                                      marker word, which ends that packet early and has it
-                                      rejected; a table it was writing stays invalid.
+                                      marker word with ``rx_marker`` set. The decoder takes
+                                      it as an early end even in the packet's last place,
+                                      so the packet is rejected and counted and a table it
+                                      was writing stays invalid.
 t1 + 2 host edges                     The host side leaves reset.
 t1 + 4 core edges, + 5 cycles         ``core_open`` rises.
 2 to 3 host edges later               The host side sees the link up; ``host_rx_tready``
@@ -714,9 +735,16 @@ asynchronously, so a reset pulse of any width is seen in full. When a core
 reset falls within the setup window of a host edge, ``host_rx_tready`` falls
 at that edge, and the outside host and the framing may disagree about
 whether a word was taken there. This window exists for any port whose ready
-falls with an asynchronous reset. On host_tx the same edge either offers the
-next FIFO word whole or offers nothing, and the tx read pointer is cleared
-at the next edges anyway.
+falls with an asynchronous reset.
+
+Inside the link, the rx word taken at that edge reaches the rx FIFO's write
+side, ``rx_in_packet`` and ``rx_discard``. The write side is cleared before
+the link reopens. The two framing flops can disagree only on a word with last
+taken while a discard is in progress, and either mix then acts as if the word
+had not been taken. On host_tx only ``tx_valid_host`` samples the cleared
+``tx_offer_enable`` (see Link state), so the edge either offers the next FIFO
+word whole or offers nothing, and a cut report is closed by the abort word
+in both cases.
 
 Synchronizers
 ~~~~~~~~~~~~~
@@ -763,6 +791,8 @@ These signals differ from or add to the internal interfaces:
   synchronized ``rst_n``. ``job_scheduler``, ``slot_tracker``,
   ``config_decoder`` and ``host_link`` take ``scan_en`` for their clock gates, which are all open
   in scan shift.
+* ``rx_marker`` goes from ``host_link`` to the decoder with each rx word and
+  flags the marker that the core side sends after a host reset.
 
 Verification
 ------------
@@ -782,14 +812,18 @@ it on the derivative. ``make unit`` runs all of these for both products.
 ====================== ======================================================== ===========
 testbench              what it checks                                            result
 ====================== ======================================================== ===========
-control_decoder_tb     2,962 input lines against the model at 179 checkpoints:   pass, both
+control_decoder_tb     3,130 input lines against the model at 191 checkpoints:   pass, both
                        thresholds, control, valid bits, counts, pilot map,       products
-                       11 seeds (21 on the derivative), 15 status reports
+                       13 seeds (23 on the derivative), 15 status reports
                        with the capability bit, both reference tables;
                        thr_timing and thr_freq of 15, 16 and 17; seed index
                        words with bit 8 set and with bits 31:9 set; a
-                       reference packet cut after word 20; the reset values
-                       after a second core reset
+                       reference packet cut after word 20; the link's
+                       marker in the last place of a control, thresholds,
+                       reference and pilot-map packet, in a seed packet
+                       before an entry's last word and at an entry
+                       boundary, and where a header is due; the reset
+                       values after a second core reset
 control_tracker_tb     187 events against the model (188 on the derivative):     pass, both
                        196 reports (206) word for word, the counts of reports,   products
                        evictions and drops, and the final slot map; sweep holds
@@ -810,14 +844,20 @@ control_link_tb        7.142 and 20 ns clocks at a seed-dependent phase; 24     
                        core resets at random phase (2 to 500 ns), a core         7, 11, 23)
                        reset in mid rx packet, in mid report and just
                        after a report was written with nothing on offer,
-                       12 host resets, 6 of both; until the sweep has
+                       12 host resets, 6 of both; 8 core resets with a
+                       report's last word next, and 4 at the edge that
+                       offers a report's last word with ``tx_valid_host``
+                       forced to miss the offer; until the sweep has
                        reached host_clk no rx handshake, and on host_tx
                        only the word on offer, then the abort word if its
                        report was open; every packet whole, a marker or
-                       closed by an abort, no word withdrawn; a consumer
-                       that raises rx_ready only after rx_valid, with
-                       every word on rx_valid within 16 core cycles of
-                       its write (at most 4 at seeds 7, 11 and 23)
+                       closed by an abort, no cut report of its header's
+                       length, ``rx_marker`` on every marker that closes
+                       a packet and on no other word, no word withdrawn;
+                       a consumer that raises rx_ready only after
+                       rx_valid, with every word on rx_valid within 16
+                       core cycles of its write (at most 4 at seeds 7, 11
+                       and 23)
 gates_control_tb       tracker, decoder and link joined as in the top; every     pass, both
                        new clock gate's enable low in 1,500 idle core cycles     products
                        after the sweep and 1,500 after the traffic; between
@@ -836,7 +876,12 @@ their testbenches, as does a frame end taken from a change of count bit
 ``slot_shift + 4`` (``slot_shift + 5`` on the derivative) in the tracker.
 The link testbench also fails on a host link whose tx side waits for
 ``link_up`` to fall (words of the old epoch offered after the reset, 35 to
-47 faults a seed). The link testbench fails on
+47 faults a seed), and on a link whose abort word takes a cut report's last
+place with last and whose ``tx_report_open`` samples the offer beside
+``tx_valid_host`` (at every seed, cut reports of their header's length and,
+after the forced missed offers, cut reports without an abort word). The
+top testbench's host_reset run fails on a decoder that applies the marker
+in a control packet's last place (2 rejected packets where 3 are due). The link testbench fails on
 ``tests/cases/mutant_rx_slot_free.patch`` as well, where the rx output
 register counts as free only while ``rx_ready`` is high, so an empty register
 waits for ``rx_ready`` before it loads (``sh
@@ -848,7 +893,7 @@ tests/unit/gates_control_run.sh bad`` applies it and expects that failure).
 
 ``sh tests/unit/control_bad.sh`` (part of ``make gates-bad``) applies each
 of the decoder and tracker faults below to a copy of the RTL and passes
-only when the named testbench fails with the expected message. All eleven
+only when the named testbench fails with the expected message. All twelve
 failed as they should.
 
 ================================= ========== ======== ==========================================
@@ -866,6 +911,8 @@ patch in ``tests/cases/``         product    bench    fault
 ``control_capability_bad``        main       decoder  capability bit 1 on both products
 ``control_ratio_floor_bad``       main       decoder  ratio of 16 accepted
 ``control_reset_values_bad``      main       decoder  ``energy_floor`` resets to 64
+``control_marker_bad``            main       decoder  the link's marker completes a packet cut
+                                                      one word before its end
 ================================= ========== ======== ==========================================
 
 The testbenches run in Icarus Verilog only. They have not been run in
