@@ -162,6 +162,8 @@ Host link, core side
 rx_valid/ready               1     a word from the host (core side of the rx
                                    FIFO)
 rx_data, rx_last             32, 1
+rx_marker                    1     the word is the marker that the core side
+                                   sends to end a packet cut by a host reset
 tx_valid/ready               1     a report word to the host
 tx_data, tx_last             32, 1
 tx_free                      5     places free in the tx FIFO (core view,
