@@ -23,8 +23,10 @@ LOAD_DONE = 79
 STAGE_PERIOD = 39
 WALK_START = LOAD_DONE + 5 * STAGE_PERIOD + 2
 STEP_CYCLES = 3
-FIRST_WALK_POSITION = 4
+FILL_STEPS = 3
+WALK_END = 61
 WORD_AFTER_UPDATE = 13
+DONE_AFTER_UPDATE = 2
 
 
 def wrap(value, bits):
@@ -97,14 +99,20 @@ def unpack(value):
     return (wrap(value >> 16, 16), wrap(value, 16))
 
 
-def fft(window, step):
-    """window: 64 samples (I, Q) of 12 bits from the first window sample on.
+def fft(window, step, backoff=0):
+    """window: 64 samples (I, Q) of 12 bits from the first window sample on, which lies
+    backoff samples ahead of the symbol's on-time start. The transform takes the on-time
+    window, sample n from window[n + backoff], and the samples past the window's end from
+    its start, which is the cyclic prefix, each rotated by the phase of its own time.
     Returns the point arrays after every stage (stage 0 is the load)."""
     stages = []
     points = [None] * 64
     for n in range(32):
-        low = rotate(window[n], (n * step) & 0xFFFF)
-        high = rotate(window[n + 32], ((n + 32) * step) & 0xFFFF)
+        low = rotate(window[n + backoff], (n * step) & 0xFFFF)
+        if n + 32 + backoff < 64:
+            high = rotate(window[n + 32 + backoff], ((n + 32) * step) & 0xFFFF)
+        else:
+            high = rotate(window[n + backoff - 32], ((n - 32) * step) & 0xFFFF)
         points[2 * n], points[2 * n + 1] = butterfly(low, high, n)
     stages.append(points)
     for stage in range(1, 6):
@@ -208,14 +216,27 @@ def error_word(lost, stream, symbol):
     return dm_word(min(lost, 2047), 0, 0, stream, 0, symbol, 1, 1, 1)
 
 
-def run_job(window, step, mask, sign, stream, symbol):
+def run_job(window, step, mask, sign, stream, symbol, backoff=0):
     """One data job: returns (natural bins, dm words)."""
-    stages = fft(window, step)
+    stages = fft(window, step, backoff)
     bins = natural_bins(stages[-1])
     return bins, equalize(bins, mask, sign, stream, symbol)
+
+
+def walk_first(mask):
+    """First walk position: three fill steps ahead of the first data position, the last of
+    them on the pilot below it (31 for position 33). A map without data walks from 54."""
+    positions = data_positions(mask)
+    first = positions[0] if positions else LAST_USED
+    return first - FILL_STEPS - (1 if first == CENTRE + 1 else 0)
 
 
 def first_word_cycle(mask):
     """Cycle of dm_valid for the first word, counted from the job handshake."""
     first = data_positions(mask)[0]
-    return WALK_START + STEP_CYCLES * (first - FIRST_WALK_POSITION) + WORD_AFTER_UPDATE
+    return WALK_START + STEP_CYCLES * (first - walk_first(mask)) + WORD_AFTER_UPDATE
+
+
+def done_cycle(mask):
+    """Cycle of fft_done of a data job, counted from the job handshake."""
+    return WALK_START + STEP_CYCLES * (WALK_END - walk_first(mask)) + DONE_AFTER_UPDATE

@@ -172,7 +172,9 @@ class Receiver:
     def equalize(self, stream, t, offset, backoff, pilots, data):
         """Worst distance of an equalized point from the transmitted one, at 1.0 = 1024.
 
-        LS at the pilots, linear interpolation between them and the nearest
+        The window starts backoff samples early and is turned cyclically back to the
+        symbol's on-time start, so that the back-off leaves no phase ramp across the
+        subcarriers. LS at the pilots, linear interpolation between them and the nearest
         pilot held outside, one tap per subcarrier.
         """
         worst = 0.0
@@ -181,7 +183,7 @@ class Receiver:
             first = t + 150 + 75 * j - backoff
             n = np.arange(N)
             y = stream[first:first + N] * np.exp(-2j * np.pi * offset * n / N)
-            spectrum = np.fft.fft(y)
+            spectrum = np.fft.fft(np.roll(y, -backoff))
             bins = {k: spectrum[k % N] for k in USED}
             estimate = {k + 32: bins[k] * (-1.0 if s else 1.0) for k, s in pilots.items()}
             for k, point in points.items():
@@ -272,9 +274,9 @@ class FixedPointReceiver:
                 hold[0] = position
                 yield begin + signed(found[1], 24), found[2:], quiet
 
-    def bins(self, words, first, step):
+    def bins(self, words, first, step, backoff=0):
         window = [front.split_sample(words[first + n]) for n in range(N)]
-        return datapath.natural_bins(datapath.fft(window, step)[-1])
+        return datapath.natural_bins(datapath.fft(window, step, backoff)[-1])
 
     def search(self, words, c, p, backoff):
         """Timing and frequency search of one detection; T is a position in words."""
@@ -318,7 +320,7 @@ class FixedPointReceiver:
         out = []
         for j in range(count):
             first = control.data_window(t, j, backoff)
-            out.append(datapath.equalize(self.bins(words, first, step), mask, sign, stream, j))
+            out.append(datapath.equalize(self.bins(words, first, step, backoff), mask, sign, stream, j))
         return out
 
 

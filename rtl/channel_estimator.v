@@ -2,7 +2,9 @@
 // It keeps the pilots a <= i < b and the next one c, with their LS estimates (the bin
 // times the pilot's sign), and interpolates with an accumulator of (i - a) * (Hb - Ha)
 // that is shifted by log2(b - a). Each shift fetches the bin of the pilot after c from
-// u_ram1; it lands three cycles later, in Hc, or in Hb if another shift came first.
+// u_ram1; it lands three cycles later, in Hc, or in Hb if another shift came first. The
+// first three steps of a walk only fill the window, starting from the pilot after the
+// position that follows the walk's first one.
 module channel_estimator (
     input  wire        clk,
     input  wire        rst_n,
@@ -64,6 +66,7 @@ module channel_estimator (
     reg [2:0]  fetch_valid;
     reg [2:0]  fetch_half;
     reg [2:0]  fetch_sign;
+    reg [1:0]  fill;
     reg        update_done;
 
     // Next pilot after c
@@ -84,7 +87,7 @@ module channel_estimator (
     wire [31:0] landed = {landed_re, landed_im};
     wire        landing = fetch_valid[2];
 
-    wire shift = step_update && (step_position < 6'd7 || (b_valid && step_position == b_position));
+    wire shift = step_update && (fill != 2'd0 || (b_valid && step_position == b_position));
     wire between = b_valid && step_position > a_position;
 
     assign pilot_read = shift && next_valid;
@@ -111,6 +114,7 @@ module channel_estimator (
             fetch_valid <= 3'd0;
             fetch_half <= 3'd0;
             fetch_sign <= 3'd0;
+            fill <= 2'd0;
         end else begin
             next_position <= next_pilot[5:0];
             next_valid <= next_pilot[6];
@@ -127,10 +131,12 @@ module channel_estimator (
                 default: gap_select <= 5'b00001;
             endcase
 
+            // Until the walk, c follows the walk's first position plus one, so that the first
+            // fill step fetches the pilot after it.
             if (start) begin
-                c_position <= 6'd0;
                 c_valid <= 1'b0;
                 b_valid <= 1'b0;
+                fill <= 2'd3;
             end else if (shift) begin
                 a_position <= b_position;
                 a_channel <= b_channel;
@@ -141,7 +147,11 @@ module channel_estimator (
                 c_valid <= next_valid;
                 sum_re <= 20'd0;
                 sum_im <= 20'd0;
+                if (fill != 2'd0)
+                    fill <= fill - 2'd1;
             end else begin
+                if (fill == 2'd3)
+                    c_position <= step_position + 6'd1;
                 if (landing)
                     c_channel <= landed;
                 if (step_update) begin

@@ -1,7 +1,8 @@
 // One-tap equalizer X = Y * conj(H) / |H|^2 on the FFT's complex multiplier.
 // It walks the used positions in three-cycle steps, and every step takes three multiplier
 // slots: |H|^2 and Y * conj(H) for the step before and the scaling by the reciprocal for
-// the one before that. The reciprocal comes from normalizing |H|^2 and a
+// the one before that. The walk starts three steps before the first data position, or four
+// when that is 33, which leaves the estimator three steps to fill its pilot window. The reciprocal comes from normalizing |H|^2 and a
 // 64-entry table, and the reliability is eight times log2 |H|^2. The multiplier wants its
 // second factor as {br, br + bi, -bi}, which for conj(H) is {Hr, Hr - Hi, Hi}.
 module equalizer (
@@ -37,7 +38,6 @@ module equalizer (
     localparam FIRST_USED = 6'd7;
     localparam LAST_USED = 6'd57;
     localparam CENTRE = 6'd32;
-    localparam WALK_FIRST = 6'd4;
     localparam WALK_END = 6'd61;
 
     // 2^15 / m at the middle of each mantissa interval
@@ -119,6 +119,7 @@ module equalizer (
     reg  [1:0] slot;
     reg        walking;
     reg        scanning;
+    reg        rising;
     reg  [5:0] last_position;
     reg        seen;
     reg  [8:0] tag_a;
@@ -139,7 +140,8 @@ module equalizer (
     assign operand_load = walking;
     assign operand_scale = slot == 2'd2;
 
-    // Walk and the search for the last data position
+    // Walk, and the search for the last and then the first data position. The second search
+    // leaves position at the walk's first step, which the estimator reads ahead of the walk.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stream <= 4'd0;
@@ -148,6 +150,7 @@ module equalizer (
             slot <= 2'd0;
             walking <= 1'b0;
             scanning <= 1'b0;
+            rising <= 1'b0;
             last_position <= 6'd0;
             seen <= 1'b0;
             tag_a <= 9'd0;
@@ -166,11 +169,19 @@ module equalizer (
                 if (data || position == FIRST_USED) begin
                     last_position <= position;
                     scanning <= 1'b0;
+                    rising <= 1'b1;
+                    position <= FIRST_USED;
                 end else begin
                     position <= position - 6'd1;
                 end
+            end else if (rising) begin
+                if (data || position == LAST_USED) begin
+                    rising <= 1'b0;
+                    position <= position - (position == CENTRE + 6'd1 ? 6'd4 : 6'd3);
+                end else begin
+                    position <= position + 6'd1;
+                end
             end else if (walk_start) begin
-                position <= WALK_FIRST;
                 slot <= 2'd0;
                 walking <= 1'b1;
                 seen <= 1'b0;

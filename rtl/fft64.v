@@ -4,11 +4,15 @@
 // and a hold register pairs j with j + 16 into the two whole words 2j and 2j + 1. The first
 // stage takes its pairs from the history through the rotator, the other five alternate
 // between u_ram0 and u_ram1, and the bins end in u_ram1 in bit-reversed order. A data job
-// then lends the multiplier and the u_ram1 read port to the estimator and equalizer.
+// reads its window from the symbol's on-time start, B samples into the window it was given,
+// and takes the last B samples from the cyclic prefix, so its bins carry no ramp from the
+// back-off. It then lends the multiplier and the u_ram1 read port to the estimator and
+// equalizer.
 module fft64 (
     input  wire        clk,
     input  wire        data_clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     input  wire        job_valid,
     output reg         job_ready,
@@ -18,10 +22,15 @@ module fft64 (
     output wire        job_accept,
     output wire        clock_enable,
 
+    input  wire        acq_valid,
+    input  wire [3:0]  acq_stream,
+    input  wire [1:0]  backoff,
+
     output reg         ff_req,
     input  wire        ff_gnt,
     output reg  [3:0]  ff_stream,
     output reg  [6:0]  ff_index,
+    output reg         ff_wrap,
     output wire        load_issue,
     output wire        load_odd,
 
@@ -118,11 +127,32 @@ module fft64 (
         end
     endfunction
 
+    // Back-off of each stream's burst, taken at the acquisition as the job scheduler takes it
+    // for the data windows. A thresholds packet can change the back-off while a burst is
+    // under way, so the live value would not match that burst's windows.
+    wire        backoff_clk;
+    reg  [31:0] stream_backoff;
+
+    clock_gate u_backoff_gate (
+        .clk(clk),
+        .enable(acq_valid),
+        .scan_en(scan_en),
+        .gated_clk(backoff_clk)
+    );
+
+    always @(posedge backoff_clk or negedge rst_n) begin
+        if (!rst_n)
+            stream_backoff <= 32'd0;
+        else
+            stream_backoff[2 * acq_stream +: 2] <= backoff;
+    end
+
     // Job and stage control
     reg [1:0] state;
     reg       busy;
     reg       data_job;
     reg [6:0] window_index;
+    reg [1:0] window_shift;
     reg [2:0] stage;
     reg [4:0] issue_count;
     reg       reading;
@@ -137,6 +167,12 @@ module fft64 (
     assign load_odd = issue_count[0];
 
     wire [4:0] next_issue = issue_count + 5'd1;
+
+    // Pair n of a data job is {x[T + n], x[T + n + 32]} from the on-time start T = S + B. When
+    // n + B reaches 32 the upper sample lies past the symbol, and ff_wrap asks for its copy in
+    // the cyclic prefix, x[T + n - 32], instead.
+    wire [1:0] job_shift = job_data ? stream_backoff[2 * job_stream +: 2] : 2'd0;
+    wire [5:0] next_offset = {1'b0, next_issue[0], next_issue[4:1]} + {4'd0, window_shift};
     wire       stage_end = last_write && stage != 3'd5;
     wire       transform_end = last_write && stage == 3'd5;
     wire       read_now = reading || stage_end;
@@ -148,6 +184,7 @@ module fft64 (
             job_ready <= 1'b0;
             data_job <= 1'b0;
             window_index <= 7'd0;
+            window_shift <= 2'd0;
             stage <= 3'd0;
             first_stage <= 1'b1;
             odd_stage <= 1'b0;
@@ -155,6 +192,7 @@ module fft64 (
             ff_req <= 1'b0;
             ff_stream <= 4'd0;
             ff_index <= 7'd0;
+            ff_wrap <= 1'b0;
             reading <= 1'b0;
             read_count <= 5'd0;
             fft_done <= 1'b0;
@@ -167,11 +205,13 @@ module fft64 (
             if (job_accept) begin
                 ff_req <= 1'b1;
                 ff_stream <= job_stream;
-                ff_index <= job_index;
+                ff_index <= job_index + {5'd0, job_shift};
+                ff_wrap <= 1'b0;
                 issue_count <= 5'd0;
             end else if (load_issue) begin
                 issue_count <= next_issue;
-                ff_index <= window_index + {2'd0, next_issue[0], next_issue[4:1]};
+                ff_index <= window_index + {1'b0, next_offset};
+                ff_wrap <= next_offset[5];
                 ff_req <= 1'b0;
             end else if (issue_count != 5'd0) begin
                 ff_req <= 1'b1;
@@ -191,6 +231,7 @@ module fft64 (
                         busy <= 1'b1;
                         data_job <= job_data;
                         window_index <= job_index;
+                        window_shift <= job_shift;
                         stage <= 3'd0;
                         first_stage <= 1'b1;
                         odd_stage <= 1'b0;

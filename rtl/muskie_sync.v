@@ -78,6 +78,7 @@ module muskie_sync (
     wire         ff_gnt;
     wire [3:0]   ff_stream;
     wire [6:0]   ff_index;
+    wire         ff_wrap;
     wire         ff_rvalid;
     wire [47:0]  ff_rdata;
     wire         sr_req;
@@ -121,6 +122,7 @@ module muskie_sync (
         .ff_req(ff_req),
         .ff_stream(ff_stream),
         .ff_index(ff_index),
+        .ff_wrap(ff_wrap),
         .ff_gnt(ff_gnt),
         .ff_rvalid(ff_rvalid),
         .ff_rdata(ff_rdata),
@@ -351,6 +353,7 @@ module muskie_sync (
         .ff_gnt(ff_gnt),
         .ff_stream(ff_stream),
         .ff_index(ff_index),
+        .ff_wrap(ff_wrap),
         .ff_rvalid(ff_rvalid),
         .ff_rdata(ff_rdata),
         .fft_done(fft_done),
@@ -359,6 +362,9 @@ module muskie_sync (
         .bin_rvalid(bin_rvalid),
         .bin_rdata(bin_rdata),
         .acq_release(acq_release),
+        .acq_valid(acq_valid),
+        .acq_stream(acq_stream),
+        .backoff(backoff),
         .pilot_mask(pilot_mask),
         .pilot_sign(pilot_sign),
         .queue_free(queue_free),

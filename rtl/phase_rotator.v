@@ -4,7 +4,8 @@
 // The angle path runs during the history read and gives its last three directions in
 // the first micro-rotation cycle, when the later stages do not need them yet. The
 // micro-rotations go two a cycle, and the rotated x[n] waits in a hold register until
-// its partner leaves, so both reach the butterfly together.
+// its partner leaves, so both reach the butterfly together. An upper sample that the loader
+// takes from the cyclic prefix is turned by the phase of its own time, 64 steps earlier.
 module phase_rotator (
     input  wire        clk,
     input  wire        rst_n,
@@ -12,6 +13,7 @@ module phase_rotator (
     input  wire [15:0] step,
     input  wire        issue,
     input  wire        issue_odd,
+    input  wire        issue_wrap,
     input  wire        sample_valid,
     input  wire [47:0] samples,
     output reg         rotated_valid,
@@ -77,22 +79,26 @@ module phase_rotator (
 
     // Phase accumulator
     reg [15:0] step_held;
+    reg [10:0] step_back;
     reg [15:0] base;
     wire [15:0] phase_low = base + (issue_odd ? {step_held[11:0], 4'd0} : 16'd0);
+    wire [15:0] high_offset = issue_wrap ? {step_back, 5'd0} : {step_held[10:0], 5'd0};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             step_held <= 16'd0;
+            step_back <= 11'd0;
             base <= 16'd0;
         end else if (start) begin
             step_held <= step;
+            step_back <= -step[10:0];
             base <= 16'd0;
         end else if (issue && issue_odd) begin
             base <= base + step_held;
         end
     end
 
-    // Phase of x[n], then of x[n + 32] one cycle later
+    // Phase of x[n], then of x[n + 32] one cycle later, or of x[n - 32] for a wrapped pair
     reg [15:0] phase;
     reg [15:0] phase_high;
 
@@ -102,7 +108,7 @@ module phase_rotator (
             phase_high <= 16'd0;
         end else begin
             phase <= issue ? phase_low : phase_high;
-            phase_high <= phase_low + {step_held[10:0], 5'd0};
+            phase_high <= phase_low + high_offset;
         end
     end
 

@@ -27,6 +27,7 @@ module sample_history (
     input  wire        ff_req,
     input  wire [3:0]  ff_stream,
     input  wire [6:0]  ff_index,
+    input  wire        ff_wrap,
     output wire        ff_gnt,
     output wire        ff_rvalid,
     output wire [47:0] ff_rdata,
@@ -47,11 +48,13 @@ module sample_history (
                   & ~(ff_gnt & (ff_index[0] == sr_index[0]));
 
     // addresses, {stream, i[6], i[4:1]}
-    // The upper word of a pair is x[i+32], whose bit 6 flips when i[5] carries.
+    // The upper word of a pair is x[i+32], whose bit 6 flips when i[5] carries. With ff_wrap
+    // the FFT loader's upper word is x[i-32] from the same bank, whose bit 6 flips when i[5]
+    // borrows.
     wire [8:0] cd_addr_low = {cd_stream, cd_index[6], cd_index[4:1]};
     wire [8:0] cd_addr_high = {cd_stream, cd_index[6] ^ cd_index[5], cd_index[4:1]};
     wire [8:0] ff_addr_low = {ff_stream, ff_index[6], ff_index[4:1]};
-    wire [8:0] ff_addr_high = {ff_stream, ff_index[6] ^ ff_index[5], ff_index[4:1]};
+    wire [8:0] ff_addr_high = {ff_stream, ff_index[6] ^ ff_index[5] ^ ff_wrap, ff_index[4:1]};
     wire [8:0] sr_addr = {sr_stream, sr_index[6], sr_index[4:1]};
 
     wire write = cap_valid & cap_ready;

@@ -5,6 +5,7 @@
 module datapath_tb;
 
     localparam MAX_JOBS = 32;
+    localparam LATENCY_LIMIT = 325;
     localparam real PERIOD = 8.695;
 
     reg clk = 1'b0;
@@ -30,6 +31,7 @@ module datapath_tb;
     wire        ff_gnt;
     wire [3:0]  ff_stream;
     wire [6:0]  ff_index;
+    wire        ff_wrap;
     reg         ff_rvalid = 1'b0;
     reg  [47:0] ff_rdata = 48'd0;
     wire        fft_done;
@@ -38,6 +40,9 @@ module datapath_tb;
     wire        bin_rvalid;
     wire [31:0] bin_rdata;
     reg         acq_release = 1'b0;
+    reg         acq_valid = 1'b0;
+    reg  [3:0]  acq_stream = 4'd0;
+    reg  [1:0]  backoff = 2'd0;
     reg  [63:0] pilot_mask = 64'd0;
     reg  [63:0] pilot_sign = 64'd0;
     wire [8:0]  queue_free;
@@ -65,6 +70,7 @@ module datapath_tb;
         .ff_gnt(ff_gnt),
         .ff_stream(ff_stream),
         .ff_index(ff_index),
+        .ff_wrap(ff_wrap),
         .ff_rvalid(ff_rvalid),
         .ff_rdata(ff_rdata),
         .fft_done(fft_done),
@@ -73,6 +79,9 @@ module datapath_tb;
         .bin_rvalid(bin_rvalid),
         .bin_rdata(bin_rdata),
         .acq_release(acq_release),
+        .acq_valid(acq_valid),
+        .acq_stream(acq_stream),
+        .backoff(backoff),
         .pilot_mask(pilot_mask),
         .pilot_sign(pilot_sign),
         .queue_free(queue_free),
@@ -103,12 +112,14 @@ module datapath_tb;
         end
     endtask
 
-    // History pair client, three cycles from grant to data
+    // History pair client, three cycles from grant to data; {x[i], x[i-32]} with ff_wrap
     reg        grant_stall = 1'b0;
     reg        pair_a = 1'b0;
     reg        pair_b = 1'b0;
     reg [6:0]  index_a = 7'd0;
     reg [6:0]  index_b = 7'd0;
+    reg        wrap_a = 1'b0;
+    reg        wrap_b = 1'b0;
 
     assign ff_gnt = ff_req && !grant_stall;
 
@@ -116,10 +127,13 @@ module datapath_tb;
         grant_stall <= stall_mode != 0 && ($random(seed) & 3) == 0;
         pair_a <= ff_req && ff_gnt;
         index_a <= ff_index;
+        wrap_a <= ff_wrap;
         pair_b <= pair_a;
         index_b <= index_a;
+        wrap_b <= wrap_a;
         ff_rvalid <= pair_b;
-        ff_rdata <= pair_b ? {history[current * 128 + index_b], history[current * 128 + ((index_b + 32) % 128)]} : 48'd0;
+        ff_rdata <= pair_b ? {history[current * 128 + index_b],
+                              history[current * 128 + ((index_b + (wrap_b ? 96 : 32)) % 128)]} : 48'd0;
         if (ff_req && ff_gnt && ff_stream !== job_stream)
             fail("ff_stream differs from the job's stream");
     end
@@ -173,10 +187,11 @@ module datapath_tb;
         end
     end
 
-    // First-word latency of each data job
+    // First-word latency and fft_done of each data job
     integer accept_cycle = 0;
     integer first_pending = 0;
     integer first_expected = 0;
+    integer done_expected = 0;
     integer latency = 0;
     integer worst_latency = 0;
     integer latency_checked = 0;
@@ -193,6 +208,17 @@ module datapath_tb;
                     $display("  latency %0d, schedule %0d", latency, first_expected);
                     fail("first-word latency differs from the schedule");
                 end
+                if (latency > LATENCY_LIMIT) begin
+                    $display("  latency %0d, limit %0d", latency, LATENCY_LIMIT);
+                    fail("first-word latency over the limit");
+                end
+            end
+        end
+        if (done_expected != 0 && fft_done) begin
+            done_expected <= 0;
+            if (stall_mode == 0 && cycle - accept_cycle != done_expected) begin
+                $display("  fft_done at %0d, schedule %0d", cycle - accept_cycle, done_expected);
+                fail("fft_done of a data job differs from the schedule");
             end
         end
     end
@@ -292,7 +318,7 @@ module datapath_tb;
         end
     endtask
 
-    // Job scheduler
+    // Job scheduler, after the search has recorded the back-off of the job's stream
     task run_job;
         input integer job;
         reg [255:0] record;
@@ -306,6 +332,12 @@ module datapath_tb;
             if (stall_mode == 0)
                 wait_queue_empty;
             @(negedge clk);
+            acq_valid = 1'b1;
+            acq_stream = record[87:84];
+            backoff = record[59:58];
+            @(negedge clk);
+            acq_valid = 1'b0;
+            backoff = ~record[59:58];
             pilot_mask = record[255:192];
             pilot_sign = record[191:128];
             if (record[80]) begin
@@ -334,6 +366,7 @@ module datapath_tb;
             if (record[80]) begin
                 first_expected = record[71:60];
                 first_pending = expected_tail - count + 1;
+                done_expected = record[57:46];
             end
             @(negedge clk);
             job_valid = 1'b0;

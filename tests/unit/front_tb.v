@@ -58,6 +58,7 @@ module front_tb;
     reg         ff_req = 1'b0;
     reg  [3:0]  ff_stream = 4'd0;
     reg  [6:0]  ff_index = 7'd0;
+    reg         ff_wrap = 1'b0;
     wire        ff_gnt;
     wire        ff_rvalid;
     wire [47:0] ff_rdata;
@@ -86,6 +87,7 @@ module front_tb;
         .ff_req(ff_req),
         .ff_stream(ff_stream),
         .ff_index(ff_index),
+        .ff_wrap(ff_wrap),
         .ff_gnt(ff_gnt),
         .ff_rvalid(ff_rvalid),
         .ff_rdata(ff_rdata),
@@ -305,8 +307,9 @@ module front_tb;
     function [47:0] pair;
         input [3:0] s;
         input [6:0] index;
+        input wrap;
         begin
-            pair = {shadow[{s, index}], shadow[{s, index + 7'd32}]};
+            pair = {shadow[{s, index}], shadow[{s, index + (wrap ? 7'd96 : 7'd32)}]};
         end
     endfunction
 
@@ -351,10 +354,10 @@ module front_tb;
 
             cd_expect[2] = cd_expect[1];
             cd_expect[1] = cd_expect[0];
-            cd_expect[0] = pair(cd_stream, cd_index);
+            cd_expect[0] = pair(cd_stream, cd_index, 1'b0);
             ff_expect[2] = ff_expect[1];
             ff_expect[1] = ff_expect[0];
-            ff_expect[0] = pair(ff_stream, ff_index);
+            ff_expect[0] = pair(ff_stream, ff_index, ff_wrap);
             sr_expect[2] = sr_expect[1];
             sr_expect[1] = sr_expect[0];
             sr_expect[0] = shadow[{sr_stream, sr_index}];
@@ -376,7 +379,7 @@ module front_tb;
         end else begin
             if (!ff_req || ff_gnt) begin
                 ff_req <= ($random & 3) == 0;
-                ff_stream <= $random;
+                {ff_wrap, ff_stream} <= $random;
                 ff_index <= $random;
             end
             if (!sr_req || sr_gnt) begin

@@ -89,6 +89,7 @@ module gates_front_tb;
         .ff_req(ff_req),
         .ff_stream(ff_stream),
         .ff_index(ff_index),
+        .ff_wrap(1'b0),
         .ff_gnt(ff_gnt),
         .ff_rvalid(ff_rvalid),
         .ff_rdata(ff_rdata),
