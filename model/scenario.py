@@ -45,6 +45,11 @@ def pilot_map_b():
     return {k: 0 for k in [-25, -21, -17, -13, -9, -5, -1, 3, 7, 11, 15, 19, 23, 25]}
 
 
+def pilot_map_late():
+    """Ten pilots ahead of the first data subcarrier (k = -15), then gaps of 8, 16 and 16."""
+    return {k: 0 for k in list(range(-25, -15)) + [-8, 8, 24]}
+
+
 def pilot_map_ok(pilots):
     positions = sorted(k + 32 for k in pilots)
     if len(positions) < 2 or any(k not in USED for k in pilots):
@@ -502,11 +507,17 @@ def backpressure(slots=16):
 
 
 def tables(slots=16):
-    case = Case("tables", 707, 790, 2, slots=slots)
+    # Map B of this case has its first data subcarrier late and gaps of 16. Burst 1 takes it on a
+    # flat channel at back-off 2, where the decisions must all be right, and burst 2 at back-off
+    # 0, where the first word must still come within 330 cycles of the symbol's last sample.
+    case = Case("tables", 707, 960, 2, slots=slots)
+    case.tables.pilots["B"] = with_signs(pilot_map_late(), np.random.default_rng(case.seed))
     case.burst(3, 100)
-    case.burst(7, 460, pilots="B")
-    # search-time reference at stream 3 position, disable at, seed entry index for burst 2
-    case.events = [160, 280, 0]
+    case.burst(7, 460, delay=0.0, pilots="B")
+    case.burst(12, 640, delay=0.0, pilots="B", backoff=0)
+    # search-time reference at stream 3 position, disable at, seed entry index for burst 2,
+    # burst 2's back-off sent at stream 0 position
+    case.events = [160, 280, 0, 620]
     return case
 
 

@@ -11,6 +11,7 @@ module muskie_sync_tb;
     localparam integer FRACTION_TOLERANCE = 40;
     localparam integer QPSK_LEVEL = 724;
     localparam integer ACQUISITION_BOUND = 13800;
+    localparam integer LATENCY_BOUND = 330;
 `ifdef MUSKIE_SLOTS_32
     localparam integer SWEEP_CYCLES = 512;
 `else
@@ -1124,22 +1125,48 @@ module muskie_sync_tb;
 
     // Scenarios
 
-    task automatic run_workload;
+    // Latency from a data symbol's last sample to its first word, worst of the symbols with
+    // and without contention (-1 when there is none), checked against the bound without
+    // contention.
+    task automatic symbol_latencies(output integer worst_latency, output integer worst_contended);
         integer b;
         integer n;
         integer j;
+        integer latency;
+        worst_latency = -1;
+        worst_contended = -1;
+        for (b = 0; b < burst_count; b = b + 1) begin
+            if (!burst_reported[b])
+                continue;
+            for (j = 0; j < field(b, F_SYMBOLS); j = j + 1) begin
+                n = field(b, F_DATA) + j;
+                if (!symbol_measured[n])
+                    continue;
+                latency = $rtoi((symbol_first_time[n] - accept_time[field(b, F_STREAM) * MAX_SAMPLES
+                                  + burst_timing[b] + 213 + 75 * j]) / core_period + 0.5);
+                if (symbol_uncontended[n]) begin
+                    worst_latency = max(worst_latency, latency);
+                    if (latency > LATENCY_BOUND)
+                        fail($sformatf("burst %0d symbol %0d: first word %0d cycles after the symbol's last sample, over %0d",
+                                       b, j, latency, LATENCY_BOUND));
+                end else begin
+                    worst_contended = max(worst_contended, latency);
+                end
+            end
+        end
+    endtask
+
+    task automatic run_workload;
+        integer b;
         integer worst_acquisition;
         integer worst_search;
         integer worst_latency;
         integer worst_contended;
-        integer latency;
         configure(0);
         check_status(1'b1, 1'b1, 3'b111, 0, 0);
         finish_run();
         worst_acquisition = -1;
         worst_search = -1;
-        worst_latency = -1;
-        worst_contended = -1;
         for (b = 0; b < burst_count; b = b + 1) begin
             if (!burst_reported[b])
                 continue;
@@ -1147,18 +1174,8 @@ module muskie_sync_tb;
                 worst_acquisition = max(worst_acquisition, acquisition_cycles(b, 138));
             if (field(b, F_FLAGS) & LONE)
                 worst_search = max(worst_search, acquisition_cycles(b, 138 - field(b, F_BACKOFF)));
-            for (j = 0; j < field(b, F_SYMBOLS); j = j + 1) begin
-                n = field(b, F_DATA) + j;
-                if (!symbol_measured[n])
-                    continue;
-                latency = $rtoi((symbol_first_time[n] - accept_time[field(b, F_STREAM) * MAX_SAMPLES
-                                  + burst_timing[b] + 213 + 75 * j]) / core_period + 0.5);
-                if (symbol_uncontended[n])
-                    worst_latency = max(worst_latency, latency);
-                else
-                    worst_contended = max(worst_contended, latency);
-            end
         end
+        symbol_latencies(worst_latency, worst_contended);
         if (worst_acquisition < 0 || worst_search < 0 || worst_latency < 0 || worst_contended < 0)
             fail("a workload figure has no measurement");
         $display("FIGURE acq_cycles %0d", worst_acquisition);
@@ -1387,6 +1404,9 @@ module muskie_sync_tb;
 
     task automatic run_tables;
         integer index;
+        integer shift;
+        integer worst_latency;
+        integer worst_contended;
         reg [63:0] map_a;
 
         // Map B with a sign at DC, where no pilot lies. The sign is ignored, and the map
@@ -1465,7 +1485,16 @@ module muskie_sync_tb;
         map_age[index] = 0;
         enable_search(1'b1);
         check_status(1'b1, 1'b1, 3'b111, expect_rejected, 0);
+
+        // burst 2 at its own back-off; its symbols have the engine to themselves
+        wait_position(0, params[9]);
+        shift = field(2, F_BACKOFF);
+        send_thresholds({thresholds1[31:6], shift[1:0], thresholds1[3:0]}, thresholds2);
         finish_run();
+        symbol_latencies(worst_latency, worst_contended);
+        if (worst_latency < 0)
+            fail("no symbol of the tables run was measured without contention");
+        $display("tables: worst latency without contention %0d cycles", worst_latency);
     endtask
 
     task automatic run_fractional;
