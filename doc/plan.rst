@@ -63,6 +63,12 @@ to 8. Every FFT window starts ``B`` samples early, inside the cyclic prefix
 the second sync symbol is T+75-B to T+138-B and that of data symbol j is
 T+150+75j-B to T+213+75j-B.
 
+A data symbol's window is transformed turned cyclically back to its on-time
+start. The job reads T+150+75j to T+213+75j-B and, in place of the last B
+samples, their copies in the cyclic prefix, T+150+75j-B to T+149+75j. The
+back-off then puts no phase ramp of -2 pi k B / 64 on the bins, which the
+channel estimate's interpolation across a wide pilot gap would not survive.
+
 Data flow
 ---------
 
@@ -184,8 +190,10 @@ Fractional and integer offset
 The angle of P, in units of 2^16 per turn, is theta = 2^15 * eps for an
 offset of eps subcarriers, so the correction is a phase step of
 ``-theta / 32`` per sample (16-bit phase, 2^16 per turn). The integer
-offset d adds ``-1024 * d``. The rotator starts each FFT window at phase 0;
-the channel estimate of each symbol takes up the common phase.
+offset d adds ``-1024 * d``. The rotator starts each FFT window at phase 0
+(a data symbol's at its on-time start, with the samples from the cyclic
+prefix 64 steps back); the channel estimate of each symbol takes up the
+common phase.
 
 FFT, estimation and equalization
 --------------------------------
@@ -264,15 +272,20 @@ tree, after global routing and on the extracted routed block
 in the stage's log).
 
 *Latency.* A data job waits for the last sample of its window,
-T+213+75j-B. Its stream count changes two cycles after the sample is taken
-at chan_*, the scheduler raises job_valid three cycles later, and the FFT
-datapath gives its first demapper word 298 + 3(p-7) cycles after the job
-handshake, where p is the first data position (7 to 9 with the pilot maps
-in use). Its schedule is in the datapath section. From the window's last
-sample that is 303 to 309 cycles. The window ends B samples (368 cycles at
-B = 2) before the symbol's last sample, so the bound of 330 cycles from the
-symbol's last sample holds for any acquired T up to two samples late. The
-workload measures 302 cycles for the worst uncontended symbol.
+T+213+75j-B, which comes at or before the symbol's last sample T+213+75j
+at every back-off. Its stream count changes two cycles after the sample is
+taken at chan_*, the scheduler raises job_valid three cycles later, and
+without contention the engine takes the job at once. The equalizer's walk
+starts three steps ahead of the first data position p, whatever the pilot
+map, so the FFT datapath gives its first demapper word 298 cycles after the
+handshake, or 301 when p = 33 (the datapath section gives the schedule).
+From the window's last sample that is 303 cycles, 306 when p = 33, so the
+bound of 330 cycles from the symbol's last sample holds for every pilot map
+that the configuration decoder accepts and every back-off from 0 to 3. At
+B = 2 the window ends two samples (448 cycles) before the symbol does, and
+the bound also holds for an acquired T up to two samples late. The top
+testbench measures 305 cycles at B = 0 with p = 17 (the tables run), and
+the workload 298 cycles for its worst uncontended symbol.
 
 *Search and history deadline.* At LANES = 4 a timing round takes 80 cycles
 (63 + 4 reads, 11 to drain, one each to choose and clear) and a search needs

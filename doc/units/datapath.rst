@@ -4,7 +4,10 @@ FFT datapath
 The FFT datapath turns one window of 64 history samples into 64 frequency bins and, for
 a data symbol, into equalized subcarriers for the demapper. A job from the job scheduler
 reads the window as 32 pair reads {x[n], x[n+32]}, rotates both samples to remove the
-carrier offset, and does the first radix-2 butterfly on the way into the FFT memory. Five
+carrier offset, and does the first radix-2 butterfly on the way into the FFT memory. A
+data job takes its window from the symbol's on-time start, B samples into the window that
+the scheduler names, and takes the last B samples from the cyclic prefix (see `Window of
+a data job`_). Five
 more butterfly stages follow, one butterfly per cycle, ping-ponging between two 64x64
 RAMs. An acquisition job stops there and lends the bins to the frequency search. A data
 job walks the used subcarriers in increasing order, estimates the channel from the pilots
@@ -22,7 +25,8 @@ module                       contents
 ============================ ==================================================================
 ``fft_engine``               top of the datapath, wiring only, and the clock gate ``u_clock_gate``
 ``phase_rotator``            phase accumulator, one pipelined CORDIC rotator, output pairing
-``fft64``                    job and stage control, RAMs ``u_ram0`` and ``u_ram1``, read
+``fft64``                    job and stage control, back-off record and its gate
+                             ``u_backoff_gate``, RAMs ``u_ram0`` and ``u_ram1``, read
                              registers, butterfly, twiddle table, operand registers, pairing
                              and write registers, bin port
 ``complex_multiplier``       three 17 x 16 products, registered (``u_multiplier`` in fft64)
@@ -64,6 +68,41 @@ the equalizer. With a 12-bit input the largest rotated magnitude is 4 K 2048 sqr
 19,078, and every butterfly keeps the magnitude at or below the larger input plus the
 rounding, so no stage can overflow 16 bits and no stage saturates. The model asserts it.
 
+Window of a data job
+--------------------
+
+The scheduler gives every job the first sample w of its window, which for a data symbol
+starts B samples early, inside the cyclic prefix (B is the back-off). Transformed as it
+stands, that window would give bin k an extra phase of -2 pi k B / 64. That is half a turn
+across a pilot gap of 16 at B = 2, and the linear interpolation between two pilot
+estimates that point in opposite directions passes near zero. A data job therefore reads
+the on-time window w + B to w + B + 63 instead. Its last B samples would come after the
+symbol, so they are taken from the cyclic prefix, which holds the same samples 64
+earlier. The on-time window is the early one turned cyclically by B samples, so no bin
+carries the ramp, and the estimator and equalizer work on the bins as they are. The job
+still waits for the last sample of the early window, w + 63, which is the newest sample it
+reads. Sample w, which the scheduler's history deadline protects, is now read in one of the
+last pair reads (granted at cycle 63 at the latest, plus any refused grants) instead of
+the first. The scheduler issues a job only while w is at least two writes of its stream
+from being overwritten, which leaves at least one sample period (224 cycles).
+
+Pair n (n = 0 to 31) is read at history index i = w + B + n. When n + B is 32 or more its
+upper sample i + 32 lies past the symbol, and the loader asserts ``ff_wrap``, with
+which the history returns x[i - 32] in place of x[i + 32] from the same bank. With B at
+most 3 only the upper samples of the last B pairs wrap (pairs 29 to 31 at B = 3).
+
+An acquisition job reads its window as given. The frequency search correlates segments of
+eight bins against S2 and takes the magnitude of each segment's sum, so a common ramp
+costs it a little gain at most and moves no hypothesis against another, and the search's
+figures and cases stay as they are.
+
+B comes from a per-stream record in fft64 (``stream_backoff``, 2 bits a stream), written
+from ``backoff`` when ``acq_valid`` reports a burst on ``acq_stream``, which is when the
+scheduler takes B into the burst's window starts. A thresholds packet can change the
+back-off while a burst still has symbols to come (the fractional run does so), so the
+live value is not used. The record sits behind its own clock gate, enabled by
+``acq_valid``, and resets to 0.
+
 Rotator
 -------
 
@@ -72,6 +111,12 @@ window's first sample, and the sample is multiplied by exp(j 2 pi phase / 2^16).
 of butterfly n gets n times the step and (n + 32) times the step. The accumulator holds
 j times the step for j = 0 to 15, and the pair's phases are the accumulator plus 0 or 16
 times the step, and that plus 32 times the step (the shifts of the step are wiring).
+
+For a data job the first sample is the on-time start w + B. An upper sample that wraps is 64
+samples older than its place in the window, and it gets (n - 32) times the step, the pair's
+first phase less 32 times the step, so that the correction follows every sample's own
+time. The rotator keeps -32 times the step in a register (``step_back``, loaded at the
+job's start), and the wrap selects it in place of +32 times the step.
 
 There is one rotator for both samples of a pair. The loader therefore requests a history
 pair at most every other cycle. The rotator takes x[n] in the cycle the pair arrives and
@@ -196,11 +241,12 @@ stage s = 1 to 5 starts            S = 80 + 39 (s - 1): 80, 119, 158, 197, 236
   write registers                  S + 7 to S + 38
 bins complete in u_ram1            274 (last write)
 ``fft_done`` of an acquisition     275
-first walk step (position 4)       U(4) = 276
-walk step of position i            U(i) = 276 + 3 (i - 4)
-first ``eq_valid``                 U(i) + 12 for the first data position i
-first ``dm_valid``                 U(i) + 13, 298 when k = -25 is data
-last walk step, ``fft_done``       U(61) = 447, ``fft_done`` at 449
+first walk step, position f        U(f) = 276
+walk step of position i            U(i) = 276 + 3 (i - f)
+first ``eq_valid``                 U(p) + 12 for the first data position p
+first ``dm_valid``                 U(p) + 13 = 298, or 301 when p = 33
+last walk step, ``fft_done``       U(61) = 447 - 3 (f - 4), ``fft_done`` two
+                                   cycles later (449 when p = 7)
 ================================== ===========================================
 
 A stage period is 39 cycles: 32 reads, two cycles of RAM read, butterfly, operands, two
@@ -208,13 +254,13 @@ cycles of multiplier, and the pairing, which puts the last write seven cycles af
 last read. The
 next stage reads the RAM that was just written, so it starts in the cycle after that write.
 
-The first-word latency is therefore 298 + 3 (p - 7) cycles, where p is the first data
-position (p = 7 when subcarrier -25 is not a pilot). With the three cycles of capture,
-history write and job start outside the datapath, a symbol's last sample to its first word
-takes 301 cycles against the specification's bound of 330, and 307 when the first data
-position is 9, as in the unit test's map with pilots at 7 and 8. Every further pilot in
-front of the first data position adds three cycles. A data job
-holds the engine for 449 cycles and an acquisition job for 275 cycles plus the bin reads.
+The walk starts at f = p - 3, three steps ahead of the first data position p, or at
+f = 29 when p = 33, because position 32 carries no pilot (see `Walk`_). The first-word
+latency is therefore 298 cycles for every map, and 301 when p = 33, however many pilots
+lie in front of the first data position. The plan adds the cycles in front of the
+handshake to this and bounds a symbol's latency (plan, Budgets). A data job holds the
+engine for 449 - 3 (f - 4) cycles, at most 449, and an acquisition job for 275 cycles
+plus the bin reads.
 The 140 MHz clock added 14 cycles to the acquisition job: two for the micro-rotation
 stages, and one a stage each for the butterfly register and the multiplier's second
 cycle. The data job has three more for the longer equalizer pipeline and one more walk
@@ -232,12 +278,24 @@ ends with ``acq_release``; bin requests are ignored outside this phase.
 Walk
 ----
 
-A data job walks positions i = 4 to 61 in steps of three cycles (slot 0, 1, 2 of step i
-start at U(i)). Positions 4 to 6 only fill the pilot window, 58 to 61 only drain the
-pipeline, and a word is produced for every data position, a used position (7 to 57 but
-not 32) whose pilot mask bit is clear. The last data position is found during the
-transform by scanning down from 57. Every step uses the u_ram1 read port at most twice
-and the multiplier three times:
+A data job walks positions i = f to 61 in steps of three cycles (slot 0, 1, 2 of step i
+start at U(i)). A word is produced for every data position, a used position (7 to 57 but
+not 32) whose pilot mask bit is clear. The first three steps (f to f + 2) only fill the
+pilot window, and 58 to 61 only drain the pipeline.
+
+Every used position below the first data position p is a pilot, so the walk can start
+just below p. It starts at f = p - 3, and the fill leaves the window at the pilot a = p - 1,
+from which the walk goes on exactly as if it had come from position 4. When p = 33 the
+position below is 32, which is not a pilot, so the walk starts at f = 29 and the fill ends
+on pilot 31, and step 32 adds its share to the interpolation as usual. When p = 7 there
+is no used position below, f = 4 and the fill ends on the first pilot. A map without a
+data position walks from 54 and gives no word.
+
+During the transform the equalizer scans down from 57 to the last data position and then
+up from 7 to the first, one position a cycle (at most 102 cycles against the 274 of the
+transform). The second scan leaves its position register at f, which is where the walk
+starts. Every step uses the u_ram1 read port at most twice and the multiplier three
+times:
 
 ======= ========================================== ==========================================
 slot    u_ram1 read address register               multiplier operands loaded
@@ -262,7 +320,7 @@ complete in slot 2 of step i + 3 and leaves on ``eq_valid`` in the next cycle.
 Channel estimate
 ----------------
 
-The LS estimate at pilot p is the bin at p times the pilot's sign (negated when its
+The LS estimate at a pilot is its bin times the pilot's sign (negated when its
 ``pilot_sign`` bit is 1, wrapping at 16 bits, which cannot occur with the bin range
 above). Between consecutive pilots a < b with gap b - a = 2^g (1 to 16)::
 
@@ -271,11 +329,19 @@ above). Between consecutive pilots a < b with gap b - a = 2^g (1 to 16)::
 per component, and H is held at H(first pilot) below the first pilot and at H(last
 pilot) above the last. The estimator keeps the pilots a and b around the walk position and
 the next pilot c, with their estimates, and the accumulated (i - a) (H(b) - H(a)). When the
-walk reaches b (or in the forced moves at positions 4, 5 and 6) the window moves on and
-the bin of the pilot after c is read. The read lands three cycles later, which is the next
+walk reaches b, and in each of the three fill steps, the window moves on and the bin of
+the pilot after c is read. The read lands three cycles later, which is the next
 step's slot 0: in H(c), or in H(b) when the window moves again in that cycle, as it does
 between pilots one apart. The pilot after c comes from a registered find-first-set over
 ``pilot_mask`` above c. H(i) is registered in slot 1.
+
+Before the walk, c follows the walk's position plus one (``step_position``, which rests
+at f after the scan), so the fill fetches the first pilot above f + 1 and the two after
+it, and a counter (``fill``) forces the window to move in the first three steps. With the
+first data position p above 7 the first of these pilots is p - 1 (31 when p = 33). The
+window after the fill is then a = p - 1 with the two pilots above it, the state that a
+walk from position 4 would have reached, and the walk gives the same estimates from there
+on. With p = 7 it is the first pilot, and the positions below it hold H(first pilot).
 
 The rounding term 2^(g-1) is never added on its own. Bit g - 1 of the sum goes in as the
 carry of the add to H(a), which gives the same 16 bits, so slot 1 holds one shift and one
@@ -437,12 +503,16 @@ job_symbol          in    3
 ff_req              out   1     flop
 ff_gnt              in    1     combinational grant
 ff_stream, ff_index out   4, 7  flops
+ff_wrap             out   1     flop, upper word of the pair is x[i - 32]
 ff_rvalid, ff_rdata in    1, 48
 fft_done            out   1     one-cycle pulse, flop
 bin_req, bin_index  in    1, 6
 bin_rvalid          out   1     flop
 bin_rdata           out   32    read register through a half select
 acq_release         in    1
+acq_valid           in    1     writes ``backoff`` into the record of ``acq_stream``
+acq_stream          in    4
+backoff             in    2     from config_decoder
 pilot_mask          in    64
 pilot_sign          in    64
 queue_free          out   9     flop
@@ -460,13 +530,23 @@ Verification
 ------------
 
 ``tests/unit/datapath_test.sh`` writes the vectors with ``tests/unit/datapath_gen.py``
-(17 jobs: ten OFDM symbols on two-path channels at three levels, three full-scale random
-windows, three acquisition jobs and one near-silent symbol, over five pilot maps with
-gaps of 1 to 16 and pilots next to subcarrier -25 and 25), builds ``datapath_tb`` with the
-kit's SRAM and clock gate models, and runs it twice. The testbench plays the job scheduler,
-the history pair client, the search's bin reads and the demapper, and checks every bin
-and word against the model, the first-word latency of each data job against the schedule,
-the valid/ready rule on ``dm_*`` and ``queue_free`` after reset and after draining.
+and runs ``datapath_tb`` twice with the kit's SRAM and clock gate models. There are 20
+jobs: ten OFDM symbols on two-path channels at three levels, three full-scale random
+windows, three acquisition jobs and one near-silent symbol over five pilot maps with gaps
+of 1 to 16 and pilots next to subcarrier -25 and 25, and three more. One has pilots at
+positions 9, 25, 41 and 57 (gaps of 16) at B = 2 on a flat channel with noise of 1 LSB,
+and the generator stops unless the signs of every equalized word are the ones sent. Two
+have their first data position at 17 and at 33 (B = 0). The data jobs take back-offs 0
+to 3 in turn, with the window built from the cyclic prefix as in the air, and the
+acquisition jobs find back-off 3 recorded for their stream, which they must not apply.
+
+The testbench plays the search's ``acq_valid`` before each job, the job scheduler, the
+history pair client (with ``ff_wrap``), the search's bin reads and the demapper. Between
+the record write and the job it drives a different ``backoff``, so that only the record
+can give the right words. It checks every bin and word against the model, the first-word
+latency and the ``fft_done`` cycle of each data job against the schedule, the first-word
+latency against 325 cycles (330 less the five cycles in front of the handshake), the
+valid/ready rule on ``dm_*`` and ``queue_free`` after reset and after draining.
 
 ============ ================================================================================
 run          conditions
@@ -481,9 +561,12 @@ stall        one grant in four refused, dm_ready low a quarter of the time in ru
 result                              value
 =================================== =================================================
 words and bins                      bit-exact to the model in both runs
-first-word latency (plain)          283 to 289 cycles, equal to the schedule
-stalled run                         132 words bypassed, 457 read from the RAM,
-                                    117 through the skid
+first-word latency (plain)          298 and 301 cycles, equal to the schedule
+``fft_done`` of data jobs (plain)   374 to 449 cycles, equal to the schedule
+flat channel, gaps of 16, B = 2     46 of 46 decisions right (23 with the window
+                                    transformed as it stands)
+stalled run                         193 words bypassed, 503 read from the RAM,
+                                    107 through the skid
 =================================== =================================================
 
 ``tests/unit/gates_datapath_run.sh`` builds ``gates_datapath_tb`` around ``output_queue``

@@ -101,8 +101,12 @@ search              single (s, i), bank {i[5], i[0]}; granted unless a granted p
 The grants are combinational from the requests, so a client sees ``X_gnt``
 in the cycle it requests. A pair read returns ``{x[i], x[i+32]}`` with
 indices modulo 128, so the word of x[i] comes from bank {i[5], i[0]} and the
-other from the bank with i[5] inverted. A read granted in any cycle after a
-cap transfer returns the new sample.
+other from the bank with i[5] inverted. The FFT loader can ask for
+``{x[i], x[i-32]}`` instead with ``ff_wrap``. x[i-32] lies in the same bank as
+x[i+32], and only bit 6 of its address differs, so the wrap is one more
+inversion of that bit. A data job uses it for the samples that it takes from
+the cyclic prefix (FFT datapath, Window of a data job). A read granted in any
+cycle after a cap transfer returns the new sample.
 
 Writes always proceed. The coarse detector's pair at n+64 never shares an
 address with a write, because the sample at n-64 is overwritten 64 samples

@@ -30,8 +30,9 @@ History reads
 sample_history has three read clients, granted in the same cycle in this
 priority: the coarse detector and the FFT loader (pair reads) and the search
 (single reads). A pair read of (s, i) returns {x[i], x[i+32]} (indices
-modulo 128) and uses the two banks whose bit 0 is i[0]; a single read of
-(s, i) returns x[i] and uses bank {i[5], i[0]}. A client keeps its request
+modulo 128), or {x[i], x[i-32]} for the FFT loader with ``ff_wrap``, and uses
+the two banks whose bit 0 is i[0]; a single read of (s, i) returns x[i] and
+uses bank {i[5], i[0]}. A client keeps its request
 until granted. Data come back exactly three cycles after the granted cycle,
 with ``rvalid``.
 
@@ -40,7 +41,8 @@ signal (X = cd, ff)          width meaning
 ============================ ===== =========================================
 X_req, X_gnt                 1     pair request, grant (combinational)
 X_stream, X_index            4, 7  stream and index i
-X_rvalid, X_rdata            1, 48 {x[i], x[i+32]}
+ff_wrap                      1     FFT loader only: second word is x[i-32]
+X_rvalid, X_rdata            1, 48 {x[i], x[i+32]}, or {x[i], x[i-32]}
 sr_req, sr_gnt               1     single request (search), grant
 sr_stream, sr_index          4, 7  stream and index
 sr_rvalid, sr_rdata          1, 24 x[i]
@@ -92,7 +94,8 @@ bin port and pulses ``acq_release`` when it has read all it needs.
 ================== ===== ======================================================
 job_valid/ready    1     job_scheduler to fft64
 job_stream         4
-job_start          24    first window sample
+job_start          24    first window sample; a data job reads from B samples
+                         later and takes B samples from the cyclic prefix
 job_inc            16    phase step per sample
 job_data           1     0 acquisition, 1 data symbol
 job_symbol         3     data symbol j
@@ -108,7 +111,9 @@ Search results
 ..............
 
 ================== ===== ======================================================
-acq_valid          1     one-cycle pulse: a burst was acquired
+acq_valid          1     one-cycle pulse: a burst was acquired (to slot_tracker,
+                         job_scheduler, and fft64, which records the back-off
+                         of the stream's burst)
 acq_stream         4
 acq_timing         24    T
 acq_frac           16    fractional phase step (-theta/32)
