@@ -3,8 +3,8 @@
 // times the pilot's sign), and interpolates with an accumulator of (i - a) * (Hb - Ha)
 // that is shifted by log2(b - a). Each shift fetches the bin of the pilot after c from
 // u_ram1; it lands three cycles later, in Hc, or in Hb if another shift came first. The
-// first three steps of a walk only fill the window, starting from the pilot after the
-// position that follows the walk's first one.
+// first three steps of a walk only fill the window, from the first pilot above the walk's
+// first position plus one.
 module channel_estimator (
     input  wire        clk,
     input  wire        rst_n,

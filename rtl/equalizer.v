@@ -2,9 +2,10 @@
 // It walks the used positions in three-cycle steps, and every step takes three multiplier
 // slots: |H|^2 and Y * conj(H) for the step before and the scaling by the reciprocal for
 // the one before that. The walk starts three steps before the first data position, or four
-// when that is 33, which leaves the estimator three steps to fill its pilot window. The reciprocal comes from normalizing |H|^2 and a
-// 64-entry table, and the reliability is eight times log2 |H|^2. The multiplier wants its
-// second factor as {br, br + bi, -bi}, which for conj(H) is {Hr, Hr - Hi, Hi}.
+// when that is 33, which leaves the estimator three steps to fill its pilot window. The
+// reciprocal comes from normalizing |H|^2 and a 64-entry table, and the reliability is eight
+// times log2 |H|^2. The multiplier wants its second factor as {br, br + bi, -bi}, which for
+// conj(H) is {Hr, Hr - Hi, Hi}.
 module equalizer (
     input  wire        clk,
     input  wire        rst_n,

@@ -168,11 +168,12 @@ module fft64 (
 
     wire [4:0] next_issue = issue_count + 5'd1;
 
-    // Pair n of a data job is {x[T + n], x[T + n + 32]} from the on-time start T = S + B. When
-    // n + B reaches 32 the upper sample lies past the symbol, and ff_wrap asks for its copy in
-    // the cyclic prefix, x[T + n - 32], instead.
+    // Pair n of a data job is {x[i], x[i + 32]} at i = window_index + B + n, from the on-time
+    // start. When n + B reaches 32 the upper sample lies past the symbol, and ff_wrap asks for
+    // its copy in the cyclic prefix, x[i - 32], instead.
     wire [1:0] job_shift = job_data ? stream_backoff[2 * job_stream +: 2] : 2'd0;
     wire [5:0] next_offset = {1'b0, next_issue[0], next_issue[4:1]} + {4'd0, window_shift};
+
     wire       stage_end = last_write && stage != 3'd5;
     wire       transform_end = last_write && stage == 3'd5;
     wire       read_now = reading || stage_end;
