@@ -520,13 +520,13 @@ bench-run: $(BENCH_DEFINES)
 	last=$$(tail -1 $(BENCH_LOG)); echo "bench $(BENCH_TEST): $$last"; \
 	[ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]
 
-# Bad case of the revision checks: the RTL at 0x12 against the expected 0x50. The RTL's defines
+# Bad case of the revision checks: the RTL at 0x12 against the expected 0x60. The RTL's defines
 # file goes after the top bench, which then keeps the design description's revision.
 unit-revision-bad:
-	$(call expect_failure,unit-control RTL_DEFINES=tests/cases/revision_bad.vh,$(OWN_CHECKS)/unit_revision_bad.log,"control_decoder_tb: FAIL" "got 840000034012" "expected 84000003 4050")
+	$(call expect_failure,unit-control RTL_DEFINES=tests/cases/revision_bad.vh,$(OWN_CHECKS)/unit_revision_bad.log,"control_decoder_tb: FAIL" "got 840000034012" "expected 84000003 4060")
 
 bench-revision-bad:
-	$(call expect_failure,bench-run BENCH_SOURCES="$(BENCH_DEFINES) tb/muskie_sync_tb.sv tests/cases/revision_bad.vh $(RTL_FILES)",$(OWN_CHECKS)/bench_revision_bad.log,"status word 1 4012" "expected revision 50" "BENCH FAIL")
+	$(call expect_failure,bench-run BENCH_SOURCES="$(BENCH_DEFINES) tb/muskie_sync_tb.sv tests/cases/revision_bad.vh $(RTL_FILES)",$(OWN_CHECKS)/bench_revision_bad.log,"status word 1 4012" "expected revision 60" "BENCH FAIL")
 
 revision-bad: unit-revision-bad bench-revision-bad
 

@@ -81,7 +81,7 @@
       "+test=ageing_pass"
     ],
     "defines": {
-      "EXPECTED_REVISION": "8'h50"
+      "EXPECTED_REVISION": "8'h60"
     }
   },
   "spec": "doc/plan.rst",
@@ -109,6 +109,6 @@
     "documents": []
   },
   "defines": {
-    "MUSKIE_REVISION": "8'h50"
+    "MUSKIE_REVISION": "8'h60"
   }
 }

@@ -81,7 +81,7 @@
       "+test=ageing_pass"
     ],
     "defines": {
-      "EXPECTED_REVISION": "8'h50",
+      "EXPECTED_REVISION": "8'h60",
       "MUSKIE_SLOTS_32": "1"
     }
   },
@@ -110,7 +110,7 @@
     "documents": []
   },
   "defines": {
-    "MUSKIE_REVISION": "8'h50",
+    "MUSKIE_REVISION": "8'h60",
     "MUSKIE_SLOTS_32": "1"
   }
 }

@@ -23,9 +23,9 @@ DEFAULTS = dict(thr_coarse=192, thr_timing=20, thr_freq=20, backoff=2, plateau_m
 # bad field.
 RATIO_FLOOR = 16
 
-# Revision in bits [23:16] of status word 1, release 4.0. A decoder made with another
+# Revision in bits [23:16] of status word 1, release 4.1. A decoder made with another
 # revision stands for a run of the RTL at that value.
-REVISION = 0x50
+REVISION = 0x60
 
 # Slots a frame: 16 on muskie_sync, 32 on muskie_sync_512 (MUSKIE_SLOTS_32). The slot-map
 # index is {stream, slot}.

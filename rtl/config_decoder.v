@@ -8,7 +8,7 @@
 
 // Revision of the block, given in bits [23:16] of word 1 of the status report
 `ifndef MUSKIE_REVISION
-`define MUSKIE_REVISION 8'h50
+`define MUSKIE_REVISION 8'h60
 `endif
 
 module config_decoder (

@@ -508,7 +508,7 @@ evictions (``entry_evicted``). The status report is::
   {dropped_reports, dropped_symbols}
   {rejected_searches, evictions}
 
-``revision`` (bits 23:16) is 0x50 in release 4.0. ``capability`` (bit 24)
+``revision`` (bits 23:16) is 0x60 in release 4.1. ``capability`` (bit 24)
 is 0 on ``muskie_sync`` and 1 on ``muskie_sync_512``, so the host can tell
 which slot map it is talking to. Each of these nine bits comes from a
 ``revision_bit`` wrapper, the capability bit from
