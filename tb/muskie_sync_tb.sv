@@ -472,16 +472,24 @@ module muskie_sync_tb;
     reg     dm_held = 1'b0;
     reg [47:0] dm_held_data;
 
+    // Symbol framing as a demapper sees it, across all streams. A core reset cuts the open symbol.
+    reg       frame_open = 1'b0;
+    reg [3:0] frame_stream;
+    reg [2:0] frame_symbol;
+
     always @(posedge core_clk) begin : demapper
         if (core_rst_n) begin
             if (dm_held && (!dm_valid || dm_data !== dm_held_data))
                 fail("dm_valid or dm_data changed before the word was taken");
-            if (dm_valid && dm_ready)
+            if (dm_valid && dm_ready) begin
+                frame_word(dm_data);
                 dm_word(dm_data);
+            end
             dm_held = dm_valid && !dm_ready;
             dm_held_data = dm_data;
         end else begin
             dm_held = 1'b0;
+            frame_open = 1'b0;
             if (dm_valid !== 1'b0)
                 fail("dm_valid is not low in core reset");
             if (chan_ready !== 1'b0)
@@ -502,6 +510,19 @@ module muskie_sync_tb;
             dm_ready = dm_mode != 2;
         end
     end
+
+    // Between the first and the last word of a symbol only that symbol's words may pass.
+    task automatic frame_word(input [47:0] word);
+        if (frame_open && (word[0] || word[15:12] != frame_stream || word[5:3] != frame_symbol))
+            fail($sformatf("dm word %012h inside symbol %0d of stream %0d", word, frame_symbol, frame_stream));
+        if (!word[0] && word[2]) begin
+            frame_open = 1'b1;
+            frame_stream = word[15:12];
+            frame_symbol = word[5:3];
+        end
+        if (!word[0] && word[1])
+            frame_open = 1'b0;
+    endtask
 
     function automatic integer current_burst(input integer s);
         integer b;

@@ -1,7 +1,9 @@
 `timescale 1ns/1ps
 // job_scheduler with behavioural streams, search, FFT engine and output queue, checked
 // against the scheduling rules: job fields, history deadlines, earliest deadline first,
-// admission, drop records and their error words, stream release and drained.
+// admission, drop records and their error words, stream release and drained. The model
+// queue takes an error word in any cycle without an equalizer word, as the output queue
+// does, and fails one that falls between two words of a symbol.
 module control_scheduler_tb;
 
     reg clk = 1'b0;
@@ -137,6 +139,7 @@ module control_scheduler_tb;
     integer     reported_total = 0;
     integer     releases = 0;
     integer     bursts = 0;
+    integer     drops_in_symbol = 0;
 
     function [23:0] first_sample;
         input [3:0] stream;
@@ -170,6 +173,7 @@ module control_scheduler_tb;
     integer engine_left = 0;
     reg     engine_data = 1'b0;
     integer words_to_write = 0;
+    integer words_of_job = 0;
     integer release_wait = -1;
     reg     engine_busy = 1'b0;
     reg     demapper_stalled = 1'b0;
@@ -209,13 +213,20 @@ module control_scheduler_tb;
             engine_data = job_data;
             engine_left = 250 + ($random(seed) & 63);
             words_to_write = job_data ? reserve_count : 0;
+            words_of_job = words_to_write;
         end else if (engine_busy && engine_left > 0) begin
             engine_left = engine_left - 1;
-            if (engine_data && engine_left < 60 && words_to_write > 0) begin
+            // one equalizer word every three cycles, as the walk gives them
+            if (engine_data && engine_left < 150 && engine_left % 3 == 0 && words_to_write > 0) begin
                 words_to_write = words_to_write - 1;
                 reserved = reserved - 1;
                 held = held + 1;
             end else if (err_valid && !err_ready && (held + reserved) < 256) begin
+                if (engine_data && words_to_write > 0 && words_to_write < words_of_job) begin
+                    $display("FAIL %0t: error word %h between words %0d and %0d of stream %0d symbol %0d", $time, err_word,
+                             words_of_job - words_to_write - 1, words_of_job - words_to_write, job_stream, job_symbol);
+                    errors = errors + 1;
+                end
                 err_ready <= 1'b1;
                 held = held + 1;
             end
@@ -310,6 +321,9 @@ module control_scheduler_tb;
             dropped_unreported[s] = dropped_unreported[s] + 1;
             next_expected[s] = next_expected[s] + 1;
             dropped_total = dropped_total + 1;
+            if (engine_data && words_to_write > 0 && words_to_write < words_of_job) begin
+                drops_in_symbol = drops_in_symbol + 1;
+            end
             if (verbose) $display("drop %0t stream %0d symbol %0d writes %0d queue_free %0d engine %0d", $time, s, next_expected[s] - 1, writes_after_first(s, next_expected[s] - 1), queue_free, engine_busy);
         end
         if (err_valid && err_ready) begin
@@ -355,6 +369,8 @@ module control_scheduler_tb;
     integer integer_offset;
     integer wait_start;
     integer worst_acq_wait = 0;
+    reg     timing_fixed = 1'b0;
+    reg  [23:0] fixed_timing [0:15];
 
     task acquire;
         input [3:0] stream;
@@ -377,7 +393,7 @@ module control_scheduler_tb;
             @(negedge clk);
             acq_valid = 1'b1;
             acq_stream = stream;
-            acq_timing = count_of(stream) - 139 - late;
+            acq_timing = timing_fixed ? fixed_timing[stream] : count_of(stream) - 139 - late;
             acq_frac = $random(seed);
             acq_int = $random(seed) % 5;
             burst_timing[stream] = acq_timing;
@@ -412,6 +428,12 @@ module control_scheduler_tb;
                 end
                 repeat (($random(seed) & 1023) + period * 4) @(posedge clk);
             end
+            finish_phase;
+        end
+    endtask
+
+    task finish_phase;
+        begin
             stall_percent = 0;
             demapper_stalled = 1'b0;
             all_idle = 1'b0;
@@ -432,6 +454,46 @@ module control_scheduler_tb;
                          dut.engine_busy, dut.queue_empty, dut.state, dut.active, search_busy);
                 fail("bursts did not finish or not drained at the end");
             end
+        end
+    endtask
+
+    // Drops while a symbol's words are written. All sixteen streams open a one-symbol burst
+    // whose window ends 112 writes after the same instant, in a queue that holds 250 words, so
+    // no symbol fits. When the head symbol is one write from its deadline, 50 words leave and
+    // the head is admitted. The other streams drop within the next two rounds of writes, several
+    // of them between the head's first and last word.
+    integer stream_index;
+    integer waited;
+
+    task interleave_phase;
+        begin
+            sample_period = 184;
+            stall_percent = 100;
+            data_symbols = 4'd1;
+            backoff = 2'd2;
+            @(negedge clk);
+            held = 250;
+            for (stream_index = 0; stream_index < 16; stream_index = stream_index + 1) begin
+                fixed_timing[stream_index] = count_of(stream_index) - 100;
+            end
+            timing_fixed = 1'b1;
+            for (stream_index = 0; stream_index < 16; stream_index = stream_index + 1) begin
+                acquire(stream_index, 0);
+            end
+            timing_fixed = 1'b0;
+            waited = 0;
+            while (!(dut.head_fresh && writes_after_first(dut.head_stream, 0) == 126) && waited < 100000) begin
+                @(posedge clk);
+                waited = waited + 1;
+            end
+            if (waited == 100000) begin
+                fail("head symbol never reached a slack of 1");
+            end
+            repeat (40) @(posedge clk);
+            @(negedge clk);
+            held = held - 50;
+            repeat (600) @(posedge clk);
+            finish_phase;
         end
     endtask
 
@@ -472,6 +534,14 @@ module control_scheduler_tb;
         backoff = 2'd3;
         run_phase(46, 20, 80);
         $display("overload: %0d bursts, %0d issued, %0d dropped, %0d reported, %0d releases", bursts, issued_total, dropped_total, reported_total, releases);
+
+        // drops while the head symbol's words are written
+        interleave_phase;
+        $display("interleave: %0d bursts, %0d issued, %0d dropped, %0d of them inside a symbol, %0d reported",
+                 bursts, issued_total, dropped_total, drops_in_symbol, reported_total);
+        if (drops_in_symbol == 0) begin
+            fail("no drop fell inside a symbol");
+        end
 
         if (dropped_total == 0 || reported_total != dropped_total) begin
             fail("drops not exercised or not all reported");
