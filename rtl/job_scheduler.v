@@ -220,6 +220,11 @@ module job_scheduler (
     reg         drop_now;
     reg         error_clear;
     reg  [3:0]  error_clear_stream;
+    wire        error_due;
+
+    // An error word waits while a data job holds the engine, because the output queue would
+    // take it between two words of that job's symbol. fft_done follows the symbol's last word.
+    assign error_due = error_any & (queue_free != 9'd0) & ~(engine_busy & engine_data);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -264,7 +269,7 @@ module job_scheduler (
                         job_data <= 1'b0;
                         job_symbol <= 3'd0;
                         state <= STATE_ISSUE_ACQ;
-                    end else if (error_any && queue_free != 9'd0) begin
+                    end else if (error_due) begin
                         err_valid <= 1'b1;
                         err_word <= {1'b0, drop_count[error_stream], 12'd0, 8'd0, error_stream, 6'd0, drop_first[error_stream], 3'b111};
                         error_clear_stream <= error_stream;
