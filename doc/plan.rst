@@ -217,7 +217,8 @@ occupancy count (RAM entries, reads in flight and the skid) is zero. A data
 job whose first window sample is about to be overwritten is dropped; the
 drop is kept per stream (first lost symbol and count) outside the queue,
 and one error word is queued from that record before the stream's next
-symbol once space is free.
+symbol once space is free. It waits while a data job runs, so that it never
+falls between two words of that job's symbol.
 
 Budgets
 -------

@@ -79,8 +79,9 @@ the cycle before, and takes one action at a time in this order:
    tie goes to the acquisition. An acquisition job holds the engine for
    about 430 cycles, while 16 writes of a stream take about 2,900, so the
    head data job can always spare one.
-#. If a stream has a drop record and the output queue has a free place,
-   send that stream's error word (lowest stream first).
+#. If a stream has a drop record, the output queue has a free place and
+   the engine runs no data job, send that stream's error word (lowest
+   stream first). An acquisition job does not hold it back.
 #. If the engine is free, issue the head data job when its stream has no
    drop record and ``queue_free`` is at least the symbol's data words. The
    scheduler pulses ``reserve_valid`` with ``reserve_count`` equal to those
@@ -125,6 +126,18 @@ It is held on ``err_word`` with ``err_valid`` until ``err_ready``. No drop
 happens while an error word is offered, so the record cannot change under
 it. Because a stream with a record cannot have a data job issued, its error
 word always leaves before its next symbol.
+
+The output queue keeps words in arrival order and takes an error word in
+any cycle without an equalizer write. A data job's words arrive one every
+three cycles between its handshake and ``fft_done``, so an error word
+accepted in that time would split the symbol at the demapper. We hold it
+back while a data job holds the engine. A job and an error word are never
+decided in the same cycle, since each leaves the idle state, so the error
+word is either wholly ahead of a symbol's reservation or behind its last
+word. The hold adds at most the rest of one data job to the error word's
+wait (449 cycles from the job's handshake, see Schedule in the datapath
+section), plus a few cycles for drops and an acquisition issued in front
+of it. Otherwise it still waits only for a free place in the queue.
 
 ``drained`` is registered and is high when ``search_busy`` is low, no burst
 record is open, the engine is free, the job queue is empty and no decision
@@ -805,7 +818,11 @@ control_tracker_tb     187 events against the model (188 on the derivative):    
 control_scheduler_tb   nominal rate (no drops), 20,000-cycle demapper stalls,    pass
                        four times the sample rate; job fields, deadlines,
                        earliest deadline first, admission, drop records and
-                       error words, release, drained
+                       error words, release, drained; a last phase frees
+                       room for one symbol when its slack is 1 and drops
+                       the other 15 streams' symbols, 14 of them while its
+                       words are written, and fails an error word taken
+                       between two words of a symbol
 control_link_tb        7.142 and 20 ns clocks at a seed-dependent phase; 24      pass (seeds
                        core resets at random phase (2 to 500 ns), a core         7, 11, 23)
                        reset in mid rx packet, in mid report and just

@@ -336,7 +336,10 @@ word taken by the demapper   plus 1, two cycles later
 
 The scheduler must not reserve more than ``queue_free``. ``err_ready`` is high when
 ``eq_valid`` is low and ``queue_free`` is not zero, so an error word never takes a
-reserved place and never meets an equalizer word.
+reserved place or the cycle of an equalizer write. That alone would still let it fall
+between two words of a symbol, because the equalizer writes only every third cycle. The
+scheduler therefore offers an error word only while no data job holds the engine, and
+``fft_done`` comes two cycles after the job's last ``eq_valid``.
 
 An arriving word goes straight to ``dm_data`` (bypass) only when the occupancy count
 (RAM words, reads in flight and skid words) is zero and the output register is empty;
