@@ -89,8 +89,9 @@ order their jobs finished, which for one stream is symbol order.
 
 A symbol that is dropped (its samples were overwritten before its job could
 start) gives no data words. The stream's drop record counts it, and before
-the stream's next symbol, or as soon as space is free, one error word is
-sent: I = number of symbols lost (saturated at 2047), Q = 0, rel = 0, subc
+the stream's next symbol, or as soon as space is free and no data symbol is
+being equalized (at most 449 cycles more), one error word is sent between
+two symbols: I = number of symbols lost (saturated at 2047), Q = 0, rel = 0, subc
 = 0, symbol = the first lost symbol, first = last = error = 1.
 
 Host link packets
