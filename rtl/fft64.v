@@ -12,7 +12,6 @@ module fft64 (
     input  wire        clk,
     input  wire        data_clk,
     input  wire        rst_n,
-    input  wire        scan_en,
 
     input  wire        job_valid,
     output reg         job_ready,
@@ -129,23 +128,22 @@ module fft64 (
 
     // Back-off of each stream's burst, taken at the acquisition as the job scheduler takes it
     // for the data windows. A thresholds packet can change the back-off while a burst is
-    // under way, so the live value would not match that burst's windows.
-    wire        backoff_clk;
+    // under way, so the live value would not match that burst's windows. Each entry has a
+    // block of its own with a constant slice, because a write at a variable index came out of
+    // the mutation check's netlist reading as a shift that its simulation evaluated as 0.
     reg  [31:0] stream_backoff;
 
-    clock_gate u_backoff_gate (
-        .clk(clk),
-        .enable(acq_valid),
-        .scan_en(scan_en),
-        .gated_clk(backoff_clk)
-    );
-
-    always @(posedge backoff_clk or negedge rst_n) begin
-        if (!rst_n)
-            stream_backoff <= 32'd0;
-        else
-            stream_backoff[2 * acq_stream +: 2] <= backoff;
-    end
+    genvar stream_number;
+    generate
+        for (stream_number = 0; stream_number < 16; stream_number = stream_number + 1) begin : g_backoff
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    stream_backoff[2 * stream_number +: 2] <= 2'd0;
+                else if (acq_valid && acq_stream == stream_number)
+                    stream_backoff[2 * stream_number +: 2] <= backoff;
+            end
+        end
+    endgenerate
 
     // Job and stage control
     reg [1:0] state;
@@ -171,7 +169,7 @@ module fft64 (
     // Pair n of a data job is {x[i], x[i + 32]} at i = window_index + B + n, from the on-time
     // start. When n + B reaches 32 the upper sample lies past the symbol, and ff_wrap asks for
     // its copy in the cyclic prefix, x[i - 32], instead.
-    wire [1:0] job_shift = job_data ? stream_backoff[2 * job_stream +: 2] : 2'd0;
+    wire [1:0] job_shift = job_data ? stream_backoff[{job_stream, 1'b0} +: 2] : 2'd0;
     wire [5:0] next_offset = {1'b0, next_issue[0], next_issue[4:1]} + {4'd0, window_shift};
 
     wire       stage_end = last_write && stage != 3'd5;

@@ -111,7 +111,6 @@ module fft_engine (
         .clk(clk),
         .data_clk(data_clk),
         .rst_n(rst_n),
-        .scan_en(scan_en),
         .job_valid(job_valid),
         .job_ready(job_ready),
         .job_stream(job_stream),

@@ -25,8 +25,8 @@ module                       contents
 ============================ ==================================================================
 ``fft_engine``               top of the datapath, wiring only, and the clock gate ``u_clock_gate``
 ``phase_rotator``            phase accumulator, one pipelined CORDIC rotator, output pairing
-``fft64``                    job and stage control, back-off record and its gate
-                             ``u_backoff_gate``, RAMs ``u_ram0`` and ``u_ram1``, read
+``fft64``                    job and stage control, back-off record, RAMs ``u_ram0`` and
+                             ``u_ram1``, read
                              registers, butterfly, twiddle table, operand registers, pairing
                              and write registers, bin port
 ``complex_multiplier``       three 17 x 16 products, registered (``u_multiplier`` in fft64)
@@ -100,8 +100,8 @@ B comes from a per-stream record in fft64 (``stream_backoff``, 2 bits a stream),
 from ``backoff`` when ``acq_valid`` reports a burst on ``acq_stream``, which is when the
 scheduler takes B into the burst's window starts. A thresholds packet can change the
 back-off while a burst still has symbols to come (the fractional run does so), so the
-live value is not used. The record sits behind its own clock gate, enabled by
-``acq_valid``, and resets to 0.
+live value is not used. Each stream's entry loads on ``acq_valid`` with its own
+stream number, and resets to 0.
 
 Rotator
 -------
