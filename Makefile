@@ -478,7 +478,8 @@ unit:
 # checks of surviving mutants (the mutant as a patch), each of which must fail its bench. The
 # mutants are the CORDIC angle's reset, stream 1's drop count, the rx register's free term,
 # stream 14's drop record, the head job's admission, the shift-add's reset and the stored
-# peak's fit at shift 4. The decoder and tracker benches of both products have faults of their own.
+# peak's fit at shift 4 and the equalizer's scan for the first data position. The decoder and
+# tracker benches of both products have faults of their own.
 gates-bad:
 	sh tests/unit/gates_front_bad.sh
 	sh tests/unit/gates_search_bad.sh
@@ -492,6 +493,7 @@ gates-bad:
 	sh tests/unit/mutant_head_admissible_bad.sh
 	sh tests/unit/mutant_multiple_reset_bad.sh
 	sh tests/unit/mutant_peak_fit_bad.sh
+	sh tests/unit/mutant_walk_scan_bad.sh
 	sh tests/unit/control_bad.sh
 
 # Control unit benches alone. RTL_DEFINES names a file of defines read ahead of the decoder.

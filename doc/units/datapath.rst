@@ -533,13 +533,14 @@ Verification
 ------------
 
 ``tests/unit/datapath_test.sh`` writes the vectors with ``tests/unit/datapath_gen.py``
-and runs ``datapath_tb`` twice with the kit's SRAM and clock gate models. There are 20
+and runs ``datapath_tb`` twice with the kit's SRAM and clock gate models. There are 21
 jobs: ten OFDM symbols on two-path channels at three levels, three full-scale random
 windows, three acquisition jobs and one near-silent symbol over five pilot maps with gaps
-of 1 to 16 and pilots next to subcarrier -25 and 25, and three more. One has pilots at
+of 1 to 16 and pilots next to subcarrier -25 and 25, and four more. One has pilots at
 positions 9, 25, 41 and 57 (gaps of 16) at B = 2 on a flat channel with noise of 1 LSB,
 and the generator stops unless the signs of every equalized word are the ones sent. Two
-have their first data position at 17 and at 33 (B = 0). The data jobs take back-offs 0
+have their first data position at 17 and at 33 (B = 0). The last has a pilot on every
+used position, so it gives no word, and its walk starts at 54. The data jobs take back-offs 0
 to 3 in turn, with the window built from the cyclic prefix as in the air, and the
 acquisition jobs find back-off 3 recorded for their stream, which they must not apply.
 
@@ -565,7 +566,7 @@ result                              value
 =================================== =================================================
 words and bins                      bit-exact to the model in both runs
 first-word latency (plain)          298 and 301 cycles, equal to the schedule
-``fft_done`` of data jobs (plain)   374 to 449 cycles, equal to the schedule
+``fft_done`` of data jobs (plain)   299 to 449 cycles, equal to the schedule
 flat channel, gaps of 16, B = 2     46 of 46 decisions right (23 with the window
                                     transformed as it stands)
 stalled run                         193 words bypassed, 503 read from the RAM,

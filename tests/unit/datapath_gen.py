@@ -40,6 +40,9 @@ PILOT_MAPS = [
 # Extra jobs: gaps of 16 on a clean flat channel at back-off 2, whose decisions must all be
 # right, and first data positions of 17 and 33 at back-off 0 for the latency
 SPARSE_MAP = [9, 25, 41, 57]
+
+# A map with a pilot on every used position has no data, and its job must still end
+NO_DATA_MAP = list(range(7, 32)) + list(range(33, 58))
 LATE_MAPS = [list(range(7, 17)) + [24], list(range(7, 32)) + [35, 43, 51]]
 
 
@@ -103,7 +106,8 @@ def make_jobs(rng):
     """Data jobs take back-offs 0 to 3 in turn. Acquisition jobs find back-off 3 recorded
     for their stream, which the engine must not apply to them."""
     jobs = []
-    kinds = ["ofdm"] * 10 + ["full"] * 3 + ["acq"] * 3 + ["tiny"] + ["sparse"] + ["late"] * len(LATE_MAPS)
+    kinds = (["ofdm"] * 10 + ["full"] * 3 + ["acq"] * 3 + ["tiny"] + ["sparse"] + ["late"] * len(LATE_MAPS)
+             + ["no data"])
     for number, kind in enumerate(kinds):
         pilots = PILOT_MAPS[number % len(PILOT_MAPS)]
         backoff = number % 4
@@ -111,11 +115,13 @@ def make_jobs(rng):
             pilots, backoff = SPARSE_MAP, 2
         elif kind == "late":
             pilots, backoff = LATE_MAPS[number - kinds.index("late")], 0
+        elif kind == "no data":
+            pilots = NO_DATA_MAP
         mask = mask_of(pilots)
         sign = rng.getrandbits(64) & mask
         step = rng.randint(0, 65535)
         spectrum = None
-        if kind in ("ofdm", "late"):
+        if kind in ("ofdm", "late", "no data"):
             window = ofdm_window(rng, mask, sign, step, rng.choice((150, 400, 900)), backoff)
         elif kind == "tiny":
             window = ofdm_window(rng, mask, sign, step, 3, backoff)
@@ -155,7 +161,7 @@ def main():
         if job["spectrum"] is not None and decisions_right(words, job["spectrum"]) != len(words):
             sys.exit("datapath_gen: %d of %d decisions right on a flat channel at back-off %d"
                      % (decisions_right(words, job["spectrum"]), len(words), shift))
-        first_cycle = datapath.first_word_cycle(job["mask"]) if job["data"] else 0
+        first_cycle = datapath.first_word_cycle(job["mask"]) if words else 0
         done_cycle = datapath.done_cycle(job["mask"]) if job["data"] else 0
         if first_cycle > LATENCY_LIMIT:
             sys.exit("datapath_gen: first word at %d cycles, over %d" % (first_cycle, LATENCY_LIMIT))

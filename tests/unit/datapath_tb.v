@@ -365,7 +365,7 @@ module datapath_tb;
             accept_cycle = cycle;
             if (record[80]) begin
                 first_expected = record[71:60];
-                first_pending = expected_tail - count + 1;
+                first_pending = count != 0 ? expected_tail - count + 1 : 0;
                 done_expected = record[57:46];
             end
             @(negedge clk);

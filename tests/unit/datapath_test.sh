@@ -2,14 +2,16 @@
 # FFT datapath unit test: vectors from the model, then the plain and the stalled run.
 set -e
 cd "$(dirname "$0")/../.."
-build=build/datapath
+# RTL_DIR and BUILD_DIR name another copy of the RTL and another build folder, as a bad case does
+build=${BUILD_DIR:-build/datapath}
+dir=${RTL_DIR:-rtl}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 mkdir -p $build
 
-rtl="rtl/fft_engine.v rtl/phase_rotator.v rtl/fft64.v rtl/complex_multiplier.v
-    rtl/channel_estimator.v rtl/equalizer.v rtl/output_queue.v
-    rtl/fft_ram.v rtl/queue_ram.v rtl/clock_gate.v"
+rtl="$dir/fft_engine.v $dir/phase_rotator.v $dir/fft64.v $dir/complex_multiplier.v
+    $dir/channel_estimator.v $dir/equalizer.v $dir/output_queue.v
+    $dir/fft_ram.v $dir/queue_ram.v $dir/clock_gate.v"
 models="$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v
     $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $cells/sg13g2_udp.v $cells/sg13g2_stdcell.v"
 
