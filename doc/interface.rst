@@ -254,6 +254,7 @@ release revision
 3.0     0x40
 3.1     0x42
 4.0     0x50 (both products)
+4.1     0x60 (both products)
 ======= ========
 
 Other values (0x12, 0x21, 0x31, 0x41 and 0x51) were trials of the
