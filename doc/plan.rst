@@ -580,7 +580,8 @@ the main product, and so are its limits. The tree's 16-slot build is the
 main product's next base-layer release. It has release 3.1's function as
 plain RTL (the ratio floor, and reset values of 192, 20, 20 and 90 with no
 inverted storage) and is signed off on release 3.0's floorplan. Both read
-revision 0x50, and bit 24 of status word 1 tells them apart. Its tie is a
+the same revision (0x50 in release 4.0, 0x60 in release 4.1), and bit 24
+of status word 1 tells them apart. Its tie is a
 ``revision_bit`` like those of the revision, kept by synthesis and fixed by
 placement beside them.
 
