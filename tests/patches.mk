@@ -132,12 +132,21 @@ release31-function: release31-tree
 
 # The ageing_pass case on release 3.1's RTL (release 3.0's commit with 3.1's RTL patch), whose pass
 # takes 4 cycles an entry and whose acquired reports are dropped at once, must fail: reports that
-# waited behind the pass are dropped although the host reads at full rate.
+# waited behind the pass are dropped although the host reads at full rate. Release 3.1's windows
+# start B samples early, so its data words differ from the model's: the case's copy clears the
+# exact-word flag (128) of every burst and keeps the check of the decided signs.
 AGEING_PASS_R31 := $(RELEASE31)_ageing_pass
 
 ageing-pass-r31-bad: release31-changes
 	$(call release31_copy,$(AGEING_PASS_R31),$(RELEASE31_RTL_PATCH))
 	@printf '%s\n' "\`define MUSKIE_REVISION 8'h42" "\`define EXPECTED_REVISION 8'h42" > $(AGEING_PASS_R31).defines.vh
-	$(call expect_failure,bench-run BENCH_TEST=ageing_pass \
+	@rm -rf $(AGEING_PASS_R31)_case && mkdir -p $(AGEING_PASS_R31)_case/tests/cases && \
+		cp -r tests/cases/ageing_pass $(AGEING_PASS_R31)_case/tests/cases/ && \
+		$(PYTHON_EXE) -c 'import sys; p = sys.argv[1]; lines = open(p).read().split("\n"); \
+		words = [n for n, l in enumerate(lines) if l and not l.startswith("//")]; \
+		flags = words[7::16]; [lines.__setitem__(n, "%08x" % (int(lines[n], 16) & ~128)) for n in flags]; \
+		open(p, "w").write("\n".join(lines)); print("ageing-pass-r31-bad: exact words cleared in %d bursts" % len(flags))' \
+		$(AGEING_PASS_R31)_case/tests/cases/ageing_pass/bursts.hex
+	$(call expect_failure,bench-run BENCH_TEST=ageing_pass BENCH_DIR=$(AGEING_PASS_R31)_case \
 		BENCH_SOURCES="$(AGEING_PASS_R31).defines.vh $$(ls $(AGEING_PASS_R31)/rtl/*.v) tb/muskie_sync_tb.sv",\
 		$(AGEING_PASS_R31).log,"burst 15 (stream 15, position 346) never reported" "status f8420000 00020000" "BENCH FAIL")

@@ -45,7 +45,7 @@ expect_failure control_drop_count_bad 16 control_tracker_tb "FAIL reports and dr
 expect_failure control_acquired_layout_bad 32 control_tracker_tb "word 4: "
 expect_failure control_frame_length_bad 32 control_tracker_tb "FAIL report"
 expect_failure control_seed_index_bad 16 control_decoder_tb "FAIL seed"
-expect_failure control_capability_bad 16 control_decoder_tb "FAIL status 0: got 8400000341500001"
+expect_failure control_capability_bad 16 control_decoder_tb "FAIL status 0: got 8400000341600001"
 expect_failure control_ratio_floor_bad 16 control_decoder_tb "FAIL state after line"
 expect_failure control_reset_values_bad 16 control_decoder_tb "FAIL state after line 0:"
 expect_failure control_marker_bad 16 control_decoder_tb "FAIL state after line 513:"
