@@ -1,21 +1,21 @@
 name,figure,value
 muskie_sync,bench_acq_cycles,6686
-muskie_sync,bench_contended_latency_cycles,6073
-muskie_sync,bench_latency_cycles,302
+muskie_sync,bench_contended_latency_cycles,6015
+muskie_sync,bench_latency_cycles,298
 muskie_sync,bench_search_cycles,486
-muskie_sync,cell_area_um2,1.49593e+06
+muskie_sync,cell_area_um2,1.50259e+06
 muskie_sync,core_area_um2,3.31002e+06
 muskie_sync,die_area_um2,3.39096e+06
-muskie_sync,excepted_endpoints,202
+muskie_sync,excepted_endpoints,200
 muskie_sync,exceptions,11
-muskie_sync,hold_slack_ns,0.011833
+muskie_sync,hold_slack_ns,0.048344
 muskie_sync,max_delays_ns,7.142
 muskie_sync,period_ns,7.142
-muskie_sync,power_mw,26.0079
-muskie_sync,setup_slack_ns,0.102582
-muskie_sync,synth_cells,58743
-muskie_sync,timed_endpoints,71352
-muskie_sync,wire_length_um,3.78641e+06
+muskie_sync,power_mw,26.5085
+muskie_sync,setup_slack_ns,0.226631
+muskie_sync,synth_cells,58862
+muskie_sync,timed_endpoints,71617
+muskie_sync,wire_length_um,3.74823e+06
 muskie_sync-eco,bench_acq_cycles,6444
 muskie_sync-eco,bench_contended_latency_cycles,5808
 muskie_sync-eco,bench_latency_cycles,269
