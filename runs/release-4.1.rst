@@ -21,7 +21,11 @@ rel-41       927a4f9    ``make signoff-product DESIGN=design.json
                         rows of runs/signoff.csv
 rel-41-512   927a4f9    ``make signoff-product DESIGN=designs/muskie_sync_512.json
                         SIGNOFF_ARGS=--record THREADS=6`` on a clean clone:
-                        every check but the mutant draw had passed when this record was written; no verdict is recorded
+                        ``SIGNOFF PASS muskie_sync_512`` (29 passed) and
+                        ``own-checks: PASS`` (final.def a49ae2fc..., final.gds
+                        0174173e..., final.v 9fe1bc16...), setup +0.301 ns,
+                        hold +0.042 ns, 58,953 synthesized cells, power 26.83
+                        mW, the derivative's rows of runs/signoff.csv
 fn-41        9bcf088    ``make function`` on both products in the working copy:
                         bench 16 of 16, coverage 97.7% of lines and 96.3% of
                         branches, mutants 27 of 30 and 15 of 20 on each

@@ -136,22 +136,22 @@ muskie_sync-r31,synth_cells,58472
 muskie_sync-r31,timed_endpoints,71282
 muskie_sync-r31,wire_length_um,3.64573e+06
 muskie_sync_512,bench_acq_cycles,6686
-muskie_sync_512,bench_contended_latency_cycles,6073
-muskie_sync_512,bench_latency_cycles,302
+muskie_sync_512,bench_contended_latency_cycles,6015
+muskie_sync_512,bench_latency_cycles,298
 muskie_sync_512,bench_search_cycles,486
-muskie_sync_512,cell_area_um2,1.50429e+06
+muskie_sync_512,cell_area_um2,1.50425e+06
 muskie_sync_512,core_area_um2,3.31002e+06
 muskie_sync_512,die_area_um2,3.39096e+06
-muskie_sync_512,excepted_endpoints,202
+muskie_sync_512,excepted_endpoints,200
 muskie_sync_512,exceptions,11
-muskie_sync_512,hold_slack_ns,0.065842
+muskie_sync_512,hold_slack_ns,0.042013
 muskie_sync_512,max_delays_ns,7.142
 muskie_sync_512,period_ns,7.142
-muskie_sync_512,power_mw,26.8814
-muskie_sync_512,setup_slack_ns,0.22498
-muskie_sync_512,synth_cells,58791
-muskie_sync_512,timed_endpoints,71647
-muskie_sync_512,wire_length_um,3.67487e+06
+muskie_sync_512,power_mw,26.8281
+muskie_sync_512,setup_slack_ns,0.300728
+muskie_sync_512,synth_cells,58953
+muskie_sync_512,timed_endpoints,71912
+muskie_sync_512,wire_length_um,3.66723e+06
 muskie_sync_512-eco40,bench_acq_cycles,6686
 muskie_sync_512-eco40,bench_contended_latency_cycles,6073
 muskie_sync_512-eco40,bench_latency_cycles,302
