@@ -13,13 +13,13 @@ Runs
 ============ ========== ===========================================================
 run          commit     result
 ============ ========== ===========================================================
-rel-41       927a4f9    ``make signoff-product DESIGN=design.json
+rel-43       927a4f9    ``make signoff-product DESIGN=design.json
                         SIGNOFF_ARGS=--record THREADS=8`` on a clean clone:
                         ``SIGNOFF PASS muskie_sync`` (29 passed) and
                         ``own-checks: PASS`` (final.def c1f21409..., final.gds
                         068d6767..., final.v 942df067...), the main product's
                         rows of runs/signoff.csv
-rel-41-512   927a4f9    ``make signoff-product DESIGN=designs/muskie_sync_512.json
+rel-43-512   927a4f9    ``make signoff-product DESIGN=designs/muskie_sync_512.json
                         SIGNOFF_ARGS=--record THREADS=6`` on a clean clone:
                         ``SIGNOFF PASS muskie_sync_512`` (29 passed) and
                         ``own-checks: PASS`` (final.def a49ae2fc..., final.gds
@@ -40,7 +40,7 @@ int-1        e188759    an earlier build of the main product before the
 Figures
 -------
 
-Sign-off figures of ``rel-41`` against release 4.0's main product
+Sign-off figures of ``rel-43`` against release 4.0's main product
 (``rel-40``):
 
 =============================== ============== ==============

@@ -138,6 +138,9 @@ eco-51r, 0x51 on release main   sign-off     +0.103   0        +0.012   n/a     
 eco-51r-512, 0x51 on release    sign-off     +0.225   0        +0.066   n/a        0     2,428,819     eco-revision-0x51
 ci-42, fresh clone (330eeaa)    CI           n/a      n/a      n/a      n/a        n/a   n/a           ci-time
 ci-43, fresh clone (a4c6c43)    CI           n/a      n/a      n/a      n/a        n/a   n/a           ci-time
+int-1, main before scheduler    sign-off     +0.435   0        +0.006   0          0     n/a           release-4.1
+rel-43, main (927a4f9)          sign-off     +0.227   0        +0.048   0          0     n/a           release-4.1
+rel-43-512, derivative 927a4f9  sign-off     +0.301   0        +0.042   0          0     n/a           release-4.1
 =============================== ============ ======== ======== ======== ========== ===== ============= =============================
 
 WNS marked e is the synthesis tool's own layout estimate, or the router's
