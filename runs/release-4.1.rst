@@ -29,6 +29,9 @@ rel-43-512   927a4f9    ``make signoff-product DESIGN=designs/muskie_sync_512.js
 fn-41        9bcf088    ``make function`` on both products in the working copy:
                         bench 16 of 16, coverage 97.7% of lines and 96.3% of
                         branches, mutants 27 of 30 and 15 of 20 on each
+ci-44        dfd91e6    ``HOME= bash .ci/run`` on a fresh clone: passed in 1,033 s
+                        beside no other run (function checks 913 and 920 s,
+                        unit group 512 s)
 int-1        e188759    an earlier build of the main product before the
                         scheduler's mend, signed off in the working copy: every
                         layout check passed (setup +0.435 ns, hold +0.006 ns);
@@ -62,6 +65,5 @@ Not run
 The full ``make signoff`` (views, the abstracts' comparison and release
 3.1), ``signoff run --release``, ``make decks``, ``make antenna-strict``,
 ``make view-checks``, ``make fill-margin``, ``make power-corners``, the
-release records and CI on the final tree were not run on release 4.1's
-layouts. The README's table of targets still gives release 4.0's figures
+release records were not run on release 4.1's layouts. The README's table of targets still gives release 4.0's figures
 except where it names a release 4.1 run.

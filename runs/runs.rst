@@ -141,6 +141,7 @@ ci-43, fresh clone (a4c6c43)    CI           n/a      n/a      n/a      n/a     
 int-1, main before scheduler    sign-off     +0.435   0        +0.006   0          0     n/a           release-4.1
 rel-43, main (927a4f9)          sign-off     +0.227   0        +0.048   0          0     n/a           release-4.1
 rel-43-512, derivative 927a4f9  sign-off     +0.301   0        +0.042   0          0     n/a           release-4.1
+ci-44, fresh clone (dfd91e6)    CI           n/a      n/a      n/a      n/a        n/a   n/a           release-4.1
 =============================== ============ ======== ======== ======== ========== ===== ============= =============================
 
 WNS marked e is the synthesis tool's own layout estimate, or the router's
