@@ -64,6 +64,7 @@ Not run
 
 The full ``make signoff`` (views, the abstracts' comparison and release
 3.1), ``signoff run --release``, ``make decks``, ``make antenna-strict``,
-``make view-checks``, ``make fill-margin``, ``make power-corners``, the
-release records were not run on release 4.1's layouts. The README's table of targets still gives release 4.0's figures
-except where it names a release 4.1 run.
+``make view-checks``, ``make fill-margin`` and ``make power-corners`` were
+not run on release 4.1's layouts, and no release record was written. The
+README's table of targets still gives release 4.0's figures except where
+it names a release 4.1 run.
