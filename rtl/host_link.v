@@ -224,11 +224,26 @@ module host_link (
     wire        rx_slot_free;
     wire        rx_load_fifo;
     wire        rx_load_marker;
+    reg         rx_marker_owed;
+    wire        rx_marker_due;
 
+    // A host reset cuts the packet of the word last loaded when that word is not its last. The
+    // marker stays owed until it is loaded, however long the word on offer waits for rx_ready,
+    // so it still comes when the host side is up again by then; words of the new host epoch
+    // wait in the FIFO meanwhile.
     assign rx_slot_free = ~rx_valid_core | rx_ready;
-    assign rx_load_fifo = rx_slot_free & host_up & core_open & ~rx_read_empty;
-    assign rx_load_marker = rx_slot_free & ~host_up & rx_packet_open;
+    assign rx_marker_due = (~host_up | rx_marker_owed) & rx_packet_open;
+    assign rx_load_fifo = rx_slot_free & host_up & core_open & ~rx_marker_due & ~rx_read_empty;
+    assign rx_load_marker = rx_slot_free & rx_marker_due;
     assign rx_read_enable = rx_load_fifo;
+
+    always @(posedge core_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rx_marker_owed <= 1'b0;
+        end else begin
+            rx_marker_owed <= rx_marker_due & ~rx_slot_free;
+        end
+    end
 
     always @(posedge core_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -319,10 +334,12 @@ module host_link (
     wire        tx_load_fifo;
     wire        tx_offer_fifo;
     wire        tx_load_abort;
+    reg         tx_abort_owed;
+    wire        tx_abort_due;
 
     assign tx_slot_free = ~tx_valid_host | host_tx_tready;
     assign tx_taken = tx_valid_host & host_tx_tready;
-    assign tx_load_fifo = tx_slot_free & link_up & ~tx_read_empty;
+    assign tx_load_fifo = tx_slot_free & link_up & ~tx_abort_due & ~tx_read_empty;
     assign tx_offer_fifo = tx_load_fifo & tx_offer_enable;
     assign tx_read_enable = tx_load_fifo;
 
@@ -333,7 +350,21 @@ module host_link (
 
     // The abort word closes a cut report. In the report's last place it goes without tlast and
     // a second one with tlast follows, so that a cut report never has its header's length.
-    assign tx_load_abort = tx_slot_free & ~link_up & tx_open_after;
+    // A report is cut when the link goes down while it is open or one of its words is on offer.
+    // The abort word stays owed until the host takes a word with tlast, however long the host
+    // holds host_tx_tready low, so it still comes when the link is up again by then; the next
+    // report waits in the FIFO meanwhile. The debt ends at once where no report is open and no
+    // word is on offer.
+    assign tx_abort_due = (~link_up | tx_abort_owed) & tx_open_after;
+    assign tx_load_abort = tx_slot_free & tx_abort_due;
+
+    always @(posedge host_clk or negedge host_reset_n) begin
+        if (!host_reset_n) begin
+            tx_abort_owed <= 1'b0;
+        end else begin
+            tx_abort_owed <= (~link_up | tx_abort_owed) & (tx_open_after | (tx_valid_host & ~host_tx_tready));
+        end
+    end
 
     // tx_offer_enable can fall in the setup window of an edge, so tx_valid_host alone samples
     // it. The data register and the read pointer move without it, and the report state

@@ -647,8 +647,14 @@ module muskie_sync_tb;
         end
     end
 
+    // While the host holds, tx_allow words still pass, one a host cycle.
+    integer tx_allow = 0;
+
     always @(negedge host_clk) begin : transmit_drive
-        if (tx_holding)
+        if (tx_holding && tx_allow > 0 && host_tx_tvalid === 1'b1) begin
+            host_tx_tready = 1'b1;
+            tx_allow = tx_allow - 1;
+        end else if (tx_holding)
             host_tx_tready = 1'b0;
         else if (tx_mode == 1)
             host_tx_tready = ($urandom % 2) == 0;
@@ -1359,6 +1365,8 @@ module muskie_sync_tb;
     integer race_snapshot = 0;
     reg     race_stop = 1'b0;
 
+    reg     race_done = 1'b0;
+
     task automatic race_traffic;
         integer generation;
         integer n;
@@ -1384,6 +1392,54 @@ module muskie_sync_tb;
                 fail($sformatf("status reports %0d rejected packets, %0d sent since the reset",
                                status[1][15:0], race_snapshot));
         end
+        race_done = 1'b1;
+    endtask
+
+    // A core reset of 8 cycles while the host holds host_tx_tready low with a word of a status
+    // report on offer, after taking the report's first_taken words. While the link is down the
+    // host takes reset_taken more words; then it holds until the link has reopened and the next
+    // status report waits in the tx FIFO. A word on offer stays until taken, a cut report ends
+    // with the abort word however long the host holds, and the next report comes as a packet of
+    // its own (Interface specification, Resets, Core reset alone; Reports).
+    task automatic hold_across_reset(input integer first_taken, input integer reset_taken, input integer abort_words);
+        integer seen;
+        integer aborts_before;
+        integer waited;
+        seen = status_seen;
+        aborts_before = aborts;
+        tx_allow = first_taken;
+        tx_holding = 1'b1;
+        send_control(1'b0, 1'b1);
+        waited = 0;
+        while ((tx_allow != 0 || host_tx_tvalid !== 1'b1) && waited < 400) begin
+            @(posedge host_clk);
+            waited = waited + 1;
+        end
+        repeat (3) @(posedge host_clk);
+        if (tx_allow != 0 || host_tx_tvalid !== 1'b1 || report_words != first_taken)
+            fail($sformatf("hold %0d/%0d: word %0d of the status report not on offer", first_taken, reset_taken, first_taken));
+        pulse_core_reset(core_period * 8);
+        repeat (6) @(posedge host_clk);
+        tx_allow = reset_taken;
+        waited = 0;
+        while (host_rx_tready !== 1'b1 && waited < 1000) begin
+            @(posedge host_clk);
+            waited = waited + 1;
+        end
+        if (tx_allow != 0 || host_rx_tready !== 1'b1)
+            fail($sformatf("hold %0d/%0d: the link did not reopen, or the words in the reset were not taken",
+                           first_taken, reset_taken));
+        send_control(1'b0, 1'b1);
+        repeat (40) @(posedge host_clk);
+        if (host_tx_tvalid !== 1'b1)
+            fail($sformatf("hold %0d/%0d: no word on offer while the host holds", first_taken, reset_taken));
+        tx_holding = 1'b0;
+        // A report whose last word was on offer at the reset is whole, and the new one follows.
+        repeat (200) @(posedge host_clk);
+        if (status_seen != seen + 2 - abort_words || aborts != aborts_before + abort_words)
+            fail($sformatf("hold %0d/%0d: %0d status reports and %0d closing abort words after the hold, expected %0d and %0d",
+                           first_taken, reset_taken, status_seen - seen, aborts - aborts_before, 2 - abort_words,
+                           abort_words));
     endtask
 
     task automatic run_reset_race;
@@ -1409,6 +1465,40 @@ module muskie_sync_tb;
         tx_mode = 0;
         if (status_seen < params[6])
             fail($sformatf("only %0d status reports came back", status_seen));
+        wait (race_done);
+        repeat (50) @(posedge host_clk);
+        // the header, word 1, word 2, the first of two abort words, and the last word on offer
+        hold_across_reset(0, 0, 1);
+        hold_across_reset(1, 0, 1);
+        hold_across_reset(2, 0, 1);
+        hold_across_reset(2, 1, 1);
+        hold_across_reset(3, 0, 0);
+        marker_across_host_reset();
+    endtask
+
+    // A host reset of 60 ns while the core's rx register holds the header of a control packet
+    // that the decoder cannot take yet, because it is checking the pilot map sent just before.
+    // The packet is cut: the decoder must reject it, and the status request sent after the
+    // link reopens must be answered (Interface specification, Resets, Host reset alone).
+    task automatic marker_across_host_reset;
+        integer seen;
+        integer rejected;
+        get_status();
+        repeat (200) @(posedge host_clk);
+        rejected = status[1][15:0];
+        seen = status_seen;
+        send_map(0);
+        send_word(32'h0200_0001, 1'b0);
+        repeat (3) @(posedge host_clk);
+        #5.5;
+        host_rst_n = 1'b0;
+        #60;
+        host_rst_n = 1'b1;
+        send_control(1'b0, 1'b1);
+        repeat (200) @(posedge host_clk);
+        if (status_seen != seen + 1 || status[1][15:0] != rejected + 1)
+            fail($sformatf("%0d status reports after the control header cut by the host reset, %0d rejected packets counted; expected 1 and %0d",
+                           status_seen - seen, status[1][15:0], rejected + 1));
     endtask
 
     task automatic run_stall;
