@@ -174,11 +174,15 @@ eco-synth: eco-source
 
 ECO_RTL_OF ?= $(ECO_SOURCE)/$(DESIGN)
 ECO_DESIGN_BASE ?= $(DESIGN)
+# ECO_TREE_SIGNOFF=1: the sign-off runs in the release's own tree (flow/releases.mk), with a design
+# file of its own, so this one names the RTL and defines for the own checks and keeps the base's bench.
+ECO_TREE_SIGNOFF ?=
 eco-design:
 	@mkdir -p $(ECO_BUILD)
 	$(PYTHON_EXE) flow/eco_design.py $(ECO_DESIGN_BASE) $(foreach define,$(ECO_DEFINES),"$(define)") \
 		$(foreach define,$(ECO_BENCH_DEFINES),--bench "$(define)") --rtl-of $(ECO_RTL_OF) --root $(ECO_SOURCE) \
-		$(if $(strip $(ECO_PATCHES)),--bench-of $(ECO_SOURCE)/$(DESIGN)) -o $(ECO_BUILD)/design.json
+		$(if $(and $(strip $(ECO_PATCHES)),$(if $(ECO_TREE_SIGNOFF),,yes)),--bench-of $(ECO_SOURCE)/$(DESIGN)) \
+		-o $(ECO_BUILD)/design.json
 
 # A patch that changes a run's data in the change source alone must stop the design file, because
 # the bench reads its data from the project's root
