@@ -614,7 +614,8 @@ gate                                               bank                        f
 ================================================== =========================== ===== ==========================================
 
 The other core-side registers of the link (FIFO pointers, ``write_free``,
-``core_open``, ``reopen_count``) are five bits or fewer.
+``core_open``, ``reopen_count``, ``rx_valid_core``, ``rx_marker_owed``) are
+five bits or fewer.
 
 Host-domain flops
 ~~~~~~~~~~~~~~~~~
@@ -624,7 +625,7 @@ pointer, the tx FIFO read pointer, the pointer synchronizers on
 ``host_clk``, ``u_host_reset_sync``, ``u_core_reset_sync``,
 ``u_core_open_sync``, the rx framing (``rx_in_packet``, ``rx_discard``,
 ``rx_ready_host``, ``closed_seen``) and the tx output register with
-``tx_report_open``, ``tx_words_due`` and ``tx_offer_enable``. That is about 360 flops, 264 of them FIFO storage.
+``tx_report_open``, ``tx_words_due``, ``tx_abort_owed`` and ``tx_offer_enable``. That is about 360 flops, 264 of them FIFO storage.
 
 Link state
 ~~~~~~~~~~
@@ -677,8 +678,9 @@ t0, at once                           ``u_core_reset_sync`` asserts on ``host_cl
 2nd host edge after t0 (3rd at most)  The host side sees the link down. An rx packet in
                                       progress is marked for discard. The tx read pointer
                                       is cleared. If a report was being sent, the abort
-                                      word ``0x8f000000`` is loaded as soon as the output
-                                      register frees (see below).
+                                      word ``0x8f000000`` is owed and is loaded as soon as
+                                      the output register frees, even if that is after
+                                      the link has reopened (see below).
 t1 + 2 core edges                     ``rst_n`` releases; the slot map sweep starts.
 t1 + 2 + 257 core cycles              ``sweep_done`` rises (t1 + 2 + 513 on the derivative).
 5 core cycles later                   ``core_open`` rises.
@@ -708,6 +710,17 @@ takes. For example, a status report whose header, word 1 and word 2 the host
 has taken reaches it as ``0x84000003``, word 1, word 2, ``0x8f000000`` and
 ``0x8f000000`` with last.
 
+The abort word is owed from the moment the host side sees the link down
+while a report is open or one of its words is on offer. ``tx_abort_owed``
+keeps the debt until the host takes a word with last, and is cleared at
+once where no report is open and no word is on offer. While it is set the
+next free place of the output register takes the abort word and the FIFO
+is not read, so a host that holds ``host_tx_tready`` low until the link has
+reopened and new reports wait in the FIFO still gets the held word, then
+the abort word (two where it falls in the report's last place), and the new
+reports as packets of their own. A word on offer that is its report's last
+closes the report when taken, and no abort word follows it.
+
 Host reset alone
 ~~~~~~~~~~~~~~~~
 
@@ -723,11 +736,16 @@ t0, at once                           ``u_host_reset_sync`` asserts: ``host_rx_t
 2nd core edge after t0 (3rd at most)  ``u_host_up_sync`` goes low. The core side stops
                                       taking rx words and clears both FIFO pointers
                                       synchronously; ``tx_free`` is 0 and ``tx_ready`` low,
-                                      so reports are dropped and counted. If the decoder
-                                      had taken part of a packet, the core side sends the
-                                      marker word with ``rx_marker`` set. The decoder takes
-                                      it as an early end even in the packet's last place,
-                                      so the packet is rejected and counted and a table it
+                                      so reports are dropped and counted. If the word last
+                                      loaded into the rx output register is not its
+                                      packet's last, the core side owes the marker word
+                                      with ``rx_marker`` set and loads it as soon as the
+                                      register frees, even if the decoder takes the word
+                                      on offer only after the host side is up again
+                                      (``rx_marker_owed``; words of the new epoch wait in
+                                      the FIFO meanwhile). The decoder takes the marker
+                                      as an early end even in the packet's last place, so
+                                      the packet is rejected and counted and a table it
                                       was writing stays invalid.
 t1 + 2 host edges                     The host side leaves reset.
 t1 + 4 core edges, + 5 cycles         ``core_open`` rises.
@@ -901,7 +919,12 @@ place with last and whose ``tx_report_open`` samples the offer beside
 ``tx_valid_host`` (at every seed, cut reports of their header's length and,
 after the forced missed offers, cut reports without an abort word). The
 top testbench's host_reset run fails on a decoder that applies the marker
-in a control packet's last place (2 rejected packets where 3 are due). The link testbench fails on
+in a control packet's last place (2 rejected packets where 3 are due). Its
+reset_race run fails on a link that owes the abort word only while the link
+is down (four of its five holds across a core reset: the held word is
+followed by the next report's header) and on a core side that owes the
+marker only while the host side is down (no status report after the control
+header cut by a host reset). The link testbench fails on
 ``tests/cases/mutant_rx_slot_free.patch`` as well, where the rx output
 register counts as free only while ``rx_ready`` is high, so an empty register
 waits for ``rx_ready`` before it loads (``sh
