@@ -5,25 +5,27 @@ Integration notes
 owns TopMetal2 and everything above the block's straps. These notes give
 what the chip needs to place, clock, supply and time the block.
 
-Release 4.0 has two products from one tree. ``muskie_sync`` is a new
-base-layer release on release 3.0's floorplan, re-closed at 140 MHz, with
-release 3.1's function in plain RTL (the ratio floor, and ``thr_coarse``
-192, ``thr_timing`` 20, ``thr_freq`` 20 and ``energy_floor`` 90 after a
-core reset), the ageing pass of 2 cycles an entry and acquired reports
-that wait for room in the tx FIFO. ``muskie_sync_512`` is its derivative
-with a slot map of 512 entries, for 32 slots a frame, on the same outline,
-pins and power grid, so that a chip with room for one takes the other.
-Both read revision 0x50. The outline, pins, clocks, supply and port budgets
-of these notes are release 3.0's for both products unless a section says
-otherwise, and the figures of release 4.0 are in the release notes
-(Release 4.0).
+Release 4.1 has two products from one tree, both at revision 0x60.
+``muskie_sync`` is the main product on release 3.0's floorplan at 140 MHz,
+with release 3.1's function in plain RTL (the ratio floor, and
+``thr_coarse`` 192, ``thr_timing`` 20, ``thr_freq`` 20 and
+``energy_floor`` 90 after a core reset), the ageing pass of 2 cycles an
+entry and acquired reports that wait for room in the tx FIFO, as in
+release 4.0. ``muskie_sync_512`` is its derivative with a slot map of 512
+entries, for 32 slots a frame, on the same outline, pins and power grid,
+so that a chip with room for one takes the other. Release 4.1 mends faults
+of release 4.0 in the RTL (release notes, Release 4.1) and is laid out
+again from synthesis; the outline, pins, clocks, supply and port budgets
+are unchanged. They are release 3.0's for both products unless a section
+says otherwise, and the figures of release 4.1 are in the release notes
+(Release 4.1).
 
 The derivative differs from the main product in these points. The
 function rows are given in the interface specification; the power, IR
 drop and utilization rows are the sign-off's figures on each product's
-release build (typical power from run ``rel-40``, the slow and fast
+release build (typical power from run ``rel-44``, the slow and fast
 corners from ``make power-corners`` on the same layouts,
-``runs/release-4.0.rst``):
+``runs/release-4.1.rst``):
 
 ==================== ============================== ================================
 item                 muskie_sync                    muskie_sync_512
@@ -39,11 +41,11 @@ status word 1 [24]   0                              1
 host_rx_tready after 256-cycle sweep                512-cycle sweep, about 91 host
 a core reset                                        cycles later
 top and GDS cell     muskie_sync                    muskie_sync_512
-power, typical, slow 26.01, 21.42, 31.74 mW         26.88, 22.12, 32.85 mW
+power, typical, slow 26.44, 21.76, 32.30 mW         26.35, 21.69, 32.18 mW
 and fast
-static IR drop,      0.793 mV (VDD)                 1.143 mV (VSS)
+static IR drop,      0.887 mV (VSS)                 0.759 mV (VDD)
 worst rail
-utilization          71.4%                          73.4%
+utilization          71.8%                          73.2%
 views (make views)   ``muskie_sync.*`` in           ``muskie_sync_512.*`` in
                      ``build/muskie_sync/views``    ``build/muskie_sync_512/views``,
                                                     its LEF abstract the same

@@ -1,6 +1,89 @@
 Releases
 ========
 
+Release 4.1
+-----------
+
+Release 4.1 mends faults of release 4.0 in the RTL of both products and
+reads revision 0x60 on both. Every mend sits in the base layers, so both
+products are laid out again from synthesis on release 4.0's floorplan,
+pins, power grid and settings. The interface specification states the
+behaviour below; the verification plan names the test of each.
+
+What is new
+~~~~~~~~~~~
+
+* An error word never falls between two words of a data symbol: the
+  scheduler holds it while a data job holds the engine, at most 449 cycles.
+* A data job's window starts on time and takes its last B samples from the
+  cyclic prefix, so no bin carries the back-off ramp, and the equalizer's
+  walk starts three steps before the first data position (the first word
+  298 cycles after the job for every map, 301 when that position is 33).
+* A report cut by a core reset always ends with the abort word and never
+  has its header's length (two abort words where the first falls in the
+  report's last place). The abort word stays owed until the host takes a
+  word with last, however long the host holds host_tx_tready low, so it
+  also comes when the link has reopened by then.
+* One flop takes the tx offer decision, so a core reset in the setup
+  window of a host edge offers a word whole or not at all.
+* The marker of an rx packet cut by a host reset is flagged, and the
+  decoder rejects and counts the packet even where the marker falls in its
+  last place. The marker stays owed until it is loaded, however long the
+  decoder keeps the word on offer waiting.
+* Revision 0x60 on both products.
+
+Release 4.1's layouts are those of run ``rel-44``, a clean clone of
+3abdffe (``runs/release-4.1.rst``). ``make signoff SIGNOFF_ARGS=--record
+THREADS=8`` from a clean clone of df8ba21 ended with ``SIGNOFF PASS
+muskie_sync`` and ``SIGNOFF PASS muskie_sync_512`` (29 passed each), own
+checks passing on both, the LEF compare passing and ``SIGNOFF PASS
+muskie_sync-r31`` for release 3.1 rebuilt from release 3.0's archive (run
+``rel-45``), with the layouts of ``rel-44``. On each product's ``rel-44``
+build ``signoff run --release`` passed (30 passed), with ``make decks``
+(only the TopMetal2 density open), ``make antenna-strict``, ``make
+fill-margin``, ``make views`` and ``make view-checks``. The release records
+are ``runs/release_record_4.1.toml`` and ``runs/release_record_4.1_512.toml``,
+both at 3abdffe and 8 threads, and a start rebuilt from each matched its
+digests.
+
+Figures at hand-off
+~~~~~~~~~~~~~~~~~~~
+
+Sign-off figures on extracted parasitics with 5% OCV (``rel-44``):
+
+=============================== ========================= =========================
+figure                          muskie_sync               muskie_sync_512
+=============================== ========================= =========================
+func setup slow, typ, fast (ns) +0.187, +0.568, +0.794    +0.387, +0.702, +0.876
+func hold slow, typ, fast (ns)  +0.263, +0.133, +0.037    +0.179, +0.105, +0.057
+shift setup, slow (ns)          +15.104                   +15.414
+shift hold, fast (ns)           +0.037                    +0.057
+power typical, slow, fast (mW)  26.44, 21.76, 32.30       26.35, 21.69, 32.18
+static IR drop, worst rail      0.887 mV (VSS)            0.759 mV (VDD)
+hold buffers                    2,395, 1.81%              2,065, 1.60%
+synthesized, placed cells       59,023, 74,604            59,135, 73,560
+utilization, with spares        71.8%                     73.2%
+die                             2,248.32 x 1,508.22 um    2,248.32 x 1,508.22 um
+acquisition, latency (cycles)   6,686, 298                6,686, 298
+revision                        0x60                      0x60
+=============================== ========================= =========================
+
+.. image:: layout_routed_512.png
+   :width: 600
+   :alt: muskie_sync_512 routed, with the 512x64 slot map on the north edge
+
+The derivative's routed layout of release 4.1 (the layout of run
+``rel-44``, drawn by ``make routed_picture``).
+
+Left out or open
+~~~~~~~~~~~~~~~~
+
+* The TopMetal2 density rule stays open on both products
+  (``signoff/pending``).
+* Release 3.1's sign-off runs in its own tree in the build folder, where
+  the lock check does not apply (README, Building and testing).
+* The derivative has no power table per unit.
+
 Release 4.0
 -----------
 
@@ -78,12 +161,8 @@ acquisition, latency (cycles)   6,686, 302                6,686, 302
 revision                        0x50                      0x50
 =============================== ========================= =========================
 
-.. image:: layout_routed_512.png
-   :width: 600
-   :alt: muskie_sync_512 routed, with the 512x64 slot map on the north edge
-
-The derivative's routed layout (the layout of run ``rel-40``, drawn by
-``make routed_picture``).
+The derivative's routed layout of release 4.0 is not kept; the picture
+above is release 4.1's.
 
 Views
 ~~~~~

@@ -142,6 +142,20 @@ int-1, main before scheduler    sign-off     +0.435   0        +0.006   0       
 rel-43, main (927a4f9)          sign-off     +0.227   0        +0.048   0          0     n/a           release-4.1
 rel-43-512, derivative 927a4f9  sign-off     +0.301   0        +0.042   0          0     n/a           release-4.1
 ci-44, fresh clone (dfd91e6)    CI           n/a      n/a      n/a      n/a        n/a   n/a           release-4.1
+rel-44, main (3abdffe)          sign-off     +0.187   0        +0.037   0          0     2,377,887     release-4.1
+rel-44, derivative (3abdffe)    sign-off     +0.387   0        +0.057   0          0     2,422,825     release-4.1
+release-44 --release            sign-off     +0.187   0        +0.037   0          0     2,377,887     release-4.1
+release-44 decks                drc          n/a      n/a      n/a      n/a        1     n/a           release-4.1
+release-44-512 --release        sign-off     +0.387   0        +0.057   0          0     2,422,825     release-4.1
+release-44-512 decks            drc          n/a      n/a      n/a      n/a        1     n/a           release-4.1
+fill-margin 4.1 main, C x 1.15  timing       +0.196   0        +0.062   n/a        n/a   n/a           release-4.1
+fill-margin 4.1 512, C x 1.15   timing       +0.203   0        +0.046   n/a        n/a   n/a           release-4.1
+rel-45, main (df8ba21)          sign-off     +0.187   0        +0.037   0          0     2,377,887     release-4.1
+rel-45, derivative (df8ba21)    sign-off     +0.387   0        +0.057   0          0     2,422,825     release-4.1
+rel-45, release 3.1 (a5bd801)   sign-off     +0.182   0        +0.064   0          0     2,361,891     release-4.1
+start-41, both release records  rebuild      n/a      n/a      n/a      n/a        n/a   n/a           release-4.1
+ci-45, fresh clone (df8ba21)    CI           n/a      n/a      n/a      n/a        n/a   n/a           release-4.1
+ci-46, fresh clone (3b1eb6f)    CI           n/a      n/a      n/a      n/a        n/a   n/a           release-4.1
 =============================== ============ ======== ======== ======== ========== ===== ============= =============================
 
 WNS marked e is the synthesis tool's own layout estimate, or the router's

@@ -3,19 +3,19 @@ muskie_sync,bench_acq_cycles,6686
 muskie_sync,bench_contended_latency_cycles,6015
 muskie_sync,bench_latency_cycles,298
 muskie_sync,bench_search_cycles,486
-muskie_sync,cell_area_um2,1.50259e+06
+muskie_sync,cell_area_um2,1.51028e+06
 muskie_sync,core_area_um2,3.31002e+06
 muskie_sync,die_area_um2,3.39096e+06
 muskie_sync,excepted_endpoints,200
 muskie_sync,exceptions,11
-muskie_sync,hold_slack_ns,0.048344
+muskie_sync,hold_slack_ns,0.037213
 muskie_sync,max_delays_ns,7.142
 muskie_sync,period_ns,7.142
-muskie_sync,power_mw,26.5085
-muskie_sync,setup_slack_ns,0.226631
-muskie_sync,synth_cells,58862
-muskie_sync,timed_endpoints,71617
-muskie_sync,wire_length_um,3.74823e+06
+muskie_sync,power_mw,26.441
+muskie_sync,setup_slack_ns,0.187267
+muskie_sync,synth_cells,59023
+muskie_sync,timed_endpoints,71627
+muskie_sync,wire_length_um,3.77609e+06
 muskie_sync-eco,bench_acq_cycles,6444
 muskie_sync-eco,bench_contended_latency_cycles,5808
 muskie_sync-eco,bench_latency_cycles,269
@@ -139,19 +139,19 @@ muskie_sync_512,bench_acq_cycles,6686
 muskie_sync_512,bench_contended_latency_cycles,6015
 muskie_sync_512,bench_latency_cycles,298
 muskie_sync_512,bench_search_cycles,486
-muskie_sync_512,cell_area_um2,1.50425e+06
+muskie_sync_512,cell_area_um2,1.49829e+06
 muskie_sync_512,core_area_um2,3.31002e+06
 muskie_sync_512,die_area_um2,3.39096e+06
 muskie_sync_512,excepted_endpoints,200
 muskie_sync_512,exceptions,11
-muskie_sync_512,hold_slack_ns,0.042013
+muskie_sync_512,hold_slack_ns,0.056651
 muskie_sync_512,max_delays_ns,7.142
 muskie_sync_512,period_ns,7.142
-muskie_sync_512,power_mw,26.8281
-muskie_sync_512,setup_slack_ns,0.300728
-muskie_sync_512,synth_cells,58953
-muskie_sync_512,timed_endpoints,71912
-muskie_sync_512,wire_length_um,3.66723e+06
+muskie_sync_512,power_mw,26.347
+muskie_sync_512,setup_slack_ns,0.386676
+muskie_sync_512,synth_cells,59135
+muskie_sync_512,timed_endpoints,71922
+muskie_sync_512,wire_length_um,3.69559e+06
 muskie_sync_512-eco40,bench_acq_cycles,6686
 muskie_sync_512-eco40,bench_contended_latency_cycles,6073
 muskie_sync_512-eco40,bench_latency_cycles,302
